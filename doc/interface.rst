@@ -1,0 +1,402 @@
+Interface of roscoelite-dss
+===========================
+
+This note fixes what is seen at the ports and in the registers of ``dss_top`` and ``dss_site``.
+The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns) unless a
+line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
+packed least significant bit first.
+
+Ports of dss_top
+----------------
+
+Budgets are ``set_input_delay`` and ``set_output_delay`` counted from the mean clock arrival
+at the registers. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+
+================================  =====  ========  ==========  ===================================================
+Port                              Dir    Clock     Budget      Edge and use
+================================  =====  ========  ==========  ===================================================
+``cap{i}_data[127:0]``            in     clk_core  3.0 ns      north, above ``u_site{i}``; capture word
+``cap{i}_valid``                  in     clk_core  3.0 ns      north; the word is taken when high
+``src{i}_data[63:0]``             out    clk_core  3.2 ns      north, above ``u_site{i}``; source word
+``src{i}_valid``                  out    clk_core  3.2 ns      north; the word is new when high
+``trig_in``                       in     clk_core  4.0 ns      south centre; trigger, rising edge counts
+``rec_done[3:0]``                 out    clk_core  4.0 ns      south, bit i below ``u_site{i}``; one-cycle pulse
+``hsel`` ``haddr[15:0]``          in     hclk      9.0 ns      south centre; AHB-Lite address phase
+``htrans[1:0]`` ``hwrite``        in     hclk      9.0 ns      south centre
+``hsize[2:0]`` ``hready``         in     hclk      9.0 ns      south centre
+``hwdata[31:0]``                  in     hclk      9.0 ns      south centre; AHB-Lite data phase
+``hreadyout`` ``hresp``           out    hclk      9.0 ns      south centre
+``hrdata[31:0]``                  out    hclk      9.0 ns      south centre
+``clk_core``                      in     --        --          south centre; 125 MHz in func, 25 MHz in shift
+``hclk``                          in     --        --          south centre; 50 MHz in func, 25 MHz in shift
+``rst_n``                         in     async     8.0 ns max  south centre; asynchronous, active low
+``scan_en`` ``test_mode``         in     static    --          south centre; 0 in func
+``scan_in[19:0]``                 in     both      8.0 ns      south; chains 4i to 4i+3 belong to ``u_site{i}``
+``scan_out[19:0]``                out    both      8.0 ns      south; chains 16 to 19 are the top's own
+================================  =====  ========  ==========  ===================================================
+
+``u_site2`` and ``u_site3`` are placed mirrored, so the bit order of their north ports runs
+east to west (bit 0 at the east end), while that of ``u_site0`` and ``u_site1`` runs west to
+east. The abutted neighbours take their pins from the top's LEF.
+
+Ports of dss_site
+-----------------
+
+The site is drawn with its inner edge (towards the top's centre) on the east.
+
+=======================================  =====  ============  =================================================
+Port                                     Dir    Edge          Use
+=======================================  =====  ============  =================================================
+``cap_data[127:0]`` ``cap_valid``        in     north         capture word and its valid
+``src_data[63:0]`` ``src_valid``         out    north         source word and its valid
+``dn_valid`` ``dn_write``                in     inner (east)  down-bus command
+``dn_bcast`` ``dn_site[1:0]``            in     inner         destination: every site, or one
+``dn_space[1:0]`` ``dn_addr[9:0]``       in     inner         address space and address
+``dn_wdata[63:0]``                       in     inner         write data
+``dn_stb[4:0]`` ``dn_mask[3:0]``         in     inner         strobes and their site mask
+``up_valid`` ``up_site[1:0]``            out    inner         read answer
+``up_err`` ``up_rdata[31:0]``            out    inner         read answer
+``dnx_*``                                out    outer (west)  the down bus, registered once
+``upx_valid`` ``upx_site[1:0]``          in     outer         the outer site's answer
+``upx_err`` ``upx_rdata[31:0]``          in     outer
+``clk_core`` ``rst_n``                   in     south         clock; raw asynchronous reset
+``scan_en`` ``test_mode``                in     south
+``scan_in[3:0]`` ``scan_out[3:0]``       in/out south         four chains, all ``clk_core``
+``rec_done`` ``rec_code[1:0]``           out    south         end of a record and how it ended
+``site_id[1:0]`` ``site_outer``          in     south         tied at the top
+=======================================  =====  ============  =================================================
+
+The site's own budgets follow from the top's and leave the top 0.5 ns for its port buffer and
+the edge-row wire: capture inputs 3.5 ns, source outputs 3.7 ns. Bus and control pins
+(``dn_*``, ``up_*``, ``dnx_*``, ``upx_*``, ``rec_*``) get half the period, 4.0 ns, on each
+side of the boundary. Every site output is driven straight from a register.
+
+Reset
+-----
+
+``rst_n`` is the only reset input. Its fall resets every domain of every level at once,
+asynchronously. Each clock domain of each level releases on its own synchroniser, two edges of
+its clock after ``rst_n`` rises. There is no way to reset one domain alone from the ports.
+With ``test_mode`` high the synchronisers are bypassed and ``rst_n`` acts directly.
+
+* Minimum length: ``rst_n`` low for 60 ns, three ``hclk`` periods. This covers the two
+  synchroniser stages of either clock and the clearing of every handshake between the clocks,
+  since both sides of each crossing are cleared together.
+* While ``hclk`` logic is in reset, ``hreadyout`` is high and ``hresp`` is OKAY, and no transfer
+  is taken.
+* After the ``hclk`` side is released and before the core side is (at most about three core
+  cycles), a transfer to a core-side address is held in wait states. Transfers to ``hclk``-side
+  registers complete at once. An access in the first cycle after release is served normally.
+* The core side of the top issues nothing on the down buses for 4 cycles after its release,
+  because each site's synchroniser can release one cycle apart from the top's.
+* After reset every register holds the reset value in the tables below, both halves of every
+  site are FREE, the sequencer is idle on table 0, the source is stopped and the lock loop is
+  in HUNT.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``haddr[15:0]``. It takes word accesses only.
+
+* A transfer is taken in the address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+  IDLE and BUSY get a zero-wait OKAY.
+* ``hsize`` other than 2 (word), or ``haddr[1:0]`` other than 0, gets a two-cycle ERROR
+  response and has no effect.
+* Writes to core-side addresses are posted into the command bridge and complete with no wait
+  state while the bridge has room, else with wait states until it has.
+* Reads of core-side addresses hold ``hreadyout`` low until the answer returns. Commands reach
+  the core side in the order they were taken, so a read returns after every earlier write has
+  taken effect.
+* An address that maps nothing reads 0 and ignores writes, with OKAY.
+
+Address map
+~~~~~~~~~~~
+
+============================  ======  ======  ========================================================
+Byte address                  Side    Access  Contents
+============================  ======  ======  ========================================================
+0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001
+0x0004                        hclk    R       ``RB_LEVEL``
+0x0008                        hclk    R       ``RB_DATA``: one readback word, taken from the FIFO
+0x0010                        core    R/W     ``SEQ_CTRL``
+0x0014                        core    R       ``SEQ_STATUS``
+0x0018                        core    W       ``STROBE``
+0x001C                        core    R/W1C   ``EVENTS``
+0x0020                        core    W       ``RB_CTRL``
+0x0024                        core    R       ``RB_STATUS``
+0x0028                        core    R/W     ``TOP_CTRL``
+0x1000 to 0x1FFF              core    R/W     shadow step table: step j at 0x1000 + 8j (bits 31:0) and + 4 (bits 63:32)
+0x4000 + 0x2000 s             core    R/W     site s waveform memory, 0x000 to 0xFFF: word w at 8w (bits 31:0) and 8w + 4 (63:32)
+0x5000 + 0x2000 s             core    R/W     site s registers, 0x000 to 0x0FF: register r at 4r
+0xC000 to 0xDFFF              core    W       broadcast: as one site's region, to every site; reads return 0
+============================  ======  ======  ========================================================
+
+Here s = 0 to 3. A 64-bit word (step, waveform) is written as two word writes: the low half is
+held in the slave, and the write of the high half writes all 64 bits. A high-half write with no
+low half since the last commit writes the held value (0 after reset) as the low half.
+
+Top registers
+~~~~~~~~~~~~~
+
+``RB_LEVEL`` (hclk): bits 4:0 the words in the readback FIFO (0 to 16); bit 31 set when
+``RB_DATA`` was read empty since the last read of ``RB_LEVEL`` (cleared by this read).
+
+``RB_DATA`` (hclk): the oldest readback word, removed by the read. Read empty it returns 0 and
+sets ``RB_LEVEL[31]``. It never waits.
+
+``SEQ_CTRL`` (core), reset 0:
+
+=====  ======  ==============================================================================
+Bit    Name    Effect of a write of 1
+=====  ======  ==============================================================================
+0      run     starts the sequencer at step 0 of the active table (ignored while running)
+1      halt    stops it at the end of the current step; a WAIT, WAIT_TRIG or WAIT_DONE step ends at once
+2      swap    requests a swap of active and shadow table; taken at once while idle, else at the next step boundary, where execution goes on at step 0 of the new active table
+=====  ======  ==============================================================================
+
+Reads give 0 in bits 1:0 and the pending swap in bit 2.
+
+``SEQ_STATUS`` (core): bit 0 running; bit 1 active table (0 or 1); bit 2 swap pending;
+bits 12:4 the step being run; bits 19:16 the sites still awaited by a ``WAIT_DONE`` step;
+bit 20 waiting for a trigger.
+
+``STROBE`` (core, write only): bits 3:0 site mask, bits 8:4 strobe kinds
+(bit 4 capture start, 5 capture stop, 6 source start, 7 source stop, 8 trigger). Issued on both
+down buses in one cycle, as a step would.
+
+``EVENTS`` (core, write 1 to clear), reset 0. Bits 3:0 record done, 7:4 record ended early
+(lock lost or stopped), 11:8 start refused for want of a FREE half, 15:12 start refused for its
+N and M; bit i + 4k is site i. Bit 16: a readout command was refused because one was running.
+
+``RB_CTRL`` (core, write only): bits 1:0 site, bits 26:16 count (1 to 1024; 0 opens and
+closes the half with no read). Starts a readout
+job: the site opens its oldest FULL half, the bus master reads samples 0 to count - 1 of it in
+order as the FIFO has room, then closes the half, which turns FREE. A write while a job runs is
+refused and sets ``EVENTS[16]``. The job runs in the background: commands behind it in the
+bridge go on while it waits for room.
+
+``RB_STATUS`` (core): bit 0 job running; bits 26:16 samples still to be read by the job.
+
+``TOP_CTRL`` (core), reset 0: bit 0 ``trig_bcast``: a rising edge on ``trig_in`` is also sent
+as a trigger strobe to all four sites.
+
+Step table
+~~~~~~~~~~
+
+Two single-port 512 x 64 memories hold the tables. The sequencer runs the active one. The host
+reads and writes the shadow one at 0x1000. The host sees the shadow table only, so a swap
+exchanges what 0x1000 shows.
+
+A step is 64 bits: opcode in 63:60, site mask in 59:56, argument in 31:0.
+
+======  ===========  =====================================================================
+Code    Step         Effect
+======  ===========  =====================================================================
+0x0     END          the sequencer stops
+0x1     CAP_START    capture start strobe to the masked sites; each is marked awaited
+0x2     CAP_STOP     capture stop strobe to the masked sites
+0x3     SRC_START    source start strobe to the masked sites
+0x4     SRC_STOP     source stop strobe to the masked sites
+0x5     WAIT         waits argument cycles (0 to 2^32 - 1)
+0x6     WAIT_TRIG    waits for the next rising edge of ``trig_in`` seen after the step begins
+0x7     WAIT_DONE    waits until no masked site is awaited
+0x8     LOOP         argument bits 8:0 target step, bits 31:16 count C: jumps to the target C times, then goes on; one loop counter, reloaded when the loop ends
+0x9     TRIG         trigger strobe to the masked sites
+0xA-F   --           taken as END
+======  ===========  =====================================================================
+
+A site stops being awaited when it reports the end of a record with ``rec_done``, whatever
+``rec_code`` says: a completed record, one ended early, or a refused start. Only a CAP_START
+step marks a site awaited; a capture start through ``STROBE`` does not. A step takes 3 cycles,
+and a WAIT step 3 + argument cycles. After a swap at a step boundary, step 0 of the new table
+starts 4 cycles after the previous step began. ``SEQ_STATUS`` keeps the last step run while the
+sequencer is stopped.
+
+Down and up buses
+-----------------
+
+The bus master drives the west bus into ``u_site1`` and the east bus into ``u_site2``. Each
+inner site registers ``dn_*`` at its inner edge and sends the registered copy on as ``dnx_*``
+to the outer site. A site takes a command when ``dn_valid`` is high and either ``dn_bcast`` is
+high or ``dn_site`` equals its ``site_id``.
+
+``dn_space``: 0 site registers (``dn_addr[5:0]`` = register), 1 waveform memory
+(``dn_addr[9:1]`` = word, ``dn_addr[0]`` = half for reads), 2 readback (``dn_addr`` = sample
+index of the READING half). A write carries 32 bits in ``dn_wdata[31:0]`` for registers and 64
+bits for the waveform memory. A read has ``dn_write`` low and is never broadcast.
+
+Every read is answered exactly once, on the inner site's ``up_*``, 8 cycles after it is on the
+bus master's output, whatever site it names. At a site, an outer site (``site_outer`` high)
+answers on ``up_*`` 5 cycles after the command is on its ``dn_*``, an inner site 8 cycles after,
+and an answer on ``upx_*`` appears on ``up_*`` 2 cycles later. An inner site delays its own answers so that they match those
+of the outer site, which pass the ``dnx_*`` and ``upx_*`` registers. The bus master issues at
+most one read a cycle over both buses, so answers never meet at a merge and come back in issue
+order. ``up_err`` is set on a readback read with no READING half, and on a waveform read while
+the source plays; ``up_rdata`` is then 0, and the top stores or returns that 0. Reads of
+write-only registers return 0.
+
+Strobes: ``dn_stb`` bit 0 capture start, 1 capture stop, 2 source start, 3 source stop,
+4 trigger, each for the sites whose bit is set in ``dn_mask``. A strobe is one cycle. The top
+puts a strobe on both buses in the same cycle, and every site acts on it in the same cycle: an
+inner site delays its own use by one cycle, which matches the ``dnx_*`` register in front of
+the outer site.
+
+Site registers
+--------------
+
+Registers are 32 bits, at word index r of the site region. Unlisted indices read 0.
+
+===  ==============  ======  ==========  ======================================================
+r    Name            Access  Reset       Fields
+===  ==============  ======  ==========  ======================================================
+0    ``SITE_ID``     R       --          bits 1:0 ``site_id``; bit 2 ``site_outer``; bits 15:8 P; bits 31:16 0x5173
+1    ``CAP_CFG``     R/W     0x0001_0004 bits 10:0 N; bits 26:16 M
+2    ``SYNC_PAT``    R/W     0           sync pattern
+3    ``SYNC_MASK``   R/W     0xFFFF_FFFF compared bits
+4    ``LOCK_CFG``    R/W     0x0022_0010 bits 11:0 frame period F in words; bits 19:16 run count V; bits 23:20 miss count X
+5    ``HALF_CTRL``   W       --          bit 0 or 1: release half 0 or 1 (FULL or READING turns FREE)
+6    ``CAP_STATUS``  R       0           see below
+7    ``REFUSED``     R       0           bits 7:0 starts refused for want of a FREE half; bits 15:8 starts refused for N and M (both saturate at 255)
+8    ``SRC_CFG``     R/W     0x0000_0008 bits 4:0 W; bit 8 start on trigger
+9    ``SRC_START``   R/W     0           bits 11:0 first sample
+10   ``SRC_LEN``     R/W     1           bits 12:0 L, samples in the range (1 to 4096)
+11   ``SRC_REPEAT``  R/W     1           bits 15:0 passes of the range; 0 plays until a stop
+12   ``SRC_STATUS``  R       0           bit 0 playing; bit 1 armed, waiting for a trigger; bit 2 a start was refused; bit 3 a waveform write was ignored; bits 31:16 bubbles
+13   ``RB_OPEN``     W       --          the oldest FULL half turns READING (bus master only)
+14   ``RB_CLOSE``    W       --          the READING half turns FREE (bus master only)
+===  ==============  ======  ==========  ======================================================
+
+``CAP_STATUS``: bits 1:0 lock state (0 HUNT, 1 VERIFY, 2 LOCK); bits 8:2 locked offset;
+bits 11:10 state of half 0 and 13:12 of half 1 (0 FREE, 1 FILLING, 2 FULL, 3 READING);
+bit 14 a record is armed; bits 17:16 last ``rec_code``; bit 18 the last early end was a
+loss of lock (0: a stop).
+
+Capture
+-------
+
+Stream and window
+~~~~~~~~~~~~~~~~~
+
+Each cycle with ``cap_valid`` high adds the 128 bits of ``cap_data`` to the capture stream:
+word t holds stream bits 128t to 128t + 127. Cycles with ``cap_valid`` low add nothing and
+count for nothing below.
+
+Frame sync search and lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sync pattern is found at bit position p of the stream when stream bits p to p + 31, masked
+by ``SYNC_MASK``, equal ``SYNC_PAT`` masked alike. A position p is searched once, as offset
+o = p mod 128 within word floor(p / 128). The aligned word at offset o is stream bits
+128t + o to 128t + o + 127, lane i being its bits 32i to 32i + 31.
+
+The lock loop has three states.
+
+* HUNT: offsets are searched in blocks of P, the block base stepping by P each word. At each
+  frame boundary of the loop's own word count (every F words, counted from the release of
+  reset), the base is loaded with its value at the previous boundary plus P, modulo 128, so
+  every offset is searched within 128/P frames whatever F is. The lowest offset found in a word
+  wins. A find starts VERIFY at that offset and position, and the frame count restarts there.
+* VERIFY: the pattern must be found at the same offset exactly F words after the previous find.
+  After V finds in a row (the first included) the loop is in LOCK. A miss returns it to HUNT.
+  With V = 1 the first find locks.
+* LOCK: at every frame boundary the pattern is checked at the locked offset. X misses in a row
+  return the loop to HUNT; a find clears the miss count.
+
+F ranges from 2 to 4095; V and X from 1 to 15. Values outside take effect as written, and
+their behaviour is not specified. A write to ``LOCK_CFG``, ``SYNC_PAT`` or ``SYNC_MASK``
+returns the loop to HUNT.
+
+Records
+~~~~~~~
+
+A record is N consecutive samples: sample 4u + i is lane i of the u-th aligned word of the
+record. A capture start arms a record when all of these hold; otherwise it is refused:
+
+* a half is FREE (else ``rec_code`` 2, ``REFUSED[7:0]`` counts it);
+* N is a multiple of 4 from 4 to 1024, 1 <= M < N and gcd(M, N) = 1 (else ``rec_code`` 3,
+  ``REFUSED[15:8]`` counts it).
+
+A refused start ends at once with ``rec_done``. A start while a record is armed or filling is
+ignored. ``CAP_CFG`` is sampled at the start; a later write does not change a running record.
+The armed record takes the FREE half with the lower index, which turns FILLING, and begins at
+the first frame boundary in LOCK: its first aligned word is the one that holds the sync
+pattern in lane 0. It takes every aligned word from there, across frame boundaries, until N
+samples are written. Then the half turns FULL and ``rec_done`` is sent with ``rec_code`` 0.
+
+A loss of lock or a capture stop while a record is armed or filling ends it with ``rec_done``
+and ``rec_code`` 1. Its half turns FREE.
+
+Coherent-sampling reorder
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample k of a record is stored at position a = (k x M) mod N of its half. Position a is word
+a[9:2] of bank a[1:0], at macro address {half, a[9:2]}. Because N is a multiple of 4 and M is
+odd, the four samples of a word land in four different banks.
+
+Readback
+~~~~~~~~
+
+``RB_OPEN`` turns the oldest FULL half READING. A readback read of index a returns position a
+of the READING half; with no READING half it returns ``up_err``. ``RB_CLOSE`` turns the READING
+half FREE. A readout of count N from the top thus returns the record in position order.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+* Capture latency: the last word of a record enters at ``cap_data`` in cycle t; it is written
+  into its banks in cycle t + 5 at most; ``rec_done`` at the site pin is high in the cycle after
+  that write, and at the top's ``rec_done`` port in the same cycle as at the site pin. The
+  bench measures latency as the ``rec_done`` cycle at the top port minus t minus 1.
+* Throughput: with ``cap_valid`` high every cycle a record takes N/4 cycles, four samples a
+  cycle.
+* All four sites, given the same stream, the same configuration and one strobe, raise
+  ``rec_done`` in the same cycle.
+
+Source serializer
+-----------------
+
+The waveform memory holds a stream of W-bit samples, W from 8 to 24: sample s is memory bits
+sW to sW + W - 1, memory bit b being bit b mod 64 of word floor(b / 64). It holds
+floor(32768 / W) samples.
+
+A source start plays the range of L samples from sample S0, R times (``SRC_REPEAT``). The
+played stream is the range's bits, pass after pass with no gap, packed into 64-bit words:
+output word n carries played bits 64n to 64n + 63. After the last pass a partial last word is
+filled with zeros. A range that does not fit (S0 + L over the samples held, or W outside 8 to
+24) is refused and sets ``SRC_STATUS[2]``.
+
+``src_valid`` is high in each cycle that carries a new word. From the first word to the last:
+
+* when L x W is a multiple of 64, every cycle carries a word, at any S0 and W;
+* otherwise at most one cycle per pass boundary carries none. Each such cycle counts in
+  ``SRC_STATUS[31:16]`` (a bubble).
+
+``src_data`` holds its last value while ``src_valid`` is low. A source stop ends the playing at
+once; the source is then stopped. With ``SRC_CFG[8]`` set, a start arms the source and the next
+trigger strobe starts it. Waveform writes while the source is armed or playing are ignored and
+set ``SRC_STATUS[3]``. Given the same configuration and one strobe, every site raises
+``src_valid`` in the same cycle.
+
+Where requests meet
+-------------------
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+capture start and capture stop in one strobe        the stop wins: nothing is armed, a record in progress ends early
+source start and source stop in one strobe          the stop wins
+start strobe while a record is armed or filling     ignored
+``HALF_CTRL`` on a FILLING or FREE half             ignored
+``HALF_CTRL`` on the READING half                   it turns FREE; later readback reads return ``up_err``
+record ends (FULL) and ``RB_OPEN`` in one cycle      ``RB_OPEN`` sees the half as FULL
+two FULL halves at ``RB_OPEN``                      the one filled first is opened
+second ``RB_CTRL`` while a job runs                 refused, ``EVENTS[16]``; the running job goes on
+step write and swap request in the bridge           taken in bridge order; a write before the swap lands in the old shadow
+step table access while a swap waits                goes to the shadow as it is until the swap is taken
+``EVENTS`` set and cleared in one cycle             the set wins
+command read and readout read in one cycle          the command read goes first; the readout read waits a cycle
+``trig_in`` edge and a ``TRIG`` step in one cycle   one trigger strobe to the union of the masks
+``STROBE`` write and a step strobe in one cycle     the union of kinds goes to the union of masks
+``SEQ_CTRL`` run and swap in one write, idle        the swap is taken first, then the run
+``SEQ_CTRL`` run and halt in one write, idle        the run starts, the halt is ignored
+==================================================  ================================================================

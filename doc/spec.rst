@@ -1,0 +1,340 @@
+roscoelite-dss specification
+============================
+
+roscoelite-dss is the digital source and capture sequencer of a four-site tester channel chip.
+Each site takes 128-bit words from a deserializer, finds a 32-bit frame sync, aligns the stream
+to it and writes four 32-bit samples a cycle into capture banks in coherent-sampling order. The
+same site plays a stored waveform of 8- to 24-bit samples to a serializer, 64 bits a cycle. A
+shared top holds the AHB-Lite slave, a test-step sequencer that starts and stops the sites, and
+the bridges between the 50 MHz fabric clock and the 125 MHz core clock.
+
+This is the port of the sky130 part to IHP SG13G2 (kit ihp-sg13g2). Function, register map and
+cycle latencies are kept. The ports and registers are specified in "Interface of roscoelite-dss".
+This note gives the structure, the clocking, the floorplan and the plan for verification and
+sign-off.
+
+Levels
+------
+
+=============  ===========  ======  ==================================  ==========================
+Level          Module       Placed  Own cells (estimate)                SRAMs
+=============  ===========  ======  ==================================  ==========================
+site           ``dss_site`` 4       24,000 at P = 128, 16,000 at P = 16  4 capture banks, 1 waveform
+top            ``dss_top``  1       20,000                              2 step tables
+=============  ===========  ======  ==================================  ==========================
+
+The four sites are ``u_site0`` to ``u_site3``, west to east. ``dss_site`` is hardened once and
+placed four times. All levels together come to about 116,000 cells and 22 SRAMs.
+
+P, the number of sync offsets searched a cycle, is a default parameter of ``dss_site`` and is
+never overridden where the site is instantiated. Its range is 16 to 128, a divisor of 128. It is
+set once, from the first synthesis and placement of both levels, to bring the placed cells of all
+levels (no fill, tap or decap) nearest 116,000. The value and the count it rests on are in
+section "Sizing".
+
+Parameters
+----------
+
+=========  ==========================================  ==================  ==========================
+Name       Meaning                                     Range               Where set
+=========  ==========================================  ==================  ==========================
+P          sync offsets searched a cycle               16 to 128, divides  ``dss_site`` parameter
+                                                       128
+N          samples in a record                         4 to 1024, x4       ``CAP_CFG``
+M          coherent-sampling step                      1 to N - 1,         ``CAP_CFG``
+                                                       gcd(M, N) = 1
+F          frame period in capture words               2 to 4095           ``LOCK_CFG``
+V          finds in a row that declare lock            1 to 15             ``LOCK_CFG``
+X          misses in a row that lose lock              1 to 15             ``LOCK_CFG``
+W          source sample width in bits                 8 to 24             ``SRC_CFG``
+S0         first source sample                         0 to 32768/W - 1    ``SRC_START``
+L          source samples in a range                   1 to 4096           ``SRC_LEN``
+R          passes of the range (0: until stopped)      0 to 65535          ``SRC_REPEAT``
+=========  ==========================================  ==================  ==========================
+
+Site partition
+--------------
+
+The site runs on ``clk_core`` alone. Its units, in data-flow order:
+
+========  =====================================================================  ======  ============
+Prefix    Function                                                               Cycles  Cells (est.)
+========  =====================================================================  ======  ============
+``cfe_``  capture word registered at the pins; 256-bit window {current,          2       1,500
+          previous}, both advanced only on ``cap_valid`` behind a clock gate
+``fss_``  masked 32-bit compare at P offsets of the window (base to base +       2       12,000
+          P - 1); match vector registered; lowest offset encoded and registered
+``fll_``  HUNT, VERIFY, LOCK; frame counter; base rotation in HUNT; arms         1       1,000
+          records and starts them at a frame boundary; ends them on loss of lock
+``aln_``  128 bits of the window at the locked offset: four 32-bit lanes         1       2,000
+``reo_``  four lane address generators and the 4x4 crossbar of {data, word       1       1,500
+          address}; per-record set-up of a_i(0), S, N - S and gcd(M, N)
+``bnk_``  write register at the bank pins, half states, four                     1       800
+          ``mem_2p_512x32``
+``rdb_``  readback reads on port B, read data registered at the pins             5       700
+``ser_``  ``mem_1p_512x64`` waveform memory and the packer                       3       2,500
+``ctl_``  site registers, down-bus decode, ``dn``/``dnx``/``upx``/``up``         1       2,000
+          stages, strobe alignment, reset synchroniser
+========  =====================================================================  ======  ============
+
+Capture pipeline
+~~~~~~~~~~~~~~~~
+
+A word on ``cap_data`` in cycle t is in the pin register in t + 1, in the window in t + 2, in the
+aligner's output register in t + 3, in the crossbar's output register in t + 4 and in the bank
+write register in t + 5, which writes the banks at the end of that cycle. The architecture plans
+5 cycles against the requirement's 10. Spare stages may be added where the layout asks, never
+past 10.
+
+The search runs beside this pipeline. The match vector of the window of cycle t + 2 is registered
+in t + 3 and the encoded offset in t + 4, where the lock loop reads it. The aligner uses the
+locked offset, which is constant while a record runs, so the search adds no delay to the data.
+Because the find is known only two cycles after its window, a record never starts on the word
+that was just found. It starts at the next frame boundary, which the frame counter predicts, so
+no data delay line is needed.
+
+The reorder recurrence a_i(j + 1) = a_i(j) + S, less N when a_i(j) >= N - S, is one cycle from
+registers. Addresses, N and S are 11 bits: a + S reaches 2N - 5 = 2,043, and N = 1,024 needs 11
+bits. N - S is computed once a record is armed. The lane starts a_i(0) = iM mod N, S = 4M mod N
+and gcd(M, N) come from a small sequential unit after each ``CAP_CFG`` write (compare and
+subtract, and a binary GCD of at most 22 steps). A start waits until that unit is done.
+
+HUNT search order
+~~~~~~~~~~~~~~~~~
+
+Below P = 128 the search covers one block of P offsets a word. In HUNT the block base steps by P
+each word, and at each frame boundary of the loop's own count it is loaded with its value at the
+previous boundary plus P, modulo 128. With base b_f at the start of frame f, the block searched at
+word j of frame f is b_0 + (f + j) P mod 128, so a sync at word j with its offset in block B is
+met in the one frame of every 128/P in which f = B/P - b_0/P - j mod 128/P. This holds for every
+frame period F. The first plan added one extra step at each boundary instead. The block at word j of frame f
+was then b_0 + (f(F + 1) + j) P, which meets only some blocks whenever F is odd, since F + 1 then
+shares the factor 2 with 128/P (P = 64 with F = 5 never meets half the offsets). VERIFY and LOCK hold the base
+on the found block.
+
+Records and halves
+~~~~~~~~~~~~~~~~~~
+
+Each bank is split into two halves of 256 words. A half is FREE, FILLING, FULL or READING. A
+start takes a FREE half or is refused. A half turns FREE only when its readout is closed or the
+host releases it, so unread data is never overwritten. Port A of a bank writes only the FILLING
+half and port B reads only the READING half. The two are never the same half, so the same address
+is never written on A while it is read on B.
+
+Every end of a record is reported with ``rec_done`` and ``rec_code``: complete (0), ended early by
+loss of lock or a stop (1), refused for want of a FREE half (2), refused for N and M (3). The
+sequencer ends a ``WAIT_DONE`` on any of them, so a refused start never leaves it waiting.
+
+Readback and the up bus
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read on the down bus is answered 8 cycles after issue, whatever site it names. The outer site
+answers 5 cycles after the command reaches its ``dn_*`` (its pin register, decode, the read
+address register, the SRAM and the read-data register at its pins, the ``up`` register). Its
+answer passes the inner site's ``upx`` and ``up`` registers. The inner site answers its own reads
+after 8 cycles, which matches the 1 cycle of ``dnx`` and the 2 of ``upx`` and ``up``. With one
+read a cycle over both buses, two answers can never reach a merge in the same cycle.
+
+Source serializer
+~~~~~~~~~~~~~~~~~
+
+The waveform memory holds the samples as one bit stream, so a 64-bit read always gives 64 new
+bits at any W. A pass of a range with L x W = 64k bits that starts at bit offset o of a word
+spans k + 1 words when o is not 0. The serializer keeps the range's first word in a register and
+merges it with the last partial word of each pass, so each pass after the first needs k reads
+for k output words and no bubble appears. Any other range adds at most one bubble a pass, which is
+counted. Read data is registered at once at the macro pins. The packer keeps a bit accumulator of
+at most 127 bits and sends a word whenever 64 bits are held.
+
+Top
+---
+
+==========  ========  =========================================================================  ============
+Prefix      Clock     Function                                                                   Cells (est.)
+==========  ========  =========================================================================  ============
+``ahb_``    hclk      AHB-Lite slave, address decode, hclk-side registers, low-half holding      2,500
+``cmd_``    both      asynchronous FIFO of {address, 64-bit data, read or write}, Gray pointers  2,500
+``rbf_``    both      asynchronous FIFO of 16 readback words, Gray pointers; one-entry response  1,500
+                      path for register reads (held register and toggle handshake)
+``bus_``    clk_core  commands onto the west and east down buses; one read a cycle; answer       3,000
+                      routing by an 8-stage record of what was issued; readout job with credits
+``seq_``    clk_core  step tables in two ``mem_1p_512x64``, step execution, swap, loop, waits    7,000
+``stb_``    clk_core  ``trig_in`` register, strobes onto both down buses in one cycle             1,000
+``top_``    both      reset synchronisers, ``EVENTS``, ``TOP_CTRL``                              1,500
+==========  ========  =========================================================================  ============
+
+Within one clock a FIFO's flags come from an occupancy counter. Across clocks they come from
+Gray-coded pointers through two-stage synchronisers. The readout credit is the FIFO depth less the
+words issued and not yet taken by the host, computed on the core side from the synchronised Gray
+read pointer. Register-read answers never use the FIFO or its credits. A readout runs as a
+background job in ``bus_``, so the command FIFO keeps draining while the job waits for room, and
+a second readout command is refused.
+
+Clocks, resets and modes
+------------------------
+
+=============  ====================  ===================  ========================
+Clock          func                  shift                Uncertainty setup / hold
+=============  ====================  ===================  ========================
+``clk_core``   8.0 ns (125 MHz)      40.0 ns (25 MHz)     0.24 / 0.05 ns func, 1.20 / 0.05 ns shift
+``hclk``       20.0 ns (50 MHz)      40.0 ns (25 MHz)     0.60 / 0.05 ns func, 1.20 / 0.05 ns shift
+=============  ====================  ===================  ========================
+
+The two clocks are asynchronous in both modes. Each crossing has ``set_max_delay 8.0
+-ignore_clock_latency`` and ``set_false_path -hold``, one core period, so a Gray pointer settles
+within one destination cycle. The crossings are the command FIFO's data and pointers, the
+readback FIFO's data and pointers, the response toggle and its held register, and the core-reset
+release flag seen by the slave. ``rst_n`` is bounded the same way. No clock groups, no full false
+path, no multicycle or half-cycle path.
+
+Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1). Each clock domain
+of each level has its own reset synchroniser, bypassed by ``test_mode``. The reset rules are in
+"Interface of roscoelite-dss", section Reset.
+
+Derates are 5% early and late on cells and nets. Corners: slow_1p08V_125C for setup and hold,
+typ_1p20V_25C, fast_1p32V_m40C for hold; the SRAMs' fast view is fast_1p32V_m55C.
+
+Memories
+--------
+
+===================  ===================================  ====================  =======================  =====
+Wrapper              IHP macro                            Size (um)             Use                      Count
+===================  ===================================  ====================  =======================  =====
+``mem_2p_512x32``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``  685.49 x 219.77       capture banks            16
+``mem_1p_512x64``    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34       waveform (4), steps (2)  6
+===================  ===================================  ====================  =======================  =====
+
+The 22 macros take 3.31 mm2. The requirements estimate a capture bank at 0.10 mm2; the kit's
+macro is 0.151 mm2. The wrappers tie the delay inputs to 1, the BIST inputs to 0 and the bit masks
+to all ones. Read data is registered by the consuming unit at once, with no logic between the
+DOUT pins and the register.
+
+At the slow corner the macros' clock to DOUT is 6.56 ns (two-port) and 6.42 ns (single-port),
+6.89 ns with 5% derate, against 7.76 ns of period after uncertainty. The SRAM read is the binding
+path of both levels. Macro clock pins are balanced with their registers (no useful skew), and hold
+into the macros (about 1 ns at slow) is repaired with delay cells.
+
+Clock-gate wrapper ``dss_cg`` maps to ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The die is a strip between the pin-electronics row (north) and the fabric row (south), about
+6.58 x 1.06 mm (6.97 mm2, 6.2:1). West to east: ``u_site0``, a channel, ``u_site1``, the top's
+centre, ``u_site2``, a channel, ``u_site3``. ``u_site2`` and ``u_site3`` are mirrored (MY), so
+every site's inner edge faces the centre. Plain channels are at most 30 um. A 12 um row along the
+north edge holds the capture and source port buffers. A 15 um row along the south edge holds the
+south port buffers, the clock trunk on Metal5 with large buffers about every 500 um, and the
+``rst_n``, ``scan_en`` and ``test_mode`` trees to the sites' south pins.
+
+Site, about 1.43 x 1.03 mm:
+
+* South part, the bank block (1.43 x 0.50 mm). Banks 0 and 1 in a row, orientation FS (pins up),
+  facing the logic; their write, readback and read-data registers lie along the logic's south
+  edge. A 60 um band below them. Banks 2 and 3 below the band, also FS, facing the band, which
+  holds their registers. A 60 um gap between banks 0 and 1 carries the lanes and readback of banks
+  2 and 3 (about 150 nets, about 60% of the Metal2 and Metal4 tracks) and the south pins. The same
+  gap between banks 2 and 3 brings the south pins in. No bank's Metal4 is crossed.
+* North part, the logic (1.43 x 0.53 mm, 0.59 mm2 free of macros). The waveform SRAM sits against
+  the north edge on the outer side (orientation N, pins down), the serializer below it, the
+  ``src_*`` pins beside it. Capture front end, search and aligner lie under the ``cap_*`` pins on
+  the inner side. Lock loop and reorder lie above the gap.
+
+Top centre, about 0.80 x 1.03 mm: the two step tables as a facing pair in the north part, the
+sequencer in and below their band, the AHB slave and bridges next to the south-centre ports, and
+the bus masters at the west and east sides, next to ``u_site1`` and ``u_site2``.
+
+The top has no east-west track over a site: sites route Metal1 to Metal5, TopMetal1 runs
+north-south and TopMetal2 is the chip's. The centre therefore reaches ``u_site0`` and ``u_site3``
+only through ``u_site1`` and ``u_site2``, whose ``dnx``/``upx`` stages carry the buses on. The
+south row carries only the clock, reset, test and ``rec_done`` nets.
+
+Area budget. Macros 3.31 mm2. Cells at the 62% starting utilization: 116,000 cells at 15 um2
+take 2.81 mm2. Halos, channels and edge rows 0.6 to 0.85 mm2. In all 6.7 to 7.0 mm2. An average
+placed cell over 16 um2 breaks 7 mm2 at 62%. The first placement measures it. The floorplan is
+then tightened, the utilization rises above 62% up to what routes, and P follows only the cell
+count.
+
+Layers and power
+----------------
+
+A site routes signals on Metal1 to Metal5. Its grid has Metal1 rails, Metal5 straps (east-west)
+and TopMetal1 straps (north-south), and Metal5 stripes across each SRAM's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). Its supply pins are on TopMetal1.
+
+The top routes signals up to TopMetal1. Its TopMetal1 straps continue those of the sites on the
+same pitch and offset, joined by Metal5 in the edge rows and the centre, so each supply is one
+grid with TopMetal1 pins. TopMetal2 belongs to the chip grid and is not drawn here.
+
+Static IR drop is at most 3% of the supply per rail from the chip grid to any cell. A site cell
+sees the top's drop to the site's pins plus the site's own, so the budget is split: 2% in
+``dss_site`` and 1% in ``dss_top``.
+
+Chip-grid landing assumption. The chip's TopMetal2 straps are taken to run east-west, VDD and VSS
+alternating, 100 um apart, so each net has a strap every 200 um. Power is fed to each level only
+where a strap of its net crosses a TopMetal1 strap of that net. Sign-off's IR check is fed at
+those points, not over every strap.
+
+Scan
+----
+
+Full scan at both levels. Flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location after the first global placement. A chain holds registers of one clock
+domain, so no lockup latch is needed, and no chain ends on a synchroniser's first stage.
+``scan_en`` is also every clock gate's test enable and gets a buffer tree.
+
+=========  ======  ============================================  ====================
+Level      Chains  Domain                                        Ports
+=========  ======  ============================================  ====================
+site       4       ``clk_core``                                  ``scan_in[3:0]``
+top        4       2 ``clk_core``, 2 ``hclk``                    ``scan_in[19:16]``
+=========  ======  ============================================  ====================
+
+The sites' chains reach the top's ``scan_in[15:0]`` and ``scan_out[15:0]`` directly.
+
+Timing intent
+-------------
+
+Port budgets are those of "Interface of roscoelite-dss". A site's own budgets follow from the
+top's. Clock tree targets: core skew at most 0.7 ns across all four sites, registers and macro
+clock pins together; insertion delay at most 5.1 ns. The path from the clock port to the far
+corner of ``u_site0`` is about 4.3 mm. At 0.93 ns/mm with buffers every 200 um it would take 5.1
+to 5.4 ns, so the top's trunk uses large buffers about every 500 um (about 0.45 ns/mm) and the
+inner sites' branches are delayed to match.
+
+Scan flops, clock gates, 5% derates and uncertainty are in every timing run from the first
+placement on.
+
+Sizing
+------
+
+P is set from the first synthesis and placement of both levels. Until that run lands, the RTL
+stands at the default P = 128. The count, the run that made it and the chosen P are recorded in
+the runs table and here.
+
+Verification
+------------
+
+The reference model (SystemVerilog classes in the testbench) and the self-checking top-level
+testbench are written from this specification and "Interface of roscoelite-dss". All four site
+copies are exercised where they stand. A small site testbench builds the site at P = 16 for the
+search order below 128.
+
+The testbench prints three figures, bounded in the top's limits:
+
+* ``site_samples_per_cycle``: the least, over sites and records captured while a half was free, of
+  samples written per cycle (at least 4.0).
+* ``capture_latency_cycles``: the most, over records, from the capture port to the bank write-in
+  (at most 10).
+* ``start_skew_cycles``: the most, over starts, of the spread between sites (0).
+
+The sky130 reference port uses the same RTL with the wrappers of ``rtl/sky130``: each
+``mem_2p_512x32`` on a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (its rw port writes, its r port
+reads), each ``mem_1p_512x64`` on two of them side by side, and ``dss_cg`` on
+``sky130_fd_sc_hd__sdlclkp_1``. It is synthesized on sky130hd at 10.0 ns.
+
+Design review
+-------------
+
+.. include:: design_review.rst
+   :start-after: .. review-table
