@@ -1,0 +1,17 @@
+// Clock gate, enable latched while the clock is low.
+// Any clock; no latency; roscoelite-dss architecture and first floorplan, section Memories.
+module dss_cg (
+  input  wire clk,
+  input  wire en,
+  input  wire test_en,
+  output wire gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,247 @@
+// Down and up buses: pin registers, feed-through, command decode, strobe alignment and read answers.
+// clk_core; answers on up 5 cycles after dn (outer site) or 8 (inner site); Interface of roscoelite-dss, section Down and up buses.
+module ctl_bus (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [1:0]  site_id,
+  input  wire        site_outer,
+  // DOWN BUS
+  input  wire        dn_valid,
+  input  wire        dn_write,
+  input  wire        dn_bcast,
+  input  wire [1:0]  dn_site,
+  input  wire [1:0]  dn_space,
+  input  wire [9:0]  dn_addr,
+  input  wire [63:0] dn_wdata,
+  input  wire [4:0]  dn_stb,
+  input  wire [3:0]  dn_mask,
+  output wire        dnx_valid,
+  output wire        dnx_write,
+  output wire        dnx_bcast,
+  output wire [1:0]  dnx_site,
+  output wire [1:0]  dnx_space,
+  output wire [9:0]  dnx_addr,
+  output wire [63:0] dnx_wdata,
+  output wire [4:0]  dnx_stb,
+  output wire [3:0]  dnx_mask,
+  // UP BUS
+  input  wire        upx_valid,
+  input  wire [1:0]  upx_site,
+  input  wire        upx_err,
+  input  wire [31:0] upx_rdata,
+  output wire        up_valid,
+  output wire [1:0]  up_site,
+  output wire        up_err,
+  output wire [31:0] up_rdata,
+  // COMMANDS
+  output wire        register_write,
+  output wire [5:0]  register_index,
+  output wire [31:0] register_wdata,
+  input  wire [31:0] register_rdata,
+  input  wire        reading,         // a half is READING
+  input  wire        source_stopped,
+  input  wire        source_playing,
+  output wire        wave_write,
+  output wire        wave_read,
+  output wire        wave_ignored,
+  output wire [8:0]  wave_address,
+  output wire [63:0] wave_wdata,
+  input  wire [63:0] wave_rdata,      // 3 cycles after wave_read
+  output wire        readback_read,
+  output wire [9:0]  readback_position,
+  input  wire [31:0] readback_rdata,  // 3 cycles after readback_read
+  output wire [4:0]  strobe           // capture start, stop, source start, stop, trigger
+);
+
+  localparam [1:0] REGISTERS = 2'd0;
+  localparam [1:0] WAVEFORM = 2'd1;
+  localparam [1:0] READBACK = 2'd2;
+
+  // DOWN-BUS REGISTER
+  reg        dn_valid_q;
+  reg        dn_write_q;
+  reg        dn_bcast_q;
+  reg [1:0]  dn_site_q;
+  reg [1:0]  dn_space_q;
+  reg [9:0]  dn_addr_q;
+  reg [63:0] dn_wdata_q;
+  reg [4:0]  dn_stb_q;
+  reg [3:0]  dn_mask_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dn_valid_q <= 1'b0;
+      dn_write_q <= 1'b0;
+      dn_bcast_q <= 1'b0;
+      dn_site_q <= 2'd0;
+      dn_space_q <= 2'd0;
+      dn_stb_q <= 5'd0;
+      dn_mask_q <= 4'd0;
+    end else begin
+      dn_valid_q <= dn_valid;
+      dn_write_q <= dn_write;
+      dn_bcast_q <= dn_bcast;
+      dn_site_q <= dn_site;
+      dn_space_q <= dn_space;
+      dn_stb_q <= dn_stb;
+      dn_mask_q <= dn_mask;
+    end
+  end
+
+  always @(posedge clk) begin
+    dn_addr_q <= dn_addr;
+    dn_wdata_q <= dn_wdata;
+  end
+
+  assign dnx_valid = dn_valid_q;
+  assign dnx_write = dn_write_q;
+  assign dnx_bcast = dn_bcast_q;
+  assign dnx_site = dn_site_q;
+  assign dnx_space = dn_space_q;
+  assign dnx_addr = dn_addr_q;
+  assign dnx_wdata = dn_wdata_q;
+  assign dnx_stb = dn_stb_q;
+  assign dnx_mask = dn_mask_q;
+
+  // DECODE
+  wire mine = dn_valid_q & (dn_bcast_q | (dn_site_q == site_id));
+  wire write_here = mine & dn_write_q;
+  wire read_here = mine & ~dn_write_q & ~dn_bcast_q;
+  wire wave_write_here = write_here & (dn_space_q == WAVEFORM);
+  wire read_error = ((dn_space_q == WAVEFORM) & source_playing) | ((dn_space_q == READBACK) & ~reading);
+
+  assign register_write = write_here & (dn_space_q == REGISTERS);
+  assign register_index = dn_addr_q[5:0];
+  assign register_wdata = dn_wdata_q[31:0];
+  assign wave_write = wave_write_here & source_stopped;
+  assign wave_ignored = wave_write_here & ~source_stopped;
+  assign wave_read = read_here & (dn_space_q == WAVEFORM) & ~source_playing;
+  assign wave_address = dn_addr_q[9:1];
+  assign wave_wdata = dn_wdata_q;
+  assign readback_read = read_here & (dn_space_q == READBACK) & reading;
+  assign readback_position = dn_addr_q;
+
+  // STROBES
+  // An inner site acts one cycle late, level with the outer site behind
+  // the feed-through register.
+  wire [4:0] strobe_here = dn_stb_q & {5{dn_mask_q[site_id]}};
+  reg  [4:0] strobe_late_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_late_q <= 5'd0;
+    end else begin
+      strobe_late_q <= strobe_here;
+    end
+  end
+
+  assign strobe = site_outer ? strobe_here : strobe_late_q;
+
+  // ANSWER PIPELINE
+  // Register reads are taken at the decode and carried along, so a write
+  // behind a read does not change its answer.
+  reg [2:0]  answer_valid_q;
+  reg [2:0]  answer_error_q;
+  reg [1:0]  answer_space_q [0:2];
+  reg [2:0]  answer_high_q;
+  reg [31:0] answer_data_q [0:2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid_q <= 3'd0;
+    end else begin
+      answer_valid_q <= {answer_valid_q[1:0], read_here};
+    end
+  end
+
+  always @(posedge clk) begin
+    answer_error_q <= {answer_error_q[1:0], read_error};
+    answer_high_q <= {answer_high_q[1:0], dn_addr_q[0]};
+    answer_space_q[0] <= dn_space_q;
+    answer_space_q[1] <= answer_space_q[0];
+    answer_space_q[2] <= answer_space_q[1];
+    answer_data_q[0] <= register_rdata;
+    answer_data_q[1] <= answer_data_q[0];
+    answer_data_q[2] <= answer_data_q[1];
+  end
+
+  reg [31:0] own_data;
+
+  always @(*) begin
+    if (answer_error_q[2]) begin
+      own_data = 32'd0;
+    end else begin
+      case (answer_space_q[2])
+        REGISTERS: own_data = answer_data_q[2];
+        WAVEFORM: own_data = answer_high_q[2] ? wave_rdata[63:32] : wave_rdata[31:0];
+        READBACK: own_data = readback_rdata;
+        default: own_data = 32'd0;
+      endcase
+    end
+  end
+
+  // INNER SITE DELAY
+  // Three stages match the outer site's answer: dnx, upx and its own merge.
+  reg [2:0]  late_valid_q;
+  reg [2:0]  late_error_q;
+  reg [31:0] late_data_q [0:2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid_q <= 3'd0;
+    end else begin
+      late_valid_q <= {late_valid_q[1:0], answer_valid_q[2] & ~site_outer};
+    end
+  end
+
+  always @(posedge clk) begin
+    late_error_q <= {late_error_q[1:0], answer_error_q[2]};
+    late_data_q[0] <= own_data;
+    late_data_q[1] <= late_data_q[0];
+    late_data_q[2] <= late_data_q[1];
+  end
+
+  wire        answer_valid = site_outer ? answer_valid_q[2] : late_valid_q[2];
+  wire        answer_error = site_outer ? answer_error_q[2] : late_error_q[2];
+  wire [31:0] answer_data = site_outer ? own_data : late_data_q[2];
+
+  // UP-BUS MERGE
+  // The bus master keeps answers apart, so the merge is an OR of the two
+  // answers, each gated by its valid.
+  reg        upx_valid_q;
+  reg [1:0]  upx_site_q;
+  reg        upx_err_q;
+  reg [31:0] upx_rdata_q;
+  reg        up_valid_q;
+  reg [1:0]  up_site_q;
+  reg        up_err_q;
+  reg [31:0] up_rdata_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upx_valid_q <= 1'b0;
+      up_valid_q <= 1'b0;
+      up_site_q <= 2'd0;
+      up_err_q <= 1'b0;
+      up_rdata_q <= 32'd0;
+    end else begin
+      upx_valid_q <= upx_valid;
+      up_valid_q <= upx_valid_q | answer_valid;
+      up_site_q <= ({2{upx_valid_q}} & upx_site_q) | ({2{answer_valid}} & site_id);
+      up_err_q <= (upx_valid_q & upx_err_q) | (answer_valid & answer_error);
+      up_rdata_q <= ({32{upx_valid_q}} & upx_rdata_q) | ({32{answer_valid}} & answer_data);
+    end
+  end
+
+  always @(posedge clk) begin
+    upx_site_q <= upx_site;
+    upx_err_q <= upx_err;
+    upx_rdata_q <= upx_rdata;
+  end
+
+  assign up_valid = up_valid_q;
+  assign up_site = up_site_q;
+  assign up_err = up_err_q;
+  assign up_rdata = up_rdata_q;
+
+endmodule

@@ -1,0 +1,77 @@
+// Readback: reads one position of the READING half and registers the data at the macro pins.
+// clk_core; 3 cycles from request to data; Interface of roscoelite-dss, section Readback.
+module rdb_read (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         request,        // readback read of this site, with a READING half
+  input  wire [9:0]   position,
+  input  wire         reading_half,
+  output wire [3:0]   read_enable,
+  output wire [35:0]  read_address,   // bank b in bits 9b+8..9b
+  input  wire [127:0] read_data,
+  output wire [31:0]  data            // the position's word, 3 cycles after the request
+);
+
+  // ADDRESS REGISTERS
+  // One register a bank, placed at its pins.
+  reg [3:0]  read_enable_q;
+  reg [35:0] read_address_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable_q <= 4'd0;
+    end else begin
+      read_enable_q[0] <= request & (position[1:0] == 2'd0);
+      read_enable_q[1] <= request & (position[1:0] == 2'd1);
+      read_enable_q[2] <= request & (position[1:0] == 2'd2);
+      read_enable_q[3] <= request & (position[1:0] == 2'd3);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request) begin
+      read_address_q <= {4{reading_half, position[9:2]}};
+    end
+  end
+
+  // DATA REGISTERS
+  // The macro's clock-to-output takes most of the period, so its data goes
+  // straight into a register with no logic in front.
+  reg [3:0]   returned_q;
+  reg [127:0] data_q;
+  reg [1:0]   bank_q;
+  reg [1:0]   bank_read_q;
+  reg [1:0]   bank_returned_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_q <= 4'd0;
+    end else begin
+      returned_q <= read_enable_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request) begin
+      bank_q <= position[1:0];
+    end
+    if (|read_enable_q) begin
+      bank_read_q <= bank_q;
+    end
+    if (|returned_q) begin
+      bank_returned_q <= bank_read_q;
+    end
+  end
+
+  // Taken every cycle: an enable would put a mux between DOUT and the register,
+  // and DOUT holds its last read, so the word is still there when it is used
+  always @(posedge clk) begin
+    data_q <= read_data;
+  end
+
+  // BANK SELECT
+  assign data = data_q[32*bank_returned_q +: 32];
+  assign read_enable = read_enable_q;
+  assign read_address = read_address_q;
+
+endmodule

@@ -1,0 +1,116 @@
+// Readback bridge: asynchronous FIFO of readback words from clk_core to hclk.
+// clk_core to hclk; word visible 2 hclk cycles after the push; Interface of roscoelite-dss, section Top registers.
+module rbf_fifo #(
+  parameter WIDTH = 32,
+  parameter DEPTH_BITS = 4
+) (
+  // WRITE SIDE (clk_core)
+  input  wire                  write_clk,
+  input  wire                  write_rst_n,
+  input  wire                  push,
+  input  wire [WIDTH-1:0]      push_data,
+  output wire [DEPTH_BITS:0]   read_count,   // words taken by the host, for the credits
+
+  // READ SIDE (hclk)
+  input  wire                  read_clk,
+  input  wire                  read_rst_n,
+  input  wire                  pop,
+  output wire [WIDTH-1:0]      head_data,
+  output wire                  empty,
+  output wire [DEPTH_BITS:0]   level
+);
+
+  localparam DEPTH = 1 << DEPTH_BITS;
+  localparam PTR = DEPTH_BITS + 1;
+
+  integer i;
+
+  // WRITE SIDE
+
+  reg  [WIDTH-1:0] entry_q [0:DEPTH-1];
+  reg  [PTR-1:0]   write_bin_q;
+  reg  [PTR-1:0]   write_gray_q;
+  wire [PTR-1:0]   write_bin_d;
+  wire [PTR-1:0]   write_gray_d;
+  wire [PTR-1:0]   read_gray_sync;
+  reg  [PTR-1:0]   read_gray_q;
+  reg  [PTR-1:0]   read_sync_bin;
+
+  assign write_bin_d = write_bin_q + {{(PTR-1){1'b0}}, push};
+  assign write_gray_d = (write_bin_d >> 1) ^ write_bin_d;
+
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_bin_q <= {PTR{1'b0}};
+      write_gray_q <= {PTR{1'b0}};
+    end else begin
+      write_bin_q <= write_bin_d;
+      write_gray_q <= write_gray_d;
+    end
+  end
+
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      for (i = 0; i < DEPTH; i = i + 1)
+        entry_q[i] <= {WIDTH{1'b0}};
+    end else if (push) begin
+      entry_q[write_bin_q[DEPTH_BITS-1:0]] <= push_data;
+    end
+  end
+
+  dss_sync #(.WIDTH(PTR)) u_read_ptr_sync (
+    .clk   (write_clk),
+    .rst_n (write_rst_n),
+    .d     (read_gray_q),
+    .q     (read_gray_sync)
+  );
+
+  // Gray to binary
+  always @* begin
+    for (i = 0; i < PTR; i = i + 1)
+      read_sync_bin[i] = ^(read_gray_sync >> i);
+  end
+
+  assign read_count = read_sync_bin;
+
+  // READ SIDE
+
+  reg  [PTR-1:0] read_bin_q;
+  wire [PTR-1:0] read_bin_d;
+  wire [PTR-1:0] read_gray_d;
+  wire [PTR-1:0] write_gray_sync;
+  reg  [PTR-1:0] write_sync_bin;
+
+  assign read_bin_d = read_bin_q + {{(PTR-1){1'b0}}, pop};
+  assign read_gray_d = (read_bin_d >> 1) ^ read_bin_d;
+
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_bin_q <= {PTR{1'b0}};
+      read_gray_q <= {PTR{1'b0}};
+    end else begin
+      read_bin_q <= read_bin_d;
+      read_gray_q <= read_gray_d;
+    end
+  end
+
+  dss_sync #(.WIDTH(PTR)) u_write_ptr_sync (
+    .clk   (read_clk),
+    .rst_n (read_rst_n),
+    .d     (write_gray_q),
+    .q     (write_gray_sync)
+  );
+
+  // Gray to binary
+  always @* begin
+    for (i = 0; i < PTR; i = i + 1)
+      write_sync_bin[i] = ^(write_gray_sync >> i);
+  end
+
+  assign empty = (read_gray_q == write_gray_sync);
+  assign level = write_sync_bin - read_bin_q;
+
+  // The entry is stable here: its pointer was synchronised after it was written
+  assign head_data = entry_q[read_bin_q[DEPTH_BITS-1:0]];
+
+endmodule
