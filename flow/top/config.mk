@@ -1,0 +1,67 @@
+ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(ROOT_DIR)/flow/top
+
+include $(ROOT_DIR)/tools/tools.mk
+
+# DESIGN
+export DESIGN_NAME = dss_top
+export DESIGN_NICKNAME = dss_top
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+export VERILOG_FILES ?= $(sort $(wildcard $(ROOT_DIR)/rtl/top/*.v)) \
+                        $(sort $(wildcard $(ROOT_DIR)/rtl/common/*.v)) \
+                        $(sort $(wildcard $(ROOT_DIR)/rtl/ihp/*.v))
+export SDC_FILE = $(ROOT_DIR)/sdc/dss_top.sdc
+# The SDC is read again after the tree, when SDC_FILE is no longer set
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# HARDENED SITE AND STEP TABLES
+# The four sites are one hardened partition, read from its abstract.
+SITE_ABSTRACT_DIR ?= $(ROOT_DIR)/build/site/abstract
+SITE_LEF ?= $(SITE_ABSTRACT_DIR)/dss_site.lef
+SITE_LIB_SLOW ?= $(SITE_ABSTRACT_DIR)/dss_site_slow.lib
+SITE_LIB_FAST ?= $(SITE_ABSTRACT_DIR)/dss_site_fast.lib
+export SYNTH_BLACKBOXES = dss_site
+
+TABLE_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+TABLE_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The kit's pad views are not read: the top has no pad ring
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(SITE_LEF) $(TABLE_DIR)/lef/$(TABLE_MACRO).lef
+export ADDITIONAL_GDS = $(TABLE_DIR)/gds/$(TABLE_MACRO).gds
+export ADDITIONAL_SLOW_LIBS = $(SITE_LIB_SLOW) $(TABLE_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SITE_LIB_FAST) $(TABLE_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib
+# The site has no typical view; the flow times the slow and fast corners only
+export ADDITIONAL_TYP_LIBS = $(TABLE_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Outline, partitions, step tables and ports come from the project's scripts.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_join.tcl
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+
+# PLACEMENT
+# The requirements' starting utilization
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# ROUTING
+# The top routes signals up to TopMetal1; TopMetal2 belongs to the chip grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0.0
+# Hold into the kit's SRAMs needed this margin
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,83 @@
+# JOIN THE SITES' STRAPS
+# Each TopMetal1 strap of a site is continued through the empty row beside the site's
+# north and south edges, over the Metal5 pair of that edge row, and joined to the strap
+# of its own net by the via that the grid uses where its centre straps cross the pair.
+source [file join [file dirname [info script]] lattice.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { round([micron [[find_core_site $::env(PLACE_SITE)] getHeight]] * $dbu) }]
+set top_metal [[$block getTech] findLayer TopMetal1]
+set site_box [[$block findInst u_site1] getBBox]
+set bands [list [expr { [$site_box yMin] - $reach }] [$site_box yMin] [$site_box yMax] [expr { [$site_box yMax] + $reach }]]
+
+# One grid via on each edge pair strap, for each net
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] || [$box getBlockVia] eq "NULL" } {
+        continue
+      }
+      set via [$box getBlockVia]
+      if { [$via getTopLayer] ne $top_metal } {
+        continue
+      }
+      foreach {low high} $bands {
+        set y [$box yCenter]
+        if { $y > $low && $y < $high } {
+          set edge_via($net_name,$low) [list $via $y $swire]
+        }
+      }
+    }
+  }
+}
+
+set joined 0
+foreach inst [$block getInsts] {
+  if { ![string match u_site* [$inst getName]] } {
+    continue
+  }
+  set transform [$inst getTransform]
+  set box_of_site [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$net isSpecial] } {
+      continue
+    }
+    set net_name [$net getName]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] ne $top_metal } {
+          continue
+        }
+        set rect [$box getBox]
+        $transform apply $rect
+        # Only the short pin pieces at the site's edges are joined; the piece
+        # overlaps the pin, never the site's obstruction beyond it
+        if { [$rect dy] >= [$box_of_site dy] } {
+          continue
+        }
+        if { [$rect yMin] == [$box_of_site yMin] } {
+          lassign [lrange $bands 0 1] low high
+          set bottom $low
+          set top [$rect yMax]
+        } elseif { [$rect yMax] == [$box_of_site yMax] } {
+          lassign [lrange $bands 2 3] low high
+          set bottom [$rect yMin]
+          set top $high
+        } else {
+          continue
+        }
+        if { ![info exists edge_via($net_name,$low)] } {
+          utl::error FLW 30 "no grid via of $net_name on the edge row Metal5 at [micron $low] um"
+        }
+        lassign $edge_via($net_name,$low) via y swire
+        odb::dbSBox_create $swire $top_metal [$rect xMin] $bottom [$rect xMax] $top STRIPE
+        odb::dbSBox_create $swire $via [expr { ([$rect xMin] + [$rect xMax]) / 2 }] $y STRIPE
+        incr joined
+      }
+    }
+  }
+}
+puts "Site straps joined to the edge rows: $joined"

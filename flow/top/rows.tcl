@@ -1,0 +1,34 @@
+# PLACEMENT ROWS
+# Rows stop one row height short of every macro's side edges. Above and below a macro,
+# the one row piece that touches it is removed: its rail would overlap the macro, and
+# the gap keeps cells off the step tables' pin edges. The sites' empty rows take the
+# edge rows' Metal5 straps (pdn.tcl).
+source [file join [file dirname [info script]] lattice.tcl]
+
+set block [ord::get_db_block]
+set site [find_core_site $::env(PLACE_SITE)]
+set row_height [micron [$site getHeight]]
+cut_rows -halo_width_x $row_height -halo_width_y 0
+
+# A row piece narrower than the pitch of the Metal4 straps (pdn.tcl) can miss the strap
+# of one supply, so it is dropped
+set least [expr { 40 * [$site getWidth] }]
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? [$inst getBBox] : [continue] } }]
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set touching 0
+  foreach macro $macros {
+    if { ([$box yMin] == [$macro yMax] || [$box yMax] == [$macro yMin])
+         && [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] } {
+      set touching 1
+    }
+  }
+  if { $touching || [$box dx] < $least } {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "Row pieces dropped: $dropped"
+
+

@@ -1,0 +1,53 @@
+# FLOW OF DSS_TOP
+# Stage by stage into build/top. Included by the root Makefile; usable alone with
+# make -f flow/top/top.mk top-place
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(TOP_ROOT)/tools/tools.mk
+
+TOP_WORK = $(TOP_ROOT)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dss_top/base
+TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/dss_top/base
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+           WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base
+# Later stages must not run synthesis again
+TOP_AFTER_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+
+top-synth:
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
+	$(TOP_FLOW) $(FLOW_SYNTH_GOAL) 2>&1 | tee $(TOP_LOGS)/1_2_yosys.log
+	cp $(TOP_RESULTS)/1_synth.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) synth
+
+top-floorplan:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) floorplan
+
+top-place:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) place
+
+top-cts:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) cts
+
+top-route:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) route
+
+top-final:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) finish
+
+# Pictures from the DEF of a stage, since the router draws none
+TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SITE_LEF ?= $(TOP_ROOT)/build/site/abstract/dss_site.lef
+TOP_IMAGE_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(TOP_PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SITE_LEF)
+
+top-image-%:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) $*.odb.def
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	  TOP_DEF=$(TOP_RESULTS)/$*.odb.def TOP_IMAGE=$(TOP_WORK)/dss_top_$*.png \
+	  openroad -no_splash -exit $(TOP_ROOT)/flow/top/image.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
