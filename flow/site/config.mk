@@ -1,0 +1,79 @@
+# DESIGN
+SITE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SITE_HOOKS := $(SITE_ROOT)/flow/site
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = dss_site
+export DESIGN_NICKNAME = dss_site
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard $(SITE_ROOT)/rtl/site/*.v)) \
+                        $(sort $(wildcard $(SITE_ROOT)/rtl/common/*.v)) \
+                        $(sort $(wildcard $(SITE_ROOT)/rtl/ihp/*.v))
+export SDC_FILE = $(SITE_ROOT)/sdc/dss_site.sdc
+# The SDC again after the clock tree, under a name that the flow does not unset
+export SITE_SDC = $(SDC_FILE)
+export NUM_CORES ?= 4
+
+# MACROS
+SITE_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SITE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SITE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SITE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SITE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SITE_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+# Setup and hold at slow, hold at fast; every stage repairs both.
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Outline, macros and pin sides come from the hooks, which size everything from the macro abstracts.
+export PRE_FLOORPLAN_TCL = $(SITE_HOOKS)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(SITE_HOOKS)/macros.tcl
+# Halos are the macro hook's own blockages, sized side by side.
+export MACRO_PLACE_HALO = 0 0
+export POST_FLOORPLAN_TCL = $(SITE_HOOKS)/scan_swap.tcl
+# Registers of the synchroniser wrappers stay out of the scan chains.
+export SITE_SCAN_EXCLUDE = *sync*.first_q* *sync*.second_q*
+export PRE_IO_PLACEMENT_TCL = $(SITE_HOOKS)/pins.tcl
+export PDN_TCL = $(SITE_HOOKS)/pdn.tcl
+# Supply currents that size the grid, in mW at 1.2 V and 125 MHz. Logic: estimate for 24,000 cells.
+# SRAMs: one access a cycle at the typical Liberty's energy (42.3 pJ a bank write, 80.0 pJ a
+# waveform access).
+export SITE_LOGIC_MW = 40
+export SITE_SRAM_MW_RM_IHPSG13_2P_512x32_c2_bm_bist = 5.3
+export SITE_SRAM_MW_RM_IHPSG13_1P_512x64_c2_bm_bist = 10.0
+export MAKE_TRACKS = $(SITE_HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(SITE_HOOKS)/routing.tcl
+# Margins of the first floorplan (architecture, section 6), in um: the gap between the banks of a
+# row, the band between the bank rows, and the height of the logic part above the bank block
+export SITE_BANK_GAP = 60
+export SITE_BAND = 60
+export SITE_LOGIC_HEIGHT = 530
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+# SRAM read registers fixed at the DOUT pins, and the band fenced, before the first global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/read_registers.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/scan_stitch.tcl
+
+# CLOCK TREE AND REPAIR
+# No useful skew (architecture, sections 5 and 8): the tree is built without looking at the data
+# paths, so the macros' clock pins are balanced with their registers, and its skew is bounded at
+# 0.15 ns, about a fifth of the 0.7 ns that the chip's four sites and trunks share. Left to time the
+# paths, the builder clocked the SRAMs 0.74 ns before their registers (0.84 ns of spread, 25 levels). The leaves drive 8 pins at most, IHP's fanout
+# limit. No buffer distance is given: the builder buffers long clock wires itself, and a forced one
+# made the tree deep. CTS_ARGS replaces the flow's CTS_* settings, so the cluster size is repeated.
+export CTS_ARGS = -sink_clustering_size 8 -no_timing -max_skew 0.15
+# The band's placement fence is lifted before the tree (cts.tcl)
+export PRE_CTS_TCL = $(SITE_HOOKS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SITE_HOOKS)/post_cts.tcl
+# Hold into the SRAMs needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+# Metal2 capacity of the corridor between the banks, set once the macros are placed
+export PRE_GLOBAL_ROUTE_TCL = $(SITE_HOOKS)/gap_routing.tcl

@@ -1,0 +1,71 @@
+# SITE PARTITION FLOW
+# Each target runs one stage of the flow on the database of the stage before, into build/site.
+SITE_CONFIG := $(abspath flow/site/config.mk)
+SITE_WORK := $(abspath build/site)
+SITE_RESULTS := $(SITE_WORK)/results/ihp-sg13g2/dss_site/base
+SITE_FLOW = $(MAKE) -C $(SITE_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SITE_CONFIG) WORK_HOME=$(SITE_WORK)
+
+.PHONY: site-synth site-floorplan site-place site-cts site-route site-finish site-abstract site-report site-picture \
+  site-clock-report site-congestion site-check
+
+site-synth:
+	mkdir -p $(SITE_WORK)
+	$(SITE_FLOW) clean_synth
+	$(SITE_FLOW) $(FLOW_SYNTH_GOAL)
+	cp sdc/dss_site.sdc $(SITE_RESULTS)/1_2_yosys.sdc
+	$(SITE_FLOW) do-1_synth
+
+site-floorplan:
+	$(SITE_FLOW) do-floorplan
+
+site-place:
+	$(SITE_FLOW) do-place
+
+site-cts:
+	$(SITE_FLOW) do-cts
+
+site-route:
+	$(SITE_FLOW) do-route
+
+site-finish:
+	$(SITE_FLOW) do-finish
+
+# Views of the latest stage named by SITE_ABSTRACT_SOURCE, one corner a session
+SITE_ABSTRACT_SOURCE ?= 3_place
+site-abstract:
+	for corner in slow fast; do \
+	  $(SITE_FLOW) run RUN_SCRIPT=$(abspath flow/site/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNER=$$corner ABSTRACT_SOURCE=$(SITE_ABSTRACT_SOURCE) SITE_ABSTRACT_DIR=$(SITE_WORK)/abstract || exit 1; \
+	done
+
+site-report:
+	$(SITE_FLOW) run RUN_SCRIPT=$(abspath scripts/floorplan_report.tcl) RUN_LOG_NAME_STEM=floorplan_report
+
+# Floorplan and scan targets of CHECK_DB or CHECK_DEF (default 3_place.odb); fails on a violation
+site-check:
+	$(SITE_FLOW) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(abspath scripts/floorplan_check.tcl) RUN_LOG_NAME_STEM=floorplan_check
+
+# Clock arrivals of CLOCK_DB (default 4_cts.odb) at CLOCK_CORNER, held to the CLOCK_MAX_* limits
+# given on the command line. The flow's run target pipes into tee, so pipefail keeps the exit code.
+site-clock-report:
+	$(SITE_FLOW) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report
+
+# Picture of the latest stage named by SITE_PICTURE_SOURCE, drawn by openroad from a DEF
+SITE_PICTURE_SOURCE ?= 3_place
+site-picture:
+	$(SITE_FLOW) $(SITE_PICTURE_SOURCE).odb.def
+	$(SITE_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/site/picture.tcl) RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$(SITE_RESULTS)/$(SITE_PICTURE_SOURCE).odb.def PICTURE_PNG=$(SITE_WORK)/$(SITE_PICTURE_SOURCE).png \
+	  QT_QPA_PLATFORM=offscreen
+
+# Routing congestion heat maps of SITE_PICTURE_SOURCE, whole site and the gap between banks 0 and 1
+site-congestion:
+	$(SITE_FLOW) $(SITE_PICTURE_SOURCE).odb.def
+	$(SITE_FLOW) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
+	  RUN_SCRIPT=$(abspath flow/site/congestion_picture.tcl) RUN_LOG_NAME_STEM=congestion_picture \
+	  PICTURE_DEF=$(SITE_RESULTS)/$(SITE_PICTURE_SOURCE).odb.def \
+	  PICTURE_PNG=$(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion.png \
+	  PICTURE_GAP_PNG=$(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion_gap.png QT_QPA_PLATFORM=offscreen
