@@ -1,0 +1,65 @@
+include = "signoff/dss_site.limits.toml"
+design = "designs/dss_site.json"
+
+[files]
+synth = "build/site/results/ihp-sg13g2/dss_site/base/1_2_yosys.v"
+def = "build/site/results/ihp-sg13g2/dss_site/base/6_final.def"
+gds = "build/site/results/ihp-sg13g2/dss_site/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dss_site.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dss_site.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# PORT BUDGETS
+# The site's own budgets, from the top's: the top keeps 0.5 ns of the north budgets for its port
+# buffer and edge-row wire; bus, control and record pins take half the period on each side
+# (Interface of roscoelite-dss, section Ports of dss_site).
+[[timing.port]]
+name = ["cap_*"]               # capture word in (north, abutted)
+modes = ["func", "shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["src_*"]               # source word out (north, abutted)
+modes = ["func", "shift"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["dn_*", "upx_*", "site_id*", "site_outer"]   # down bus in (inner), outer answers in (outer), ties (south)
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["up_*", "dnx_*", "rec_*"]                    # answers out (inner), down bus on (outer), record pins (south)
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]            # scan chain inputs: 8 ns of the 40 ns shift period
+modes = ["func", "shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*"]           # scan chain outputs: 8 ns of the 40 ns shift period
+modes = ["func", "shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]                   # every port, clock included: a mid-size driver, 20 fF of load
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20
