@@ -65,6 +65,17 @@ R2-4   W = 16, S0 = 1, L = 8: 128 bits span three       medium    the range's fi
        a bubble every pass                                        pass: k reads for k output words
 =====  ===============================================  ========  ==============================================  ===============================================  ========
 
+Changes after the first layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ===============================================  ========  ==============================================  ===============================================  ========
+Id     Failing case                                     Severity  Fix                                             Test or run                                      Result
+=====  ===============================================  ========  ==============================================  ===============================================  ========
+C-01   first global route of ``dss_site``: 225 nets     high      gaps 90 um, band 40 um; die stays under         global route of ``dss_site`` with the new gap:   open
+       cross the upper bank row through a 60 um gap             7.0 mm2 (site 1.46 x 1.02 mm)                   no overflow
+       of 250 tracks, 26 to 36 tracks of overflow
+=====  ===============================================  ========  ==============================================  ===============================================  ========
+
 The requirements estimate a capture bank at 0.10 mm2; the kit's two-port macro is 0.151 mm2, so
 the 22 macros take 3.31 mm2 of the 7 mm2 outline. This is a correction of an estimate, not a
 fault of the plan.

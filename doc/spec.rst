@@ -16,15 +16,18 @@ sign-off.
 Levels
 ------
 
-=============  ===========  ======  ==================================  ==========================
-Level          Module       Placed  Own cells (estimate)                SRAMs
-=============  ===========  ======  ==================================  ==========================
-site           ``dss_site`` 4       24,000 at P = 128, 16,000 at P = 16  4 capture banks, 1 waveform
-top            ``dss_top``  1       20,000                              2 step tables
-=============  ===========  ======  ==================================  ==========================
+=============  ===========  ======  ===========================  ================  ==========================
+Level          Module       Placed  Own cells, plan              Own cells, placed  SRAMs
+=============  ===========  ======  ===========================  ================  ==========================
+site           ``dss_site`` 4       24,000 at P = 128            24,884 (site-02)  4 capture banks, 1 waveform
+top            ``dss_top``  1       7,600 (first plan: 20,000)   7,644 (top-01)    2 step tables
+=============  ===========  ======  ===========================  ================  ==========================
 
 The four sites are ``u_site0`` to ``u_site3``, west to east. ``dss_site`` is hardened once and
-placed four times. All levels together come to about 116,000 cells and 22 SRAMs.
+placed four times. The requirements count about 116,000 cells and 22 SRAMs for all levels. The
+top's planned size is corrected from 20,000 to its placed count; its function is as planned, and
+the first plan's estimate had counted far more logic for the bridges and the sequencer than they
+take.
 
 P, the number of sync offsets searched a cycle, is a default parameter of ``dss_site`` and is
 never overridden where the site is instantiated. Its range is 16 to 128, a divisor of 128. It is
@@ -227,14 +230,20 @@ north edge holds the capture and source port buffers. A 15 um row along the sout
 south port buffers, the clock trunk on Metal5 with large buffers about every 500 um, and the
 ``rst_n``, ``scan_en`` and ``test_mode`` trees to the sites' south pins.
 
-Site, about 1.43 x 1.03 mm:
+Site, about 1.46 x 1.02 mm:
 
-* South part, the bank block (1.43 x 0.50 mm). Banks 0 and 1 in a row, orientation FS (pins up),
+* South part, the bank block (1.46 x 0.48 mm). Banks 0 and 1 in a row, orientation FS (pins up),
   facing the logic; their write, readback and read-data registers lie along the logic's south
-  edge. A 60 um band below them. Banks 2 and 3 below the band, also FS, facing the band, which
-  holds their registers. A 60 um gap between banks 0 and 1 carries the lanes and readback of banks
-  2 and 3 (about 150 nets, about 60% of the Metal2 and Metal4 tracks) and the south pins. The same
-  gap between banks 2 and 3 brings the south pins in. No bank's Metal4 is crossed.
+  edge. A 40 um band below them. Banks 2 and 3 below the band, also FS, facing the band, which
+  holds their registers. A 90 um gap between banks 0 and 1 carries the lanes and readback of banks
+  2 and 3 and the south pins: 225 nets on 375 Metal2 and Metal4 tracks (60%). The same gap between
+  banks 2 and 3 brings the south pins in. No bank's Metal4 is crossed. The gaps and the band form
+  one corridor kept free of cells but for the lower banks' registers, which a fence holds in the
+  band.
+* The first plan had 60 um gaps and a 60 um band. The first global route counted 225 nets through
+  the gap, not the 150 the plan estimated, and overflowed by 26 to 36 tracks on 250. The gap was
+  widened to 90 um and the band narrowed to 40 um, which keeps the die under 7.0 mm2. The band
+  still holds the lower banks' write and read registers and their hold buffers at about 30%.
 * North part, the logic (1.43 x 0.53 mm, 0.59 mm2 free of macros). The waveform SRAM sits against
   the north edge on the outer side (orientation N, pins down), the serializer below it, the
   ``src_*`` pins beside it. Capture front end, search and aligner lie under the ``cap_*`` pins on
@@ -258,9 +267,11 @@ count.
 Layers and power
 ----------------
 
-A site routes signals on Metal1 to Metal5. Its grid has Metal1 rails, Metal5 straps (east-west)
-and TopMetal1 straps (north-south), and Metal5 stripes across each SRAM's Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``). Its supply pins are on TopMetal1.
+A site routes signals on Metal1 to Metal5. Its grid has Metal1 rails joined by via stacks to
+TopMetal1 straps (north-south), and Metal5 stripes across each SRAM's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) joined to the TopMetal1 straps. Metal5 carries no strap over
+the logic: the rails run east-west like Metal5, so such a strap could only reach them through the
+via stacks that TopMetal1 already has. Its supply pins are on TopMetal1.
 
 The top routes signals up to TopMetal1. Its TopMetal1 straps continue those of the sites on the
 same pitch and offset, joined by Metal5 in the edge rows and the centre, so each supply is one
@@ -308,9 +319,11 @@ placement on.
 Sizing
 ------
 
-P is set from the first synthesis and placement of both levels. Until that run lands, the RTL
-stands at the default P = 128. The count, the run that made it and the chosen P are recorded in
-the runs table and here.
+P is set from the first synthesis and placement of both levels (runs site-02 and top-01 in the
+runs table). At P = 128 the site places 24,884 cells and the top 7,644, so all levels come to
+4 x 24,884 + 7,644 = 107,180 cells. P = 128 is the top of its range and gives the count nearest
+116,000; every lower P gives fewer cells (P = 16 synthesizes to 13,176 site cells against 22,150
+at 128). P is therefore set to 128.
 
 Verification
 ------------

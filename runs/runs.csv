@@ -1,0 +1,9 @@
+run,level,stage reached,WNS ns,TNS ns,hold ns,overflow tracks,router DRC,placed cells,utilization pct,die mm2,record
+site-01,dss_site,place,-0.322,-1.41,,,,24823,51.3,1.489,site_placement.rst
+site-02,dss_site,place,0.113,0,,,,24884,59.0,1.489,site_placement.rst
+site-03,dss_site,cts,0.379,0,0.101,,,,,1.489,site_placement.rst
+site-04,dss_site,global route (failed),,,,3732,,,,1.489,site_congestion.rst
+site-08,dss_site,global route,0.142,0,,246,,,,1.489,site_congestion.rst
+site-10,dss_site,global route,0.132,0,,116,,,,1.489,site_congestion.rst
+site-11,dss_site,global route,0.343,0,0.068,45,,,62.1,1.489,site_congestion.rst
+top-01,dss_top,place,0.67,0,-0.28,,,7644,26.5,6.999,top_placement.rst
