@@ -50,6 +50,8 @@
       "rtl/top/stb_bcast.v",
       "rtl/top/top_ctrl.v",
       "tb/dss_model.sv",
+      "tb/dss_tb_if.sv",
+      "tb/dss_bench.sv",
       "tb/dss_tb.sv"
     ],
     "inc": [

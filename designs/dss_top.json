@@ -55,6 +55,8 @@
     "top": "dss_tb",
     "files": [
       "tb/dss_model.sv",
+      "tb/dss_tb_if.sv",
+      "tb/dss_bench.sv",
       "tb/dss_tb.sv"
     ],
     "inc": [

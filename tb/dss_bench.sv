@@ -1,0 +1,2006 @@
+// Test procedures of the top-level testbench, driving dss_top through dss_tb_if
+`timescale 1ns/1ps
+import dss_model_pkg::*;
+
+class dss_bench;
+  localparam real HCLK_PERIOD_NS = 20.0;   // 50 MHz fabric clock
+  localparam real RESET_MIN_NS = 60.0;     // Interface of roscoelite-dss, section Reset
+  localparam int AHB_WAIT_LIMIT = 400;     // hclk cycles: over 40 times the longest read seen, a hang
+  localparam int LATENCY_LIMIT = 5;        // Interface of roscoelite-dss, section Timing at the ports
+
+  virtual dss_tb_if vif;
+  string test_name;
+  real core_period_ns;
+  longint cycle;
+  bit tick_valid [4];
+  logic [127:0] tick_word [4];
+  bit tick_trig;
+
+  // MODEL AND BOOKKEEPING
+  dss_top_model model;
+  int errors;
+  int checks_reg;
+  int checks_reset_value;
+  int checks_error_resp;
+  int checks_record_sample;
+  int checks_record;
+  int checks_refusal;
+  int checks_source_word;
+  int checks_source_play;
+  int checks_lock;
+  int checks_sequencer;
+  int checks_order;
+  int checks_reset;
+  int checks_skew;
+  int checks_events;
+  int ahb_max_read_wait;
+  int start_skew_max;
+  int design_p;
+  bit monitors_on;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void check_value(string what, logic [31:0] got, logic [31:0] expected, ref int counter);
+    counter++;
+    if (got !== expected) fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, got, expected));
+  endfunction
+
+  // CAPTURE GENERATORS
+  // Random bytes are never 0, so the pattern's 24 zero bits appear only where it is written.
+  localparam logic [31:0] SYNC_PATTERN = 32'h0000_00A5;
+
+  int gen_period [4];
+  int gen_offset [4];
+  int gen_phase [4];
+  bit gen_sync [4];
+  int gen_drop [4];
+  int gen_budget [4];
+  int gen_gap_percent;
+  bit gen_same;
+  logic [31:0] gen_pattern [4];
+  logic [31:0] gen_carry [4];
+  int gen_carry_bits [4];
+  int trig_hold;
+
+  function automatic logic [127:0] random_word();
+    logic [127:0] word;
+    for (int i = 0; i < 4; i++) word[32 * i +: 32] = $urandom;
+    for (int i = 0; i < 16; i++) begin
+      if (word[8 * i +: 8] == 8'h00) word[8 * i +: 8] = 8'h5A;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [127:0] next_word(int s);
+    logic [127:0] word = random_word();
+    for (int i = 0; i < gen_carry_bits[s]; i++) word[i] = gen_carry[s][i];
+    gen_carry_bits[s] = 0;
+    if (gen_phase[s] == 0) begin
+      if (gen_drop[s] > 0) begin
+        gen_drop[s]--;
+      end else if (gen_sync[s]) begin
+        for (int i = 0; i < 32; i++) begin
+          int position = gen_offset[s] + i;
+          if (position < 128) word[position] = gen_pattern[s][i];
+          else gen_carry[s][position - 128] = gen_pattern[s][i];
+        end
+        gen_carry_bits[s] = (gen_offset[s] + 32 > 128) ? gen_offset[s] + 32 - 128 : 0;
+      end
+    end
+    gen_phase[s] = (gen_phase[s] + 1) % gen_period[s];
+    return word;
+  endfunction
+
+
+
+  task automatic gen_setup(int period, int offsets [4]);
+    for (int s = 0; s < 4; s++) begin
+      gen_period[s] = period;
+      gen_offset[s] = offsets[s];
+      gen_phase[s] = 0;
+      gen_drop[s] = 0;
+      gen_sync[s] = 1;
+      gen_pattern[s] = SYNC_PATTERN;
+      gen_carry_bits[s] = 0;
+      model.sites[s].lock_offset = offsets[s];
+    end
+  endtask
+
+  task automatic gen_run(bit run);
+    for (int s = 0; s < 4; s++) gen_budget[s] = run ? -1 : 0;
+  endtask
+
+  // feed whole frames to every site, then wait with cap_valid low until the pipeline is empty
+  task automatic gen_frames(int frames);
+    for (int s = 0; s < 4; s++) gen_budget[s] = frames * gen_period[s];
+    while (gen_budget[0] != 0 || gen_budget[1] != 0 || gen_budget[2] != 0 || gen_budget[3] != 0) @(posedge vif.clk_core);
+    core_wait(16);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge vif.clk_core);
+  endtask
+
+  task automatic trigger_pulse();
+    @(posedge vif.clk_core);
+    trig_hold = 2;
+    core_wait(4);
+  endtask
+
+  // SOURCE MONITORS
+  dss_player player [4];
+  bit src_expect [4];
+  longint src_first_cycle [4];
+  longint src_last_cycle [4];
+  longint src_words [4];
+  int src_bubbles [4];
+  logic [63:0] src_held [4];
+  bit src_seen [4];
+
+  task automatic source_expect(int s, dss_player expected);
+    player[s] = expected;
+    src_expect[s] = 1;
+    src_words[s] = 0;
+    src_bubbles[s] = 0;
+    src_first_cycle[s] = -1;
+  endtask
+
+
+  // RECORD MONITORS
+  longint done_cycle_q [4][$];
+  int done_code_q [4][$];
+  bit rec_done_last [4];
+
+
+  // wait for the rec_done of every site in the mask; returns the cycles
+  task automatic wait_done(logic [3:0] mask, int limit, output longint cycles [4]);
+    int waited = 0;
+    for (int s = 0; s < 4; s++) cycles[s] = -1;
+    while (waited < limit) begin
+      bit all = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (mask[s] && done_cycle_q[s].size() == 0) all = 0;
+      end
+      if (all) break;
+      @(posedge vif.clk_core);
+      waited++;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s]) begin
+        if (done_cycle_q[s].size() == 0) begin
+          fail($sformatf("site %0d: no rec_done within %0d cycles", s, limit));
+        end else begin
+          cycles[s] = done_cycle_q[s].pop_front();
+          void'(done_code_q[s].pop_front());
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_done();
+    for (int s = 0; s < 4; s++) begin
+      done_cycle_q[s].delete();
+      done_code_q[s].delete();
+    end
+  endtask
+
+  // AHB-LITE HOST
+  typedef struct {
+    logic [15:0] addr;
+    bit write;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic [31:0] rdata;
+    bit error;
+    bit error_first;
+    int waits;
+  } ahb_transfer_t;
+
+  ahb_transfer_t ahb_q [$];
+
+  function automatic ahb_transfer_t ahb_item(logic [15:0] addr, bit write, logic [31:0] wdata);
+    ahb_transfer_t item;
+    item.addr = addr;
+    item.write = write;
+    item.wdata = wdata;
+    item.size = 3'd2;
+    item.trans = 2'b10;
+    item.rdata = 32'h0;
+    item.error = 0;
+    item.error_first = 0;
+    item.waits = 0;
+    return item;
+  endfunction
+
+  // AHB inputs as the bench drives them; the testbench module copies them to the ports 1 ns
+  // after each hclk edge, so a value set at an edge is taken at the next one
+  logic drive_hsel;
+  logic [15:0] drive_haddr;
+  logic [1:0] drive_htrans;
+  logic drive_hwrite;
+  logic [2:0] drive_hsize;
+  logic [31:0] drive_hwdata;
+  logic drive_other_slave_wait;
+
+  // Runs ahb_q back to back, the address phase of one beside the data phase of the one before.
+  // Inputs are taken 1 ns after the hclk edge and outputs are sampled at the falling edge.
+  task automatic ahb_run();
+    int issued = 0;
+    int active = -1;
+    int stall = 0;
+    logic ready_seen;
+    logic resp_seen;
+    logic [31:0] rdata_seen;
+    @(posedge vif.hclk);
+    while (issued < ahb_q.size() || active >= 0) begin
+      if (issued < ahb_q.size()) begin
+        drive_hsel = 1'b1;
+        drive_haddr = ahb_q[issued].addr;
+        drive_htrans = ahb_q[issued].trans;
+        drive_hwrite = ahb_q[issued].write;
+        drive_hsize = ahb_q[issued].size;
+      end else begin
+        drive_hsel = 1'b0;
+        drive_htrans = 2'b00;
+        drive_hwrite = 1'b0;
+      end
+      drive_hwdata = (active >= 0 && ahb_q[active].write) ? ahb_q[active].wdata : 32'h0;
+      @(negedge vif.hclk);
+      ready_seen = vif.hreadyout & ~drive_other_slave_wait;
+      resp_seen = vif.hresp;
+      rdata_seen = vif.hrdata;
+      @(posedge vif.hclk);
+      if (ready_seen === 1'b1) begin
+        if (active >= 0) begin
+          ahb_q[active].rdata = rdata_seen;
+          ahb_q[active].error = (resp_seen === 1'b1);
+        end
+        if (issued < ahb_q.size()) begin
+          active = issued;
+          issued++;
+        end else begin
+          active = -1;
+        end
+        stall = 0;
+      end else begin
+        if (active >= 0) begin
+          ahb_q[active].waits++;
+          if (resp_seen === 1'b1) ahb_q[active].error_first = 1;
+        end
+        stall++;
+        if (stall > AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB transfer to 0x%04h held over %0d cycles", ahb_q[active >= 0 ? active : 0].addr, AHB_WAIT_LIMIT));
+          break;
+        end
+      end
+    end
+    drive_hsel = 1'b0;
+    drive_htrans = 2'b00;
+    drive_hwrite = 1'b0;
+    drive_hwdata = 32'h0;
+    for (int i = 0; i < ahb_q.size(); i++) begin
+      if (!ahb_q[i].write && ahb_q[i].waits > ahb_max_read_wait) ahb_max_read_wait = ahb_q[i].waits;
+    end
+  endtask
+
+  function automatic logic [3:0] source_busy_mask();
+    logic [3:0] busy;
+    for (int s = 0; s < 4; s++) busy[s] = src_expect[s];
+    return busy;
+  endfunction
+
+  task automatic ahb_write(int addr, logic [31:0] data);
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(addr[15:0], 1, data));
+    ahb_run();
+    if (ahb_q[0].error) fail($sformatf("write 0x%04h: ERROR response", addr));
+    model.write(addr, data, source_busy_mask());
+  endtask
+
+  task automatic ahb_read(int addr, output logic [31:0] data);
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(addr[15:0], 0, 32'h0));
+    ahb_run();
+    if (ahb_q[0].error) fail($sformatf("read 0x%04h: ERROR response", addr));
+    data = ahb_q[0].rdata;
+  endtask
+
+  // read and compare with the model where it fixes the value
+  task automatic ahb_check(int addr, string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit known;
+    ahb_read(addr, data);
+    expected = model.read(addr, known);
+    if (known) check_value($sformatf("%s at 0x%04h", what, addr), data, expected, checks_reg);
+  endtask
+
+  task automatic site_write(int s, int index, logic [31:0] data);
+    ahb_write(site_reg_addr(s, index), data);
+  endtask
+
+  task automatic bcast_write(int index, logic [31:0] data);
+    ahb_write(ADDR_BCAST_REG + 4 * index, data);
+  endtask
+
+  task automatic site_read(int s, int index, output logic [31:0] data);
+    ahb_read(site_reg_addr(s, index), data);
+  endtask
+
+  task automatic strobe(logic [3:0] mask, int kind);
+    logic [31:0] value = (32'h1 << (4 + kind)) | mask;
+    ahb_write(ADDR_STROBE, value);
+  endtask
+
+  // capture start by STROBE; the model decides each site's outcome
+  // With a continuous stream of long frames the strobe is issued just after a frame boundary
+  // of site 0, so the record must begin at the next one.
+  task automatic capture_start(logic [3:0] mask, output int outcome [4]);
+    bit timed = gen_budget[0] < 0 && gen_gap_percent == 0 && gen_period[0] >= 32 && gen_sync[0];
+    longint issued;
+    for (int s = 0; s < 4; s++) outcome[s] = -1;
+    if (timed) begin
+      while (gen_phase[0] != 1) @(posedge vif.clk_core);
+    end
+    issued = cycle;
+    strobe(mask, STB_CAP_START);
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s]) begin
+        outcome[s] = model.sites[s].capture_start(issued, 0);
+        if (outcome[s] == START_ARMED && timed && gen_period[s] == gen_period[0] && (gen_same || gen_phase[s] == gen_phase[0])) model.sites[s].pending[$].first_boundary = 1;
+      end
+    end
+  endtask
+
+  task automatic events_check(string what);
+    logic [31:0] data;
+    ahb_read(ADDR_EVENTS, data);
+    check_value($sformatf("EVENTS %s", what), data, model.events, checks_events);
+  endtask
+
+  task automatic events_clear();
+    ahb_write(ADDR_EVENTS, 32'hFFFF_FFFF);
+  endtask
+
+  // CAP_STATUS fields of the half states, record code and refusals against the model
+  task automatic capture_status_check(int s, string what);
+    logic [31:0] status;
+    logic [31:0] refused;
+    site_read(s, REG_CAP_STATUS, status);
+    check_value($sformatf("site %0d CAP_STATUS halves %s", s, what), status & 32'h0000_3C00, model.sites[s].half_fields(), checks_reg);
+    site_read(s, REG_REFUSED, refused);
+    check_value($sformatf("site %0d REFUSED %s", s, what), refused, {16'h0, model.sites[s].refused_nm[7:0], model.sites[s].refused_half[7:0]}, checks_refusal);
+  endtask
+
+  // lock state and offset of every site, with cap_valid low
+  task automatic lock_read(output int state [4], output int offset [4]);
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] status;
+      site_read(s, REG_CAP_STATUS, status);
+      state[s] = int'(status[1:0]);
+      offset[s] = int'(status[8:2]);
+    end
+  endtask
+
+  // continuous stream until every site is in LOCK at its offset
+  task automatic lock_all(int period, int offsets [4], int verify, int misses);
+    int state [4];
+    int offset [4];
+    int frames = 0;
+    int limit = (128 / design_p + verify + 3);
+    gen_setup(period, offsets);
+    bcast_write(REG_SYNC_PAT, SYNC_PATTERN);
+    bcast_write(REG_SYNC_MASK, 32'hFFFF_FFFF);
+    bcast_write(REG_LOCK_CFG, {8'h0, misses[3:0], verify[3:0], 4'h0, period[11:0]});
+    while (1) begin
+      bit all = 1;
+      gen_frames(2);
+      frames += 2;
+      lock_read(state, offset);
+      for (int s = 0; s < 4; s++) begin
+        if (state[s] != LOCK_LOCKED) all = 0;
+      end
+      if (all || frames > limit) break;
+    end
+    for (int s = 0; s < 4; s++) begin
+      checks_lock++;
+      if (state[s] != LOCK_LOCKED || offset[s] != offsets[s]) fail($sformatf("site %0d: lock state %0d offset %0d after %0d frames of %0d words, expected LOCK at offset %0d", s, state[s], offset[s], frames, period, offsets[s]));
+    end
+  endtask
+
+  // READBACK
+  int readout_half;
+
+  task automatic readout_begin(int s, int count);
+    readout_half = model.sites[s].readback_open();
+    if (readout_half < 0) fail($sformatf("site %0d: readout with no FULL half in the model", s));
+    ahb_write(ADDR_RB_CTRL, {5'h0, count[10:0], 14'h0, s[1:0]});
+  endtask
+
+  // Takes the job's words from the FIFO and compares them with the model; every interleave
+  // words the registers of one site are read in between.
+  task automatic readout_drain(int s, int count, int interleave);
+    int got = 0;
+    int reg_site = 0;
+    int idle = 0;
+    logic [31:0] data;
+    while (got < count) begin
+      int level;
+      int batch;
+      ahb_read(ADDR_RB_LEVEL, data);
+      level = int'(data[4:0]);
+      checks_order++;
+      if (data[30:5] != 0 || level > 16) fail($sformatf("RB_LEVEL 0x%08h out of range", data));
+      if (level == 0) begin
+        idle++;
+        if (idle > 200) begin
+          fail($sformatf("site %0d: readout stalled at %0d of %0d", s, got, count));
+          break;
+        end
+        continue;
+      end
+      idle = 0;
+      batch = (level < count - got) ? level : count - got;
+      ahb_q.delete();
+      for (int i = 0; i < batch; i++) ahb_q.push_back(ahb_item(ADDR_RB_DATA, 0, 32'h0));
+      ahb_run();
+      for (int i = 0; i < batch; i++) begin
+        if (ahb_q[i].error) fail("RB_DATA: ERROR response");
+        if (ahb_q[i].waits != 0) fail("RB_DATA: wait state");
+        checks_record_sample++;
+        if (readout_half >= 0 && model.sites[s].readback_known(got)) begin
+          if (!model.sites[s].readback_check(got, ahb_q[i].rdata)) fail($sformatf("site %0d: readback position %0d is 0x%08h, expected 0x%08h", s, got, ahb_q[i].rdata, model.sites[s].readback(got)));
+        end else if (readout_half >= 0) begin
+          fail($sformatf("site %0d: readback position %0d has no expected value", s, got));
+        end
+        got++;
+      end
+      if (interleave > 0 && got % interleave < batch) begin
+        reg_check_site(reg_site);
+        reg_site = (reg_site + 1) % 4;
+      end
+    end
+    readout_wait_idle();
+    model.sites[s].readback_close();
+    checks_record++;
+  endtask
+
+  task automatic readout(int s, int count, int interleave);
+    readout_begin(s, count);
+    readout_drain(s, count, interleave);
+  endtask
+
+  task automatic readout_wait_idle();
+    logic [31:0] data;
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(ADDR_RB_STATUS, data);
+      if (data[0] == 1'b0) return;
+    end
+    fail("RB_STATUS still running 100 reads after the last word");
+  endtask
+
+  // register reads of one site that must return its own values
+  task automatic reg_check_site(int s);
+    ahb_check(site_reg_addr(s, REG_SITE_ID), $sformatf("site %0d SITE_ID", s));
+    ahb_check(site_reg_addr(s, REG_CAP_CFG), $sformatf("site %0d CAP_CFG", s));
+    ahb_check(site_reg_addr(s, REG_SRC_START), $sformatf("site %0d SRC_START", s));
+  endtask
+
+  // WAVEFORM AND SOURCE
+  task automatic wave_load(int s, int words);
+    ahb_q.delete();
+    for (int w = 0; w < words; w++) begin
+      logic [63:0] value = {$urandom, $urandom};
+      int base = (s < 4) ? site_wave_addr(s, w) : ADDR_BCAST_WAVE + 8 * w;
+      ahb_q.push_back(ahb_item(base[15:0], 1, value[31:0]));
+      ahb_q.push_back(ahb_item(base[15:0] + 16'd4, 1, value[63:32]));
+    end
+    ahb_run();
+    for (int i = 0; i < ahb_q.size(); i++) begin
+      if (ahb_q[i].error) fail("waveform write: ERROR response");
+      model.write(ahb_q[i].addr, ahb_q[i].wdata, source_busy_mask());
+    end
+  endtask
+
+  task automatic source_config(int s, int w, int first, int length, int passes, bit on_trigger);
+    site_write(s, REG_SRC_CFG, {23'h0, on_trigger, 3'h0, w[4:0]});
+    site_write(s, REG_SRC_START, first);
+    site_write(s, REG_SRC_LEN, length);
+    site_write(s, REG_SRC_REPEAT, passes);
+  endtask
+
+  function automatic dss_player source_player(int s);
+    dss_site_model site = model.sites[s];
+    dss_player expected = new(site.wave, int'(site.regs[REG_SRC_CFG][4:0]), int'(site.regs[REG_SRC_START]), int'(site.regs[REG_SRC_LEN]), int'(site.regs[REG_SRC_REPEAT]));
+    return expected;
+  endfunction
+
+  // wait until the plays of the mask have ended; checks the bubble counters
+  task automatic source_wait(logic [3:0] mask, int limit);
+    int waited = 0;
+    while (waited < limit && (mask & source_busy_mask()) != 0) begin
+      @(posedge vif.clk_core);
+      waited++;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s]) begin
+        logic [31:0] status;
+        checks_source_play++;
+        if (src_expect[s]) begin
+          fail($sformatf("site %0d: play not over after %0d cycles, %0d words", s, limit, src_words[s]));
+          src_expect[s] = 0;
+        end
+        model.sites[s].bubbles += src_bubbles[s];
+        core_wait(2);
+        site_read(s, REG_SRC_STATUS, status);
+        check_value($sformatf("site %0d SRC_STATUS playing and armed after the play", s), status & 32'h3, 32'h0, checks_source_play);
+        // The counter is taken as this play's bubbles or those since reset: the specification
+        // does not say whether a start clears it.
+        checks_source_play++;
+        if (status[31:16] != src_bubbles[s] && status[31:16] != model.sites[s].bubbles[15:0]) fail($sformatf("site %0d: SRC_STATUS counts %0d bubbles, %0d seen in this play (W %0d L %0d R %0d)", s, status[31:16], src_bubbles[s], player[s].w, player[s].length, player[s].repeat_count));
+      end
+    end
+  endtask
+
+  // spread of the first source word over the sites of the mask
+  task automatic skew_check(logic [3:0] mask, string what);
+    longint first = -1;
+    longint last = -1;
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s]) begin
+        if (first < 0 || src_first_cycle[s] < first) first = src_first_cycle[s];
+        if (src_first_cycle[s] > last) last = src_first_cycle[s];
+      end
+    end
+    checks_skew++;
+    if (last - first > start_skew_max) start_skew_max = int'(last - first);
+    if (last != first) fail($sformatf("%s: src_valid rises spread over %0d cycles", what, last - first));
+  endtask
+
+  function automatic int skew_of(longint cycles [4], logic [3:0] mask);
+    longint first = -1;
+    longint last = -1;
+    for (int s = 0; s < 4; s++) begin
+      if (mask[s]) begin
+        if (first < 0 || cycles[s] < first) first = cycles[s];
+        if (cycles[s] > last) last = cycles[s];
+      end
+    end
+    return int'(last - first);
+  endfunction
+
+  // SEQUENCER
+  task automatic step_write(int j, logic [63:0] step);
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(ADDR_STEP + 8 * j, 1, step[31:0]));
+    ahb_q.push_back(ahb_item(ADDR_STEP + 8 * j + 4, 1, step[63:32]));
+    ahb_run();
+    for (int i = 0; i < 2; i++) begin
+      if (ahb_q[i].error) fail("step write: ERROR response");
+      model.write(ahb_q[i].addr, ahb_q[i].wdata, source_busy_mask());
+    end
+  endtask
+
+  task automatic table_write(logic [63:0] steps [$]);
+    foreach (steps[j]) step_write(j, steps[j]);
+  endtask
+
+  task automatic seq_status(output logic [31:0] status);
+    ahb_read(ADDR_SEQ_STATUS, status);
+  endtask
+
+  task automatic seq_swap_idle();
+    logic [31:0] status;
+    ahb_write(ADDR_SEQ_CTRL, 32'h4);
+    model.swap();
+    seq_status(status);
+    check_value("SEQ_STATUS after a swap while idle", status & 32'h7, {29'h0, 1'b0, model.active[0], 1'b0}, checks_sequencer);
+  endtask
+
+  task automatic seq_wait_idle(int limit_reads);
+    logic [31:0] status;
+    for (int i = 0; i < limit_reads; i++) begin
+      seq_status(status);
+      if (status[0] == 1'b0) return;
+      core_wait(20);
+    end
+    fail("sequencer still running");
+  endtask
+
+  // the active table's strobes as the model expands them
+  function automatic int trace_count(dss_step_trace trace, int op, int site);
+    int count = 0;
+    foreach (trace.op[i]) begin
+      if (trace.op[i] == op && trace.mask[i][site]) count++;
+    end
+    return count;
+  endfunction
+
+  // RESET
+  // The testbench module pulls rst_n low delay_ns after the next hclk edge, for low_ns.
+  bit reset_request;
+  real reset_delay_ns;
+  real reset_low_ns;
+
+  task automatic reset_pulse(real delay_ns, real low_ns);
+    reset_delay_ns = delay_ns;
+    reset_low_ns = low_ns;
+    reset_request = 1;
+    while (reset_request) #(1.0);
+  endtask
+
+  task automatic bench_reset_state();
+    model.reset();
+    model.set_p(design_p);
+    for (int s = 0; s < 4; s++) begin
+      src_expect[s] = 0;
+      src_seen[s] = 0;
+      player[s] = null;
+      rec_done_last[s] = 0;
+    end
+    clear_done();
+  endtask
+
+  // after the release: every register at its reset value
+  task automatic reset_values_check(string what);
+    logic [31:0] data;
+    ahb_read(ADDR_TOP_ID, data);
+    check_value({what, " TOP_ID"}, data, TOP_ID_VALUE, checks_reset_value);
+    ahb_read(ADDR_RB_LEVEL, data);
+    check_value({what, " RB_LEVEL"}, data, 32'h0, checks_reset_value);
+    ahb_read(ADDR_SEQ_CTRL, data);
+    check_value({what, " SEQ_CTRL"}, data, 32'h0, checks_reset_value);
+    ahb_read(ADDR_SEQ_STATUS, data);
+    check_value({what, " SEQ_STATUS"}, data, 32'h0, checks_reset_value);
+    ahb_read(ADDR_EVENTS, data);
+    check_value({what, " EVENTS"}, data, 32'h0, checks_reset_value);
+    ahb_read(ADDR_RB_STATUS, data);
+    check_value({what, " RB_STATUS"}, data, 32'h0, checks_reset_value);
+    ahb_read(ADDR_TOP_CTRL, data);
+    check_value({what, " TOP_CTRL"}, data, 32'h0, checks_reset_value);
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 0; r < 16; r++) begin
+        if (site_reg_write_only(r)) continue;
+        site_read(s, r, data);
+        if (r == REG_SITE_ID) check_value($sformatf("%s site %0d SITE_ID", what, s), data, site_id_value(s, design_p), checks_reset_value);
+        else check_value($sformatf("%s site %0d register %0d", what, s, r), data, site_reg_reset(r), checks_reset_value);
+      end
+    end
+  endtask
+
+  // one core cycle of the capture generators and the trigger, for the edge that starts it
+  function void capture_tick();
+    bit send [4];
+    logic [127:0] word [4];
+    cycle = cycle + 1;
+    for (int s = 0; s < 4; s++) begin
+      if (gen_same && s > 0) begin
+        send[s] = send[0];
+        word[s] = word[0];
+        gen_budget[s] = gen_budget[0];
+      end else begin
+        send[s] = gen_budget[s] != 0 && ($urandom_range(99) >= gen_gap_percent);
+        if (send[s]) begin
+          word[s] = next_word(s);
+          if (gen_budget[s] > 0) gen_budget[s]--;
+        end else begin
+          word[s] = {$urandom, $urandom, $urandom, $urandom};
+        end
+      end
+      tick_valid[s] = send[s];
+      tick_word[s] = word[s];
+      if (send[s] && model != null) model.sites[s].stream.push(word[s], cycle);
+    end
+    tick_trig = trig_hold > 0;
+    if (trig_hold > 0) trig_hold--;
+  endfunction
+
+  // source words at the falling edge
+  function void source_tick();
+    if (monitors_on) begin
+      for (int s = 0; s < 4; s++) begin
+        if (vif.src_valid[s] === 1'b1) begin
+          if (!src_expect[s] || player[s] == null) begin
+            fail($sformatf("site %0d: src_valid with no play due", s));
+          end else begin
+            logic [63:0] expected = player[s].next_word();
+            if (src_words[s] == 0) begin
+              src_first_cycle[s] = cycle;
+            end else if (cycle - src_last_cycle[s] > 1) begin
+              src_bubbles[s] += int'(cycle - src_last_cycle[s] - 1);
+              if (player[s].whole_words()) fail($sformatf("site %0d: bubble in a whole-word range (W %0d L %0d) before word %0d", s, player[s].w, player[s].length, src_words[s]));
+              else if (src_bubbles[s] > player[s].boundaries_through(src_words[s])) fail($sformatf("site %0d: %0d bubbles by word %0d, more than the pass boundaries", s, src_bubbles[s], src_words[s]));
+            end
+            checks_source_word++;
+            if (vif.src_data[s] !== expected) fail($sformatf("site %0d: source word %0d is 0x%016h, expected 0x%016h (W %0d S0 %0d L %0d R %0d)", s, src_words[s], vif.src_data[s], expected, player[s].w, player[s].first, player[s].length, player[s].repeat_count));
+            src_words[s]++;
+            src_last_cycle[s] = cycle;
+            if (player[s].total_words() == src_words[s]) src_expect[s] = 0;
+          end
+          src_held[s] = vif.src_data[s];
+          src_seen[s] = 1;
+        end else if (vif.src_valid[s] !== 1'b0) begin
+          fail($sformatf("site %0d: src_valid unknown", s));
+        end else if (src_seen[s] && vif.src_data[s] !== src_held[s]) begin
+          fail($sformatf("site %0d: src_data changed while src_valid low", s));
+          src_held[s] = vif.src_data[s];
+        end
+      end
+    end
+  endfunction
+
+  // rec_done and hreadyout at the falling edge
+  function void record_tick();
+    if (monitors_on) begin
+      for (int s = 0; s < 4; s++) begin
+        if (vif.rec_done[s] === 1'b1) begin
+          string note;
+          int code;
+          if (rec_done_last[s]) fail($sformatf("site %0d: rec_done high for more than one cycle", s));
+          code = model.record_done(s, cycle, note);
+          if (code < 0) fail($sformatf("site %0d: rec_done with no start due", s));
+          if (note == "no sync word in lane 0 before rec_done" || note.substr(0, 11) == "record began") fail($sformatf("site %0d: %s", s, note));
+          if (model.sites[s].last_latency > LATENCY_LIMIT) fail($sformatf("site %0d: capture latency %0d cycles, over %0d", s, model.sites[s].last_latency, LATENCY_LIMIT));
+          done_cycle_q[s].push_back(cycle);
+          done_code_q[s].push_back(code);
+          rec_done_last[s] = 1;
+        end else begin
+          if (vif.rec_done[s] !== 1'b0) fail($sformatf("site %0d: rec_done unknown", s));
+          rec_done_last[s] = 0;
+        end
+      end
+      if (vif.hreadyout !== 1'b0 && vif.hreadyout !== 1'b1) fail("hreadyout unknown");
+    end
+  endfunction
+
+  // TESTS
+  function automatic logic [31:0] lock_cfg(int period, int verify, int misses);
+    return {8'h0, misses[3:0], verify[3:0], 4'h0, period[11:0]};
+  endfunction
+
+  function automatic logic [31:0] cap_cfg(int n, int m);
+    return {5'h0, m[10:0], 5'h0, n[10:0]};
+  endfunction
+
+  // one transfer alone, with the two-cycle ERROR response expected
+  task automatic error_check(logic [15:0] addr, bit write, logic [2:0] size, string what);
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(addr, write, 32'hFFFF_FFFF));
+    ahb_q[0].size = size;
+    ahb_run();
+    checks_error_resp++;
+    if (!ahb_q[0].error || !ahb_q[0].error_first || ahb_q[0].waits != 1) fail($sformatf("%s: no two-cycle ERROR (error %0d, first cycle %0d, waits %0d)", what, ahb_q[0].error, ahb_q[0].error_first, ahb_q[0].waits));
+  endtask
+
+  // REGISTER MAP
+  task automatic test_regs();
+    logic [31:0] data;
+    int outcome [4];
+    longint cycles [4];
+    int unmapped [$] = '{'h000C, 'h002C, 'h0100, 'h0FFC, 'h2000, 'h3FFC, 'h5100, 'h5FFC, 'h7100, 'hB100, 'hE000, 'hFFFC};
+    int rw_regs [$] = '{REG_CAP_CFG, REG_SYNC_PAT, REG_SYNC_MASK, REG_LOCK_CFG, REG_SRC_CFG, REG_SRC_START, REG_SRC_LEN, REG_SRC_REPEAT};
+
+    // reset values
+    reset_values_check("reset value");
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 15; r < 64; r += 16) ahb_check(site_reg_addr(s, r), $sformatf("site %0d unlisted index %0d", s, r));
+      ahb_check(site_reg_addr(s, 63), $sformatf("site %0d unlisted index 63", s));
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) ahb_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) ahb_check(unmapped[i], "unmapped");
+    ahb_check(ADDR_BCAST_WAVE, "broadcast waveform read");
+    ahb_check(ADDR_BCAST_WAVE + 'h0FFC, "broadcast waveform read");
+    ahb_check(ADDR_BCAST_REG + 4 * REG_CAP_CFG, "broadcast register read");
+    ahb_check(ADDR_BCAST_REG + 4 * REG_SITE_ID, "broadcast register read");
+    ahb_check(ADDR_TOP_ID, "TOP_ID after unmapped writes");
+    reset_values_check("after unmapped writes");
+
+    // write and read back every read/write site register
+    for (int s = 0; s < 4; s++) begin
+      foreach (rw_regs[i]) begin
+        site_write(s, rw_regs[i], $urandom);
+        ahb_check(site_reg_addr(s, rw_regs[i]), $sformatf("site %0d register %0d random", s, rw_regs[i]));
+        site_write(s, rw_regs[i], 32'hFFFF_FFFF);
+        ahb_check(site_reg_addr(s, rw_regs[i]), $sformatf("site %0d register %0d ones", s, rw_regs[i]));
+        site_write(s, rw_regs[i], 32'h0);
+        ahb_check(site_reg_addr(s, rw_regs[i]), $sformatf("site %0d register %0d zeros", s, rw_regs[i]));
+      end
+      for (int s2 = 0; s2 < 4; s2++) begin
+        if (s2 != s) ahb_check(site_reg_addr(s2, REG_SRC_START), $sformatf("site %0d register untouched by site %0d writes", s2, s));
+      end
+    end
+
+    // broadcast writes reach every site
+    foreach (rw_regs[i]) begin
+      bcast_write(rw_regs[i], $urandom);
+      for (int s = 0; s < 4; s++) ahb_check(site_reg_addr(s, rw_regs[i]), $sformatf("site %0d register %0d by broadcast", s, rw_regs[i]));
+    end
+    foreach (rw_regs[i]) bcast_write(rw_regs[i], site_reg_reset(rw_regs[i]));
+    ahb_check(ADDR_BCAST_REG + 4 * REG_CAP_CFG, "broadcast register read after writes");
+
+    // TOP_CTRL and SEQ_CTRL
+    ahb_write(ADDR_TOP_CTRL, 32'hFFFF_FFFF);
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL ones");
+    ahb_write(ADDR_TOP_CTRL, 32'h0);
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL zeros");
+    ahb_read(ADDR_SEQ_CTRL, data);
+    check_value("SEQ_CTRL idle", data, 32'h0, checks_reg);
+
+    // step table: a high half alone after reset takes 0 as its low half
+    ahb_write(ADDR_STEP + 8 * 3 + 4, 32'h9000_0000);
+    ahb_check(ADDR_STEP + 8 * 3, "step 3 low half after a high-half write alone");
+    ahb_check(ADDR_STEP + 8 * 3 + 4, "step 3 high half");
+    for (int j = 0; j < 512; j += 73) begin
+      step_write(j, {$urandom, $urandom});
+      ahb_check(ADDR_STEP + 8 * j, $sformatf("step %0d low half", j));
+      ahb_check(ADDR_STEP + 8 * j + 4, $sformatf("step %0d high half", j));
+    end
+    step_write(511, {$urandom, $urandom});
+    ahb_check(ADDR_STEP + 8 * 511, "step 511 low half");
+    ahb_check(ADDR_STEP + 8 * 511 + 4, "step 511 high half");
+
+    // a low half alone commits nothing; a high half alone reuses the held low half
+    ahb_write(ADDR_STEP + 8 * 5, 32'h1234_5678);
+    ahb_check(ADDR_STEP + 8 * 5, "step 5 low half before its high half");
+    ahb_write(ADDR_STEP + 8 * 5 + 4, 32'h1111_2222);
+    ahb_write(ADDR_STEP + 8 * 6 + 4, 32'h3333_4444);
+    ahb_check(ADDR_STEP + 8 * 6, "step 6 low half from the held value");
+    ahb_check(ADDR_STEP + 8 * 5, "step 5 low half");
+
+    // swap while idle exchanges what the step window shows
+    step_write(0, 64'hA5A5_0000_0000_0001);
+    seq_swap_idle();
+    step_write(0, 64'h5A5A_0000_0000_0002);
+    ahb_check(ADDR_STEP, "step 0 of the second table");
+    seq_swap_idle();
+    ahb_check(ADDR_STEP, "step 0 of the first table again");
+    ahb_check(ADDR_STEP + 4, "step 0 high half of the first table again");
+
+    // waveform words by site and by broadcast
+    for (int s = 0; s < 4; s++) begin
+      int w = 7 * s + 1;
+      ahb_write(site_wave_addr(s, w), $urandom);
+      ahb_write(site_wave_addr(s, w) + 4, $urandom);
+      ahb_check(site_wave_addr(s, w), $sformatf("site %0d waveform word %0d low", s, w));
+      ahb_check(site_wave_addr(s, w) + 4, $sformatf("site %0d waveform word %0d high", s, w));
+      ahb_write(site_wave_addr(s, 511), $urandom);
+      ahb_write(site_wave_addr(s, 511) + 4, $urandom);
+      ahb_check(site_wave_addr(s, 511), $sformatf("site %0d waveform word 511 low", s));
+      ahb_check(site_wave_addr(s, 511) + 4, $sformatf("site %0d waveform word 511 high", s));
+    end
+    ahb_write(ADDR_BCAST_WAVE + 8 * 40, $urandom);
+    ahb_write(ADDR_BCAST_WAVE + 8 * 40 + 4, $urandom);
+    for (int s = 0; s < 4; s++) begin
+      ahb_check(site_wave_addr(s, 40), $sformatf("site %0d broadcast waveform word low", s));
+      ahb_check(site_wave_addr(s, 40) + 4, $sformatf("site %0d broadcast waveform word high", s));
+      ahb_check(site_wave_addr(s, 7 * s + 1), $sformatf("site %0d own waveform word after broadcast", s));
+    end
+
+    // EVENTS: refused starts set their bits, write 1 clears, write 0 keeps
+    bcast_write(REG_CAP_CFG, cap_cfg(12, 3));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 200, cycles);
+    for (int s = 0; s < 4; s++) begin
+      checks_refusal++;
+      if (outcome[s] != START_REFUSED_NM) fail("model: N 12 M 3 not refused");
+      site_read(s, REG_CAP_STATUS, data);
+      check_value($sformatf("site %0d CAP_STATUS last rec_code after a refusal for N and M", s), data & 32'h0003_0000, 32'h0003_0000, checks_refusal);
+      capture_status_check(s, "after a refusal for N and M");
+    end
+    events_check("after refusals");
+    ahb_write(ADDR_EVENTS, 32'h0000_5000);
+    events_check("after clearing bits 12 and 14");
+    ahb_write(ADDR_EVENTS, 32'h0);
+    events_check("after writing 0");
+    ahb_write(ADDR_EVENTS, 32'hFFFF_FFFF);
+    events_check("after clearing all");
+    bcast_write(REG_CAP_CFG, site_reg_reset(REG_CAP_CFG));
+
+    // ERROR on a size other than word or an unaligned address, with no effect
+    for (logic [2:0] size = 0; size < 4; size++) begin
+      if (size == 2) continue;
+      error_check(ADDR_TOP_CTRL, 1, size, $sformatf("write of size %0d", size));
+      error_check(site_reg_addr(1, REG_SYNC_PAT), 1, size, $sformatf("site write of size %0d", size));
+      error_check(ADDR_TOP_ID, 0, size, $sformatf("read of size %0d", size));
+    end
+    for (int low = 1; low < 4; low++) begin
+      error_check(ADDR_TOP_CTRL + low, 1, 3'd2, $sformatf("write at offset %0d", low));
+      error_check(site_reg_addr(2, REG_SYNC_PAT) + low, 1, 3'd2, $sformatf("site write at offset %0d", low));
+      error_check(ADDR_STEP + 4 + low, 1, 3'd2, $sformatf("step write at offset %0d", low));
+      error_check(ADDR_RB_LEVEL + low, 0, 3'd2, $sformatf("read at offset %0d", low));
+    end
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL after ERROR writes");
+    ahb_check(site_reg_addr(1, REG_SYNC_PAT), "site 1 SYNC_PAT after ERROR writes");
+    ahb_check(site_reg_addr(2, REG_SYNC_PAT), "site 2 SYNC_PAT after ERROR writes");
+
+    // an ERROR followed at once by a normal read
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(ADDR_TOP_CTRL + 2, 1, 32'h1));
+    ahb_q.push_back(ahb_item(ADDR_TOP_ID, 0, 32'h0));
+    ahb_run();
+    checks_error_resp++;
+    if (!ahb_q[0].error || ahb_q[1].error) fail("ERROR then read: responses wrong");
+    check_value("TOP_ID right after an ERROR", ahb_q[1].rdata, TOP_ID_VALUE, checks_reg);
+
+    // IDLE and BUSY: zero-wait OKAY, no effect
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 1, 32'h1));
+    ahb_q[0].trans = 2'b00;
+    ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 1, 32'h1));
+    ahb_q[1].trans = 2'b01;
+    ahb_q.push_back(ahb_item(ADDR_EVENTS, 0, 32'h0));
+    ahb_q[2].trans = 2'b00;
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      checks_error_resp++;
+      if (ahb_q[i].error || ahb_q[i].waits != 0) fail($sformatf("IDLE or BUSY transfer %0d: not a zero-wait OKAY", i));
+    end
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL after IDLE and BUSY writes");
+
+    // an address phase while another slave holds hready low is not taken
+    @(posedge vif.hclk);
+    drive_other_slave_wait = 1'b1;
+    drive_hsel = 1'b1;
+    drive_haddr = ADDR_TOP_CTRL;
+    drive_htrans = 2'b10;
+    drive_hwrite = 1'b1;
+    drive_hsize = 3'd2;
+    @(posedge vif.hclk);
+    drive_other_slave_wait = 1'b0;
+    drive_hsel = 1'b0;
+    drive_htrans = 2'b00;
+    drive_hwrite = 1'b0;
+    drive_hwdata = 32'h1;
+    @(posedge vif.hclk);
+    drive_hwdata = 32'h0;
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL after an address phase with hready low");
+
+    // reads right behind posted writes see them
+    begin
+      logic [31:0] pattern = $urandom;
+      ahb_q.delete();
+      ahb_q.push_back(ahb_item(site_reg_addr(3, REG_SYNC_PAT), 1, pattern));
+      ahb_q.push_back(ahb_item(site_reg_addr(3, REG_SYNC_PAT), 0, 32'h0));
+      ahb_q.push_back(ahb_item(site_reg_addr(0, REG_SRC_START), 1, 32'h0000_0ABC));
+      ahb_q.push_back(ahb_item(site_reg_addr(2, REG_SRC_LEN), 1, 32'h0000_0123));
+      ahb_q.push_back(ahb_item(site_reg_addr(1, REG_SRC_REPEAT), 1, 32'h0000_4567));
+      ahb_q.push_back(ahb_item(site_reg_addr(0, REG_SRC_START), 0, 32'h0));
+      ahb_q.push_back(ahb_item(site_reg_addr(2, REG_SRC_LEN), 0, 32'h0));
+      ahb_q.push_back(ahb_item(site_reg_addr(1, REG_SRC_REPEAT), 0, 32'h0));
+      ahb_q.push_back(ahb_item(ADDR_STEP + 8 * 9, 1, 32'hCAFE_0009));
+      ahb_q.push_back(ahb_item(ADDR_STEP + 8 * 9 + 4, 1, 32'h1F00_0000));
+      ahb_q.push_back(ahb_item(ADDR_STEP + 8 * 9 + 4, 0, 32'h0));
+      ahb_q.push_back(ahb_item(ADDR_STEP + 8 * 9, 0, 32'h0));
+      ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 1, 32'h1));
+      ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 0, 32'h0));
+      ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 1, 32'h0));
+      ahb_run();
+      checks_order += 6;
+      check_value("read behind a posted site write", ahb_q[1].rdata, pattern, checks_reg);
+      check_value("read behind three posted writes (site 0)", ahb_q[5].rdata, 32'h0000_0ABC, checks_reg);
+      check_value("read behind three posted writes (site 2)", ahb_q[6].rdata, 32'h0000_0123, checks_reg);
+      check_value("read behind three posted writes (site 1)", ahb_q[7].rdata, 32'h0000_4567, checks_reg);
+      check_value("step high half read behind its commit", ahb_q[10].rdata, 32'h1F00_0000, checks_reg);
+      check_value("step low half read behind its commit", ahb_q[11].rdata, 32'hCAFE_0009, checks_reg);
+      check_value("TOP_CTRL read behind its write", ahb_q[13].rdata, 32'h1, checks_reg);
+      if (ahb_q[0].waits != 0 || ahb_q[2].waits != 0) fail("posted write with wait states while the bridge has room");
+      for (int i = 0; i < ahb_q.size(); i++) begin
+        if (ahb_q[i].error) fail($sformatf("posted sequence transfer %0d: ERROR", i));
+        if (ahb_q[i].write) model.write(ahb_q[i].addr, ahb_q[i].wdata, 4'h0);
+      end
+    end
+
+    // readback FIFO empty: RB_DATA reads 0 and flags it in RB_LEVEL[31] until RB_LEVEL is read
+    ahb_read(ADDR_RB_DATA, data);
+    check_value("RB_DATA read empty", data, 32'h0, checks_order);
+    ahb_read(ADDR_RB_LEVEL, data);
+    check_value("RB_LEVEL after an empty read", data, 32'h8000_0000, checks_order);
+    ahb_read(ADDR_RB_LEVEL, data);
+    check_value("RB_LEVEL read again", data, 32'h0, checks_order);
+  endtask
+
+  // SOURCE SERIALIZER (DR-01)
+  task automatic test_source();
+    logic [31:0] data;
+    logic [3:0] mask;
+    wave_load(4, 512);
+
+    // every W from 8 to 24: a whole-word range plays a word every cycle
+    for (int base = 8; base <= 24; base += 4) begin
+      mask = 4'h0;
+      for (int s = 0; s < 4; s++) begin
+        int w = base + s;
+        int unit;
+        int length;
+        int first;
+        if (w > 24) continue;
+        unit = 64 / gcd(w, 64);
+        length = unit * (1 + $urandom_range(1));
+        first = $urandom_range(32768 / w - length);
+        source_config(s, w, first, length, 1 + $urandom_range(2), 0);
+        mask[s] = 1'b1;
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (mask[s]) source_expect(s, source_player(s));
+      end
+      strobe(mask, STB_SRC_START);
+      source_wait(mask, 2000);
+    end
+
+    // ranges with a bubble a pass; a zero-filled last word
+    source_config(0, 12, 3, 5, 4, 0);
+    source_config(1, 24, 1000, 3, 3, 0);
+    source_config(2, 10, 17, 7, 5, 0);
+    source_config(3, 17, 1, 1, 9, 0);
+    for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+    strobe(4'hF, STB_SRC_START);
+    source_wait(4'hF, 2000);
+    source_config(0, 12, 0, 5, 1, 0);
+    source_expect(0, source_player(0));
+    strobe(4'h1, STB_SRC_START);
+    source_wait(4'h1, 200);
+
+    // W 16 from sample 1, L 8, repeated: a word every cycle, every site in the same cycle
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 16, 1, 8, 10, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    source_wait(4'hF, 500);
+    skew_check(4'hF, "broadcast source start");
+
+    // play until a stop; a start and a stop in one strobe play nothing
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 8 + 5 * s, 64 * s, 8 * (s + 1), 0, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    core_wait(120);
+    ahb_write(site_wave_addr(2, 5), 32'h1111_1111);
+    ahb_write(site_wave_addr(2, 5) + 4, 32'h2222_2222);
+    // a waveform read while the source plays gets up_err: it must return 0
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(site_wave_addr(1, 3), 0, 32'h0));
+    ahb_run();
+    checks_source_play++;
+    if (!ahb_q[0].error && ahb_q[0].rdata !== 32'h0) fail($sformatf("waveform read while the source plays returned 0x%08h", ahb_q[0].rdata));
+    strobe(4'hF, STB_SRC_STOP);
+    core_wait(20);
+    for (int s = 0; s < 4; s++) begin
+      checks_source_play++;
+      if (src_words[s] < 100) fail($sformatf("site %0d: only %0d words before the stop", s, src_words[s]));
+      src_expect[s] = 0;
+    end
+    site_read(2, REG_SRC_STATUS, data);
+    check_value("site 2 SRC_STATUS waveform write ignored", data & 32'h8, 32'h8, checks_source_play);
+    ahb_check(site_wave_addr(2, 5), "site 2 waveform word 5 after an ignored write");
+    ahb_check(site_wave_addr(2, 5) + 4, "site 2 waveform word 5 high after an ignored write");
+    ahb_write(ADDR_STROBE, 32'h0000_00CF);
+    core_wait(40);
+
+    // start on a trigger: armed first, then plays on the trigger strobe
+    for (int s = 0; s < 4; s++) source_config(s, 20, 7, 16, 2, 1);
+    strobe(4'hF, STB_SRC_START);
+    for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+    core_wait(30);
+    for (int s = 0; s < 4; s++) begin
+      site_read(s, REG_SRC_STATUS, data);
+      check_value($sformatf("site %0d SRC_STATUS armed", s), data & 32'h3, 32'h2, checks_source_play);
+      checks_source_play++;
+      if (src_words[s] != 0) fail($sformatf("site %0d: armed source played", s));
+    end
+    ahb_write(site_wave_addr(0, 9) + 4, 32'h5555_5555);
+    strobe(4'hF, STB_TRIG);
+    source_wait(4'hF, 500);
+    skew_check(4'hF, "trigger strobe start");
+    ahb_check(site_wave_addr(0, 9) + 4, "site 0 waveform word written while armed");
+
+    // refused ranges
+    source_config(0, 7, 0, 8, 1, 0);
+    source_config(1, 25, 0, 8, 1, 0);
+    source_config(2, 24, 32768 / 24 - 3, 4, 1, 0);
+    source_config(3, 8, 4095, 4096, 1, 0);
+    strobe(4'hF, STB_SRC_START);
+    core_wait(40);
+    for (int s = 0; s < 4; s++) begin
+      site_read(s, REG_SRC_STATUS, data);
+      check_value($sformatf("site %0d SRC_STATUS refused range", s), data & 32'h7, 32'h4, checks_source_play);
+    end
+
+    // the last sample held, its range accepted
+    source_config(2, 24, 32768 / 24 - 4, 4, 2, 0);
+    source_config(3, 8, 0, 4096, 1, 0);
+    for (int s = 2; s < 4; s++) source_expect(s, source_player(s));
+    strobe(4'hC, STB_SRC_START);
+    source_wait(4'hC, 800);
+
+    // each site plays its own memory
+    for (int s = 0; s < 4; s++) wave_load(s, 40);
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 9 + s, 0, 64, 2, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    source_wait(4'hF, 500);
+    for (int s = 0; s < 4; s++) ahb_check(site_wave_addr(s, 20), $sformatf("site %0d own waveform word", s));
+  endtask
+
+  // CAPTURE RECORDS (DR-02, DR-07)
+  task automatic test_capture();
+    int offsets [4] = '{0, 31, 64, 127};
+    int outcome [4];
+    longint cycles [4];
+    lock_all(40, offsets, 2, 2);
+    gen_run(1);
+    site_write(0, REG_CAP_CFG, cap_cfg(1000, 401));
+    site_write(1, REG_CAP_CFG, cap_cfg(1020, 7));
+    site_write(2, REG_CAP_CFG, cap_cfg(1024, 511));
+    site_write(3, REG_CAP_CFG, cap_cfg(4, 3));
+
+    // first records into half 0
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 2000, cycles);
+    events_check("after the first records");
+    events_clear();
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after the first records");
+
+    // half 1 fills while half 0 of site 0 is read out
+    capture_start(4'hF, outcome);
+    readout(0, 1000, 0);
+    wait_done(4'hF, 2000, cycles);
+    readout(1, 1020, 0);
+    readout(2, 1024, 0);
+    readout(3, 4, 0);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "with half 1 full");
+
+    // N 12 M 5 into half 0, so both halves are full and half 1 is the older
+    bcast_write(REG_CAP_CFG, cap_cfg(12, 5));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 200, cycles);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "with both halves full");
+    for (int s = 0; s < 3; s++) readout(s, 16, 0);
+    readout(3, 4, 0);
+    for (int s = 0; s < 4; s++) readout(s, 12, 0);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after all readouts");
+    events_check("after the last records");
+  endtask
+
+  // LOCK, LOSS AND EARLY ENDS (DR-05 at the design's P, DR-06)
+  task automatic lock_step(int frames, int verify, ref int phase [4], ref int offsets [4], input int frame, input int limit);
+    int state [4];
+    int offset [4];
+    gen_frames(frames);
+    lock_read(state, offset);
+    for (int s = 0; s < 4; s++) begin
+      checks_lock++;
+      case (phase[s])
+        0: begin
+          if (state[s] == LOCK_VERIFY && verify > 1) begin
+            if (offset[s] != offsets[s]) fail($sformatf("site %0d: VERIFY at offset %0d, expected %0d", s, offset[s], offsets[s]));
+            phase[s] = 1;
+            if (frame > limit) fail($sformatf("site %0d: offset %0d found after %0d frames, over %0d", s, offsets[s], frame, limit));
+          end else if (state[s] == LOCK_LOCKED && verify == 1) begin
+            if (offset[s] != offsets[s]) fail($sformatf("site %0d: LOCK at offset %0d, expected %0d", s, offset[s], offsets[s]));
+            phase[s] = 2;
+            if (frame > limit) fail($sformatf("site %0d: offset %0d found after %0d frames, over %0d", s, offsets[s], frame, limit));
+          end else if (state[s] != LOCK_HUNT) begin
+            fail($sformatf("site %0d: lock state %0d from HUNT with V %0d", s, state[s], verify));
+          end
+        end
+        1: begin
+          if (state[s] == LOCK_LOCKED && offset[s] == offsets[s]) phase[s] = 2;
+          else fail($sformatf("site %0d: state %0d offset %0d one frame after VERIFY with V 2, expected LOCK at %0d", s, state[s], offset[s], offsets[s]));
+        end
+        default: begin
+          if (state[s] != LOCK_LOCKED || offset[s] != offsets[s]) fail($sformatf("site %0d: state %0d offset %0d, expected LOCK at %0d", s, state[s], offset[s], offsets[s]));
+        end
+      endcase
+    end
+  endtask
+
+  task automatic lock_expect(int expected, string what);
+    int state [4];
+    int offset [4];
+    lock_read(state, offset);
+    for (int s = 0; s < 4; s++) begin
+      checks_lock++;
+      if (state[s] != expected) fail($sformatf("site %0d: lock state %0d %s, expected %0d", s, state[s], what, expected));
+    end
+  endtask
+
+  task automatic drop_frames(int frames);
+    for (int s = 0; s < 4; s++) gen_drop[s] = frames;
+    gen_frames(frames);
+  endtask
+
+  task automatic test_lock();
+    int periods [4] = '{16, 5, 7, 24};
+    int offset_set [4] = '{0, 31, 64, 127};
+    int limit = 128 / design_p + 1;
+    int outcome [4];
+    longint cycles [4];
+    logic [31:0] data;
+    bcast_write(REG_SYNC_PAT, SYNC_PATTERN);
+
+    foreach (periods[f]) begin
+      int offsets [4];
+      int phase [4];
+      int period = periods[f];
+      bit all;
+      for (int s = 0; s < 4; s++) offsets[s] = offset_set[(s + f) % 4];
+      gen_setup(period, offsets);
+      bcast_write(REG_LOCK_CFG, lock_cfg(period, 2, 2));
+      lock_expect(LOCK_HUNT, "after a LOCK_CFG write");
+
+      // HUNT, VERIFY, LOCK with V 2
+      for (int s = 0; s < 4; s++) phase[s] = 0;
+      for (int frame = 1; frame <= limit + 3; frame++) begin
+        lock_step(1, 2, phase, offsets, frame, limit);
+        all = 1;
+        for (int s = 0; s < 4; s++) if (phase[s] != 2) all = 0;
+        if (all) break;
+      end
+      for (int s = 0; s < 4; s++) if (phase[s] != 2) fail($sformatf("site %0d: no lock at offset %0d with F %0d", s, offsets[s], period));
+
+      // in LOCK with X 2: single misses are forgiven, two in a row lose lock
+      drop_frames(1);
+      lock_expect(LOCK_LOCKED, "after one miss");
+      gen_frames(1);
+      lock_expect(LOCK_LOCKED, "after a find");
+      drop_frames(1);
+      lock_expect(LOCK_LOCKED, "after one more miss");
+      gen_frames(1);
+      drop_frames(2);
+      lock_expect(LOCK_HUNT, "after two misses in a row");
+
+      // a miss in VERIFY returns to HUNT: each site's next frame after its find has no pattern
+      for (int s = 0; s < 4; s++) phase[s] = 0;
+      for (int frame = 1; frame <= limit + 4; frame++) begin
+        int state [4];
+        int offset [4];
+        gen_frames(1);
+        lock_read(state, offset);
+        all = 1;
+        for (int s = 0; s < 4; s++) begin
+          if (phase[s] == 1) begin
+            checks_lock++;
+            if (state[s] != LOCK_HUNT) fail($sformatf("site %0d: lock state %0d after a miss in VERIFY, expected HUNT", s, state[s]));
+            phase[s] = 2;
+          end else if (phase[s] == 0 && state[s] == LOCK_VERIFY) begin
+            phase[s] = 1;
+            gen_drop[s] = 1;
+          end else if (phase[s] == 0 && state[s] != LOCK_HUNT) begin
+            fail($sformatf("site %0d: lock state %0d from HUNT with V 2", s, state[s]));
+          end
+          if (phase[s] != 2) all = 0;
+        end
+        if (all) break;
+      end
+      for (int s = 0; s < 4; s++) if (phase[s] != 2) fail($sformatf("site %0d: VERIFY miss not tested", s));
+
+      // V 1 locks at the first find
+      bcast_write(REG_LOCK_CFG, lock_cfg(period, 1, 2));
+      for (int s = 0; s < 4; s++) phase[s] = 0;
+      for (int frame = 1; frame <= limit + 3; frame++) begin
+        lock_step(1, 1, phase, offsets, frame, limit);
+        all = 1;
+        for (int s = 0; s < 4; s++) if (phase[s] != 2) all = 0;
+        if (all) break;
+      end
+      for (int s = 0; s < 4; s++) if (phase[s] != 2) fail($sformatf("site %0d: no lock with V 1", s));
+    end
+
+    // SYNC_MASK: a pattern that differs from the stream only in masked bits
+    begin
+      int offsets [4] = '{3, 45, 90, 126};
+      gen_setup(9, offsets);
+      bcast_write(REG_LOCK_CFG, lock_cfg(9, 2, 2));
+      bcast_write(REG_SYNC_PAT, SYNC_PATTERN ^ 32'h0000_00C0);
+      gen_frames(limit + 4);
+      lock_expect(LOCK_HUNT, "with the pattern unmasked and different");
+      bcast_write(REG_SYNC_MASK, 32'hFFFF_FF3F);
+      gen_frames(limit + 4);
+      lock_expect(LOCK_LOCKED, "with the differing bits masked");
+    end
+
+    // lock lost mid-record ends it with code 1, and the sequencer goes on (DR-06)
+    lock_all(24, offset_set, 1, 2);
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(1024, 3));
+    source_config(0, 16, 0, 4, 2, 0);
+    step_write(0, step_word(OP_CAP_START, 4'hF, 0));
+    step_write(1, step_word(OP_WAIT_DONE, 4'hF, 0));
+    step_write(2, step_word(OP_SRC_START, 4'h1, 0));
+    step_write(3, step_word(OP_END, 4'h0, 0));
+    seq_swap_idle();
+    for (int s = 0; s < 4; s++) void'(model.sites[s].capture_start(cycle, 0));
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(24 * 5);
+    for (int s = 0; s < 4; s++) begin
+      gen_drop[s] = 3;
+      void'(model.sites[s].capture_end_early(1));
+    end
+    source_expect(0, source_player(0));
+    wait_done(4'hF, 400, cycles);
+    source_wait(4'h1, 400);
+    seq_wait_idle(20);
+    events_check("after lock lost mid-record");
+    for (int s = 0; s < 4; s++) begin
+      site_read(s, REG_CAP_STATUS, data);
+      check_value($sformatf("site %0d CAP_STATUS code and cause after a loss", s), data & 32'h0007_0000, 32'h0005_0000, checks_lock);
+      capture_status_check(s, "after a loss");
+    end
+    events_clear();
+
+    // a capture stop ends a filling record with code 1, cause stop
+    core_wait(24 * 6);
+    capture_start(4'hF, outcome);
+    core_wait(24 * 4);
+    strobe(4'hF, STB_CAP_STOP);
+    for (int s = 0; s < 4; s++) void'(model.sites[s].capture_end_early(0));
+    wait_done(4'hF, 200, cycles);
+    for (int s = 0; s < 4; s++) begin
+      site_read(s, REG_CAP_STATUS, data);
+      check_value($sformatf("site %0d CAP_STATUS code and cause after a stop", s), data & 32'h0007_0000, 32'h0001_0000, checks_lock);
+      capture_status_check(s, "after a stop");
+    end
+    events_check("after a stop");
+    events_clear();
+
+    // start and stop in one strobe: nothing is armed
+    ahb_write(ADDR_STROBE, 32'h0000_003F);
+    core_wait(24 * 12);
+    for (int s = 0; s < 4; s++) begin
+      checks_lock++;
+      if (done_cycle_q[s].size() != 0) fail($sformatf("site %0d: rec_done after a start and stop in one strobe", s));
+    end
+
+    // a record in progress ends early on start and stop in one strobe
+    capture_start(4'hF, outcome);
+    core_wait(24 * 4);
+    ahb_write(ADDR_STROBE, 32'h0000_003F);
+    for (int s = 0; s < 4; s++) void'(model.sites[s].capture_end_early(0));
+    wait_done(4'hF, 200, cycles);
+
+    // a stop while armed in HUNT
+    for (int s = 0; s < 4; s++) gen_sync[s] = 0;
+    bcast_write(REG_LOCK_CFG, lock_cfg(24, 1, 2));
+    capture_start(4'hF, outcome);
+    core_wait(100);
+    site_read(0, REG_CAP_STATUS, data);
+    check_value("site 0 CAP_STATUS armed in HUNT", data & 32'h0000_4003, 32'h0000_4000, checks_lock);
+    strobe(4'hF, STB_CAP_STOP);
+    for (int s = 0; s < 4; s++) void'(model.sites[s].capture_end_early(0));
+    wait_done(4'hF, 200, cycles);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after a stop while armed");
+    events_check("after the early ends");
+  endtask
+
+  // REFUSED STARTS (DR-06, DR-07)
+  task automatic run_table_and_wait(int reads);
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    seq_wait_idle(reads);
+  endtask
+
+  task automatic test_refuse();
+    int offsets [4] = '{5, 40, 77, 120};
+    int outcome [4];
+    longint cycles [4];
+    logic [31:0] data;
+    int refused_cases [$] = '{12, 3, 6, 1, 0, 1, 1028, 1, 8, 0, 8, 8, 8, 9, 16, 2, 1024, 512, 20, 15};
+    int accepted_cases [$] = '{4, 3, 8, 1, 1024, 1023, 12, 5};
+    lock_all(20, offsets, 2, 2);
+    gen_run(1);
+
+    // both halves full
+    bcast_write(REG_CAP_CFG, cap_cfg(16, 3));
+    for (int r = 0; r < 2; r++) begin
+      capture_start(4'hF, outcome);
+      wait_done(4'hF, 300, cycles);
+    end
+    for (int s = 0; s < 4; s++) capture_status_check(s, "with both halves full");
+
+    // a table looping CAP_START and WAIT_DONE goes on through 300 refusals; the counter stops at 255
+    step_write(0, step_word(OP_CAP_START, 4'hF, 0));
+    step_write(1, step_word(OP_WAIT_DONE, 4'hF, 0));
+    step_write(2, step_word(OP_LOOP, 4'h0, loop_arg(0, 299)));
+    step_write(3, step_word(OP_END, 4'h0, 0));
+    seq_swap_idle();
+    for (int i = 0; i < 300; i++) begin
+      for (int s = 0; s < 4; s++) void'(model.sites[s].capture_start(cycle, 1));
+    end
+    run_table_and_wait(400);
+    core_wait(20);
+    for (int s = 0; s < 4; s++) begin
+      checks_refusal++;
+      if (model.sites[s].pending.size() != 0) fail($sformatf("site %0d: %0d refusals without rec_done", s, model.sites[s].pending.size()));
+      capture_status_check(s, "after 300 refusals for want of a half");
+    end
+    clear_done();
+    events_check("after refusals for want of a half");
+    events_clear();
+
+    // no word was overwritten
+    for (int s = 0; s < 4; s++) begin
+      readout(s, 16, 0);
+      readout(s, 16, 0);
+    end
+
+    // N and M outside the rules
+    for (int i = 0; i < refused_cases.size(); i += 2) begin
+      bcast_write(REG_CAP_CFG, cap_cfg(refused_cases[i], refused_cases[i + 1]));
+      capture_start(4'hF, outcome);
+      wait_done(4'hF, 100, cycles);
+      for (int s = 0; s < 4; s++) begin
+        checks_refusal++;
+        if (outcome[s] != START_REFUSED_NM) fail($sformatf("model: N %0d M %0d not refused", refused_cases[i], refused_cases[i + 1]));
+      end
+    end
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after refusals for N and M");
+    events_check("after refusals for N and M");
+    events_clear();
+
+    // N and M at the edges of the rules
+    for (int i = 0; i < accepted_cases.size(); i += 2) begin
+      int n = accepted_cases[i];
+      bcast_write(REG_CAP_CFG, cap_cfg(n, accepted_cases[i + 1]));
+      capture_start(4'hF, outcome);
+      wait_done(4'hF, 400, cycles);
+      for (int s = 0; s < 4; s++) begin
+        checks_refusal++;
+        if (outcome[s] != START_ARMED) fail($sformatf("model: N %0d M %0d refused", n, accepted_cases[i + 1]));
+        readout(s, n > 64 ? 64 : n, 0);
+      end
+    end
+    events_check("after records at the edges");
+    events_clear();
+
+    // refusals for N and M saturate too
+    bcast_write(REG_CAP_CFG, cap_cfg(12, 3));
+    for (int i = 0; i < 300; i++) begin
+      for (int s = 0; s < 4; s++) void'(model.sites[s].capture_start(cycle, 1));
+    end
+    run_table_and_wait(400);
+    core_wait(20);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after 300 refusals for N and M");
+    clear_done();
+    events_check("after the second loop");
+    events_clear();
+
+    // a start while a record is filling is ignored
+    bcast_write(REG_CAP_CFG, cap_cfg(1024, 1));
+    capture_start(4'hF, outcome);
+    core_wait(30);
+    capture_start(4'hF, outcome);
+    for (int s = 0; s < 4; s++) begin
+      checks_refusal++;
+      if (outcome[s] != START_IGNORED) fail("model: second start not ignored");
+    end
+    wait_done(4'hF, 600, cycles);
+    core_wait(100);
+    for (int s = 0; s < 4; s++) begin
+      checks_refusal++;
+      if (done_cycle_q[s].size() != 0) fail($sformatf("site %0d: rec_done for an ignored start", s));
+    end
+
+    // HALF_CTRL: release a FULL half; FREE and FILLING halves ignore it
+    site_write(0, REG_HALF_CTRL, 32'h1);
+    site_write(1, REG_HALF_CTRL, 32'h2);
+    site_write(2, REG_HALF_CTRL, 32'h3);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after HALF_CTRL writes");
+    bcast_write(REG_CAP_CFG, cap_cfg(16, 3));
+    capture_start(4'h1, outcome);
+    core_wait(2);
+    site_write(0, REG_HALF_CTRL, 32'h3);
+    wait_done(4'h1, 300, cycles);
+    capture_status_check(0, "after HALF_CTRL on a filling half");
+    readout(0, 16, 0);
+    readout(3, 64, 0);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "at the end");
+    events_check("at the end");
+  endtask
+
+  // READOUT AGAINST REGISTER READS (DR-03, DR-04)
+  task automatic test_readout();
+    int offsets [4] = '{9, 50, 101, 0};
+    int outcome [4];
+    longint cycles [4];
+    logic [31:0] data;
+    int level;
+    lock_all(20, offsets, 2, 2);
+    gen_run(1);
+    for (int s = 0; s < 4; s++) begin
+      site_write(s, REG_CAP_CFG, cap_cfg(1024, 2 * s + 1));
+      site_write(s, REG_SRC_START, 32'h100 + s);
+    end
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 600, cycles);
+    gen_run(0);
+
+    // a job of site 0 fills the FIFO and waits
+    readout_begin(0, 1024);
+    level = 0;
+    for (int i = 0; i < 50 && level < 16; i++) begin
+      ahb_read(ADDR_RB_LEVEL, data);
+      level = int'(data[4:0]);
+    end
+    check_value("RB_LEVEL with the FIFO full", data, 32'd16, checks_order);
+    core_wait(100);
+    ahb_read(ADDR_RB_LEVEL, data);
+    check_value("RB_LEVEL still full", data, 32'd16, checks_order);
+    ahb_read(ADDR_RB_STATUS, data);
+    check_value("RB_STATUS with the FIFO full", data, {5'h0, 11'd1008, 15'h0, 1'b1}, checks_order);
+
+    // every site's registers answer with the FIFO full
+    ahb_max_read_wait = 0;
+    for (int s = 0; s < 4; s++) reg_check_site(s);
+    $display("register reads with the FIFO full: longest wait %0d hclk cycles", ahb_max_read_wait);
+
+    // a second job is refused, and a status read still answers
+    ahb_write(ADDR_RB_CTRL, {5'h0, 11'd16, 14'h0, 2'd1});
+    model.events = model.events | 32'h0001_0000;
+    ahb_read(ADDR_RB_STATUS, data);
+    check_value("RB_STATUS after a refused job", data, {5'h0, 11'd1008, 15'h0, 1'b1}, checks_order);
+    events_check("after a refused job");
+    events_clear();
+
+    // drain with register reads of every site between the words
+    readout_drain(0, 1024, 8);
+    readout(1, 1024, 4);
+    readout(2, 1024, 16);
+    readout(3, 1024, 1);
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after the readouts");
+    ahb_read(ADDR_RB_DATA, data);
+    check_value("RB_DATA read empty", data, 32'h0, checks_order);
+    ahb_read(ADDR_RB_LEVEL, data);
+    check_value("RB_LEVEL after an empty read", data, 32'h8000_0000, checks_order);
+    events_check("at the end");
+  endtask
+
+  // SEQUENCER
+  task automatic test_seq();
+    int offsets [4] = '{2, 33, 66, 99};
+    int outcome [4];
+    longint cycles [4];
+    logic [31:0] data;
+    logic [63:0] steps [$];
+    dss_step_trace trace;
+    int seen_wait_done;
+    lock_all(20, offsets, 2, 2);
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(512, 3));
+    wave_load(4, 64);
+
+    // every step code, in one table
+    source_config(0, 16, 0, 4, 0, 0);
+    source_config(1, 16, 4, 4, 4, 0);
+    source_config(2, 16, 8, 4, 4, 1);
+    source_config(3, 16, 12, 4, 4, 0);
+    steps = '{
+      step_word(OP_SRC_START, 4'h1, 0),
+      step_word(OP_WAIT, 4'h0, 100),
+      step_word(OP_SRC_START, 4'h2, 0),
+      step_word(OP_SRC_START, 4'h4, 0),
+      step_word(OP_TRIG, 4'h4, 0),
+      step_word(OP_WAIT_TRIG, 4'h0, 0),
+      step_word(OP_SRC_START, 4'h8, 0),
+      step_word(OP_CAP_START, 4'hF, 0),
+      step_word(OP_WAIT_DONE, 4'hF, 0),
+      step_word(OP_CAP_START, 4'h3, 0),
+      step_word(OP_CAP_STOP, 4'h3, 0),
+      step_word(OP_WAIT_DONE, 4'h3, 0),
+      step_word(OP_SRC_STOP, 4'h1, 0),
+      step_word(4'hB, 4'hF, 0),
+      step_word(OP_SRC_START, 4'h2, 0)};
+    table_write(steps);
+    seq_swap_idle();
+    for (int s = 0; s < 4; s++) begin
+      source_expect(s, source_player(s));
+      void'(model.sites[s].capture_start(cycle, 1));
+    end
+    for (int s = 0; s < 2; s++) begin
+      void'(model.sites[s].capture_start(cycle, 1));
+      void'(model.sites[s].capture_end_early(0));
+    end
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+
+    // waiting for the trigger at step 5
+    data = 0;
+    for (int i = 0; i < 40 && !data[20]; i++) seq_status(data);
+    check_value("SEQ_STATUS waiting for a trigger", data & 32'h001F_1FF3, {11'h0, 1'b1, 4'h0, 3'h0, 9'd5, 2'b00, model.active[0], 1'b1}, checks_sequencer);
+    checks_sequencer++;
+    if (src_first_cycle[1] - src_first_cycle[0] < 100 || src_first_cycle[1] - src_first_cycle[0] > 112) fail($sformatf("WAIT 100 spaced two source starts by %0d cycles", src_first_cycle[1] - src_first_cycle[0]));
+    checks_sequencer++;
+    if (src_first_cycle[2] < src_first_cycle[1]) fail("TRIG step did not start site 2 after site 1");
+    trigger_pulse();
+
+    // the records and the early ends
+    seen_wait_done = 0;
+    for (int i = 0; i < 40; i++) begin
+      seq_status(data);
+      if (data[12:4] == 9'd8 && data[0]) begin
+        seen_wait_done = 1;
+        checks_sequencer++;
+        if (data[19:16] == 4'h0) fail("SEQ_STATUS at WAIT_DONE awaits no site");
+      end
+      if (!data[0]) break;
+    end
+    if (!seen_wait_done) $display("note: SEQ_STATUS was not read during the WAIT_DONE step");
+    seq_wait_idle(40);
+    core_wait(10);
+    src_expect[0] = 0;
+    source_wait(4'hE, 200);
+    wait_done(4'hF, 10, cycles);
+    wait_done(4'h3, 10, cycles);
+    checks_sequencer++;
+    if (src_first_cycle[3] < src_first_cycle[2]) fail("site 3 played before the WAIT_TRIG step ended");
+    events_check("after the first table");
+    events_clear();
+    for (int s = 0; s < 4; s++) begin
+      ahb_write(site_reg_addr(s, REG_HALF_CTRL), 32'h3);
+    end
+
+    // LOOP: one counter, reloaded when its loop ends; refusals end WAIT_DONE
+    site_write(0, REG_CAP_CFG, cap_cfg(12, 3));
+    steps = '{
+      step_word(OP_CAP_START, 4'h1, 0),
+      step_word(OP_WAIT_DONE, 4'h1, 0),
+      step_word(OP_LOOP, 4'h0, loop_arg(0, 2)),
+      step_word(OP_CAP_START, 4'h1, 0),
+      step_word(OP_WAIT_DONE, 4'h1, 0),
+      step_word(OP_LOOP, 4'h0, loop_arg(3, 3)),
+      step_word(OP_END, 4'h0, 0)};
+    table_write(steps);
+    seq_swap_idle();
+    trace = step_expand(model.tables[model.active], 100);
+    for (int i = 0; i < trace_count(trace, OP_CAP_START, 0); i++) void'(model.sites[0].capture_start(cycle, 1));
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    seq_wait_idle(40);
+    core_wait(10);
+    checks_sequencer++;
+    if (done_cycle_q[0].size() != 7) fail($sformatf("two loops of 2 and 3 jumps gave %0d capture starts, expected 7", done_cycle_q[0].size()));
+    capture_status_check(0, "after two loops");
+    clear_done();
+
+    // swap at a step boundary; a write while the swap waits lands in the table that becomes active
+    steps = '{
+      step_word(OP_WAIT, 4'h0, 400),
+      step_word(OP_LOOP, 4'h0, loop_arg(0, 1000)),
+      step_word(OP_END, 4'h0, 0)};
+    table_write(steps);
+    seq_swap_idle();
+    source_config(0, 16, 0, 4, 2, 0);
+    source_config(1, 16, 0, 4, 2, 0);
+    step_write(0, step_word(OP_SRC_START, 4'h1, 0));
+    step_write(1, step_word(OP_END, 4'h0, 0));
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(50);
+    ahb_write(ADDR_SEQ_CTRL, 32'h4);
+    ahb_read(ADDR_SEQ_CTRL, data);
+    check_value("SEQ_CTRL swap pending", data, 32'h4, checks_sequencer);
+    seq_status(data);
+    check_value("SEQ_STATUS swap pending while running", data & 32'h7, {29'h0, 1'b1, model.active[0], 1'b1}, checks_sequencer);
+    step_write(1, step_word(OP_SRC_START, 4'h2, 0));
+    step_write(2, step_word(OP_END, 4'h0, 0));
+    source_expect(0, source_player(0));
+    source_expect(1, source_player(1));
+    source_wait(4'h3, 800);
+    model.swap();
+    seq_wait_idle(20);
+    seq_status(data);
+    check_value("SEQ_STATUS after the swap at a step boundary", data & 32'h7, {29'h0, 1'b0, model.active[0], 1'b0}, checks_sequencer);
+
+    // halt at the next step boundary
+    seq_swap_idle();
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(30);
+    seq_status(data);
+    check_value("SEQ_STATUS running the WAIT loop", data & 32'h1, 32'h1, checks_sequencer);
+    ahb_write(ADDR_SEQ_CTRL, 32'h2);
+    seq_wait_idle(30);
+
+    // TOP_CTRL broadcasts trig_in to every site
+    for (int s = 0; s < 4; s++) source_config(s, 12, 3, 16, 3, 1);
+    strobe(4'hF, STB_SRC_START);
+    core_wait(20);
+    trigger_pulse();
+    core_wait(30);
+    for (int s = 0; s < 4; s++) begin
+      site_read(s, REG_SRC_STATUS, data);
+      check_value($sformatf("site %0d armed after trig_in without trig_bcast", s), data & 32'h3, 32'h2, checks_sequencer);
+    end
+    ahb_write(ADDR_TOP_CTRL, 32'h1);
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL trig_bcast set");
+    for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+    trigger_pulse();
+    source_wait(4'hF, 300);
+    skew_check(4'hF, "trig_in broadcast start");
+    ahb_write(ADDR_TOP_CTRL, 32'h0);
+  endtask
+
+  // RESET
+  task automatic reset_sweep_one(int step, bit write);
+    logic [31:0] data;
+    fork
+      begin
+        ahb_q.delete();
+        if (write) ahb_q.push_back(ahb_item(site_reg_addr(3, REG_CAP_CFG), 1, cap_cfg(8, 5)));
+        else ahb_q.push_back(ahb_item(site_reg_addr(3, REG_SITE_ID), 0, 32'h0));
+        ahb_run();
+      end
+      begin
+        #(2.0);
+        reset_pulse(1.0 + 4.0 * step, RESET_MIN_NS);
+      end
+    join
+    bench_reset_state();
+    repeat (3) @(posedge vif.hclk);
+    monitors_on = 1;
+    ahb_check(site_reg_addr(3, REG_CAP_CFG), $sformatf("site 3 CAP_CFG after a reset %0d ns into a %s", 4 * step, write ? "write" : "read"));
+    ahb_check(ADDR_TOP_CTRL, "TOP_CTRL after a reset");
+    ahb_read(ADDR_RB_LEVEL, data);
+    check_value("RB_LEVEL after a reset", data, 32'h0, checks_reset);
+    site_write(3, REG_CAP_CFG, cap_cfg(8, 5));
+    ahb_check(site_reg_addr(3, REG_CAP_CFG), "site 3 CAP_CFG written after a reset");
+    checks_reset++;
+  endtask
+
+  task automatic test_reset();
+    int offsets [4] = '{1, 32, 65, 126};
+    int outcome [4];
+    longint cycles [4];
+    logic [31:0] data;
+    bit hreadyout_low_in_reset;
+
+    // traffic: sources playing, a record filling, a readout job waiting, the sequencer in a loop
+    wave_load(4, 64);
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 16, 0, 16, 0, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    lock_all(20, offsets, 2, 2);
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(1024, 5));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 600, cycles);
+    capture_start(4'hF, outcome);
+    readout_begin(0, 1024);
+    step_write(0, step_word(OP_WAIT, 4'h0, 30));
+    step_write(1, step_word(OP_LOOP, 4'h0, loop_arg(0, 1000)));
+    seq_swap_idle();
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(37);
+
+    // a reset pulse of the minimum length; a write offered during it is not taken
+    hreadyout_low_in_reset = 0;
+    reset_delay_ns = 7.3;
+    reset_low_ns = RESET_MIN_NS;
+    reset_request = 1;
+    while (vif.rst_n !== 1'b0) #(1.0);
+    @(posedge vif.hclk);
+    drive_hsel = 1'b1;
+    drive_haddr = ADDR_TOP_CTRL;
+    drive_htrans = 2'b10;
+    drive_hwrite = 1'b1;
+    drive_hsize = 3'd2;
+    while (vif.rst_n == 1'b0) begin
+      @(negedge vif.hclk);
+      if (vif.rst_n == 1'b0 && (vif.hreadyout !== 1'b1 || vif.hresp !== 1'b0)) hreadyout_low_in_reset = 1;
+      @(posedge vif.hclk);
+      drive_hwdata = 32'h1;
+    end
+    drive_hsel = 1'b0;
+    drive_htrans = 2'b00;
+    drive_hwrite = 1'b0;
+    drive_hwdata = 32'h0;
+    bench_reset_state();
+    checks_reset++;
+    if (hreadyout_low_in_reset) fail("hreadyout low or hresp ERROR while in reset");
+
+    // the first hclk cycle after the release: the first edge after rst_n rises has passed, the
+    // synchroniser releases on the next, and the transfer below is taken on the one after
+    ahb_q.delete();
+    ahb_q.push_back(ahb_item(ADDR_EVENTS, 0, 32'h0));
+    ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 1, 32'h1));
+    ahb_q.push_back(ahb_item(ADDR_TOP_ID, 0, 32'h0));
+    ahb_q.push_back(ahb_item(ADDR_TOP_CTRL, 0, 32'h0));
+    fork
+      begin
+        ahb_run();
+      end
+      begin
+        core_wait(1);
+        monitors_on = 1;
+        for (int s = 0; s < 4; s++) begin
+          checks_reset++;
+          if (vif.src_valid[s] !== 1'b0 || vif.rec_done[s] !== 1'b0) fail($sformatf("site %0d: src_valid or rec_done not low after reset", s));
+        end
+      end
+    join
+    check_value("EVENTS read in the first cycle after reset", ahb_q[0].rdata, 32'h0, checks_reset);
+    check_value("TOP_ID right after reset", ahb_q[2].rdata, TOP_ID_VALUE, checks_reset);
+    check_value("TOP_CTRL written in the first cycle after reset", ahb_q[3].rdata, 32'h1, checks_reset);
+    ahb_write(ADDR_TOP_CTRL, 32'h0);
+    reset_values_check("after a reset in traffic");
+    for (int s = 0; s < 4; s++) capture_status_check(s, "after a reset in traffic");
+
+    // the design works after it
+    gen_run(0);
+    lock_all(20, offsets, 2, 2);
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(16, 3));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 300, cycles);
+    for (int s = 0; s < 4; s++) readout(s, 16, 0);
+    wave_load(4, 8);
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 16, 0, 8, 2, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    source_wait(4'hF, 200);
+    gen_run(0);
+
+    // a reset in each 4 ns of a command crossing the bridge, write and read
+    for (int step = 0; step < 60; step++) begin
+      reset_sweep_one(step, 1);
+      reset_sweep_one(step, 0);
+    end
+    reset_pulse(3.0, RESET_MIN_NS);
+    bench_reset_state();
+    repeat (3) @(posedge vif.hclk);
+    monitors_on = 1;
+    reset_values_check("after the sweep");
+
+    // the held low half is 0 after a reset
+    ahb_write(ADDR_STEP + 8 * 2 + 4, 32'h7000_0000);
+    ahb_check(ADDR_STEP + 8 * 2, "step low half after a reset");
+  endtask
+
+  // WORKLOAD: sustained capture on every site with the source playing
+  task automatic test_workload();
+    int offsets [4] = '{31, 31, 31, 31};
+    int outcome [4];
+    longint cycles [4];
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 16;
+    gen_same = 1;
+    lock_all(37, offsets, 2, 2);
+    gen_run(1);
+    wave_load(4, 512);
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 16, 0, 512, 0, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    bcast_write(REG_CAP_CFG, cap_cfg(256, 7));
+    core_wait(10);
+    skew_check(4'hF, "workload source start");
+    for (int round = 0; round < rounds; round++) begin
+      logic [3:0] armed = 4'h0;
+      capture_start(4'hF, outcome);
+      for (int s = 0; s < 4; s++) armed[s] = (outcome[s] == START_ARMED);
+      wait_done(4'hF, 400, cycles);
+      if (armed == 4'hF) begin
+        int skew = skew_of(cycles, 4'hF);
+        checks_skew++;
+        if (skew > start_skew_max) start_skew_max = skew;
+        if (skew != 0) fail($sformatf("rec_done of a broadcast capture spread over %0d cycles", skew));
+      end
+      if (model.sites[round % 4].half_state[0] == HALF_FULL || model.sites[round % 4].half_state[1] == HALF_FULL) readout(round % 4, 256, 0);
+    end
+    strobe(4'hF, STB_SRC_STOP);
+    core_wait(10);
+    for (int s = 0; s < 4; s++) begin
+      checks_source_play++;
+      src_expect[s] = 0;
+    end
+    events_check("after the workload");
+  endtask
+
+  function new(virtual dss_tb_if bus, string name, real period_ns);
+    vif = bus;
+    test_name = name;
+    core_period_ns = period_ns;
+    model = new();
+    errors = 0;
+    cycle = 0;
+    monitors_on = 0;
+    design_p = 128;
+    ahb_max_read_wait = 0;
+    start_skew_max = -1;
+    gen_gap_percent = 0;
+    gen_same = 0;
+    trig_hold = 0;
+    tick_trig = 0;
+    reset_request = 0;
+    for (int s = 0; s < 4; s++) begin
+      gen_period[s] = 16;
+      gen_offset[s] = 0;
+      gen_phase[s] = 0;
+      gen_sync[s] = 0;
+      gen_drop[s] = 0;
+      gen_budget[s] = 0;
+      gen_pattern[s] = SYNC_PATTERN;
+      gen_carry[s] = 32'h0;
+      gen_carry_bits[s] = 0;
+      tick_valid[s] = 0;
+      tick_word[s] = 128'h0;
+      src_expect[s] = 0;
+      src_seen[s] = 0;
+      rec_done_last[s] = 0;
+    end
+  endfunction
+
+  // MAIN
+  task automatic run();
+    logic [31:0] data;
+    drive_other_slave_wait = 1'b0;
+    drive_hsel = 1'b0;
+    drive_haddr = 16'h0;
+    drive_htrans = 2'b00;
+    drive_hwrite = 1'b0;
+    drive_hsize = 3'd2;
+    drive_hwdata = 32'h0;
+    reset_request = 0;
+    while (vif.rst_n !== 1'b1) #(1.0);
+    repeat (4) @(posedge vif.hclk);
+    repeat (8) @(posedge vif.clk_core);
+    monitors_on = 1;
+    ahb_read(site_reg_addr(0, REG_SITE_ID), data);
+    design_p = int'(data[15:8]);
+    if (design_p < 16 || design_p > 128 || 128 % design_p != 0) begin
+      fail($sformatf("SITE_ID gives P = %0d, outside 16 to 128 or not a divisor of 128", design_p));
+      design_p = 128;
+    end
+    model.set_p(design_p);
+    $display("test %s: P = %0d, clk_core %0.2f ns, hclk %0.2f ns", test_name, design_p, core_period_ns, HCLK_PERIOD_NS);
+
+    case (test_name)
+      "regs": test_regs();
+      "source": test_source();
+      "capture": test_capture();
+      "lock": test_lock();
+      "refuse": test_refuse();
+      "readout": test_readout();
+      "seq": test_seq();
+      "reset": test_reset();
+      "workload": test_workload();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    core_wait(20);
+    $display("COMPARED register reads %0d, reset values %0d, ERROR responses %0d, EVENTS %0d", checks_reg, checks_reset_value, checks_error_resp, checks_events);
+    $display("COMPARED record samples %0d, records read out %0d, refusals %0d, lock states %0d", checks_record_sample, checks_record, checks_refusal, checks_lock);
+    $display("COMPARED source words %0d, plays %0d, start alignments %0d, sequencer %0d, order %0d, resets %0d", checks_source_word, checks_source_play, checks_skew, checks_sequencer, checks_order, checks_reset);
+    $display("longest core-side read: %0d hclk wait states", ahb_max_read_wait);
+    begin
+      int latency = -1;
+      for (int s = 0; s < 4; s++) begin
+        if (model.sites[s].worst_latency > latency) latency = model.sites[s].worst_latency;
+      end
+      if (latency >= 0) $display("FIGURE capture_latency_cycles %0d", latency);
+    end
+    if (start_skew_max >= 0) $display("FIGURE start_skew_cycles %0d", start_skew_max);
+    for (int s = 0; s < 4; s++) begin
+      if (model.sites[s].worst_latency > LATENCY_LIMIT) fail($sformatf("site %0d: capture latency %0d cycles, over %0d", s, model.sites[s].worst_latency, LATENCY_LIMIT));
+    end
+    if (test_name == "workload") begin
+      real rate = -1.0;
+      for (int s = 0; s < 4; s++) begin
+        if (model.sites[s].least_rate >= 0.0 && (rate < 0.0 || model.sites[s].least_rate < rate)) rate = model.sites[s].least_rate;
+      end
+      if (rate < 0.0) fail("workload captured no record");
+      else $display("FIGURE site_samples_per_cycle %0.2f", rate);
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+  endtask
+endclass
