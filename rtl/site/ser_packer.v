@@ -171,8 +171,9 @@ module ser_packer (
     end
   end
 
+  // A stop drops the word of its cycle, so src_data keeps the last one sent
   always @(posedge clk) begin
-    if (send) begin
+    if (send && !flush) begin
       src_data_q <= chunk_valid_q ? joined[63:0] : held_q;
     end
   end
