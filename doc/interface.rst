@@ -316,7 +316,8 @@ record. A capture start arms a record when all of these hold; otherwise it is re
 * N is a multiple of 4 from 4 to 1024, 1 <= M < N and gcd(M, N) = 1 (else ``rec_code`` 3,
   ``REFUSED[15:8]`` counts it).
 
-A refused start ends at once with ``rec_done``. A start while a record is armed or filling is
+A start that fails both conditions takes ``rec_code`` 2. A refused start ends at once with
+``rec_done``. A start while a record is armed or filling is
 ignored. ``CAP_CFG`` is sampled at the start; a later write does not change a running record.
 The armed record takes the FREE half with the lower index, which turns FILLING, and begins at
 the first frame boundary in LOCK: its first aligned word is the one that holds the sync
@@ -375,7 +376,9 @@ filled with zeros. A range that does not fit (S0 + L over the samples held, or W
 once; the source is then stopped. With ``SRC_CFG[8]`` set, a start arms the source and the next
 trigger strobe starts it. Waveform writes while the source is armed or playing are ignored and
 set ``SRC_STATUS[3]``. Given the same configuration and one strobe, every site raises
-``src_valid`` in the same cycle.
+``src_valid`` in the same cycle. An accepted start clears ``SRC_STATUS`` bits 2, 3 and 31:16;
+the bubble count saturates at 65535. L = 0 is refused like a range that does not fit. A start
+while the source is armed or playing is ignored.
 
 Where requests meet
 -------------------

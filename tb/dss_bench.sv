@@ -1784,6 +1784,9 @@ class dss_bench;
     reset_low_ns = RESET_MIN_NS;
     reset_request = 1;
     while (vif.rst_n !== 1'b0) #(1.0);
+    // the capture input stops with the reset: after it, the lock fields would follow whatever
+    // stream arrives (SYNC_PAT resets to 0), not the reset values checked below
+    gen_run(0);
     @(posedge vif.hclk);
     drive_hsel = 1'b1;
     drive_haddr = ADDR_TOP_CTRL;
