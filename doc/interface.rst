@@ -167,6 +167,8 @@ down buses in one cycle, as a step would.
 ``EVENTS`` (core, write 1 to clear), reset 0. Bits 3:0 record done, 7:4 record ended early
 (lock lost or stopped), 11:8 start refused for want of a FREE half, 15:12 start refused for its
 N and M; bit i + 4k is site i. Bit 16: a readout command was refused because one was running.
+Bit 17: a site answered a read with ``up_err`` (a readback read with no READING half, or a
+waveform read while the source plays); the read returned or stored 0.
 
 ``RB_CTRL`` (core, write only): bits 1:0 site, bits 26:16 count (1 to 1024; 0 opens and
 closes the half with no read). Starts a readout
@@ -232,7 +234,8 @@ and an answer on ``upx_*`` appears on ``up_*`` 2 cycles later. An inner site del
 of the outer site, which pass the ``dnx_*`` and ``upx_*`` registers. The bus master issues at
 most one read a cycle over both buses, so answers never meet at a merge and come back in issue
 order. ``up_err`` is set on a readback read with no READING half, and on a waveform read while
-the source plays; ``up_rdata`` is then 0, and the top stores or returns that 0. Reads of
+the source plays; ``up_rdata`` is then 0, the top stores or returns that 0 and sets
+``EVENTS[17]``. Reads of
 write-only registers return 0.
 
 Strobes: ``dn_stb`` bit 0 capture start, 1 capture stop, 2 source start, 3 source stop,

@@ -20,12 +20,13 @@ module bus_master (
   input  wire [4:0]  rb_read_count,
 
   // TOP REGISTERS
-  output wire [16:0] reg_wdata,
+  output wire [17:0] reg_wdata,
   output wire        seq_ctrl_write,
   output wire        strobe_write,
   output wire        events_write,
   output wire        top_ctrl_write,
   output wire        job_refused,
+  output wire        read_error,      // a site answered a read with nothing to read
   input  wire [31:0] seq_ctrl_value,
   input  wire [31:0] seq_status_value,
   input  wire [31:0] events_value,
@@ -60,8 +61,10 @@ module bus_master (
 
   // UP BUSES
   input  wire        west_up_valid,
+  input  wire        west_up_err,
   input  wire [31:0] west_up_rdata,
   input  wire        east_up_valid,
+  input  wire        east_up_err,
   input  wire [31:0] east_up_rdata
 );
 
@@ -138,7 +141,7 @@ module bus_master (
   assign step_half = cmd_address_q[2];
   assign step_wdata = cmd_data_q;
 
-  assign reg_wdata = cmd_data_q[16:0];
+  assign reg_wdata = cmd_data_q[17:0];
   assign seq_ctrl_write = top_write & (top_index == SEQ_CTRL);
   assign strobe_write = top_write & (top_index == STROBE);
   assign events_write = top_write & (top_index == EVENTS);
@@ -148,8 +151,10 @@ module bus_master (
   reg [TAG_STAGES-1:0] tag_command_q;
   reg [TAG_STAGES-1:0] tag_readback_q;
   reg                  west_up_valid_q;
+  reg                  west_up_err_q;
   reg [31:0]           west_up_rdata_q;
   reg                  east_up_valid_q;
+  reg                  east_up_err_q;
   reg [31:0]           east_up_rdata_q;
 
   wire        site_answer;
@@ -160,6 +165,9 @@ module bus_master (
   assign answer_ready = cmd_wait_q & (step_command ? step_answer : site_answer);
 
   assign rb_push = tag_readback_q[TAG_STAGES-1];
+
+  // An answer with up_err still delivers its 0; the error is flagged in EVENTS
+  assign read_error = (site_answer | rb_push) & ((west_up_valid_q & west_up_err_q) | (east_up_valid_q & east_up_err_q));
   assign rb_push_data = up_rdata;
 
   // READ DATA OF TOP REGISTERS
@@ -309,8 +317,10 @@ module bus_master (
       tag_command_q <= {TAG_STAGES{1'b0}};
       tag_readback_q <= {TAG_STAGES{1'b0}};
       west_up_valid_q <= 1'b0;
+      west_up_err_q <= 1'b0;
       west_up_rdata_q <= 32'd0;
       east_up_valid_q <= 1'b0;
+      east_up_err_q <= 1'b0;
       east_up_rdata_q <= 32'd0;
     end else begin
       cmd_valid_q <= cmd_valid_d;
@@ -326,8 +336,10 @@ module bus_master (
       tag_command_q <= {tag_command_q[TAG_STAGES-2:0], host_read_issue};
       tag_readback_q <= {tag_readback_q[TAG_STAGES-2:0], job_read};
       west_up_valid_q <= west_up_valid;
+      west_up_err_q <= west_up_err;
       west_up_rdata_q <= west_up_rdata;
       east_up_valid_q <= east_up_valid;
+      east_up_err_q <= east_up_err;
       east_up_rdata_q <= east_up_rdata;
     end
   end

@@ -52,10 +52,11 @@ module dss_top (
   wire        live;
   wire [3:0]  rec_done_seen;
   wire [7:0]  rec_code;
-  wire [16:0] reg_wdata;
+  wire [17:0] reg_wdata;
   wire        events_write;
   wire        top_ctrl_write;
   wire        job_refused;
+  wire        read_error;
   wire [31:0] events_value;
   wire [31:0] top_ctrl_value;
   wire        trig_bcast;
@@ -76,6 +77,7 @@ module dss_top (
     .events_write   (events_write),
     .top_ctrl_write (top_ctrl_write),
     .job_refused    (job_refused),
+    .read_error     (read_error),
     .events_value   (events_value),
     .top_ctrl_value (top_ctrl_value),
     .trig_bcast     (trig_bcast)
@@ -254,6 +256,7 @@ module dss_top (
     .events_write     (events_write),
     .top_ctrl_write   (top_ctrl_write),
     .job_refused      (job_refused),
+    .read_error       (read_error),
     .seq_ctrl_value   (seq_ctrl_value),
     .seq_status_value (seq_status_value),
     .events_value     (events_value),
@@ -280,8 +283,10 @@ module dss_top (
     .east_addr        (site2_dn_addr),
     .east_wdata       (site2_dn_wdata),
     .west_up_valid    (site1_up_valid),
+    .west_up_err      (site1_up_err),
     .west_up_rdata    (site1_up_rdata),
     .east_up_valid    (site2_up_valid),
+    .east_up_err      (site2_up_err),
     .east_up_rdata    (site2_up_rdata)
   );
 

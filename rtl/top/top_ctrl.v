@@ -16,10 +16,11 @@ module top_ctrl (
   output wire [3:0]  rec_done_seen,
 
   // REGISTERS
-  input  wire [16:0] reg_wdata,
+  input  wire [17:0] reg_wdata,
   input  wire        events_write,
   input  wire        top_ctrl_write,
   input  wire        job_refused,
+  input  wire        read_error,
   output wire [31:0] events_value,
   output wire [31:0] top_ctrl_value,
   output wire        trig_bcast
@@ -64,22 +65,23 @@ module top_ctrl (
   assign rec_done_seen = rec_done_q;
 
   // EVENTS
-  reg  [16:0] events_q;
-  reg  [16:0] events_set;
-  wire [16:0] events_d;
+  reg  [17:0] events_q;
+  reg  [17:0] events_set;
+  wire [17:0] events_d;
   integer     site;
   integer     code;
 
   // Bit 4k + i: site i ended a record with rec_code k
   always @* begin
     events_set[16] = job_refused;
+    events_set[17] = read_error;
     for (code = 0; code < 4; code = code + 1)
       for (site = 0; site < 4; site = site + 1)
         events_set[4 * code + site] = rec_done_q[site] & (rec_code_q[2 * site +: 2] == code[1:0]);
   end
 
   // Set wins over a clear in the same cycle
-  assign events_d = (events_q & ~(events_write ? reg_wdata[16:0] : 17'd0)) | events_set;
+  assign events_d = (events_q & ~(events_write ? reg_wdata[17:0] : 18'd0)) | events_set;
 
   // TOP_CTRL
   reg  trig_bcast_q;
@@ -92,7 +94,7 @@ module top_ctrl (
       quiet_q <= 3'd0;
       rec_done_q <= 4'd0;
       rec_code_q <= 8'd0;
-      events_q <= 17'd0;
+      events_q <= 18'd0;
       trig_bcast_q <= 1'b0;
     end else begin
       quiet_q <= quiet_d;
@@ -103,7 +105,7 @@ module top_ctrl (
     end
   end
 
-  assign events_value = {15'd0, events_q};
+  assign events_value = {14'd0, events_q};
   assign top_ctrl_value = {31'd0, trig_bcast_q};
   assign trig_bcast = trig_bcast_q;
 
