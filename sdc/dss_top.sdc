@@ -49,6 +49,11 @@ if { $mode eq "shift" } {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The kit's step-table views give the read data pins a max_capacitance of 6.4e-14 in a
+# library whose unit is the pF, which no wire meets; read as farads it is 64 fF, the
+# limit that these pins are held to here
+set_max_capacitance 0.064 [get_pins {u_seq_engine.u_table*.u_macro/A_DOUT*}]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
@@ -75,23 +80,30 @@ set_output_delay {*}$fabric_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # Scan chains: 0 to 15 through the sites and 16, 17 of the top on clk_core, 18, 19 on hclk.
-# The flow times them only at the shift period, in sign-off.
-if { $mode ne "flow" } {
-  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
-  set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
-  set fabric_scan_in [get_ports {scan_in[18] scan_in[19]}]
-  set fabric_scan_out [get_ports {scan_out[18] scan_out[19]}]
-  set_input_delay {*}$core_outside -max 8.0 $core_scan_in
-  set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-  set_output_delay {*}$core_outside -max 8.0 $core_scan_out
-  set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-  set_input_delay {*}$fabric_outside -max 8.0 $fabric_scan_in
-  set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_in
-  set_output_delay {*}$fabric_outside -max 8.0 $fabric_scan_out
-  set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
+# Sign-off's modes give them 8.0 ns of the 40 ns shift period. The flow times at the
+# functional periods, so it gives them the same share of each period, and the same hold
+# bound, so that hold repair sees the shift paths.
+if { $mode eq "flow" } {
+  set core_scan_budget [expr { 8.0 / 40.0 * $core_period }]
+  set fabric_scan_budget [expr { 8.0 / 40.0 * $fabric_period }]
+} else {
+  set core_scan_budget 8.0
+  set fabric_scan_budget 8.0
 }
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+set fabric_scan_in [get_ports {scan_in[18] scan_in[19]}]
+set fabric_scan_out [get_ports {scan_out[18] scan_out[19]}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_in
+set_input_delay {*}$fabric_outside -min 0.0 $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
 
 # ASYNCHRONOUS RESET
 # rst_n asserts asynchronously in every domain; its release is bounded to one core

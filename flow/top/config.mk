@@ -22,6 +22,7 @@ SITE_ABSTRACT_DIR ?= $(ROOT_DIR)/build/site/abstract
 SITE_LEF ?= $(SITE_ABSTRACT_DIR)/dss_site.lef
 SITE_LIB_SLOW ?= $(SITE_ABSTRACT_DIR)/dss_site_slow.lib
 SITE_LIB_FAST ?= $(SITE_ABSTRACT_DIR)/dss_site_fast.lib
+SITE_GDS ?= $(ROOT_DIR)/build/site/results/ihp-sg13g2/dss_site/base/6_final.gds
 export SYNTH_BLACKBOXES = dss_site
 
 TABLE_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -30,7 +31,7 @@ TABLE_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # The kit's pad views are not read: the top has no pad ring
 export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_LEFS = $(SITE_LEF) $(TABLE_DIR)/lef/$(TABLE_MACRO).lef
-export ADDITIONAL_GDS = $(TABLE_DIR)/gds/$(TABLE_MACRO).gds
+export ADDITIONAL_GDS = $(SITE_GDS) $(TABLE_DIR)/gds/$(TABLE_MACRO).gds
 export ADDITIONAL_SLOW_LIBS = $(SITE_LIB_SLOW) $(TABLE_DIR)/lib/$(TABLE_MACRO)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SITE_LIB_FAST) $(TABLE_DIR)/lib/$(TABLE_MACRO)_fast_1p32V_m55C.lib
 # The site has no typical view; the flow times the slow and fast corners only
@@ -58,6 +59,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.0
@@ -65,3 +67,11 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# CLOCK TREE
+# cts.tcl builds the core clock's trunk to the sites and hands the tree builder the top's
+# own branch and hclk. The builder may not spend skew on data paths (no useful skew,
+# Architecture of roscoelite-dss, section Memories); the kit's fanout limit of 8 binds
+# the leaves. CTS_ARGS replaces the flow's CTS_* settings.
+export CTS_ARGS = -sink_clustering_size 8 -no_timing -max_skew 0.15
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

@@ -13,8 +13,8 @@ foreach {name x orient} [list \
 }
 
 # STEP TABLES
-# The two tables by query, in name order: the first over the band, pins down,
-# the second below it, flipped, pins up
+# The two tables by query, in name order: the first under the north row, pins down,
+# the second on the south row, flipped, pins up
 set tables {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && ![string match u_site* [$inst getName]] } {
@@ -98,8 +98,10 @@ puts "Ports placed against their site pins: [llength $placed]"
 
 # PORTS OF THE CENTRE
 # South edge of the centre, west to east: trigger, AHB inputs, the top's scan ports,
-# clocks, reset and test controls, AHB outputs. They are spread evenly over the
-# middle 80% of the edge, clear of the sites' corners.
+# clocks, reset and test controls, AHB outputs. Their nets cross the south step table
+# on TopMetal1, the only vertical layer over it, so they are spread evenly over the
+# table's width, two row heights inside its ends: the gaps beside the table hold no
+# vertical track.
 proc rank_centre_port { name } {
   foreach {rank pattern} {
     0 trig_in   1 hsel  1 haddr*  1 htrans*  1 hwrite  1 hsize*  1 hready  1 hwdata*
@@ -120,8 +122,9 @@ foreach name $centre_ports {
 set ranked [lsort -dictionary -index 1 $ranked]
 set ranked [lsort -integer -index 0 $ranked]
 set count [llength $ranked]
-set x_first [expr { $::outline::x_centre + $::outline::centre_width * 0.1 }]
-set step [expr { $::outline::centre_width * 0.8 / max(1, $count - 1) }]
+set end_clearance [expr { 2 * [micron [[[lindex [$block getRows] 0] getSite] getHeight]] }]
+set x_first [expr { $::outline::x_table + $end_clearance }]
+set step [expr { ($::outline::table_width - 2 * $end_clearance) / max(1, $count - 1) }]
 set index 0
 foreach item $ranked {
   set x [expr { $x_first + $index * $step }]

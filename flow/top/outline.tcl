@@ -75,18 +75,21 @@ if { $die_width * $die_height > $area_limit } {
 }
 
 # STEP TABLES
-# A facing pair in the north part of the centre: one N under the north row, one FS
-# whose bottom meets the site's bank block, 0.53 mm below the site's top
-set logic_part_height 530.0
+# One N under the north row, pins down, and one FS on the south row beside the sites,
+# pins up, both facing the logic between them. Stacked as a pair in the north part,
+# the lower table cut the centre in two: about 330 nets between the sequencer above it
+# and the bus masters, bridges and ports below had only TopMetal1 to cross it, and
+# global routing overflowed there by 5,338 tracks. On the south row it is crossed only
+# by the nets of the south-centre ports.
 set site_top [expr { $south_height + $site_height }]
 set x_table [expr { $x_centre + ($centre_width - $table_width) / 2 }]
 set y_table_north [expr { $site_top - $table_height }]
-set y_table_south [expr { $site_top - $logic_part_height }]
-set band_height [expr { $y_table_north - $y_table_south - $table_height }]
-if { $band_height < 0 } {
-  utl::error FLW 4 "the step tables do not fit in the logic part of $logic_part_height um"
+set y_table_south $south_height
+set logic_height [expr { $y_table_north - $y_table_south - $table_height }]
+if { $logic_height <= 0 } {
+  utl::error FLW 4 "the step tables leave no room for logic between them"
 }
-puts [format "Step tables at x %.2f um; band between them %.2f um" $x_table $band_height]
+puts [format "Step tables at x %.2f um; logic between them %.2f um" $x_table $logic_height]
 
 # Kept in ::outline for floorplan.tcl, which runs in the same session
 set ::env(DIE_AREA) [list 0 0 [snap $die_width] [snap $die_height]]

@@ -1,3 +1,6 @@
+# TOP BRANCH AGAINST THE SITES
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the registers' mean clock arrival, which the SDC reads off the tree
 set ::clock_tree_built 1

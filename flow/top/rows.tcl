@@ -2,7 +2,9 @@
 # Rows stop one row height short of every macro's side edges. Above and below a macro,
 # the one row piece that touches it is removed: its rail would overlap the macro, and
 # the gap keeps cells off the step tables' pin edges. The sites' empty rows take the
-# edge rows' Metal5 straps (pdn.tcl).
+# edge rows' Metal5 straps (pdn.tcl). The rows along the die's north and south edges
+# are removed too: their outer rails lie on the die edge, and the grid's via stacks on
+# them reached 0.36 um past it (628 router violations).
 source [file join [file dirname [info script]] lattice.tcl]
 
 set block [ord::get_db_block]
@@ -14,10 +16,11 @@ cut_rows -halo_width_x $row_height -halo_width_y 0
 # of one supply, so it is dropped
 set least [expr { 40 * [$site getWidth] }]
 set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? [$inst getBBox] : [continue] } }]
+set die [$block getDieArea]
 set dropped 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set touching 0
+  set touching [expr { [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] }]
   foreach macro $macros {
     if { ([$box yMin] == [$macro yMax] || [$box yMax] == [$macro yMin])
          && [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] } {

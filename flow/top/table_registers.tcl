@@ -1,6 +1,6 @@
 # STEP TABLE READ REGISTERS
 # Each register that takes a step table's read data sits right beside its DOUT pin, on
-# the band side, one row clear of the table, so that the read path stays within the
+# the logic side, one row clear of the table, so that the read path stays within the
 # cycle (Architecture of roscoelite-dss, section Memories). Global placement draws these
 # registers towards their loads instead; detailed placement legalises them here.
 set block [ord::get_db_block]

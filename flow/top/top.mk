@@ -14,7 +14,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/c
 # Later stages must not run synthesis again
 TOP_AFTER_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean top-clock-report
 
 top-synth:
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
@@ -30,6 +30,9 @@ top-place:
 
 top-cts:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) cts
+
+top-grt:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) grt
 
 top-route:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) route
@@ -51,3 +54,19 @@ top-image-%:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# Clock arrivals of CLOCK_DB (default 4_cts.odb) at CLOCK_CORNER over both levels, held to
+# the CLOCK_MAX_* limits given on the command line. The flow's run target pipes into tee,
+# so pipefail keeps the exit code.
+CLOCK_CORNER ?= slow
+top-clock-report:
+	$(TOP_FLOW) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run CLOCK_CORNER=$(CLOCK_CORNER) \
+	  RUN_SCRIPT=$(TOP_ROOT)/scripts/clock_report_top.tcl RUN_LOG_NAME_STEM=clock_report_$(CLOCK_CORNER)
+
+# Routing congestion heat maps of a stage, whole top and centre, drawn by openroad from a DEF
+top-congestion-%:
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) $*.odb.def
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	  TOP_DEF=$(TOP_RESULTS)/$*.odb.def TOP_IMAGE=$(TOP_WORK)/dss_top_$*_congestion.png \
+	  TOP_CENTRE_IMAGE=$(TOP_WORK)/dss_top_$*_congestion_centre.png \
+	  openroad -gui -no_splash $(TOP_ROOT)/flow/top/congestion_image.tcl
