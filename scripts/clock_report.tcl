@@ -46,10 +46,12 @@ if { [setting CLOCK_SPEF ""] ne "" } {
 
 # SINKS
 # Registers' clock pins, and macros' input pins on the clock network; clock gates drive the clock
-# on and are no sinks.
+# on and are no sinks. Antenna diodes on a clock net load it but are clocked by nothing.
 set block [ord::get_db_block]
 set sinks {}
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![$master isSequential] } continue
   set cell [get_cells -quiet [$inst getName]]
   if { $cell eq "" } continue
   set clocked {}

@@ -244,9 +244,11 @@ foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } } continue
   set wire [$net getWire]
   if { $wire eq "NULL" } continue
-  foreach shape [$wire getShapes] {
-    if { [$shape isVia] } continue
-    set layer [[$shape getTechLayer] getName]
+  # each step of the wire leaves the decoder on the layer it reached
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [[$decoder getLayer] getName]
     dict incr wired $layer
     if { ![regexp {^Metal[1-5]$} $layer] } {
       violation "net [$net getName] wired on $layer"

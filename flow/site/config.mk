@@ -45,10 +45,15 @@ export SITE_SRAM_MW_RM_IHPSG13_2P_512x32_c2_bm_bist = 5.3
 export SITE_SRAM_MW_RM_IHPSG13_1P_512x64_c2_bm_bist = 10.0
 export MAKE_TRACKS = $(SITE_HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(SITE_HOOKS)/routing.tcl
-# Margins of the first floorplan (architecture, section 6), in um: the gap between the banks of a
-# row, the band between the bank rows, and the height of the logic part above the bank block
-export SITE_BANK_GAP = 60
-export SITE_BAND = 60
+# Margins of the floorplan (architecture, section 6), in um: the gap between the banks of a row,
+# the band between the bank rows, and the height of the logic part above the bank block.
+# The first global route counted 225 nets across the upper bank row, against 125 Metal2 and 125
+# Metal4 tracks in a 60 um gap. A 90 um gap has 1.5 x 250 = 375 tracks, so those nets take 60%.
+# The band gives up the 20 um: at 40 um it still holds the lower banks' write and read registers
+# and their hold buffers (about 16,000 um2 on 1371 x 40 um), and the site's height drops by as
+# much as its width grows, so the top's outline stays near 6.99 mm2.
+export SITE_BANK_GAP = 90
+export SITE_BAND = 40
 export SITE_LOGIC_HEIGHT = 530
 
 # PLACEMENT
@@ -71,9 +76,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SITE_HOOKS)/post_cts.tcl
 # Hold into the SRAMs needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# The repairs after the tree and after global routing time the slow corner on scaled wire values
+# (parasitics.tcl).
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Metal2 capacity of the corridor between the banks, set once the macros are placed
+# Metal2 and Metal3 capacity by region, set once the macros are placed
 export PRE_GLOBAL_ROUTE_TCL = $(SITE_HOOKS)/gap_routing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SITE_HOOKS)/antennas.tcl
+
+# FINISHING
+# Fill cells only: the kit's decap cells break its rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

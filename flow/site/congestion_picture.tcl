@@ -2,9 +2,10 @@
 # openroad reads the DEF of a placed stage (PICTURE_DEF) with the flow's LEFs, routes it globally
 # with the site's layer adjustments, and saves the routing congestion heat map of the whole site
 # (PICTURE_PNG) and of the gap between banks 0 and 1 (PICTURE_GAP_PNG). openroad reads a region
-# adjustment differently from the router (it raised Metal2's capacity 60 times), so the corridor's
-# region cut is left out: the gap has the capacity that the flow gives it, and Metal2 over the cell
-# rows shows more room than the flow leaves there.
+# adjustment differently from the router (it raised Metal2's capacity 60 times), so the region
+# cuts of gap_routing.tcl are left out: the gap has the capacity that the flow gives it, Metal2
+# over the cell rows shows more room than the flow leaves there, and Metal3 in the macros' pin
+# halos less.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {

@@ -2,6 +2,7 @@
 # Port budgets count from the registers' mean clock arrival, which the SDC reads off the tree.
 set ::clock_tree_built 1
 source $::env(SITE_SDC)
+source [file join [file dirname [info script]] parasitics.tcl]
 estimate_parasitics -placement
 
 # REPAIR

@@ -33,6 +33,7 @@ proc output_net { block inst name } {
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 for { set k 0 } { $k < $chains } { incr k } {
   set strip [lrange $flops [expr { $k * $count / $chains }] [expr { ($k + 1) * $count / $chains - 1 }]]
   set walk {}
@@ -76,9 +77,20 @@ for { set k 0 } { $k < $chains } { incr k } {
   set out_gate [odb::dbInst_create $block $and_master scan_out_gate_$k]
   [$out_gate findITerm A] connect $previous
   [$out_gate findITerm B] connect $scan_enable
-  [$out_gate findITerm X] connect $out_net
+  set gated [odb::dbNet_create $block scan_chain_${k}_out]
+  [$out_gate findITerm X] connect $gated
   set last [lindex $walk end 2]
   $out_gate setLocation {*}[$last getLocation]
   $out_gate setPlacementStatus PLACED
+
+  # The flow's port buffering passed scan_out by, leaving the gate on the port, so each chain end
+  # gets its own port buffer.
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
+  [$out_buffer findITerm A] connect $gated
+  [$out_buffer findITerm X] connect $out_net
+  $out_buffer setLocation {*}[$last getLocation]
+  $out_buffer setPlacementStatus PLACED
+  # the placer's buffer removal would take it out again
+  $out_buffer setDoNotTouch 1
   puts "Scan chain $k: $position flops, [[lindex $walk 0 2] getName] to [$last getName]"
 }

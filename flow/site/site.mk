@@ -5,7 +5,7 @@ SITE_WORK := $(abspath build/site)
 SITE_RESULTS := $(SITE_WORK)/results/ihp-sg13g2/dss_site/base
 SITE_FLOW = $(MAKE) -C $(SITE_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SITE_CONFIG) WORK_HOME=$(SITE_WORK)
 
-.PHONY: site-synth site-floorplan site-place site-cts site-route site-finish site-abstract site-report site-picture \
+.PHONY: site-synth site-floorplan site-place site-cts site-grt site-route site-finish site-abstract site-report site-picture \
   site-clock-report site-congestion site-check
 
 site-synth:
@@ -24,16 +24,22 @@ site-place:
 site-cts:
 	$(SITE_FLOW) do-cts
 
+# Global route alone, to read its overflow before detailed routing
+site-grt:
+	$(SITE_FLOW) do-grt
+
 site-route:
 	$(SITE_FLOW) do-route
 
+# Fill, final reports with 6_final.def, and the GDS streamed with the macros' own
 site-finish:
 	$(SITE_FLOW) do-finish
+	$(SITE_FLOW) do-gds
 
 # Views of the latest stage named by SITE_ABSTRACT_SOURCE, one corner a session
 SITE_ABSTRACT_SOURCE ?= 3_place
 site-abstract:
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(SITE_FLOW) run RUN_SCRIPT=$(abspath flow/site/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNER=$$corner ABSTRACT_SOURCE=$(SITE_ABSTRACT_SOURCE) SITE_ABSTRACT_DIR=$(SITE_WORK)/abstract || exit 1; \
 	done
