@@ -405,6 +405,7 @@ module dss_site #(
   rdb_read u_rdb_read (
     .clk          (clk_core),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .request      (readback_read),
     .position     (readback_position),
     .reading_half (reading_half),
@@ -497,6 +498,7 @@ module dss_site #(
   ser_wave u_ser_wave (
     .clk          (clk_core),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .slot_read    (slot_read),
     .slot_address (slot_address),
     .bus_write    (wave_write),

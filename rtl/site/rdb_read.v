@@ -3,6 +3,7 @@
 module rdb_read (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         request,        // readback read of this site, with a READING half
   input  wire [9:0]   position,
   input  wire         reading_half,
@@ -38,7 +39,7 @@ module rdb_read (
   // The macro's clock-to-output takes most of the period, so its data goes
   // straight into a register with no logic in front.
   reg [3:0]   returned_q;
-  reg [127:0] data_q;
+  wire [127:0] words;
   reg [1:0]   bank_q;
   reg [1:0]   bank_read_q;
   reg [1:0]   bank_returned_q;
@@ -63,14 +64,33 @@ module rdb_read (
     end
   end
 
-  // Taken every cycle: an enable would put a mux between DOUT and the register,
-  // and DOUT holds its last read, so the word is still there when it is used
-  always @(posedge clk) begin
-    data_q <= read_data;
-  end
+  // Each bank's register is clocked only in the cycle after its read, through a
+  // clock gate: an enable mux would sit between DOUT and the register, and not
+  // every kit's macro holds DOUT after the read
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_bank
+      wire data_clk;
+
+      dss_cg u_data_cg (
+        .clk     (clk),
+        .en      (returned_q[b]),
+        .test_en (scan_en),
+        .gclk    (data_clk)
+      );
+
+      reg [31:0] word_q;
+
+      always @(posedge data_clk) begin
+        word_q <= read_data[32*b +: 32];
+      end
+
+      assign words[32*b +: 32] = word_q;
+    end
+  endgenerate
 
   // BANK SELECT
-  assign data = data_q[32*bank_returned_q +: 32];
+  assign data = words[32*bank_returned_q +: 32];
   assign read_enable = read_enable_q;
   assign read_address = read_address_q;
 

@@ -3,6 +3,7 @@
 module ser_wave (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        slot_read,       // source read, first in priority
   input  wire [8:0]  slot_address,
   input  wire        bus_write,
@@ -54,10 +55,28 @@ module ser_wave (
   // READ DATA REGISTER
   // The macro's clock-to-output takes most of the period, so its data goes
   // straight into a register with no logic in front.
+  // Clocked only in the cycle after a read, through a clock gate: an enable mux
+  // would sit between DOUT and the register, and not every kit's macro holds DOUT
+  reg        returned_q;
   reg [63:0] data_q;
+  wire       data_clk;
 
-  // Taken every cycle, with no mux in front: DOUT holds its last read
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_q <= 1'b0;
+    end else begin
+      returned_q <= enable_q & ~write_q;
+    end
+  end
+
+  dss_cg u_data_cg (
+    .clk     (clk),
+    .en      (returned_q),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always @(posedge data_clk) begin
     data_q <= rdata;
   end
 

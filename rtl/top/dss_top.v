@@ -298,6 +298,7 @@ module dss_top (
   seq_engine u_seq_engine (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .ctrl_write   (seq_ctrl_write),
     .ctrl_wdata   (reg_wdata[2:0]),
     .ctrl_value   (seq_ctrl_value),

@@ -3,6 +3,7 @@
 module seq_engine (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // SEQ_CTRL AND STATUS
   input  wire        ctrl_write,
@@ -61,7 +62,9 @@ module seq_engine (
   reg         table_we_q [0:1];
   reg  [8:0]  table_addr_q [0:1];
   reg  [63:0] table_wdata_q;
-  reg  [63:0] table_rdata_q [0:1];
+  reg  [63:0] table_rdata0_q;
+  reg  [63:0] table_rdata1_q;
+  reg         table_read_q [0:1];
   wire [63:0] table_rdata [0:1];
 
   mem_1p_512x64 u_table0 (
@@ -90,9 +93,9 @@ module seq_engine (
   wire        strobe_step;
   reg  [4:0]  step_kind;
 
-  assign opcode = active_q ? table_rdata_q[1][63:60] : table_rdata_q[0][63:60];
-  assign mask = active_q ? table_rdata_q[1][59:56] : table_rdata_q[0][59:56];
-  assign argument = active_q ? table_rdata_q[1][31:0] : table_rdata_q[0][31:0];
+  assign opcode = active_q ? table_rdata1_q[63:60] : table_rdata0_q[63:60];
+  assign mask = active_q ? table_rdata1_q[59:56] : table_rdata0_q[59:56];
+  assign argument = active_q ? table_rdata1_q[31:0] : table_rdata0_q[31:0];
   assign executing = (state_q == EXECUTE);
 
   always @* begin
@@ -203,7 +206,7 @@ module seq_engine (
   reg        host_half_q;
   wire [63:0] host_word;
 
-  assign host_word = table_rdata_q[host_table_q];
+  assign host_word = host_table_q ? table_rdata1_q : table_rdata0_q;
   assign step_answer = host_read_q[2];
   assign step_rdata = host_half_q ? host_word[63:32] : host_word[31:0];
 
@@ -271,7 +274,7 @@ module seq_engine (
         table_en_q[k] <= 1'b0;
         table_we_q[k] <= 1'b0;
         table_addr_q[k] <= 9'd0;
-        table_rdata_q[k] <= 64'd0;
+        table_read_q[k] <= 1'b0;
       end
       table_wdata_q <= 64'd0;
     end else begin
@@ -279,10 +282,46 @@ module seq_engine (
         table_en_q[k] <= table_en_d[k];
         table_we_q[k] <= table_we_d[k];
         table_addr_q[k] <= table_addr_d[k];
-        table_rdata_q[k] <= table_rdata[k];
+        table_read_q[k] <= table_en_q[k] & ~table_we_q[k];
       end
       if (step_write)
         table_wdata_q <= step_wdata;
+    end
+  end
+
+  // Each table's read register is clocked only in the cycle after its read, through
+  // a clock gate: an enable mux would sit between DOUT and the register, and not
+  // every kit's macro holds DOUT after the read
+  wire table_clk0;
+  wire table_clk1;
+
+  dss_cg u_table_cg0 (
+    .clk     (clk),
+    .en      (table_read_q[0]),
+    .test_en (scan_en),
+    .gclk    (table_clk0)
+  );
+
+  dss_cg u_table_cg1 (
+    .clk     (clk),
+    .en      (table_read_q[1]),
+    .test_en (scan_en),
+    .gclk    (table_clk1)
+  );
+
+  always @(posedge table_clk0 or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata0_q <= 64'd0;
+    end else begin
+      table_rdata0_q <= table_rdata[0];
+    end
+  end
+
+  always @(posedge table_clk1 or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rdata1_q <= 64'd0;
+    end else begin
+      table_rdata1_q <= table_rdata[1];
     end
   end
 
