@@ -1,0 +1,24 @@
+# FOUR-STATE SIMULATION
+# Compiles and runs at once. Registers, latches and memories start unknown unless the source
+# gives them a value. The caller names FOUR_STATE_TOP, FOUR_STATE_FILES and FOUR_STATE_LOG.
+SIM_EXE ?= $(shell command -v poppy)
+FOUR_STATE_THREADS ?= 4
+FOUR_STATE_SIM = $(SIM_EXE) sim --threads $(FOUR_STATE_THREADS) --build-threads $(FOUR_STATE_THREADS) --seed 1
+
+.PHONY: four-state-run
+
+four-state-run:
+	test -n "$(SIM_EXE)"
+	$(FOUR_STATE_SIM) --top $(FOUR_STATE_TOP) $(FOUR_STATE_FILES) > $(FOUR_STATE_LOG) 2>&1
+
+# COMPILED SIMULATION
+# Takes Verilator's options and builds a binary. Gate netlists of the sky130 cells go through this
+# one: plain Verilator 5.046 evaluates the cells' flip-flop primitives out of order within a time
+# step, so that in a chain of flip-flops one can take its neighbour's new value.
+COMPILED_SIM = $(SIM_EXE) verilate
+
+.PHONY: compiled-build
+
+compiled-build:
+	test -n "$(SIM_EXE)"
+	$(COMPILED_SIM) $(COMPILED_OPTIONS) > $(COMPILED_LOG) 2>&1
