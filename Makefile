@@ -1,0 +1,100 @@
+# roscoelite-dss: every result is rebuilt from the committed files by the targets below.
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+include flow/site/site.mk
+include flow/top/top.mk
+include flow/reference/reference.mk
+include tools/equiv.mk
+
+STAGE := bash scripts/stage.sh
+STAMPS := build/stamps
+
+.PHONY: help ci lock bench mutants bench-site xcheck site-all top-all flow early flow-gate signoff signoff-site signoff-top
+
+help:
+	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
+	@echo "make bench     the testbench on the RTL through sign-off's design and bench checks"
+	@echo "make flow      both levels from RTL to GDS, each stage redone only when its inputs changed"
+	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks"
+	@echo "make reference the sky130 reference netlist and the wrapper map"
+
+# LOCK
+lock:
+	signoff lock
+
+# BENCH
+# The top's bench tests all four sites where they stand; the site level reuses it.
+bench:
+	signoff run signoff/dss_top.toml --only lock,design,bench
+	signoff run signoff/dss_site.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/dss_top.toml --only mutants --out build/signoff/dss_top.mutants
+	signoff run signoff/dss_site.toml --only mutants --out build/signoff/dss_site.mutants
+
+# The site built at P = 16, the low end of its range, for the search order below 128
+bench-site:
+	bash tests/run_site_bench.sh build/bench_site
+
+# No control output of dss_top is unknown after reset, in four-state simulation
+xcheck:
+	bash tests/run_reset_xcheck.sh build/xcheck
+
+# FLOW
+# Each stage runs only when the content of its inputs changed; a stage's stamp is an input of the
+# next, so a change redoes every stage after it.
+SITE_RTL := rtl/common/*.v rtl/ihp/*.v rtl/site/*.v
+SITE_HOOKS := flow/site/*.tcl flow/site/config.mk flow/site/site.mk sdc/dss_site.sdc
+TOP_RTL := rtl/common/*.v rtl/ihp/*.v rtl/site/dss_site.v rtl/top/*.v
+TOP_HOOKS := flow/top/*.tcl flow/top/config.mk flow/top/top.mk sdc/dss_top.sdc
+
+site-all:
+	$(STAGE) $(STAMPS)/site-synth "$(SITE_RTL) sdc/dss_site.sdc tools/synth.tcl tools/tools.mk flow/site/config.mk" $(MAKE) site-synth
+	$(STAGE) $(STAMPS)/site-floorplan "$(STAMPS)/site-synth $(SITE_HOOKS)" $(MAKE) site-floorplan
+	$(STAGE) $(STAMPS)/site-place "$(STAMPS)/site-floorplan" $(MAKE) site-place
+	$(STAGE) $(STAMPS)/site-cts "$(STAMPS)/site-place" $(MAKE) site-cts
+	$(STAGE) $(STAMPS)/site-grt "$(STAMPS)/site-cts" $(MAKE) site-grt
+	$(STAGE) $(STAMPS)/site-route "$(STAMPS)/site-grt" $(MAKE) site-route NUM_CORES=8
+	$(STAGE) $(STAMPS)/site-finish "$(STAMPS)/site-route" $(MAKE) site-finish
+	$(STAGE) $(STAMPS)/site-abstract "$(STAMPS)/site-finish" $(MAKE) site-abstract SITE_ABSTRACT_SOURCE=6_final
+
+top-all: site-all
+	$(STAGE) $(STAMPS)/top-synth "$(TOP_RTL) sdc/dss_top.sdc tools/synth.tcl tools/tools.mk flow/top/config.mk" $(MAKE) top-synth
+	$(STAGE) $(STAMPS)/top-floorplan "$(STAMPS)/top-synth $(STAMPS)/site-abstract $(TOP_HOOKS)" $(MAKE) top-floorplan
+	$(STAGE) $(STAMPS)/top-place "$(STAMPS)/top-floorplan" $(MAKE) top-place
+	$(STAGE) $(STAMPS)/top-cts "$(STAMPS)/top-place" $(MAKE) top-cts
+	$(STAGE) $(STAMPS)/top-route "$(STAMPS)/top-cts" $(MAKE) top-route NUM_CORES=8
+	$(STAGE) $(STAMPS)/top-final "$(STAMPS)/top-route" $(MAKE) top-final
+
+flow: top-all
+
+# Router violations and final slack of both levels, against signoff/pending
+flow-gate:
+	python3 scripts/flow_gate.py
+
+# EARLY CHECKS
+# Constraints of each level on its placed layout, every mode and corner.
+early:
+	$(MAKE) -s -f $(FLOW_HOME)/Makefile -C build/site DESIGN_CONFIG=$(SITE_CONFIG) WORK_HOME=$(SITE_WORK) $(SITE_RESULTS)/3_place.odb.def
+	signoff run signoff/dss_site.toml --early $(SITE_RESULTS)/3_place.odb.def
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) $(TOP_RESULTS)/3_place.odb.def
+	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
+
+ci: lock bench mutants bench-site xcheck flow flow-gate early equiv
+	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
+
+# SIGN-OFF
+# The whole sign-off of each level on the rebuilt layout; the site first, since the top's check
+# of levels reads the site's verdict.
+signoff-site: site-all
+	signoff run signoff/dss_site.toml
+
+signoff-top: top-all signoff-site
+	signoff run signoff/dss_top.toml
+
+signoff: signoff-site signoff-top bench-site xcheck equiv

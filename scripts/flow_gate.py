@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Router violations and final slack of each level's flow, held against signoff/pending."""
+import json
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LEVELS = {"dss_site": "build/site", "dss_top": "build/top"}
+
+# ITEMS
+# Each item reads one figure of the flow's own metrics; a figure that is missing fails.
+ITEMS = {
+    "router-drc": ("5_2_route.json", "detailedroute__route__drc_errors", lambda value: value == 0),
+    "setup": ("6_report.json", "finish__timing__setup__ws", lambda value: value >= 0),
+    "hold": ("6_report.json", "finish__timing__hold__ws", lambda value: value >= 0),
+}
+
+
+def pending_keys(path):
+    """Keys of the project's own rows: the first word of each line, for keys without a colon."""
+    if not path.exists():
+        return set()
+    keys = set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            keys.add(words[0])
+    return keys
+
+
+def main():
+    listed = pending_keys(ROOT / "signoff" / "pending")
+    failures = 0
+    for level, work in LEVELS.items():
+        logs = ROOT / work / "logs" / "ihp-sg13g2" / level / "base"
+        for item, (report, figure, good) in ITEMS.items():
+            key = f"flow-{level}-{item}"
+            path = logs / report
+            try:
+                value = json.loads(path.read_text())[figure]
+            except (OSError, ValueError, KeyError) as error:
+                print(f"FAIL {key}: cannot read {figure} from {path.relative_to(ROOT)} ({error.__class__.__name__})")
+                failures += 1
+                continue
+            passed = good(value)
+            if passed and key in listed:
+                print(f"FAIL {key}: {figure} = {value} passes, so its row in signoff/pending must go")
+                failures += 1
+            elif passed:
+                print(f"pass {key}: {figure} = {value}")
+            elif key in listed:
+                print(f"open {key}: {figure} = {value}, listed in signoff/pending")
+            else:
+                print(f"FAIL {key}: {figure} = {value}, not listed in signoff/pending")
+                failures += 1
+    print(f"flow gate: {failures} failing")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
