@@ -381,7 +381,10 @@ trigger strobe starts it. Waveform writes while the source is armed or playing a
 set ``SRC_STATUS[3]``. Given the same configuration and one strobe, every site raises
 ``src_valid`` in the same cycle. An accepted start clears ``SRC_STATUS`` bits 2, 3 and 31:16;
 the bubble count saturates at 65535. L = 0 is refused like a range that does not fit. A start
-while the source is armed or playing is ignored.
+while the source is armed or playing is ignored. ``SRC_CFG``, ``SRC_START``, ``SRC_LEN`` and
+``SRC_REPEAT`` are sampled at the start; later writes do not change a running play. A waveform
+read is answered with ``up_err`` only while the source plays; while it is armed the read returns
+the word.
 
 Where requests meet
 -------------------

@@ -64,6 +64,8 @@ class dss_bench;
   logic [31:0] gen_carry [4];
   int gen_carry_bits [4];
   int trig_hold;
+  // words sent as they are, ahead of the generator
+  logic [127:0] gen_queue [4][$];
 
   function automatic logic [127:0] random_word();
     logic [127:0] word;
@@ -95,6 +97,20 @@ class dss_bench;
   endfunction
 
 
+
+  // two stream words with the pattern at each offset of the first; one carries into the second
+  task automatic pattern_words(int offsets [$], output logic [127:0] first, output logic [127:0] second);
+    logic [255:0] pair = {random_word(), random_word()};
+    foreach (offsets[k]) pair[offsets[k] +: 32] = SYNC_PATTERN;
+    first = pair[127:0];
+    second = pair[255:128];
+  endtask
+
+  // wait until every queued word has been sent
+  task automatic queue_wait();
+    while (gen_queue[0].size() != 0 || gen_queue[1].size() != 0 || gen_queue[2].size() != 0 || gen_queue[3].size() != 0) @(posedge vif.clk_core);
+    core_wait(8);
+  endtask
 
   task automatic gen_setup(int period, int offsets [4]);
     for (int s = 0; s < 4; s++) begin
@@ -684,7 +700,10 @@ class dss_bench;
         gen_budget[s] = gen_budget[0];
       end else begin
         send[s] = gen_budget[s] != 0 && ($urandom_range(99) >= gen_gap_percent);
-        if (send[s]) begin
+        if (gen_queue[s].size() > 0) begin
+          send[s] = 1;
+          word[s] = gen_queue[s].pop_front();
+        end else if (send[s]) begin
           word[s] = next_word(s);
           if (gen_budget[s] > 0) gen_budget[s]--;
         end else begin
@@ -1046,6 +1065,27 @@ class dss_bench;
     strobe(4'h1, STB_SRC_START);
     source_wait(4'h1, 200);
 
+    // a range inside one memory word keeps its length when SRC_LEN is written during the play
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 12, 2, 3, 300, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    bcast_write(REG_SRC_LEN, 5);
+    source_wait(4'hF, 400);
+
+    // 8193 passes of one word each: bit 13 of the pass count
+    for (int s = 0; s < 4; s++) begin
+      source_config(s, 16, 4 * s, 4, 8193, 0);
+      source_expect(s, source_player(s));
+    end
+    strobe(4'hF, STB_SRC_START);
+    source_wait(4'hF, 8400);
+    for (int s = 0; s < 4; s++) begin
+      checks_source_play++;
+      if (src_words[s] != 8193) fail($sformatf("site %0d: %0d words for 8193 passes of one word", s, src_words[s]));
+    end
+
     // W 16 from sample 1, L 8, repeated: a word every cycle, every site in the same cycle
     for (int s = 0; s < 4; s++) begin
       source_config(s, 16, 1, 8, 10, 0);
@@ -1064,12 +1104,16 @@ class dss_bench;
     core_wait(120);
     ahb_write(site_wave_addr(2, 5), 32'h1111_1111);
     ahb_write(site_wave_addr(2, 5) + 4, 32'h2222_2222);
-    // a waveform read while the source plays gets up_err: it must return 0
-    ahb_q.delete();
-    ahb_q.push_back(ahb_item(site_wave_addr(1, 3), 0, 32'h0));
-    ahb_run();
-    checks_source_play++;
-    if (!ahb_q[0].error && ahb_q[0].rdata !== 32'h0) fail($sformatf("waveform read while the source plays returned 0x%08h", ahb_q[0].rdata));
+    // a waveform read while the source plays gets up_err: it returns 0 and sets EVENTS[17],
+    // on an outer and an inner site of each bus
+    model.playing = 4'hF;
+    events_clear();
+    for (int s = 0; s < 4; s++) begin
+      ahb_check(site_wave_addr(s, 3), $sformatf("site %0d waveform read while the source plays", s));
+      events_check($sformatf("after a waveform read of site %0d while it plays", s));
+      events_clear();
+    end
+    model.playing = 4'h0;
     strobe(4'hF, STB_SRC_STOP);
     core_wait(20);
     for (int s = 0; s < 4; s++) begin
@@ -1169,6 +1213,32 @@ class dss_bench;
     for (int s = 0; s < 4; s++) readout(s, 12, 0);
     for (int s = 0; s < 4; s++) capture_status_check(s, "after all readouts");
     events_check("after the last records");
+
+    // a CAP_CFG write while a record fills changes neither its N nor its M: M 3 swaps lanes 1
+    // and 3 at the banks, M 5 does not
+    bcast_write(REG_CAP_CFG, cap_cfg(1024, 3));
+    capture_start(4'hF, outcome);
+    bcast_write(REG_CAP_CFG, cap_cfg(512, 5));
+    wait_done(4'hF, 2000, cycles);
+    for (int s = 0; s < 4; s++) readout(s, 256, 0);
+
+    // a record at each offset of one bit set and at 0, on every site
+    begin
+      int single_bits [8] = '{0, 1, 2, 4, 8, 16, 32, 64};
+      bcast_write(REG_CAP_CFG, cap_cfg(16, 3));
+      for (int round = 0; round < 8; round++) begin
+        gen_run(0);
+        core_wait(20);
+        for (int s = 0; s < 4; s++) offsets[s] = single_bits[(round + 2 * s) % 8];
+        lock_all(12, offsets, 1, 2);
+        gen_run(1);
+        capture_start(4'hF, outcome);
+        wait_done(4'hF, 300, cycles);
+        for (int s = 0; s < 4; s++) readout(s, 16, 0);
+      end
+      gen_run(0);
+    end
+    events_check("after records at offsets of one bit");
   endtask
 
   // LOCK, LOSS AND EARLY ENDS (DR-05 at the design's P, DR-06)
@@ -1219,8 +1289,92 @@ class dss_bench;
     gen_frames(frames);
   endtask
 
+  // One find in HUNT per probe, read as VERIFY at its offset. Each site sees every offset once
+  // alone, so every node of the priority encoder sees a match on its low side only and on its
+  // high side only; then words with two to four offsets at once, where the lowest must win.
+  task automatic encoder_probe(int offsets [4][$]);
+    int repeats = 128 / design_p;
+    longint first_word [4];
+    logic [127:0] first;
+    logic [127:0] second;
+    bcast_write(REG_LOCK_CFG, lock_cfg(4095, 15, 15));
+    // the read returns after the posted write has reached every site
+    ahb_check(site_reg_addr(3, REG_LOCK_CFG), "site 3 LOCK_CFG");
+    for (int s = 0; s < 4; s++) begin
+      first_word[s] = model.sites[s].stream.count + gen_queue[s].size();
+      pattern_words(offsets[s], first, second);
+      // below P = 128 the block that holds the offset comes round within 128 / P words
+      for (int r = 0; r < repeats; r++) gen_queue[s].push_back(first);
+      gen_queue[s].push_back(second);
+    end
+    queue_wait();
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] status;
+      int expected = model.sites[s].stream.lowest_sync(first_word[s], SYNC_PATTERN, 32'hFFFF_FFFF);
+      site_read(s, REG_CAP_STATUS, status);
+      checks_lock++;
+      if (status[1:0] != LOCK_VERIFY || int'(status[8:2]) != expected) fail($sformatf("site %0d: pattern at offsets %p gave lock state %0d offset %0d, expected VERIFY at %0d", s, offsets[s], status[1:0], status[8:2], expected));
+    end
+  endtask
+
+  task automatic encoder_sweep();
+    int offsets [4][$];
+    gen_run(0);
+    core_wait(20);
+    bcast_write(REG_SYNC_PAT, SYNC_PATTERN);
+    bcast_write(REG_SYNC_MASK, 32'hFFFF_FFFF);
+    for (int probe = 0; probe < 128; probe++) begin
+      for (int s = 0; s < 4; s++) offsets[s] = '{(probe + 37 * s) % 128};
+      encoder_probe(offsets);
+    end
+    // several offsets in one word, 32 bits or more apart so the patterns do not overlap
+    if (design_p == 128) begin
+      for (int probe = 0; probe < 24; probe++) begin
+        for (int s = 0; s < 4; s++) begin
+          int low = $urandom_range(63);
+          offsets[s] = '{low, low + 32 + $urandom_range(63 - low)};
+          if (probe % 3 == 0 && low < 32) offsets[s] = '{low + 96, low + 64, low + 32, low};
+        end
+        encoder_probe(offsets);
+      end
+    end
+  endtask
+
+  // V finds in a row lock; X - 1 misses are forgiven, a find clears them, X misses lose lock
+  task automatic run_and_miss_counts(int period, int verify, int misses);
+    int offsets [4] = '{17, 70, 101, 44};
+    int found_frame [4];
+    int state [4];
+    int offset [4];
+    gen_run(0);
+    gen_setup(period, offsets);
+    bcast_write(REG_LOCK_CFG, lock_cfg(period, verify, misses));
+    ahb_check(site_reg_addr(3, REG_LOCK_CFG), "site 3 LOCK_CFG");
+    for (int s = 0; s < 4; s++) found_frame[s] = -1;
+    for (int frame = 1; frame <= 128 / design_p + verify + 2; frame++) begin
+      gen_frames(1);
+      lock_read(state, offset);
+      for (int s = 0; s < 4; s++) begin
+        int expected;
+        if (found_frame[s] < 0 && state[s] != LOCK_HUNT) found_frame[s] = frame;
+        if (found_frame[s] < 0) continue;
+        expected = (frame - found_frame[s] + 1 >= verify) ? LOCK_LOCKED : LOCK_VERIFY;
+        checks_lock++;
+        if (state[s] != expected || offset[s] != offsets[s]) fail($sformatf("site %0d: V %0d, %0d frames after the find: state %0d offset %0d, expected %0d at %0d", s, verify, frame - found_frame[s] + 1, state[s], offset[s], expected, offsets[s]));
+      end
+    end
+    lock_expect(LOCK_LOCKED, $sformatf("after %0d finds with V %0d", verify + 2, verify));
+    drop_frames(misses - 1);
+    lock_expect(LOCK_LOCKED, $sformatf("after %0d misses with X %0d", misses - 1, misses));
+    gen_frames(1);
+    drop_frames(misses - 1);
+    lock_expect(LOCK_LOCKED, $sformatf("after a find and %0d misses with X %0d", misses - 1, misses));
+    drop_frames(1);
+    lock_expect(LOCK_HUNT, $sformatf("after %0d misses in a row with X %0d", misses, misses));
+  endtask
+
   task automatic test_lock();
-    int periods [4] = '{16, 5, 7, 24};
+    int periods [5] = '{16, 5, 7, 24, 200};
     int offset_set [4] = '{0, 31, 64, 127};
     int limit = 128 / design_p + 1;
     int outcome [4];
@@ -1296,6 +1450,12 @@ class dss_bench;
       for (int s = 0; s < 4; s++) if (phase[s] != 2) fail($sformatf("site %0d: no lock with V 1", s));
     end
 
+    // run and miss counts over 2; a frame over 64 words is above
+    run_and_miss_counts(9, 3, 3);
+    run_and_miss_counts(6, 4, 4);
+    run_and_miss_counts(5, 15, 15);
+    encoder_sweep();
+
     // SYNC_MASK: a pattern that differs from the stream only in masked bits
     begin
       int offsets [4] = '{3, 45, 90, 126};
@@ -1313,6 +1473,8 @@ class dss_bench;
     lock_all(24, offset_set, 1, 2);
     gen_run(1);
     bcast_write(REG_CAP_CFG, cap_cfg(1024, 3));
+    // the words played are loaded, so the play does not depend on the memory's start state
+    wave_load(0, 1);
     source_config(0, 16, 0, 4, 2, 0);
     step_write(0, step_word(OP_CAP_START, 4'hF, 0));
     step_write(1, step_word(OP_WAIT_DONE, 4'hF, 0));
@@ -1426,6 +1588,13 @@ class dss_bench;
     events_check("after refusals for want of a half");
     events_clear();
 
+    // a LOCK_CFG write whose bits 1:0 are set releases no half (HALF_CTRL is register 5, LOCK_CFG 4)
+    for (int s = 0; s < 4; s++) begin
+      site_write(s, REG_LOCK_CFG, lock_cfg(23, 2, 2));
+      site_write(s, REG_LOCK_CFG, lock_cfg(20, 2, 2));
+      capture_status_check(s, "after LOCK_CFG writes with bits 1:0 set");
+    end
+
     // no word was overwritten
     for (int s = 0; s < 4; s++) begin
       readout(s, 16, 0);
@@ -1504,6 +1673,18 @@ class dss_bench;
     readout(3, 64, 0);
     for (int s = 0; s < 4; s++) capture_status_check(s, "at the end");
     events_check("at the end");
+
+    // HALF_CTRL on every site: bit 0 releases FULL half 0 alone, then bit 1 half 1
+    for (int r = 0; r < 2; r++) begin
+      capture_start(4'hF, outcome);
+      wait_done(4'hF, 300, cycles);
+    end
+    for (int s = 0; s < 4; s++) begin
+      site_write(s, REG_HALF_CTRL, 32'h1);
+      capture_status_check(s, "after HALF_CTRL bit 0 with both halves full");
+      site_write(s, REG_HALF_CTRL, 32'h2);
+      capture_status_check(s, "after HALF_CTRL bit 1");
+    end
   endtask
 
   // READOUT AGAINST REGISTER READS (DR-03, DR-04)
@@ -1561,6 +1742,104 @@ class dss_bench;
     ahb_read(ADDR_RB_LEVEL, data);
     check_value("RB_LEVEL after an empty read", data, 32'h8000_0000, checks_order);
     events_check("at the end");
+
+    // reads of the other site on the job's bus in the job's first cycles, while its readback
+    // reads follow close behind on the bus: register reads, then waveform reads
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(16, 3));
+    for (int r = 0; r < 2; r++) begin
+      capture_start(4'hF, outcome);
+      wait_done(4'hF, 300, cycles);
+    end
+    gen_run(0);
+    for (int s = 0; s < 4; s++) begin
+      ahb_write(site_wave_addr(s, 7), $urandom);
+      ahb_write(site_wave_addr(s, 7) + 4, $urandom);
+    end
+    for (int s = 0; s < 4; s++) begin
+      readout_begin(s, 16);
+      ahb_check(site_reg_addr(s ^ 1, REG_SRC_START), $sformatf("site %0d SRC_START during a job of site %0d", s ^ 1, s));
+      readout_drain(s, 16, 0);
+      readout_begin(s, 16);
+      ahb_check(site_wave_addr(s ^ 1, 7) + 4 * (s % 2), $sformatf("site %0d waveform word during a job of site %0d", s ^ 1, s));
+      readout_drain(s, 16, 0);
+    end
+    events_check("after reads of every site with nothing to flag");
+
+    // a job with no FULL half: every read is answered with up_err and stores 0
+    for (int s = 0; s < 4; s++) begin
+      readout_empty(s, 5);
+      events_check($sformatf("after a job of site %0d with no READING half", s));
+      events_clear();
+    end
+
+    // HALF_CTRL on the READING half while the job waits with the FIFO full: the words taken
+    // before are the record's, those after are 0 with up_err
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(64, 5));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 300, cycles);
+    gen_run(0);
+    for (int s = 0; s < 4; s++) begin
+      readout_release(s, 64);
+      events_check($sformatf("after the READING half of site %0d was released in its job", s));
+      events_clear();
+    end
+  endtask
+
+  // drain count words of a job that must all be 0
+  task automatic drain_zeros(int s, int count, string what);
+    int got = 0;
+    int idle = 0;
+    logic [31:0] data;
+    while (got < count && idle <= 200) begin
+      int batch;
+      ahb_read(ADDR_RB_LEVEL, data);
+      batch = (int'(data[4:0]) < count - got) ? int'(data[4:0]) : count - got;
+      idle = (batch == 0) ? idle + 1 : 0;
+      ahb_q.delete();
+      for (int i = 0; i < batch; i++) ahb_q.push_back(ahb_item(ADDR_RB_DATA, 0, 32'h0));
+      if (batch > 0) ahb_run();
+      for (int i = 0; i < batch; i++) begin
+        check_value($sformatf("site %0d readback position %0d %s", s, got, what), ahb_q[i].rdata, 32'h0, checks_record_sample);
+        got++;
+      end
+    end
+    if (got < count) fail($sformatf("site %0d: readout stalled at %0d of %0d", s, got, count));
+  endtask
+
+  task automatic readout_empty(int s, int count);
+    ahb_write(ADDR_RB_CTRL, {5'h0, count[10:0], 14'h0, s[1:0]});
+    if (count > 0) model.read_error();
+    drain_zeros(s, count, "with no READING half");
+    readout_wait_idle();
+    checks_record++;
+  endtask
+
+  task automatic readout_release(int s, int count);
+    logic [31:0] data;
+    dss_record record;
+    int level = 0;
+    readout_begin(s, count);
+    record = model.sites[s].half_record[readout_half];
+    for (int i = 0; i < 50 && level < 16; i++) begin
+      ahb_read(ADDR_RB_LEVEL, data);
+      level = int'(data[4:0]);
+    end
+    check_value("RB_LEVEL before the release", data, 32'd16, checks_order);
+    site_write(s, REG_HALF_CTRL, 32'h1 << readout_half);
+    model.read_error();
+    ahb_q.delete();
+    for (int i = 0; i < 16; i++) ahb_q.push_back(ahb_item(ADDR_RB_DATA, 0, 32'h0));
+    ahb_run();
+    for (int i = 0; i < 16; i++) begin
+      checks_record_sample++;
+      if (record == null || (ahb_q[i].rdata !== record.position[i] && (record.earlier == null || ahb_q[i].rdata !== record.earlier.position[i]))) fail($sformatf("site %0d: readback position %0d before the release is 0x%08h", s, i, ahb_q[i].rdata));
+    end
+    drain_zeros(s, count - 16, "after the release of the READING half");
+    readout_wait_idle();
+    capture_status_check(s, "after the release of the READING half in a job");
+    checks_record++;
   endtask
 
   // SEQUENCER
@@ -1861,6 +2140,37 @@ class dss_bench;
     repeat (3) @(posedge vif.hclk);
     monitors_on = 1;
     reset_values_check("after the sweep");
+
+    // The word held from before a reset is not searched: its top 32 bits are zero, which
+    // SYNC_PAT and SYNC_MASK at their reset values match. The words after the reset hold no 32
+    // zero bits in a row, so the loop must stay in HUNT.
+    begin
+      longint first_word [4];
+      for (int s = 0; s < 4; s++) begin
+        logic [127:0] word = random_word();
+        word[127:96] = 32'h0;
+        gen_queue[s].push_back(word);
+      end
+      queue_wait();
+      reset_pulse(3.0, RESET_MIN_NS);
+      bench_reset_state();
+      repeat (3) @(posedge vif.hclk);
+      monitors_on = 1;
+      for (int s = 0; s < 4; s++) begin
+        first_word[s] = model.sites[s].stream.count;
+        for (int w = 0; w < 3; w++) gen_queue[s].push_back(random_word());
+      end
+      queue_wait();
+      for (int s = 0; s < 4; s++) begin
+        logic [31:0] status;
+        int expected = LOCK_HUNT;
+        for (longint t = first_word[s]; t + 1 < model.sites[s].stream.count; t++) begin
+          if (model.sites[s].stream.lowest_sync(t, 32'h0, 32'hFFFF_FFFF) >= 0) expected = LOCK_VERIFY;
+        end
+        site_read(s, REG_CAP_STATUS, status);
+        check_value($sformatf("site %0d lock state after a reset that followed a word with 32 zero bits at its top", s), status & 32'h3, expected, checks_reset);
+      end
+    end
 
     // the held low half is 0 after a reset
     ahb_write(ADDR_STEP + 8 * 2 + 4, 32'h7000_0000);

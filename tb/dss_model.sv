@@ -70,6 +70,9 @@ package dss_model_pkg;
   localparam int LOCK_VERIFY = 1;
   localparam int LOCK_LOCKED = 2;
 
+  // EVENTS bit of a read answered with up_err (Interface of roscoelite-dss, section Top registers)
+  localparam int EVENT_READ_ERROR = 17;
+
   // the longest capture latency at which an earlier frame is still taken as the record's start
   localparam int EARLIER_LATENCY_LIMIT = 10;
 
@@ -647,6 +650,8 @@ package dss_model_pkg;
     logic [31:0] held_low;
     logic [31:0] events;
     logic [31:0] top_ctrl;
+    // sources the bench knows to be playing: a waveform read of such a site gets up_err
+    logic [3:0] playing;
 
     function new();
       for (int s = 0; s < 4; s++) sites[s] = new(s);
@@ -668,6 +673,12 @@ package dss_model_pkg;
       held_low = 0;
       events = 0;
       top_ctrl = 0;
+      playing = 4'h0;
+    endfunction
+
+    // a read answered with up_err: it returns or stores 0 and sets EVENTS[17]
+    function void read_error();
+      events = events | (32'h1 << EVENT_READ_ERROR);
     endfunction
 
     function void set_p(int p);
@@ -726,6 +737,10 @@ package dss_model_pkg;
         int base = ADDR_SITE_WAVE + ADDR_SITE_STRIDE * s;
         if (addr >= base && addr < base + 'h1000) begin
           int word = (addr - base) / 8;
+          if (playing[s]) begin
+            read_error();
+            return 32'h0;
+          end
           known = sites[s].wave_known[word];
           return addr[2] ? sites[s].wave[word][63:32] : sites[s].wave[word][31:0];
         end
