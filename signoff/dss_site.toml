@@ -63,3 +63,24 @@ name = ["*"]                   # every port, clock included: a mid-size driver, 
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# RESET
+# The raw reset reaches only the clk_core synchroniser; test_mode bypasses it in scan test.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, released by the two-stage clk_core synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchroniser so that the tester holds the reset"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the RTL declares the ports and ties the outputs low"
