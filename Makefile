@@ -10,11 +10,12 @@ include flow/site/site.mk
 include flow/top/top.mk
 include flow/reference/reference.mk
 include tools/equiv.mk
+include tools/flat.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
 
-.PHONY: help ci lock bench mutants bench-site xcheck site-all top-all flow early flow-gate signoff signoff-site signoff-top
+.PHONY: help ci lock bench mutants bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top
 
 help:
 	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
@@ -44,6 +45,10 @@ bench-site:
 # No control output of dss_top is unknown after reset, in four-state simulation
 xcheck:
 	bash tests/run_reset_xcheck.sh build/xcheck
+
+# Every scan chain of both levels' final netlists shifts a pattern through in its traced length
+scan-flush:
+	bash tests/run_scan_flush.sh build/scan both
 
 # FLOW
 # Each stage runs only when the content of its inputs changed; a stage's stamp is an input of the
@@ -85,7 +90,7 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) $(TOP_RESULTS)/3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants bench-site xcheck flow flow-gate early equiv
+ci: lock bench mutants bench-site xcheck flow flow-gate early equiv scan-flush flat-timing
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 
 # SIGN-OFF
@@ -97,4 +102,4 @@ signoff-site: site-all
 signoff-top: top-all signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck equiv
+signoff: signoff-site signoff-top bench-site xcheck equiv scan-flush flat-timing
