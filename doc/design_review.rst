@@ -74,6 +74,11 @@ Id     Failing case                                     Severity  Fix           
 C-01   first global route of ``dss_site``: 225 nets     high      gaps 90 um, band 40 um; die stays under         global route of ``dss_site`` with the new gap:   open
        cross the upper bank row through a 60 um gap             7.0 mm2 (site 1.46 x 1.02 mm)                   no overflow
        of 250 tracks, 26 to 36 tracks of overflow
+C-02   first global route of ``dss_top``: with the      high      the lower step table moved to the south row     global route of ``dss_top``: no overflow         open
+       step tables as a facing pair in the north                  beside the sites' feet, pins up; the logic
+       part, about 330 nets between the sequencer                 between the tables is one 638 um region
+       and the logic below cross the lower table on
+       TopMetal1 alone: 5,338 tracks of overflow
 =====  ===============================================  ========  ==============================================  ===============================================  ========
 
 The requirements estimate a capture bank at 0.10 mm2; the kit's two-port macro is 0.151 mm2, so

@@ -222,10 +222,11 @@ Clock-gate wrapper ``dss_cg`` maps to ``sg13g2_slgcp_1`` with its test enable on
 Floorplan
 ---------
 
-The die is a strip between the pin-electronics row (north) and the fabric row (south), about
-6.58 x 1.06 mm (6.97 mm2, 6.2:1). West to east: ``u_site0``, a channel, ``u_site1``, the top's
+The die is a strip between the pin-electronics row (north) and the fabric row (south),
+6684.96 x 1047.06 um (7.00 mm2, 6.4:1). West to east: ``u_site0``, a channel, ``u_site1``, the top's
 centre, ``u_site2``, a channel, ``u_site3``. ``u_site2`` and ``u_site3`` are mirrored (MY), so
-every site's inner edge faces the centre. Plain channels are at most 30 um. A 12 um row along the
+every site's inner edge faces the centre. Plain channels are 13.44 um, under the 30 um limit;
+a wider channel would take the die over 7.0 mm2. A 12 um row along the
 north edge holds the capture and source port buffers. A 15 um row along the south edge holds the
 south port buffers, the clock trunk on Metal5 with large buffers about every 500 um, and the
 ``rst_n``, ``scan_en`` and ``test_mode`` trees to the sites' south pins.
@@ -249,9 +250,13 @@ Site, about 1.46 x 1.02 mm:
   ``src_*`` pins beside it. Capture front end, search and aligner lie under the ``cap_*`` pins on
   the inner side. Lock loop and reorder lie above the gap.
 
-Top centre, about 0.80 x 1.03 mm: the two step tables as a facing pair in the north part, the
-sequencer in and below their band, the AHB slave and bridges next to the south-centre ports, and
-the bus masters at the west and east sides, next to ``u_site1`` and ``u_site2``.
+Top centre, about 0.79 x 1.02 mm: one step table against the north edge row, the other against
+the south edge row beside the sites' feet (pins up), and one logic region of 638 um between them
+that holds the sequencer, the AHB slave and bridges next to the south-centre ports, and the bus
+masters at the west and east sides, next to ``u_site1`` and ``u_site2``. The first plan stacked
+both tables as a facing pair in the north part; about 330 nets between the sequencer and the
+logic below then had only TopMetal1 to cross the lower table, and the first global route
+overflowed by 5,338 tracks (change C-02 of the design review).
 
 The top has no east-west track over a site: sites route Metal1 to Metal5, TopMetal1 runs
 north-south and TopMetal2 is the chip's. The centre therefore reaches ``u_site0`` and ``u_site3``

@@ -80,8 +80,17 @@ dict for {clock chains} $chains_of_clock {
       [expr { ($index + 1) * $count / [llength $chains] - 1 }]]
     incr index
 
-    # scan_in to the first flop, each Q to the next flop's SCD
-    set previous [port_net $block "scan_in\[$chain\]"]
+    # scan_in reaches the first flop through a gate that scan_en opens, as at the site, so the
+    # functional mode has no path from the port: its 8 ns budget is one of the shift period
+    set in_gate [odb::dbInst_create $block $gate_master "scan_in_gate_$chain"]
+    [$in_gate findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+    [$in_gate findITerm B] connect $scan_enable
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+    [$in_gate findITerm X] connect $previous
+    $in_gate setLocation {*}[[lindex $part 0 2] getLocation]
+    $in_gate setPlacementStatus PLACED
+
+    # Each Q to the next flop's SCD
     foreach step $part {
       set inst [lindex $step 2]
       [$inst findITerm SCD] connect $previous
