@@ -78,6 +78,12 @@ top-all: site-all
 
 flow: top-all
 
+# IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
+# edge lies 15.12 um above the chip's, on the top's south edge row
+power-sources:
+	python3 scripts/power_sources.py $(SITE_RESULTS)/6_final.def signoff/dss_site.power.toml --chip-y-um 15.12
+	python3 scripts/power_sources.py $(TOP_RESULTS)/6_final.def signoff/dss_top.power.toml
+
 # Router violations and final slack of both levels, against signoff/pending
 flow-gate:
 	python3 scripts/flow_gate.py
@@ -96,10 +102,10 @@ ci: lock bench mutants bench-site xcheck flow flow-gate early equiv scan-flush f
 # SIGN-OFF
 # The whole sign-off of each level on the rebuilt layout; the site first, since the top's check
 # of levels reads the site's verdict.
-signoff-site: site-all
+signoff-site: site-all power-sources
 	signoff run signoff/dss_site.toml
 
-signoff-top: top-all signoff-site
+signoff-top: top-all power-sources signoff-site
 	signoff run signoff/dss_top.toml
 
 signoff: signoff-site signoff-top bench-site xcheck equiv scan-flush flat-timing

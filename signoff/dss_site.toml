@@ -1,4 +1,4 @@
-include = "signoff/dss_site.limits.toml"
+include = ["signoff/dss_site.limits.toml", "signoff/dss_site.power.toml"]
 design = "designs/dss_site.json"
 
 [files]

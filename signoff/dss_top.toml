@@ -1,4 +1,4 @@
-include = "signoff/dss_top.limits.toml"
+include = ["signoff/dss_top.limits.toml", "signoff/dss_top.power.toml"]
 design = "designs/dss_top.json"
 
 [files]
