@@ -11,7 +11,8 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dss_top/base
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/dss_top/base
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base
-# Later stages must not run synthesis again
+# Later stages must not run synthesis again. Each stage target reruns its stage whatever the
+# file dates say; scripts/stage.sh decides by content whether to call it.
 TOP_AFTER_SYNTH = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean top-clock-report
@@ -23,22 +24,23 @@ top-synth:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) synth
 
 top-floorplan:
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) floorplan
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-floorplan
 
 top-place:
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) place
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-place
 
 top-cts:
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) cts
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-cts
 
 top-grt:
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) grt
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-grt
 
 top-route:
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) route
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-route
 
 top-final:
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) finish
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-finish
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-gds
 
 # Pictures from the DEF of a stage, since the router draws none
 TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
