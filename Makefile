@@ -93,7 +93,7 @@ flow-gate:
 early:
 	$(MAKE) -s -f $(FLOW_HOME)/Makefile -C build/site DESIGN_CONFIG=$(SITE_CONFIG) WORK_HOME=$(SITE_WORK) $(SITE_RESULTS)/3_place.odb.def
 	signoff run signoff/dss_site.toml --early $(SITE_RESULTS)/3_place.odb.def
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
 ci: lock bench mutants bench-site xcheck flow flow-gate early equiv scan-flush flat-timing
