@@ -11,75 +11,167 @@ column names the run or commit that gave it; "open" means that run has not been 
 First review
 ~~~~~~~~~~~~
 
-=====  ===============================================  ========  ==============================================  ===============================================  ========
-Id     Failing case                                     Severity  Fix                                             Test or run                                      Result
-=====  ===============================================  ========  ==============================================  ===============================================  ========
-DR-01  W = 24 with whole samples in a word gives 48     high      waveform as one W-bit stream across words;      bench: every W from 8 to 24 plays a whole-word   open
-       bits a read, ``src_valid`` low 1 cycle in 4      packer from any start sample and across the     range every cycle; a range with one bubble a
-                                                        wrap; other ranges one counted bubble a wrap    wrap, counted
-DR-02  N = 1,000, M = 401: S = 604, 604 + 604 wraps     high      11-bit a, N, S; compare a >= N - S, select      bench: N = 1,000/M = 401, N = 1,020, 1,024, 4,   open
-       to 184 in 10 bits; every later address wrong               a + S or a - (N - S)                            read back in order against the model
-DR-03  read ``u_site0`` at t and ``u_site1`` at t + 2:  high      fixed answer latency, inner site delays its     bench: answers once each, in issue order;        open
-       both answers reach ``up_*`` together                       own answers by two stages; one read a cycle     back-to-back reads over all four sites
-DR-04  readback credits spent; a register read of       high      register answers on their own one-entry path;   bench: register reads of every site during a     open
-       ``u_site2`` waits for a credit that never                  credits count readback only                     readback stream with the FIFO full
-       returns: the bus hangs
-DR-05  P = 16 with an 8-cycle frame: the sync always    high      base rotation in HUNT (corrected in the second  site bench at P = 16 and the top bench at the    open
-       meets the same base, HUNT never ends                       review, R2-2); base held in VERIFY and LOCK     chosen P: frame periods that are and are not
-                                                                                                                  multiples of 128/P, offsets 0, 31, 64, 127
-DR-06  N = 1,024 back to back: record r + 2             high      halves FREE, FILLING, FULL, READING; a start    bench: starts with both halves unread refused    open
-       overwrites unread words; lock lost mid-record              with no FREE half refused and counted; loss of  and counted, no word overwritten; lock loss
-       gives no ``rec_done`` and the sequencer hangs              lock ends the record with ``rec_done``          mid-record ends the record
-DR-07  N = 12, M = 3 writes 4 of 12 words; the rest     medium    a start with gcd(M, N) other than 1 refused     bench: N = 12/M = 3 refused with its flag;       open
-       keep stale data                                            and flagged                                     N = 12/M = 5 captured
-DR-08  a band shared by four banks fed through one      high      banks 0 and 1 face the logic; the gap feeds     first global route of ``dss_site``: no           open
-       60 um gap: about 233 nets against 250 tracks               banks 2 and 3 only, about 150 nets              overflow; congestion map of the gap
-DR-09  a 0.48 mm north half holds the P = 128 logic     medium    north part 0.53 mm with 12 and 15 um edge       first placement and global route of              open
-       at 63%, 72 to 76% after tree and repair                    rows (57% at start); P set from the placed      ``dss_site``: logic-region utilization after
-                                                                  count                                           repair and overflow
-DR-10  useful skew on the macros spends the 0.7 ns      high      macro clocks balanced with their registers;     slow-corner timing of the SRAM read paths after  open
-       skew budget (0.77 ns)                                      hold into macros by delay cells; top trunk      the tree; own skew and insertion script over
-                                                                  buffered about every 500 um                     all four sites
-DR-11  3% judged at each level gives 6% from the        medium    2% for ``dss_site``, 1% for ``dss_top``         IR drop at both levels, fed at the assumed       open
-       chip grid to a site cell                                                                                   landing points
-=====  ===============================================  ========  ==============================================  ===============================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - DR-01
+     - W = 24 with whole samples in a word gives 48 bits a read, ``src_valid`` low 1 cycle in 4
+     - high
+     - waveform as one W-bit stream across words; packer from any start sample and across the wrap; other ranges one counted bubble a wrap
+     - bench: every W from 8 to 24 plays a whole-word range every cycle; a range with one bubble a wrap, counted
+     - pass, source
+   * - DR-02
+     - N = 1,000, M = 401: S = 604, 604 + 604 wraps to 184 in 10 bits; every later address wrong
+     - high
+     - 11-bit a, N, S; compare a >= N - S, select a + S or a - (N - S)
+     - bench: N = 1,000/M = 401, N = 1,020, 1,024, 4, read back in order against the model
+     - pass, capture
+   * - DR-03
+     - read ``u_site0`` at t and ``u_site1`` at t + 2: both answers reach ``up_*`` together
+     - high
+     - fixed answer latency, inner site delays its own answers by two stages; one read a cycle
+     - bench: answers once each, in issue order; back-to-back reads over all four sites
+     - pass, readout
+   * - DR-04
+     - readback credits spent; a register read of ``u_site2`` waits for a credit that never returns: the bus hangs
+     - high
+     - register answers on their own one-entry path; credits count readback only
+     - bench: register reads of every site during a readback stream with the FIFO full
+     - pass, readout
+   * - DR-05
+     - P = 16 with an 8-cycle frame: the sync always meets the same base, HUNT never ends
+     - high
+     - base rotation in HUNT (corrected in the second review, R2-2); base held in VERIFY and LOCK
+     - site bench at P = 16 and the top bench at the chosen P: frame periods that are and are not multiples of 128/P, offsets 0, 31, 64, 127
+     - pass, lock
+   * - DR-06
+     - N = 1,024 back to back: record r + 2 overwrites unread words; lock lost mid-record gives no ``rec_done`` and the sequencer hangs
+     - high
+     - halves FREE, FILLING, FULL, READING; a start with no FREE half refused and counted; loss of lock ends the record with ``rec_done``
+     - bench: starts with both halves unread refused and counted, no word overwritten; lock loss mid-record ends the record
+     - pass, refuse
+   * - DR-07
+     - N = 12, M = 3 writes 4 of 12 words; the rest keep stale data
+     - medium
+     - a start with gcd(M, N) other than 1 refused and flagged
+     - bench: N = 12/M = 3 refused with its flag; N = 12/M = 5 captured
+     - pass, refuse
+   * - DR-08
+     - a band shared by four banks fed through one 60 um gap: about 233 nets against 250 tracks
+     - high
+     - banks 0 and 1 face the logic; the gap feeds banks 2 and 3 only, about 150 nets
+     - first global route of ``dss_site``: no overflow; congestion map of the gap
+     - see C-01
+   * - DR-09
+     - a 0.48 mm north half holds the P = 128 logic at 63%, 72 to 76% after tree and repair
+     - medium
+     - north part 0.53 mm with 12 and 15 um edge rows (57% at start); P set from the placed count
+     - first placement and global route of ``dss_site``: logic-region utilization after repair and overflow
+     - reported
+   * - DR-10
+     - useful skew on the macros spends the 0.7 ns skew budget (0.77 ns)
+     - high
+     - macro clocks balanced with their registers; hold into macros by delay cells; top trunk buffered about every 500 um
+     - slow-corner timing of the SRAM read paths after the tree; own skew and insertion script over all four sites
+     - pass
+   * - DR-11
+     - 3% judged at each level gives 6% from the chip grid to a site cell
+     - medium
+     - 2% for ``dss_site``, 1% for ``dss_top``
+     - IR drop at both levels, fed at the assumed landing points
+     - see below
 
 Second review
 ~~~~~~~~~~~~~
 
-=====  ===============================================  ========  ==============================================  ===============================================  ========
-Id     Failing case                                     Severity  Fix                                             Test or run                                      Result
-=====  ===============================================  ========  ==============================================  ===============================================  ========
-R2-1   steps loop on CAP_START and WAIT_DONE; the       high      every start ends with ``rec_done``, refused     bench: a looping step table with refused starts  open
-       third start is refused for want of a FREE                  ones with ``rec_code`` 2 or 3; WAIT_DONE ends   (no FREE half, and bad N and M) keeps running
-       half, no ``rec_done`` follows, WAIT_DONE                   on any code; ``EVENTS`` flags the refusal       and sets ``EVENTS``
-       waits for ever
-R2-2   P = 64, F = 5: one extra base step a frame       high      at each frame boundary in HUNT the base is      site bench at P = 16 and P = 64 style odd        open
-       makes 6 steps a frame, the base meets the                  loaded with its value at the previous           periods (F = 5, 7): every offset found
-       sync on one block only; offset 70 never found              boundary plus P
-R2-3   readout of site 0 waits for credits; a second    high      the readout is a background job in the bus      bench: readout left waiting with the FIFO full,  open
-       readout command blocks the command FIFO; a                 master, so the command FIFO always drains; a    a second readout command refused, then a
-       status read behind it hangs the AHB bus                    second readout command is refused and flagged   status read answers
-R2-4   W = 16, S0 = 1, L = 8: 128 bits span three       medium    the range's first word is kept in a register    bench: W = 16, S0 = 1, L = 8 repeated plays a    open
-       words, so two output words need three reads:              and merged with the last partial word of each   word every cycle
-       a bubble every pass                                        pass: k reads for k output words
-=====  ===============================================  ========  ==============================================  ===============================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R2-1
+     - steps loop on CAP_START and WAIT_DONE; the third start is refused for want of a FREE half, no ``rec_done`` follows, WAIT_DONE waits for ever
+     - high
+     - every start ends with ``rec_done``, refused ones with ``rec_code`` 2 or 3; WAIT_DONE ends on any code; ``EVENTS`` flags the refusal
+     - bench: a looping step table with refused starts (no FREE half, and bad N and M) keeps running and sets ``EVENTS``
+     - pass, refuse
+   * - R2-2
+     - P = 64, F = 5: one extra base step a frame makes 6 steps a frame, the base meets the sync on one block only; offset 70 never found
+     - high
+     - at each frame boundary in HUNT the base is loaded with its value at the previous boundary plus P
+     - site bench at P = 16 with odd periods (F = 5, 7): every offset found
+     - pass
+   * - R2-3
+     - readout of site 0 waits for credits; a second readout command blocks the command FIFO; a status read behind it hangs the AHB bus
+     - high
+     - the readout is a background job in the bus master, so the command FIFO always drains; a second readout command is refused and flagged
+     - bench: readout left waiting with the FIFO full, a second readout command refused, then a status read answers
+     - pass, readout
+   * - R2-4
+     - W = 16, S0 = 1, L = 8: 128 bits span three words, so two output words need three reads: a bubble every pass
+     - medium
+     - the range's first word is kept in a register and merged with the last partial word of each pass: k reads for k output words
+     - bench: W = 16, S0 = 1, L = 8 repeated plays a word every cycle
+     - pass, source
 
 Changes after the first layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====  ===============================================  ========  ==============================================  ===============================================  ========
-Id     Failing case                                     Severity  Fix                                             Test or run                                      Result
-=====  ===============================================  ========  ==============================================  ===============================================  ========
-C-01   first global route of ``dss_site``: 225 nets     high      gaps 90 um, band 40 um; die stays under         global route of ``dss_site`` with the new gap:   open
-       cross the upper bank row through a 60 um gap             7.0 mm2 (site 1.46 x 1.02 mm)                   no overflow
-       of 250 tracks, 26 to 36 tracks of overflow
-C-02   first global route of ``dss_top``: with the      high      the lower step table moved to the south row     global route of ``dss_top``: no overflow         open
-       step tables as a facing pair in the north                  beside the sites' feet, pins up; the logic
-       part, about 330 nets between the sequencer                 between the tables is one 638 um region
-       and the logic below cross the lower table on
-       TopMetal1 alone: 5,338 tracks of overflow
-=====  ===============================================  ========  ==============================================  ===============================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C-01
+     - first global route of ``dss_site``: 225 nets cross the upper bank row through a 60 um gap of 250 tracks, 26 to 36 tracks of overflow
+     - high
+     - gaps 90 um, band 40 um; die stays under 7.0 mm2 (site 1.46 x 1.02 mm)
+     - global route of ``dss_site`` with the new gap: no overflow
+     - open
+   * - C-02
+     - first global route of ``dss_top``: with the step tables as a facing pair in the north part, about 330 nets between the sequencer and the logic below cross the lower table on TopMetal1 alone: 5,338 tracks of overflow
+     - high
+     - the lower step table moved to the south row beside the sites' feet, pins up; the logic between the tables is one 638 um region
+     - global route of ``dss_top``: no overflow
+     - pass
+
+Results
+~~~~~~~
+
+The bench results name the run of the sign-off bench that shows them. Every run passed on the
+RTL of commit 32ecc28 with the bench of commit 0debfcb, also in the whole sign-off of layout
+site-24 (``runs/signoff_dss_site.rst``), where the bench also passed on both netlists (gatesim).
+R2-2 and DR-05 below P = 128 rest on the site bench at P = 16, which passed at F = 5, 7, 8, 9 and
+16 at offsets 0, 31, 64 and 127, and at all 128 offsets at F = 5.
+
+* DR-08 and C-01: with 90 um gaps the global route of site-24 leaves two gcell edges over by one
+  track each, where the router reports free tracks, and the detailed route ends with 0
+  violations. The overflow target is not met, so C-01 stays open.
+* DR-09: utilization of the logic part 64.8% after repair (site-11); the whole placeable area
+  63.9% routed (site-23). Reported, with the congestion pictures in ``runs/pictures``.
+* DR-10: the SRAM read paths meet setup at sign-off (site +0.316 ns in site-23, +0.447 ns in
+  site-24's flow report). Flat over all four sites, registers and macro clock pins, the core clock
+  spreads 0.388 ns at slow (limit 0.7) and its insertion is 2.610 ns (limit 5.1), from
+  ``make flat-timing`` on top-08.
+* DR-11: the site's IR check passed fed over its TopMetal1 pins (site-24). Fed at the assumed
+  chip-grid landing points (``scripts/power_sources.py``) it is in ``runs/signoff_dss_site.rst``.
 
 The requirements estimate a capture bank at 0.10 mm2; the kit's two-port macro is 0.151 mm2, so
 the 22 macros take 3.31 mm2 of the 7 mm2 outline. This is a correction of an estimate, not a

@@ -44,27 +44,27 @@ Ports of dss_site
 
 The site is drawn with its inner edge (towards the top's centre) on the east.
 
-=======================================  =====  ============  =================================================
-Port                                     Dir    Edge          Use
-=======================================  =====  ============  =================================================
-``cap_data[127:0]`` ``cap_valid``        in     north         capture word and its valid
-``src_data[63:0]`` ``src_valid``         out    north         source word and its valid
-``dn_valid`` ``dn_write``                in     inner (east)  down-bus command
-``dn_bcast`` ``dn_site[1:0]``            in     inner         destination: every site, or one
-``dn_space[1:0]`` ``dn_addr[9:0]``       in     inner         address space and address
-``dn_wdata[63:0]``                       in     inner         write data
-``dn_stb[4:0]`` ``dn_mask[3:0]``         in     inner         strobes and their site mask
-``up_valid`` ``up_site[1:0]``            out    inner         read answer
-``up_err`` ``up_rdata[31:0]``            out    inner         read answer
-``dnx_*``                                out    outer (west)  the down bus, registered once
-``upx_valid`` ``upx_site[1:0]``          in     outer         the outer site's answer
-``upx_err`` ``upx_rdata[31:0]``          in     outer
-``clk_core`` ``rst_n``                   in     south         clock; raw asynchronous reset
-``scan_en`` ``test_mode``                in     south
-``scan_in[3:0]`` ``scan_out[3:0]``       in/out south         four chains, all ``clk_core``
-``rec_done`` ``rec_code[1:0]``           out    south         end of a record and how it ended
-``site_id[1:0]`` ``site_outer``          in     south         tied at the top
-=======================================  =====  ============  =================================================
+=======================================  ======  ============  =================================================
+Port                                     Dir     Edge          Use
+=======================================  ======  ============  =================================================
+``cap_data[127:0]`` ``cap_valid``        in      north         capture word and its valid
+``src_data[63:0]`` ``src_valid``         out     north         source word and its valid
+``dn_valid`` ``dn_write``                in      inner (east)  down-bus command
+``dn_bcast`` ``dn_site[1:0]``            in      inner         destination: every site, or one
+``dn_space[1:0]`` ``dn_addr[9:0]``       in      inner         address space and address
+``dn_wdata[63:0]``                       in      inner         write data
+``dn_stb[4:0]`` ``dn_mask[3:0]``         in      inner         strobes and their site mask
+``up_valid`` ``up_site[1:0]``            out     inner         read answer
+``up_err`` ``up_rdata[31:0]``            out     inner         read answer
+``dnx_*``                                out     outer (west)  the down bus, registered once
+``upx_valid`` ``upx_site[1:0]``          in      outer         the outer site's answer
+``upx_err`` ``upx_rdata[31:0]``          in      outer
+``clk_core`` ``rst_n``                   in      south         clock; raw asynchronous reset
+``scan_en`` ``test_mode``                in      south
+``scan_in[3:0]`` ``scan_out[3:0]``       in/out  south         four chains, all ``clk_core``
+``rec_done`` ``rec_code[1:0]``           out     south         end of a record and how it ended
+``site_id[1:0]`` ``site_outer``          in      south         tied at the top
+=======================================  ======  ============  =================================================
 
 The site's own budgets follow from the top's and leave the top 0.5 ns for its port buffer and
 the edge-row wire: capture inputs 3.5 ns, source outputs 3.7 ns. Bus and control pins
@@ -249,25 +249,25 @@ Site registers
 
 Registers are 32 bits, at word index r of the site region. Unlisted indices read 0.
 
-===  ==============  ======  ==========  ======================================================
-r    Name            Access  Reset       Fields
-===  ==============  ======  ==========  ======================================================
-0    ``SITE_ID``     R       --          bits 1:0 ``site_id``; bit 2 ``site_outer``; bits 15:8 P; bits 31:16 0x5173
-1    ``CAP_CFG``     R/W     0x0001_0004 bits 10:0 N; bits 26:16 M
-2    ``SYNC_PAT``    R/W     0           sync pattern
-3    ``SYNC_MASK``   R/W     0xFFFF_FFFF compared bits
-4    ``LOCK_CFG``    R/W     0x0022_0010 bits 11:0 frame period F in words; bits 19:16 run count V; bits 23:20 miss count X
-5    ``HALF_CTRL``   W       --          bit 0 or 1: release half 0 or 1 (FULL or READING turns FREE)
-6    ``CAP_STATUS``  R       0           see below
-7    ``REFUSED``     R       0           bits 7:0 starts refused for want of a FREE half; bits 15:8 starts refused for N and M (both saturate at 255)
-8    ``SRC_CFG``     R/W     0x0000_0008 bits 4:0 W; bit 8 start on trigger
-9    ``SRC_START``   R/W     0           bits 11:0 first sample
-10   ``SRC_LEN``     R/W     1           bits 12:0 L, samples in the range (1 to 4096)
-11   ``SRC_REPEAT``  R/W     1           bits 15:0 passes of the range; 0 plays until a stop
-12   ``SRC_STATUS``  R       0           bit 0 playing; bit 1 armed, waiting for a trigger; bit 2 a start was refused; bit 3 a waveform write was ignored; bits 31:16 bubbles
-13   ``RB_OPEN``     W       --          the oldest FULL half turns READING (bus master only)
-14   ``RB_CLOSE``    W       --          the READING half turns FREE (bus master only)
-===  ==============  ======  ==========  ======================================================
+===  ==============  ======  ===========  ======================================================
+r    Name            Access  Reset        Fields
+===  ==============  ======  ===========  ======================================================
+0    ``SITE_ID``     R       --           bits 1:0 ``site_id``; bit 2 ``site_outer``; bits 15:8 P; bits 31:16 0x5173
+1    ``CAP_CFG``     R/W     0x0001_0004  bits 10:0 N; bits 26:16 M
+2    ``SYNC_PAT``    R/W     0            sync pattern
+3    ``SYNC_MASK``   R/W     0xFFFF_FFFF  compared bits
+4    ``LOCK_CFG``    R/W     0x0022_0010  bits 11:0 frame period F in words; bits 19:16 run count V; bits 23:20 miss count X
+5    ``HALF_CTRL``   W       --           bit 0 or 1: release half 0 or 1 (FULL or READING turns FREE)
+6    ``CAP_STATUS``  R       0            see below
+7    ``REFUSED``     R       0            bits 7:0 starts refused for want of a FREE half; bits 15:8 starts refused for N and M (both saturate at 255)
+8    ``SRC_CFG``     R/W     0x0000_0008  bits 4:0 W; bit 8 start on trigger
+9    ``SRC_START``   R/W     0            bits 11:0 first sample
+10   ``SRC_LEN``     R/W     1            bits 12:0 L, samples in the range (1 to 4096)
+11   ``SRC_REPEAT``  R/W     1            bits 15:0 passes of the range; 0 plays until a stop
+12   ``SRC_STATUS``  R       0            bit 0 playing; bit 1 armed, waiting for a trigger; bit 2 a start was refused; bit 3 a waveform write was ignored; bits 31:16 bubbles
+13   ``RB_OPEN``     W       --           the oldest FULL half turns READING (bus master only)
+14   ``RB_CLOSE``    W       --           the READING half turns FREE (bus master only)
+===  ==============  ======  ===========  ======================================================
 
 ``CAP_STATUS``: bits 1:0 lock state (0 HUNT, 1 VERIFY, 2 LOCK); bits 8:2 locked offset;
 bits 11:10 state of half 0 and 13:12 of half 1 (0 FREE, 1 FILLING, 2 FULL, 3 READING);

@@ -16,12 +16,12 @@ sign-off.
 Levels
 ------
 
-=============  ===========  ======  ===========================  ================  ==========================
-Level          Module       Placed  Own cells, plan              Own cells, placed  SRAMs
-=============  ===========  ======  ===========================  ================  ==========================
-site           ``dss_site`` 4       24,000 at P = 128            24,884 (site-02)  4 capture banks, 1 waveform
-top            ``dss_top``  1       7,600 (first plan: 20,000)   7,644 (top-01)    2 step tables
-=============  ===========  ======  ===========================  ================  ==========================
+=============  ============  ======  ===========================  =================  ==========================
+Level          Module        Placed  Own cells, plan              Own cells, placed  SRAMs
+=============  ============  ======  ===========================  =================  ==========================
+site           ``dss_site``  4       24,000 at P = 128            24,884 (site-02)   4 capture banks, 1 waveform
+top            ``dss_top``   1       7,600 (first plan: 20,000)   7,644 (top-01)     2 step tables
+=============  ============  ======  ===========================  =================  ==========================
 
 The four sites are ``u_site0`` to ``u_site3``, west to east. ``dss_site`` is hardened once and
 placed four times. The requirements count about 116,000 cells and 22 SRAMs for all levels. The
@@ -68,7 +68,7 @@ Prefix    Function                                                              
 ``fss_``  masked 32-bit compare at P offsets of the window (base to base +       2       12,000
           P - 1); match vector registered; lowest offset encoded and registered
 ``fll_``  HUNT, VERIFY, LOCK; frame counter; base rotation in HUNT; arms         1       1,000
-          records and starts them at a frame boundary; ends them on loss of lock
+          records, starts them at a frame boundary, ends them on loss of lock
 ``aln_``  128 bits of the window at the locked offset: four 32-bit lanes         1       2,000
 ``reo_``  four lane address generators and the 4x4 crossbar of {data, word       1       1,500
           address}; per-record set-up of a_i(0), S, N - S and gcd(M, N)
