@@ -4,16 +4,16 @@ dss_site: congestion in the bank gap
 Runs site-04 to site-11 took the site to global route on the floorplan of the first plan (60 um
 gaps between the banks, 60 um band). Overflow is the router's count of tracks over capacity.
 
-======  ==========================================================================  ========  =====
-Run     Change                                                                      Overflow  Setup
-======  ==========================================================================  ========  =====
-site-04 global route of site-03 (Metal2 0.65, Metal3 0.5, Metal4 and 5 0.15)        3,732     --
-site-06 the band as a fence for the lower banks' read registers and tie cells       2,217     --
-site-07 rows removed under the gaps' blockages                                      2,001     --
-site-08 the fence lifted before the tree                                            246       +0.142
-site-10 the lower banks' write registers fenced into the band; Metal2 0.0 in gaps   116       +0.132
-site-11 gaps and band as one corridor free of cells                                 45        +0.343
-======  ==========================================================================  ========  =====
+=======  ==========================================================================  ========  =====
+Run      Change                                                                      Overflow  Setup
+=======  ==========================================================================  ========  =====
+site-04  global route of site-03 (Metal2 0.65, Metal3 0.5, Metal4 and 5 0.15)        3,732     --
+site-06  the band as a fence for the lower banks' read registers and tie cells       2,217     --
+site-07  rows removed under the gaps' blockages                                      2,001     --
+site-08  the fence lifted before the tree                                            246       +0.142
+site-10  the lower banks' write registers fenced into the band; Metal2 0.0 in gaps   116       +0.132
+site-11  gaps and band as one corridor free of cells                                 45        +0.343
+=======  ==========================================================================  ========  =====
 
 Cause. site-04's report counted 268 nets that must cross the upper bank row against 146 tracks of
 the gap. Of 239 crossing nets on the placed layout, 50 were repair buffers and about 60 were
