@@ -7,3 +7,12 @@ site-08,dss_site,global route,0.142,0,,246,,,,1.489,site_congestion.rst
 site-10,dss_site,global route,0.132,0,,116,,,,1.489,site_congestion.rst
 site-11,dss_site,global route,0.343,0,0.068,45,,,62.1,1.489,site_congestion.rst
 top-01,dss_top,place,0.67,0,-0.28,,,7644,26.5,6.999,top_placement.rst
+site-12,dss_site,global route,,,,2,,,,1.492,site_routing.rst
+site-16,dss_site,GDS,0.031,,,,0,,,1.492,site_routing.rst
+site-17,dss_site,GDS,-0.096,,,,0,,,1.492,site_routing.rst
+site-23,dss_site,GDS,0.316,0,0.051,2,0,,63.9,1.492,site_routing.rst
+site-24,dss_site,GDS,0.447,0,0.064,2,0,24830,70.2,1.492,site_routing.rst
+top-02,dss_top,global route (failed),,,,5338,,9083,,6.999,top_routing.rst
+top-05,dss_top,GDS,0.599,0,0.051,0,628,,,7.000,top_routing.rst
+top-06,dss_top,GDS,0.61,0,0.07,0,0,9768,,7.000,top_routing.rst
+top-08,dss_top,GDS,0.533,0,0.064,0,0,,,7.000,top_routing.rst
