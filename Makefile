@@ -84,6 +84,13 @@ power-sources:
 	python3 scripts/power_sources.py $(SITE_RESULTS)/6_final.def signoff/dss_site.power.toml --chip-y-um 15.12
 	python3 scripts/power_sources.py $(TOP_RESULTS)/6_final.def signoff/dss_top.power.toml
 
+# The ten worst setup endpoints of each level's routed layout, slow corner, functional mode
+worst-endpoints:
+	$(SITE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/worst_endpoints.tcl RUN_LOG_NAME_STEM=worst_endpoints \
+	  WORST_DB=$(SITE_RESULTS)/6_final.odb WORST_SDC=$(ROOT)/sdc/dss_site.sdc WORST_SPEF=$(SITE_RESULTS)/6_final.spef
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) run RUN_SCRIPT=$(ROOT)/scripts/worst_endpoints.tcl RUN_LOG_NAME_STEM=worst_endpoints \
+	  WORST_DB=$(TOP_RESULTS)/6_final.odb WORST_SDC=$(ROOT)/sdc/dss_top.sdc WORST_SPEF=$(TOP_RESULTS)/6_final.spef
+
 # Router violations and final slack of both levels, against signoff/pending
 flow-gate:
 	python3 scripts/flow_gate.py

@@ -35,6 +35,19 @@ by `make flow`, unless a row names another run. `runs/runs.csv` lists every run.
 | Static IR drop | 2% site, 1% top | site: passed, fed over its pins | site-24 sign-off |
 | Router violations | 0 | 0 at both levels | site-24, top-08 |
 
+## Worst setup endpoints
+
+`make worst-endpoints` on site-24 and top-08, slow corner, functional mode, extracted parasitics.
+Every path group's ten worst endpoints are in the log; these are the `clk_core` data endpoints.
+
+| Level | Endpoints | Slack | Path |
+|---|---|---|---|
+| `dss_site` | `u_rdb_read.g_bank[3].word_q[22,26,25,23,30,31,24,28,29,6]/D` | +0.45 ns | bank 3's DOUT (6.9 ns clock to output) into its read register |
+| `dss_top` | `u_seq_engine.table_rdata0_q[32,35,33,29,38,34,36,40,31,45]/D` | +0.53 ns | step table 0's DOUT into its read register |
+
+Both are the SRAM read paths that the specification names as binding. The worst `hclk` endpoints
+are `u_ahb_slave.hrdata_q` (+4.37 ns), and the reset recovery paths have +1.48 ns or more.
+
 ## Closed and open
 
 | Item | State |
