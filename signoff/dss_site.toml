@@ -84,3 +84,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+# DECKS
+# The kit's extra rules are left out as a release leaves them out over 10,000 cells; they took
+# 25 of the 30 minutes of the first whole run (site-24), which passed them.
+[decks]
+extra_rules = false

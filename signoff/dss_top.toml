@@ -85,3 +85,8 @@ scheme = "static"
 from = ["u_site*.scan_out"]
 to = ["scan_out"]
 reason = "in the functional mode each site holds its scan outputs at 0 behind scan_en"
+
+# DECKS
+# The kit's extra rules are left out as a release leaves them out over 10,000 cells.
+[decks]
+extra_rules = false

@@ -1,0 +1,48 @@
+dss_site: whole sign-off of site-24
+===================================
+
+``signoff run signoff/dss_site.toml`` on layout site-24 (RTL of commit 32ecc28, bench of commit
+0debfcb, configuration of commit be085a3). It took 30 minutes, 25 of them in the kit's extra DRC
+rules. Every check passed but ``record``, which failed because ``runs/signoff.csv`` had no row for
+the site yet. The verdict line::
+
+    SIGNOFF FAIL dss_site (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Figures
+-------
+
+=====================================  ==============  ==============  ==============
+Figure                                 slow            typical         fast
+=====================================  ==============  ==============  ==============
+setup slack, func (ns)                 +0.405          +1.725          +2.420
+setup slack, shift (ns)                +2.151          +4.379          +5.693
+hold slack, func (ns)                  +0.231          +0.126          +0.052
+hold slack, shift (ns)                 +0.231          +0.126          +0.052
+clock arrival at the registers (ns)    1.537           0.967           0.641
+=====================================  ==============  ==============  ==============
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+placed cells (no fill, tap or decap)   26,431
+synthesized cells                      21,595 (17,983 logic cells)
+die area                               1.492 mm2
+clock skew, clock-pin slew             0.167 ns, 53.9 ps
+router violations, DRC, LVS, antenna   0, pass, pass, pass
+power on the workload run              34.98 mW (macros 7.39 mW, clock 4.65 mW)
+static IR drop                         1.02% (12.3 mV), fed over the TopMetal1 pins
+coverage                               99.8% of lines, 99.0% of branches
+mutants caught                         93.3% of 30, 100% of 20 in control logic
+=====================================  ===========================================
+
+Notes from the run
+------------------
+
+* IR was fed over the whole TopMetal1 pins. The next run feeds it at the assumed chip-grid
+  landing points (``signoff/dss_site.power.toml``).
+* LVS and DRC treat the kit's SRAMs as black boxes. DRC did not check density.
+* The equivalence and rtl checks compared the netlist with ``scan_en`` = 0; the scan outputs were
+  not compared. Scan is covered by ``make scan-flush``.
+* Three mutants survive: two in the bank write-enable register, which only rewrites the last word
+  to its own address, and one that makes a site answer a broadcast read, which the bus master
+  never issues. None changes an output of ``dss_top``.
