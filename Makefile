@@ -96,9 +96,10 @@ flow-gate:
 	python3 scripts/flow_gate.py
 
 # EARLY CHECKS
-# Constraints of each level on its placed layout, every mode and corner.
+# Constraints of each level on its placed layout, every mode and corner. The flow writes a
+# stage's DEF under the stage's bare file name.
 early:
-	$(MAKE) -s -f $(FLOW_HOME)/Makefile -C build/site DESIGN_CONFIG=$(SITE_CONFIG) WORK_HOME=$(SITE_WORK) $(SITE_RESULTS)/3_place.odb.def
+	$(SITE_FLOW) 3_place.odb.def
 	signoff run signoff/dss_site.toml --early $(SITE_RESULTS)/3_place.odb.def
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
