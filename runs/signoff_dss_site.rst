@@ -1,6 +1,12 @@
 dss_site: whole sign-off of site-24
 ===================================
 
+The second whole run passed: ``SIGNOFF PASS dss_site: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. It fed the IR check at the 15 assumed chip-grid landing points
+of each net and read a drop of 1.06% (12.7 mV) against the 2% limit, left out the kit's extra DRC
+rules as a release does over 10,000 cells, and wrote ``runs/signoff.csv`` (``--record``). Its
+console report is ``runs/reports/dss_site_signoff.txt``. The first run is described below.
+
 ``signoff run signoff/dss_site.toml`` on layout site-24 (RTL of commit 32ecc28, bench of commit
 0debfcb, configuration of commit be085a3). It took 30 minutes, 25 of them in the kit's extra DRC
 rules. Every check passed but ``record``, which failed because ``runs/signoff.csv`` had no row for
@@ -38,8 +44,7 @@ mutants caught                         93.3% of 30, 100% of 20 in control logic
 Notes from the run
 ------------------
 
-* IR was fed over the whole TopMetal1 pins. The next run feeds it at the assumed chip-grid
-  landing points (``signoff/dss_site.power.toml``).
+* IR was fed over the whole TopMetal1 pins; the second run fed it at the landing points.
 * LVS and DRC treat the kit's SRAMs as black boxes. DRC did not check density.
 * The equivalence and rtl checks compared the netlist with ``scan_en`` = 0; the scan outputs were
   not compared. Scan is covered by ``make scan-flush``.
