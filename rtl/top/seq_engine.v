@@ -51,7 +51,9 @@ module seq_engine (
   reg         swap_pending_q;
   reg         halt_pending_q;
   reg  [8:0]  pc_q;
-  reg  [31:0] wait_count_q;
+  reg  [15:0] wait_low_q;
+  reg  [15:0] wait_high_q;
+  reg         wait_carry_q;
   reg         trig_seen_q;
   reg  [3:0]  awaited_q;
   reg         loop_armed_q;
@@ -123,7 +125,7 @@ module seq_engine (
 
   always @* begin
     case (opcode)
-      OP_WAIT:      step_done = (wait_count_q == argument);
+      OP_WAIT:      step_done = ({wait_high_q, wait_low_q} == argument);
       OP_WAIT_TRIG: step_done = trig_seen_q | trig_rise;
       OP_WAIT_DONE: step_done = ((awaited_q & mask) == 4'b0000);
       default:      step_done = 1'b1;
@@ -175,7 +177,9 @@ module seq_engine (
   wire        swap_pending_d;
   wire        halt_pending_d;
   wire [8:0]  pc_d;
-  wire [31:0] wait_count_d;
+  wire [15:0] wait_low_d;
+  wire [15:0] wait_high_d;
+  wire        wait_carry_d;
   wire        trig_seen_d;
   wire [3:0]  awaited_d;
   wire        loop_armed_d;
@@ -190,7 +194,11 @@ module seq_engine (
   assign pc_d = restart ? 9'd0 : (fetch ? next_pc : pc_q);
   // Both restart with every step, independent of its completion, to keep the
   // table read register off the long path
-  assign wait_count_d = executing ? wait_count_q + 32'd1 : 32'd0;
+  assign wait_low_d = executing ? wait_low_q + 16'd1 : 16'd0;
+  // The count's upper half steps on a carry registered one cycle ahead, so no 32-bit carry
+  // chain sits in one cycle
+  assign wait_carry_d = executing & (wait_low_q == 16'hFFFE);
+  assign wait_high_d = executing ? wait_high_q + {15'd0, wait_carry_q} : 16'd0;
   assign trig_seen_d = trig_rise | (trig_seen_q & (state_q != ADDRESS));
 
   // A mark and a record end in one cycle: the mark wins, the end belongs to an older record
@@ -240,7 +248,9 @@ module seq_engine (
       swap_pending_q <= 1'b0;
       halt_pending_q <= 1'b0;
       pc_q <= 9'd0;
-      wait_count_q <= 32'd0;
+      wait_low_q <= 16'd0;
+      wait_high_q <= 16'd0;
+      wait_carry_q <= 1'b0;
       trig_seen_q <= 1'b0;
       awaited_q <= 4'd0;
       loop_armed_q <= 1'b0;
@@ -254,7 +264,9 @@ module seq_engine (
       swap_pending_q <= swap_pending_d;
       halt_pending_q <= halt_pending_d;
       pc_q <= pc_d;
-      wait_count_q <= wait_count_d;
+      wait_low_q <= wait_low_d;
+      wait_high_q <= wait_high_d;
+      wait_carry_q <= wait_carry_d;
       trig_seen_q <= trig_seen_d;
       awaited_q <= awaited_d;
       loop_armed_q <= loop_armed_d;
