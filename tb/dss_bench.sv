@@ -7,6 +7,9 @@ class dss_bench;
   localparam real RESET_MIN_NS = 60.0;     // Interface of roscoelite-dss, section Reset
   localparam int AHB_WAIT_LIMIT = 400;     // hclk cycles: over 40 times the longest read seen, a hang
   localparam int LATENCY_LIMIT = 5;        // Interface of roscoelite-dss, section Timing at the ports
+  // cycles beyond the argument allowed between the source starts around a WAIT step, the
+  // window of the first WAIT 100 check; section Step table fixes the two steps at 3 + 3
+  localparam int WAIT_SPACING_MAX = 12;
 
   virtual dss_tb_if vif;
   string test_name;
@@ -1894,7 +1897,7 @@ class dss_bench;
     for (int i = 0; i < 40 && !data[20]; i++) seq_status(data);
     check_value("SEQ_STATUS waiting for a trigger", data & 32'h001F_1FF3, {11'h0, 1'b1, 4'h0, 3'h0, 9'd5, 2'b00, model.active[0], 1'b1}, checks_sequencer);
     checks_sequencer++;
-    if (src_first_cycle[1] - src_first_cycle[0] < 100 || src_first_cycle[1] - src_first_cycle[0] > 112) fail($sformatf("WAIT 100 spaced two source starts by %0d cycles", src_first_cycle[1] - src_first_cycle[0]));
+    if (src_first_cycle[1] - src_first_cycle[0] < 100 || src_first_cycle[1] - src_first_cycle[0] > 100 + WAIT_SPACING_MAX) fail($sformatf("WAIT 100 spaced two source starts by %0d cycles", src_first_cycle[1] - src_first_cycle[0]));
     checks_sequencer++;
     if (src_first_cycle[2] < src_first_cycle[1]) fail("TRIG step did not start site 2 after site 1");
     trigger_pulse();
@@ -2001,6 +2004,64 @@ class dss_bench;
     source_wait(4'hF, 300);
     skew_check(4'hF, "trig_in broadcast start");
     ahb_write(ADDR_TOP_CTRL, 32'h0);
+
+    seq_long_waits();
+  endtask
+
+  // LONG WAITS
+  // The sequencer counts a WAIT in two 16-bit halves, so the arguments on both sides of the
+  // carry into the upper half (65535 and 65536) are run between one-word source plays. The first
+  // wait, 100, gives the step timing of a short wait; each spacing of two plays must exceed the
+  // previous by the difference of the arguments.
+  task automatic seq_long_waits();
+    // cycles past the window before a missing play counts as a hung WAIT
+    int hang_margin = 200;
+    int arguments [3] = '{100, 65535, 65536};
+    longint starts [4];
+    logic [63:0] steps [$];
+    gen_run(0);
+    for (int s = 0; s < 4; s++) source_config(s, 16, 0, 4, 1, 0);
+    steps = '{step_word(OP_SRC_START, 4'h1, 0)};
+    foreach (arguments[k]) begin
+      steps.push_back(step_word(OP_WAIT, 4'h0, arguments[k]));
+      steps.push_back(step_word(OP_SRC_START, 4'h1 << ((k + 1) % 4), 0));
+    end
+    steps.push_back(step_word(OP_END, 4'h0, 0));
+    table_write(steps);
+    seq_swap_idle();
+    for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+
+    // one play a site in turn; a site plays again four plays later
+    foreach (starts[k]) begin
+      int s = k % 4;
+      longint deadline = cycle + hang_margin;
+      if (k > 0) deadline = starts[k - 1] + arguments[k - 1] + WAIT_SPACING_MAX + hang_margin;
+      while (src_expect[s] && cycle < deadline) core_wait(16);
+      if (src_expect[s]) begin
+        fail($sformatf("long WAIT %0d: no play at site %0d within %0d cycles of the previous play", arguments[k - 1], s, arguments[k - 1] + WAIT_SPACING_MAX + hang_margin));
+        src_expect[s] = 0;
+        ahb_write(ADDR_SEQ_CTRL, 32'h2);
+        seq_wait_idle(20);
+        return;
+      end
+      starts[k] = src_first_cycle[s];
+      if (k + 4 < $size(starts)) source_expect(s, source_player(s));
+    end
+    seq_wait_idle(20);
+
+    // spacings: each within the window of a short wait, each step to the next exact
+    foreach (arguments[k]) begin
+      longint spacing = starts[k + 1] - starts[k];
+      checks_sequencer++;
+      if (spacing < arguments[k] || spacing > arguments[k] + WAIT_SPACING_MAX) fail($sformatf("WAIT %0d spaced two source starts by %0d cycles", arguments[k], spacing));
+      if (k > 0) begin
+        longint previous = starts[k] - starts[k - 1];
+        checks_sequencer++;
+        if (spacing - previous != arguments[k] - arguments[k - 1]) fail($sformatf("WAIT %0d lasted %0d cycles longer than WAIT %0d, expected %0d", arguments[k], spacing - previous, arguments[k - 1], arguments[k] - arguments[k - 1]));
+      end
+      $display("WAIT %0d: source starts %0d cycles apart, %0d beyond the argument", arguments[k], spacing, spacing - arguments[k]);
+    end
   endtask
 
   // RESET

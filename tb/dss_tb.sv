@@ -14,7 +14,7 @@ module dss_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "regs";
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 1000.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 2000.0;
   end
 
   // the two clocks start apart so that their edges do not meet at once
