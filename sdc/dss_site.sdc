@@ -25,8 +25,11 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # TEST PINS
 if { $mode eq "func" } {
-  # Functional mode: shift enable and the reset bypass are held off by the tester.
-  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: shift enable and the reset bypass are held off by the tester. The timing
+  # views leave scan_en free, so that they carry the scan ports' arcs for the top's shift mode.
+  if { ![info exists ::env(SITE_VIEW)] } {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # Scan shift: chains shift, clock gates are open and rst_n reaches the registers directly.

@@ -108,4 +108,13 @@ puts "Clock trunk: [llength $::clock_delay_insts] matching buffers"
 # TREES BELOW THE TRUNK
 # The tree builder works on the top's branch and on hclk only, and leaves the trunk as
 # it is; CTS_ARGS keeps its settings
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[clock_output_net $top_root] hclk}"
+# A net behind a clock gate gets a tree only when it is listed: the step tables' read registers
+# hang on two gates, 64 registers each, over the fanout limit of 8 without one.
+set gated_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated ne "NULL" && [$gated getNet] ne "NULL" } {
+    lappend gated_nets [[$gated getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[clock_output_net $top_root] hclk $gated_nets}"

@@ -119,3 +119,41 @@ dict for {clock chains} $chains_of_clock {
     puts "Scan chain $chain on $clock: [llength $part] flops, [[lindex $part 0 2] getName] to [$last getName]"
   }
 }
+
+# THE SITES' CHAINS
+# Chains 0 to 15 pass through the sites. A site gates its own chain ends with scan_en, but its
+# timing view carries the scan arcs without that gate's constant, so the top gates them again:
+# with scan_en held low the functional mode then has no path from scan_in or to scan_out here
+# either, as for the top's own chains.
+foreach site [$block getInsts] {
+  if { [[$site getMaster] getName] ne "dss_site" } {
+    continue
+  }
+  lassign [$site getLocation] site_x site_y
+  foreach pin [$site getITerms] {
+    set name [[$pin getMTerm] getName]
+    if { ![string match "scan_in*" $name] && ![string match "scan_out*" $name] } {
+      continue
+    }
+    set outer [$pin getNet]
+    if { $outer eq "NULL" } {
+      utl::error FLW 52 "[$site getName]/$name is not connected"
+    }
+    set inner [odb::dbNet_create $block "[$site getName]_${name}_gated"]
+    set gate [odb::dbInst_create $block $gate_master "[$site getName]_${name}_gate"]
+    $pin disconnect
+    $pin connect $inner
+    [$gate findITerm B] connect $scan_enable
+    if { [string match "scan_in*" $name] } {
+      [$gate findITerm A] connect $outer
+      [$gate findITerm X] connect $inner
+    } else {
+      [$gate findITerm A] connect $inner
+      [$gate findITerm X] connect $outer
+    }
+    # below the site's south pin, in the south edge row
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x [expr { $site_y - $band }]
+    $gate setPlacementStatus PLACED
+  }
+}
