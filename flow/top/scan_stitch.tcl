@@ -67,6 +67,8 @@ foreach inst [$block getInsts] {
 }
 
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+# port buffers of the top's own chain ends
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 dict for {clock chains} $chains_of_clock {
   if { ![dict exists $flops $clock] } {
     utl::error FLW 51 "no scan flops on $clock"
@@ -82,8 +84,17 @@ dict for {clock chains} $chains_of_clock {
 
     # scan_in reaches the first flop through a gate that scan_en opens, as at the site, so the
     # functional mode has no path from the port: its 8 ns budget is one of the shift period
+    # The port's own buffer: synthesis left these ports unread, so the flow's port buffering
+    # passed them by; kept, since the placer's buffer removal would take it out again
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+    set buffered [odb::dbNet_create $block "scan_chain_${chain}_port"]
+    [$in_buffer findITerm X] connect $buffered
+    $in_buffer setLocation {*}[[lindex $part 0 2] getLocation]
+    $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
     set in_gate [odb::dbInst_create $block $gate_master "scan_in_gate_$chain"]
-    [$in_gate findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+    [$in_gate findITerm A] connect $buffered
     [$in_gate findITerm B] connect $scan_enable
     set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
     [$in_gate findITerm X] connect $previous
@@ -112,10 +123,18 @@ dict for {clock chains} $chains_of_clock {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $out_net
+    set gated [odb::dbNet_create $block "scan_chain_${chain}_out"]
+    [$gate findITerm X] connect $gated
     set last [lindex $part end 2]
     $gate setLocation {*}[$last getLocation]
     $gate setPlacementStatus PLACED
+    # and the port's own buffer, kept as above
+    set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$out_buffer findITerm A] connect $gated
+    [$out_buffer findITerm X] connect $out_net
+    $out_buffer setLocation {*}[$last getLocation]
+    $out_buffer setPlacementStatus PLACED
+    $out_buffer setDoNotTouch 1
     puts "Scan chain $chain on $clock: [llength $part] flops, [[lindex $part 0 2] getName] to [$last getName]"
   }
 }
