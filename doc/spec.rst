@@ -306,7 +306,12 @@ site       4       ``clk_core``                                  ``scan_in[3:0]`
 top        4       2 ``clk_core``, 2 ``hclk``                    ``scan_in[19:16]``
 =========  ======  ============================================  ====================
 
-The sites' chains reach the top's ``scan_in[15:0]`` and ``scan_out[15:0]`` directly.
+The sites' chains reach the top's ``scan_in[15:0]`` and ``scan_out[15:0]``. Each chain end, in
+a site and at the top, passes an AND gate with ``scan_en``, so the functional mode, which holds
+``scan_en`` at 0, has no path from a scan input or to a scan output, and the ports' 8 ns budget is
+one of the 40 ns shift period. A site's timing views are written with ``scan_en`` free, so they
+carry the scan arcs that the top's shift mode times; the top's own gates on the sites' chain ends
+hold those arcs off in the functional mode.
 
 Timing intent
 -------------

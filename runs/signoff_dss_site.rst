@@ -5,7 +5,13 @@ The second whole run passed: ``SIGNOFF PASS dss_site: 29 passed; not applicable:
 rebuilt, levels, faults, record``. It fed the IR check at the 15 assumed chip-grid landing points
 of each net and read a drop of 1.06% (12.7 mV) against the 2% limit, left out the kit's extra DRC
 rules as a release does over 10,000 cells, and wrote ``runs/signoff.csv`` (``--record``). Its
-console report is ``runs/reports/dss_site_signoff.txt``. The first run is described below.
+console report is in the history of ``runs/reports/dss_site_signoff.txt``. A third run on the
+same layout, after the site's timing views gained their scan arcs (the layout files were rebuilt
+and are equal to the byte but for the GDS header), passed all 30 checks, ``record`` included::
+
+    SIGNOFF PASS dss_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``runs/reports/dss_site_signoff.txt`` is its console report. The first run is described below.
 
 ``signoff run signoff/dss_site.toml`` on layout site-24 (RTL of commit 32ecc28, bench of commit
 0debfcb, configuration of commit be085a3). It took 30 minutes, 25 of them in the kit's extra DRC
