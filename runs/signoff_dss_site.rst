@@ -6,8 +6,9 @@ rebuilt, levels, faults, record``. It fed the IR check at the 15 assumed chip-gr
 of each net and read a drop of 1.06% (12.7 mV) against the 2% limit, left out the kit's extra DRC
 rules as a release does over 10,000 cells, and wrote ``runs/signoff.csv`` (``--record``). Its
 console report is in the history of ``runs/reports/dss_site_signoff.txt``. A third run on the
-same layout, after the site's timing views gained their scan arcs (the layout files were rebuilt
-and are equal to the byte but for the GDS header), passed all 30 checks, ``record`` included::
+same layout, after the site's timing views gained their scan arcs (the flow ran again; its DEF
+and synthesized netlist came out equal to the byte, and the GDS was streamed anew), passed all 30
+checks, ``record`` included::
 
     SIGNOFF PASS dss_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
