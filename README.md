@@ -7,7 +7,7 @@ and closed at 125 MHz. Each site finds a frame sync in a 128-bit capture stream,
 between the 50 MHz fabric clock and the 125 MHz core clock. The site partition `dss_site` is
 placed four times under `dss_top`.
 
-![dss_site after placement](runs/pictures/dss_site_place.png)
+![dss_site routed, layout site-24](runs/pictures/site-24_final.png)
 
 The design is **not signed off**: the whole sign-off has run on `dss_site`, not yet on
 `dss_top`. What is closed and open is listed below.
