@@ -80,12 +80,6 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronisers so that the tester holds the reset"
 
-[[crossing]]
-scheme = "static"
-from = ["u_site*.scan_out"]
-to = ["scan_out"]
-reason = "in the functional mode each site holds its scan outputs at 0 behind scan_en"
-
 # DECKS
 # The kit's extra rules are left out as a release leaves them out over 10,000 cells.
 [decks]

@@ -335,6 +335,9 @@ module dss_top (
 
   // SITES
   // The outer sites have no site beyond them: upx_* tied low, dnx_* open
+  wire [15:0] site_scan_in;
+  wire [15:0] site_scan_out;
+
   dss_site u_site0 (
     .cap_data   (cap0_data),
     .cap_valid  (cap0_valid),
@@ -370,8 +373,8 @@ module dss_top (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0]),
+    .scan_in    (site_scan_in[3:0]),
+    .scan_out   (site_scan_out[3:0]),
     .rec_done   (rec_done[0]),
     .rec_code   (rec_code[1:0]),
     .site_id    (2'd0),
@@ -413,8 +416,8 @@ module dss_top (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4]),
+    .scan_in    (site_scan_in[7:4]),
+    .scan_out   (site_scan_out[7:4]),
     .rec_done   (rec_done[1]),
     .rec_code   (rec_code[3:2]),
     .site_id    (2'd1),
@@ -456,8 +459,8 @@ module dss_top (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8]),
+    .scan_in    (site_scan_in[11:8]),
+    .scan_out   (site_scan_out[11:8]),
     .rec_done   (rec_done[2]),
     .rec_code   (rec_code[5:4]),
     .site_id    (2'd2),
@@ -499,8 +502,8 @@ module dss_top (
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12]),
+    .scan_in    (site_scan_in[15:12]),
+    .scan_out   (site_scan_out[15:12]),
     .rec_done   (rec_done[3]),
     .rec_code   (rec_code[7:6]),
     .site_id    (2'd3),
@@ -510,5 +513,11 @@ module dss_top (
   // TOP SCAN CHAINS
   // Stitched after placement; tied low until then
   assign scan_out[19:16] = 4'd0;
+
+  // SITE SCAN CHAIN ENDS
+  // Gated with scan_en as a site gates them inside: a site's timing view carries its scan arcs
+  // but not the constant of its own gates, so these hold them off in the functional mode.
+  assign site_scan_in = scan_in[15:0] & {16{scan_en}};
+  assign scan_out[15:0] = site_scan_out & {16{scan_en}};
 
 endmodule
