@@ -111,6 +111,10 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # Release is retimed by the synchronisers, so no hold check applies at their inputs
 set_false_path -hold -from [get_ports rst_n]
+# Reset to the sites' pins: in scan shift test_mode passes rst_n straight to every register of a
+# site, whose own reset network takes up to 5.6 ns from its pin (flat timing of top-11), so the
+# top keeps its part within 1.8 ns of the 8.0 ns bound: 8.0 - 5.6 less 0.6 ns of margin.
+set_max_delay 1.8 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_site0/rst_n u_site1/rst_n u_site2/rst_n u_site3/rst_n}]
 
 # CLOCK CROSSINGS
 # The two clocks are asynchronous: hold does not apply across them, and every crossing

@@ -12,6 +12,24 @@ if { [llength $top_root] != 1 } {
 }
 set root_pin [get_pins -of_objects $top_root -filter "direction == input"]
 set root_box [[[ord::get_db_block] findInst [get_name $top_root]] getBBox]
+
+# CLOCK GATES AT THE BRANCH ROOT
+# A gate's own tree sat below a leaf of the branch, and its registers (the step tables' read
+# registers) saw the clock 0.4 to 0.6 ns after the rest. Fed from the branch's root, the gate
+# and its tree stand in parallel with the branch's levels instead.
+set block [ord::get_db_block]
+set root_net [$block findNet [clock_output_net $top_root]]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+  puts "Clock balance: [$inst getName] fed from [$root_net getName]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
