@@ -16,3 +16,7 @@ top-02,dss_top,global route (failed),,,,5338,,9083,,6.999,top_routing.rst
 top-05,dss_top,GDS,0.599,0,0.051,0,628,,,7.000,top_routing.rst
 top-06,dss_top,GDS,0.61,0,0.07,0,0,9768,,7.000,top_routing.rst
 top-08,dss_top,GDS,0.533,0,0.064,0,0,,,7.000,top_routing.rst
+top-09,dss_top,GDS,1.136,0,0.072,0,0,,,7.000,top_signoff.rst
+top-10,dss_top,GDS,1.108,0,0.038,0,0,,,7.000,top_signoff.rst
+top-11,dss_top,GDS,0.910,0,0.050,0,0,,,7.000,top_signoff.rst
+top-12,dss_top,GDS,0.440,0,0.042,0,0,9901,,7.000,top_signoff.rst
