@@ -1,7 +1,8 @@
 # PLACEMENT ROWS
 # Rows stop one row height short of every macro's side edges. Above and below a macro,
-# the one row piece that touches it is removed: its rail would overlap the macro, and
-# the gap keeps cells off the step tables' pin edges. The sites' empty rows take the
+# the row piece nearest to it, within one row height, is removed: touching, its rail
+# would overlap the macro; a step table's edges do not lie on the row grid, and a cell
+# 1.44 um above one broke the kit's n-well spacing to the macro's well (NW.b1, top-10). The sites' empty rows take the
 # edge rows' Metal5 straps (pdn.tcl). The rows along the die's north and south edges
 # are removed too: their outer rails lie on the die edge, and the grid's via stacks on
 # them reached 0.36 um past it (628 router violations).
@@ -22,7 +23,9 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set touching [expr { [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] }]
   foreach macro $macros {
-    if { ([$box yMin] == [$macro yMax] || [$box yMax] == [$macro yMin])
+    set above [expr { [$box yMin] - [$macro yMax] }]
+    set below [expr { [$macro yMin] - [$box yMax] }]
+    if { (($above >= 0 && $above < [$site getHeight]) || ($below >= 0 && $below < [$site getHeight]))
          && [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] } {
       set touching 1
     }

@@ -1,0 +1,56 @@
+dss_top: the first whole sign-off runs
+======================================
+
+Runs top-09 to top-12 answer what the top's first two whole sign-off runs found. Each run is
+``signoff run signoff/dss_top.toml`` on the routed top with the site's views of site-24.
+
+First run (top-08, stopped)
+---------------------------
+
+The run was stopped after the timing checks, since the flow was rebuilt under it. It had found:
+
+* electrical and clocks: the step tables' read registers, clocked through the new clock gates,
+  hung straight on the gates, 64 to a gate: fanout 64 (limit 8), 310.8 fF (limit 300) and a clock
+  slew of 1,249.9 ps at typical (limit 150). The top's tree builder works only on the nets it is
+  given, and the gated nets were not among them.
+* constrained: 16 endpoints unconstrained, ``scan_out[0]`` to ``scan_out[15]``. The site's views
+  were written with ``scan_en`` held at 0, so they had no arc to the site's scan outputs.
+* gatesim: ``test=seq`` hit the 1 ms watchdog on the netlist, with the bench's long-WAIT case
+  then being written.
+
+top-09 gave the gated nets to the tree builder; the site's views were written with ``scan_en``
+free; top-10 added port buffers to the top's own chain ends, which the electrical check found
+missing (``scan_in[16]`` to ``scan_in[19]``, ``scan_out[16]`` to ``scan_out[19]``).
+
+Second run (top-10)
+-------------------
+
+Passed: lock, size, design, structure, placement, grid, slack, electrical, bench, corners,
+macros, clocks, exceptions, constrained, coverage, gatesim, sdc, routing, mutants, lvs. Failed:
+
+* antenna: two nets over the kit's ratio, ``test_mode`` on Metal3 into ``u_site0`` (493.9 against
+  200) and ``upx_valid`` on Metal4 into ``u_site3`` (223.3).
+* parasitics, power, ir: 70 nets had no or partial parasitics, and power could not read them.
+  Their pins belonged to the scan gates that the flow had put on the sites' chain ends, named
+  ``u_site0_scan_out[2]_gate``: the brackets in an instance name are spelled apart by extraction
+  and timing.
+* equiv and rtl: 16 site ``scan_in`` pins differed from the synthesized netlist and the RTL, which
+  lacked those gates.
+* crossings: the entry for the sites' scan outputs matched nothing once the views had scan arcs.
+
+top-11 moved the gates on the sites' chain ends into the RTL of ``dss_top`` (so names, netlist
+and RTL agree), gave the top the site's second antenna pass (30% under the kit's ratios), and
+dropped the crossing entry. Flat timing of top-11 then failed twice: the core clock spread over
+all four sites was 0.763 ns (limit 0.7), the gated read registers arriving 0.4 to 0.6 ns after
+the rest, and shift setup was -0.041 ns on ``rst_n`` into ``u_site0``'s registers (2.1 ns in the
+top, 5.6 ns in the site). top-12 feeds the clock gates from the top branch's root and bounds the
+top's part of the reset to the sites at 1.8 ns:
+
+==========================================  ==========  ==========
+Flat figure, slow corner                    top-11      top-12
+==========================================  ==========  ==========
+core clock spread, all four sites (ns)      0.763       0.290
+core clock insertion (ns)                   3.143       2.657
+func setup (ns)                             +0.447      +0.440
+shift setup (ns)                            -0.041      +1.221
+==========================================  ==========  ==========
