@@ -59,7 +59,7 @@ TOP_RTL := rtl/common/*.v rtl/ihp/*.v rtl/site/dss_site.v rtl/top/*.v
 TOP_HOOKS := flow/top/*.tcl flow/top/config.mk flow/top/top.mk sdc/dss_top.sdc flow/site/antennas.tcl
 
 site-all:
-	$(STAGE) $(STAMPS)/site-synth "$(SITE_RTL) sdc/dss_site.sdc tools/synth.tcl tools/tools.mk flow/site/config.mk" $(MAKE) site-synth
+	$(STAGE) $(STAMPS)/site-synth "$(SITE_RTL) sdc/dss_site.sdc tools/synth.tcl tools/tools.mk flow/site/config.mk flow/site/site.mk" $(MAKE) site-synth
 	$(STAGE) $(STAMPS)/site-floorplan "$(STAMPS)/site-synth $(SITE_HOOKS)" $(MAKE) site-floorplan
 	$(STAGE) $(STAMPS)/site-place "$(STAMPS)/site-floorplan" $(MAKE) site-place
 	$(STAGE) $(STAMPS)/site-cts "$(STAMPS)/site-place" $(MAKE) site-cts
@@ -69,7 +69,7 @@ site-all:
 	$(STAGE) $(STAMPS)/site-abstract "$(STAMPS)/site-finish" $(MAKE) site-abstract SITE_ABSTRACT_SOURCE=6_final
 
 top-all: site-all
-	$(STAGE) $(STAMPS)/top-synth "$(TOP_RTL) sdc/dss_top.sdc tools/synth.tcl tools/tools.mk flow/top/config.mk" $(MAKE) top-synth
+	$(STAGE) $(STAMPS)/top-synth "$(TOP_RTL) sdc/dss_top.sdc tools/synth.tcl tools/tools.mk flow/top/config.mk flow/top/top.mk" $(MAKE) top-synth
 	$(STAGE) $(STAMPS)/top-floorplan "$(STAMPS)/top-synth $(STAMPS)/site-abstract $(TOP_HOOKS)" $(MAKE) top-floorplan
 	$(STAGE) $(STAMPS)/top-place "$(STAMPS)/top-floorplan" $(MAKE) top-place
 	$(STAGE) $(STAMPS)/top-cts "$(STAMPS)/top-place" $(MAKE) top-cts

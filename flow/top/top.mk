@@ -21,7 +21,7 @@ top-synth:
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	$(TOP_FLOW) $(FLOW_SYNTH_GOAL) 2>&1 | tee $(TOP_LOGS)/1_2_yosys.log
 	cp $(TOP_RESULTS)/1_synth.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) synth
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-1_synth
 
 top-floorplan:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-floorplan
