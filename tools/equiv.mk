@@ -9,7 +9,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-EQUIV_BUILD := $(realpath $(EQUIV_ROOT)/build)
+EQUIV_BUILD = $(realpath $(EQUIV_ROOT)/build)
 EQUIV_THREADS ?= 4
 # Wall budget of one job, in seconds: 61 s was the longest measured, a site netlist with a fault
 EQUIV_WALL_S ?= 900
