@@ -15,7 +15,7 @@ include tools/flat.mk
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
 
-.PHONY: help ci lock bench mutants bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top
+.PHONY: help ci lock bench mutants bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top handoff
 
 help:
 	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
@@ -77,6 +77,28 @@ top-all: site-all
 	$(STAGE) $(STAMPS)/top-final "$(STAMPS)/top-route" $(MAKE) top-final
 
 flow: top-all
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty (one corner a session), netlists, parasitics and constraints for the chip.
+# The top's typical view needs the site's typical view, which the top's own flow does not load.
+HANDOFF := $(ROOT)/build/handoff
+handoff: flow
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  $(TOP_FLOW) $(TOP_AFTER_SYNTH) run RUN_SCRIPT=$(ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) TOP_SDC=$(ROOT)/sdc/dss_top.sdc \
+	    ADDITIONAL_TYP_LIBS="$(SITE_WORK)/abstract/dss_site_typ.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" \
+	    || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dss_top.gds
+	cp $(SITE_RESULTS)/6_final.gds $(HANDOFF)/dss_site.gds
+	cp $(SITE_WORK)/abstract/dss_site.lef $(HANDOFF)/dss_site.lef
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dss_top.v
+	cp $(SITE_RESULTS)/6_final.v $(HANDOFF)/dss_site.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dss_top.spef
+	cp $(SITE_RESULTS)/6_final.spef $(HANDOFF)/dss_site.spef
+	cp sdc/dss_top.sdc $(HANDOFF)/dss_top.sdc
+	ls -l $(HANDOFF)
 
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
 # edge lies 15.12 um above the chip's, on the top's south edge row

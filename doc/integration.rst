@@ -11,19 +11,20 @@ Hand-off views
 ``make handoff`` builds, from a clean checkout, the views of each level under
 ``build/handoff/``:
 
-=========  =======================================================================
+=========  ==========================================================================
 View       Contents
-=========  =======================================================================
-GDS        ``dss_top.gds`` with the four ``dss_site`` copies, and ``dss_site.gds``
-LEF        abstract of ``dss_top`` (TopMetal1 supply pins, signal pins on edges)
-Liberty    timing views of ``dss_top`` at slow, typical and fast, each written alone
+=========  ==========================================================================
+GDS        ``dss_top.gds`` with the four ``dss_site`` copies merged, and ``dss_site.gds``
+LEF        ``dss_top.lef`` (TopMetal1 supply pins, signal pins on the edges), ``dss_site.lef``
+Liberty    ``dss_top_slow.lib``, ``dss_top_typ.lib``, ``dss_top_fast.lib``, each written alone
 netlist    ``dss_top.v`` and ``dss_site.v`` after routing
-SPEF       extracted parasitics of both levels at each corner
-SDC        ``func`` and ``shift`` constraints of ``dss_top``
-=========  =======================================================================
+SPEF       ``dss_top.spef`` and ``dss_site.spef``, the flow's extraction at nominal RC
+SDC        ``dss_top.sdc``; ``SIGNOFF_MODE`` set to ``func`` or ``shift`` selects the mode
+=========  ==========================================================================
 
-No view is committed. The sky130 reference netlist and its mapping table are built by
-``make reference``.
+No view is committed. The Liberty views are written with the clock port's driving cell in the
+SDC, which counts its delay into every arc. The sky130 reference netlist and its mapping table
+are built by ``make reference``.
 
 Placement in the chip
 ---------------------
