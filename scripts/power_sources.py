@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the IR feed points of a level: where the chip's TopMetal2 straps cross its TopMetal1 supply pins.
+"""Writes the IR feed points of a level: where the chip's TopMetal2 straps cross its TopMetal1 supply straps.
 
 usage: power_sources.py DEF OUT.toml [--chip-y-um Y]
 
@@ -14,8 +14,18 @@ PITCH_UM = 200.0
 FIRST_UM = {"VDD": 100.0, "VSS": 0.0}
 
 
+def stripes(text, net, units):
+    """Vertical TopMetal1 stripes of a supply net, in um, from the DEF's SPECIALNETS section."""
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.M | re.S)
+    body = re.search(rf"^\s*- {net} .*?(?=^\s*- |\Z)", section[0] if section else "", re.M | re.S)
+    found = []
+    for x, low, high in re.findall(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( \1 (-?\d+) \)", body[0] if body else ""):
+        found.append((int(x) / units, int(low) / units, int(high) / units))
+    return found
+
+
 def straps(text, net):
-    """TopMetal1 pin rectangles of a supply net, in um, from the DEF's PINS section."""
+    """TopMetal1 pin rectangles of a supply net, and its vertical TopMetal1 stripes, in um."""
     match = re.search(rf"^\s*- {net} \+ NET {net} .*?\+ FIXED \( (-?\d+) (-?\d+) \) N ;", text, re.M | re.S)
     if not match:
         raise SystemExit(f"power_sources: no pin {net} placed N in the DEF")
@@ -28,6 +38,9 @@ def straps(text, net):
         # a strap is the pin shape taller than it is wide
         if top - bottom > 10 * (right - left):
             result.append(((x0 + (left + right) / 2) / units, (y0 + bottom) / units, (y0 + top) / units))
+    # and the stripes, such as the top's straps drawn over a site; the same point found on a
+    # pin and on its stripe is given once
+    result += stripes(text, net, units)
     if not result:
         raise SystemExit(f"power_sources: {net} has no TopMetal1 strap among its pins")
     return result
@@ -48,8 +61,9 @@ def main(argv):
                 y = FIRST_UM[net] + k * PITCH_UM - chip_y
                 if y > top:
                     break
-                if y >= bottom:
-                    points.append(f'["TopMetal1", {x:.2f}, {y:.2f}]')
+                point = f'["TopMetal1", {x:.2f}, {y:.2f}]'
+                if y >= bottom and point not in points:
+                    points.append(point)
                 k += 1
         if not points:
             raise SystemExit(f"power_sources: no chip strap of {net} crosses its pins")

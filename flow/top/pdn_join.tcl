@@ -34,6 +34,7 @@ foreach net_name {VDD VSS} {
 }
 
 set joined 0
+set overlaid 0
 foreach inst [$block getInsts] {
   if { ![string match u_site* [$inst getName]] } {
     continue
@@ -53,9 +54,13 @@ foreach inst [$block getInsts] {
         }
         set rect [$box getBox]
         $transform apply $rect
-        # Only the short pin pieces at the site's edges are joined; the piece
-        # overlaps the pin, never the site's obstruction beyond it
+        # A full-height pin piece is drawn again as the top's own strap, on the pin itself:
+        # the chip grid lands on it there, and the top's grid then feeds the site straight
+        # down rather than through the edge rows alone. The short pieces at the site's
+        # edges are joined to the edge rows below.
         if { [$rect dy] >= [$box_of_site dy] } {
+          odb::dbSBox_create [lindex [$net getSWires] 0] $top_metal [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+          incr overlaid
           continue
         }
         if { [$rect yMin] == [$box_of_site yMin] } {
@@ -80,4 +85,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Site straps joined to the edge rows: $joined"
+puts "Site straps joined to the edge rows: $joined; drawn over the sites: $overlaid"
