@@ -54,12 +54,14 @@ foreach inst [$block getInsts] {
         }
         set rect [$box getBox]
         $transform apply $rect
-        # A full-height pin piece is drawn again as the top's own strap, on the pin itself:
-        # the chip grid lands on it there, and the top's grid then feeds the site straight
-        # down rather than through the edge rows alone. The short pieces at the site's
-        # edges are joined to the edge rows below.
+        # A full-height pin piece is drawn again as the top's own strap, over the pin and on
+        # through both edge rows to the die's edges: the chip grid lands on it there, and the
+        # top's grid then feeds the site and the edge rows' cells (the clock trunk's buffers
+        # among them) straight down rather than through the edge rows' Metal5 alone. The
+        # short pieces at the site's edges are joined to the edge rows below.
         if { [$rect dy] >= [$box_of_site dy] } {
-          odb::dbSBox_create [lindex [$net getSWires] 0] $top_metal [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+          set die [$block getDieArea]
+          odb::dbSBox_create [lindex [$net getSWires] 0] $top_metal [$rect xMin] [$die yMin] [$rect xMax] [$die yMax] STRIPE
           incr overlaid
           continue
         }
