@@ -8,6 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr { round([micron [[find_core_site $::env(PLACE_SITE)] getHeight]] * $dbu) }]
 set top_metal [[$block getTech] findLayer TopMetal1]
+set metal5 [[$block getTech] findLayer Metal5]
+set edge_vias {}
 set site_box [[$block findInst u_site1] getBBox]
 set bands [list [expr { [$site_box yMin] - $reach }] [$site_box yMin] [$site_box yMax] [expr { [$site_box yMax] + $reach }]]
 
@@ -61,7 +63,22 @@ foreach inst [$block getInsts] {
         # short pieces at the site's edges are joined to the edge rows below.
         if { [$rect dy] >= [$box_of_site dy] } {
           set die [$block getDieArea]
+          set x [expr { ([$rect xMin] + [$rect xMax]) / 2 }]
           odb::dbSBox_create [lindex [$net getSWires] 0] $top_metal [$rect xMin] [$die yMin] [$rect xMax] [$die yMax] STRIPE
+          # and a grid via onto every Metal5 strap of its net that it crosses in the edge
+          # rows, which feed those rows' rails (the band's own pair lies further in)
+          lassign $edge_via($net_name,[lindex $bands 0]) via
+          foreach strap [$net getSWires] {
+            foreach wire [$strap getWires] {
+              if { [$wire isVia] || [$wire getTechLayer] ne $metal5 || [$wire xMin] > $x || [$wire xMax] < $x } {
+                continue
+              }
+              set y [$wire yCenter]
+              if { $y < [$box_of_site yMin] || $y > [$box_of_site yMax] } {
+                lappend edge_vias [list $strap $via $x $y]
+              }
+            }
+          }
           incr overlaid
           continue
         }
@@ -87,4 +104,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Site straps joined to the edge rows: $joined; drawn over the sites: $overlaid"
+# The vias onto the edge rows' straps, made once every strap has been read
+foreach edge $edge_vias {
+  lassign $edge strap via x y
+  odb::dbSBox_create $strap $via $x $y STRIPE
+}
+puts "Site straps joined to the edge rows: $joined; drawn over the sites: $overlaid, with [llength $edge_vias] vias onto edge-row straps"
