@@ -166,12 +166,12 @@ R2-2 and DR-05 below P = 128 rest on the site bench at P = 16, which passed at F
   violations. The overflow target is not met, so C-01 stays open.
 * DR-09: utilization of the logic part 64.8% after repair (site-11); the whole placeable area
   63.9% routed (site-23). Reported, with the congestion pictures in ``runs/pictures``.
-* DR-10: the SRAM read paths meet setup at sign-off (site +0.316 ns in site-23, +0.447 ns in
-  site-24's flow report). Flat over all four sites, registers and macro clock pins, the core clock
-  spreads 0.388 ns at slow (limit 0.7) and its insertion is 2.610 ns (limit 5.1), from
-  ``make flat-timing`` on top-08.
-* DR-11: the site's IR check passed fed over its TopMetal1 pins (site-24). Fed at the assumed
-  chip-grid landing points (``scripts/power_sources.py``) it is in ``runs/signoff_dss_site.rst``.
+* DR-10: the SRAM read paths meet setup at sign-off: the site's read registers at +0.45 ns and the
+  top's step-table read registers at +0.42 ns (``runs/reports``, layouts site-24 and top-16). Flat
+  over all four sites, registers and macro clock pins, the core clock spreads 0.252 ns at slow
+  (limit 0.7) and its insertion is 2.611 ns (limit 5.1), from ``make flat-timing`` on top-16.
+* DR-11: fed at the assumed chip-grid landing points (``scripts/power_sources.py``), the site's
+  static drop is 1.06% (limit 2%, site-24) and the top's is given in ``runs/top_signoff.rst``.
 
 The requirements estimate a capture bank at 0.10 mm2; the kit's two-port macro is 0.151 mm2, so
 the 22 macros take 3.31 mm2 of the 7 mm2 outline. This is a correction of an estimate, not a

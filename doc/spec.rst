@@ -280,7 +280,10 @@ via stacks that TopMetal1 already has. Its supply pins are on TopMetal1.
 
 The top routes signals up to TopMetal1. Its TopMetal1 straps continue those of the sites on the
 same pitch and offset, joined by Metal5 in the edge rows and the centre, so each supply is one
-grid with TopMetal1 pins. TopMetal2 belongs to the chip grid and is not drawn here.
+grid with TopMetal1 pins. The top draws its own strap over each full-height strap of a site and on
+through both edge rows to the die's edges, with a via onto every Metal5 strap of its net that it
+crosses in the edge rows, so the chip grid feeds the sites and the edge rows where it lands.
+TopMetal2 belongs to the chip grid and is not drawn here.
 
 Static IR drop is at most 3% of the supply per rail from the chip grid to any cell. A site cell
 sees the top's drop to the site's pins plus the site's own, so the budget is split: 2% in
@@ -333,7 +336,8 @@ P is set from the first synthesis and placement of both levels (runs site-02 and
 runs table). At P = 128 the site places 24,884 cells and the top 7,644, so all levels come to
 4 x 24,884 + 7,644 = 107,180 cells. P = 128 is the top of its range and gives the count nearest
 116,000; every lower P gives fewer cells (P = 16 synthesizes to 13,176 site cells against 22,150
-at 128). P is therefore set to 128.
+at 128). P is therefore set to 128. The routed layouts (site-24, top-16) hold 26,431 site cells and
+9,982 top cells, no fill, tap or decap: 4 x 26,431 + 9,982 = 115,706 cells in all.
 
 Verification
 ------------

@@ -9,57 +9,63 @@ placed four times under `dss_top`.
 
 ![dss_site routed, layout site-24](runs/pictures/site-24_final.png)
 
-The design is **not signed off**: the whole sign-off has run on `dss_site`, not yet on
-`dss_top`. What is closed and open is listed below.
+`dss_site` is signed off: SIGNOFF PASS on layout site-24. `dss_top` is **not signed off**: its
+whole sign-off passes every check but the static IR drop of VSS, 1.14% against 1%; see "Closed
+and open".
 
 ## Targets and results
 
-Figures from layouts site-24 and top-08 (RTL of commit 32ecc28, flow of commit 6196c56), built
-by `make flow`, unless a row names another run. `runs/runs.csv` lists every run.
+Layouts site-24 and top-16, built by `make flow` from the RTL of commit 9482665 (RTL freeze).
+The site's figures come from its whole sign-off at commit 857f28b, the top's from its whole
+sign-off at the commit that adds this README. `runs/runs.csv` lists every run; `runs/reports/` holds the sign-off
+reports' excerpts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, site | 8.0 ns | setup +0.447 ns, hold +0.064 ns (fast) | site-24 flow report |
-| Core clock, slow corner, top | 8.0 ns | setup +0.533 ns, hold +0.064 ns (fast) | top-08 flow report |
-| Core clock, flat over both levels | 8.0 ns | setup +0.447 ns; hold +0.160 ns slow, +0.064 ns fast | `make flat-timing`, top-08 |
-| Fabric clock (hclk) | 20.0 ns | setup +4.59 ns | top-06 flow report |
+| Core clock, site, slow corner | 8.0 ns | setup +0.405 ns; hold +0.052 ns (fast) | site-24 sign-off |
+| Core clock, top, slow corner | 8.0 ns | setup +0.415 ns; hold +0.037 ns (fast) | top sign-off |
+| Core clock, flat over both levels | 8.0 ns | setup +0.419 ns; hold +0.080 ns slow, +0.029 ns fast | `make flat-timing`, top-16 |
+| Scan shift, flat | 40.0 ns | setup +0.962 ns | `make flat-timing`, top-16 |
+| Fabric clock (hclk) | 20.0 ns | met (sign-off's setup and hold checks cover every clock) | top sign-off |
 | Capture port to bank write | at most 10 cycles | 5 cycles | bench, every run |
 | Samples per cycle per site | at least 4.0 | 4.00 | bench, workload run |
 | Start skew between sites | 0 cycles | 0 | bench |
-| Cells, all levels as placed | about 116,000 | 107,180 at first placement (P = 128) | site-02, top-01 |
+| Cells, all levels as placed | about 116,000 | 115,706: 4 x 26,431 + 9,982 (no fill, tap or decap) | site and top sign-off |
 | SRAMs | 22 | 22 | RTL and layouts |
-| Whole outline | at most 7.0 mm2 | 6684.96 x 1047.06 um = 6.9996 mm2, 6.4:1 | top-08 |
-| Channels between partitions | at most 30 um | 13.44 um | top-08 |
-| Core skew, all four sites | at most 0.7 ns | 0.388 ns slow, 0.182 ns fast | `make flat-timing`, top-08 |
-| Clock insertion delay | at most 5.1 ns | 2.610 ns slow | `make flat-timing`, top-08 |
-| Static IR drop | 2% site, 1% top | site: passed, fed over its pins | site-24 sign-off |
-| Router violations | 0 | 0 at both levels | site-24, top-08 |
+| Whole outline | at most 7.0 mm2 | 6684.96 x 1047.06 um = 6.9996 mm2, 6.4:1 | top-16 |
+| Channels between partitions | at most 30 um | 13.44 um | top-16 |
+| Core skew, all four sites | at most 0.7 ns | 0.252 ns slow, 0.102 ns fast | `make flat-timing`, top-16 |
+| Clock insertion delay | at most 5.1 ns | 2.611 ns slow | `make flat-timing`, top-16 |
+| Static IR drop, site | 2% | 1.06% (12.7 mV) at the assumed chip-grid landings | site-24 sign-off |
+| Static IR drop, top | 1% | VDD met; VSS 1.14% (13.7 mV), open | top sign-off |
+| Power on the workload | -- | site 34.98 mW; top 151.4 mW with its four sites | sign-off |
+| Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | sign-off |
+| Coverage | 90% of lines and branches | site 99.8% and 99.0%; top 99.7% and 98.4% | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 100% at both levels | sign-off |
+| sky130 reference at 10.0 ns | met | all nine bench runs pass on its netlist; 10.0 ns missed by 0.24 ns (estimate) | `make reference` |
 
 ## Worst setup endpoints
 
-`make worst-endpoints` on site-24 and top-08, slow corner, functional mode, extracted parasitics.
-Every path group's ten worst endpoints are in the log; these are the `clk_core` data endpoints.
+`make worst-endpoints`, slow corner, functional mode, extracted parasitics. The log holds each
+path group's ten worst; these are the `clk_core` data endpoints.
 
 | Level | Endpoints | Slack | Path |
 |---|---|---|---|
 | `dss_site` | `u_rdb_read.g_bank[3].word_q[22,26,25,23,30,31,24,28,29,6]/D` | +0.45 ns | bank 3's DOUT (6.9 ns clock to output) into its read register |
-| `dss_top` | `u_seq_engine.table_rdata0_q[32,35,33,29,38,34,36,40,31,45]/D` | +0.53 ns | step table 0's DOUT into its read register |
+| `dss_top` | `u_seq_engine.table_rdata1_q[11,14,1,34,39,41,50,55,61,7]/D` | +0.42 ns | step table 1's DOUT into its read register |
 
-Both are the SRAM read paths that the specification names as binding. The worst `hclk` endpoints
-are `u_ahb_slave.hrdata_q` (+4.37 ns), and the reset recovery paths have +1.48 ns or more.
+Both are SRAM read paths, which the specification names as binding.
 
 ## Closed and open
 
 | Item | State |
 |---|---|
-| RTL and testbench at full size, P = 128 | bench, coverage and mutants pass at both levels |
-| Specification, interface, review table | `doc/`; C-01 open |
-| `dss_site` whole sign-off | every check passed up to DRC, which is still running in site-24's run; see `runs/signoff_dss_site.rst` |
-| `dss_top` whole sign-off | not run yet |
-| Site global-route overflow (C-01) | two gcell edges over by one track; routed with 0 violations |
-| IR drop at the assumed chip-grid landing points | feed points generated (`make power-sources`), check not run yet |
-| sky130 reference netlist | six of nine bench runs passed on it before the read-register fix; not rerun; 10.0 ns missed by 0.18 ns (estimate) on the sequencer's wait counter |
-| RTL freeze | not declared |
+| RTL and testbench at full size, P = 128 | closed; RTL frozen at commit 9482665 |
+| `dss_site` | signed off (SIGNOFF PASS, 30 checks) |
+| `dss_top` | open: every check of its whole sign-off passes but ir (VSS 1.14% against 1%), listed in `signoff/pending` |
+| Site global-route overflow (review item C-01) | open: two gcell edges over by one track at global route; detailed routing clean |
+| sky130 reference at 10.0 ns | open: missed by 0.24 ns (2.4%) by synthesis's layout estimate at ss_100C_1v60, on the step-table address path; its netlist passes the bench |
+| Hand-off views (`make handoff`) | open: the target is not written yet |
 
 ## Layout of the repository
 
@@ -73,7 +79,7 @@ are `u_ahb_slave.hrdata_q` (+4.37 ns), and the reset recovery paths have +1.48 n
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | floorplan, clock, flow-gate, stage and IR feed-point scripts, flat timing, wrapper map |
+| `scripts/` | floorplan, clock, flow-gate, stage, IR feed-point, worst-endpoint and flat-timing scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 
