@@ -54,3 +54,44 @@ core clock insertion (ns)                   3.143       2.657
 func setup (ns)                             +0.447      +0.440
 shift setup (ns)                            -0.041      +1.221
 ==========================================  ==========  ==========
+
+Later runs (top-13, top-14)
+---------------------------
+
+A stale synthesis database lay under the layouts from top-10 on: the top's synthesis stage asked
+the flow for its first database by date, with the new netlist marked old, so the RTL's gates on
+the sites' chain ends never reached the floorplan (timing the top against the site views then
+read -4.125 ns on ``scan_out``). The stage now rebuilds it. top-13 is the first layout from the
+frozen RTL; it also drops the row pieces within a row height of the step tables (two NW.b1
+faults in the second run) and draws the top's own straps over the sites' TopMetal1 straps.
+
+Its whole sign-off (``--record``) passed 29 checks, DRC, LVS and levels among them, and failed
+ir. The first IR result, with feed points on the top's few straps alone, had been VDD 43% and VSS
+271%: the sites drew their current through the Metal5 of the edge rows. With the straps over
+the sites, VDD met its 1% and VSS read 1.14% (13.7 mV) at the last clock trunk buffer below
+``u_site0``. The voltage along the south edge row rises from 3.6 mV at the centre to 13.7 mV at
+the west end: that row's VSS reaches the grid only at the centre's straps. top-14 carried the
+straps over the sites on through both edge rows to the die's edges; the drop did not move, so the
+straps do not reach that row's Metal5 there either. The current file of the IR check showed why:
+the joins of the site straps land on a Metal5 pair of the band that runs only in the centre, not
+on the edge row's own straps. top-15 gives each strap drawn over a site a grid via onto every
+Metal5 strap of its net that it crosses in the edge rows (48 vias); a trial IR run read 0.26%
+(3.1 mV).
+
+top-15's whole sign-off then found two antenna faults: ``scan_in[2]`` of ``u_site0`` and
+``u_site3`` at ratios of 575 and 621 on Metal3, nets that run up to 2.6 mm from the centre into
+pins whose abstract carries the site's own wiring. top-16 puts a diode in the edge row below each
+of the sites' south inputs (40); the antenna check then passed. Its whole sign-off is the top's
+result in the README and in ``runs/reports/dss_top_signoff.txt``.
+
+===================================  =============  ===========
+Figure (top sign-off)                top-13         limit
+===================================  =============  ===========
+setup, func, slow (ns)               +0.415         0
+setup, shift, slow (ns)              +1.323         0
+hold, fast (ns)                      +0.037         0
+placed cells                         9,982          --
+power with the four sites (mW)       151.4          --
+IR drop, VDD / VSS                   met / 1.14%    1%
+coverage, lines / branches           99.7 / 98.4    90 / 90
+===================================  =============  ===========

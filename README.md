@@ -65,7 +65,7 @@ Both are SRAM read paths, which the specification names as binding.
 | `dss_top` | open: every check of its whole sign-off passes but ir (VSS 1.14% against 1%), listed in `signoff/pending` |
 | Site global-route overflow (review item C-01) | open: two gcell edges over by one track at global route; detailed routing clean |
 | sky130 reference at 10.0 ns | open: missed by 0.24 ns (2.4%) by synthesis's layout estimate at ss_100C_1v60, on the step-table address path; its netlist passes the bench |
-| Hand-off views (`make handoff`) | open: the target is not written yet |
+| Hand-off views | `make handoff` writes GDS, LEF, Liberty at three corners, netlists, SPEF and SDC to `build/handoff/`; none is committed |
 
 ## Layout of the repository
 
