@@ -171,7 +171,7 @@ R2-2 and DR-05 below P = 128 rest on the site bench at P = 16, which passed at F
   over all four sites, registers and macro clock pins, the core clock spreads 0.252 ns at slow
   (limit 0.7) and its insertion is 2.611 ns (limit 5.1), from ``make flat-timing`` on top-16.
 * DR-11: fed at the assumed chip-grid landing points (``scripts/power_sources.py``), the site's
-  static drop is 1.06% (limit 2%, site-24) and the top's is given in ``runs/top_signoff.rst``.
+  static drop is 1.06% (limit 2%, site-24) and the top's 0.24% (limit 1%, top-16): pass.
 
 The requirements estimate a capture bank at 0.10 mm2; the kit's two-port macro is 0.151 mm2, so
 the 22 macros take 3.31 mm2 of the 7 mm2 outline. This is a correction of an estimate, not a

@@ -337,7 +337,7 @@ runs table). At P = 128 the site places 24,884 cells and the top 7,644, so all l
 4 x 24,884 + 7,644 = 107,180 cells. P = 128 is the top of its range and gives the count nearest
 116,000; every lower P gives fewer cells (P = 16 synthesizes to 13,176 site cells against 22,150
 at 128). P is therefore set to 128. The routed layouts (site-24, top-16) hold 26,431 site cells and
-9,982 top cells, no fill, tap or decap: 4 x 26,431 + 9,982 = 115,706 cells in all.
+10,035 top cells, no fill, tap or decap: 4 x 26,431 + 10,035 = 115,759 cells in all.
 
 Verification
 ------------

@@ -23,4 +23,4 @@ top-12,dss_top,GDS,0.440,0,0.042,0,0,9901,,7.000,top_signoff.rst
 top-13,dss_top,GDS,0.415,0,0.037,0,0,9982,,7.000,top_signoff.rst
 top-14,dss_top,GDS,0.423,0,0.057,0,0,9982,,7.000,top_signoff.rst
 top-15,dss_top,GDS,0.422,0,0.061,0,0,,,7.000,top_signoff.rst
-top-16,dss_top,GDS,0.419,0,0.029,0,0,,,7.000,top_signoff.rst
+top-16,dss_top,GDS,0.409,0,0.006,0,0,10035,,7.000,top_signoff.rst

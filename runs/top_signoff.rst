@@ -81,8 +81,15 @@ Metal5 strap of its net that it crosses in the edge rows (48 vias); a trial IR r
 top-15's whole sign-off then found two antenna faults: ``scan_in[2]`` of ``u_site0`` and
 ``u_site3`` at ratios of 575 and 621 on Metal3, nets that run up to 2.6 mm from the centre into
 pins whose abstract carries the site's own wiring. top-16 puts a diode in the edge row below each
-of the sites' south inputs (40); the antenna check then passed. Its whole sign-off is the top's
-result in the README and in ``runs/reports/dss_top_signoff.txt``.
+of the sites' south inputs (40); the antenna check then passed. Its whole sign-off (``--record``)
+passed every check that applies::
+
+    SIGNOFF PASS dss_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.409 ns (func, slow), +0.928 ns (shift, slow); hold +0.006 ns (fast); IR 0.24%
+(2.9 mV); 10,035 placed cells; power 151.4 mW with its four sites; coverage 99.7% of lines and
+98.4% of branches; 93.3% of mutants caught. The console report is
+``runs/reports/dss_top_signoff.txt``.
 
 ===================================  =============  ===========
 Figure (top sign-off)                top-13         limit

@@ -9,35 +9,34 @@ placed four times under `dss_top`.
 
 ![dss_site routed, layout site-24](runs/pictures/site-24_final.png)
 
-`dss_site` is signed off: SIGNOFF PASS on layout site-24. `dss_top` is **not signed off**: its
-whole sign-off passes every check but the static IR drop of VSS, 1.14% against 1%; see "Closed
-and open".
+Both levels are signed off: SIGNOFF PASS for `dss_site` on layout site-24 and for `dss_top` on
+layout top-16, every applicable check passed. What stays open is listed under "Closed and open".
 
 ## Targets and results
 
 Layouts site-24 and top-16, built by `make flow` from the RTL of commit 9482665 (RTL freeze).
 The site's figures come from its whole sign-off at commit 857f28b, the top's from its whole
-sign-off at the commit that adds this README. `runs/runs.csv` lists every run; `runs/reports/` holds the sign-off
+sign-off at commit 2f118f6 (`runs/reports/dss_top_signoff.txt`). `runs/runs.csv` lists every run; `runs/reports/` holds the sign-off
 reports' excerpts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, site, slow corner | 8.0 ns | setup +0.405 ns; hold +0.052 ns (fast) | site-24 sign-off |
-| Core clock, top, slow corner | 8.0 ns | setup +0.415 ns; hold +0.037 ns (fast) | top sign-off |
+| Core clock, top, slow corner | 8.0 ns | setup +0.409 ns; hold +0.006 ns (fast) | top sign-off |
 | Core clock, flat over both levels | 8.0 ns | setup +0.419 ns; hold +0.080 ns slow, +0.029 ns fast | `make flat-timing`, top-16 |
 | Scan shift, flat | 40.0 ns | setup +0.962 ns | `make flat-timing`, top-16 |
 | Fabric clock (hclk) | 20.0 ns | met (sign-off's setup and hold checks cover every clock) | top sign-off |
 | Capture port to bank write | at most 10 cycles | 5 cycles | bench, every run |
 | Samples per cycle per site | at least 4.0 | 4.00 | bench, workload run |
 | Start skew between sites | 0 cycles | 0 | bench |
-| Cells, all levels as placed | about 116,000 | 115,706: 4 x 26,431 + 9,982 (no fill, tap or decap) | site and top sign-off |
+| Cells, all levels as placed | about 116,000 | 115,759: 4 x 26,431 + 10,035 (no fill, tap or decap) | site and top sign-off |
 | SRAMs | 22 | 22 | RTL and layouts |
 | Whole outline | at most 7.0 mm2 | 6684.96 x 1047.06 um = 6.9996 mm2, 6.4:1 | top-16 |
 | Channels between partitions | at most 30 um | 13.44 um | top-16 |
 | Core skew, all four sites | at most 0.7 ns | 0.252 ns slow, 0.102 ns fast | `make flat-timing`, top-16 |
 | Clock insertion delay | at most 5.1 ns | 2.611 ns slow | `make flat-timing`, top-16 |
 | Static IR drop, site | 2% | 1.06% (12.7 mV) at the assumed chip-grid landings | site-24 sign-off |
-| Static IR drop, top | 1% | VDD met; VSS 1.14% (13.7 mV), open | top sign-off |
+| Static IR drop, top | 1% | 0.24% (2.9 mV) at the assumed chip-grid landings | top sign-off |
 | Power on the workload | -- | site 34.98 mW; top 151.4 mW with its four sites | sign-off |
 | Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | sign-off |
 | Coverage | 90% of lines and branches | site 99.8% and 99.0%; top 99.7% and 98.4% | sign-off |
@@ -62,7 +61,7 @@ Both are SRAM read paths, which the specification names as binding.
 |---|---|
 | RTL and testbench at full size, P = 128 | closed; RTL frozen at commit 9482665 |
 | `dss_site` | signed off (SIGNOFF PASS, 30 checks) |
-| `dss_top` | open: every check of its whole sign-off passes but ir (VSS 1.14% against 1%), listed in `signoff/pending` |
+| `dss_top` | signed off (SIGNOFF PASS, 30 checks); its hold slack at the fast corner is +0.006 ns |
 | Site global-route overflow (review item C-01) | open: two gcell edges over by one track at global route; detailed routing clean |
 | sky130 reference at 10.0 ns | open: missed by 0.24 ns (2.4%) by synthesis's layout estimate at ss_100C_1v60, on the step-table address path; its netlist passes the bench |
 | Hand-off views | `make handoff` writes GDS, LEF, Liberty at three corners, netlists, SPEF and SDC to `build/handoff/`; none is committed |
