@@ -101,3 +101,12 @@ max = 10
 [[goal]]
 figure = "bench_max_start_skew_cycles"
 max = 0
+
+# Whole outline, added at RTL freeze. Every level starts at 62% utilization:
+# four sites of 1462 x 1021 um (62 to 64% after placement), two plain channels,
+# and a centre holding the two step tables and the top's own cells at 62%
+# (about 0.15 mm2 of cells at first placement) give about 6.75 mm2 on a
+# 1047 um tall strip; within the 7.0 mm2 whole-outline limit.
+[[goal]]
+figure = "die_area_um2"
+max = 6800000
