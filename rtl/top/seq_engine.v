@@ -57,7 +57,8 @@ module seq_engine (
   reg         trig_seen_q;
   reg  [3:0]  awaited_q;
   reg         loop_armed_q;
-  reg  [15:0] loop_left_q;
+  reg  [15:0] loop_left_q;       // passes left through the loop, the last one falls through
+  reg         loop_more_q;       // the next pass jumps
 
   // TABLE MEMORIES
   reg         table_en_q [0:1];
@@ -119,13 +120,23 @@ module seq_engine (
   reg  step_done;
   wire end_step;
   wire loop_jump;
+  wire wait_reached0;
+  wire wait_reached1;
 
   assign end_step = (opcode == OP_END) | (opcode > OP_TRIG);
-  assign loop_jump = loop_armed_q ? (loop_left_q != 16'd0) : (argument[31:16] != 16'd0);
+
+  // The armed count is tested a cycle ahead, in loop_more_q, so that no count chain sits in
+  // front of the step-table address
+  assign loop_jump = loop_armed_q ? loop_more_q : (argument[31:16] != 16'd0);
+
+  // Each table's word is compared on its own and the result chosen late, to keep the fan-out of
+  // active_q off the compare
+  assign wait_reached0 = ({wait_high_q, wait_low_q} == table_rdata0_q[31:0]);
+  assign wait_reached1 = ({wait_high_q, wait_low_q} == table_rdata1_q[31:0]);
 
   always @* begin
     case (opcode)
-      OP_WAIT:      step_done = ({wait_high_q, wait_low_q} == argument);
+      OP_WAIT:      step_done = active_q ? wait_reached1 : wait_reached0;
       OP_WAIT_TRIG: step_done = trig_seen_q | trig_rise;
       OP_WAIT_DONE: step_done = ((awaited_q & mask) == 4'b0000);
       default:      step_done = 1'b1;
@@ -184,6 +195,7 @@ module seq_engine (
   wire [3:0]  awaited_d;
   wire        loop_armed_d;
   wire [15:0] loop_left_d;
+  wire        loop_more_d;
   wire        loop_step;
   wire        restart;
 
@@ -206,7 +218,8 @@ module seq_engine (
 
   assign loop_step = boundary & (opcode == OP_LOOP);
   assign loop_armed_d = restart ? 1'b0 : (loop_step ? loop_jump : loop_armed_q);
-  assign loop_left_d = ~loop_step ? loop_left_q : (loop_armed_q ? loop_left_q - 16'd1 : argument[31:16] - 16'd1);
+  assign loop_left_d = ~loop_step ? loop_left_q : (loop_armed_q ? loop_left_q - 16'd1 : argument[31:16]);
+  assign loop_more_d = ~loop_step ? loop_more_q : (loop_armed_q ? (loop_left_q != 16'd2) : (argument[31:16] != 16'd1));
 
   // HOST READ TRACKING
   reg  [2:0] host_read_q;       // answer in its register at stage 2
@@ -255,6 +268,7 @@ module seq_engine (
       awaited_q <= 4'd0;
       loop_armed_q <= 1'b0;
       loop_left_q <= 16'd0;
+      loop_more_q <= 1'b0;
       host_read_q <= 3'd0;
       host_table_q <= 1'b0;
       host_half_q <= 1'b0;
@@ -271,6 +285,7 @@ module seq_engine (
       awaited_q <= awaited_d;
       loop_armed_q <= loop_armed_d;
       loop_left_q <= loop_left_d;
+      loop_more_q <= loop_more_d;
       host_read_q <= {host_read_q[1:0], step_read};
       if (step_read) begin
         host_table_q <= ~active_q;
