@@ -27,6 +27,12 @@ set_design_rules -same_polarity
 # The IHP constraints source the port-budget helper of the sign-off installation
 read_sdc -read_dir $::env(REFERENCE_SDC_DIR) $::env(REFERENCE_SDC)
 
+# LAYOUT ESTIMATE
+# Register-to-register paths are built as if 3% longer. Each site is built once against its own
+# estimate, and the timing of the whole, with the four sites' cells in one rough placement, takes
+# up to 0.4 ns more from their paths. The constraints stay as they are.
+set_layout_estimate -figures {derate 0.03}
+
 # BUILD
 synthesize -effort high
 report_results
