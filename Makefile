@@ -138,4 +138,9 @@ signoff-site: site-all power-sources
 signoff-top: top-all power-sources signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck equiv scan-flush flat-timing
+signoff: signoff-site signoff-top bench-site xcheck equiv scan-flush flat-timing reference reference-bench
+
+# Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
+.PHONY: reference-bench
+reference-bench: reference-sky130
+	bash tests/run_reference_bench.sh build/reference/bench

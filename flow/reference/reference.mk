@@ -70,7 +70,8 @@ $(REFERENCE_WORK)/dss_top_ihp.v: $(IHP_RTL) $(REFERENCE_ROOT)/sdc/dss_top.sdc \
 	mv $@.tmp $@
 
 # WRAPPER MAP
+# The committed map; it is written only when every wrapper instance of both netlists is paired
 reference-map: $(REFERENCE_WORK)/dss_top_sky130.v $(REFERENCE_WORK)/dss_top_ihp.v
 	python3 $(REFERENCE_ROOT)/scripts/wrapper_map.py --top dss_top \
 	  --ihp $(REFERENCE_WORK)/dss_top_ihp.v --sky130 $(REFERENCE_WORK)/dss_top_sky130.v \
-	  --out $(REFERENCE_WORK)/wrapper_map.csv
+	  --out $(REFERENCE_ROOT)/doc/wrapper_map.csv
