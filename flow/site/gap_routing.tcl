@@ -2,13 +2,13 @@
 # Every signal between the logic and the lower banks, and the south pins, crosses the upper bank
 # row through the gap between banks 0 and 1 (SITE_BANK_GAP); the first global route counted 225
 # nets there. The gaps and the band between them form a corridor free of cells (macros.tcl), and
-# the macros' pin halos (four rows on the pin side) hold no cells either. Over cell rows Metal2
-# keeps 65% of its capacity back for pin access and Metal3 30% (routing.tcl gives the reason for
-# that figure); where no cells stand nothing needs to be held back. A region adjustment can only
-# cut capacity, so the layer figures are taken off here and the same shares cut by region. In the
-# pin halos the pins escape onto Metal3 beside the wires that pass them: with 30% held back, the
-# first global route of the 90 um gap overflowed Metal3 by one track at each corner of the
-# corridor's mouth.
+# the macros' halos (four rows on the pin side, one on the others) hold no cells either. Over cell
+# rows Metal2 keeps 65% of its capacity back for pin access and Metal3 30% (routing.tcl gives the
+# reason for that figure); where no cells stand nothing needs to be held back. A region adjustment
+# can only cut capacity, so the layer figures are taken off here and the same shares cut by
+# region. In the pin halos the pins escape onto Metal3 beside the wires that pass them: with 30%
+# held back, the first global route of the 90 um gap overflowed Metal3 by one track at each corner
+# of the corridor's mouth.
 # The placer keeps the layer figures: without Metal3's, it packed the search logic under the
 # north pins until Metal3 overflowed there.
 # Run it once a session: a second adjustment of a region compounds with the first.
@@ -72,51 +72,87 @@ dict for { span reach } $strips {
   lappend halos [list [lindex $reach 0] [lindex $span 0] [lindex $reach 1] [lindex $span 1]]
 }
 
-# Cut a layer's capacity by a share over the die but the kept boxes {x1 y1 x2 y2}, in bands
-# between the boxes' upper and lower edges
+# SIDE HALOS
+# The one-row column beside each macro side that faces cell rows, over the macro and its halos
+# above and below. Sides on the core's edge have no halo, and the banks' sides at the gaps lie in
+# the corridor, which leaves the waveform SRAM's east side. The serializer's source data climb
+# past it to the north pins: with Metal2 held back over this halo too, global routing ended one
+# Metal2 track over at the SRAM's south-east corner.
+set core [$block getCoreArea]
+set columns {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } continue
+  set box [$inst getBBox]
+  set pins_up [expr { [$inst getOrient] eq "MX" }]
+  set y1 [expr { max([$die yMin], [$box yMin] - ($pins_up ? $side_halo : $pin_halo)) }]
+  set y2 [expr { min([$die yMax], [$box yMax] + ($pins_up ? $pin_halo : $side_halo)) }]
+  set west [expr { [$box xMin] - $side_halo }]
+  set east [expr { [$box xMax] + $side_halo }]
+  foreach { x1 x2 } [list $west [$box xMin] [$box xMax] $east] {
+    if { $x1 < [$core xMin] || $x2 > [$core xMax] } continue
+    if { $x1 >= [lindex $corridor 0] && $x2 <= [lindex $corridor 2] } continue
+    lappend columns [list $x1 $y1 $x2 $y2]
+  }
+}
+
+# Cut a layer's capacity by a share over the die but the kept boxes {x1 y1 x2 y2}. The bands run
+# along the layer between the boxes' edges, and each band is cut outside the boxes. Two regions
+# that meet inside a gcell along the layer's direction both cut it, as a second adjustment
+# compounds, so a region ends there only where a kept box begins.
 proc cut_outside { layer share kept } {
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set die [$block getDieArea]
-  set edges [list [$die yMin] [$die yMax]]
+  set vertical [expr { [[[[ord::get_db] getTech] findLayer $layer] getDirection] eq "VERTICAL" }]
+
+  # Coordinates {along across along across}: x first for a horizontal layer, y for a vertical one
+  set swap { { box } { lassign $box a b c d; list $b $a $d $c } }
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  if { $vertical } {
+    set outline [apply $swap $outline]
+    set kept [lmap box $kept { apply $swap $box }]
+  }
+  lassign $outline start first end last
+  set edges [list $first $last]
   foreach box $kept {
     lappend edges [lindex $box 1] [lindex $box 3]
   }
   set edges [lsort -integer -unique $edges]
   set kept [lsort -integer -index 0 $kept]
-  set count 0
-  foreach y1 [lrange $edges 0 end-1] y2 [lrange $edges 1 end] {
-    set x [$die xMin]
+
+  set regions {}
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set from $start
     foreach box $kept {
-      lassign $box from low to high
-      if { $low > $y1 || $high < $y2 } continue
-      if { $from > $x } {
-        set_global_routing_region_adjustment [list [expr { $x / $dbu }] [expr { $y1 / $dbu }] \
-          [expr { $from / $dbu }] [expr { $y2 / $dbu }]] -layer $layer -adjustment $share
-        incr count
-      }
-      set x [expr { max($x, $to) }]
+      lassign $box box_start box_low box_end box_high
+      if { $box_low > $low || $box_high < $high } continue
+      if { $box_start > $from } { lappend regions [list $from $low $box_start $high] }
+      set from [expr { max($from, $box_end) }]
     }
-    if { $x < [$die xMax] } {
-      set_global_routing_region_adjustment [list [expr { $x / $dbu }] [expr { $y1 / $dbu }] \
-        [expr { [$die xMax] / $dbu }] [expr { $y2 / $dbu }]] -layer $layer -adjustment $share
-      incr count
-    }
+    if { $from < $end } { lappend regions [list $from $low $end $high] }
   }
-  return $count
+  foreach region $regions {
+    if { $vertical } { set region [apply $swap $region] }
+    set_global_routing_region_adjustment [lmap value $region { expr { $value / $dbu } }] \
+      -layer $layer -adjustment $share
+  }
+  return [llength $regions]
 }
 
-# Metal2 spared in the corridor, Metal3 in the pin halos. Each step in capacity drew wires to
-# its edge: sparing Metal3 in the corridor as well moved 13 tracks of overflow to its edges in
-# the band, and sparing Metal2 in the pin halos left 12 tracks along the waveform SRAM's.
-set metal2_regions [cut_outside Metal2 $metal2_cut [list $corridor]]
+# Metal2 spared in the corridor and the side halos, which run along it, Metal3 in the pin halos.
+# Each step in capacity across a layer drew wires to its edge: sparing Metal3 in the corridor as
+# well moved 13 tracks of overflow to its edges in the band, and sparing Metal2 in the pin halos
+# left 12 tracks along the waveform SRAM's.
+set metal2_regions [cut_outside Metal2 $metal2_cut [concat [list $corridor] $columns]]
 set metal3_regions [cut_outside Metal3 $metal3_cut $halos]
 puts [format "Gap routing: corridor from x %.1f to %.1f um, up to %.1f um; Metal2 cut in %d regions, Metal3 in %d" \
   [expr { [lindex $corridor 0] / $dbu }] [expr { [lindex $corridor 2] / $dbu }] \
   [expr { [lindex $corridor 3] / $dbu }] $metal2_regions $metal3_regions]
-foreach box $halos {
-  puts [format "Gap routing: pin halo from x %.1f to %.1f um, y %.1f to %.1f um" \
-    {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] { expr { $value / $dbu } }]]
+foreach { kind boxes } [list "pin halo" $halos "side halo" $columns] {
+  foreach box $boxes {
+    puts [format "Gap routing: %s from x %.1f to %.1f um, y %.1f to %.1f um" $kind \
+      {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] { expr { $value / $dbu } }]]
+  }
 }
 
 # SLOW CORNER ESTIMATES FOR THE REPAIRS AFTER GLOBAL ROUTING
