@@ -81,7 +81,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # RESET
 # rst_n is asynchronous to clk_core and has no input delay: only the bound below times it.
 # Bound its way to the synchroniser and, through the test bypass, to every register's reset within
-# one core period (architecture, section 8).
+# one core period (specification, section Clocks, resets and modes).
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on an asynchronous input: its edge has no clock to be held against.
 set_false_path -hold -from [get_ports rst_n]

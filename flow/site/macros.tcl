@@ -1,8 +1,8 @@
 # MACRO PLACEMENT
-# Bank block in the south (architecture, section 6): banks 0 and 1 in the upper row, banks 2 and 3
-# in the lower row, all FS so that their pins (on the abstract's bottom edge) face up; the band
-# between the rows holds the lower banks' registers. The waveform SRAM sits against the north edge
-# on the outer (west) side, N, with its pins facing the logic.
+# Bank block in the south (specification, section Floorplan): banks 0 and 1 in the upper row, banks
+# 2 and 3 in the lower row, all FS so that their pins (on the abstract's bottom edge) face up; the
+# band between the rows holds the lower banks' registers. The waveform SRAM sits against the north
+# edge on the outer (west) side, N, with its pins facing the logic.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -53,8 +53,8 @@ $wave setPlacementStatus FIRM
 
 # HALOS
 # Pin side: four rows keep the Metal2 pins' escape onto Metal3 free of cells, and leave the first
-# register row within 30 um of DOUT (architecture, section 5). Other sides: one row, so no cell abuts
-# the macro's obstruction. Core edges need none.
+# register row within 30 um of DOUT. Other sides: one row, so no cell abuts the macro's
+# obstruction. Core edges need none.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_halo [expr { 4 * $row_height }]
 set side_halo $row_height
