@@ -128,6 +128,8 @@ early:
 
 ci: lock bench mutants bench-site xcheck flow flow-gate early equiv scan-flush flat-timing
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
+	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
+	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
 
 # SIGN-OFF
 # The whole sign-off of each level on the rebuilt layout; the site first, since the top's check
