@@ -79,13 +79,22 @@ top-all: site-all
 flow: top-all
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty (one corner a session), netlists, parasitics and constraints for the chip.
-# The top's typical view needs the site's typical view, which the top's own flow does not load.
+# GDS, LEF, Liberty (one corner a session), netlists, parasitics, constraints and pin tables of
+# both levels for the chip, from the routed layouts. The top's typical view needs the site's
+# typical view, which the top's own flow does not load. Each mode's constraints are written with
+# the port budgets resolved on the routed clock tree, then read back by a second timer from the
+# netlist and the slow Liberty. The top's north pins above u_site2 and u_site3 run in mirrored
+# bit order, since those sites are placed MY.
 HANDOFF := $(ROOT)/build/handoff
+HANDOFF_WORK := $(ROOT)/build/handoff_work
+HANDOFF_RUN := NUM_CORES=2 LOG_DIR=$(HANDOFF_WORK)/logs
+HANDOFF_TIMER := $(shell command -v sta)
 handoff: flow
-	mkdir -p $(HANDOFF)
+	test -n "$(HANDOFF_TIMER)"
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
 	for corner in slow typ fast; do \
-	  $(TOP_FLOW) $(TOP_AFTER_SYNTH) run RUN_SCRIPT=$(ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	  $(TOP_FLOW) $(TOP_AFTER_SYNTH) run $(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) TOP_SDC=$(ROOT)/sdc/dss_top.sdc \
 	    ADDITIONAL_TYP_LIBS="$(SITE_WORK)/abstract/dss_site_typ.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" \
 	    || exit 1; \
@@ -97,7 +106,19 @@ handoff: flow
 	cp $(SITE_RESULTS)/6_final.v $(HANDOFF)/dss_site.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dss_top.spef
 	cp $(SITE_RESULTS)/6_final.spef $(HANDOFF)/dss_site.spef
-	cp sdc/dss_top.sdc $(HANDOFF)/dss_top.sdc
+	python3 scripts/gds_sites.py $(HANDOFF)/dss_top.gds $(HANDOFF)/dss_site.gds
+	for mode in func shift; do \
+	  $(SITE_FLOW) run $(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_dss_site_$$mode \
+	    HANDOFF_SDC=$(ROOT)/sdc/dss_site.sdc HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/dss_site.$$mode.sdc || exit 1; \
+	  $(TOP_FLOW) $(TOP_AFTER_SYNTH) run $(HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_dss_top_$$mode \
+	    HANDOFF_SDC=$(ROOT)/sdc/dss_top.sdc HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF)/dss_top.$$mode.sdc || exit 1; \
+	  $(SITE_FLOW) run $(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_TIMER) RUN_SCRIPT=$(ROOT)/scripts/handoff_check.tcl \
+	    RUN_LOG_NAME_STEM=check_dss_site_$$mode CHECK_SDC=$(HANDOFF)/dss_site.$$mode.sdc CHECK_NETLIST=$(HANDOFF)/dss_site.v || exit 1; \
+	  $(TOP_FLOW) $(TOP_AFTER_SYNTH) run $(HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_TIMER) RUN_SCRIPT=$(ROOT)/scripts/handoff_check.tcl \
+	    RUN_LOG_NAME_STEM=check_dss_top_$$mode CHECK_SDC=$(HANDOFF)/dss_top.$$mode.sdc CHECK_NETLIST=$(HANDOFF)/dss_top.v || exit 1; \
+	done
+	python3 scripts/pin_table.py $(SITE_RESULTS)/6_final.def $(HANDOFF)/dss_site.pins.csv
+	python3 scripts/pin_table.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/dss_top.pins.csv
 	ls -l $(HANDOFF)
 
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
