@@ -39,10 +39,16 @@ export ADDITIONAL_TYP_LIBS = $(TABLE_DIR)/lib/$(TABLE_MACRO)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Outline, partitions, step tables and ports come from the project's scripts.
+# Outline, partitions, step tables and ports come from the project's scripts. Widths in um,
+# rounded up to whole placement sites (specification, section Floorplan): the plain channels
+# between neighbouring sites, the logic strips between u_site1 or u_site2 and the table beside
+# it, and the band between the tables' pin edges.
+export TOP_CHANNEL = 7.56
+export TOP_STRIP = 52.8
+export TOP_BAND = 96.0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_join.tcl
@@ -52,6 +58,8 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 # The requirements' starting utilization
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
+# centre_region.tcl buffers the ports ahead of the centre's region
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # ROUTING
@@ -74,7 +82,7 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # CLOCK TREE
 # cts.tcl builds the core clock's trunk to the sites and hands the tree builder the top's
 # own branch and hclk. The builder may not spend skew on data paths (no useful skew,
-# Architecture of roscoelite-dss, section Memories); the kit's fanout limit of 8 binds
+# specification, section Memories); the kit's fanout limit of 8 binds
 # the leaves. CTS_ARGS replaces the flow's CTS_* settings.
 export CTS_ARGS = -sink_clustering_size 8 -no_timing -max_skew 0.15
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # SITES
-# On the outline of outline.tcl (Architecture of roscoelite-dss, section First
-# floorplan), west to east; sites 2 and 3 mirrored so that their inner edge faces the centre
+# On the outline of outline.tcl (specification, section Floorplan), west to east;
+# sites 2 and 3 mirrored so that their inner edge faces the centre
 foreach {name x orient} [list \
     u_site0 $::outline::x_site0 R0 \
     u_site1 $::outline::x_site1 R0 \
@@ -12,9 +12,20 @@ foreach {name x orient} [list \
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# CHANNELS
+# A channel takes no supply strap: the grid's Metal5 pieces there would reach no
+# strap of their own net, and its wires are straight Metal3 between facing pins
+set tech [ord::get_db_tech]
+foreach west {u_site0 u_site2} east {u_site1 u_site3} {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  odb::dbObstruction_create $block [$tech findLayer Metal5] [$west_box xMax] [$west_box yMin] \
+    [$east_box xMin] [$west_box yMax]
+}
+
 # STEP TABLES
-# The two tables by query, in name order: the first under the north row, pins down,
-# the second on the south row, flipped, pins up
+# The two tables by query, in name order: the first west with its pins east (R90),
+# the second east with its pins west (MXR90), so that both face the band between them
 set tables {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && ![string match u_site* [$inst getName]] } {
@@ -25,10 +36,20 @@ set tables [lsort $tables]
 if { [llength $tables] != 2 } {
   utl::error FLW 20 "expected two step tables, found: $tables"
 }
-place_macro -macro_name [lindex $tables 0] -location [list $::outline::x_table $::outline::y_table_north] -orientation R0 -exact
-place_macro -macro_name [lindex $tables 1] -location [list $::outline::x_table $::outline::y_table_south] -orientation MX -exact
-foreach name $tables {
-  [$block findInst $name] setPlacementStatus FIRM
+lassign $tables table_west table_east
+place_macro -macro_name $table_west -location [list $::outline::x_table_west $::outline::y_table] -orientation R90 -exact
+place_macro -macro_name $table_east -location [list $::outline::x_table_east $::outline::y_table] -orientation MXR90 -exact
+
+# Both tables' read data must leave on the band's side
+foreach name $tables side {east west} {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm {A_DOUT[0]}] getBBox]
+  set edge [expr { $side eq "east" ? [$box xMax] : [$box xMin] }]
+  if { abs([$pin_box xCenter] - $edge) > [$pin_box dx] } {
+    utl::error FLW 21 "$name has its read data off its $side edge"
+  }
 }
 
 # PORTS ABOVE AND BELOW THEIR SITE
@@ -97,23 +118,27 @@ foreach bterm [$block getBTerms] {
 puts "Ports placed against their site pins: [llength $placed]"
 
 # PORTS OF THE CENTRE
-# South edge of the centre, west to east: trigger, AHB inputs, the top's scan ports,
-# clocks, reset and test controls, AHB outputs. Their nets cross the south step table
-# on TopMetal1, the only vertical layer over it, so they are spread evenly over the
-# table's width, two row heights inside its ends: the gaps beside the table hold no
-# vertical track.
+# South edge of the centre, west to east: the chains of u_site0 and u_site1, trigger,
+# AHB inputs, the top's own chains, clocks, reset and test controls, AHB outputs, the
+# chains of u_site2 and u_site3, spread evenly between the tables' outer edges. The AHB
+# slave and the bridges lie right above them. Each site's scan ports thus sit at the
+# end nearest the site, and the port row keeps off the centre's corners, where the
+# south edge row takes the nets to the sites.
 proc rank_centre_port { name } {
+  if { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain < 16 } {
+    return [expr { $chain < 8 ? 0 : 7 }]
+  }
   foreach {rank pattern} {
-    0 trig_in   1 hsel  1 haddr*  1 htrans*  1 hwrite  1 hsize*  1 hready  1 hwdata*
-    2 scan_in*  2 scan_out*
-    3 clk_core  3 hclk  3 rst_n  3 scan_en  3 test_mode
-    5 hreadyout 5 hresp  5 hrdata*
+    1 trig_in   2 hsel  2 haddr*  2 htrans*  2 hwrite  2 hsize*  2 hready  2 hwdata*
+    3 scan_in*  3 scan_out*
+    4 clk_core  4 hclk  4 rst_n  4 scan_en  4 test_mode
+    6 hreadyout 6 hresp  6 hrdata*
   } {
     if { [string match $pattern $name] } {
       return $rank
     }
   }
-  return 4
+  return 5
 }
 set ranked {}
 foreach name $centre_ports {
@@ -122,9 +147,8 @@ foreach name $centre_ports {
 set ranked [lsort -dictionary -index 1 $ranked]
 set ranked [lsort -integer -index 0 $ranked]
 set count [llength $ranked]
-set end_clearance [expr { 2 * [micron [[[lindex [$block getRows] 0] getSite] getHeight]] }]
-set x_first [expr { $::outline::x_table + $end_clearance }]
-set step [expr { ($::outline::table_width - 2 * $end_clearance) / max(1, $count - 1) }]
+set x_first $::outline::x_table_west
+set step [expr { ($::outline::x_table_east + $::outline::table_width - $x_first) / max(1, $count - 1) }]
 set index 0
 foreach item $ranked {
   set x [expr { $x_first + $index * $step }]

@@ -1,8 +1,8 @@
 # STEP TABLE READ REGISTERS
-# Each register that takes a step table's read data sits right beside its DOUT pin, on
-# the logic side, one row clear of the table, so that the read path stays within the
-# cycle (Architecture of roscoelite-dss, section Memories). Global placement draws these
-# registers towards their loads instead; detailed placement legalises them here.
+# Each register that takes a step table's read data sits right beside its DOUT pin, in
+# the band between the tables, one row height clear of the table, so that the read path
+# stays within the cycle (specification, section Memories). Global placement draws
+# these registers towards their loads instead; detailed placement legalises them here.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -17,17 +17,18 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin_box [$iterm getBBox]
-    if { [$pin_box yMin] == [$table_box yMin] } {
-      set y [expr { [$table_box yMin] - 2 * $row_height }]
-    } else {
-      set y [expr { [$table_box yMax] + $row_height }]
-    }
     foreach sink [[$iterm getNet] getITerms] {
       set register [$sink getInst]
       if { $register eq $inst || ![$register isPlaced] || [[$sink getMTerm] getName] ne "D" } {
         continue
       }
-      $register setLocation [expr { [$pin_box xMin] - [[$register getMaster] getWidth] / 2 }] $y
+      set width [[$register getMaster] getWidth]
+      if { [$pin_box xMax] == [$table_box xMax] } {
+        set x [expr { [$table_box xMax] + $row_height }]
+      } else {
+        set x [expr { [$table_box xMin] - $row_height - $width }]
+      }
+      $register setLocation $x [expr { [$pin_box yCenter] - $row_height / 2 }]
       incr moved
     }
   }

@@ -52,6 +52,7 @@ top-image-%:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) $*.odb.def
 	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
 	  TOP_DEF=$(TOP_RESULTS)/$*.odb.def TOP_IMAGE=$(TOP_WORK)/dss_top_$*.png \
+	  TOP_CENTRE_IMAGE=$(TOP_WORK)/dss_top_$*_centre.png \
 	  openroad -no_splash -exit $(TOP_ROOT)/flow/top/image.tcl
 
 top-clean:
