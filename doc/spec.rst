@@ -210,7 +210,8 @@ Wrapper              IHP macro                            Size (um)             
 The 22 macros take 3.31 mm2. The requirements estimate a capture bank at 0.10 mm2; the kit's
 macro is 0.151 mm2. The wrappers tie the delay inputs to 1, the BIST inputs to 0 and the bit masks
 to all ones. Read data is registered by the consuming unit at once, with no logic between the
-DOUT pins and the register.
+DOUT pins and the register, which stands within about 30 um of its pin: the read leaves 0.87 ns
+of the period after the macro's clock to DOUT, and a longer wire would spend it.
 
 At the slow corner the macros' clock to DOUT is 6.56 ns (two-port) and 6.42 ns (single-port),
 6.89 ns with 5% derate, against 7.76 ns of period after uncertainty. The SRAM read is the binding

@@ -71,8 +71,8 @@ fact [format "sites at y %.2f um; channels %.2f and %.2f um; centre %.2f x %.2f 
   [um [$centre dx]] [um [$centre dy]]]
 
 # STEP TABLES
-# Upright side by side in the centre, north edges at the sites' north edge, signal pins facing
-# each other across the band
+# Upright side by side in the centre, centred on the sites' height, signal pins facing each
+# other across the band
 set tables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -121,8 +121,10 @@ if { [llength $tables] != 2 } {
          || [$box yMin] < [$centre yMin] || [$box yMax] > [$centre yMax] } {
       violation "$name not inside the centre"
     }
-    if { abs([$box yMax] - [$centre yMax]) > $tolerance_y } {
-      violation [format "%s north edge at y %.2f um, not at the sites' %.2f um" $name [um [$box yMax]] [um [$centre yMax]]]
+    set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set sites_middle [expr { ([$centre yMin] + [$centre yMax]) / 2 }]
+    if { abs($middle - $sites_middle) > $tolerance_y } {
+      violation [format "%s centred at y %.2f um, not on the sites' %.2f um" $name [um $middle] [um $sites_middle]]
     }
   }
   set west_box [$west_table getBBox]

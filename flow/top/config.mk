@@ -45,7 +45,7 @@ export CORNERS = slow fast
 # it, and the band between the tables' pin edges.
 export TOP_CHANNEL = 7.56
 export TOP_STRIP = 52.8
-export TOP_BAND = 96.0
+export TOP_BAND = 105.6
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
