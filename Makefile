@@ -15,7 +15,7 @@ include tools/flat.mk
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
 
-.PHONY: help ci lock bench mutants bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top handoff
+.PHONY: help ci lock bench mutants bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top handoff power-sources power-sources-site power-sources-top
 
 help:
 	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
@@ -123,8 +123,12 @@ handoff: flow
 
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
 # edge lies 15.12 um above the chip's, on the top's south edge row
-power-sources:
+power-sources: power-sources-site power-sources-top
+
+power-sources-site:
 	python3 scripts/power_sources.py $(SITE_RESULTS)/6_final.def signoff/dss_site.power.toml --chip-y-um 15.12
+
+power-sources-top:
 	python3 scripts/power_sources.py $(TOP_RESULTS)/6_final.def signoff/dss_top.power.toml
 
 # The ten worst setup endpoints of each level's routed layout, slow corner, functional mode
@@ -155,10 +159,10 @@ ci: lock bench mutants bench-site xcheck flow flow-gate early equiv scan-flush f
 # SIGN-OFF
 # The whole sign-off of each level on the rebuilt layout; the site first, since the top's check
 # of levels reads the site's verdict.
-signoff-site: site-all power-sources
+signoff-site: site-all power-sources-site
 	signoff run signoff/dss_site.toml
 
-signoff-top: top-all power-sources signoff-site
+signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
 signoff: signoff-site signoff-top bench-site xcheck equiv scan-flush flat-timing reference reference-bench

@@ -144,12 +144,71 @@ Changes after the first layouts
      - high
      - gaps 90 um, band 40 um; die stays under 7.0 mm2 (site 1.46 x 1.02 mm)
      - global route of ``dss_site`` with the new gap: no overflow
-     - open
+     - pass, site-25 (R3-3)
    * - C-02
      - first global route of ``dss_top``: with the step tables as a facing pair in the north part, about 330 nets between the sequencer and the logic below cross the lower table on TopMetal1 alone: 5,338 tracks of overflow
      - high
-     - the lower step table moved to the south row beside the sites' feet, pins up; the logic between the tables is one 638 um region
+     - the lower step table moved to the south row beside the sites' feet, pins up; the logic between the tables is one 638 um region; later both tables upright, facing a band (R3-1)
      - global route of ``dss_top``: no overflow
+     - pass, top-05 and top-23
+
+Review of the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After both levels first signed off (site-24, top-16), what had landed was read again against the
+requirements. The findings and what answers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R3-1
+     - top-16: the centre, sized from the step table's flat width (784 um), holds the top's cells at 31% of its rows, and the channels were widened until the die reached 7.0 mm2, over the outline's goal of 6.80 mm2
+     - high
+     - tables upright and facing a band, logic strips beside the inner sites, tables centred on the sites' height; channels sized by the wires that cross them (7.68 um); a placement region for the centre's logic; the band filled to 40% at most
+     - top-17 to top-23 judged at placement and global route, top-23 routed and signed off (``runs/top_floorplan.rst``)
+     - pass, top-23: 6.78 mm2, centre at 57% at placement, no overflow
+   * - R3-2
+     - the sky130 reference misses 10.0 ns by 0.22 ns at ss_100C_1v60: the LOOP count's zero test, a 14-gate chain before the step-table address, and the WAIT compare behind the active-table select
+     - high
+     - the loop count tested a cycle ahead (one register), the WAIT count compared per table; a 3% layout margin in the reference's synthesis for the sites' paths timed as part of the whole
+     - ``make reference``, then every bench run on the sky130 netlist (``make reference-bench``); ``runs/reference_timing.rst``
+     - pass: +0.18 ns, nine runs pass
+   * - R3-3
+     - site-24's global route ends with one gcell edge over by one track (the runs table said two), at the waveform SRAM's south-east corner, while the detailed route is clean
+     - medium
+     - the global route's Metal2 hold-back for pin access no longer covers a macro's side halo, where no cells stand, and cuts a gcell only once
+     - global route of the rebuilt site (site-25); ``runs/site_overflow.rst``
+     - pass, site-25: no overflow, 0 router violations
+   * - R3-4
+     - the top's fast-corner hold at sign-off is +0.006 ns, on ``table_wdata_q[0]`` into step table 1's ``A_DIN[0]``; it crosses no site boundary
+     - medium
+     - in the re-floorplanned top the write-data registers stand in the band beside both tables' pins
+     - top sign-off, fast corner
+     - +0.039 ns on ``table_wdata_q[11]`` into ``A_DIN[11]`` (site-25: +0.042 ns); not the 0.05 ns asked
+   * - R3-5
+     - CI holds only ``dss_site`` to its floorplan and scan targets
+     - medium
+     - ``scripts/floorplan_check_top.tcl`` in ``make ci``: sites, channels, tables, edge rows, port sides, centre utilization, routing layers, chains
+     - seen to fail on top-16 (tables, 32.8%) and on DEFs with a site turned and moved; passes on top-23
+     - pass
+   * - R3-6
+     - flow scripts, constraints, checks and RTL headers cite an architecture note that the repository does not hold
+     - low
+     - every script, constraint and document cites the specification's or the interface's sections; the RTL headers of ``rbf_resp``, the IHP wrappers and ``dss_sync`` keep theirs until their RTL changes for a reason of its own
+     - read of every file
+     - pass but for those five RTL headers
+   * - R3-7
+     - ``make signoff`` builds neither the sky130 reference netlist nor its bench
+     - medium
+     - ``make signoff`` depends on ``make reference`` and ``make reference-bench``, which fail on any miss
+     - ``make signoff`` from a clean checkout
      - pass
 
 Results
@@ -161,9 +220,9 @@ site-24 (``runs/signoff_dss_site.rst``), where the bench also passed on both net
 R2-2 and DR-05 below P = 128 rest on the site bench at P = 16, which passed at F = 5, 7, 8, 9 and
 16 at offsets 0, 31, 64 and 127, and at all 128 offsets at F = 5.
 
-* DR-08 and C-01: with 90 um gaps the global route of site-24 leaves two gcell edges over by one
-  track each, where the router reports free tracks, and the detailed route ends with 0
-  violations. The overflow target is not met, so C-01 stays open.
+* DR-08 and C-01: with 90 um gaps and the global route's Metal2 hold-back kept off the macros'
+  side halos, the global route of site-25 ends with no overflow and the detailed route with 0
+  violations. site-24 had ended with one edge over by one track (R3-3).
 * DR-09: utilization of the logic part 64.8% after repair (site-11); the whole placeable area
   63.9% routed (site-23). Reported, with the congestion pictures in ``runs/pictures``.
 * DR-10: the SRAM read paths meet setup at sign-off: the site's read registers at +0.45 ns and the

@@ -85,8 +85,8 @@ Capture pipeline
 
 A word on ``cap_data`` in cycle t is in the pin register in t + 1, in the window in t + 2, in the
 aligner's output register in t + 3, in the crossbar's output register in t + 4 and in the bank
-write register in t + 5, which writes the banks at the end of that cycle. The architecture plans
-5 cycles against the requirement's 10. Spare stages may be added where the layout asks, never
+write register in t + 5, which writes the banks at the end of that cycle: 5 cycles against the
+requirement's 10. Spare stages may be added where the layout asks, never
 past 10.
 
 The search runs beside this pipeline. The match vector of the window of cycle t + 2 is registered
@@ -224,13 +224,17 @@ Floorplan
 ---------
 
 The die is a strip between the pin-electronics row (north) and the fabric row (south),
-6684.96 x 1047.06 um (7.00 mm2, 6.4:1). West to east: ``u_site0``, a channel, ``u_site1``, the top's
-centre, ``u_site2``, a channel, ``u_site3``. ``u_site2`` and ``u_site3`` are mirrored (MY), so
-every site's inner edge faces the centre. Plain channels are 13.44 um, under the 30 um limit;
-a wider channel would take the die over 7.0 mm2. A 12 um row along the
-north edge holds the capture and source port buffers. A 15 um row along the south edge holds the
-south port buffers, the clock trunk on Metal5 with large buffers about every 500 um, and the
-``rst_n``, ``scan_en`` and ``test_mode`` trees to the sites' south pins.
+6475.20 x 1047.06 um (6.78 mm2, 6.2:1), within the whole outline's goal of 6.80 mm2 and its limit
+of 7.0 mm2. West to east: ``u_site0``, a channel, ``u_site1``, the top's centre, ``u_site2``, a
+channel, ``u_site3``. ``u_site2`` and ``u_site3`` are mirrored (MY), so every site's inner edge
+faces the centre. A plain channel carries only the straight Metal3 wires between the facing
+``dnx``/``upx`` and ``dn``/``up`` pins of its two sites, which stand at the same heights, so it is
+two row heights (7.68 um), far under the 30 um limit; it holds no rows and no supply strap. An
+11.34 um row (3 rows) along the north edge holds the capture and source port buffers, each below
+its port. A 15.12 um row (4 rows) along the south edge holds the south port buffers, the clock
+trunk on Metal5 with large buffers about every 500 um, and the ``rst_n``, ``scan_en`` and
+``test_mode`` trees to the sites' south pins. Beyond each outer site, 8.64 um of margin reach
+the ties of its unused ``upx`` inputs.
 
 Site, about 1.46 x 1.02 mm:
 
@@ -251,13 +255,30 @@ Site, about 1.46 x 1.02 mm:
   ``src_*`` pins beside it. Capture front end, search and aligner lie under the ``cap_*`` pins on
   the inner side. Lock loop and reorder lie above the gap.
 
-Top centre, about 0.79 x 1.02 mm: one step table against the north edge row, the other against
-the south edge row beside the sites' feet (pins up), and one logic region of 638 um between them
-that holds the sequencer, the AHB slave and bridges next to the south-centre ports, and the bus
-masters at the west and east sides, next to ``u_site1`` and ``u_site2``. The first plan stacked
-both tables as a facing pair in the north part; about 330 nets between the sequencer and the
-logic below then had only TopMetal1 to cross the lower table, and the first global route
-overflowed by 5,338 tracks (change C-02 of the design review).
+Top centre, 594.24 x 1020.60 um, west to east:
+
+* a logic strip of 52.80 um beside ``u_site1``, which holds the west half of the bus master next
+  to the site's ``dn``/``up`` pins (y 504 to 835 um);
+* step table 0 upright (R90, 191.34 um wide), its pins east;
+* a band of 105.60 um between the tables' pin edges, which holds both tables' read and write
+  registers and the sequencer's table port;
+* step table 1 upright (MXR90), its pins west;
+* a logic strip of 53.16 um beside ``u_site2`` for the bus master's east half.
+
+The tables are centred on the sites' height (y 132.30 to 916.78 um), which leaves the whole width
+of the centre free for 117 um below them and 119 um above. The AHB slave and the bridges lie below
+the tables, next to the south-centre ports, which are spread between the tables' outer edges:
+the chains of ``u_site0`` and ``u_site1`` at the west end, then the trigger, the AHB inputs, the
+top's own chains, clocks, reset and test controls, the AHB outputs, and the chains of ``u_site2``
+and ``u_site3`` at the east end.
+
+Every data net of both tables runs along the band to the logic above and below them, about 300 in
+all, so the band needs more vertical tracks than its share of cells: global placement fills it to
+40% at most. With the tables flat the centre would be 784 um wide and the die 6.92 mm2. With the
+tables hanging from the north edge the band opened only to the south, and the first global route
+overflowed there (runs top-17 to top-23, ``runs/top_floorplan.rst``). At placement the top's own
+cells take 57% of the centre's 0.281 mm2 of rows. The first plan stacked both tables as a facing
+pair in the north part, which overflowed by 5,338 tracks (change C-02 of the design review).
 
 The top has no east-west track over a site: sites route Metal1 to Metal5, TopMetal1 runs
 north-south and TopMetal2 is the chip's. The centre therefore reaches ``u_site0`` and ``u_site3``
@@ -279,12 +300,17 @@ TopMetal1 straps (north-south), and Metal5 stripes across each SRAM's Metal4 sup
 the logic: the rails run east-west like Metal5, so such a strap could only reach them through the
 via stacks that TopMetal1 already has. Its supply pins are on TopMetal1.
 
-The top routes signals up to TopMetal1. Its TopMetal1 straps continue those of the sites on the
-same pitch and offset, joined by Metal5 in the edge rows and the centre, so each supply is one
-grid with TopMetal1 pins. The top draws its own strap over each full-height strap of a site and on
-through both edge rows to the die's edges, with a via onto every Metal5 strap of its net that it
-crosses in the edge rows, so the chip grid feeds the sites and the edge rows where it lands.
-TopMetal2 belongs to the chip grid and is not drawn here.
+The top routes signals up to TopMetal1. Over the sites its TopMetal1 straps continue those of
+the sites, joined by Metal5 in the edge rows and the centre, so each supply is one grid with
+TopMetal1 pins. The top draws its own strap over each full-height strap of a site and on through
+both edge rows to the die's edges, with a via onto every Metal5 strap of its net that it crosses
+in the edge rows, so the chip grid feeds the sites and the edge rows where it lands. In the
+centre, three pairs of TopMetal1 straps cross each upright step table, 10, 90 and 170 um from its
+west edge, and run the full height of the die. The table's Metal4 supply bars run east-west
+there: ``VSS!`` across the table, ``VDD!`` within 38.8 um of its pin edge and ``VDDARRAY!`` beyond
+45.5 um, so each group meets a strap of its net whichever edge carries the pins, and via stacks
+join them. The grid builder adds pairs of its own in the strips and the band. TopMetal2 belongs
+to the chip grid and is not drawn here.
 
 Static IR drop is at most 3% of the supply per rail from the chip grid to any cell. A site cell
 sees the top's drop to the site's pins plus the site's own, so the budget is split: 2% in

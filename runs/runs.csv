@@ -11,7 +11,7 @@ site-12,dss_site,global route,,,,2,,,,1.492,site_routing.rst
 site-16,dss_site,GDS,0.031,,,,0,,,1.492,site_routing.rst
 site-17,dss_site,GDS,-0.096,,,,0,,,1.492,site_routing.rst
 site-23,dss_site,GDS,0.316,0,0.051,2,0,,63.9,1.492,site_routing.rst
-site-24,dss_site,GDS,0.447,0,0.064,2,0,24830,70.2,1.492,site_routing.rst
+site-24,dss_site,GDS,0.447,0,0.064,1,0,24830,63.3,1.492,site_routing.rst
 top-02,dss_top,global route (failed),,,,5338,,9083,,6.999,top_routing.rst
 top-05,dss_top,GDS,0.599,0,0.051,0,628,,,7.000,top_routing.rst
 top-06,dss_top,GDS,0.61,0,0.07,0,0,9768,,7.000,top_routing.rst
@@ -24,3 +24,11 @@ top-13,dss_top,GDS,0.415,0,0.037,0,0,9982,,7.000,top_signoff.rst
 top-14,dss_top,GDS,0.423,0,0.057,0,0,9982,,7.000,top_signoff.rst
 top-15,dss_top,GDS,0.422,0,0.061,0,0,,,7.000,top_signoff.rst
 top-16,dss_top,GDS,0.409,0,0.006,0,0,10035,,7.000,top_signoff.rst
+site-25,dss_site,GDS,0.388,0,0.042,0,0,24830,59.7,1.492,site_overflow.rst
+top-17,dss_top,global route (failed),,,,5123,,,60.7,6.750,top_floorplan.rst
+top-18,dss_top,global route,0.24,0,,705,,,,6.750,top_floorplan.rst
+top-19,dss_top,global route,0.49,0,,204,,,63.9,6.750,top_floorplan.rst
+top-20,dss_top,global route,0.48,0,,135,,,59.4,6.770,top_floorplan.rst
+top-21,dss_top,global route,0.35,0,,62,,,58.8,6.770,top_floorplan.rst
+top-22,dss_top,global route,0.47,0,,1,,,58.8,6.770,top_floorplan.rst
+top-23,dss_top,GDS,0.244,0,0.039,0,0,9273,57.1,6.780,top_floorplan.rst

@@ -18,16 +18,16 @@ dss_site,wire_length_um,1.74515e+06
 dss_top,bench_capture_latency_cycles,5
 dss_top,bench_site_samples_per_cycle,4
 dss_top,bench_start_skew_cycles,0
-dss_top,cell_area_um2,182064
-dss_top,core_area_um2,6.93105e+06
-dss_top,die_area_um2,6.99955e+06
-dss_top,excepted_endpoints,4018
+dss_top,cell_area_um2,183612
+dss_top,core_area_um2,6.71301e+06
+dss_top,die_area_um2,6.77992e+06
+dss_top,excepted_endpoints,4020
 dss_top,exceptions,15
-dss_top,hold_slack_ns,0.005755
+dss_top,hold_slack_ns,0.038923
 dss_top,max_delays_ns,9.8
 dss_top,period_ns,8
-dss_top,power_mw,151.382
-dss_top,setup_slack_ns,0.408627
-dss_top,synth_cells,6679
-dss_top,timed_endpoints,13116
-dss_top,wire_length_um,786087
+dss_top,power_mw,151.571
+dss_top,setup_slack_ns,0.244118
+dss_top,synth_cells,6716
+dss_top,timed_endpoints,13122
+dss_top,wire_length_um,833474

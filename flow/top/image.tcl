@@ -12,7 +12,7 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 2.0 $::env(TOP_IMAGE)
+save_image -width 1600 $::env(TOP_IMAGE)
 
 # CENTRE
 # From the east edge of u_site1 to the west edge of u_site2, 100 um of each site included
@@ -22,5 +22,5 @@ if { [info exists ::env(TOP_CENTRE_IMAGE)] } {
   set west [[$block findInst u_site1] getBBox]
   set east [[$block findInst u_site2] getBBox]
   save_image -area [list [expr { [$west xMax] / $dbu - 100 }] 0 [expr { [$east xMin] / $dbu + 100 }] \
-    [expr { [[$block getDieArea] yMax] / $dbu }]] -width 1400 $::env(TOP_CENTRE_IMAGE)
+    [expr { [[$block getDieArea] yMax] / $dbu }]] -width 700 $::env(TOP_CENTRE_IMAGE)
 }
