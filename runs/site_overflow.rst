@@ -20,11 +20,11 @@ two, at every step of the stage:
   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 11. Rerouting them with the nets around the congestion, in up to 3 passes.
   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
 
-The runs table gives site-24 an overflow of 2, which is site-23's figure. site-23 ended with two
-edges over by one track, the same corner and one at the mouth of the gap. Its reports were
-overwritten by later runs, so the mouth edge cannot be placed closer than its record does. In
-site-24 the mouth is over only in the middle of the first route (round 5, x 669.6 to 684.0 um,
-y 496.8 to 504.0 um, Metal3) and is clear when the route ends.
+The runs table gave site-24 an overflow of 2, which is site-23's figure; it now gives 1. site-23
+ended with two edges over by one track, the same corner and one at the mouth of the gap. Its
+reports were overwritten by later runs, so the mouth edge cannot be placed closer than its record
+does. In site-24 the mouth is over only in the middle of the first route (round 5, x 669.6 to 684.0
+um, y 496.8 to 504.0 um, Metal3) and is clear when the route ends.
 
 The edge is on Metal2, where north-south wires cross the gcell boundary at y 828.0 um between
 x 784.8 and 792.0 um. Its capacity after the hold-back is 5 tracks and 6 wires cross it.
@@ -126,9 +126,9 @@ Cells at ``6_final`` (no fill)         26,431         26,415        ``6_report``
 Utilization of the placeable area      63.3%          63.3%         ``make site-check`` on ``6_final``
 =====================================  =============  ============  ==========================================
 
-The runs table gives site-24 70.2% utilization. We found no report with that figure. The
-project's floorplan check gives 63.3% on site-24's ``6_final`` (59.7% at ``3_place``) and 63.3%
-on ours. The floorplan check passes on this run's ``6_final``, with the same pins on every edge
+The runs table gave site-24 70.2% utilization, a figure that no report holds. The project's
+floorplan check gives 63.3% on site-24's ``6_final`` (59.7% at ``3_place``) and 63.3% on ours;
+the table now gives 63.3%. The floorplan check passes on this run's ``6_final``, with the same pins on every edge
 (194 north, 126 east, 126 west, 18 south). The GDS was streamed.
 
 Tried and dropped
@@ -143,13 +143,14 @@ Tried and dropped
   separate matter, but a placement change brings it back in play, so we kept the fix in the
   global route's capacity.
 
-Not run
--------
+Sign-off
+--------
 
-* No sign-off check (slack, electrical, DRC, LVS, IR) on the new layout. The flow's hold slack is
-  0.007 ns lower than site-24's.
-* No abstract views, top-level flow, flat timing or bench runs. The site's pins did not move.
-* The runs table, the README and the design review still carry site-24's overflow figure.
+The flow of commit 6c4397e rebuilt the site with this hook from synthesis as site-25, with the
+same result as the scratch rebuild above: no overflow at global route, 0 router violations,
+26,415 cells. Its whole sign-off gave SIGNOFF PASS with 30 checks, setup +0.388 ns at the slow
+corner and hold +0.042 ns at the fast one (site-24: +0.405 ns and +0.052 ns). The site's pins did
+not move, so the top was rebuilt on the new views without other change.
 
 Note that the flow leaves an older ``congestion.rpt`` in place when a route ends clean, and that
 the reports after the repairs can hold the first route's markers (GRT-1279). Overflow should be

@@ -102,3 +102,40 @@ power with the four sites (mW)       151.4          --
 IR drop, VDD / VSS                   met / 1.14%    1%
 coverage, lines / branches           99.7 / 98.4    90 / 90
 ===================================  =============  ===========
+
+The re-floorplanned top (top-23)
+--------------------------------
+
+top-23 is the top of ``runs/top_floorplan.rst``, built on site-25 and on the sequencer of commit
+dba2cff. Its first whole sign-off passed every check but ``record``, whose figures had moved with
+the floorplan (die 6.78 against 7.00 mm2, setup +0.244 against +0.409 ns, 833,474 against
+786,087 um of wire). The second run, with ``--record``, passed:
+
+::
+
+    SIGNOFF PASS dss_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst setup path is still a step table's read, now table 0's ``A_DOUT[25]`` into
+``u_seq_engine.table_rdata0_q[25]`` (clock to DOUT 6.77 ns with derate), +0.244 ns at the slow
+corner. The read register stands in the band beside its pin.
+
+Hold at the fast corner was +0.006 ns at top-16, on ``u_seq_engine.table_wdata_q[0]`` into step
+table 1's ``A_DIN[0]``: a path inside the top, crossing no site's boundary, that the flow had
+repaired to its 0.1 ns margin on its own estimate. In top-23 the write-data registers stand in
+the band between both tables' pins and the worst hold path is of the same kind,
+``table_wdata_q[11]`` into ``A_DIN[11]`` of table 1, at +0.039 ns. A flow margin of 0.12 or
+0.15 ns, tried at global route, added 30 to 140 hold buffers in the band and left one or two
+gcell edges over, so we kept 0.1 ns; the 0.05 ns asked for is not reached.
+
+=============================  ===========  ===========  ===========
+Figure (top sign-off)          top-16       top-23       limit
+=============================  ===========  ===========  ===========
+die (mm2)                      6.9996       6.7799       6.80 (goal)
+setup, func, slow (ns)         +0.409       +0.244       0
+setup, shift, slow (ns)        +0.928       +1.556       0
+hold, fast (ns)                +0.006       +0.039       0
+IR drop                        0.24%        0.20%        1%
+placed cells                   10,035       10,308       --
+wire length (um)               786,087      833,474      --
+power with the four sites (mW) 151.4        151.6        --
+=============================  ===========  ===========  ===========
