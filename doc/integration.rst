@@ -11,43 +11,97 @@ Hand-off views
 ``make handoff`` builds, from a clean checkout, the views of each level under
 ``build/handoff/``:
 
-=========  ==========================================================================
+=========  ==============================================================================
 View       Contents
-=========  ==========================================================================
+=========  ==============================================================================
 GDS        ``dss_top.gds`` with the four ``dss_site`` copies merged, and ``dss_site.gds``
 LEF        ``dss_top.lef`` (TopMetal1 supply pins, signal pins on the edges), ``dss_site.lef``
 Liberty    ``dss_top_slow.lib``, ``dss_top_typ.lib``, ``dss_top_fast.lib``, each written alone
 netlist    ``dss_top.v`` and ``dss_site.v`` after routing
 SPEF       ``dss_top.spef`` and ``dss_site.spef``, the flow's extraction at nominal RC
-SDC        ``dss_top.sdc``; ``SIGNOFF_MODE`` set to ``func`` or ``shift`` selects the mode
-=========  ==========================================================================
+SDC        ``dss_top.func.sdc``, ``dss_top.shift.sdc``, ``dss_site.func.sdc``, ``dss_site.shift.sdc``
+pins       ``dss_top.pins.csv`` and ``dss_site.pins.csv``: name, direction, edge, order, layer, place
+=========  ==============================================================================
 
 No view is committed. The Liberty views are written with the clock port's driving cell in the
-SDC, which counts its delay into every arc. The sky130 reference netlist and its mapping table
-are built by ``make reference``.
+SDC, which counts its delay into every arc.
+
+Each mode's SDC stands alone. It is written by the timer from the routed layout after the
+project's constraints are read, so the port budgets are plain numbers against a reference
+register's clock pin, and every exception keeps the comment that gives its reason. A second
+timer reads each one back from the routed netlist and the slow Liberty, and the build fails on
+any object it does not find. The project's own SDC files (``sdc/``) need the sign-off
+installation's port-budget helper and are not part of the hand-off.
+
+The pin tables come from the final DEFs (``scripts/pin_table.py``). Order counts from the west end
+of the north and south edges and from the south end of the east and west edges.
+
+The sky130 reference netlist is built by ``make reference``. Its mapping of every memory and
+clock-gate wrapper instance to the IHP netlist's is committed as ``doc/wrapper_map.csv``, which
+``make reference-map`` writes again.
+
+Pins by edge
+------------
+
+==========  =======  ================================================================================
+Level       Edge     Pins
+==========  =======  ================================================================================
+dss_top     north    776: ``cap{i}_data[127:0]``, ``cap{i}_valid``, ``src{i}_data[63:0]``,
+                     ``src{i}_valid`` above ``u_site{i}``, each on the x of its site pin
+dss_top     south    140: ``rec_done[i]`` below ``u_site{i}``; 136 in the centre between the step
+                     tables' outer edges, west to east: the chains of sites 0 and 1, ``trig_in``,
+                     the AHB inputs, the top's own chains, clocks, reset and test controls, the
+                     AHB outputs, the chains of sites 2 and 3
+dss_site    north    194: source pins beside the waveform SRAM, capture pins over the inner part
+dss_site    east     126: ``dn_*`` in and ``up_*`` out (the inner edge)
+dss_site    west     126: ``dnx_*`` out and ``upx_*`` in, each at the height of its ``dn``/``up`` partner
+dss_site    south    18: clock, reset, test, scan, record and tie pins through the bank gap
+==========  =======  ================================================================================
+
+``u_site2`` and ``u_site3`` are placed mirrored (MY), so the north ports above them run with
+bit 0 at the east end: ``src2_data[63]`` is the west end of its group. Take the order from the
+pin table or the LEF, not from the bit index. In the site's own view the east edge is the inner
+one; in ``u_site2`` and ``u_site3`` it faces west.
 
 Placement in the chip
 ---------------------
 
-* The block abuts the pin-electronics row on its north edge and the fabric row on its south
-  edge. The capture and source ports of site i lie above ``u_site{i}``.
-* ``u_site2`` and ``u_site3`` are mirrored, so their north ports run with bit 0 at the east end.
-  Take the pin order from the LEF, not from the bit index.
+* The block is 6475.20 x 1047.06 um. It abuts the pin-electronics row on its north edge and the
+  fabric row on its south edge.
 * The block draws nothing on TopMetal2. The chip grid's TopMetal2 straps are assumed to run
-  east-west, VDD and VSS alternating 100 um apart, and to land on the block's TopMetal1 straps
-  where they cross. The IR budgets (2% in a site, 1% in the top) hold only if the chip grid lands
-  at least that densely.
+  east-west, VDD and VSS alternating 100 um apart, so each net has a strap every 200 um, and to
+  land on the block's TopMetal1 straps where a strap of the same net crosses. The IR results
+  (0.20% in the top, 1.06% in a site) were computed with the supply fed only at those points. A
+  chip grid that lands less densely gives more drop.
+* The IR budget of 3% per rail is split: 1% for ``dss_top`` from its TopMetal1 pins to the sites'
+  pins and its own cells, 2% for ``dss_site`` below its pins. The two drops add.
 * The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
   they run side by side for over 50 um. It applies to the chip's straps and rings over this
-  block.
+  block, which the block does not check.
 
 Clocks, resets and test
 -----------------------
 
-* ``clk_core`` and ``hclk`` are asynchronous. In scan shift both run at 25 MHz.
-* ``rst_n`` is asynchronous and must stay low for at least 60 ns.
+* ``clk_core`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous. In scan shift both run at
+  25 MHz.
+* Clock insertion delay from the ``clk_core`` port to the registers and SRAM clock pins of all
+  levels: 2.13 to 2.50 ns at the slow corner and 0.93 to 1.09 ns at the fast corner (``make
+  flat-timing``). ``hclk``: 0.68 to 0.72 ns slow, 0.29 to 0.30 ns fast. The chip's tree
+  balances against these; the port budgets count from the mean arrival at the registers.
+* ``rst_n`` is asynchronous and must stay low for at least 60 ns, three ``hclk`` periods.
 * ``test_mode`` is 1 throughout scan test and bypasses every reset synchroniser, so the tester
   holds the reset. ``scan_en`` is the shift enable and every clock gate's test enable.
-* Scan chains: ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` are the four chains of
-  ``u_site{i}``; chains 16 and 17 are the top's ``clk_core`` registers, 18 and 19 its ``hclk``
-  registers.
+
+Scan chains, each of one clock:
+
+=================================  ===========  ==========================  ===================
+Ports                              Clock        Registers                   Length
+=================================  ===========  ==========================  ===================
+``scan_in/scan_out[4i+3:4i]``      ``clk_core`` ``u_site{i}``, i = 0 to 3   635, 636, 635, 636
+``scan_in/scan_out[16]``, ``[17]`` ``clk_core`` the top                     634, 635
+``scan_in/scan_out[18]``, ``[19]`` ``hclk``     the top                     208, 209
+=================================  ===========  ==========================  ===================
+
+Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
+input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of
+the routed netlists.

@@ -363,8 +363,9 @@ P is set from the first synthesis and placement of both levels (runs site-02 and
 runs table). At P = 128 the site places 24,884 cells and the top 7,644, so all levels come to
 4 x 24,884 + 7,644 = 107,180 cells. P = 128 is the top of its range and gives the count nearest
 116,000; every lower P gives fewer cells (P = 16 synthesizes to 13,176 site cells against 22,150
-at 128). P is therefore set to 128. The routed layouts (site-24, top-16) hold 26,431 site cells and
-10,035 top cells, no fill, tap or decap: 4 x 26,431 + 10,035 = 115,759 cells in all.
+at 128). P is therefore set to 128. The routed layouts of release 1.0 (site-25, top-23) hold
+26,415 site cells and 10,308 top cells, no fill, tap or decap: 4 x 26,415 + 10,308 = 115,968
+cells in all.
 
 Verification
 ------------
