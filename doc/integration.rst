@@ -88,7 +88,10 @@ Clocks, resets and test
   levels: 2.13 to 2.50 ns at the slow corner and 0.93 to 1.09 ns at the fast corner (``make
   flat-timing``). ``hclk``: 0.68 to 0.72 ns slow, 0.29 to 0.30 ns fast. The chip's tree
   balances against these; the port budgets count from the mean arrival at the registers.
-* ``rst_n`` is asynchronous and must stay low for at least 60 ns, three ``hclk`` periods.
+* ``rst_n`` is asynchronous and must stay low for at least 60 ns, three ``hclk`` periods. Each
+  site releases it through its own synchroniser, so the site's Liberty view has no timing check
+  on its ``rst_n`` pin; the top bounds the wire to each site's pin with ``set_max_delay`` (1.8
+  ns), which a timer's ``check_setup`` still counts among the unconstrained endpoints (4).
 * ``test_mode`` is 1 throughout scan test and bypasses every reset synchroniser, so the tester
   holds the reset. ``scan_en`` is the shift enable and every clock gate's test enable.
 

@@ -56,6 +56,22 @@ mutants, all / control                 93.3% / 100%       93.3% / 100%
 router violations, DRC, LVS            0, clean, clean    0, clean, clean
 =====================================  =================  =================
 
+Slack of each mode at each corner, in ns, from the two sign-off reports:
+
+=========  ======  ===============  ===============  ===============
+Level      Mode    slow setup/hold  typ setup/hold   fast setup/hold
+=========  ======  ===============  ===============  ===============
+dss_site   func    +0.388 / +0.195  +1.727 / +0.105  +2.419 / +0.042
+dss_site   shift   +2.136 / +0.195  +4.372 / +0.105  +5.688 / +0.042
+dss_top    func    +0.244 / +0.226  +1.676 / +0.110  +1.733 / +0.039
+dss_top    shift   +1.556 / +0.226  +1.676 / +0.110  +1.733 / +0.039
+=========  ======  ===============  ===============  ===============
+
+Utilization, by the floorplan checks: the site 59.7% of its placeable rows at placement and 63.3%
+routed; the top's centre 57.1% at placement and 60.3% routed. The die is 6.7799 mm2 (goal 6.80,
+limit 7.0), 6.18:1, with 7.68 um channels. All levels hold 4 x 26,415 + 10,308 = 115,968 placed
+cells and 22 SRAMs.
+
 Flat timing over both levels: setup +0.248 ns (func, slow), +1.491 ns (shift, slow); hold
 +0.176 ns (slow) and +0.066 ns (fast). The core clock reaches its 11,501 sinks in all levels
 between 2.128 and 2.502 ns at the slow corner (spread 0.374 ns, insertion 2.627 ns) and between
