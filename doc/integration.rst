@@ -97,13 +97,13 @@ Clocks, resets and test
 
 Scan chains, each of one clock:
 
-=================================  ===========  ==========================  ===================
-Ports                              Clock        Registers                   Length
-=================================  ===========  ==========================  ===================
-``scan_in/scan_out[4i+3:4i]``      ``clk_core`` ``u_site{i}``, i = 0 to 3   635, 636, 635, 636
-``scan_in/scan_out[16]``, ``[17]`` ``clk_core`` the top                     634, 635
-``scan_in/scan_out[18]``, ``[19]`` ``hclk``     the top                     208, 209
-=================================  ===========  ==========================  ===================
+==================================  ============  ==========================  ===================
+Ports                               Clock         Registers                   Length
+==================================  ============  ==========================  ===================
+``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   635, 636, 635, 636
+``scan_in/scan_out[16]``, ``[17]``  ``clk_core``  the top                     634, 635
+``scan_in/scan_out[18]``, ``[19]``  ``hclk``      the top                     208, 209
+==================================  ============  ==========================  ===================
 
 Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
 input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of

@@ -124,18 +124,19 @@ table 1's ``A_DIN[0]``: a path inside the top, crossing no site's boundary, that
 repaired to its 0.1 ns margin on its own estimate. In top-23 the write-data registers stand in
 the band between both tables' pins and the worst hold path is of the same kind,
 ``table_wdata_q[11]`` into ``A_DIN[11]`` of table 1, at +0.039 ns. A flow margin of 0.12 or
-0.15 ns, tried at global route, added 30 to 140 hold buffers in the band and left one or two
-gcell edges over, so we kept 0.1 ns; the 0.05 ns asked for is not reached.
+0.15 ns, tried at global route, added about 40 or 140 hold buffers (296 and 399 against 259),
+most in the band, and left two or one gcell edges over, so we kept 0.1 ns; the 0.05 ns asked for
+is not reached.
 
-=============================  ===========  ===========  ===========
-Figure (top sign-off)          top-16       top-23       limit
-=============================  ===========  ===========  ===========
-die (mm2)                      6.9996       6.7799       6.80 (goal)
-setup, func, slow (ns)         +0.409       +0.244       0
-setup, shift, slow (ns)        +0.928       +1.556       0
-hold, fast (ns)                +0.006       +0.039       0
-IR drop                        0.24%        0.20%        1%
-placed cells                   10,035       10,308       --
-wire length (um)               786,087      833,474      --
-power with the four sites (mW) 151.4        151.6        --
-=============================  ===========  ===========  ===========
+==============================  ===========  ===========  ===========
+Figure (top sign-off)           top-16       top-23       limit
+==============================  ===========  ===========  ===========
+die (mm2)                       6.9996       6.7799       6.80 (goal)
+setup, func, slow (ns)          +0.409       +0.244       0
+setup, shift, slow (ns)         +0.928       +1.556       0
+hold, fast (ns)                 +0.006       +0.039       0
+IR drop                         0.24%        0.20%        1%
+placed cells                    10,035       10,308       --
+wire length (um)                786,087      833,474      --
+power with the four sites (mW)  151.4        151.6        --
+==============================  ===========  ===========  ===========
