@@ -123,10 +123,10 @@ Hold at the fast corner was +0.006 ns at top-16, on ``u_seq_engine.table_wdata_q
 table 1's ``A_DIN[0]``: a path inside the top, crossing no site's boundary, that the flow had
 repaired to its 0.1 ns margin on its own estimate. In top-23 the write-data registers stand in
 the band between both tables' pins and the worst hold path is of the same kind,
-``table_wdata_q[11]`` into ``A_DIN[11]`` of table 1, at +0.039 ns. A flow margin of 0.12 or
-0.15 ns, tried at global route, added about 40 or 140 hold buffers (296 and 399 against 259),
-most in the band, and left two or one gcell edges over, so we kept 0.1 ns; the 0.05 ns asked for
-is not reached.
+``table_wdata_q[11]`` into ``A_DIN[11]`` of table 1, at +0.039 ns. A flow margin of 0.15 ns,
+tried up to global route, inserted 662 hold buffers against 465 at 0.1 ns, most at the tables'
+pins in the band, and left one gcell edge over; 0.12 ns inserted 472 and left two. We kept
+0.1 ns, so the 0.05 ns asked for is not reached.
 
 ==============================  ===========  ===========  ===========
 Figure (top sign-off)           top-16       top-23       limit
