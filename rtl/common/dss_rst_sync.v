@@ -1,5 +1,4 @@
 // Reset synchronizer: asserts at once and releases two clk edges after rst_n rises.
-// Destination clock; 2 cycles on release; Interface of roscoelite-dss, section Reset.
 module dss_rst_sync (
   input  wire clk,
   input  wire rst_n,

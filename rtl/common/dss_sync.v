@@ -1,5 +1,4 @@
 // Two-flip-flop synchronizer for each bit of a signal entering the clk domain.
-// Destination clock; 2 cycles; roscoelite-dss architecture and first floorplan, section Timing intent.
 module dss_sync #(
   parameter WIDTH = 1
 ) (

@@ -1,5 +1,4 @@
 // Clock gate, enable latched while the clock is low.
-// Any clock; no latency; roscoelite-dss architecture and first floorplan, section Memories.
 module dss_cg (
   input  wire clk,
   input  wire en,

@@ -1,5 +1,4 @@
 // Single-port 512 x 64 memory.
-// clk_core; read data 1 cycle after the read edge, unregistered; roscoelite-dss architecture and first floorplan, section Memories.
 module mem_1p_512x64 (
   input  wire        clk,
   input  wire        en,

@@ -1,5 +1,4 @@
 // Aligner: selects 128 window bits at the locked offset as four 32-bit lanes.
-// clk_core; 1 cycle; Interface of roscoelite-dss, section Records.
 module aln_select (
   input  wire         clk,
   input  wire         rst_n,

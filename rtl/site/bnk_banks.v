@@ -1,5 +1,4 @@
 // Capture banks: write registers and the four two-port 512 x 32 memories.
-// clk_core; 1 cycle (write register); Interface of roscoelite-dss, section Coherent-sampling reorder.
 module bnk_banks (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,5 +1,4 @@
 // Record control: start and refusal, arming, filling, ending, and the four states of each half.
-// clk_core; rec_done 2 cycles after the last word is taken; Interface of roscoelite-dss, section Records.
 module bnk_record (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Capture front end: registers the capture word at the pins and keeps the 256-bit window.
-// clk_core; 2 cycles (cap_q, window); Interface of roscoelite-dss, section Stream and window.
 module cfe_window (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,5 +1,4 @@
 // Down and up buses: pin registers, feed-through, command decode, strobe alignment and read answers.
-// clk_core; answers on up 5 cycles after dn (outer site) or 8 (inner site); Interface of roscoelite-dss, section Down and up buses.
 module ctl_bus (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Site registers: configuration, status and the commands written to them.
-// clk_core; writes take effect 1 cycle after the down-bus register; Interface of roscoelite-dss, section Site registers.
 module ctl_regs #(
   parameter P = 128
 ) (

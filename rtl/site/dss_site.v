@@ -1,5 +1,4 @@
 // Site partition: capture, frame lock, reorder into four banks, readback and the source serializer.
-// clk_core; capture port to bank write 5 cycles; Interface of roscoelite-dss, section Ports of dss_site.
 module dss_site #(
   parameter P = 128            // offsets searched per cycle, a divisor of 128 from 16 to 128
 ) (

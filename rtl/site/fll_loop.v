@@ -1,5 +1,4 @@
 // Frame-lock loop: HUNT, VERIFY and LOCK over the searched words, with the frame count.
-// clk_core; 1 cycle; Interface of roscoelite-dss, section Frame sync search and lock.
 module fll_loop (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Priority encoder of the match vector: the lowest matching offset wins.
-// clk_core; 1 cycle; Interface of roscoelite-dss, section Frame sync search and lock.
 module fss_encode #(
   parameter P = 128
 ) (

@@ -1,5 +1,4 @@
 // Frame-sync search: masked 32-bit compare of the sync pattern at P offsets of the window.
-// clk_core; 1 cycle (match register); Interface of roscoelite-dss, section Frame sync search and lock.
 module fss_search #(
   parameter P = 128
 ) (

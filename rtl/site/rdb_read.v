@@ -1,5 +1,4 @@
 // Readback: reads one position of the READING half and registers the data at the macro pins.
-// clk_core; 3 cycles from request to data; Interface of roscoelite-dss, section Readback.
 module rdb_read (
   input  wire         clk,
   input  wire         rst_n,

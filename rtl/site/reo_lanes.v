@@ -1,5 +1,4 @@
 // Coherent-sampling reorder: lane-to-bank crossbar and the four bank address generators.
-// clk_core; 1 cycle; Interface of roscoelite-dss, section Coherent-sampling reorder.
 module reo_lanes (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,5 +1,4 @@
 // Record set-up: first address of each bank, step S = 4M mod N, N - S and the check of N and M.
-// clk_core; at most 35 cycles after a CAP_CFG write; Interface of roscoelite-dss, section Records.
 module reo_setup (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Source control and slot issue: one memory word or the kept first part of the range each cycle.
-// clk_core; 1 cycle; Interface of roscoelite-dss, section Source serializer.
 module ser_issue (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Source packer: cuts each slot's bits from its word and packs them into 64-bit source words.
-// clk_core; 3 cycles from slot to the read data, then 2 (chunk, pack); Interface of roscoelite-dss, section Source serializer.
 module ser_packer (
   input  wire        clk,
   input  wire        rst_n,

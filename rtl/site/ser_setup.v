@@ -1,5 +1,4 @@
 // Source set-up: bit positions of the range from W, S0 and L, and the check that it fits.
-// clk_core; 8 cycles after an SRC_CFG, SRC_START or SRC_LEN write; Interface of roscoelite-dss, section Source serializer.
 module ser_setup (
   input  wire        clk,
   input  wire        rst_n,

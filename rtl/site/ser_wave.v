@@ -1,5 +1,4 @@
 // Waveform memory with its access register and read-data register, shared by the source and the down bus.
-// clk_core; 3 cycles from request to data; Interface of roscoelite-dss, section Source serializer.
 module ser_wave (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Two-port 512 x 32 memory, port A writes and port B reads.
-// clk_core; read data 1 cycle after the read edge, unregistered; roscoelite-dss architecture and first floorplan, section sky130 reference port.
 module mem_2p_512x32 (
   input  wire        clk,
   input  wire        a_en,

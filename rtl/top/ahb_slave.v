@@ -1,5 +1,4 @@
 // AHB-Lite slave: decodes the address map, answers hclk-side registers and posts core-side commands.
-// hclk; zero wait states except core-side reads and a full bridge; Interface of roscoelite-dss, sections AHB-Lite slave and Address map.
 module ahb_slave (
   input  wire        hclk,
   input  wire        rst_n,

@@ -1,5 +1,4 @@
 // Bus master: executes host commands and the readout job on the west and east down buses.
-// clk_core; a command leaves 2 cycles after it reaches the bridge head, answers return 8 cycles after issue; Interface of roscoelite-dss, sections Down and up buses and Top registers.
 module bus_master (
   input  wire        clk,
   input  wire        rst_n,

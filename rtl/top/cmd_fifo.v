@@ -1,5 +1,4 @@
 // Command bridge: asynchronous FIFO carrying host commands from hclk to clk_core.
-// hclk to clk_core; entry visible 2 clk_core cycles after the push; Interface of roscoelite-dss, section AHB-Lite slave.
 module cmd_fifo #(
   parameter WIDTH = 79,
   parameter DEPTH_BITS = 2

@@ -1,5 +1,4 @@
 // Shared top: AHB-Lite slave, bridges, bus master, step sequencer and the four site partitions.
-// hclk and clk_core; see the units for their latencies; Interface of roscoelite-dss, section Ports of dss_top.
 module dss_top (
   // CAPTURE AND SOURCE PORTS
   input  wire [127:0] cap0_data,

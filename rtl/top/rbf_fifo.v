@@ -1,5 +1,4 @@
 // Readback bridge: asynchronous FIFO of readback words from clk_core to hclk.
-// clk_core to hclk; word visible 2 hclk cycles after the push; Interface of roscoelite-dss, section Top registers.
 module rbf_fifo #(
   parameter WIDTH = 32,
   parameter DEPTH_BITS = 4

@@ -1,5 +1,4 @@
 // Register-read response path from clk_core to hclk: one held word and a toggle handshake.
-// clk_core to hclk; answer seen 2 to 3 hclk cycles after the load; Architecture of roscoelite-dss, section Shared top.
 module rbf_resp (
   // CORE SIDE
   input  wire        core_clk,

@@ -1,5 +1,4 @@
 // Test-step sequencer running the active step table while the host reaches the shadow one.
-// clk_core; a step takes 3 cycles at least, fetch to strobe; Interface of roscoelite-dss, sections Top registers and Step table.
 module seq_engine (
   input  wire        clk,
   input  wire        rst_n,

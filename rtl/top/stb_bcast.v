@@ -1,5 +1,4 @@
 // Strobe broadcast: merges step, register and trigger strobes onto both down buses in one cycle.
-// clk_core; strobe on the buses 1 cycle after its request, trig_in edge seen 2 cycles after the pin; Interface of roscoelite-dss, sections Down and up buses and Top registers.
 module stb_bcast (
   input  wire       clk,
   input  wire       rst_n,

@@ -1,5 +1,4 @@
 // Top control: reset synchronisers, EVENTS and TOP_CTRL, and the site record-done inputs.
-// hclk and clk_core; reset released 2 edges after rst_n rises; Interface of roscoelite-dss, sections Reset and Top registers.
 module top_ctrl (
   input  wire        hclk,
   input  wire        clk_core,
