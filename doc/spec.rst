@@ -173,6 +173,35 @@ read pointer. Register-read answers never use the FIFO or its credits. A readout
 background job in ``bus_``, so the command FIFO keeps draining while the job waits for room, and
 a second readout command is refused.
 
+Unit latencies
+--------------
+
+The cycle counts inside the units, where the tables above give only a unit's total, are these.
+They are part of the design as released and every later change keeps them.
+
+==================  ==========  ==============================================================
+Unit                Clock       Latency
+==================  ==========  ==============================================================
+SRAM wrappers       clk_core    read data on DOUT one cycle after the read edge, not registered
+                                inside the wrapper; the consuming unit registers it at the pins
+``ctl_`` registers  clk_core    a write takes effect 1 cycle after the ``dn`` register
+``reo_`` set-up     clk_core    done at most 35 cycles after a ``CAP_CFG`` write
+``rdb_``, ``ser_``  clk_core    3 cycles from a read request to the registered read data
+memory access
+``ser_`` set-up     clk_core    done 8 cycles after a ``SRC_CFG``, ``SRC_START`` or ``SRC_LEN``
+                                write
+``ser_`` packer     clk_core    3 cycles from a slot's issue to its read data, then 2 (cut and
+                                pack) to ``src_data``
+``cmd_`` bridge     hclk to     an entry is visible 2 ``clk_core`` cycles after its push
+                    clk_core
+``bus_``            clk_core    a command leaves 2 cycles after it reaches the bridge head
+``rbf_`` bridge     clk_core    a word is visible 2 ``hclk`` cycles after its push; a register
+                    to hclk     answer is seen 2 to 3 ``hclk`` cycles after its load
+``stb_``            clk_core    a strobe is on both buses 1 cycle after its request; a
+                                ``trig_in`` edge is seen 2 cycles after the pin
+``ahb_``            hclk        no wait states, except for core-side reads and a full bridge
+==================  ==========  ==============================================================
+
 Clocks, resets and modes
 ------------------------
 

@@ -9,8 +9,8 @@
 #   FLAT_OUT_DIR   figures (<view>_<mode>_<corner>.txt) and path reports
 #   FLAT_TOP_SDC, FLAT_SITE_SDC  constraints (default: the committed ones)
 # The flat view compares its figures with those that the site and top views wrote for the same
-# mode and corner, and ends with exit 1 on negative slack, a clock tree over the specification's
-# targets (section Timing intent), or a missing input.
+# mode and corner, and ends with exit 1 on negative slack, a clock tree over its skew or
+# insertion target, or a missing input.
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 proc fail { message } {
@@ -39,8 +39,7 @@ if { $view ni {flat site top} || $mode ni {func shift} || $corner ni {slow fast}
 file mkdir $out
 set tag ${view}_${mode}_$corner
 
-# Core clock targets: skew across all four sites and insertion delay (specification, section
-# Timing intent)
+# Core clock targets: skew across all four sites and insertion delay
 set skew_target 0.7
 set insertion_target 5.1
 

@@ -1,6 +1,4 @@
 # FLOORPLAN AND SCAN CHECK OF DSS_SITE
-# Targets: specification, sections Floorplan (macros, gaps, band), Layers and power, Scan;
-# Interface of roscoelite-dss, section Ports of dss_site (pin edges).
 set check_name floorplan_check
 source [file join [file dirname [info script]] floorplan_common.tcl]
 
@@ -94,7 +92,7 @@ if { [llength $banks] != 4 || [llength $waves] != 1 } {
 
 # UTILIZATION
 # Cells (fill and tap cells aside) over the rows' area less hard blockages. Target: the
-# specification's starting figure of 62%, within 10 points: below 52% the site is larger than its
+# starting figure of 62%, within 10 points: below 52% the site is larger than its
 # logic needs; above 72% lies the density that the design review expects after tree and repair.
 set target 62.0
 set band_points 10.0
@@ -116,7 +114,7 @@ if { abs($utilization - $target) > $band_points } {
 }
 
 # PIN EDGES
-# Interface of roscoelite-dss, section Ports of dss_site; the inner edge is east.
+# The inner edge is east.
 set edges {
   north { cap_data cap_valid src_data src_valid }
   east { dn_valid dn_write dn_bcast dn_site dn_space dn_addr dn_wdata dn_stb dn_mask up_valid up_site

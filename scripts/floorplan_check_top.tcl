@@ -1,6 +1,4 @@
 # FLOORPLAN AND SCAN CHECK OF DSS_TOP
-# Targets: specification, sections Floorplan, Memories, Layers and power, Scan; Interface of
-# roscoelite-dss, section Ports of dss_top (port edges).
 set check_name floorplan_check_top
 source [file join [file dirname [info script]] floorplan_common.tcl]
 

@@ -3,7 +3,7 @@
 
 usage: power_sources.py DEF OUT.toml [--chip-y-um Y]
 
-The specification ("Layers and power") assumes chip TopMetal2 straps running east-west, VDD and VSS
+We assume chip TopMetal2 straps running east-west, VDD and VSS
 alternating 100 um apart: VDD at chip y = 100 + 200k um, VSS at chip y = 200k um. --chip-y-um gives
 the level's south edge in chip coordinates (a site sits above the top's south edge row).
 """

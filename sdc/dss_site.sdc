@@ -9,7 +9,7 @@ if { $mode ni { func shift } } {
 }
 
 # CLOCK
-# Uncertainty: setup 3% of the period, hold 0.05 ns (the specification's clock limits).
+# Uncertainty: setup 3% of the period, hold 0.05 ns.
 if { $mode eq "func" } {
   create_clock -name clk_core -period 8.0 [get_ports clk_core]
   set_clock_uncertainty -setup 0.24 [get_clocks clk_core]
@@ -81,7 +81,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # RESET
 # rst_n is asynchronous to clk_core and has no input delay: only the bound below times it.
 # Bound its way to the synchroniser and, through the test bypass, to every register's reset within
-# one core period (specification, section Clocks, resets and modes).
+# one core period.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on an asynchronous input: its edge has no clock to be held against.
 set_false_path -hold -from [get_ports rst_n]

@@ -26,8 +26,7 @@ vars = { SIGNOFF_MODE = "shift" }
 
 # PORT BUDGETS
 # The site's own budgets, from the top's: the top keeps 0.5 ns of the north budgets for its port
-# buffer and edge-row wire; bus, control and record pins take half the period on each side
-# (Interface of roscoelite-dss, section Ports of dss_site).
+# buffer and edge-row wire; bus, control and record pins take half the period on each side.
 [[timing.port]]
 name = ["cap_*"]               # capture word in (north, abutted)
 modes = ["func", "shift"]

@@ -4,11 +4,11 @@ import dss_model_pkg::*;
 
 class dss_bench;
   localparam real HCLK_PERIOD_NS = 20.0;   // 50 MHz fabric clock
-  localparam real RESET_MIN_NS = 60.0;     // Interface of roscoelite-dss, section Reset
+  localparam real RESET_MIN_NS = 60.0;     // shortest reset pulse
   localparam int AHB_WAIT_LIMIT = 400;     // hclk cycles: over 40 times the longest read seen, a hang
-  localparam int LATENCY_LIMIT = 5;        // Interface of roscoelite-dss, section Timing at the ports
+  localparam int LATENCY_LIMIT = 5;        // capture port to bank write, cycles
   // cycles beyond the argument allowed between the source starts around a WAIT step, the
-  // window of the first WAIT 100 check; section Step table fixes the two steps at 3 + 3
+  // window of the first WAIT 100 check; the two steps take 3 + 3 cycles at least
   localparam int WAIT_SPACING_MAX = 12;
 
   virtual dss_tb_if vif;

@@ -70,7 +70,7 @@ package dss_model_pkg;
   localparam int LOCK_VERIFY = 1;
   localparam int LOCK_LOCKED = 2;
 
-  // EVENTS bit of a read answered with up_err (Interface of roscoelite-dss, section Top registers)
+  // EVENTS bit of a read answered with up_err
   localparam int EVENT_READ_ERROR = 17;
 
   // the longest capture latency at which an earlier frame is still taken as the record's start

@@ -4,8 +4,8 @@ module dss_site_tb;
   import dss_model_pkg::*;
 
   localparam int P = 16;
-  localparam int ANSWER_CYCLES = 5;        // outer site, Interface of roscoelite-dss, section Down and up buses
-  localparam int LATENCY_LIMIT = 5;        // Interface of roscoelite-dss, section Timing at the ports
+  localparam int ANSWER_CYCLES = 5;        // dn to up answer of an outer site
+  localparam int LATENCY_LIMIT = 5;        // capture port to bank write, cycles
   localparam logic [31:0] SYNC_PATTERN = 32'h0000_00A5;
 
   // CLOCK AND RESET

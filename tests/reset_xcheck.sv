@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module dss_xcheck_tb;
 
-  // Interface of roscoelite-dss, sections Ports of dss_top and Reset
+  // clocks and reset
   localparam real CORE_PERIOD_NS = 8.0;
   localparam real FABRIC_PERIOD_NS = 20.0;
   localparam real RESET_NS = 60.0;

@@ -1,6 +1,4 @@
 // Scan flush of a routed netlist: every chain carries a known pattern from scan_in to scan_out.
-// Shift mode (test_mode and scan_en high), both clocks at the 40 ns shift period; Interface of
-// roscoelite-dss, sections Ports of dss_top and Ports of dss_site.
 `timescale 1ns / 1ps
 
 module scan_flush;

@@ -45,7 +45,7 @@ export SITE_SRAM_MW_RM_IHPSG13_2P_512x32_c2_bm_bist = 5.3
 export SITE_SRAM_MW_RM_IHPSG13_1P_512x64_c2_bm_bist = 10.0
 export MAKE_TRACKS = $(SITE_HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(SITE_HOOKS)/routing.tcl
-# Margins of the floorplan (specification, section Floorplan), in um: the gap between the banks
+# Margins of the floorplan, in um: the gap between the banks
 # of a row, the band between the bank rows, and the height of the logic part above the bank block.
 # The first global route counted 225 nets across the upper bank row, against 125 Metal2 and 125
 # Metal4 tracks in a 60 um gap. A 90 um gap has 1.5 x 250 = 375 tracks, so those nets take 60%.
@@ -63,7 +63,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/read_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/scan_stitch.tcl
 
 # CLOCK TREE AND REPAIR
-# No useful skew (specification, sections Memories and Timing intent): the tree is built without
+# No useful skew: the tree is built without
 # looking at the data paths, so the macros' clock pins are balanced with their registers, and its
 # skew is bounded at 0.15 ns, about a fifth of the 0.7 ns that the chip's four sites and trunks
 # share. Left to time the paths, the builder clocked the SRAMs 0.74 ns before their registers

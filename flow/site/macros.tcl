@@ -1,5 +1,5 @@
 # MACRO PLACEMENT
-# Bank block in the south (specification, section Floorplan): banks 0 and 1 in the upper row, banks
+# Bank block in the south: banks 0 and 1 in the upper row, banks
 # 2 and 3 in the lower row, all FS so that their pins (on the abstract's bottom edge) face up; the
 # band between the rows holds the lower banks' registers. The waveform SRAM sits against the north
 # edge on the outer (west) side, N, with its pins facing the logic.

@@ -57,7 +57,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUDGET
-# Static drop: 2% of 1.2 V on each rail (the specification's limit for the site). Half goes to the
+# Static drop: 2% of 1.2 V on each rail, the site's share of the 3% limit. Half goes to the
 # Metal1 rails between straps, half to the TopMetal1 straps and the SRAM stripes.
 set supply 1.2
 set share [expr { 0.02 * $supply / 2 }]

@@ -1,6 +1,5 @@
 # PIN PLACES
-# Each group is spread evenly over its edge segment (Interface of roscoelite-dss, section Ports of
-# dss_site; specification, section Floorplan). North: source pins beside the waveform SRAM, capture
+# Each group is spread evenly over its edge segment. North: source pins beside the waveform SRAM, capture
 # pins over the inner part. East (inner) and west (outer): the down and up buses, each dn_/up_ pin
 # at the same height as its dnx_/upx_ partner, so the buses run straight from one site to the next.
 # South: clock, reset, test, record and tie pins through the gap between banks 2 and 3. Segments

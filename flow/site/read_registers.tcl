@@ -1,7 +1,7 @@
 # SRAM READ REGISTERS
 # Each register that takes a macro's DOUT pin is fixed in the first free row past the pin halo,
 # straight across from its pin. The macro's clock to DOUT leaves about 0.9 ns of the period at the
-# slow corner (specification, section Memories), so the register must stand within about 30 um of
+# slow corner, so the register must stand within about 30 um of
 # the pin; left to the global placer, bank 1's registers were pulled 230 um away to the bank
 # select logic.
 set block [ord::get_db_block]

@@ -132,7 +132,7 @@ proc clock_group_pattern { group name } {
 }
 
 # The trunk's nets run along the south edge row on Metal5, with their short rises to
-# buffer and site pins on Metal4 (specification, section Timing intent)
+# buffer and site pins on Metal4
 proc clock_trunk_layers { } {
   set trunk_nets {}
   foreach inst [get_cells -quiet {clk_core_root* clk_core_west_* clk_core_east_* clk_core_match* clk_core_delay*}] {

@@ -40,7 +40,7 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Outline, partitions, step tables and ports come from the project's scripts. Widths in um,
-# rounded up to whole placement sites (specification, section Floorplan): the plain channels
+# rounded up to whole placement sites: the plain channels
 # between neighbouring sites, the logic strips between u_site1 or u_site2 and the table beside
 # it, and the band between the tables' pin edges.
 export TOP_CHANNEL = 7.56
@@ -81,8 +81,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
 # CLOCK TREE
 # cts.tcl builds the core clock's trunk to the sites and hands the tree builder the top's
-# own branch and hclk. The builder may not spend skew on data paths (no useful skew,
-# specification, section Memories); the kit's fanout limit of 8 binds
+# own branch and hclk. The builder may not spend skew on data paths, since the 0.7 ns
+# skew budget is shared by the four sites and the trunk; the kit's fanout limit of 8 binds
 # the leaves. CTS_ARGS replaces the flow's CTS_* settings.
 export CTS_ARGS = -sink_clustering_size 8 -no_timing -max_skew 0.15
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

@@ -1,7 +1,7 @@
 # CLOCK TRUNK OF CLK_CORE
 # The core clock enters at the south centre and runs along the south edge row to each
-# site's clock pin through large buffers about every 500 um (specification, section
-# Timing intent). Every site pin gets the same arrival; the
+# site's clock pin through large buffers about every 500 um, to keep insertion under
+# 5.1 ns on the 2.6 mm runs to the outer sites. Every site pin gets the same arrival; the
 # sites' own insertion is in their timing view. The top's registers and step tables
 # hang on a branch of their own, which clock_balance.tcl delays to the sites'
 # registers once the tree builder has built it.

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # SITES
-# On the outline of outline.tcl (specification, section Floorplan), west to east;
+# On the outline of outline.tcl, west to east;
 # sites 2 and 3 mirrored so that their inner edge faces the centre
 foreach {name x orient} [list \
     u_site0 $::outline::x_site0 R0 \
@@ -53,7 +53,7 @@ foreach name $tables side {east west} {
 }
 
 # PORTS ABOVE AND BELOW THEIR SITE
-# Sides as in Interface of roscoelite-dss, section Ports of dss_top.
+# Capture and source ports north, trigger, record, AHB, clock, reset and test ports south.
 # A port whose net reaches one site pin, directly or through one buffer, is placed on
 # the die edge straight above or below that pin, on the pin's own vertical layer.
 proc site_iterms_of { net } {

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # MASTERS BY QUERY
 # The strip of four sites and the top centre is sized from the abstracts of the site
-# and the step table (specification, section Floorplan)
+# and the step table
 set site_master [[$block findInst u_site0] getMaster]
 set table_master ""
 foreach inst [$block getInsts] {

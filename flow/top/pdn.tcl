@@ -14,8 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAPS OF THE SITES
 # TopMetal1 straps over the sites continue the sites' own, which are the top's supply
-# pins; Metal5 joins them in the edge rows and the centre (specification, section
-# Layers and power)
+# pins; Metal5 joins them in the edge rows and the centre
 set site1 [$block findInst u_site1]
 lassign [site_strap_lattice [$site1 getMaster]] strap_pitch strap_width power_offset ground_offset
 set row_height [micron [[find_core_site $::env(PLACE_SITE)] getHeight]]

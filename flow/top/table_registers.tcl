@@ -1,7 +1,7 @@
 # STEP TABLE READ REGISTERS
 # Each register that takes a step table's read data sits right beside its DOUT pin, in
 # the band between the tables, one row height clear of the table, so that the read path
-# stays within the cycle (specification, section Memories). Global placement draws
+# stays within the cycle after the table's 6.4 ns clock to output. Global placement draws
 # these registers towards their loads instead; detailed placement legalises them here.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
