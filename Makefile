@@ -15,7 +15,7 @@ include tools/flat.mk
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
 
-.PHONY: help ci lock bench mutants bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top handoff power-sources power-sources-site power-sources-top
+.PHONY: help ci lock bench mutants coverage bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top handoff power-sources power-sources-site power-sources-top
 
 help:
 	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
@@ -37,6 +37,11 @@ bench:
 mutants:
 	signoff run signoff/dss_top.toml --only mutants --out build/signoff/dss_top.mutants
 	signoff run signoff/dss_site.toml --only mutants --out build/signoff/dss_site.mutants
+
+# Line and branch coverage of all bench runs, at both levels, from the RTL freeze on
+coverage:
+	signoff run signoff/dss_top.toml --only coverage --out build/signoff/dss_top.coverage
+	signoff run signoff/dss_site.toml --only coverage --out build/signoff/dss_site.coverage
 
 # The site built at P = 16, the low end of its range, for the search order below 128
 bench-site:
@@ -65,7 +70,7 @@ site-all:
 	$(STAGE) $(STAMPS)/site-cts "$(STAMPS)/site-place" $(MAKE) site-cts
 	$(STAGE) $(STAMPS)/site-grt "$(STAMPS)/site-cts" $(MAKE) site-grt
 	$(STAGE) $(STAMPS)/site-route "$(STAMPS)/site-grt" $(MAKE) site-route NUM_CORES=8
-	$(STAGE) $(STAMPS)/site-finish "$(STAMPS)/site-route" $(MAKE) site-finish
+	$(STAGE) $(STAMPS)/site-finish "$(STAMPS)/site-route scripts/gds_merge.py" $(MAKE) site-finish
 	$(STAGE) $(STAMPS)/site-abstract "$(STAMPS)/site-finish" $(MAKE) site-abstract SITE_ABSTRACT_SOURCE=6_final
 
 top-all: site-all
@@ -74,7 +79,7 @@ top-all: site-all
 	$(STAGE) $(STAMPS)/top-place "$(STAMPS)/top-floorplan" $(MAKE) top-place
 	$(STAGE) $(STAMPS)/top-cts "$(STAMPS)/top-place" $(MAKE) top-cts
 	$(STAGE) $(STAMPS)/top-route "$(STAMPS)/top-cts" $(MAKE) top-route NUM_CORES=8
-	$(STAGE) $(STAMPS)/top-final "$(STAMPS)/top-route" $(MAKE) top-final
+	$(STAGE) $(STAMPS)/top-final "$(STAMPS)/top-route scripts/gds_merge.py" $(MAKE) top-final
 
 flow: top-all
 
@@ -89,7 +94,7 @@ HANDOFF := $(ROOT)/build/handoff
 HANDOFF_WORK := $(ROOT)/build/handoff_work
 HANDOFF_RUN := NUM_CORES=2 LOG_DIR=$(HANDOFF_WORK)/logs
 HANDOFF_TIMER := $(shell command -v sta)
-handoff: flow
+handoff: flow gds-check
 	test -n "$(HANDOFF_TIMER)"
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/logs
@@ -121,6 +126,19 @@ handoff: flow
 	python3 scripts/pin_table.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/dss_top.pins.csv
 	ls -l $(HANDOFF)
 
+# GDS OF BOTH LEVELS
+# Every cell of each level's GDS holds the shapes of its definition in the files it was built from,
+# and the top's GDS places the site four times with the site's own geometry.
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+.PHONY: gds-check
+gds-check:
+	python3 scripts/gds_cells.py $(SITE_RESULTS)/6_final.gds $(KIT_GDS) \
+	  $(SRAM_GDS)/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+	python3 scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(KIT_GDS) $(SITE_RESULTS)/6_final.gds \
+	  $(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+	python3 scripts/gds_sites.py $(TOP_RESULTS)/6_final.gds $(SITE_RESULTS)/6_final.gds
+
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
 # edge lies 15.12 um above the chip's, on the top's south edge row
 power-sources: power-sources-site power-sources-top
@@ -151,7 +169,7 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants bench-site xcheck flow flow-gate early equiv scan-flush flat-timing
+ci: lock bench mutants coverage bench-site xcheck flow flow-gate gds-check early equiv scan-flush flat-timing
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -165,7 +183,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top bench-site xcheck gds-check equiv scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

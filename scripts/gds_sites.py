@@ -57,8 +57,6 @@ def main(argv):
         fail(f"dss_top places dss_site {len(placed)} times, {mirrored} of them mirrored, not 4 and 2")
 
     # CONTENT
-    # The flow's GDS merge adds a cell's shapes once from each GDS file that defines it, so a
-    # cell of the site can carry exact copies of its shapes in the top's GDS; those are counted.
     if merged.dbbox() != own.dbbox():
         fail(f"dss_site's outline is {merged.dbbox()} in the top's GDS and {own.dbbox()} in its own")
     merged_cells, own_cells = content(merged), content(own)
@@ -72,12 +70,11 @@ def main(argv):
                  f"{merged_count} and {merged_references} in the top's")
         if merged_count != count:
             copies.append(name)
+    if copies:
+        fail(f"{len(copies)} cells of the site hold repeated shapes in the top's GDS, such as {', '.join(copies[:3])}")
     count, references, _ = own_cells["dss_site"]
     print(f"gds_sites: PASS dss_top places dss_site 4 times (2 mirrored); dss_site ({count} shapes, "
           f"{references} references) and the {len(own_cells) - 1} cells below it have the site's geometry")
-    if copies:
-        print(f"gds_sites: note: {len(copies)} of these cells hold copies of their own shapes in the top's GDS, "
-              f"such as {', '.join(copies[:3])}")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,7 @@
 SITE_CONFIG := $(abspath flow/site/config.mk)
 SITE_WORK := $(abspath build/site)
 SITE_RESULTS := $(SITE_WORK)/results/ihp-sg13g2/dss_site/base
+SITE_OBJECTS := $(SITE_WORK)/objects/ihp-sg13g2/dss_site/base
 SITE_FLOW = $(MAKE) -C $(SITE_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SITE_CONFIG) WORK_HOME=$(SITE_WORK)
 
 .PHONY: site-synth site-floorplan site-place site-cts site-grt site-route site-finish site-abstract site-report site-picture \
@@ -31,10 +32,17 @@ site-grt:
 site-route:
 	$(SITE_FLOW) do-route
 
-# Fill, final reports with 6_final.def, and the GDS streamed with the macros' own
+# Fill, final reports with 6_final.def, and the GDS streamed with the macros' own. The flow's own
+# merge adds a cell's shapes again for each GDS file that defines it (the two SRAM files share
+# cells), so the project's merge takes each cell from the first file that defines it.
 site-finish:
 	$(SITE_FLOW) do-finish
-	$(SITE_FLOW) do-gds
+	$(SITE_FLOW) do-klayout_tech do-klayout
+	gds="$$($(SITE_FLOW) -s --no-print-directory print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
+	empty="$$($(SITE_FLOW) -s --no-print-directory print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
+	test -n "$$gds" && python3 $(abspath scripts/gds_merge.py) $(SITE_OBJECTS)/klayout.lyt $(SITE_RESULTS)/6_final.def \
+	  dss_site $(SITE_RESULTS)/6_1_merged.gds "$$empty" $$gds
+	cp $(SITE_RESULTS)/6_1_merged.gds $(SITE_RESULTS)/6_final.gds
 
 # Views of the latest stage named by SITE_ABSTRACT_SOURCE, one corner a session
 SITE_ABSTRACT_SOURCE ?= 3_place

@@ -26,7 +26,9 @@ SITE_GDS ?= $(ROOT_DIR)/build/site/results/ihp-sg13g2/dss_site/base/6_final.gds
 export SYNTH_BLACKBOXES = dss_site
 
 TABLE_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
-TABLE_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+# Views from the kit's SRAM folder, as the site takes them: the site's GDS carries the same macro,
+# and the flow platform's copy of its GDS differs in one marker layer.
+TABLE_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # The kit's pad views are not read: the top has no pad ring
 export LOAD_ADDITIONAL_FILES = 0

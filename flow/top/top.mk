@@ -9,6 +9,7 @@ include $(TOP_ROOT)/tools/tools.mk
 TOP_WORK = $(TOP_ROOT)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dss_top/base
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/dss_top/base
+TOP_OBJECTS = $(TOP_WORK)/objects/ihp-sg13g2/dss_top/base
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base
 # Later stages must not run synthesis again. Each stage target reruns its stage whatever the
@@ -38,9 +39,16 @@ top-grt:
 top-route:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-route
 
+# The site's GDS carries its own standard cells and SRAM, which the kit's files define again, so
+# the project's merge takes each cell from the first file that defines it.
 top-final:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-finish
-	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-gds
+	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-klayout_tech do-klayout
+	gds="$$($(TOP_FLOW) -s --no-print-directory print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
+	empty="$$($(TOP_FLOW) -s --no-print-directory print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
+	test -n "$$gds" && python3 $(TOP_ROOT)/scripts/gds_merge.py $(TOP_OBJECTS)/klayout.lyt $(TOP_RESULTS)/6_final.def \
+	  dss_top $(TOP_RESULTS)/6_1_merged.gds "$$empty" $$gds
+	cp $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 
 # Pictures from the DEF of a stage, since the router draws none
 TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
