@@ -640,10 +640,12 @@ class dss_bench;
   endfunction
 
   // RESET
-  // The testbench module pulls rst_n low delay_ns after the next hclk edge, for low_ns.
+  // The testbench module pulls rst_n low delay_ns after the next hclk edge, for low_ns, or 1 ns
+  // into core cycle reset_cycle when that is set.
   bit reset_request;
   real reset_delay_ns;
   real reset_low_ns;
+  longint reset_cycle;
 
   task automatic reset_pulse(real delay_ns, real low_ns);
     reset_delay_ns = delay_ns;
@@ -2236,6 +2238,127 @@ class dss_bench;
     // the held low half is 0 after a reset
     ahb_write(ADDR_STEP + 8 * 2 + 4, 32'h7000_0000);
     ahb_check(ADDR_STEP + 8 * 2, "step low half after a reset");
+
+    reset_in_bank_write();
+  endtask
+
+  // the first stream word after a cycle that holds the sync pattern at the site's offset
+  function automatic longint sync_word_after(int s, longint after_cycle);
+    dss_site_model site = model.sites[s];
+    longint found = -1;
+    for (longint t = site.stream.count - 2; t >= 0 && site.stream.held(t) && site.stream.cycle(t) > after_cycle; t--) begin
+      if (site.stream.sync_at(t, site.lock_offset, site.regs[REG_SYNC_PAT], site.regs[REG_SYNC_MASK])) found = t;
+    end
+    return found;
+  endfunction
+
+  // A reset in the cycle of a bank write. Record A fills half 0 and is released unread; record B
+  // then fills half 0 again until a reset in the cycle that writes its aligned word 8 at site 0.
+  // The reset stops that write, so the half holds B's samples written before it and A's beyond.
+  // A record of N 4 after the reset, read out over all N of A, shows both.
+  task automatic reset_in_bank_write();
+    localparam int N = 64;
+    localparam int CUT_WORD = 8;
+    int offsets [4] = '{0, 31, 64, 127};
+    int outcome [4];
+    longint cycles [4];
+    int latency [4];
+    longint first_word [4];
+    logic [31:0] expected [4][N];
+    int written [4];
+    longint issued;
+    longint cut_cycle;
+
+    // record A
+    gen_run(0);
+    lock_all(40, offsets, 2, 2);
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(N, 5));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 300, cycles);
+    for (int s = 0; s < 4; s++) begin
+      dss_record record = model.sites[s].half_record[0];
+      if (record == null) begin
+        fail($sformatf("site %0d: no record in half 0 before the reset", s));
+        return;
+      end
+      latency[s] = record.latency;
+      for (int p = 0; p < N; p++) expected[s][p] = record.position[p];
+    end
+    bcast_write(REG_HALF_CTRL, 32'h1);
+
+    // record B and the reset
+    bcast_write(REG_CAP_CFG, cap_cfg(N, 3));
+    capture_start(4'hF, outcome);
+    for (int s = 0; s < 4; s++) begin
+      first_word[s] = -1;
+      written[s] = 0;
+      if (outcome[s] != START_ARMED) fail($sformatf("site %0d: record before the reset not armed", s));
+    end
+    issued = model.sites[0].pending[0].issue_cycle;
+    for (int waited = 0; waited < 100 && (first_word[0] < 0 || first_word[1] < 0 || first_word[2] < 0 || first_word[3] < 0); waited++) begin
+      @(posedge vif.clk_core);
+      for (int s = 0; s < 4; s++) begin
+        if (first_word[s] < 0) first_word[s] = sync_word_after(s, issued);
+      end
+    end
+    if (first_word[0] < 0 || first_word[1] < 0 || first_word[2] < 0 || first_word[3] < 0) begin
+      fail("no frame start after the capture start");
+      return;
+    end
+    cut_cycle = model.sites[0].stream.cycle(first_word[0]) + CUT_WORD + (offsets[0] != 0 ? 1 : 0) + latency[0];
+    if (cut_cycle <= cycle + 1) fail($sformatf("reset cycle %0d already passed", cut_cycle));
+    reset_low_ns = RESET_MIN_NS;
+    reset_cycle = cut_cycle;
+    while (vif.rst_n !== 1'b0) #(1.0);
+    gen_run(0);
+    while (reset_cycle >= 0) #(1.0);
+    bench_reset_state();
+    repeat (3) @(posedge vif.hclk);
+    monitors_on = 1;
+
+    // B's aligned word u is written in the cycle its last stream word arrived plus the latency
+    // that A showed
+    for (int s = 0; s < 4; s++) begin
+      dss_stream stream = model.sites[s].stream;
+      for (int k = 0; k < N; k++) begin
+        longint word = first_word[s] + k / 4;
+        longint last = word + (offsets[s] != 0 ? 1 : 0);
+        if (last < stream.count && stream.cycle(last) + latency[s] < cut_cycle) begin
+          logic [127:0] aligned = stream.aligned(word, offsets[s]);
+          expected[s][coherent_position(k, 3, N)] = aligned[32 * (k % 4) +: 32];
+          written[s]++;
+        end
+      end
+      if (written[s] == 0 || written[s] == N) fail($sformatf("site %0d: the reset fell outside the record (%0d samples written)", s, written[s]));
+    end
+    $display("reset in a bank write: cycle %0d, samples written before it %0d %0d %0d %0d", cut_cycle, written[0], written[1], written[2], written[3]);
+
+    // N 4 into half 0, then all N positions read
+    lock_all(40, offsets, 2, 2);
+    gen_run(1);
+    bcast_write(REG_CAP_CFG, cap_cfg(4, 1));
+    capture_start(4'hF, outcome);
+    wait_done(4'hF, 300, cycles);
+    gen_run(0);
+    for (int s = 0; s < 4; s++) begin
+      dss_record fresh = model.sites[s].half_record[0];
+      dss_record whole = new();
+      if (fresh == null) begin
+        fail($sformatf("site %0d: no record in half 0 after the reset", s));
+        continue;
+      end
+      whole.n = N;
+      whole.m = 1;
+      whole.half = 0;
+      whole.match = 1;
+      whole.earlier_match = 0;
+      whole.earlier = null;
+      for (int p = 0; p < N; p++) whole.position[p] = (p < 4) ? fresh.position[p] : expected[s][p];
+      model.sites[s].half_record[0] = whole;
+      readout(s, N, 0);
+      checks_reset++;
+    end
   endtask
 
   // WORKLOAD: sustained capture on every site with the source playing
@@ -2295,6 +2418,7 @@ class dss_bench;
     trig_hold = 0;
     tick_trig = 0;
     reset_request = 0;
+    reset_cycle = -1;
     for (int s = 0; s < 4; s++) begin
       gen_period[s] = 16;
       gen_offset[s] = 0;

@@ -130,6 +130,18 @@ module dss_tb;
     end
   end
 
+  // 1 ns into the core cycle that the bench names, after capture_tick has counted it
+  always @(posedge bus.clk_core) begin
+    #(1.0);
+    if (bench != null && bench.reset_cycle == bench.cycle) begin
+      rst_n = 1'b0;
+      bench.monitors_on = 0;
+      #(bench.reset_low_ns);
+      rst_n = 1'b1;
+      bench.reset_cycle = -1;
+    end
+  end
+
   // MONITORS
   always @(negedge bus.clk_core) begin
     if (bench != null) begin
