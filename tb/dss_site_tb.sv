@@ -1,9 +1,14 @@
-// Self-checking testbench of one dss_site built at P = 16, for lock and alignment
+// Self-checking testbench of one dss_site, for lock, alignment and the down and up buses
 `timescale 1ns/1ps
 module dss_site_tb;
   import dss_model_pkg::*;
 
-  localparam int P = 16;
+  // The site bench script builds the site at P = 16; sign-off builds it as it stands (128).
+`ifdef SITE_BENCH_P
+  localparam int P = `SITE_BENCH_P;
+`else
+  localparam int P = 128;
+`endif
   localparam int ANSWER_CYCLES = 5;        // outer site, Interface of roscoelite-dss, section Down and up buses
   localparam int LATENCY_LIMIT = 5;        // Interface of roscoelite-dss, section Timing at the ports
   localparam logic [31:0] SYNC_PATTERN = 32'h0000_00A5;
@@ -51,7 +56,11 @@ module dss_site_tb;
   wire rec_done;
   wire [1:0] rec_code;
 
+`ifdef SITE_BENCH_P
   dss_site #(.P(P)) dut (
+`else
+  dss_site dut (
+`endif
     .cap_data(cap_data), .cap_valid(cap_valid), .src_data(src_data), .src_valid(src_valid),
     .dn_valid(dn_valid), .dn_write(dn_write), .dn_bcast(dn_bcast), .dn_site(dn_site), .dn_space(dn_space),
     .dn_addr(dn_addr), .dn_wdata(dn_wdata), .dn_stb(dn_stb), .dn_mask(dn_mask),
@@ -217,6 +226,7 @@ module dss_site_tb;
   // Lock within 128/P frames plus the V = 2 run, then one record of N 16 read back by position.
   task automatic lock_and_record(int period, int offset, bit with_record);
       logic [31:0] status;
+    bit done;
     int state = LOCK_HUNT;
     int found = 0;
     int limit = 128 / P + 1;
@@ -241,19 +251,11 @@ module dss_site_tb;
       return;
     end
     if (!with_record) return;
-    void'(model.capture_start(cycle, 0));
-    strobe(STB_CAP_START);
-    gen_budget = -1;
-    for (int i = 0; i < 400 && done_q.size() == 0; i++) @(posedge clk_core);
-    gen_budget = 0;
-    if (done_q.size() == 0) begin
+    record_open(done);
+    if (!done) begin
       fail($sformatf("F %0d offset %0d: no rec_done", period, offset));
       return;
     end
-    void'(done_q.pop_front());
-    void'(code_q.pop_front());
-    reg_write(REG_RB_OPEN, 32'h1);
-    void'(model.readback_open());
     for (int a = 0; a < 16; a++) begin
       logic [31:0] data;
       logic error;
@@ -262,10 +264,127 @@ module dss_site_tb;
       if (error !== 1'b0) fail($sformatf("readback %0d with up_err", a));
       else if (!model.readback_check(a, data)) fail($sformatf("F %0d offset %0d: position %0d is 0x%08h, expected 0x%08h", period, offset, a, data, model.readback(a)));
     end
+    record_close();
+  endtask
+
+  // one record from a capture start on the running stream, then RB_OPEN; done is 0 without rec_done
+  task automatic record_open(output bit done);
+    void'(model.capture_start(cycle, 0));
+    strobe(STB_CAP_START);
+    gen_budget = -1;
+    for (int i = 0; i < 400 && done_q.size() == 0; i++) @(posedge clk_core);
+    gen_budget = 0;
+    done = done_q.size() != 0;
+    if (!done) return;
+    void'(done_q.pop_front());
+    void'(code_q.pop_front());
+    reg_write(REG_RB_OPEN, 32'h1);
+    void'(model.readback_open());
+  endtask
+
+  task automatic record_close();
     reg_write(REG_RB_CLOSE, 32'h1);
     model.readback_close();
     if (model.worst_latency > LATENCY_LIMIT) fail($sformatf("capture latency %0d cycles, over %0d", model.worst_latency, LATENCY_LIMIT));
     checks_record++;
+  endtask
+
+  // READS THE TOP NEVER ISSUES
+  // A broadcast read goes on at dnx_* one cycle later, and no site answers it.
+  task automatic bcast_read_check(logic [1:0] space, int addr);
+    bit passed_on = 0;
+    bit answered = 0;
+    @(posedge clk_core);
+    #1;
+    dn_valid = 1'b1;
+    dn_write = 1'b0;
+    dn_bcast = 1'b1;
+    dn_space = space;
+    dn_addr = addr[9:0];
+    @(posedge clk_core);
+    #1;
+    bus_idle();
+    passed_on = dnx_valid === 1'b1 && dnx_bcast === 1'b1 && dnx_write === 1'b0 && dnx_space === space;
+    repeat (3 * ANSWER_CYCLES) begin
+      @(negedge clk_core);
+      if (up_valid !== 1'b0) answered = 1;
+    end
+    checks_answer++;
+    if (!passed_on) fail($sformatf("broadcast read of space %0d not passed on at dnx", space));
+    if (answered) fail($sformatf("broadcast read of space %0d answered on up_valid", space));
+  endtask
+
+  // reads on consecutive cycles, each answered ANSWER_CYCLES after its own
+  task automatic read_burst(logic [1:0] space, int addrs [$], output logic [31:0] data [$], output logic error [$]);
+    longint issued [$];
+    longint answered [$];
+    data.delete();
+    error.delete();
+    fork
+      begin
+        foreach (addrs[i]) begin
+          @(posedge clk_core);
+          #1;
+          dn_valid = 1'b1;
+          dn_write = 1'b0;
+          dn_space = space;
+          dn_addr = addrs[i][9:0];
+          issued.push_back(cycle);
+        end
+        @(posedge clk_core);
+        #1;
+        bus_idle();
+      end
+      begin
+        for (int waited = 0; waited < addrs.size() + 4 * ANSWER_CYCLES && data.size() < addrs.size(); waited++) begin
+          @(negedge clk_core);
+          if (up_valid === 1'b1) begin
+            data.push_back(up_rdata);
+            error.push_back(up_err);
+            answered.push_back(cycle);
+          end else if (up_valid !== 1'b0) begin
+            fail("up_valid unknown");
+          end
+        end
+      end
+    join
+    checks_answer++;
+    if (data.size() != addrs.size()) fail($sformatf("%0d answers to %0d reads on consecutive cycles", data.size(), addrs.size()));
+    foreach (answered[i]) begin
+      if (answered[i] - issued[i] != ANSWER_CYCLES) fail($sformatf("read %0d of a burst answered %0d cycles after it", i, answered[i] - issued[i]));
+    end
+  endtask
+
+  // Readback reads of one bank on consecutive cycles, bank by bank, then one position three times
+  // and the record backwards. The readout job of the top reads positions in order, so a bank
+  // sees at most one read in four cycles there.
+  task automatic consecutive_reads();
+    int addrs [$];
+    logic [31:0] data [$];
+    logic error [$];
+    bit done;
+    reg_write(REG_CAP_CFG, {5'h0, 11'd5, 5'h0, 11'd64});
+    lock_and_record(9, 37, 0);
+    record_open(done);
+    if (!done) begin
+      fail("record for the read bursts: no rec_done");
+      return;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = 0; word < 16; word++) addrs.push_back(4 * word + bank);
+    end
+    addrs.push_back(6);
+    addrs.push_back(6);
+    addrs.push_back(6);
+    for (int a = 63; a >= 0; a--) addrs.push_back(a);
+    read_burst(2'd2, addrs, data, error);
+    foreach (data[i]) begin
+      checks_sample++;
+      if (error[i] !== 1'b0) fail($sformatf("readback %0d of a burst with up_err", addrs[i]));
+      else if (!model.readback_check(addrs[i], data[i])) fail($sformatf("burst read %0d: position %0d is 0x%08h, expected 0x%08h", i, addrs[i], data[i], model.readback(addrs[i])));
+    end
+    record_close();
+    reg_write(REG_CAP_CFG, {5'h0, 11'd3, 5'h0, 11'd16});
   endtask
 
   // WATCHDOG
@@ -314,6 +433,13 @@ module dss_site_tb;
 
     // every offset at F = 5
     for (int o = 0; o < 128; o++) lock_and_record(5, o, 0);
+
+    // broadcast reads of every space, then a read of this site
+    for (int space = 0; space < 3; space++) bcast_read_check(space[1:0], 4);
+    reg_read(REG_SITE_ID, data);
+    checks_answer++;
+    if (data !== site_id_value(0, P)) fail($sformatf("SITE_ID 0x%08h after broadcast reads, expected 0x%08h", data, site_id_value(0, P)));
+    consecutive_reads();
 
     repeat (20) @(posedge clk_core);
     $display("COMPARED lock states %0d, records %0d, samples %0d, answers %0d", checks_lock, checks_record, checks_sample, checks_answer);
