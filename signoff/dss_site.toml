@@ -85,6 +85,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the ports and ties the outputs low"
 
+# EXTRA BENCH
+# The site alone at its own P, driven at its ports: the down-bus reads that the top never issues
+# (a broadcast read, readback reads of one bank on consecutive cycles) and lock at five frame
+# periods. It counts for the mutant and coverage checks, not at a release.
+[[extra_bench]]
+top = "dss_site_tb"
+files = ["tb/dss_model.sv", "tb/dss_site_tb.sv"]
+
 # DECKS
 # The kit's extra rules are left out as a release leaves them out over 10,000 cells; they took
 # 25 of the 30 minutes of the first whole run (site-24), which passed them.
