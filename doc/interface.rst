@@ -92,6 +92,9 @@ With ``test_mode`` high the synchronisers are bypassed and ``rst_n`` acts direct
 * After reset every register holds the reset value in the tables below, both halves of every
   site are FREE, the sequencer is idle on table 0, the source is stopped and the lock loop is
   in HUNT.
+* The memories keep their words through a reset. A bank write due at the end of the cycle in
+  which ``rst_n`` falls is not done, so a half read out later holds, at positions that no later
+  record writes, the words written before the reset.
 
 AHB-Lite slave
 --------------
@@ -225,15 +228,21 @@ high or ``dn_site`` equals its ``site_id``.
 ``dn_space``: 0 site registers (``dn_addr[5:0]`` = register), 1 waveform memory
 (``dn_addr[9:1]`` = word, ``dn_addr[0]`` = half for reads), 2 readback (``dn_addr`` = sample
 index of the READING half). A write carries 32 bits in ``dn_wdata[31:0]`` for registers and 64
-bits for the waveform memory. A read has ``dn_write`` low and is never broadcast.
+bits for the waveform memory. A read has ``dn_write`` low, and the bus master never broadcasts
+one. A site takes no broadcast read (``dn_bcast`` high, ``dn_write`` low). It reads nothing and
+never answers it, while ``dnx_*`` passes the command on like any other. Host reads of the
+broadcast region are answered with 0 by the top itself.
 
-Every read is answered exactly once, on the inner site's ``up_*``, 8 cycles after it is on the
-bus master's output, whatever site it names. At a site, an outer site (``site_outer`` high)
+Every read that the bus master issues is answered exactly once, on the inner site's ``up_*``,
+8 cycles after it is on the bus master's output, whatever site it names. At a site, an outer site (``site_outer`` high)
 answers on ``up_*`` 5 cycles after the command is on its ``dn_*``, an inner site 8 cycles after,
 and an answer on ``upx_*`` appears on ``up_*`` 2 cycles later. An inner site delays its own answers so that they match those
 of the outer site, which pass the ``dnx_*`` and ``upx_*`` registers. The bus master issues at
 most one read a cycle over both buses, so answers never meet at a merge and come back in issue
-order. ``up_err`` is set on a readback read with no READING half, and on a waveform read while
+order. A site takes a read in every cycle and answers each with its own data, also readback
+reads of one bank on consecutive cycles. The readout job reads positions in order, so from the
+top a bank sees at most one readback read in four cycles. ``up_err`` is set on a readback read
+with no READING half, and on a waveform read while
 the source plays; ``up_rdata`` is then 0, the top stores or returns that 0 and sets
 ``EVENTS[17]``. Reads of
 write-only registers return 0.
