@@ -3,7 +3,7 @@
 module dss_site_tb;
   import dss_model_pkg::*;
 
-  // The site bench script builds the site at P = 16; sign-off builds it as it stands (128).
+  // P = 16 from the site bench script, else the site as it stands
 `ifdef SITE_BENCH_P
   localparam int P = `SITE_BENCH_P;
 `else
