@@ -9,7 +9,7 @@ set scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set synchronisers {*_sync.first_q* *_sync.second_q*}
+set synchronisers $::env(TOP_SCAN_EXCLUDE)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

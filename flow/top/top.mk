@@ -76,12 +76,9 @@ top-congestion-%:
 
 # Floorplan and scan targets of CHECK_DB or CHECK_DEF (default 3_place.odb); fails on a violation.
 # The centre's utilization is a placement figure, which CHECK_UTILIZATION=0 leaves unheld on a
-# later stage. The synchroniser registers are those that scan_swap.tcl keeps plain. The log is
-# named after the layout, so that the checks of two stages both stay.
+# later stage. The log is named after the layout, so that the checks of two stages both stay.
 TOP_CHECK_LAYOUT = $(basename $(notdir $(or $(CHECK_DEF),$(CHECK_DB),3_place.odb)))
-TOP_SCAN_EXCLUDE ?= *_sync.first_q* *_sync.second_q*
 .PHONY: top-check
 top-check:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
-	  RUN_SCRIPT=$(TOP_ROOT)/scripts/floorplan_check_top.tcl RUN_LOG_NAME_STEM=floorplan_check_$(TOP_CHECK_LAYOUT) \
-	  TOP_SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)'
+	  RUN_SCRIPT=$(TOP_ROOT)/scripts/floorplan_check_top.tcl RUN_LOG_NAME_STEM=floorplan_check_$(TOP_CHECK_LAYOUT)
