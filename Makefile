@@ -56,7 +56,7 @@ scan-flush:
 SITE_RTL := rtl/common/*.v rtl/ihp/*.v rtl/site/*.v
 SITE_HOOKS := flow/site/*.tcl flow/site/config.mk flow/site/site.mk sdc/dss_site.sdc
 TOP_RTL := rtl/common/*.v rtl/ihp/*.v rtl/site/dss_site.v rtl/top/*.v
-TOP_HOOKS := flow/top/*.tcl flow/top/config.mk flow/top/top.mk sdc/dss_top.sdc flow/site/antennas.tcl
+TOP_HOOKS := flow/top/*.tcl flow/top/config.mk flow/top/top.mk sdc/dss_top.sdc flow/site/antennas.tcl flow/site/spare_cells.tcl
 
 site-all:
 	$(STAGE) $(STAMPS)/site-synth "$(SITE_RTL) sdc/dss_site.sdc tools/synth.tcl tools/tools.mk flow/site/config.mk flow/site/site.mk" $(MAKE) site-synth

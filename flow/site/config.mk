@@ -61,6 +61,11 @@ export PLACE_DENSITY = 0.70
 # SRAM read registers fixed at the DOUT pins, and the band fenced, before the first global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/read_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/scan_stitch.tcl
+# Spare cells after the chains, before the tree: every logic cell within SPARE_RADIUS um of a
+# group, SPARE_GROUPS groups of eight spares and two ties
+export POST_GLOBAL_PLACE_TCL = $(SITE_HOOKS)/spares.tcl
+export SPARE_RADIUS = 100
+export SPARE_GROUPS = 42
 
 # CLOCK TREE AND REPAIR
 # No useful skew (specification, sections Memories and Timing intent): the tree is built without
