@@ -82,3 +82,13 @@ TOP_CHECK_LAYOUT = $(basename $(notdir $(or $(CHECK_DEF),$(CHECK_DB),3_place.odb
 top-check:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
 	  RUN_SCRIPT=$(TOP_ROOT)/scripts/floorplan_check_top.tcl RUN_LOG_NAME_STEM=floorplan_check_$(TOP_CHECK_LAYOUT)
+
+# Placement digest of the routed top (name, master, place and orientation of every cell but
+# fill), for a metal-only change to hold its start against the committed one
+TOP_DIGEST ?= $(TOP_ROOT)/runs/dss_top_placement.digest
+.PHONY: top-digest top-digest-compare
+top-digest:
+	python3 $(TOP_ROOT)/scripts/placement_digest.py $(TOP_RESULTS)/6_final.def $(TOP_DIGEST)
+
+top-digest-compare:
+	python3 $(TOP_ROOT)/scripts/placement_digest.py --compare $(or $(DIGEST_DEF),$(TOP_RESULTS)/6_final.def) $(TOP_DIGEST)
