@@ -64,9 +64,10 @@ export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 # Spare cells (spares.tcl): every centre cell within SPARE_RADIUS um of a group, SPARE_GROUPS
-# groups of eight spares and two ties
+# groups of eight spares and two ties, SPARE_HCLK_FLOPS of their flops on hclk
 export SPARE_RADIUS = 100
 export SPARE_GROUPS = 23
+export SPARE_HCLK_FLOPS = 2
 
 # ROUTING
 # The top routes signals up to TopMetal1; TopMetal2 belongs to the chip grid.

@@ -28,8 +28,8 @@ set areas [list \
   [list [$east_table xMax] [$west_table yMin] $centre_east [$west_table yMax]]]
 
 # CLOCK OF A GROUP
-# The clock of most function flops within the radius; a group among the AHB and FIFO write
-# registers gets hclk.
+# The SPARE_HCLK_FLOPS register groups with the most hclk flops within the radius take hclk, the
+# others clk_core. The AHB slave and the bridges' fabric sides lie below the tables.
 proc port_net_of { iterm } {
   set net [$iterm getNet]
   for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
@@ -46,28 +46,34 @@ proc port_net_of { iterm } {
   return "NULL"
 }
 
-set ::flop_clocks {}
+set hclk [[$block findBTerm hclk] getNet]
+set hclk_flops {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
   if { $clock eq "NULL" || ![[$inst getMaster] isSequential] } continue
-  set net [port_net_of $clock]
-  if { $net eq "NULL" } continue
-  lassign [$inst getLocation] x y
-  lappend ::flop_clocks [list $x $y $net]
+  if { [port_net_of $clock] eq $hclk } {
+    lappend hclk_flops [$inst getLocation]
+  }
 }
+set reach [expr { $::env(SPARE_RADIUS) * [$block getDbUnitsPerMicron] }]
+set ranked {}
+foreach area $areas {
+  foreach point [spare_lattice $area $reach] {
+    lassign $point x y kind
+    if { $kind ne "register" } continue
+    set near 0
+    foreach flop $hclk_flops {
+      if { hypot([lindex $flop 0] - $x, [lindex $flop 1] - $y) <= $reach } { incr near }
+    }
+    lappend ranked [list $near $x $y]
+  }
+}
+set ::hclk_points [lmap entry [lrange [lsort -integer -decreasing -index 0 $ranked] 0 $::env(SPARE_HCLK_FLOPS)-1] {
+  lrange $entry 1 2
+}]
 
 proc top_clock { x y } {
-  set reach [expr { $::env(SPARE_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron] }]
-  set votes [dict create]
-  foreach flop $::flop_clocks {
-    lassign $flop flop_x flop_y net
-    if { hypot($flop_x - $x, $flop_y - $y) <= $reach } { dict incr votes $net }
-  }
-  set core [[[ord::get_db_block] findBTerm clk_core] getNet]
-  set best $core
-  dict for { net count } $votes {
-    if { $count > [expr { [dict exists $votes $best] ? [dict get $votes $best] : 0 }] } { set best $net }
-  }
-  return $best
+  set port [expr { [list $x $y] in $::hclk_points ? "hclk" : "clk_core" }]
+  return [[[ord::get_db_block] findBTerm $port] getNet]
 }
 spare_build $block $areas $::env(SPARE_RADIUS) top_clock
