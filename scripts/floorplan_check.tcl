@@ -175,4 +175,8 @@ if { $chained != $scan_flops } {
   violation "$chained flops in the chains, of $scan_flops scan flops"
 }
 
+# SPARE CELLS
+# Every function cell of the site stands in the logic part or the band, so the whole die is held.
+hold_spares [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]] { clk_core }
+
 verdict

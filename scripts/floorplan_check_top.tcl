@@ -296,4 +296,10 @@ if { $chained != $scan_flops } {
 }
 fact "scan: $scan_flops scan flops; $synchroniser_count registers match the synchroniser patterns"
 
+# SPARE CELLS
+# Held over the centre between u_site1 and u_site2. The port buffers of the edge rows stand under
+# their ports, and the ties of the outer sites' unused inputs in the die's end margins, both far
+# from the centre by design; a fix there would take a spare from the centre.
+hold_spares [list [list [$centre xMin] [$centre yMin] [$centre xMax] [$centre yMax]]] { clk_core hclk }
+
 verdict

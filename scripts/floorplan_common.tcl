@@ -43,6 +43,7 @@ fact "layout $source"
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 proc um { value } { return [expr { $value / $::dbu }] }
+source [file join [file dirname [info script]] cell_state.tcl]
 set die [$block getDieArea]
 
 proc overlap { a b } {
@@ -177,29 +178,6 @@ proc signal_wire_layers { allowed } {
 # gates that scan_en opens, to a scan_out port
 set scan_enable [$block findNet scan_en]
 
-# The driver of a net, traced back through buffers and clock gates to a port's net
-proc clock_root { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    if { [llength [$net getBTerms]] > 0 } { return $net }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } { set driver $iterm }
-    }
-    if { $driver eq "" } { return $net }
-    set inst [$driver getInst]
-    set next ""
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" \
-           && [[$iterm getMTerm] getName] in { A CLK GATE_CLK } } {
-        set next [$iterm getNet]
-      }
-    }
-    if { $next eq "" } { return $net }
-    set net $next
-  }
-  return $net
-}
-
 # The clock port of a flop, or the net where the trace back ended
 proc clock_of { flop } {
   set net [clock_root [[$flop findITerm CLK] getNet]]
@@ -314,4 +292,175 @@ proc hold_chain { k limit } {
   set last [expr { $flops eq {} ? "none" : [[lindex $flops end] getName] }]
   fact "scan chain $k: [llength $flops] flops on [join [dict keys $clocks] {, }], last $last"
   return [list $flops $clocks]
+}
+
+# SPARE CELLS
+# Free spares of the layout against SPARE_GROUPS and SPARE_RADIUS: at least seven free spares for
+# each group, at least SPARE_GROUPS groups (spares within 20 um of each other), a free spare flop
+# on each clock given, and every function cell whose centre lies in one of the boxes within
+# SPARE_RADIUS of a free spare. A change that takes about ten spares from one or two groups
+# leaves these met; a layout without spares, or with a group missing, breaks them.
+proc hold_spares { boxes clocks } {
+  set ::tie_names [tie_masters]
+  if { [llength $::tie_names] < 2 } {
+    violation "the tie cells are not known, so no spare can be told"
+    return {}
+  }
+  foreach setting { SPARE_GROUPS SPARE_RADIUS } {
+    if { ![info exists ::env($setting)] || ![string is double -strict $::env($setting)] } {
+      violation "no setting $setting"
+      return {}
+    }
+  }
+  set radius [expr { $::env(SPARE_RADIUS) * $::dbu }]
+  set wanted $::env(SPARE_GROUPS)
+
+  # SORT THE CELLS
+  set spares {}
+  set function {}
+  set masters [dict create]
+  set flop_clocks [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isFiller] || [$master getType] in { CORE_WELLTAP CORE_SPACER ENDCAP } } continue
+    set box [$inst getBBox]
+    set point [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst]
+    if { [is_free_spare $inst] } {
+      lappend spares $point
+      dict incr masters [$master getName]
+      if { [$master isSequential] } {
+        set net [clock_root [[$inst findITerm CLK] getNet]]
+        dict incr flop_clocks [[lindex [$net getBTerms] 0] getName]
+      }
+    } else {
+      lappend function $point
+    }
+  }
+
+  # Ties whose every load is a free spare belong to the spares
+  set spare_names [dict create]
+  foreach point $spares { dict set spare_names [[lindex $point 2] getName] 1 }
+  set ties 0
+  set kept {}
+  foreach point $function {
+    set inst [lindex $point 2]
+    set own 0
+    if { [[$inst getMaster] getName] in $::tie_names } {
+      set own 1
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } continue
+        foreach load [[$iterm getNet] getITerms] {
+          if { [$load getInst] ne $inst && ![dict exists $spare_names [[$load getInst] getName]] } { set own 0 }
+        }
+      }
+    }
+    if { $own } { incr ties } else { lappend kept $point }
+  }
+  set function $kept
+  fact [format "cells: %d of the function, %d free spares, %d ties of spares" [llength $function] [llength $spares] $ties]
+  set by_cell [join [lmap { name count } [lsort -stride 2 $masters] { expr { "$name $count" } }] {, }]
+  fact "free spares by cell: [expr { $by_cell eq {} ? {none} : $by_cell }]"
+  fact "free spare flops by clock: [expr { [dict size $flop_clocks] ? $flop_clocks : {none} }]"
+
+  # COUNT
+  if { [llength $spares] < 7 * $wanted } {
+    violation "[llength $spares] free spares, fewer than 7 in each of SPARE_GROUPS = $wanted groups"
+  }
+  foreach clock $clocks {
+    if { ![dict exists $flop_clocks $clock] } { violation "no free spare flop on $clock" }
+  }
+
+  # GROUPS
+  # Spares in buckets of the link distance; a group grows through every bucket around its members
+  set link [expr { 20.0 * $::dbu }]
+  set buckets [dict create]
+  foreach point $spares {
+    lassign $point x y
+    dict lappend buckets "[expr { int($x / $link) }] [expr { int($y / $link) }]" $point
+  }
+  set seen [dict create]
+  set groups 0
+  foreach point $spares {
+    set name [[lindex $point 2] getName]
+    if { [dict exists $seen $name] } continue
+    incr groups
+    dict set seen $name 1
+    set front [list $point]
+    while { $front ne {} } {
+      set front [lassign $front here]
+      lassign $here x y
+      set i [expr { int($x / $link) }]
+      set j [expr { int($y / $link) }]
+      foreach di { -1 0 1 } {
+        foreach dj { -1 0 1 } {
+          set key "[expr { $i + $di }] [expr { $j + $dj }]"
+          if { ![dict exists $buckets $key] } continue
+          foreach other [dict get $buckets $key] {
+            set other_name [[lindex $other 2] getName]
+            if { [dict exists $seen $other_name] } continue
+            if { hypot([lindex $other 0] - $x, [lindex $other 1] - $y) <= $link } {
+              dict set seen $other_name 1
+              lappend front $other
+            }
+          }
+        }
+      }
+    }
+  }
+  fact "spare groups: $groups (SPARE_GROUPS = $wanted)"
+  if { $groups < $wanted } {
+    violation "$groups spare groups, fewer than SPARE_GROUPS = $wanted"
+  }
+
+  # SPACING
+  # Free spares in buckets of the radius, so that a cell looks at the nine around its own
+  set buckets [dict create]
+  foreach point $spares {
+    lassign $point x y
+    dict lappend buckets "[expr { int($x / $radius) }] [expr { int($y / $radius) }]" $point
+  }
+  set covered 0
+  set outside 0
+  set farthest 0.0
+  set misses 0
+  foreach point $function {
+    lassign $point x y inst
+    set inside 0
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      if { $x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max } { set inside 1 }
+    }
+    if { !$inside } {
+      incr outside
+      continue
+    }
+    incr covered
+    set nearest ""
+    set i [expr { int($x / $radius) }]
+    set j [expr { int($y / $radius) }]
+    foreach di { -1 0 1 } {
+      foreach dj { -1 0 1 } {
+        set key "[expr { $i + $di }] [expr { $j + $dj }]"
+        if { ![dict exists $buckets $key] } continue
+        foreach other [dict get $buckets $key] {
+          set distance [expr { hypot([lindex $other 0] - $x, [lindex $other 1] - $y) }]
+          if { $nearest eq "" || $distance < $nearest } { set nearest $distance }
+        }
+      }
+    }
+    if { $nearest eq "" || $nearest > $radius } {
+      incr misses
+      if { $misses <= 5 } {
+        violation [format "cell %s at (%.1f, %.1f) um has no free spare within %.0f um" [$inst getName] \
+          [um $x] [um $y] $::env(SPARE_RADIUS)]
+      }
+      continue
+    }
+    set farthest [expr { max($farthest, $nearest) }]
+  }
+  if { $misses > 5 } {
+    violation "[expr { $misses - 5 }] more cells with no free spare within $::env(SPARE_RADIUS) um"
+  }
+  fact [format "spare spacing: %d function cells held, farthest %.1f um from a free spare (limit %s um);\
+ %d cells outside the held area" $covered [um $farthest] $::env(SPARE_RADIUS) $outside]
 }

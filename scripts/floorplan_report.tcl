@@ -33,11 +33,18 @@ set row_area 0.0
 foreach row [$block getRows] {
   set row_area [expr { $row_area + [area [$row getBBox]] }]
 }
+# Free spares and the ties that serve only them are counted apart from the function's cells
+source [file join [file dirname [info script]] cell_state.tcl]
+set ::tie_names [tie_masters]
 set cell_area 0.0
 set cells 0
 set macro_area 0.0
 set macros {}
 set flops 0
+set spares 0
+set spare_area 0.0
+set spare_names [dict create]
+set ties {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
@@ -47,9 +54,31 @@ foreach inst [$block getInsts] {
   }
   if { [$master isFiller] || [$master getType] in { CORE_WELLTAP CORE_SPACER ENDCAP } } continue
   if { [string match *decap* [$master getName]] || [string match *fill* [$master getName]] } continue
-  incr cells
   set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [is_free_spare $inst] } {
+    incr spares
+    dict set spare_names [$inst getName] 1
+    set spare_area [expr { $spare_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+    continue
+  }
+  if { [$master getName] in $::tie_names } { lappend ties $inst }
+  incr cells
   if { [$master isSequential] } { incr flops }
+}
+set spare_ties 0
+foreach inst $ties {
+  set own 1
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } continue
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load getInst] ne $inst && ![dict exists $spare_names [[$load getInst] getName]] } { set own 0 }
+    }
+  }
+  if { $own } {
+    incr spare_ties
+    incr cells -1
+    set spare_area [expr { $spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]] }]
+  }
 }
 set blocked 0.0
 foreach blockage [$block getBlockages] {
@@ -58,7 +87,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 set placeable [expr { $row_area - $blocked }]
-puts [format "cells      %d placed, %d sequential, %.0f um2 (%.1f um2 a cell)" $cells $flops $cell_area [expr { $cell_area / max($cells, 1) }]]
+puts [format "cells      %d placed, %d sequential, %.0f um2 (%.1f um2 a cell)" $cells $flops \
+  [expr { $cell_area - $spare_area }] [expr { ($cell_area - $spare_area) / max($cells, 1) }]]
+puts [format "spares     %d free spare cells and %d ties of them, %.0f um2 (%.2f%% of the cells)" $spares $spare_ties \
+  $spare_area [expr { 100.0 * $spares / max($cells, 1) }]]
 puts [format "macros     %d, %.4f mm2" [llength $macros] [expr { $macro_area / 1e6 }]]
 puts [format "placeable  %.4f mm2 of rows, %.4f mm2 under hard blockages" [expr { $row_area / 1e6 }] [expr { $blocked / 1e6 }]]
 puts [format "utilization %.1f %% of the placeable area; %.1f %% of the core with macros" \
