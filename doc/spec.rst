@@ -343,6 +343,68 @@ one of the 40 ns shift period. A site's timing views are written with ``scan_en`
 carry the scan arcs that the top's shift mode times; the top's own gates on the sites' chain ends
 hold those arcs off in the functional mode.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from the first placement on, so that a later fix can be made in
+metal alone. They are placed in groups after the scan chains are stitched and before the clock
+tree is built. Every input of a spare is tied through the group's own tie cells and every output
+is left open. There are two kinds of group, each of eight spares and one ``sg13g2_tielo`` and one
+``sg13g2_tiehi``, and each tie drives at most 8 inputs, the kit's fanout limit:
+
+============  ============================================================  ==============
+Group         Spares                                                        Inputs low/high
+============  ============================================================  ==============
+gates         NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, inverter           8 / 8
+register      scan flop with reset (``sg13g2_sdfrbpq_1``), MUX2, XOR2,      8 / 7
+              NAND2, inverter, buffer, delay cell (``sg13g2_dlygate4sd3_1``),
+              antenna diode (``sg13g2_antennanp``)
+============  ============================================================  ==============
+
+The spare flop's D, SCD and SCE are tied low and its reset is held inactive. Its clock pin is on
+``clk_core``, so that the tree builder balances it with the function's registers. At the top the
+two register groups with the most ``hclk`` flops within 100 um (both below the tables, by the
+AHB slave) take ``hclk`` instead. A flop added later in metal would have to hang on a leaf that
+already drives the limit of 8, and its scan link would get no hold repair. The spare flops stay
+out of the scan chains, and they carry no dont_touch, since the tree builder stops on a
+dont_touch flop. The spare gates and ties carry dont_touch, so that the repairs leave them alone.
+
+Pitch. Every function cell must have a group within 100 um. Each area of rows where logic
+stands is given the fewest rows and columns of an even grid whose cells have a half-diagonal of
+at most 100 um, with one group at the centre of each grid cell and the two kinds in checkerboard
+order. Every logic cell then has a group within 100 um and both kinds within about 200 um.
+
+===========================================  =================  =======  ==================  ======
+Area                                         Size (um)          Groups   Grid cell (um)      Reach
+===========================================  =================  =======  ==================  ======
+site, logic part below the waveform SRAM     1461.12 x 327.04   2 x 13   112.39 x 163.52     99.2
+site, logic part beside the waveform SRAM    672.86 x 206.46    2 x 4    168.22 x 103.23     98.7
+site, band (each side of the gap)            689.27 x 21.10     1 x 4    172.32 x 21.10      86.8
+top, centre below the tables                 594.24 x 117.18    1 x 4    148.56 x 117.18     94.6
+top, centre above the tables                 594.24 x 118.94    1 x 4    148.56 x 118.94     95.2
+top, west strip                              52.80 x 784.48     5 x 1    52.80 x 156.90      82.8
+top, east strip                              53.16 x 784.48     5 x 1    53.16 x 156.90      82.8
+top, band between the tables                 105.60 x 784.48    5 x 1    105.60 x 156.90     94.6
+===========================================  =================  =======  ==================  ======
+
+The site thus has 42 groups (336 spares with 21 flops, 84 ties) and the top 23 (184 spares with
+10 flops, 46 ties). The requirements ask for about 1% of a level's cells, and the 100 um rule
+asks for more. Against the function's cells of site-27 and top-27 (26,541 and 10,479), the
+site's spares are 1.3% (1.6% with their ties). The top's centre is three narrow columns beside
+and between the tables and two short bands, each of which needs its own line of groups, so its
+spares are 1.8% (2.2% with ties). Groups of all twelve kinds at the same points would have taken
+1.9% at the site and 2.6% at the top; the two kinds save a third of that, at the price of a walk
+of about 200 um to the other kind. The edge rows of the top are left out of the rule: their port buffers
+stand under their ports by design, far from the centre, and the ties of the outer sites' unused
+inputs lie in the die's end margins.
+
+Spares are counted apart from the function's cells in every cell figure. A free spare is told by
+its state, not its name: every input but the clock on a tie net, a flop's clock on a clock net,
+and no load on any output. The floorplan checks of both levels hold at least 7 free spares for
+each of the groups above, every group still present (spares within 20 um of each other), and
+every function cell within 100 um of a free spare (at the top, every cell of the centre). A
+fix that takes about ten spares from one or two groups leaves these met.
+
 Timing intent
 -------------
 
@@ -365,7 +427,9 @@ runs table). At P = 128 the site places 24,884 cells and the top 7,644, so all l
 116,000; every lower P gives fewer cells (P = 16 synthesizes to 13,176 site cells against 22,150
 at 128). P is therefore set to 128. The routed layouts of release 1.0 (site-25, top-23) hold
 26,415 site cells and 10,308 top cells, no fill, tap or decap: 4 x 26,415 + 10,308 = 115,968
-cells in all.
+cells in all. The spare cells (section "Spare cells") come on top of these counts. With them
+(site-27, top-27) the function has 26,541 site cells and 10,479 top cells, and the spares with
+their ties add 420 to each site and 230 to the top.
 
 Verification
 ------------

@@ -32,3 +32,9 @@ top-20,dss_top,global route,0.48,0,,135,,,59.4,6.770,top_floorplan.rst
 top-21,dss_top,global route,0.35,0,,62,,,58.8,6.770,top_floorplan.rst
 top-22,dss_top,global route,0.47,0,,1,,,58.8,6.770,top_floorplan.rst
 top-23,dss_top,GDS,0.244,0,0.039,0,0,9273,57.1,6.780,top_floorplan.rst
+site-26,dss_site,GDS,0.415,0,0.080,0,0,,,1.492,spares.rst
+site-27,dss_site,GDS,0.425,0,0.066,0,0,24830,60.6,1.492,spares.rst
+top-24,dss_top,GDS,0.431,0,0.070,2,0,,,6.780,spares.rst
+top-25,dss_top,global route,,,,3,,,,6.780,spares.rst
+top-26,dss_top,global route,,,,2,,,,6.780,spares.rst
+top-27,dss_top,GDS,0.399,0,0.022,1,0,9324,58.2,6.780,spares.rst
