@@ -51,6 +51,8 @@ export TOP_BAND = 105.6
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+# Registers of the synchronisers stay out of the scan chains.
+export TOP_SCAN_EXCLUDE = *_sync.first_q* *_sync.second_q*
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_join.tcl
@@ -63,6 +65,11 @@ export GPL_TIMING_DRIVEN = 0
 # centre_region.tcl buffers the ports ahead of the centre's region
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+# Spare cells (spares.tcl): every centre cell within SPARE_RADIUS um of a group, SPARE_GROUPS
+# groups of eight spares and two ties, SPARE_HCLK_FLOPS of their flops on hclk
+export SPARE_RADIUS = 100
+export SPARE_GROUPS = 23
+export SPARE_HCLK_FLOPS = 2
 
 # ROUTING
 # The top routes signals up to TopMetal1; TopMetal2 belongs to the chip grid.
