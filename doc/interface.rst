@@ -6,6 +6,10 @@ The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns
 line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
 packed least significant bit first.
 
+The note covers releases 1.0 and 1.1 and release 1.2, which is release 1.1 with ECO 1, the
+trigger polarity select. Where the releases differ, the text names the release, and section
+Releases lists the differences.
+
 Ports of dss_top
 ----------------
 
@@ -19,7 +23,7 @@ Port                              Dir    Clock     Budget      Edge and use
 ``cap{i}_valid``                  in     clk_core  3.0 ns      north; the word is taken when high
 ``src{i}_data[63:0]``             out    clk_core  3.2 ns      north, above ``u_site{i}``; source word
 ``src{i}_valid``                  out    clk_core  3.2 ns      north; the word is new when high
-``trig_in``                       in     clk_core  4.0 ns      south centre; trigger, rising edge counts
+``trig_in``                       in     clk_core  4.0 ns      south centre; trigger, its rising or falling edge counts
 ``rec_done[3:0]``                 out    clk_core  4.0 ns      south, bit i below ``u_site{i}``; one-cycle pulse
 ``hsel`` ``haddr[15:0]``          in     hclk      9.0 ns      south centre; AHB-Lite address phase
 ``htrans[1:0]`` ``hwrite``        in     hclk      9.0 ns      south centre
@@ -115,7 +119,7 @@ Address map
 ============================  ======  ======  ========================================================
 Byte address                  Side    Access  Contents
 ============================  ======  ======  ========================================================
-0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001
+0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001 in releases 1.0 and 1.1, 0x0D55_0002 in 1.2
 0x0004                        hclk    R       ``RB_LEVEL``
 0x0008                        hclk    R       ``RB_DATA``: one readback word, taken from the FIFO
 0x0010                        core    R/W     ``SEQ_CTRL``
@@ -179,8 +183,17 @@ bridge go on while it waits for room.
 
 ``RB_STATUS`` (core): bit 0 job running; bits 26:16 samples still to be read by the job.
 
-``TOP_CTRL`` (core), reset 0: bit 0 ``trig_bcast``: a rising edge on ``trig_in`` is also sent
-as a trigger strobe to all four sites.
+``TOP_CTRL`` (core), reset 0:
+
+=====  ==============  =======  =======================================================================
+Bit    Name            Release  Effect of 1
+=====  ==============  =======  =======================================================================
+0      ``trig_bcast``  1.0      a taken edge of ``trig_in`` is also sent as a trigger strobe to all four sites
+1      ``trig_fall``   1.2      the falling edge of ``trig_in`` is taken in place of the rising edge
+=====  ==============  =======  =======================================================================
+
+Both bits are read and written. Bits 31:2 read 0 and ignore writes. In releases 1.0 and 1.1 bit 1
+is not built: a write of 1 to it has no effect, it reads 0, and only rising edges are taken.
 
 Step table
 ~~~~~~~~~~
@@ -200,7 +213,7 @@ Code    Step         Effect
 0x3     SRC_START    source start strobe to the masked sites
 0x4     SRC_STOP     source stop strobe to the masked sites
 0x5     WAIT         waits argument cycles (0 to 2^32 - 1)
-0x6     WAIT_TRIG    waits for the next rising edge of ``trig_in`` seen after the step begins
+0x6     WAIT_TRIG    waits for the next taken edge of ``trig_in`` seen after the step begins
 0x7     WAIT_DONE    waits until no masked site is awaited
 0x8     LOOP         argument bits 8:0 target step, bits 31:16 count C: jumps to the target C times, then goes on; one loop counter, reloaded when the loop ends
 0x9     TRIG         trigger strobe to the masked sites
@@ -213,6 +226,28 @@ step marks a site awaited; a capture start through ``STROBE`` does not. A step t
 and a WAIT step 3 + argument cycles. After a swap at a step boundary, step 0 of the new table
 starts 4 cycles after the previous step began. ``SEQ_STATUS`` keeps the last step run while the
 sequencer is stopped.
+
+Trigger input
+~~~~~~~~~~~~~
+
+``trig_in`` is sampled at every rising edge of ``clk_core``. A change between two successive
+samples is an edge, and the cycle after the sample that shows the new level is the cycle of the
+edge. The top takes edges of one direction only: rising edges while ``trig_fall`` is 0, falling
+edges while it is 1. Releases 1.0 and 1.1 take rising edges only. A taken edge:
+
+* ends the ``WAIT_TRIG`` step that waits for it, in the cycle of the edge if the step is
+  executing then;
+* with ``trig_bcast`` at 1, becomes a trigger strobe to all four sites, on the down buses in the
+  cycle after the cycle of the edge.
+
+Edges of the other direction have no effect. A falling edge taken with ``trig_fall`` at 1 acts in
+the same cycles as a rising edge taken with ``trig_fall`` at 0, so the polarity adds no latency.
+Note that with ``trig_fall`` at 1 a high pulse is taken where it ends.
+
+An edge is judged by the ``TOP_CTRL`` value held in its cycle. A write of ``TOP_CTRL`` is
+performed on the core side in one cycle, and both bits hold their new values from the next cycle
+on. A change of ``trig_fall`` is never an edge in itself. The cases where a write meets the pin
+are in section Where requests meet.
 
 Down and up buses
 -----------------
@@ -408,4 +443,20 @@ command read and readout read in one cycle          the command read goes first;
 ``STROBE`` write and a step strobe in one cycle     the union of kinds goes to the union of masks
 ``SEQ_CTRL`` run and swap in one write, idle        the swap is taken first, then the run
 ``SEQ_CTRL`` run and halt in one write, idle        the run starts, the halt is ignored
+``trig_fall`` written while ``trig_in`` is steady   no edge: a waiting ``WAIT_TRIG`` step goes on waiting and no strobe is sent; the next change of the pin in the new direction is taken
+``TOP_CTRL`` written in the cycle of an edge        the edge is judged by the value before the write, the next edge by the new value
 ==================================================  ================================================================
+
+Releases
+--------
+
+=======  ========================================================================================
+Release  Change at the ports and in the registers
+=======  ========================================================================================
+1.0      first release
+1.1      none
+1.2      ECO 1: ``TOP_CTRL[1]`` (``trig_fall``) selects the falling edge of ``trig_in``; ``TOP_ID`` changes
+=======  ========================================================================================
+
+Release 1.2 keeps the ports of release 1.1, their pins and order, the sites, every cycle latency
+and the reset values of the other registers.

@@ -11,7 +11,8 @@ the bridges between the 50 MHz fabric clock and the 125 MHz core clock.
 This is the port of the sky130 part to IHP SG13G2 (kit ihp-sg13g2). Function, register map and
 cycle latencies are kept. The ports and registers are specified in "Interface of roscoelite-dss".
 This note gives the structure, the clocking, the floorplan and the plan for verification and
-sign-off.
+sign-off. It describes releases 1.0 and 1.1. Release 1.2 adds one function to release 1.1, the
+trigger polarity select of ECO 1, and section ECO 1 gives how it is built.
 
 Levels
 ------
@@ -162,7 +163,8 @@ Prefix      Clock     Function                                                  
 ``bus_``    clk_core  commands onto the west and east down buses; one read a cycle; answer       3,000
                       routing by an 8-stage record of what was issued; readout job with credits
 ``seq_``    clk_core  step tables in two ``mem_1p_512x64``, step execution, swap, loop, waits    7,000
-``stb_``    clk_core  ``trig_in`` register, strobes onto both down buses in one cycle             1,000
+``stb_``    clk_core  ``trig_in`` and its previous sample, edge detect (polarity select from       1,000
+                      release 1.2), strobes onto both down buses in one cycle
 ``top_``    both      reset synchronisers, ``EVENTS``, ``TOP_CTRL``                              1,500
 ==========  ========  =========================================================================  ============
 
@@ -172,6 +174,41 @@ words issued and not yet taken by the host, computed on the core side from the s
 read pointer. Register-read answers never use the FIFO or its credits. A readout runs as a
 background job in ``bus_``, so the command FIFO keeps draining while the job waits for room, and
 a second readout command is refused.
+
+ECO 1: trigger polarity (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``trig_fall``, bit 1 of ``TOP_CTRL``, with which the top takes the falling edge
+of ``trig_in`` wherever it took the rising edge. Its function is given in "Interface of
+roscoelite-dss", sections Top registers, Trigger input and Where requests meet. Nothing else of
+release 1.1 changes.
+
+The change comes after release, when the base layers are fixed, so every gate of it must later be
+made from spare cells and new wires. We keep it as small as the function allows, at the two
+trigger registers of ``stb_``. ``trig_q`` holds the pin's sample and ``trig_last_q`` the one
+before, and the polarity is applied to both ahead of the edge gate::
+
+    trig_rise = (trig_q ^ trig_fall) & ~(trig_last_q ^ trig_fall)
+
+With the pin steady the two terms are complements whatever ``trig_fall`` is, so a write makes no
+edge. With ``trig_fall`` at 1 the gate sees both samples inverted, and their rising edge is the
+pin's falling edge in the same cycle, so no latency changes. The sequencer's ``WAIT_TRIG`` term
+and the strobe merge behind ``trig_rise`` keep their logic. A select placed in either of them
+would change a register's next-state cone, and rebuilding such a cone in spare cells would take
+far more than the few gates here.
+
+The change in full:
+
+* In ``stb_``, the two samples each pass an exclusive-or with ``trig_fall`` ahead of the edge
+  gate.
+* In ``top_``, the register ``trig_fall_q`` (``clk_core``, reset 0) with its write multiplexer
+  stands beside ``trig_bcast_q``, and its output joins bit 1 of the ``TOP_CTRL`` read path.
+* In ``ahb_``, two constant bits of ``TOP_ID`` change on the ``hclk`` read path.
+
+The RTL of releases 1.0 and 1.1 stays as it is, so that the released databases still rebuild
+from it. ECO 1 is kept as patches to the RTL, the reference model and the testbench under
+``eco/``, and the build applies them to a copy. The copy's synthesis, with the released top's
+settings, is the reference that the ECO's netlist is proved against.
 
 Clocks, resets and modes
 ------------------------
@@ -382,6 +419,16 @@ The testbench prints three figures, bounded in the top's limits:
 * ``capture_latency_cycles``: the most, over records, from the capture port to the bank write-in
   (at most 10).
 * ``start_skew_cycles``: the most, over starts, of the spread between sites (0).
+
+For release 1.2 the patched testbench adds two runs, each against the patched model. The
+first takes rising and falling edges and one-cycle pulses at every value of ``trig_fall`` and
+``trig_bcast``, while a ``WAIT_TRIG`` step waits and three sites wait armed for a trigger strobe.
+Every taken edge must reach the sources in the same number of cycles, whatever its direction. The
+second writes ``trig_fall`` while the pin is steady, moves a pin edge one cycle at a time across a
+write of ``TOP_CTRL``, and resets with ``trig_fall`` set. The cycle in which a write is performed
+is not seen at the ports, so the bench finds it from the released bit: ``trig_bcast``, written at
+the same moment, marks the first edge that sees the new value, and ``trig_fall`` must switch at
+the same edge.
 
 The sky130 reference port uses the same RTL with the wrappers of ``rtl/sky130``: each
 ``mem_2p_512x32`` on a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (its rw port writes, its r port
