@@ -1,6 +1,17 @@
 include = ["signoff/dss_top.limits.toml", "signoff/dss_top.power.toml"]
 design = "designs/dss_top_eco1.json"
 
+# FILES AND FREEZE
+# The netlist is the patched RTL's synthesis. The ECO's routed layout joins it here, and the
+# freeze starts from the released top's routed layout.
+[files]
+synth = "build/eco1/synth/results/ihp-sg13g2/dss_top/base/1_2_yosys.v"
+
+[frozen]
+start = "build/top/results/ihp-sg13g2/dss_top/base/6_final.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a change in metal on the released top: its cells, clock tree, ports, pins and outline stay"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
