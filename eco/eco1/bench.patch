@@ -1,5 +1,5 @@
 diff --git a/tb/dss_bench.sv b/tb/dss_bench.sv
-index 5fa83d6..b7ff17d 100644
+index 5fa83d6..80f1044 100644
 --- a/tb/dss_bench.sv
 +++ b/tb/dss_bench.sv
 @@ -717,8 +717,9 @@ class dss_bench;
@@ -200,7 +200,7 @@ index 5fa83d6..b7ff17d 100644
 +    $display("TOP_CTRL 0x%0h to 0x%0h, pin %0d to %0d: the edge %0d cycles after the write starts is the first to see the new value", old_ctrl, new_ctrl, start_level, end_level, first);
 +  endtask
 +
-+  // Rising and falling edges and one-cycle pulses at every TOP_CTRL value
++  // Rising and falling edges and short pulses at every TOP_CTRL value
 +  task automatic test_trig_edges();
 +    trig_setup();
 +    for (int ctrl = 0; ctrl < 4; ctrl++) begin
