@@ -421,7 +421,7 @@ The testbench prints three figures, bounded in the top's limits:
 * ``start_skew_cycles``: the most, over starts, of the spread between sites (0).
 
 For release 1.2 the patched testbench adds two runs, each against the patched model. The
-first takes rising and falling edges and one-cycle pulses at every value of ``trig_fall`` and
+first takes rising and falling edges and short pulses at every value of ``trig_fall`` and
 ``trig_bcast``, while a ``WAIT_TRIG`` step waits and three sites wait armed for a trigger strobe.
 Every taken edge must reach the sources in the same number of cycles, whatever its direction. The
 second writes ``trig_fall`` while the pin is steady, moves a pin edge one cycle at a time across a
