@@ -418,14 +418,14 @@ tree is built. Every input of a spare is tied through the group's own tie cells 
 is left open. There are two kinds of group, each of eight spares and one ``sg13g2_tielo`` and one
 ``sg13g2_tiehi``, and each tie drives at most 8 inputs, the kit's fanout limit:
 
-============  ============================================================  ==============
-Group         Spares                                                        Inputs low/high
-============  ============================================================  ==============
-gates         NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, inverter           8 / 8
-register      scan flop with reset (``sg13g2_sdfrbpq_1``), MUX2, XOR2,      8 / 7
-              NAND2, inverter, buffer, delay cell (``sg13g2_dlygate4sd3_1``),
-              antenna diode (``sg13g2_antennanp``)
-============  ============================================================  ==============
+============  ===================================================================  ===============
+Group         Spares                                                               Inputs low/high
+============  ===================================================================  ===============
+gates         NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, inverter                  8 / 8
+register      scan flop with reset (``sg13g2_sdfrbpq_1``), MUX2, XOR2, NAND2,      8 / 7
+              inverter, buffer, delay cell (``sg13g2_dlygate4sd3_1``), antenna
+              diode (``sg13g2_antennanp``)
+============  ===================================================================  ===============
 
 The spare flop's D, SCD and SCE are tied low and its reset is held inactive. Its clock pin is on
 ``clk_core``, so that the tree builder balances it with the function's registers. At the top the
