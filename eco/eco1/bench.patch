@@ -1,8 +1,7 @@
 diff --git a/tb/dss_bench.sv b/tb/dss_bench.sv
-index 5fa83d6..80f1044 100644
 --- a/tb/dss_bench.sv
 +++ b/tb/dss_bench.sv
-@@ -717,8 +717,9 @@ class dss_bench;
+@@ -719,8 +719,9 @@
        tick_word[s] = word[s];
        if (send[s] && model != null) model.sites[s].stream.push(word[s], cycle);
      end
@@ -13,7 +12,7 @@ index 5fa83d6..80f1044 100644
    endfunction
  
    // source words at the falling edge
-@@ -2064,6 +2065,254 @@ class dss_bench;
+@@ -2066,6 +2067,254 @@
      end
    endtask
  
@@ -268,7 +267,7 @@ index 5fa83d6..80f1044 100644
    // RESET
    task automatic reset_sweep_one(int step, bit write);
      logic [31:0] data;
-@@ -2293,6 +2542,11 @@ class dss_bench;
+@@ -2417,6 +2666,11 @@
      gen_gap_percent = 0;
      gen_same = 0;
      trig_hold = 0;
@@ -279,8 +278,8 @@ index 5fa83d6..80f1044 100644
 +    trig_bcast_offset = -1;
      tick_trig = 0;
      reset_request = 0;
-     for (int s = 0; s < 4; s++) begin
-@@ -2347,13 +2601,15 @@ class dss_bench;
+     reset_cycle = -1;
+@@ -2472,13 +2726,15 @@
        "seq": test_seq();
        "reset": test_reset();
        "workload": test_workload();
