@@ -60,11 +60,12 @@ puts "Centre region: $members cells"
 # BAND BETWEEN THE TABLES
 # Every read and write data net of both tables runs along the band to the logic above
 # and below the tables. Filled to the placer's density, the band's cells left it short
-# of vertical tracks, so global placement fills it to 40% at most.
+# of vertical tracks, so global placement fills it to 30% at most. At 40%, once the spare
+# groups and the tables' hold buffers joined it, its south half ended a Metal2 track over.
 set tables [lmap inst [$block getInsts] {
   expr { [[$inst getMaster] isBlock] && ![string match u_site* [$inst getName]] ? [$inst getBBox] : [continue] }
 }]
 lassign [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $tables] west_table east_table
 set dbu [$block getDbUnitsPerMicron]
 set band [create_blockage -region [list [expr { double([$west_table xMax]) / $dbu }] [expr { double([$west_table yMin]) / $dbu }] \
-  [expr { double([$east_table xMin]) / $dbu }] [expr { double([$west_table yMax]) / $dbu }]] -max_density 40]
+  [expr { double([$east_table xMin]) / $dbu }] [expr { double([$west_table yMax]) / $dbu }]] -max_density 30]
