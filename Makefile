@@ -170,7 +170,8 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants coverage bench-site xcheck flow flow-gate gds-check early equiv scan-flush flat-timing
+ci: lock bench mutants coverage bench-site xcheck flow flow-gate gds-check early equiv scan-flush flat-timing \
+  eco1-bench eco1-layout eco1-equiv-layout eco1-scan-flush
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -184,7 +185,8 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck gds-check equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top bench-site xcheck gds-check equiv scan-flush flat-timing reference reference-bench \
+  signoff-eco1
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

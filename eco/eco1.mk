@@ -11,7 +11,7 @@ ECO1_RELEASED := rtl/common/*.v rtl/ihp/*.v rtl/site/*.v rtl/sky130/*.v rtl/top/
 .PHONY: eco1 eco1-src eco1-copy eco1-bench eco1-mutants eco1-coverage eco1-synth eco1-equiv \
         eco1-reference eco1-reference-bench
 
-eco1: eco1-bench eco1-equiv eco1-reference eco1-reference-bench
+eco1: eco1-bench eco1-equiv eco1-layout eco1-equiv-layout eco1-scan-flush eco1-arrivals eco1-reference eco1-reference-bench
 
 # PATCHED COPY
 # Made again when a patch or a released file changes. A patch that needs fuzz or an offset
@@ -68,6 +68,11 @@ eco1-equiv: eco1-synth
 	$(MAKE) -f tools/equiv.mk equiv-top EQUIV_NETLIST=$(ECO1_SYNTH_NETLIST) \
 	  EQUIV_WORK=$$(realpath build)/eco1/equiv EQUIV_TOP_RTL='$(ECO1_EQUIV_RTL)'
 
+# The ECO's routed netlist against the patched RTL, as the flow's last netlist is proved in CI
+eco1-equiv-layout: eco1-layout eco1-src
+	$(MAKE) -f tools/equiv.mk equiv-top EQUIV_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  EQUIV_WORK=$$(realpath build)/eco1/equiv_layout EQUIV_TOP_RTL='$(ECO1_EQUIV_RTL)'
+
 # SKY130 REFERENCE
 # The released reference targets, run in the copy as they are: the patched RTL with the sky130
 # wrappers at 10 ns, the IHP netlist beside it, and the wrapper map, which must equal the
@@ -81,3 +86,65 @@ eco1-reference: eco1-src
 
 eco1-reference-bench: eco1-reference
 	bash $(ECO1_SRC)/tests/run_reference_bench.sh
+
+# LAYOUT
+# A metal-only change of the released top's routed database, in a flow variant of its own under
+# build/eco1/top, so that nothing of the released build is written. The start is held to the
+# committed placement digest of the release first.
+ECO1_TOP_WORK := $(ECO1_WORK)/top
+ECO1_RESULTS := $(ECO1_TOP_WORK)/results/ihp-sg13g2/dss_top/eco1
+ECO1_OBJECTS := $(ECO1_TOP_WORK)/objects/ihp-sg13g2/dss_top/eco1
+ECO1_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(ECO1_TOP_WORK) \
+            FLOW_VARIANT=eco1 -o $(ECO1_RESULTS)/1_2_yosys.v -o $(ECO1_RESULTS)/1_2_yosys.sdc
+ECO1_LAYOUT_INPUTS := eco/spares.tcl eco/route.tcl eco/rerouted.py eco/eco1/edits.tcl eco/eco1/layout.tcl \
+                      eco/eco1.mk runs/dss_top_placement.digest scripts/gds_merge.py
+
+.PHONY: eco1-layout eco1-layout-run eco1-equiv-layout eco1-arrivals eco1-scan-flush eco1-flat-timing signoff-eco1
+
+eco1-layout: flow
+	$(STAGE) $(ECO1_TOP_WORK)/.stamp "$(STAMPS)/top-final $(ECO1_LAYOUT_INPUTS)" $(MAKE) eco1-layout-run
+
+eco1-layout-run:
+	python3 scripts/placement_digest.py --compare $(TOP_RESULTS)/6_final.def runs/dss_top_placement.digest
+	rm -rf $(ECO1_TOP_WORK)
+	mkdir -p $(ECO1_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_release.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO1_RESULTS)/
+	$(ECO1_FLOW) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(ROOT)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1_layout NUM_CORES=4
+	$(ECO1_FLOW) do-6_report NUM_CORES=4
+	$(ECO1_FLOW) do-klayout_tech do-klayout
+	gds="$$($(ECO1_FLOW) -s --no-print-directory print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
+	empty="$$($(ECO1_FLOW) -s --no-print-directory print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')"; \
+	test -n "$$gds" && python3 scripts/gds_merge.py $(ECO1_OBJECTS)/klayout.lyt $(ECO1_RESULTS)/6_final.def \
+	  dss_top $(ECO1_RESULTS)/6_final.gds "$$empty" $$gds
+	python3 scripts/gds_cells.py $(ECO1_RESULTS)/6_final.gds $(KIT_GDS) $(SITE_RESULTS)/6_final.gds \
+	  $(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+	python3 eco/rerouted.py $(TOP_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def \
+	  $(ECO1_TOP_WORK)/reports/ihp-sg13g2/dss_top/eco1/eco1_changes.txt $(ECO1_WORK)/rerouted.txt
+
+# Clock arrival at the sites' pins and the top's sinks, before and after, at slow and fast
+eco1-arrivals: eco1-layout
+	for corner in slow fast; do \
+	  $(MAKE) top-clock-report CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_RESULTS)/6_final.odb \
+	    CLOCK_PARASITICS=$(TOP_RESULTS)/6_final.spef CLOCK_SITE_LIB=$(SITE_WORK)/abstract/dss_site_$$corner.lib \
+	    > $(ECO1_WORK)/arrivals_release_$$corner.txt || exit 1; \
+	  $(MAKE) top-clock-report CLOCK_CORNER=$$corner CLOCK_DB=$(ECO1_RESULTS)/6_final.odb \
+	    CLOCK_PARASITICS=$(ECO1_RESULTS)/6_final.spef CLOCK_SITE_LIB=$(SITE_WORK)/abstract/dss_site_$$corner.lib \
+	    > $(ECO1_WORK)/arrivals_eco1_$$corner.txt || exit 1; \
+	done
+
+# Every chain of the ECO's top, the one through the new register among them
+eco1-scan-flush: eco1-layout
+	SCAN_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v bash tests/run_scan_flush.sh $(ECO1_WORK)/scan top
+
+# Flat timing of the ECO's top with the released sites, every mode and corner
+eco1-flat-timing: eco1-layout
+	$(MAKE) flat-timing FLAT_TOP_RESULTS=$(ECO1_RESULTS) FLAT_DIR=$(ECO1_WORK)/flat
+
+# SIGN-OFF
+# After both released levels, whose verdicts the ECO's check of levels reads
+signoff-eco1: eco1 eco1-flat-timing signoff-top
+	signoff run signoff/dss_top_eco1.toml

@@ -2,15 +2,37 @@ include = ["signoff/dss_top.limits.toml", "signoff/dss_top.power.toml"]
 design = "designs/dss_top_eco1.json"
 
 # FILES AND FREEZE
-# The netlist is the patched RTL's synthesis. The ECO's routed layout joins it here, and the
-# freeze starts from the released top's routed layout.
+# The netlist is the patched RTL's synthesis; the layout is the released top changed in metal on
+# its spare cells. The freeze starts from the released top's routed layout.
 [files]
 synth = "build/eco1/synth/results/ihp-sg13g2/dss_top/base/1_2_yosys.v"
+def = "build/eco1/top/results/ihp-sg13g2/dss_top/eco1/6_final.def"
+gds = "build/eco1/top/results/ihp-sg13g2/dss_top/eco1/6_final.gds"
 
 [frozen]
 start = "build/top/results/ihp-sg13g2/dss_top/base/6_final.def"
-keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a change in metal on the released top: its cells, clock tree, ports, pins and outline stay"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a change in metal on the released top: its cells and their places, clock tree, ports, pins and outline stay"
+
+# ECO FIGURES
+# A metal-only change adds, removes and moves no cell. The change touches 45 nets, and the router
+# moved 48 neighbours to clear its violations (93 in all, each listed by eco/rerouted.py); a
+# rebuild that disturbs more of the released wiring than that shows here.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
 
 # MACROS
 [[macro]]
