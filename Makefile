@@ -125,6 +125,7 @@ handoff: flow gds-check
 	done
 	python3 scripts/pin_table.py $(SITE_RESULTS)/6_final.def $(HANDOFF)/dss_site.pins.csv
 	python3 scripts/pin_table.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/dss_top.pins.csv
+	$(MAKE) eco1-handoff
 	ls -l $(HANDOFF)
 
 # GDS OF BOTH LEVELS

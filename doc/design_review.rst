@@ -211,6 +211,110 @@ requirements. The findings and what answers them:
      - ``make signoff`` from a clean checkout
      - pass
 
+Review of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was read as a hand-off reader reads it: README, records, constraints, floorplan
+scripts, pictures, sign-off excerpts. The layouts and constraints held; what follows was fixed
+before the first ECO started from the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - R4-1
+     - every RTL file's second line summarises its clock, latency and a document section, eight of them an architecture note the repository does not hold; about 28 script and constraint comments point to document sections
+     - low
+     - the second lines deleted; facts stated nowhere else moved to the specification, section Unit latencies; the comments keep their facts without the pointers
+     - both levels rebuilt with this change alone and compared with a rebuild of release 1.0 (``runs/release_1_1.rst``)
+     - pass: netlists, DEFs and SPEF identical byte for byte
+   * - R4-2
+     - four mutants survive release 1.0: top 18 (inverted clock of a bank read-data clock gate), top 27 (``write_q`` never reset), site 15 (``write_q`` stuck at 1), site 32 (a broadcast read answered)
+     - medium
+     - reset run: a reset in the cycle of a bank write, read back at every site; site bench: broadcast reads and reads of one bank on consecutive cycles, also the site's extra bench; the interface states both bus cases and the memories through reset
+     - mutant checks of both levels before and after (``runs/mutants.rst``)
+     - top 29 of 30 (18 cannot be reached from the top's ports, argued in the record), site 30 of 30
+   * - R4-3
+     - CI runs no coverage although the RTL is frozen
+     - medium
+     - ``make coverage`` at both levels in ``make ci``
+     - CI
+     - pass: coverage at both levels in ``make ci`` (site 99.8% of lines, 99.0% of branches; top 99.7%, 98.5%)
+   * - R4-4
+     - the top's GDS holds 196 cells twice over: the flow's merge adds a cell's shapes for each file that defines it
+     - medium
+     - the project's merge (``scripts/gds_merge.py``) takes each cell from the first file that defines it, at both levels; the step tables take the kit's SRAM views as the site does; ``make gds-check`` compares every cell with its definitions
+     - ``make gds-check``: release 1.0's GDS fails (72 site and 384 top definitions), the rebuilt ones pass
+     - pass
+   * - R4-5
+     - ``TOP_SCAN_EXCLUDE`` repeats the synchroniser patterns of the top's scan swap
+     - low
+     - set once in the top's flow settings, read by the scan swap and the top's check
+     - top rebuilt; ``make top-check``
+     - pass
+   * - R4-6
+     - the README counts 30 checks for ``dss_top`` (31 ran) and gives no figure for ``hclk``; R3-4's 0.05 ns hold margin still listed as open
+     - low
+     - README corrected from the release run; R3-4 closed: hold at the fast corner is met with the 50 ps uncertainty already in the check (+0.039 ns at the top, +0.066 ns flat in release 1.0)
+     - release 1.1 record
+     - pass
+   * - R4-7
+     - no spare cells: any change of function needs every mask again
+     - high
+     - spare groups at both levels as a scripted stage after scan stitching and before the tree, every logic cell within 100 um of a group; flops on the tree; checks count and space free spares by state
+     - both levels re-closed with spares (site-27, top-30); floorplan checks seen to fail on release 1.0 and on a top with a group removed
+     - pass: site-27 and top-30 signed off; 336 spares a site, 184 at the top; top-30 routes with no overflow
+
+Review of the spare-cell and first-ECO plans
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - E1-1
+     - copying each changed register's fan-in cone drags in both WAIT compares, the pc increment and the loop count of the sequencer: far more cells than the spares hold
+     - high
+     - the RTL patch sits at ``trig_q`` and ``trig_last_q`` (polarity ahead of the edge gate), so the sequencer's cones keep their logic
+     - ECO's frozen check (cells added, moved, removed 0); equivalence of the routed netlist with the patched RTL
+     - pass: 14 spares, 0 cells added, moved or removed; EQUIVALENT
+   * - E1-2
+     - a spare flop joined to a leaf of 8 sinks breaks the fanout limit, and behind a spare buffer it clocks late and loses hold on its scan link
+     - high
+     - spare flops created after scan stitching and before the tree, on ``clk_core`` (two on ``hclk``), without dont_touch
+     - release 1.1 sign-off (electrical, clocks); ECO sign-off hold at fast
+     - pass: electrical and clocks pass at both levels; ECO hold at fast +0.029 ns
+   * - E1-3
+     - a spacing rule over the edge rows fails on the release (port buffers 2.9 mm from the centre), and a spare told by name fails once the ECO uses it
+     - medium
+     - spacing held over the logic areas, edge rows left out with the reason; a free spare told by its state
+     - floorplan checks on release 1.1, and the same check on the ECO's database
+     - pass: the same check passes on release 1.1 and on the ECO's database (170 spares left free, farthest cell 87.6 um)
+   * - E1-4
+     - routing the ECO adds diode cells through antenna repair, and the router moves neighbouring wires and the hand-balanced trunk
+     - medium
+     - diode and delay cells among the spares; only touched nets rerouted; every other moved net listed; site clock-pin arrivals recorded before and after
+     - ECO sign-off (antenna, frozen, clocks) and the arrival table (``runs/eco1.rst``)
+     - pass: 0 antenna violations without repair; 48 other nets moved, one an ``hclk`` tree net; site clock-pin arrivals unchanged
+   * - E1-5
+     - an ECO script among the top's hooks rebuilds the released top on each edit, and nothing compares the rebuilt start with the release
+     - medium
+     - ECO script and rules under ``eco/``, stamped on the top's final stage; the start held to the committed placement digest
+     - ECO stage stops on a changed start (seen to stop on one moved cell)
+     - pass
+
 Results
 ~~~~~~~
 

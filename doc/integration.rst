@@ -26,6 +26,12 @@ pins       ``dss_top.pins.csv`` and ``dss_site.pins.csv``: name, direction, edge
 No view is committed. The Liberty views are written with the clock port's driving cell in the
 SDC, which counts its delay into every arc.
 
+Release 1.2 (ECO 1) changes the top in metal only. Its views of ``dss_top`` stand beside release
+1.1's in ``build/handoff/eco1/``: GDS, Liberty by corner, netlist, SPEF, SDC by mode and the pin
+table. Its LEF and pin table are compared with release 1.1's by the same target and must be
+equal, so the chip's floorplan does not change between the two releases. The site's views are
+the same for both.
+
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference
 register's clock pin, and every exception keeps the comment that gives its reason. A second
@@ -84,10 +90,12 @@ Clocks, resets and test
 
 * ``clk_core`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous. In scan shift both run at
   25 MHz.
-* Clock insertion delay from the ``clk_core`` port to the registers and SRAM clock pins of all
-  levels: 2.13 to 2.50 ns at the slow corner and 0.93 to 1.09 ns at the fast corner (``make
-  flat-timing``). ``hclk``: 0.68 to 0.72 ns slow, 0.29 to 0.30 ns fast. The chip's tree
-  balances against these; the port budgets count from the mean arrival at the registers.
+* Clock arrival from the ``clk_core`` port at the registers and SRAM clock pins of all levels:
+  2.08 to 2.35 ns at the slow corner and 0.91 to 1.02 ns at the fast corner, 11,593 sinks, with
+  insertion up to 2.47 ns (``make flat-timing``, release 1.1). ``hclk``: 0.49 to 0.60 ns slow,
+  0.21 to 0.26 ns fast. The chip's tree balances against these; the port budgets count from the
+  mean arrival at the registers. ECO 1 leaves the arrivals at the four sites' clock pins as they
+  were.
 * ``rst_n`` is asynchronous and must stay low for at least 60 ns, three ``hclk`` periods. Each
   site releases it through its own synchroniser, so the site's Liberty view has no timing check
   on its ``rst_n`` pin; the top bounds the wire to each site's pin with ``set_max_delay`` (1.8
@@ -105,6 +113,21 @@ Ports                               Clock         Registers                   Le
 ``scan_in/scan_out[18]``, ``[19]``  ``hclk``      the top                     208, 209
 ==================================  ============  ==========================  ===================
 
+In release 1.2 the register of ``TOP_CTRL`` bit 1 joins chain 16, which then holds 635 flops.
+The other lengths are those of release 1.1.
+
 Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
 input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of
 the routed netlists.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for changes in metal: 42 groups (336 spares, 21 scan
+flops) in each site and 23 groups (184 spares, 10 scan flops, 2 of them on ``hclk``) in the top's
+centre. Every input of a free spare is tied through its group's tie cells and its output is open;
+a spare flop's clock is on the tree. A spare is told by that state, not by its name, so a tool or
+a later change should not assume that a cell named ``spare_*`` is free. Release 1.2 uses 14 of
+the top's spares, listed in the run record of ECO 1. The spares hold no function, so they are not in any scan
+chain and do not toggle in the functional mode.
+

@@ -99,7 +99,7 @@ ECO1_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/top/conf
 ECO1_LAYOUT_INPUTS := eco/spares.tcl eco/route.tcl eco/rerouted.py eco/eco1/edits.tcl eco/eco1/layout.tcl \
                       eco/eco1.mk runs/dss_top_placement.digest scripts/gds_merge.py
 
-.PHONY: eco1-layout eco1-layout-run eco1-equiv-layout eco1-arrivals eco1-scan-flush eco1-flat-timing signoff-eco1
+.PHONY: eco1-layout eco1-layout-run eco1-equiv-layout eco1-arrivals eco1-scan-flush eco1-flat-timing signoff-eco1 eco1-handoff
 
 eco1-layout: flow
 	$(STAGE) $(ECO1_TOP_WORK)/.stamp "$(STAMPS)/top-final $(ECO1_LAYOUT_INPUTS)" $(MAKE) eco1-layout-run
@@ -148,3 +148,37 @@ eco1-flat-timing: eco1-layout
 # After both released levels, whose verdicts the ECO's check of levels reads
 signoff-eco1: eco1 eco1-flat-timing signoff-top
 	signoff run signoff/dss_top_eco1.toml
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The ECO's top beside release 1.1's views, written as those are: GDS, netlist, parasitics,
+# Liberty one corner a session, and each mode's constraints read back by a second timer. Its LEF
+# and pin table must equal release 1.1's, since the change moves no pin.
+ECO1_HANDOFF = $(HANDOFF)/eco1
+ECO1_HANDOFF_RUN = NUM_CORES=2 LOG_DIR=$(HANDOFF_WORK)/eco1_logs
+eco1-handoff: eco1-layout
+	test -n "$(HANDOFF_TIMER)"
+	rm -rf $(ECO1_HANDOFF)
+	mkdir -p $(ECO1_HANDOFF) $(HANDOFF_WORK)/eco1_logs
+	for corner in slow typ fast; do \
+	  $(ECO1_FLOW) run $(ECO1_HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	    CORNER=$$corner HANDOFF_DIR=$(ECO1_HANDOFF) TOP_SDC=$(ROOT)/sdc/dss_top.sdc \
+	    ADDITIONAL_TYP_LIBS="$(SITE_WORK)/abstract/dss_site_typ.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" \
+	    || exit 1; \
+	done
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_HANDOFF)/dss_top.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_HANDOFF)/dss_top.v
+	cp $(ECO1_RESULTS)/6_final.spef $(ECO1_HANDOFF)/dss_top.spef
+	python3 scripts/gds_sites.py $(ECO1_HANDOFF)/dss_top.gds $(SITE_RESULTS)/6_final.gds
+	for mode in func shift; do \
+	  $(ECO1_FLOW) run $(ECO1_HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_dss_top_$$mode \
+	    HANDOFF_SDC=$(ROOT)/sdc/dss_top.sdc HANDOFF_MODE=$$mode HANDOFF_OUT=$(ECO1_HANDOFF)/dss_top.$$mode.sdc || exit 1; \
+	  $(ECO1_FLOW) run $(ECO1_HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_TIMER) RUN_SCRIPT=$(ROOT)/scripts/handoff_check.tcl \
+	    RUN_LOG_NAME_STEM=check_dss_top_$$mode CHECK_SDC=$(ECO1_HANDOFF)/dss_top.$$mode.sdc \
+	    CHECK_NETLIST=$(ECO1_HANDOFF)/dss_top.v || exit 1; \
+	done
+	python3 scripts/pin_table.py $(ECO1_RESULTS)/6_final.def $(ECO1_HANDOFF)/dss_top.pins.csv
+	diff <(grep -v '^#' $(HANDOFF)/dss_top.pins.csv) <(grep -v '^#' $(ECO1_HANDOFF)/dss_top.pins.csv)
+	diff <(grep -v '^#\|ANTENNA' $(HANDOFF)/dss_top.lef) <(grep -v '^#\|ANTENNA' $(ECO1_HANDOFF)/dss_top.lef)
+	@echo "eco1: pin table and LEF geometry equal release 1.1's; antenna areas that the rerouting changed:"
+	-diff $(HANDOFF)/dss_top.lef $(ECO1_HANDOFF)/dss_top.lef
+	ls -l $(ECO1_HANDOFF)

@@ -38,3 +38,6 @@ top-24,dss_top,GDS,0.431,0,0.070,2,0,,,6.780,spares.rst
 top-25,dss_top,global route,,,,3,,,,6.780,spares.rst
 top-26,dss_top,global route,,,,2,,,,6.780,spares.rst
 top-27,dss_top,GDS,0.399,0,0.022,1,0,9324,58.2,6.780,spares.rst
+top-28,dss_top,GDS,0.529,0,0.012,3,0,,,6.780,release_1_1.rst
+top-29,dss_top,GDS,0.439,0,0.048,5,0,,,6.780,release_1_1.rst
+top-30,dss_top,GDS,0.567,0,0.037,0,0,9319,58.1,6.780,release_1_1.rst

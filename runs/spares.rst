@@ -37,8 +37,11 @@ Runs
 * top-26 widened the band from 105.6 to 110.4 um at the expense of both strips, with the
   band's placement density lowered from 40% to 38%, so that the same cells would stand on more
   tracks: still 2 tracks over. We kept the release floorplan.
-* top-27 is the final top, with the release floorplan and the two ``hclk`` register groups chosen
-  by their count of ``hclk`` flops (the vote of the nearest flops had given only one in one run).
+* top-27 has the release floorplan and the two ``hclk`` register groups chosen by their count of
+  ``hclk`` flops (the vote of the nearest flops had given only one in one run). It still ended one
+  track over. The release top is top-30, with the step tables' views taken from the kit and the
+  band filled to 30% at global placement (``runs/release_1_1.rst``); its spares are those of
+  top-27.
 
 The runs table gives site-26 and top-24 the flow's own final slack, since sign-off was run on
 the final layouts alone, and top-25 and top-26 their global route only.
