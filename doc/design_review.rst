@@ -321,22 +321,24 @@ Results
 The bench results name the run of the sign-off bench that shows them. Every run passed on the
 RTL of commit 32ecc28 with the bench of commit 0debfcb, also in the whole sign-off of layout
 site-24 (``runs/signoff_dss_site.rst``), where the bench also passed on both netlists (gatesim),
-and again on the RTL of release 1.0 (commit 76c98bb) in both levels' sign-off.
+and again on the RTL of release 1.0 (commit 76c98bb) and of release 1.1 (commit 14f9a55) in
+both levels' sign-off.
 R2-2 and DR-05 below P = 128 rest on the site bench at P = 16, which passed at F = 5, 7, 8, 9 and
 16 at offsets 0, 31, 64 and 127, and at all 128 offsets at F = 5.
 
 * DR-08 and C-01: with 90 um gaps and the global route's Metal2 hold-back kept off the macros'
-  side halos, the global route of site-25 ends with no overflow and the detailed route with 0
+  side halos, the global route of site-25, and of site-27 with its spares, ends with no overflow and the detailed route with 0
   violations. site-24 had ended with one edge over by one track (R3-3).
 * DR-09: utilization of the logic part 64.8% after repair (site-11); the whole placeable area
   63.9% routed (site-23). Reported, with the congestion pictures in ``runs/pictures``.
-* DR-10: the SRAM read paths meet setup at sign-off: the site's bank read registers at +0.388 ns
-  and the top's step-table read registers at +0.244 ns (release 1.0, layouts site-25 and top-23,
-  ``runs/release_1_0.rst``). Flat over all four sites, registers and macro clock pins, the core
-  clock spreads 0.374 ns at slow (limit 0.7) and its insertion is 2.627 ns (limit 5.1), from
-  ``make flat-timing`` in the same run.
+* DR-10: the SRAM read paths meet setup at sign-off: the site's bank read registers at +0.425 ns
+  and the top's step-table read registers at +0.547 ns (release 1.1, layouts site-27 and top-30,
+  ``runs/release_1_1.rst``). Flat over all four sites, registers and macro clock pins, the core
+  clock spreads 0.275 ns at slow (limit 0.7) and its insertion is 2.472 ns (limit 5.1), from
+  ``make flat-timing`` in the same run. Release 1.0 gave +0.388 ns, +0.244 ns, 0.374 ns and
+  2.627 ns.
 * DR-11: fed at the assumed chip-grid landing points (``scripts/power_sources.py``), the site's
-  static drop is 1.06% (limit 2%, site-25) and the top's 0.20% (limit 1%, top-23): pass.
+  static drop is 1.19% (limit 2%, site-27) and the top's 0.20% (limit 1%, top-30): pass.
 
 The requirements estimate a capture bank at 0.10 mm2; the kit's two-port macro is 0.151 mm2, so
 the 22 macros take 3.31 mm2 of the 7 mm2 outline. This is a correction of an estimate, not a

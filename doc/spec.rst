@@ -340,10 +340,12 @@ and ``u_site3`` at the east end.
 
 Every data net of both tables runs along the band to the logic above and below them, about 300 in
 all, so the band needs more vertical tracks than its share of cells: global placement fills it to
-40% at most. With the tables flat the centre would be 784 um wide and the die 6.92 mm2. With the
+30% at most. Release 1.0 used 40%; with five spare groups and more hold buffers on the tables'
+inputs in the band, 40% left its south half a track over at global route (runs top-28 to top-30,
+``runs/release_1_1.rst``). With the tables flat the centre would be 784 um wide and the die 6.92 mm2. With the
 tables hanging from the north edge the band opened only to the south, and the first global route
 overflowed there (runs top-17 to top-23, ``runs/top_floorplan.rst``). At placement the top's own
-cells take 57% of the centre's 0.281 mm2 of rows. The first plan stacked both tables as a facing
+cells take 58% of the centre's 0.281 mm2 of rows (release 1.1, spares included). The first plan stacked both tables as a facing
 pair in the north part, which overflowed by 5,338 tracks (change C-02 of the design review).
 
 The top has no east-west track over a site: sites route Metal1 to Metal5, TopMetal1 runs

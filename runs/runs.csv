@@ -41,3 +41,4 @@ top-27,dss_top,GDS,0.399,0,0.022,1,0,9324,58.2,6.780,spares.rst
 top-28,dss_top,GDS,0.529,0,0.012,3,0,,,6.780,release_1_1.rst
 top-29,dss_top,GDS,0.439,0,0.048,5,0,,,6.780,release_1_1.rst
 top-30,dss_top,GDS,0.567,0,0.037,0,0,9319,58.1,6.780,release_1_1.rst
+eco1-1,dss_top,GDS (metal ECO on top-30),0.547,0,0.029,,0,10449,58.1,6.780,eco1.rst
