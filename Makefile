@@ -11,7 +11,6 @@ include flow/top/top.mk
 include flow/reference/reference.mk
 include tools/equiv.mk
 include tools/flat.mk
-include eco/eco1.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
@@ -125,7 +124,6 @@ handoff: flow gds-check
 	done
 	python3 scripts/pin_table.py $(SITE_RESULTS)/6_final.def $(HANDOFF)/dss_site.pins.csv
 	python3 scripts/pin_table.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/dss_top.pins.csv
-	$(MAKE) eco1-handoff
 	ls -l $(HANDOFF)
 
 # GDS OF BOTH LEVELS
@@ -171,8 +169,7 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants coverage bench-site xcheck flow flow-gate gds-check early equiv scan-flush flat-timing \
-  eco1-bench eco1-layout eco1-equiv-layout eco1-scan-flush
+ci: lock bench mutants coverage bench-site xcheck flow flow-gate gds-check early equiv scan-flush flat-timing
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -186,8 +183,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck gds-check equiv scan-flush flat-timing reference reference-bench \
-  signoff-eco1
+signoff: signoff-site signoff-top bench-site xcheck gds-check equiv scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

@@ -69,7 +69,9 @@
       "+test=readout",
       "+test=seq",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=trig_edges",
+      "+test=trig_writes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,11 +26,9 @@ pins       ``dss_top.pins.csv`` and ``dss_site.pins.csv``: name, direction, edge
 No view is committed. The Liberty views are written with the clock port's driving cell in the
 SDC, which counts its delay into every arc.
 
-Release 1.2 (ECO 1) changes the top in metal only. Its views of ``dss_top`` stand beside release
-1.1's in ``build/handoff/eco1/``: GDS, Liberty by corner, netlist, SPEF, SDC by mode and the pin
-table. Its LEF and pin table are compared with release 1.1's by the same target and must be
-equal, so the chip's floorplan does not change between the two releases. The site's views are
-the same for both.
+Release 1.2 (ECO 1) changed release 1.1's top in metal only, and its views are built from its own
+commit. Release 2.0 is a new mask set of both levels with the same ports, pins and pin order, so
+the chip's floorplan stays as it was for release 1.1.
 
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference
@@ -113,8 +111,8 @@ Ports                               Clock         Registers                   Le
 ``scan_in/scan_out[18]``, ``[19]``  ``hclk``      the top                     208, 209
 ==================================  ============  ==========================  ===================
 
-In release 1.2 the register of ``TOP_CTRL`` bit 1 joins chain 16, which then holds 635 flops.
-The other lengths are those of release 1.1.
+In release 1.2 the register of ``TOP_CTRL`` bit 1 joined chain 16 (635 flops); release 2.0
+stitches it with the rest.
 
 Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
 input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of
@@ -127,7 +125,7 @@ Both levels carry groups of spare cells for changes in metal: 42 groups (336 spa
 flops) in each site and 23 groups (184 spares, 10 scan flops, 2 of them on ``hclk``) in the top's
 centre. Every input of a free spare is tied through its group's tie cells and its output is open;
 a spare flop's clock is on the tree. A spare is told by that state, not by its name, so a tool or
-a later change should not assume that a cell named ``spare_*`` is free. Release 1.2 uses 14 of
-the top's spares, listed in the run record of ECO 1. The spares hold no function, so they are not in any scan
+a later change should not assume that a cell named ``spare_*`` is free. Release 1.2 used 14 of
+release 1.1's top spares, listed in the run record of ECO 1. The spares hold no function, so they are not in any scan
 chain and do not toggle in the functional mode.
 

@@ -6,9 +6,11 @@ The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns
 line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
 packed least significant bit first.
 
-The note covers releases 1.0 and 1.1 and release 1.2, which is release 1.1 with ECO 1, the
-trigger polarity select. Where the releases differ, the text names the release, and section
-Releases lists the differences.
+The note covers releases 1.0 to 2.0. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
+select, made in metal. Release 2.0 is a new mask set of both levels with the function of release
+1.2 and less power on the same work; nothing at the ports or in the registers changes from 1.2.
+Where the releases differ, the text names the release, and section Releases lists the
+differences.
 
 Ports of dss_top
 ----------------
@@ -122,7 +124,7 @@ Address map
 ============================  ======  ======  ========================================================
 Byte address                  Side    Access  Contents
 ============================  ======  ======  ========================================================
-0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001 in releases 1.0 and 1.1, 0x0D55_0002 in 1.2
+0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001 in releases 1.0 and 1.1, 0x0D55_0002 from 1.2 on
 0x0004                        hclk    R       ``RB_LEVEL``
 0x0008                        hclk    R       ``RB_DATA``: one readback word, taken from the FIFO
 0x0010                        core    R/W     ``SEQ_CTRL``
@@ -465,7 +467,10 @@ Release  Change at the ports and in the registers
 1.0      first release
 1.1      none
 1.2      ECO 1: ``TOP_CTRL[1]`` (``trig_fall``) selects the falling edge of ``trig_in``; ``TOP_ID`` changes
+2.0      none: release 1.2's function in a new mask set, ``TOP_ID`` kept at 0x0D55_0002
 =======  ========================================================================================
 
 Release 1.2 keeps the ports of release 1.1, their pins and order, the sites, every cycle latency
-and the reset values of the other registers.
+and the reset values of the other registers. Release 2.0 keeps all of release 1.2 as seen from
+outside: ports, pins and their order, registers, reset values and every cycle latency. Software
+sees no change, so ``TOP_ID`` stays 0x0D55_0002.

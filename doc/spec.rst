@@ -11,8 +11,10 @@ the bridges between the 50 MHz fabric clock and the 125 MHz core clock.
 This is the port of the sky130 part to IHP SG13G2 (kit ihp-sg13g2). Function, register map and
 cycle latencies are kept. The ports and registers are specified in "Interface of roscoelite-dss".
 This note gives the structure, the clocking, the floorplan and the plan for verification and
-sign-off. It describes releases 1.0 and 1.1. Release 1.2 adds one function to release 1.1, the
-trigger polarity select of ECO 1, and section ECO 1 gives how it is built.
+sign-off. It describes releases 1.0 to 2.0. Release 1.2 adds one function to release 1.1, the
+trigger polarity select of ECO 1, made in metal; section ECO 1 gives how it is built. Release 2.0
+is a new mask set of both levels with release 1.2's function in the RTL and less power on the
+workload.
 
 Levels
 ------
@@ -205,10 +207,12 @@ The change in full:
   stands beside ``trig_bcast_q``, and its output joins bit 1 of the ``TOP_CTRL`` read path.
 * In ``ahb_``, two constant bits of ``TOP_ID`` change on the ``hclk`` read path.
 
-The RTL of releases 1.0 and 1.1 stays as it is, so that the released databases still rebuild
-from it. ECO 1 is kept as patches to the RTL, the reference model and the testbench under
-``eco/``, and the build applies them to a copy. The copy's synthesis, with the released top's
-settings, is the reference that the ECO's netlist is proved against.
+Release 1.2 was built from release 1.1's RTL with ECO 1 kept as patches to the RTL, the
+reference model and the testbench, applied to a copy, and the change made on the released top's
+spare cells; it rebuilds from its own commit. Release 2.0, a full mask set, takes the change into
+``rtl/`` and ``tb/``. Its function is release 1.2's, and ``TOP_ID`` stays 0x0D55_0002. The
+procedures for spare cells and incremental routing stay under ``eco/`` for the next change in
+metal, which will be made on release 2.0.
 
 Unit latencies
 --------------
@@ -515,7 +519,7 @@ The testbench prints three figures, bounded in the top's limits:
   (at most 10).
 * ``start_skew_cycles``: the most, over starts, of the spread between sites (0).
 
-For release 1.2 the patched testbench adds two runs, each against the patched model. The
+From release 1.2 on the testbench has two more runs, each against the model. The
 first takes rising and falling edges and short pulses at every value of ``trig_fall`` and
 ``trig_bcast``, while a ``WAIT_TRIG`` step waits and three sites wait armed for a trigger strobe.
 Every taken edge must reach the sources in the same number of cycles, whatever its direction. The

@@ -59,6 +59,7 @@ module dss_top (
   wire [31:0] events_value;
   wire [31:0] top_ctrl_value;
   wire        trig_bcast;
+  wire        trig_fall;
 
   top_ctrl u_top_ctrl (
     .hclk           (hclk),
@@ -79,7 +80,8 @@ module dss_top (
     .read_error     (read_error),
     .events_value   (events_value),
     .top_ctrl_value (top_ctrl_value),
-    .trig_bcast     (trig_bcast)
+    .trig_bcast     (trig_bcast),
+    .trig_fall      (trig_fall)
   );
 
   // AHB-LITE SLAVE
@@ -321,6 +323,7 @@ module dss_top (
     .rst_n        (core_rst_n),
     .trig_in      (trig_in),
     .trig_bcast   (trig_bcast),
+    .trig_fall    (trig_fall),
     .trig_rise    (trig_rise),
     .step_kind    (step_kind),
     .step_mask    (step_mask),

@@ -6,7 +6,8 @@ module stb_bcast (
   // TRIGGER INPUT
   input  wire       trig_in,
   input  wire       trig_bcast,       // TOP_CTRL bit 0
-  output wire       trig_rise,
+  input  wire       trig_fall,        // TOP_CTRL bit 1
+  output wire       trig_rise,        // the selected edge, rising or falling
 
   // STROBE SOURCES
   input  wire [4:0] step_kind,
@@ -22,10 +23,12 @@ module stb_bcast (
 );
 
   // TRIGGER EDGE
+  // The polarity is applied to both samples ahead of the edge gate, so that a change of
+  // trig_fall with the pin steady makes no edge and the logic behind trig_rise stays as it was
   reg trig_q;
   reg trig_last_q;
 
-  assign trig_rise = trig_q & ~trig_last_q;
+  assign trig_rise = (trig_q ^ trig_fall) & ~(trig_last_q ^ trig_fall);
 
   // MERGE
   // Sources meeting in one cycle become one strobe to the union of their masks

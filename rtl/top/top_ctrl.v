@@ -22,7 +22,8 @@ module top_ctrl (
   input  wire        read_error,
   output wire [31:0] events_value,
   output wire [31:0] top_ctrl_value,
-  output wire        trig_bcast
+  output wire        trig_bcast,
+  output wire        trig_fall
 );
 
   // RESETS
@@ -84,9 +85,12 @@ module top_ctrl (
 
   // TOP_CTRL
   reg  trig_bcast_q;
+  reg  trig_fall_q;
   wire trig_bcast_d;
+  wire trig_fall_d;
 
   assign trig_bcast_d = top_ctrl_write ? reg_wdata[0] : trig_bcast_q;
+  assign trig_fall_d = top_ctrl_write ? reg_wdata[1] : trig_fall_q;
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -95,17 +99,20 @@ module top_ctrl (
       rec_code_q <= 8'd0;
       events_q <= 18'd0;
       trig_bcast_q <= 1'b0;
+      trig_fall_q <= 1'b0;
     end else begin
       quiet_q <= quiet_d;
       rec_done_q <= rec_done;
       rec_code_q <= rec_code;
       events_q <= events_d;
       trig_bcast_q <= trig_bcast_d;
+      trig_fall_q <= trig_fall_d;
     end
   end
 
   assign events_value = {14'd0, events_q};
-  assign top_ctrl_value = {31'd0, trig_bcast_q};
+  assign top_ctrl_value = {30'd0, trig_fall_q, trig_bcast_q};
   assign trig_bcast = trig_bcast_q;
+  assign trig_fall = trig_fall_q;
 
 endmodule

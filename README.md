@@ -95,10 +95,12 @@ Figures that rest on a model short of a full one are estimates:
 ## Release 1.2 (ECO 1)
 
 Release 1.2 adds `TOP_CTRL` bit 1, `trig_fall`, which selects the falling edge of `trig_in`,
-and makes `TOP_ID` read 0x0D55_0002. It is made as a block is changed once its base layers are
-fixed: the released RTL and flow stay as they are, the RTL, model and bench changes stand as
-patches under `eco/eco1/`, and `make eco1` changes release 1.1's routed top in metal on its spare
-cells (`runs/eco1.rst`, `runs/eco1_function.rst`). Its views stand in `build/handoff/eco1/`.
+and makes `TOP_ID` read 0x0D55_0002. It was made as a block is changed once its base layers are
+fixed: the RTL, model and bench changes stood as patches, and `make eco1` changed release 1.1's
+routed top in metal on its spare cells (`runs/eco1.rst`, `runs/eco1_function.rst`). Release 1.2
+is rebuilt from commit 14f9a55 with its own `make signoff`, which also builds its views into
+`build/handoff/eco1/`. From release 2.0 on, the change is part of `rtl/` and `tb/`, and the ECO's
+make rules are no longer in the tree.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -140,7 +142,7 @@ cells (`runs/eco1.rst`, `runs/eco1_function.rst`). Its views stand in `build/han
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
-| `eco/` | ECO 1: RTL, model and bench patches, the spare-cell and routing procedures, the change script and its make rules |
+| `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 
 ## Tools
