@@ -19,6 +19,7 @@ rtl/site/ctl_regs.v
 rtl/site/dss_site.v
 rtl/site/fll_loop.v
 rtl/site/fss_encode.v
+rtl/site/fss_live.v
 rtl/site/fss_search.v
 rtl/site/rdb_read.v
 rtl/site/reo_lanes.v

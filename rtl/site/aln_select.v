@@ -5,6 +5,7 @@ module aln_select (
   input  wire         scan_en,
   input  wire [255:1] window,         // bit 0 is never selected
   input  wire         window_new,
+  input  wire         live,           // a record can take this word
   input  wire [6:0]   shift,          // (offset - 1) mod 128
   output wire [127:0] aligned,        // offset 0: the current word, else bits o+127..o
   output wire         aligned_valid
@@ -22,7 +23,7 @@ module aln_select (
 
   dss_cg u_aligned_cg (
     .clk     (clk),
-    .en      (window_new),
+    .en      (window_new & live),
     .test_en (scan_en),
     .gclk    (aligned_clk)
   );

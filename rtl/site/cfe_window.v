@@ -5,8 +5,11 @@ module cfe_window (
   input  wire         scan_en,
   input  wire [127:0] cap_data,
   input  wire         cap_valid,
-  output wire [255:0] window,      // {current word, previous word}
-  output wire         window_new   // previous word is searched in this cycle
+  input  wire         search_live,
+  input  wire         align_live,
+  output wire [158:0] search_window,  // previous word and 31 bits of the current one
+  output wire [255:1] align_window,
+  output wire         window_new      // previous word is searched in this cycle
 );
 
   // PIN REGISTERS
@@ -59,7 +62,13 @@ module cfe_window (
     end
   end
 
-  assign window = {current_q, previous_q};
+  // ISOLATION
+  // The compare array and the aligner's shifter see zeros while their results
+  // can't be used, so the window's toggling stops at these gates.
+  wire [255:0] window = {current_q, previous_q};
+
+  assign search_window = window[158:0] & {159{search_live}};
+  assign align_window = window[255:1] & {255{align_live}};
   assign window_new = window_new_q;
 
 endmodule

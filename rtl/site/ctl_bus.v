@@ -2,6 +2,7 @@
 module ctl_bus (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire [1:0]  site_id,
   input  wire        site_outer,
   // DOWN BUS
@@ -49,7 +50,8 @@ module ctl_bus (
   output wire        readback_read,
   output wire [9:0]  readback_position,
   input  wire [31:0] readback_rdata,  // 3 cycles after readback_read
-  output wire [4:0]  strobe           // capture start, stop, source start, stop, trigger
+  output wire [4:0]  strobe,          // capture start, stop, source start, stop, trigger
+  output wire        lock_write_ahead // a write of SYNC_PAT, SYNC_MASK or LOCK_CFG at the pins
 );
 
   localparam [1:0] REGISTERS = 2'd0;
@@ -120,6 +122,17 @@ module ctl_bus (
   assign readback_read = read_here & (dn_space_q == READBACK) & reading;
   assign readback_position = dn_addr_q;
 
+  // LOCK-CONFIGURATION WRITE AHEAD
+  // Decoded at the pins, a cycle before the register write, because the words
+  // judged right after it are compared in that cycle.
+  localparam [5:0] SYNC_PAT = 6'd2;
+  localparam [5:0] SYNC_MASK = 6'd3;
+  localparam [5:0] LOCK_CFG = 6'd4;
+
+  wire pins_mine = dn_valid & dn_write & (dn_bcast | (dn_site == site_id)) & (dn_space == REGISTERS);
+
+  assign lock_write_ahead = pins_mine & ((dn_addr[5:0] == SYNC_PAT) | (dn_addr[5:0] == SYNC_MASK) | (dn_addr[5:0] == LOCK_CFG));
+
   // STROBES
   // An inner site acts one cycle late, level with the outer site behind
   // the feed-through register.
@@ -153,14 +166,50 @@ module ctl_bus (
     end
   end
 
-  always @(posedge clk) begin
-    answer_error_q <= {answer_error_q[1:0], read_error};
-    answer_high_q <= {answer_high_q[1:0], dn_addr_q[0]};
+  // Each stage is clocked only when an answer moves into it. Its stale contents
+  // are never read, since every use of an answer is masked by its valid.
+  wire [2:0] answer_load = {answer_valid_q[1:0], read_here};
+  wire [2:0] answer_clk;
+  wire [2:0] late_load;
+  wire [2:0] late_clk;
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < 3; stage = stage + 1) begin : g_stage
+      dss_cg u_answer_cg (
+        .clk     (clk),
+        .en      (answer_load[stage]),
+        .test_en (scan_en),
+        .gclk    (answer_clk[stage])
+      );
+
+      dss_cg u_late_cg (
+        .clk     (clk),
+        .en      (late_load[stage]),
+        .test_en (scan_en),
+        .gclk    (late_clk[stage])
+      );
+    end
+  endgenerate
+
+  always @(posedge answer_clk[0]) begin
+    answer_error_q[0] <= read_error;
+    answer_high_q[0] <= dn_addr_q[0];
     answer_space_q[0] <= dn_space_q;
-    answer_space_q[1] <= answer_space_q[0];
-    answer_space_q[2] <= answer_space_q[1];
     answer_data_q[0] <= register_rdata;
+  end
+
+  always @(posedge answer_clk[1]) begin
+    answer_error_q[1] <= answer_error_q[0];
+    answer_high_q[1] <= answer_high_q[0];
+    answer_space_q[1] <= answer_space_q[0];
     answer_data_q[1] <= answer_data_q[0];
+  end
+
+  always @(posedge answer_clk[2]) begin
+    answer_error_q[2] <= answer_error_q[1];
+    answer_high_q[2] <= answer_high_q[1];
+    answer_space_q[2] <= answer_space_q[1];
     answer_data_q[2] <= answer_data_q[1];
   end
 
@@ -193,10 +242,20 @@ module ctl_bus (
     end
   end
 
-  always @(posedge clk) begin
-    late_error_q <= {late_error_q[1:0], answer_error_q[2]};
+  assign late_load = {late_valid_q[1:0], answer_valid_q[2] & ~site_outer};
+
+  always @(posedge late_clk[0]) begin
+    late_error_q[0] <= answer_error_q[2];
     late_data_q[0] <= own_data;
+  end
+
+  always @(posedge late_clk[1]) begin
+    late_error_q[1] <= late_error_q[0];
     late_data_q[1] <= late_data_q[0];
+  end
+
+  always @(posedge late_clk[2]) begin
+    late_error_q[2] <= late_error_q[1];
     late_data_q[2] <= late_data_q[1];
   end
 
@@ -220,19 +279,43 @@ module ctl_bus (
     if (!rst_n) begin
       upx_valid_q <= 1'b0;
       up_valid_q <= 1'b0;
+    end else begin
+      upx_valid_q <= upx_valid;
+      up_valid_q <= upx_valid_q | answer_valid;
+    end
+  end
+
+  // The answer registers load an answer and the zeros after it, then hold zeros
+  wire up_clk;
+  wire upx_clk;
+
+  dss_cg u_up_cg (
+    .clk     (clk),
+    .en      (upx_valid_q | answer_valid | up_valid_q | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (up_clk)
+  );
+
+  dss_cg u_upx_cg (
+    .clk     (clk),
+    .en      (upx_valid),
+    .test_en (scan_en),
+    .gclk    (upx_clk)
+  );
+
+  always @(posedge up_clk or negedge rst_n) begin
+    if (!rst_n) begin
       up_site_q <= 2'd0;
       up_err_q <= 1'b0;
       up_rdata_q <= 32'd0;
     end else begin
-      upx_valid_q <= upx_valid;
-      up_valid_q <= upx_valid_q | answer_valid;
       up_site_q <= ({2{upx_valid_q}} & upx_site_q) | ({2{answer_valid}} & site_id);
       up_err_q <= (upx_valid_q & upx_err_q) | (answer_valid & answer_error);
       up_rdata_q <= ({32{upx_valid_q}} & upx_rdata_q) | ({32{answer_valid}} & answer_data);
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge upx_clk) begin
     upx_site_q <= upx_site;
     upx_err_q <= upx_err;
     upx_rdata_q <= upx_rdata;

@@ -4,6 +4,7 @@ module ctl_regs #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        write,
   input  wire [5:0]  index,
   input  wire [31:0] wdata,
@@ -78,7 +79,18 @@ module ctl_regs #(
   reg [15:0] repeats_q;
   reg        ignored_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The gate is also open in reset, so that the registers take their reset
+  // values in a simulation whose reset is low from the start, with no edge.
+  wire config_clk;
+
+  dss_cg u_config_cg (
+    .clk     (clk),
+    .en      (write | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_q <= 11'd4;
       multiplier_q <= 11'd1;

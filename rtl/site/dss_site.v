@@ -76,10 +76,12 @@ module dss_site #(
   wire        reading_half;
   wire        source_stopped;
   wire        source_playing;
+  wire        lock_write_ahead;
 
   ctl_bus u_ctl_bus (
     .clk               (clk_core),
     .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .site_id           (site_id),
     .site_outer        (site_outer),
     .dn_valid          (dn_valid),
@@ -124,7 +126,8 @@ module dss_site #(
     .readback_read     (readback_read),
     .readback_position (readback_position),
     .readback_rdata    (readback_rdata),
-    .strobe            (strobe)
+    .strobe            (strobe),
+    .lock_write_ahead  (lock_write_ahead)
   );
 
   wire [10:0] record_length;
@@ -162,6 +165,7 @@ module dss_site #(
   ) u_ctl_regs (
     .clk                  (clk_core),
     .rst_n                (reset_n),
+    .scan_en              (scan_en),
     .write                (register_write),
     .index                (register_index),
     .wdata                (register_wdata),
@@ -202,17 +206,23 @@ module dss_site #(
   );
 
   // CAPTURE FRONT END
-  wire [255:0] window;
+  wire [158:0] search_window;
+  wire [255:1] align_window;
   wire         window_new;
+  wire         search_live;
+  wire         align_live;
 
   cfe_window u_cfe_window (
-    .clk        (clk_core),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .cap_data   (cap_data),
-    .cap_valid  (cap_valid),
-    .window     (window),
-    .window_new (window_new)
+    .clk           (clk_core),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .cap_data      (cap_data),
+    .cap_valid     (cap_valid),
+    .search_live   (search_live),
+    .align_live    (align_live),
+    .search_window (search_window),
+    .align_window  (align_window),
+    .window_new    (window_new)
   );
 
   // FRAME-SYNC SEARCH
@@ -225,13 +235,16 @@ module dss_site #(
   wire         found;
   wire [6:0]   found_offset;
   wire         check_hit;
+  wire         check_ahead;
+  wire [11:0]  search_position;
 
   fss_search #(
     .P (P)
   ) u_fss_search (
     .clk            (clk_core),
     .rst_n          (reset_n),
-    .window         (window[158:0]),
+    .scan_en        (scan_en),
+    .window         (search_window),
     .window_new     (window_new),
     .sync_pattern   (sync_pattern),
     .sync_mask      (sync_mask),
@@ -239,6 +252,8 @@ module dss_site #(
     .hunt           (hunt),
     .restart        (restart),
     .restart_offset (found_offset),
+    .live           (search_live),
+    .position       (search_position),
     .match          (match),
     .match_valid    (match_valid),
     .match_base     (match_base)
@@ -256,7 +271,8 @@ module dss_site #(
     .found_valid  (found_valid),
     .found        (found),
     .found_offset (found_offset),
-    .check_hit    (check_hit)
+    .check_hit    (check_hit),
+    .check_ahead  (check_ahead)
   );
 
   // FRAME-LOCK LOOP
@@ -265,6 +281,7 @@ module dss_site #(
   wire       locked_after;
   wire       boundary;
   wire       next_boundary;
+  wire       boundary_ahead;
   wire       loss;
 
   fll_loop u_fll_loop (
@@ -287,7 +304,26 @@ module dss_site #(
     .locked_after  (locked_after),
     .boundary     (boundary),
     .next_boundary (next_boundary),
+    .boundary_ahead (boundary_ahead),
     .loss         (loss)
+  );
+
+  // COMPARE AND ALIGNER ENABLES
+  wire active;
+
+  fss_live u_fss_live (
+    .clk              (clk_core),
+    .rst_n            (reset_n),
+    .position         (search_position),
+    .frame_period     (frame_period),
+    .hunt             (hunt),
+    .check_ahead      (check_ahead),
+    .match_valid      (match_valid),
+    .boundary_ahead   (boundary_ahead),
+    .lock_write_ahead (lock_write_ahead),
+    .record_active    (active),
+    .search_live      (search_live),
+    .align_live       (align_live)
   );
 
   // ALIGNER
@@ -298,8 +334,9 @@ module dss_site #(
     .clk           (clk_core),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .window        (window[255:1]),
+    .window        (align_window),
     .window_new    (window_new),
+    .live          (align_live),
     .shift         (aligner_shift),
     .aligned       (aligned),
     .aligned_valid (aligned_valid)
@@ -312,13 +349,13 @@ module dss_site #(
   wire [9:0]  step;
   wire [10:0] wrap;
   wire        load;
-  wire        active;
   wire        take;
   wire        half;
 
   reo_setup u_reo_setup (
     .clk           (clk_core),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .config_write  (capture_config_write),
     .length        (record_length),
     .multiplier    (multiplier),
@@ -428,6 +465,7 @@ module dss_site #(
   ser_setup u_ser_setup (
     .clk          (clk_core),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .config_write (source_config_write),
     .width        (sample_width),
     .first_sample (first_sample),
@@ -460,6 +498,7 @@ module dss_site #(
   ser_issue u_ser_issue (
     .clk                (clk_core),
     .rst_n              (reset_n),
+    .scan_en            (scan_en),
     .source_start       (strobe[2]),
     .source_stop        (strobe[3]),
     .trigger            (strobe[4]),
@@ -510,6 +549,7 @@ module dss_site #(
   ser_packer u_ser_packer (
     .clk          (clk_core),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .flush        (flush),
     .begin_play   (begin_play),
     .slot_valid   (slot_valid),

@@ -19,6 +19,7 @@ module fll_loop (
   output wire        locked_after,     // LOCK after this word is judged
   output wire        boundary,         // this word starts a frame
   output wire        next_boundary,    // the next word starts a frame
+  output wire        boundary_ahead,   // the word judged next starts a frame
   output wire        loss              // the loop leaves LOCK in this cycle
 );
 
@@ -95,6 +96,7 @@ module fll_loop (
   assign locked_after = ~config_write & (((state_q == LOCK) & ~lock_lost) | enter_lock);
   assign boundary = at_boundary;
   assign next_boundary = (position_after == 12'd0);
+  assign boundary_ahead = ((word_valid ? position_after : position_q) == 12'd0);
   assign loss = (state_q == LOCK) & (lock_lost | config_write);
 
 endmodule

@@ -11,7 +11,8 @@ module fss_encode #(
   output wire         found_valid,    // a searched word reaches the lock loop
   output wire         found,
   output wire [6:0]   found_offset,
-  output wire         check_hit       // the pattern is at the loop's offset
+  output wire         check_hit,      // the pattern is at the loop's offset
+  output wire         check_ahead     // check_hit of the next cycle
 );
 
   function integer log2;
@@ -96,5 +97,6 @@ module fss_encode #(
   assign found = found_q;
   assign found_offset = found_offset_q;
   assign check_hit = check_hit_q;
+  assign check_ahead = match_valid & check_d;
 
 endmodule

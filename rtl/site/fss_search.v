@@ -4,6 +4,7 @@ module fss_search #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [158:0] window,       // offsets 0 to 127 and the 31 bits after them
   input  wire         window_new,
   input  wire [31:0]  sync_pattern,
@@ -12,6 +13,8 @@ module fss_search #(
   input  wire         hunt,            // lock loop is in HUNT
   input  wire         restart,         // a find restarts the frame count
   input  wire [6:0]   restart_offset,
+  input  wire         live,            // the compare of this word can be judged
+  output wire [11:0]  position,        // frame position of the word searched next
   output wire [P-1:0] match,
   output wire         match_valid,
   output wire [6:0]   match_base
@@ -96,12 +99,20 @@ module fss_search #(
   endgenerate
 
   // MATCH REGISTER
+  // Held while the compare is isolated: only words judged in HUNT or at a
+  // frame boundary read it.
+  wire match_clk;
 
-  always @(posedge clk) begin
-    if (window_new) begin
-      match_q <= match_d;
-      match_base_q <= base_q;
-    end
+  dss_cg u_match_cg (
+    .clk     (clk),
+    .en      (window_new & live),
+    .test_en (scan_en),
+    .gclk    (match_clk)
+  );
+
+  always @(posedge match_clk) begin
+    match_q <= match_d;
+    match_base_q <= base_q;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -112,6 +123,7 @@ module fss_search #(
     end
   end
 
+  assign position = position_q;
   assign match = match_q;
   assign match_valid = match_valid_q;
   assign match_base = match_base_q;

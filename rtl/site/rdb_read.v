@@ -28,7 +28,16 @@ module rdb_read (
     end
   end
 
-  always @(posedge clk) begin
+  wire address_clk;
+
+  dss_cg u_address_cg (
+    .clk     (clk),
+    .en      (request),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always @(posedge address_clk) begin
     if (request) begin
       read_address_q <= {4{reading_half, position[9:2]}};
     end

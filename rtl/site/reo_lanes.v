@@ -21,7 +21,16 @@ module reo_lanes (
   reg [9:0]  step_q;
   reg [10:0] wrap_q;
 
-  always @(posedge clk) begin
+  wire setup_clk;
+
+  dss_cg u_setup_cg (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
+  always @(posedge setup_clk) begin
     if (load) begin
       swap_q <= swap;
       step_q <= step;
@@ -57,6 +66,14 @@ module reo_lanes (
   // ADDRESS GENERATORS
   // a + S reaches 2N - 5, so the sum and the compare with N - S are 11 bits.
   reg [9:0] address_q [0:3];
+  wire      address_clk;
+
+  dss_cg u_address_cg (
+    .clk     (clk),
+    .en      (load | advance | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
 
   genvar b;
   generate
@@ -66,7 +83,7 @@ module reo_lanes (
       wire [9:0] wrapped = address_q[b] - wrap_q[9:0];
       wire [9:0] next = ({1'b0, address_q[b]} >= wrap_q) ? wrapped : stepped;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge address_clk or negedge rst_n) begin
         if (!rst_n) begin
           address_q[b] <= 10'd0;
         end else if (load) begin

@@ -2,6 +2,7 @@
 module reo_setup (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        config_write,   // CAP_CFG written
   input  wire [10:0] length,         // N
   input  wire [10:0] multiplier,     // M
@@ -29,6 +30,16 @@ module reo_setup (
   reg [10:0] gcd_high_q;
   reg        valid_q;
 
+  // Every register here holds in DONE, until the next write
+  wire setup_clk;
+
+  dss_cg u_setup_cg (
+    .clk     (clk),
+    .en      ((phase_q != DONE) | config_write | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
   // MODULAR SUM
   // sum_q < N and M < N, so the sum fits 11 bits and one subtraction of N
   // brings it below N.
@@ -43,7 +54,7 @@ module reo_setup (
   // With M odd the low operand stays odd; even factors of N are shifted out.
   wire gcd_high_greater = (gcd_high_q > gcd_low_q);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= LANE1;
       sum_q <= 11'd0;
@@ -86,7 +97,7 @@ module reo_setup (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge setup_clk) begin
     case (phase_q)
       LANE1: begin
         lane1_q <= reduced[9:0];

@@ -2,6 +2,7 @@
 module ser_issue (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        source_start,
   input  wire        source_stop,
   input  wire        trigger,
@@ -145,7 +146,16 @@ module ser_issue (
   end
 
   // The range is sampled at the start, so later writes do not change a play
-  always @(posedge clk) begin
+  wire range_clk;
+
+  dss_cg u_range_cg (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (range_clk)
+  );
+
+  always @(posedge range_clk) begin
     if (accept) begin
       first_word_q <= setup_first_word;
       first_offset_q <= setup_first_offset;

@@ -2,6 +2,7 @@
 module ser_packer (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        flush,
   input  wire        begin_play,
   input  wire        slot_valid,
@@ -108,6 +109,18 @@ module ser_packer (
       chunk_q <= chunk;
       chunk_bits_q <= chunk_bits;
     end
+  end
+
+  wire kept_clk;
+
+  dss_cg u_kept_cg (
+    .clk     (clk),
+    .en      (valid_q[2] & (kind == FIRST)),
+    .test_en (scan_en),
+    .gclk    (kept_clk)
+  );
+
+  always @(posedge kept_clk) begin
     if (valid_q[2] && kind == FIRST) begin
       kept_q <= first_part;
     end

@@ -2,6 +2,7 @@
 module ser_setup (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        config_write,
   input  wire [4:0]  width,          // W
   input  wire [11:0] first_sample,   // S0
@@ -27,7 +28,17 @@ module ser_setup (
   reg [16:0] start_bit_q;    // S0 x W
   reg [18:0] end_bit_q;      // (S0 + L) x W
 
-  always @(posedge clk or negedge rst_n) begin
+  // Every register here holds once phase 7 is reached, until the next write
+  wire setup_clk;
+
+  dss_cg u_setup_cg (
+    .clk     (clk),
+    .en      ((phase_q != 3'd7) | config_write | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (setup_clk)
+  );
+
+  always @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= 3'd0;
     end else if (config_write) begin
@@ -37,7 +48,7 @@ module ser_setup (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge setup_clk) begin
     if (phase_q == 3'd0) begin
       width_q <= width;
       start_term_q <= {5'd0, first_sample};
@@ -71,7 +82,7 @@ module ser_setup (
   reg [6:0] single_bits_q;
   reg       merge_q;
 
-  always @(posedge clk) begin
+  always @(posedge setup_clk) begin
     if (phase_q == 3'd6) begin
       fits_q <= legal;
       first_word_q <= start_bit_q[14:6];

@@ -34,6 +34,18 @@ module ser_wave (
     end else if (bus_write || bus_read) begin
       address_q <= bus_address;
     end
+  end
+
+  wire wdata_clk;
+
+  dss_cg u_wdata_cg (
+    .clk     (clk),
+    .en      (bus_write),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always @(posedge wdata_clk) begin
     if (bus_write) begin
       wdata_q <= bus_wdata;
     end
