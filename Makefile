@@ -156,6 +156,16 @@ worst-endpoints:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) run RUN_SCRIPT=$(ROOT)/scripts/worst_endpoints.tcl RUN_LOG_NAME_STEM=worst_endpoints \
 	  WORST_DB=$(TOP_RESULTS)/6_final.odb WORST_SDC=$(ROOT)/sdc/dss_top.sdc WORST_SPEF=$(TOP_RESULTS)/6_final.spef
 
+# POWER BREAKDOWN
+# Power of a sign-off run by unit, kind, register and clock gate, from its per-instance table and
+# the level's final netlist; for the top, RUN=build/signoff/dss_top
+# NETLIST=build/top/results/ihp-sg13g2/dss_top/base/6_final.v
+RUN ?= build/signoff/dss_site
+NETLIST ?= $(SITE_RESULTS)/6_final.v
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(RUN) $(NETLIST)
+
 # Router violations and final slack of both levels, against signoff/pending
 flow-gate:
 	python3 scripts/flow_gate.py
