@@ -266,7 +266,7 @@ def table(title, headers, rows, caption):
     widths = [max(len(row[column]) for row in rows + [headers]) for column in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
     line = lambda row: "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip()
-    print("\n".join([title, "-" * len(title), "", rule, line(headers), rule] + [line(row) for row in rows] +
+    print("\n".join([title, "~" * len(title), "", rule, line(headers), rule] + [line(row) for row in rows] +
                     [rule, "", caption, ""]))
 
 
@@ -278,21 +278,21 @@ def sums(names, power, blocks):
     return internal, switching, leakage, total
 
 
-def group_rows(groups, power, blocks, level_mw):
+def group_rows(groups, power, blocks, level_mw, repair=False):
     rows = []
-    for group, names in sorted(groups.items(), key=lambda item: (-sums(item[1], power, blocks)[3], item[0])):
+    every = [name for names in groups.values() for name in names]
+    for group, names in sorted(groups.items(), key=lambda item: (-sums(item[1], power, blocks)[3], item[0])) + \
+            [("total", every)]:
         internal, switching, leakage, total = sums(names, power, blocks)
         first, _, rest = group.partition(" ")
-        label = f"``{first}`` {rest}".rstrip() if group.startswith("u_") else group
-        if any(power[name][0] in blocks for name in names):
-            rows.append([label, "--", "--", "--", mw(total), f"{100 * total / level_mw:.1f}", len(names)])
-        else:
-            rows.append([label, mw(internal), mw(switching), mw(leakage, 4), mw(total),
-                         f"{100 * total / level_mw:.1f}", len(names)])
-    every = [name for names in groups.values() for name in names]
-    internal, switching, leakage, total = sums(every, power, blocks)
-    rows.append(["total", mw(internal), mw(switching), mw(leakage, 4), mw(total), f"{100 * total / level_mw:.1f}",
-                 len(every)])
+        row = [f"``{first}`` {rest}".rstrip() if group.startswith("u_") else group,
+               mw(internal), mw(switching), mw(leakage, 4), mw(total), f"{100 * total / level_mw:.1f}", len(names)]
+        hard = group != "total" and any(power[name][0] in blocks for name in names)
+        if hard:
+            row[1:4] = ["--"] * 3
+        if repair:
+            row.insert(5, "--" if hard else mw(sum(power[name][4] for name in names if REPAIR.match(name))))
+        rows.append(row)
     return rows, total
 
 
@@ -355,7 +355,8 @@ def main():
     for name, unit in units.items():
         groups[unit].append(name)
     headers = ["internal mW", "switching mW", "leakage mW", "total mW", "share %", "cells"]
-    table("Power by unit", ["unit"] + headers, group_rows(groups, power, blocks, level_mw)[0], caption)
+    table("Power by unit", ["unit"] + headers[:4] + ["repair buffers mW"] + headers[4:],
+          group_rows(groups, power, blocks, level_mw, repair=True)[0], caption)
     table("Power by kind", ["kind", "cells", "mW", "share %", "report mW"], kind_rows, caption)
 
     # FLOPS
