@@ -371,14 +371,14 @@ def main():
             rate[bit] = [activity[f"{bit}.{pin}"][0] for pin in ("CLK", "D", "Q")]
         except KeyError as error:
             fail(f"no activity for {error}")
-    idle = [bit for bit in flops if rate[bit][0] > 0 and 0 in rate[bit][1:]]
-    slow = [bit for bit in flops if rate[bit][0] > 0 and rate[bit][2] < SLOW * rate[bit][0] / 2]
+    idle = {bit for bit in flops if rate[bit][0] > 0 and 0 in rate[bit][1:]}
+    slow = {bit for bit in flops if rate[bit][0] > 0 and rate[bit][2] < SLOW * rate[bit][0] / 2}
     rows = []
     for register, bits in registers.items():
         register_mw = sum(power[bit][4] for bit in bits)
         rows.append([f"``{register}``" if register.startswith("u_") else register, len(bits), mw(register_mw, 4),
                      f"{1e3 * register_mw / len(bits):.2f}", ", ".join(sorted({design.tree(bit) for bit in bits})),
-                     len(set(bits) & set(idle)), len(set(bits) & set(slow))])
+                     len(idle.intersection(bits)), len(slow.intersection(bits))])
     rows.sort(key=lambda row: (-float(row[2]), row[0]))
     table("Flops", ["register", "bits", "mW", "uW per bit", "clock", "idle bits", "under 1%"], rows, caption)
     rows = []
