@@ -177,6 +177,93 @@ read pointer. Register-read answers never use the FIFO or its credits. A readout
 background job in ``bus_``, so the command FIFO keeps draining while the job waits for room, and
 a second readout command is refused.
 
+Power recovery (release 2.0)
+----------------------------
+
+On the workload the site spends most of its power on logic whose result is not used. The pin
+register and the window take every word, and in release 1.1 the window fed the P masked compares
+and the aligner's 128-bit shifter in every cycle, although the loop judges only the boundary word
+once it is out of HUNT and a record takes 64 words a round. Registers that hold for thousands of
+cycles (configuration, set-up results, bus answers) also took every clock edge. Release 2.0 stops
+both without changing any port, latency or register. The breakdown behind each measure and its
+measured saving are in the run record of the power work.
+
+Compare array and aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfe_`` ends in an isolation stage: the compare array sees the window ANDed with
+``search_live``, and the shifter sees it ANDed with ``align_live``. The match register
+(``match_q``, ``match_base_q``) and the aligner's output register are behind clock gates enabled
+by ``window_new`` and the same enable, so they hold while isolated. ``fss_live`` makes the two
+enables from registers and from one decode at the pins:
+
+=====================================  ===============  ===============  =========================================
+Term                                   ``search_live``  ``align_live``   Source
+=====================================  ===============  ===============  =========================================
+loop in HUNT                           yes              no               ``fll_`` state
+word B - 1 to B + 4 of a frame         yes              yes              search position of the compared word
+record pending, armed or filling       no               yes              ``bnk_`` record state
+miss at a boundary, next cycle         yes              no               held offset's compare, a cycle early
+lock-configuration write               yes              no               ``SYNC_PAT``, ``SYNC_MASK`` or
+                                                                         ``LOCK_CFG`` decoded at the ``dn_*``
+                                                                         pins, and in the next cycle
+=====================================  ===============  ===============  =========================================
+
+A word is compared in cycle m and judged in m + 2. Every word whose compare is read is compared
+while its enable is on:
+
+* In HUNT every word is judged. A word judged in HUNT was compared in HUNT, or the loop returned
+  to HUNT within its two cycles in flight. A return by a miss comes from the judgement of a
+  boundary word B, so the words in flight are B + 1 and B + 2, which are in the boundary window.
+  A return by a write of ``SYNC_PAT``, ``SYNC_MASK`` or ``LOCK_CFG`` performed in cycle K puts the
+  loop in HUNT in K + 1, which judges the words compared in K - 1 and K. The write is at the
+  site's ``dn_*`` pins in K - 1, where its decode opens the compare at once, and the registered
+  decode holds it open in K. This also covers ``any_match``, which steers the base at P below 128.
+* In VERIFY and LOCK only the boundary word is judged (``check_hit`` at the held offset), and B is
+  in the window.
+* A record takes the aligned word in the cycle of its judgement. It starts at a boundary, armed
+  as late as B's judgement, when aligned(B) and aligned(B + 1) are already in the aligner's
+  register. Both are in the boundary window, and at offset 0, where the aligner takes the word
+  after the searched one, B - 1 is too. From its arm to its end the record's own state holds the
+  aligner open.
+
+Words that are not judged leave the match and aligned registers as they were. ``found``,
+``found_offset`` and ``check_hit`` then carry values of an earlier compare, but the loop reads
+them only where the table above keeps the compare live, so ``CAP_STATUS``, the halves,
+``rec_code`` and the counts read as in release 1.2 in every cycle. With F at 6 or less every word
+is in the boundary window and nothing is isolated.
+
+Idle registers
+~~~~~~~~~~~~~~
+
+Registers that load on an enable are clocked through a ``dss_cg`` gate on that enable. Each
+gate's enable is the register's own load condition, so no value changes.
+
+==================  ===================================  =======================================
+Unit                Registers                            Gate enable
+==================  ===================================  =======================================
+``ctl_`` registers  configuration registers              any register write, or reset
+``reo_`` set-up     set-up phase, lanes, step, GCD       not done, a ``CAP_CFG`` write, or reset
+``ser_`` set-up     products and range                   not done, a source write, or reset
+``ser_`` issue      range of the play                    a start taken
+``reo_`` lanes      record set-up                        arming
+``reo_`` lanes      four address generators              arming or a write, or reset
+``ctl_`` answers    three read-answer stages             the answer's valid entering the stage
+``ctl_`` late       three inner-site delay stages        the delayed valid entering the stage
+``ctl_`` up bus     ``upx_*`` registers                  ``upx_valid``
+``ctl_`` up bus     ``up_site``, ``up_err``, ``up_rdata``  an answer, the cycle after, or reset
+``ser_`` wave       write data                           a waveform write
+``rdb_``            read address                         a readback read
+``ser_`` packer     kept first part                      a first chunk
+==================  ===================================  =======================================
+
+Answer stages hold stale data where no answer is, and every use of an answer is masked by its
+valid, so the ports see no change. The gates of registers with an asynchronous reset are also
+open in reset, so that a simulation whose reset is low from time zero, with no edge, still
+loads the reset values. The pin register, the window, the packer's output and the bus feed-through
+registers (``dnx_*``) are not gated: they take a new value in every cycle of the workload or are
+seen at the ports in every cycle.
+
 ECO 1: trigger polarity (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

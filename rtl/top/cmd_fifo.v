@@ -6,6 +6,7 @@ module cmd_fifo #(
   // WRITE SIDE (hclk)
   input  wire             write_clk,
   input  wire             write_rst_n,
+  input  wire             scan_en,
   input  wire             push,
   input  wire [WIDTH-1:0] push_data,
   output wire             full,
@@ -20,8 +21,6 @@ module cmd_fifo #(
 
   localparam DEPTH = 1 << DEPTH_BITS;
   localparam PTR = DEPTH_BITS + 1;
-
-  integer i;
 
   // WRITE SIDE
 
@@ -60,14 +59,32 @@ module cmd_fifo #(
     end
   end
 
-  always @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (i = 0; i < DEPTH; i = i + 1)
-        entry_q[i] <= {WIDTH{1'b0}};
-    end else if (push) begin
-      entry_q[write_bin_q[DEPTH_BITS-1:0]] <= push_data;
+  // ENTRIES
+  // Each entry is clocked only when it is written, and in reset, so that a
+  // simulation whose reset is low from the start still clears it.
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      wire written = push & (write_bin_q[DEPTH_BITS-1:0] == entry);
+      wire entry_clk;
+
+      dss_cg u_entry_cg (
+        .clk     (write_clk),
+        .en      (written | ~write_rst_n),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+          entry_q[entry] <= {WIDTH{1'b0}};
+        end else if (written) begin
+          entry_q[entry] <= push_data;
+        end
+      end
     end
-  end
+  endgenerate
 
   assign full = full_q;
 

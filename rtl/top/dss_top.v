@@ -129,6 +129,7 @@ module dss_top (
   cmd_fifo #(.WIDTH(79), .DEPTH_BITS(2)) u_cmd_fifo (
     .write_clk   (hclk),
     .write_rst_n (hclk_rst_n),
+    .scan_en     (scan_en),
     .push        (cmd_push),
     .push_data   (cmd_push_data),
     .full        (cmd_full),
@@ -149,6 +150,7 @@ module dss_top (
   rbf_fifo #(.WIDTH(32), .DEPTH_BITS(4)) u_rbf_fifo (
     .write_clk   (clk_core),
     .write_rst_n (core_rst_n),
+    .scan_en     (scan_en),
     .push        (rb_push),
     .push_data   (rb_push_data),
     .read_count  (rb_read_count),
