@@ -97,3 +97,10 @@ files = ["tb/dss_model.sv", "tb/dss_site_tb.sv"]
 # 25 of the 30 minutes of the first whole run (site-24), which passed them.
 [decks]
 extra_rules = false
+
+# POWER ON THE WORKLOAD
+# Release 2.0: the top's goal of 121.7 mW (20% below release 1.1's 152.12 mW) with the top's own
+# 11.56 mW held leaves each site 27.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 27.5

@@ -84,3 +84,10 @@ reason = "test_mode bypasses the synchronisers so that the tester holds the rese
 # The kit's extra rules are left out as a release leaves them out over 10,000 cells.
 [decks]
 extra_rules = false
+
+# POWER ON THE WORKLOAD
+# Release 2.0: at least 20% below release 1.1's 152.12 mW, with the four sites counted at the
+# site run's figure.
+[[goal]]
+figure = "power_mw"
+max = 121.7

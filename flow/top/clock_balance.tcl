@@ -17,14 +17,31 @@ set root_box [[[ord::get_db_block] findInst [get_name $top_root]] getBBox]
 # A gate's own tree sat below a leaf of the branch, and its registers (the step tables' read
 # registers) saw the clock 0.4 to 0.6 ns after the rest. Fed from the branch's root, the gate
 # and its tree stand in parallel with the branch's levels instead.
+# Gates on hclk (the command FIFO's entries) stay where the tree builder put them.
 set block [ord::get_db_block]
 set root_net [$block findNet [clock_output_net $top_root]]
+set branch_nets [list $root_net]
+for { set index 0 } { $index < [llength $branch_nets] } { incr index } {
+  foreach iterm [[lindex $branch_nets $index] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [regexp {_(buf|inv)_} [$master getName]] } {
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend branch_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if { $gated eq "NULL" } {
     continue
   }
   set clock_pin [$inst findITerm CLK]
+  if { [lsearch -exact $branch_nets [$clock_pin getNet]] < 0 } {
+    continue
+  }
   $clock_pin disconnect
   $clock_pin connect $root_net
   puts "Clock balance: [$inst getName] fed from [$root_net getName]"
