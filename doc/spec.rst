@@ -239,28 +239,35 @@ Idle registers
 Registers that load on an enable are clocked through a ``dss_cg`` gate on that enable. Each
 gate's enable is the register's own load condition, so no value changes.
 
-==================  ===================================  =======================================
-Unit                Registers                            Gate enable
-==================  ===================================  =======================================
-``ctl_`` registers  configuration registers              any register write, or reset
-``reo_`` set-up     set-up phase, lanes, step, GCD       not done, a ``CAP_CFG`` write, or reset
-``ser_`` set-up     products and range                   not done, a source write, or reset
-``ser_`` issue      range of the play                    a start taken
-``reo_`` lanes      record set-up                        arming
-``reo_`` lanes      four address generators              arming or a write, or reset
-``ctl_`` answers    three read-answer stages             the answer's valid entering the stage
-``ctl_`` late       three inner-site delay stages        the delayed valid entering the stage
-``ctl_`` up bus     ``upx_*`` registers                  ``upx_valid``
-``ctl_`` up bus     ``up_site``, ``up_err``, ``up_rdata``  an answer, the cycle after, or reset
-``ser_`` wave       write data                           a waveform write
-``rdb_``            read address                         a readback read
-``ser_`` packer     kept first part                      a first chunk
-==================  ===================================  =======================================
+==================  =========================================  =======================================
+Unit                Registers                                  Gate enable
+==================  =========================================  =======================================
+``ctl_`` registers  ``SYNC_PAT``, trigger mode, ``SRC_START``  any register write, or reset
+``reo_`` set-up     set-up phase, lanes, step, GCD             not done, a ``CAP_CFG`` write, or reset
+``ser_`` set-up     products and range                         not done, a source write, or reset
+``ser_`` issue      range of the play                          a start taken
+``reo_`` lanes      record set-up                              arming
+``reo_`` lanes      four address generators                    arming or a bank write, or reset
+``ctl_`` answers    three read-answer stages                   the answer's valid entering the stage
+``ctl_`` late       three inner-site delay stages              the delayed valid entering the stage
+``ctl_`` up bus     ``upx_*`` registers                        ``upx_valid``
+``ctl_`` up bus     ``up_site``, ``up_err``, ``up_rdata``      an answer, the cycle after, or reset
+``ser_`` wave       write data                                 a waveform write
+``rdb_``            read address                               a readback read
+``ser_`` packer     kept first part                            a first chunk
+==================  =========================================  =======================================
+
+At the top, each entry of the readback FIFO (16 x 32 bits, ``clk_core``) and of the command
+FIFO (4 x 79 bits, ``hclk``) is clocked only when it is written, or in reset.
 
 Answer stages hold stale data where no answer is, and every use of an answer is masked by its
 valid, so the ports see no change. The gates of registers with an asynchronous reset are also
 open in reset, so that a simulation whose reset is low from time zero, with no edge, still
-loads the reset values. The pin register, the window, the packer's output and the bus feed-through
+loads the reset values. The site registers with a bit that resets to 1 (``CAP_CFG``,
+``SYNC_MASK``, ``LOCK_CFG``, the width, ``SRC_LEN`` and ``SRC_REPEAT``) stay on the free clock.
+The netlist holds such a bit as its complement behind a clear, and with the reset on its clock
+gate the equivalence check's rule on clocks and clears found no partner for it in the RTL, so
+the proof ended undecided (108 bits, about 0.6 mW). The pin register, the window, the packer's output and the bus feed-through
 registers (``dnx_*``) are not gated: they take a new value in every cycle of the workload or are
 seen at the ports in every cycle.
 

@@ -154,9 +154,9 @@ module ctl_bus (
   // behind a read does not change its answer.
   reg [2:0]  answer_valid_q;
   reg [2:0]  answer_error_q;
-  reg [1:0]  answer_space_q [0:2];
+  reg [5:0]  answer_space_q;     // stage k in bits 2k + 1 to 2k
   reg [2:0]  answer_high_q;
-  reg [31:0] answer_data_q [0:2];
+  reg [95:0] answer_data_q;      // stage k in bits 32k + 31 to 32k
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,22 +195,22 @@ module ctl_bus (
   always @(posedge answer_clk[0]) begin
     answer_error_q[0] <= read_error;
     answer_high_q[0] <= dn_addr_q[0];
-    answer_space_q[0] <= dn_space_q;
-    answer_data_q[0] <= register_rdata;
+    answer_space_q[1:0] <= dn_space_q;
+    answer_data_q[31:0] <= register_rdata;
   end
 
   always @(posedge answer_clk[1]) begin
     answer_error_q[1] <= answer_error_q[0];
     answer_high_q[1] <= answer_high_q[0];
-    answer_space_q[1] <= answer_space_q[0];
-    answer_data_q[1] <= answer_data_q[0];
+    answer_space_q[3:2] <= answer_space_q[1:0];
+    answer_data_q[63:32] <= answer_data_q[31:0];
   end
 
   always @(posedge answer_clk[2]) begin
     answer_error_q[2] <= answer_error_q[1];
     answer_high_q[2] <= answer_high_q[1];
-    answer_space_q[2] <= answer_space_q[1];
-    answer_data_q[2] <= answer_data_q[1];
+    answer_space_q[5:4] <= answer_space_q[3:2];
+    answer_data_q[95:64] <= answer_data_q[63:32];
   end
 
   reg [31:0] own_data;
@@ -219,8 +219,8 @@ module ctl_bus (
     if (answer_error_q[2]) begin
       own_data = 32'd0;
     end else begin
-      case (answer_space_q[2])
-        REGISTERS: own_data = answer_data_q[2];
+      case (answer_space_q[5:4])
+        REGISTERS: own_data = answer_data_q[95:64];
         WAVEFORM: own_data = answer_high_q[2] ? wave_rdata[63:32] : wave_rdata[31:0];
         READBACK: own_data = readback_rdata;
         default: own_data = 32'd0;
@@ -232,7 +232,7 @@ module ctl_bus (
   // Three stages match the outer site's answer: dnx, upx and its own merge.
   reg [2:0]  late_valid_q;
   reg [2:0]  late_error_q;
-  reg [31:0] late_data_q [0:2];
+  reg [95:0] late_data_q;        // stage k in bits 32k + 31 to 32k
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,22 +246,22 @@ module ctl_bus (
 
   always @(posedge late_clk[0]) begin
     late_error_q[0] <= answer_error_q[2];
-    late_data_q[0] <= own_data;
+    late_data_q[31:0] <= own_data;
   end
 
   always @(posedge late_clk[1]) begin
     late_error_q[1] <= late_error_q[0];
-    late_data_q[1] <= late_data_q[0];
+    late_data_q[63:32] <= late_data_q[31:0];
   end
 
   always @(posedge late_clk[2]) begin
     late_error_q[2] <= late_error_q[1];
-    late_data_q[2] <= late_data_q[1];
+    late_data_q[95:64] <= late_data_q[63:32];
   end
 
   wire        answer_valid = site_outer ? answer_valid_q[2] : late_valid_q[2];
   wire        answer_error = site_outer ? answer_error_q[2] : late_error_q[2];
-  wire [31:0] answer_data = site_outer ? own_data : late_data_q[2];
+  wire [31:0] answer_data = site_outer ? own_data : late_data_q[95:64];
 
   // UP-BUS MERGE
   // The bus master keeps answers apart, so the merge is an OR of the two

@@ -79,6 +79,49 @@ module ctl_regs #(
   reg [15:0] repeats_q;
   reg        ignored_q;
 
+  // Registers with a bit that resets to 1 stay on the free clock. The netlist
+  // holds such a bit as its complement behind a clear, and a gate opened by the
+  // reset would put the reset on that register's clock too.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_q <= 11'd4;
+      multiplier_q <= 11'd1;
+      mask_q <= 32'hFFFF_FFFF;
+      period_q <= 12'd16;
+      runs_q <= 4'd2;
+      misses_q <= 4'd2;
+      width_q <= 5'd8;
+      samples_q <= 13'd1;
+      repeats_q <= 16'd1;
+    end else if (write) begin
+      case (index)
+        CAP_CFG: begin
+          length_q <= wdata[10:0];
+          multiplier_q <= wdata[26:16];
+        end
+        SYNC_MASK: begin
+          mask_q <= wdata;
+        end
+        LOCK_CFG: begin
+          period_q <= wdata[11:0];
+          runs_q <= wdata[19:16];
+          misses_q <= wdata[23:20];
+        end
+        SRC_CFG: begin
+          width_q <= wdata[4:0];
+        end
+        SRC_LEN: begin
+          samples_q <= wdata[12:0];
+        end
+        SRC_REPEAT: begin
+          repeats_q <= wdata[15:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // The gate is also open in reset, so that the registers take their reset
   // values in a simulation whose reset is low from the start, with no edge.
   wire config_clk;
@@ -92,47 +135,19 @@ module ctl_regs #(
 
   always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_q <= 11'd4;
-      multiplier_q <= 11'd1;
       pattern_q <= 32'd0;
-      mask_q <= 32'hFFFF_FFFF;
-      period_q <= 12'd16;
-      runs_q <= 4'd2;
-      misses_q <= 4'd2;
-      width_q <= 5'd8;
       trigger_mode_q <= 1'b0;
       first_sample_q <= 12'd0;
-      samples_q <= 13'd1;
-      repeats_q <= 16'd1;
     end else if (write) begin
       case (index)
-        CAP_CFG: begin
-          length_q <= wdata[10:0];
-          multiplier_q <= wdata[26:16];
-        end
         SYNC_PAT: begin
           pattern_q <= wdata;
         end
-        SYNC_MASK: begin
-          mask_q <= wdata;
-        end
-        LOCK_CFG: begin
-          period_q <= wdata[11:0];
-          runs_q <= wdata[19:16];
-          misses_q <= wdata[23:20];
-        end
         SRC_CFG: begin
-          width_q <= wdata[4:0];
           trigger_mode_q <= wdata[8];
         end
         SRC_START: begin
           first_sample_q <= wdata[11:0];
-        end
-        SRC_LEN: begin
-          samples_q <= wdata[12:0];
-        end
-        SRC_REPEAT: begin
-          repeats_q <= wdata[15:0];
         end
         default: begin
         end

@@ -27,7 +27,7 @@ module rbf_fifo #(
 
   // WRITE SIDE
 
-  reg  [WIDTH-1:0] entry_q [0:DEPTH-1];
+  reg  [WIDTH*DEPTH-1:0] entry_q;   // entry k in bits WIDTH k upwards
   reg  [PTR-1:0]   write_bin_q;
   reg  [PTR-1:0]   write_gray_q;
   wire [PTR-1:0]   write_bin_d;
@@ -68,9 +68,9 @@ module rbf_fifo #(
 
       always @(posedge entry_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
-          entry_q[entry] <= {WIDTH{1'b0}};
+          entry_q[entry*WIDTH +: WIDTH] <= {WIDTH{1'b0}};
         end else if (written) begin
-          entry_q[entry] <= push_data;
+          entry_q[entry*WIDTH +: WIDTH] <= push_data;
         end
       end
     end
@@ -129,6 +129,6 @@ module rbf_fifo #(
   assign level = write_sync_bin - read_bin_q;
 
   // The entry is stable here: its pointer was synchronised after it was written
-  assign head_data = entry_q[read_bin_q[DEPTH_BITS-1:0]];
+  assign head_data = entry_q[read_bin_q[DEPTH_BITS-1:0]*WIDTH +: WIDTH];
 
 endmodule
