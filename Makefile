@@ -23,6 +23,7 @@ help:
 	@echo "make flow      both levels from RTL to GDS, each stage redone only when its inputs changed"
 	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks"
 	@echo "make reference the sky130 reference netlist and the wrapper map"
+	@echo "make port-compare  release 1.2's site against rtl/ cycle by cycle, short runs (port-compare-long for sign-off)"
 
 # LOCK
 lock:
@@ -54,6 +55,40 @@ xcheck:
 # Every scan chain of both levels' final netlists shifts a pattern through in its traced length
 scan-flush:
 	bash tests/run_scan_flush.sh build/scan both
+
+# PORT COMPARISON WITH RELEASE 1.2
+# Release 1.2's site RTL, its modules renamed, and the site in rtl/ run on one stimulus; every
+# output, CAP_STATUS and the loop state must agree in every cycle, at both ends of P's range.
+PORT_COMPARE := build/port_compare
+.PHONY: port-compare port-compare-long port-compare-source port-compare-fault
+
+port-compare:
+	bash tests/run_port_compare.sh $(PORT_COMPARE) 16 short
+	bash tests/run_port_compare.sh $(PORT_COMPARE) 128 short
+
+port-compare-long:
+	bash tests/run_port_compare.sh $(PORT_COMPARE) 16 long
+	bash tests/run_port_compare.sh $(PORT_COMPARE) 128 long
+
+# The committed release 1.2 file is what its generator writes from commit 14f9a55
+port-compare-source:
+	mkdir -p $(PORT_COMPARE)
+	python3 tests/port_compare/release12.py $(PORT_COMPARE)/release12_site.v
+	cmp tests/port_compare/release12_site.v $(PORT_COMPARE)/release12_site.v \
+	  || { echo "tests/port_compare/release12_site.v differs from what its generator writes"; exit 1; }
+
+# A wrong clock-gate enable, patched into a copy of rtl/, must end the short runs on a mismatch.
+# A patch that does not apply, a build that fails or a run that passes fails the target.
+port-compare-fault:
+	rm -rf $(PORT_COMPARE)/fault
+	mkdir -p $(PORT_COMPARE)/fault
+	cp -r rtl $(PORT_COMPARE)/fault/rtl
+	patch -d $(PORT_COMPARE)/fault -p1 --forward --batch < tests/port_compare/wrong_enable.patch
+	for p in 16 128; do \
+	  ! bash tests/run_port_compare.sh $(PORT_COMPARE)/fault $$p short $(PORT_COMPARE)/fault/rtl || exit 1; \
+	  grep -E '^PORT COMPARE FAIL: [0-9]+ mismatches' $(PORT_COMPARE)/fault/port_compare_p$${p}_short.log || exit 1; \
+	done
+	@echo "port-compare-fault: the wrong enable was caught at P = 16 and 128"
 
 # FLOW
 # Each stage runs only when the content of its inputs changed; a stage's stamp is an input of the
@@ -169,7 +204,7 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants coverage bench-site xcheck flow flow-gate gds-check early equiv scan-flush flat-timing
+ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -183,7 +218,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck gds-check equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top bench-site xcheck port-compare-source port-compare-long gds-check equiv scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench
