@@ -172,6 +172,18 @@ module port_compare_tb;
     end
   end
 
+  // STREAM STATE
+  bit          stream_on;
+  int          stream_period;
+  int          stream_offset;
+  int          stream_phase;
+  int          stream_gap_percent;
+  int          stream_blank_frames;
+  logic [31:0] stream_pattern;
+  logic [31:0] stream_mask;
+  logic [31:0] stream_carry;
+  logic [31:0] stream_carry_mask;
+
   // EVENT COUNTS
   // Taken from release 1.2's copy, whose internal names are fixed by its commit.
   longint count_words;
@@ -190,8 +202,6 @@ module port_compare_tb;
   longint count_resets;
   longint count_strobes;
   int     last_state;
-  bit     last_rst_n;
-  bit     last_filling;
 
   // Directed cases: the stimulus names each bin it aims at, the monitor marks those it reaches
   int  bins_expected [string];
@@ -223,12 +233,6 @@ module port_compare_tb;
     period = int'(u_ref.u_fll_loop.frame_period);
     if (comparing) begin
       if (rst_n === 1'b1 && cap_valid === 1'b1) count_words++;
-      // the reset has already cleared the copies, so the state is the one seen a cycle before
-      if (rst_n === 1'b0 && last_rst_n) begin
-        count_resets++;
-        reach_bin($sformatf("reset in %s", state_name(last_state)));
-        if (last_filling) reach_bin("reset while a record fills");
-      end
       if (u_ref.reset_n === 1'b1) begin
         if (state == LOCK && last_state != LOCK) begin
           count_locks++;
@@ -279,25 +283,12 @@ module port_compare_tb;
       if (ref_src_valid === 1'b1) count_source_words++;
     end
     last_state = (u_ref.reset_n === 1'b1) ? state : HUNT;
-    last_rst_n = (rst_n === 1'b1);
-    last_filling = (u_ref.u_bnk_record.record_q == 2'd3);
   end
 
   // CAPTURE STREAM
   // Every F valid words the sync pattern is written at the stream's bit offset under its mask;
   // the other bits are random. A blanked frame carries the pattern with its lowest compared
   // bit inverted, so it misses at that offset for certain.
-  bit          stream_on;
-  int          stream_period;
-  int          stream_offset;
-  int          stream_phase;
-  int          stream_gap_percent;
-  int          stream_blank_frames;
-  logic [31:0] stream_pattern;
-  logic [31:0] stream_mask;
-  logic [31:0] stream_carry;
-  logic [31:0] stream_carry_mask;
-
   function automatic logic [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -444,7 +435,11 @@ module port_compare_tb;
   endfunction
 
   // RESET
+  // The state is taken as rst_n falls, since the reset clears it at once
   task automatic reset(int length);
+    count_resets++;
+    reach_bin($sformatf("reset in %s", state_name(int'(u_ref.u_fll_loop.state_q))));
+    if (u_ref.u_bnk_record.record_q == 2'd3) reach_bin("reset while a record fills");
     rst_n = 1'b0;
     ticks(length);
     rst_n = 1'b1;
@@ -841,6 +836,7 @@ module port_compare_tb;
     site_id = 2'(id);
     site_outer = outer;
     expect_bin($sformatf("record completed at site_id %0d, site_outer %0d", id, outer));
+    expect_bin("RB_OPEN of a FULL half");
     ticks(3);
     rst_n = 1'b1;
     ticks(3);
@@ -871,17 +867,49 @@ module port_compare_tb;
   endtask
 
   // VERDICT
+  // Bins of one sweep differ only in their position and are reported as one case
+  function automatic string case_name(string name);
+    string key = ", position ";
+    for (int i = 0; i + key.len() <= name.len(); i++) begin
+      if (name.substr(i, i + key.len() - 1) == key) begin
+        int j = i + key.len();
+        while (j < name.len() && name[j] >= "0" && name[j] <= "9") j++;
+        return {name.substr(0, i - 1), j < name.len() ? name.substr(j, name.len() - 1) : ""};
+      end
+    end
+    return name;
+  endfunction
+
   function automatic void finish_run();
     int missing = 0;
+    int case_bins [string];
+    int case_reached [string];
+    longint case_times [string];
     $display("COUNTS cycles %0d, words %0d, locks %0d, misses %0d, returns to HUNT %0d, config writes %0d, arms %0d, records completed %0d, early ends %0d, refused starts %0d, readback reads %0d, answers %0d, upx answers %0d, source words %0d, strobes %0d, resets %0d",
       compared, count_words, count_locks, count_misses, count_hunts, count_writes, count_arms, count_records,
       count_early_ends, count_refusals, count_readback, count_answers, count_upx, count_source_words, count_strobes,
       count_resets);
     foreach (bins_expected[name]) begin
-      if (!bins_reached.exists(name)) begin
+      string group = case_name(name);
+      if (!case_bins.exists(group)) begin
+        case_bins[group] = 0;
+        case_reached[group] = 0;
+        case_times[group] = 0;
+      end
+      case_bins[group]++;
+      if (bins_reached.exists(name)) begin
+        case_reached[group]++;
+        case_times[group] += bins_reached[name];
+      end else begin
         missing++;
         $display("NOT REACHED %s", name);
       end
+    end
+    foreach (case_bins[group]) begin
+      if (case_bins[group] > 1)
+        $display("CASE %s: %0d of %0d positions reached, %0d times", group, case_reached[group], case_bins[group], case_times[group]);
+      else
+        $display("CASE %s: reached %0d times", group, case_times[group]);
     end
     $display("DIRECTED %0d cases aimed at, %0d reached", bins_expected.num(), bins_expected.num() - missing);
     if (mismatches != 0) begin

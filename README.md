@@ -135,7 +135,7 @@ make rules are no longer in the tree.
 | `doc/` | specification, interface, design review, integration notes, wrapper map |
 | `rtl/` | RTL: `site/`, `top/`, `common/` (synchronisers), `ihp/` and `sky130/` (memory and clock-gate wrappers) |
 | `tb/` | reference model and testbenches |
-| `tests/` | the project's own checks: site bench at P = 16, reset check, scan flush, reference bench |
+| `tests/` | the project's own checks: site bench at P = 16, reset check, scan flush, reference bench, comparison with release 1.2's site |
 | `sdc/` | constraints of both levels, both modes, and of the sky130 reference |
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
@@ -160,7 +160,8 @@ make ci
 ```
 
 It compares the locked limits; runs the testbench, its mutants and coverage through the sign-off
-command at both levels; runs the site testbench at P = 16 and the four-state reset check; builds
+command at both levels; runs the site testbench at P = 16, the four-state reset check and the
+short cycle-by-cycle comparison of release 1.2's site with `rtl/` (`make port-compare`); builds
 both levels from RTL to GDS (`make flow`, each stage redone only when the content of its inputs
 changed); holds router violations and final slack to `signoff/pending`; checks every cell of both
 GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
@@ -170,6 +171,9 @@ routed netlist equal to the patched RTL and flushes its chains.
 
 `make signoff` builds everything from the committed files and runs the whole sign-off of both
 levels and of ECO 1, the project's own checks, the sky130 reference netlist and every bench run on
-it, for the released and the patched RTL.
+it, for the released and the patched RTL. It also runs the long comparison with release 1.2
+(`make port-compare-long`) and checks that `tests/port_compare/release12_site.v` is what its
+generator writes from commit 14f9a55; `runs/port_compare.rst` records both and the run that must
+fail on a wrong clock-gate enable (`make port-compare-fault`).
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
