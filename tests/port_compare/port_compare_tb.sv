@@ -207,6 +207,7 @@ module port_compare_tb;
   int  bins_expected [string];
   int  bins_reached [string];
   string arm_pending;
+  string lock_pending;
 
   function automatic void expect_bin(string name);
     if (!bins_expected.exists(name)) bins_expected[name] = 0;
@@ -265,12 +266,18 @@ module port_compare_tb;
           reach_bin(arm_pending);
           arm_pending = "";
         end
+        if (state != LOCK && u_ref.u_fll_loop.enter_lock && !u_ref.u_fll_loop.config_write && u_ref.u_bnk_record.armed)
+          lock_pending = $sformatf("record armed as %s turns to LOCK, F = %0d, offset %s", state_name(state), period,
+            u_ref.u_fll_loop.find ? (u_ref.u_fll_loop.found_offset == 0 ? "0" : "other") : (u_ref.u_fll_loop.offset_q == 0 ? "0" : "other"));
+        if (u_ref.u_bnk_record.start_now && lock_pending != "") reach_bin(lock_pending);
+        if (!u_ref.u_bnk_record.armed) lock_pending = "";
         if (u_ref.u_bnk_record.end_early && !u_ref.u_bnk_record.capture_stop) reach_bin("loss of lock ends a record");
         if (u_ref.u_bnk_record.readback_open && (u_ref.u_bnk_record.full0 || u_ref.u_bnk_record.full1)) reach_bin("RB_OPEN of a FULL half");
         if (u_ref.u_ctl_bus.readback_read) count_readback++;
         if (u_ref.u_ctl_bus.strobe != 5'd0) count_strobes++;
       end else begin
         arm_pending = "";
+        lock_pending = "";
       end
       if (ref_rec_done === 1'b1 && ref_rec_code == 2'd0) begin
         count_records++;
@@ -671,6 +678,34 @@ module port_compare_tb;
     end
   endtask
 
+  // DIRECTED: A RECORD ARMED BEFORE THE LOOP LOCKS
+  // The start is taken in HUNT under an inverted SYNC_PAT, which nothing in the stream matches,
+  // so the record waits armed; the true pattern then lets the loop lock, and the record starts at
+  // the first boundary in LOCK. At offset 0 and small F that boundary follows the lock closely.
+  // Words compared under the old pattern are still in the pipeline when the write lands and can
+  // lock the loop again, so LOCK_CFG is written once they have passed.
+  task automatic directed_armed_lock(int period, bit offset_zero, int verify);
+    string name = $sformatf("record armed as %s turns to LOCK, F = %0d, offset %s", verify == 1 ? "HUNT" : "VERIFY",
+      period, offset_zero ? "0" : "other");
+    expect_bin(name);
+    capture_setup(16);
+    for (int attempt = 0; attempt < 4 && !bins_reached.exists(name); attempt++) begin
+      bit reached;
+      bit done;
+      halves_free();
+      stream_setup(period, offset_zero ? 0 : $urandom_range(1, 127), 0);
+      write_register(SYNC_PAT, ~config_pattern);
+      ticks(8);
+      write_lock_config(period, verify, 2);
+      strobe(CAPTURE_START);
+      ticks(8);
+      write_register(SYNC_PAT, config_pattern);
+      wait_state(LOCK, lock_limit(period, verify), reached);
+      wait_record_done(4 * period + 40, done);
+      if (done) readout(16);
+    end
+  endtask
+
   // DIRECTED: RESETS IN EACH LOOP STATE AND DURING A RECORD
   task automatic directed_resets();
     bit reached;
@@ -858,6 +893,13 @@ module port_compare_tb;
     directed_arms(12, 1, 16, 25);
     directed_arms(37, 0, 64, 0);
     directed_arms(37, 1, 16, 0);
+    for (int verify = 1; verify <= 2; verify++) begin
+      directed_armed_lock(2, 1, verify);
+      directed_armed_lock(2, 0, verify);
+      directed_armed_lock(5, 1, verify);
+      directed_armed_lock(12, 1, verify);
+      directed_armed_lock(12, 0, verify);
+    end
     directed_resets();
     capture_setup(4 * $urandom_range(1, 32));
     lock_up(37, $urandom_range(127), 2, 2, locked);
