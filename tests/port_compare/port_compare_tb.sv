@@ -250,12 +250,12 @@ module port_compare_tb;
           count_writes++;
           index = int'(u_ref.u_ctl_regs.index);
           if ((index == LOCK_CFG || index == SYNC_PAT || index == SYNC_MASK) && state != HUNT)
-            reach_bin($sformatf("%s write in %s, F = %0d, position %0d%s", register_name(index), state_name(state), period,
-              u_ref.u_fll_loop.position_q, stream_gap_percent != 0 ? ", gaps" : ""));
+            reach_bin($sformatf("%s write in %s, site_outer %0d, F = %0d, position %0d%s", register_name(index), state_name(state),
+              site_outer, period, u_ref.u_fll_loop.position_q, stream_gap_percent != 0 ? ", gaps" : ""));
         end
         if (u_ref.u_bnk_record.capture_start && !u_ref.u_bnk_record.capture_stop && u_ref.u_bnk_record.record_q == 2'd0) begin
           if (state == LOCK && u_ref.u_bnk_record.free0 && u_ref.u_bnk_record.free1)
-            arm_pending = $sformatf("arm in LOCK, F = %0d, offset %s, position %0d%s", period,
+            arm_pending = $sformatf("arm in LOCK, site_outer %0d, F = %0d, offset %s, position %0d%s", site_outer, period,
               u_ref.u_fll_loop.offset_q == 0 ? "0" : "other", u_ref.u_fll_loop.position_q,
               stream_gap_percent != 0 ? ", gaps" : "");
           else
@@ -267,7 +267,8 @@ module port_compare_tb;
           arm_pending = "";
         end
         if (state != LOCK && u_ref.u_fll_loop.enter_lock && !u_ref.u_fll_loop.config_write && u_ref.u_bnk_record.armed)
-          lock_pending = $sformatf("record armed as %s turns to LOCK, F = %0d, offset %s", state_name(state), period,
+          lock_pending = $sformatf("record armed as %s turns to LOCK, site_outer %0d, F = %0d, offset %s", state_name(state),
+            site_outer, period,
             u_ref.u_fll_loop.find ? (u_ref.u_fll_loop.found_offset == 0 ? "0" : "other") : (u_ref.u_fll_loop.offset_q == 0 ? "0" : "other"));
         if (u_ref.u_bnk_record.start_now && lock_pending != "") reach_bin(lock_pending);
         if (!u_ref.u_bnk_record.armed) lock_pending = "";
@@ -631,8 +632,8 @@ module port_compare_tb;
                              registers[r] == SYNC_PAT ? config_pattern : config_mask;
         string names [$];
         for (int position = 0; position < period; position++) begin
-          names.push_back($sformatf("%s write in %s, F = %0d, position %0d%s", register_name(registers[r]),
-            state_name(states[s]), period, position, gap_percent != 0 ? ", gaps" : ""));
+          names.push_back($sformatf("%s write in %s, site_outer %0d, F = %0d, position %0d%s", register_name(registers[r]),
+            state_name(states[s]), site_outer, period, position, gap_percent != 0 ? ", gaps" : ""));
           expect_bin(names[position]);
         end
         for (int sweep = 0; sweep < 8 && !all_reached(names); sweep++) begin
@@ -659,8 +660,8 @@ module port_compare_tb;
     lock_up(period, offset_zero ? 0 : $urandom_range(1, 127), 2, 2, locked);
     stream_gap_percent = gap_percent;
     for (int position = 0; position < period; position++) begin
-      names.push_back($sformatf("arm in LOCK, F = %0d, offset %s, position %0d%s", period, offset_zero ? "0" : "other",
-        position, gap_percent != 0 ? ", gaps" : ""));
+      names.push_back($sformatf("arm in LOCK, site_outer %0d, F = %0d, offset %s, position %0d%s", site_outer, period,
+        offset_zero ? "0" : "other", position, gap_percent != 0 ? ", gaps" : ""));
       expect_bin(names[position]);
     end
     for (int sweep = 0; sweep < 8 && !all_reached(names); sweep++) begin
@@ -685,8 +686,8 @@ module port_compare_tb;
   // Words compared under the old pattern are still in the pipeline when the write lands and can
   // lock the loop again, so LOCK_CFG is written once they have passed.
   task automatic directed_armed_lock(int period, bit offset_zero, int verify);
-    string name = $sformatf("record armed as %s turns to LOCK, F = %0d, offset %s", verify == 1 ? "HUNT" : "VERIFY",
-      period, offset_zero ? "0" : "other");
+    string name = $sformatf("record armed as %s turns to LOCK, site_outer %0d, F = %0d, offset %s",
+      verify == 1 ? "HUNT" : "VERIFY", site_outer, period, offset_zero ? "0" : "other");
     expect_bin(name);
     capture_setup(16);
     for (int attempt = 0; attempt < 4 && !bins_reached.exists(name); attempt++) begin
