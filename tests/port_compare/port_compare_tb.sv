@@ -9,7 +9,6 @@ module port_compare_tb;
   localparam int LOCK = 2;
 
   // REGISTER INDEXES AND STROBES
-  localparam int SITE_ID = 0;
   localparam int CAP_CFG = 1;
   localparam int SYNC_PAT = 2;
   localparam int SYNC_MASK = 3;
@@ -20,7 +19,6 @@ module port_compare_tb;
   localparam int SRC_START = 9;
   localparam int SRC_LEN = 10;
   localparam int SRC_REPEAT = 11;
-  localparam int SRC_STATUS = 12;
   localparam int RB_OPEN = 13;
   localparam int RB_CLOSE = 14;
 
