@@ -315,6 +315,49 @@ Review of the spare-cell and first-ECO plans
      - ECO stage stops on a changed start (seen to stop on one moved cell)
      - pass
 
+Review of the release 2.0 power plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan to isolate the compare array and the aligner's shifter was read against the RTL of the
+capture front end, the search, the loop, the aligner and the record control, and against the
+workload run. Three faults and one wrong statement were found; each is fixed in the plan and in
+the RTL, and each has its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - P2-1
+     - a front end gated on the record's arm misses the record's first words: at F = 37 and offset 31 in the outer site, the arm lands at the judgement of the boundary word B, when aligned(B) and aligned(B + 1) are already in the aligner's register, so samples 0 to 3 and 7 would be stale while the record still ends with ``rec_code`` 0
+     - high
+     - the aligner's enable comes from the frame position, open for words B - 1 to B + 4 of every frame, and from the record's own state while it is pending, armed or filling; never from the arm alone
+     - port comparison of release 1.2 and 2.0 with arms in every cycle from before to after a boundary, and records armed before the loop locks, at F = 2, 5, 12 and 37; the locked bench
+     - pass (``runs/port_compare.rst``); the comparison fails on the aligner enable without the record term, or without word B - 1
+   * - P2-2
+     - held search results are judged after a return to HUNT: a ``LOCK_CFG`` write in cycle K puts the loop in HUNT in K + 1, which judges the words compared in K - 1 and K; a held match vector gives a find at once, a lock a frame late and ``CAP_STATUS`` 1 for 0, and at P = 16 a stale ``any_match`` holds the base off the HUNT order
+     - high
+     - the pin register and window take every word; only the compare array and the shifter are isolated; the compare is open in HUNT, for words B - 1 to B + 4, in the cycle after a miss seen at the held offset, and from a write of ``SYNC_PAT``, ``SYNC_MASK`` or ``LOCK_CFG`` decoded at the ``dn_*`` pins in the cycle it is seen and the next
+     - port comparison at the ports, ``CAP_STATUS`` and the loop state: writes in every cycle of a frame in VERIFY and LOCK, misses ending VERIFY and reaching X, a one-bit slip, P = 16 and 128
+     - pass; the comparison fails at both P when the pin decode is taken out of the enable (``make port-compare-fault``)
+   * - P2-3
+     - the two power goals do not fit: the top counts each site at the site run's figure, so its own share is 152.12 - 4 x 35.14 = 11.56 mW, and sites at 26.3 mW give a top of 116.76 mW, over a top goal of 114.0 mW
+     - medium
+     - the top's goal is 20% below release 1.1, 121.7 mW; the site's goal follows from it with the top's own share held, 27.5 mW
+     - sign-off power goals at both levels; the breakdown of the top's own share in ``runs/power.rst``
+     - see the results below
+   * - P2-W
+     - the plan first counted the crossbar and bank write registers among the measures and said that compare results off the boundary are never read
+     - low
+     - both registers already idle without a pending record (``u_lane_cg`` on ``aligned_valid & active``, enable duty 0.027, and ``u_write_cg`` on ``take``, 0.018 on the workload), so they are left as they are; the results off the boundary are read after a return to HUNT (P2-2)
+     - the breakdown's clock-gate table (``runs/power.rst``)
+     - pass
+
 Results
 ~~~~~~~
 

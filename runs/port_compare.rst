@@ -2,14 +2,14 @@ Port comparison of the site with release 1.2
 ============================================
 
 Release 2.0 lowers the site's power and keeps its function. The compare array and the aligner
-are to be isolated from the window while their results are not used, and idle registers are to
-be clock-gated. We check that nothing else changes by simulating release 1.2's site RTL and the
+are isolated from the window while their results are not used, and idle registers are
+clock-gated. We check that nothing else changes by simulating release 1.2's site RTL and the
 site in ``rtl/`` side by side. Both copies get the same stimulus at their ports, and every output
 port, ``CAP_STATUS`` and the lock loop's state and offset are compared in every cycle.
 
-Until the new enables land, ``rtl/`` holds release 1.2's site unchanged. The diff of
-``rtl/site``, ``rtl/common`` and ``rtl/ihp`` between commit 14f9a55 and this branch is empty, and
-the generator below writes the same file from either, so the comparison must pass today. It does.
+The comparison was first built and run while ``rtl/`` still held release 1.2's site, whose diff
+from commit 14f9a55 was empty, and it passed there. It was then run on release 2.0's site RTL,
+where it also passes (section Runs).
 
 The two copies
 --------------
@@ -184,25 +184,36 @@ The wrong enable
 ``make port-compare-fault`` copies ``rtl/`` into ``build/port_compare/fault``, applies
 ``tests/port_compare/wrong_enable.patch`` and runs the short comparison at both P on the copy.
 It passes only if each run ends on a mismatch. A patch that does not apply, a build that fails or
-a run that passes fails the target. The patch opens the gate of the aligned register in
-``aln_select`` one cycle late, from a register of ``window_new``. Both runs failed at
-``up_rdata`` when a record captured through the late gate was read back:
+a run that passes fails the target. The patch takes the lock-configuration write decoded at the
+pins out of the compare's enable (``search_live`` in ``fss_live``), so a word compared in the
+cycle before a ``SYNC_PAT``, ``SYNC_MASK`` or ``LOCK_CFG`` write is isolated although the loop
+judges it in HUNT. Both runs failed on the loop state and ``CAP_STATUS``, where the stale match
+register gave a find that release 1.2 does not make:
 
 ::
 
-    MISMATCH cycle 59968 up_rdata: release 1.2 fd42c944, rtl 3e2f57fb
-    P = 16, short run, seed 1: exit 2 after 2 s
-    PORT COMPARE FAIL: 1 mismatches in cycle 59968
-    MISMATCH cycle 21717 up_rdata: release 1.2 91e36d97, rtl 195a61f6
-    P = 128, short run, seed 1: exit 2 after 2 s
-    PORT COMPARE FAIL: 1 mismatches in cycle 21717
+    MISMATCH cycle 222109 CAP_STATUS: release 1.2 c4, rtl c5
+    MISMATCH cycle 222109 u_fll_loop.state_q: release 1.2 0, rtl 1
+    MISMATCH cycle 64 CAP_STATUS: release 1.2 100, rtl 101
+    MISMATCH cycle 64 u_fll_loop.state_q: release 1.2 0, rtl 1
     port-compare-fault: the wrong enable was caught at P = 16 and 128
 
-The patch is to be replaced by one against the new enable logic once it lands. The target only
-copies, patches and runs, so it takes any patch against ``rtl/``.
+Two more wrong enables of release 2.0's RTL were run the same way, by hand on copies of
+``rtl/`` and not committed. Each was caught at both P:
 
-We also tried other wrong enables of the same kind, each edited by hand into a copy of ``rtl/``
-under ``build/mutants`` and run with the short runs at both P. These copies are not committed.
+=====================================================  ===========================================
+Edit of ``fss_live``                                   First mismatch, P = 16 and P = 128
+=====================================================  ===========================================
+boundary window without word B - 1                     cycle 59,477 and 21,210, ``up_rdata``
+aligner enable without the record term                 cycle 58,296 and 20,080, ``up_rdata``
+=====================================================  ===========================================
+
+Before release 2.0's RTL landed, the target ran with a patch that opened the aligned register's
+gate one cycle late, which both runs caught on ``up_rdata`` (cycles 59,968 and 21,717).
+
+On the RTL before release 2.0 we also tried other wrong enables of the same kind, each edited by
+hand into a copy of ``rtl/`` under ``build/mutants`` and run with the short runs at both P. These
+copies are not committed.
 
 =====================================================  ===========================================
 Edit                                                   First mismatch, P = 16 and P = 128

@@ -243,9 +243,12 @@ proc region { name } {
   return top
 }
 
+# A register whose clock gate is held shut by the mode's constants has no arrival (the outer
+# sites' inner-delay stages, whose enable site_outer holds at 0). It is counted apart.
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set arrivals [dict create]
+  set stopped {}
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -253,6 +256,10 @@ foreach clock [all_clocks] {
       fail "no clock arrival at [get_full_name $pin]"
     }
     set name [get_full_name $pin]
+    if { abs($early) > 1e6 || abs($late) > 1e6 } {
+      lappend stopped $name
+      continue
+    }
     set middle [expr { ($early + $late) / 2 }]
     foreach key [list all [region $name]] {
       dict lappend arrivals $key [list $middle $late $name]
@@ -260,6 +267,11 @@ foreach clock [all_clocks] {
   }
   if { ![dict exists $arrivals all] } {
     fail "clock $clock_name reaches no register"
+  }
+  if { [llength $stopped] } {
+    set groups [lsort -unique [lmap name $stopped { regsub -all {\[[0-9]+\]} [regsub {/[^/]*$} $name {}] {} }]]
+    puts [format "flat_timing: clock %s stopped by constants at %d sinks: %s" $clock_name [llength $stopped] \
+      [join $groups {, }]]
   }
   foreach key [lsort [dict keys $arrivals]] {
     set sinks [dict get $arrivals $key]

@@ -21,6 +21,7 @@ set root_box [[[ord::get_db_block] findInst [get_name $top_root]] getBBox]
 set block [ord::get_db_block]
 set root_net [$block findNet [clock_output_net $top_root]]
 set branch_nets [list $root_net]
+set moved_gates {}
 for { set index 0 } { $index < [llength $branch_nets] } { incr index } {
   foreach iterm [[lindex $branch_nets $index] getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -44,7 +45,36 @@ foreach inst [$block getInsts] {
   }
   $clock_pin disconnect
   $clock_pin connect $root_net
+  lappend moved_gates $inst
   puts "Clock balance: [$inst getName] fed from [$root_net getName]"
+}
+
+# The root drives eight pins at most, the kit's fanout limit. Beyond that the moved gates
+# share buffers, seven to a buffer, taken from west to east.
+set root_loads [llength [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]]
+if { $root_loads > 8 } {
+  set others [expr { $root_loads - [llength $moved_gates] }]
+  set per_buffer 7
+  if { $others + int(ceil([llength $moved_gates] / double($per_buffer))) > 8 } {
+    utl::error FLW 68 "[llength $moved_gates] gates and $others other loads do not fit on the branch root"
+  }
+  set moved_gates [lmap pair [lsort -real -index 0 [lmap inst $moved_gates {
+    list [[$inst getBBox] xCenter] $inst
+  }]] { lindex $pair 1 }]
+  set group 0
+  for { set first 0 } { $first < [llength $moved_gates] } { incr first $per_buffer } {
+    set members [lrange $moved_gates $first [expr { $first + $per_buffer - 1 }]]
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      set x [expr { $x + [micron [[$inst getBBox] xCenter]] / [llength $members] }]
+      set y [expr { $y + [micron [[$inst getBBox] yCenter]] / [llength $members] }]
+    }
+    insert_buffer -load_pins [lmap inst $members { get_pins [$inst getName]/CLK }] -buffer_cell sg13g2_buf_8 \
+      -location [list $x $y] -buffer_name clk_core_gates_$group -net_name clk_core_gates_$group
+    incr group
+  }
+  puts "Clock balance: [llength $moved_gates] gates on $group buffers below the branch root"
 }
 
 set_propagated_clock [all_clocks]
