@@ -89,11 +89,12 @@ Clocks, resets and test
 * ``clk_core`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous. In scan shift both run at
   25 MHz.
 * Clock arrival from the ``clk_core`` port at the registers and SRAM clock pins of all levels:
-  2.08 to 2.35 ns at the slow corner and 0.91 to 1.02 ns at the fast corner, 11,593 sinks, with
-  insertion up to 2.47 ns (``make flat-timing``, release 1.1). ``hclk``: 0.49 to 0.60 ns slow,
-  0.21 to 0.26 ns fast. The chip's tree balances against these; the port budgets count from the
-  mean arrival at the registers. ECO 1 leaves the arrivals at the four sites' clock pins as they
-  were.
+  2.02 to 2.36 ns at the slow corner and 0.88 to 1.03 ns at the fast corner, 11,466 sinks, with
+  insertion up to 2.48 ns (``make flat-timing``, release 2.0). ``hclk``: 0.55 to 1.20 ns slow,
+  0.24 to 0.51 ns fast; the late end is the command FIFO's entries behind their clock gates. The
+  chip's tree balances against these; the port budgets count from the mean arrival at the
+  registers. In the two outer sites, 136 registers of the inner-delay and ``upx`` stages have
+  their clock gates held shut by the ties ``site_outer`` and ``upx_valid`` and are never clocked.
 * ``rst_n`` is asynchronous and must stay low for at least 60 ns, three ``hclk`` periods. Each
   site releases it through its own synchroniser, so the site's Liberty view has no timing check
   on its ``rst_n`` pin; the top bounds the wire to each site's pin with ``set_max_delay`` (1.8
@@ -106,13 +107,13 @@ Scan chains, each of one clock:
 ==================================  ============  ==========================  ===================
 Ports                               Clock         Registers                   Length
 ==================================  ============  ==========================  ===================
-``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   635, 636, 635, 636
-``scan_in/scan_out[16]``, ``[17]``  ``clk_core``  the top                     634, 635
+``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   636, 636, 636, 636
+``scan_in/scan_out[16]``, ``[17]``  ``clk_core``  the top                     635, 635
 ``scan_in/scan_out[18]``, ``[19]``  ``hclk``      the top                     208, 209
 ==================================  ============  ==========================  ===================
 
-In release 1.2 the register of ``TOP_CTRL`` bit 1 joined chain 16 (635 flops); release 2.0
-stitches it with the rest.
+The lengths are release 2.0's. In release 1.2 the register of ``TOP_CTRL`` bit 1 joined chain 16
+in metal; release 2.0 stitches it with the rest.
 
 Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
 input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of

@@ -42,3 +42,11 @@ top-28,dss_top,GDS,0.529,0,0.012,3,0,,,6.780,release_1_1.rst
 top-29,dss_top,GDS,0.439,0,0.048,5,0,,,6.780,release_1_1.rst
 top-30,dss_top,GDS,0.567,0,0.037,0,0,9319,58.1,6.780,release_1_1.rst
 eco1-1,dss_top,GDS (metal ECO on top-30),0.547,0,0.029,,0,10449,58.1,6.780,eco1.rst
+site-28,dss_site,GDS,0.432,0,0.098,,0,29677,70.6,1.492,power.rst
+site-m1,dss_site,GDS (compare isolation alone; idle-register gates held open),0.436,0,0.066,2,0,,,1.492,power.rst
+site-29,dss_site,GDS,0.442,0,0.082,12,0,,,1.492,power.rst
+site-29d64,dss_site,global route (place density 0.64),0.13,0,,2,,,,1.492,power.rst
+site-29d60,dss_site,global route (place density 0.60),0.03,0,,12,,,,1.492,power.rst
+top-31,dss_top,GDS,-4.997,-1253.28,-1.551,,0,,,6.780,power.rst
+top-32,dss_top,GDS,0.608,0,0.036,,0,,,6.780,power.rst
+top-33,dss_top,GDS,0.303,0,0.068,1,0,,,6.780,power.rst

@@ -212,10 +212,11 @@ proc is_synchroniser { name } {
 
 # The next link of a chain after a net: the nearest SCD pin or scan_out port, searched through
 # buffers, delay cells and the gates that scan_en opens (breadth first, so that a buffer on the
-# functional loads of a register is not taken for the chain)
+# functional loads of a register is not taken for the chain). A register that fans out to the
+# whole compare array can reach its chain's next SCD pin 20 cells deep in its repair tree.
 proc next_link { net } {
   set front [list $net]
-  for { set depth 0 } { $depth < 16 && $front ne {} } { incr depth } {
+  for { set depth 0 } { $depth < 64 && $front ne {} } { incr depth } {
     set later {}
     foreach net $front {
       foreach bterm [$net getBTerms] {

@@ -166,14 +166,14 @@ both levels from RTL to GDS (`make flow`, each stage redone only when the conten
 changed); holds router violations and final slack to `signoff/pending`; checks every cell of both
 GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
 with its RTL, the scan flush of every chain, flat timing and the floorplan, scan and spare checks
-of both levels. It then builds ECO 1 on the routed top, runs the patched bench, proves the ECO's
-routed netlist equal to the patched RTL and flushes its chains.
+of both levels.
 
 `make signoff` builds everything from the committed files and runs the whole sign-off of both
-levels and of ECO 1, the project's own checks, the sky130 reference netlist and every bench run on
-it, for the released and the patched RTL. It also runs the long comparison with release 1.2
-(`make port-compare-long`) and checks that `tests/port_compare/release12_site.v` is what its
-generator writes from commit 14f9a55; `runs/port_compare.rst` records both and the run that must
-fail on a wrong clock-gate enable (`make port-compare-fault`).
+levels, the project's own checks, the sky130 reference netlist and every bench run on it. It also
+runs the long comparison with release 1.2 (`make port-compare-long`), checks that
+`tests/port_compare/release12_site.v` is what its generator writes from commit 14f9a55, and runs
+the comparison on a wrong clock-gate enable, which must fail (`make port-compare-fault`);
+`runs/port_compare.rst` records them. `make power-breakdown` prints the power tables of
+`runs/power.rst` from a sign-off run.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
