@@ -350,7 +350,7 @@ the RTL, and each has its test.
      - medium
      - the top's goal is 20% below release 1.1, 121.7 mW; the site's goal follows from it with the top's own share held, 27.5 mW
      - sign-off power goals at both levels; the breakdown of the top's own share in ``runs/power.rst``
-     - see the results below
+     - pass: site 23.70 mW (goal 27.5), top 103.09 mW (goal 121.7), of which the top's own 8.28 mW
    * - P2-W
      - the plan first counted the crossbar and bank write registers among the measures and said that compare results off the boundary are never read
      - low

@@ -32,6 +32,12 @@ top's planned size is corrected from 20,000 to its placed count; its function is
 the first plan's estimate had counted far more logic for the bridges and the sequencer than they
 take.
 
+Release 2.0 places 29,264 function cells a site and 10,366 at the top, 127,422 over all levels,
+against 116,383 at release 1.1 (no fill, tap, decap or spare). The site's own function is
+unchanged. The isolation stage (414 AND gates), the clock gates and their trees, and the repair
+buffers and rebuilt logic around the window's fan-out add about 2,700 cells a site, and the top's
+FIFO entry gates about 150. The placed size in the table above stays the plan's figure.
+
 P, the number of sync offsets searched a cycle, is a default parameter of ``dss_site`` and is
 never overridden where the site is instantiated. Its range is 16 to 128, a divisor of 128. It is
 set once, from the first synthesis and placement of both levels, to bring the placed cells of all
