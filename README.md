@@ -94,7 +94,8 @@ the comparison with release 1.2 (long runs, the regenerated source and the wrong
 GDS check, equivalence, the scan flush, flat timing and the sky130 reference and its bench.
 `signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31),
 with nothing open. `make handoff` built the views; both levels' pin tables and the LEF geometry
-(antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_0.rst`.
+(antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_0.rst`. The
+commits after ec921ef add only its records and documents; no build input changed.
 
 ## Release 1.1 and 1.2
 
