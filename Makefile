@@ -201,6 +201,10 @@ NETLIST ?= $(SITE_RESULTS)/6_final.v
 power-breakdown:
 	python3 scripts/power_breakdown.py $(RUN) $(NETLIST)
 
+# Spread of each site clock gate's registers in the routed site, for the power record
+gate-groups:
+	GATE_DB=$(SITE_RESULTS)/6_final.odb $(PNR_EXE) -no_splash -exit $(ROOT)/scripts/gate_groups.tcl
+
 # Router violations and final slack of both levels, against signoff/pending
 flow-gate:
 	python3 scripts/flow_gate.py
