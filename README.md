@@ -95,7 +95,8 @@ GDS check, equivalence, the scan flush, flat timing and the sky130 reference and
 `signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31),
 with nothing open. `make handoff` built the views; both levels' pin tables and the LEF geometry
 (antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_0.rst`. The
-commits after ec921ef add only its records and documents; no build input changed.
+commits after ec921ef add only its records, documents and a report target (`make gate-groups`);
+no input of the build or of the checks changed.
 
 ## Release 1.1 and 1.2
 
