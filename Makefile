@@ -201,6 +201,24 @@ NETLIST ?= $(SITE_RESULTS)/6_final.v
 power-breakdown:
 	python3 scripts/power_breakdown.py $(RUN) $(NETLIST)
 
+# CELLS BY KIND AND UNIT
+# Both levels of the build in build/ against another checkout's build folder (OLD), from their
+# synthesized and final netlists and final DEFs, as tables for the cell record
+OLD ?=
+OLD_NAME ?= old
+NEW_NAME ?= new
+CELL_SITE := results/ihp-sg13g2/dss_site/base
+CELL_TOP := results/ihp-sg13g2/dss_top/base
+.PHONY: cell-table
+cell-table:
+	test -n "$(OLD)"
+	python3 scripts/cell_table.py --title dss_site \
+	  --old $(OLD_NAME) $(OLD)/site/$(CELL_SITE)/1_2_yosys.v $(OLD)/site/$(CELL_SITE)/6_final.v $(OLD)/site/$(CELL_SITE)/6_final.def \
+	  --new $(NEW_NAME) build/site/$(CELL_SITE)/1_2_yosys.v build/site/$(CELL_SITE)/6_final.v build/site/$(CELL_SITE)/6_final.def
+	python3 scripts/cell_table.py --title dss_top \
+	  --old $(OLD_NAME) $(OLD)/top/$(CELL_TOP)/1_2_yosys.v $(OLD)/top/$(CELL_TOP)/6_final.v $(OLD)/top/$(CELL_TOP)/6_final.def \
+	  --new $(NEW_NAME) build/top/$(CELL_TOP)/1_2_yosys.v build/top/$(CELL_TOP)/6_final.v build/top/$(CELL_TOP)/6_final.def
+
 # Spread of each site clock gate's registers in the routed site, for the power record
 gate-groups:
 	GATE_DB=$(SITE_RESULTS)/6_final.odb $(PNR_EXE) -no_splash -exit $(ROOT)/scripts/gate_groups.tcl

@@ -84,7 +84,7 @@ def read_report(path):
 
 
 def read_netlist(path):
-    text = re.sub(r"//[^\n]*", "", read_text(path))
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.S)
     cells, pins, driver, loads = {}, {}, {}, collections.defaultdict(list)
     for number, statement in enumerate(text.split(";")):
         statement = statement.strip().removeprefix("endmodule").strip()
