@@ -300,4 +300,37 @@ fact "scan: $scan_flops scan flops; $synchroniser_count registers match the sync
 # from the centre by design; a fix there would take a spare from the centre.
 hold_spares [list [list [$centre xMin] [$centre yMin] [$centre xMax] [$centre yMax]]] { clk_core hclk }
 
+# CELLS OVER ALL LEVELS
+# The top's function cells and four times the site's, counted in the site's final DEF as above:
+# every component but fill, macros and the spares with their ties, which all carry the spare_ prefix.
+set site_cells ""
+if { ![info exists ::env(SITE_FINAL_DEF)] || ![file readable $::env(SITE_FINAL_DEF)] } {
+  violation "no site DEF to count the site's cells (SITE_FINAL_DEF)"
+} else {
+  set file [open $::env(SITE_FINAL_DEF)]
+  set inside 0
+  set site_cells 0
+  while { [gets $file line] >= 0 } {
+    if { [string match "COMPONENTS *" $line] } {
+      set inside 1
+    } elseif { [string match "END COMPONENTS*" $line] } {
+      break
+    } elseif { $inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master] } {
+      if { [string match spare_* $name] || [regexp {^sg13g2_(fill|decap|tap)} $master] || ![string match sg13g2_* $master] } continue
+      incr site_cells
+    }
+  }
+  close $file
+  if { !$inside || $site_cells == 0 } {
+    violation "no components in $::env(SITE_FINAL_DEF)"
+  }
+}
+if { $site_cells ne "" && [info exists ::function_cells] } {
+  set all_cells [expr { $::function_cells + 4 * $site_cells }]
+  fact "cells over all levels: $all_cells ($::function_cells of the top, 4 x $site_cells of the site)"
+  if { [info exists ::env(ALL_LEVELS_CELLS_MAX)] && $all_cells > $::env(ALL_LEVELS_CELLS_MAX) } {
+    violation "$all_cells function cells over all levels, over the goal of $::env(ALL_LEVELS_CELLS_MAX)"
+  }
+}
+
 verdict

@@ -359,6 +359,10 @@ proc hold_spares { boxes clocks } {
   }
   set function $kept
   fact [format "cells: %d of the function, %d free spares, %d ties of spares" [llength $function] [llength $spares] $ties]
+  set ::function_cells [llength $function]
+  if { [info exists ::env(FUNCTION_CELLS_MAX)] && $::function_cells > $::env(FUNCTION_CELLS_MAX) } {
+    violation "$::function_cells function cells, over the goal of $::env(FUNCTION_CELLS_MAX)"
+  }
   set by_cell [join [lmap { name count } [lsort -stride 2 $masters] { expr { "$name $count" } }] {, }]
   fact "free spares by cell: [expr { $by_cell eq {} ? {none} : $by_cell }]"
   fact "free spare flops by clock: [expr { [dict size $flop_clocks] ? $flop_clocks : {none} }]"

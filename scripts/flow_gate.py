@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Router violations and final slack of each level's flow, held against signoff/pending."""
+"""Router violations, global-route overflow and final slack of each level's flow, held against
+signoff/pending."""
 import json
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -14,6 +16,30 @@ ITEMS = {
     "setup": ("6_report.json", "finish__timing__setup__ws", lambda value: value >= 0),
     "hold": ("6_report.json", "finish__timing__hold__ws", lambda value: value >= 0),
 }
+
+
+# Global-route overflow: gcell edges over capacity in the final congestion report of the global
+# route stage, or in the last report of edges still over after the repairs' incremental routes.
+REPORT = re.compile(r"GRT-0096\] Final congestion report")
+TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
+STILL_OVER = re.compile(r"GRT-9010\] (\d+) gcell edges exceed")
+
+
+def overflow_edges(path):
+    lines = path.read_text().splitlines()
+    starts = [number for number, line in enumerate(lines) if REPORT.search(line)]
+    if not starts:
+        raise ValueError("no final congestion report")
+    total = None
+    for line in lines[starts[-1]:]:
+        match = TOTAL.match(line)
+        if match:
+            total = int(match.group(3))
+            break
+    if total is None:
+        raise ValueError("no Total line in the final congestion report")
+    later = [int(match.group(1)) for line in lines[starts[-1]:] for match in [STILL_OVER.search(line)] if match]
+    return max(total, later[-1]) if later else total
 
 
 def pending_keys(path):
@@ -53,6 +79,24 @@ def main():
             else:
                 print(f"FAIL {key}: {figure} = {value}, not listed in signoff/pending")
                 failures += 1
+        key = f"flow-{level}-overflow"
+        path = logs / "5_1_grt.log"
+        try:
+            value = overflow_edges(path)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {key}: cannot read the global-route overflow from {path.relative_to(ROOT)} ({error})")
+            failures += 1
+            continue
+        if value == 0 and key in listed:
+            print(f"FAIL {key}: no overflow, so its row in signoff/pending must go")
+            failures += 1
+        elif value == 0:
+            print(f"pass {key}: global route over capacity on 0 gcell edges")
+        elif key in listed:
+            print(f"open {key}: global route over capacity on {value} gcell edges, listed in signoff/pending")
+        else:
+            print(f"FAIL {key}: global route over capacity on {value} gcell edges, not listed in signoff/pending")
+            failures += 1
     print(f"flow gate: {failures} failing")
     return 1 if failures else 0
 

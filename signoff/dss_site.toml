@@ -99,8 +99,7 @@ files = ["tb/dss_model.sv", "tb/dss_site_tb.sv"]
 extra_rules = false
 
 # POWER ON THE WORKLOAD
-# Release 2.0: the top's goal of 121.7 mW (20% below release 1.1's 152.12 mW) with the top's own
-# 11.56 mW held leaves each site 27.5 mW.
+# Release 2.1: release 2.0's 23.70 mW plus 2%, so that the recovered cells cost no power.
 [[goal]]
 figure = "power_mw"
-max = 27.5
+max = 24.2

@@ -86,8 +86,8 @@ reason = "test_mode bypasses the synchronisers so that the tester holds the rese
 extra_rules = false
 
 # POWER ON THE WORKLOAD
-# Release 2.0: at least 20% below release 1.1's 152.12 mW, with the four sites counted at the
-# site run's figure.
+# Release 2.1: four sites at their goal of 24.2 mW, the top's own 8.28 mW of release 2.0 and 0.5 mW
+# for the spread of a new placement; the sites count at the site run's figure.
 [[goal]]
 figure = "power_mw"
-max = 121.7
+max = 105.6
