@@ -60,16 +60,26 @@ set_output_delay {*}$outside -max 3.7 $source_outputs
 set_output_delay {*}$outside -min 0.0 $source_outputs
 
 # inner and outer edges, south record pins: half the period on each side
-set bus_inputs [get_ports {dn_* upx_*}]
+set bus_inputs [get_ports {dn_wdata[*] dn_stb[*] dn_mask[*] upx_*}]
 set_input_delay {*}$outside -max 4.0 $bus_inputs
 set_input_delay {*}$outside -min 0.0 $bus_inputs
-set bus_outputs [get_ports {up_* dnx_* rec_done rec_code[*]}]
+set bus_outputs [get_ports {up_* dnx_wdata[*] dnx_stb[*] dnx_mask[*] rec_done rec_code[*]}]
 set_output_delay {*}$outside -max 4.0 $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
 
-# south ties: constant at the top, given the same 4.0 ns control budget as the bus pins
+# Bus command pins: 2.5 ns in and 5.5 ns out. A lock-configuration write is decoded from these
+# pins in the cycle it arrives and opens the compare array at once, so they get the larger share.
+# Each is a register's output at the top and at the inner site's feed-through.
+set command_inputs [get_ports {dn_valid dn_write dn_bcast dn_site[*] dn_space[*] dn_addr[*]}]
+set_input_delay {*}$outside -max 2.5 $command_inputs
+set_input_delay {*}$outside -min 0.0 $command_inputs
+set command_outputs [get_ports {dnx_valid dnx_write dnx_bcast dnx_site[*] dnx_space[*] dnx_addr[*]}]
+set_output_delay {*}$outside -max 5.5 $command_outputs
+set_output_delay {*}$outside -min 0.0 $command_outputs
+
+# south ties: constant at the top, so any budget holds; 1.0 ns keeps them off the decode's paths
 set tie_inputs [get_ports {site_id[*] site_outer}]
-set_input_delay {*}$outside -max 4.0 $tie_inputs
+set_input_delay {*}$outside -max 1.0 $tie_inputs
 set_input_delay {*}$outside -min 0.0 $tie_inputs
 
 # scan chains: 8.0 ns of the 40 ns shift period
