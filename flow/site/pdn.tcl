@@ -111,7 +111,11 @@ set pair_spacing $strap_width
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch [format %.3f $pitch] \
   -spacing $pair_spacing -offset [format %.3f [expr { $pitch / 2 - $strap_width - $pair_spacing / 2 }]] \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails to the straps stand at every row along six strap columns, one of
+# them through the compare array. Two columns of cuts, on the routing tracks, leave the
+# Metal2 and Metal4 tracks under the rest of each strap free; six columns of cuts took them
+# all and made each strap column a line of global-route overflow.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4 Metal5}
 
 # SRAM GRIDS
 # Metal5 stripes across each macro's upright Metal4 supply pins, joined to the TopMetal1 straps over

@@ -167,3 +167,5 @@ puts [format "Band: fence from %.2f to %.2f um, %d cells" [expr { $lower_top / d
   [expr { $upper_bottom / double($dbu) }] $members]
 
 puts [format "Read registers: %d fixed at their macros' DOUT pins, D at most %.1f um from its pin" $placed $farthest]
+
+source [file join [file dirname [info script]] screens.tcl]

@@ -1,3 +1,12 @@
+# SCREENS OFF
+# The placement screens (screens.tcl) serve global placement alone; legalisation must not find the
+# fixed read registers under them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # SPARE CELLS
 # Groups over the logic part and the band, created after the scan chains are stitched and before
 # the clock tree, so that the spare flops hang on the tree.
