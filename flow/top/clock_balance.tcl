@@ -125,10 +125,102 @@ while { [clock_delay_pin $root_pin [micron [$root_box xMin]] [micron [$root_box 
           [list top_branch_gap $root_pin $below_root $site_mean $scene]] } {
 }
 
+# HCLK GATES AGAINST THE FREE REGISTERS
+# The command FIFO's entry gates sat below leaves of hclk's tree, so their registers saw the
+# clock 0.25 to 0.6 ns (fast corner) after the AHB registers that write them, and hold repair
+# put about 190 buffers on those paths. Fed from the hclk port, seven gates to a buffer, their
+# trees stand in parallel with the free tree; buffers ahead of the free tree's root then delay
+# it for as long as that brings the means of the free and the gated registers closer.
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_nets [list $hclk_net]
+for { set index 0 } { $index < [llength $hclk_nets] } { incr index } {
+  foreach iterm [[lindex $hclk_nets $index] getITerms] {
+    if { [$iterm isInputSignal] && [regexp {_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend hclk_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set hclk_roots [lmap iterm [$hclk_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+if { [llength $hclk_roots] != 1 } {
+  utl::error FLW 69 "expected one root cell on the hclk port's net, found [llength $hclk_roots]"
+}
+set hclk_root [lindex $hclk_roots 0]
+set hclk_gates {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { [$inst findITerm GCLK] eq "NULL" || [lsearch -exact $hclk_nets [$clock_pin getNet]] < 0 } {
+    continue
+  }
+  lappend hclk_gates $inst
+}
+set hclk_gates [lmap pair [lsort -real -index 0 [lmap inst $hclk_gates {
+  list [[$inst getBBox] xCenter] $inst
+}]] { lindex $pair 1 }]
+set group 0
+for { set first 0 } { $first < [llength $hclk_gates] } { incr first 7 } {
+  set members [lrange $hclk_gates $first [expr { $first + 6 }]]
+  set x 0.0
+  set y 0.0
+  foreach inst $members {
+    set x [expr { $x + [micron [[$inst getBBox] xCenter]] / [llength $members] }]
+    set y [expr { $y + [micron [[$inst getBBox] yCenter]] / [llength $members] }]
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $hclk_net
+  }
+  insert_buffer -load_pins [lmap inst $members { get_pins [$inst getName]/CLK }] -buffer_cell sg13g2_buf_8 \
+    -location [list $x $y] -buffer_name hclk_gates_$group -net_name hclk_gates_$group
+  incr group
+}
+puts "Clock balance: [llength $hclk_gates] hclk gates on $group buffers from the hclk port"
+
+proc ::hclk_sink_means { scene } {
+  set free {}
+  set gated {}
+  foreach pin [all_registers -clock [get_clocks hclk] -clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set behind_gate 0
+    for { set depth 0 } { $depth < 12 && [llength $driver] == 1 } { incr depth } {
+      set cell [get_property $driver instance]
+      if { [string match *lgcp* [get_name [get_property $cell liberty_cell]]] } {
+        set behind_gate 1
+        break
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]
+    }
+    lappend [expr { $behind_gate ? "gated" : "free" }] [clock_arrival $pin $scene]
+  }
+  if { ![llength $free] || ![llength $gated] } {
+    utl::error FLW 70 "hclk registers: [llength $free] free and [llength $gated] behind gates"
+  }
+  return [list [expr { [tcl::mathop::+ {*}$free] / [llength $free] }] \
+    [expr { [tcl::mathop::+ {*}$gated] / [llength $gated] }]]
+}
+proc ::hclk_gap { scene } {
+  lassign [hclk_sink_means $scene] free gated
+  return [expr { abs($gated - $free) }]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set hclk_root_pin [get_pins "[[$hclk_root getInst] getName]/[[$hclk_root getMTerm] getName]"]
+set hclk_root_box [[$hclk_root getInst] getBBox]
+set delays_before [llength $::clock_delay_insts]
+while { [clock_delay_pin $hclk_root_pin [micron [$hclk_root_box xMin]] [micron [$hclk_root_box yMin]] hclk_delay \
+          [list hclk_gap $scene]] } {
+}
+lassign [hclk_sink_means $scene] free gated
+puts [format "Clock balance: hclk free registers %.3f ns, gated %.3f ns (%s), %d delaying buffers" \
+  $free $gated $scene [expr { [llength $::clock_delay_insts] - $delays_before }]]
+
 # KEEP THE TRUNK
 # Later repairs leave the trunk and the branch's root as built; the router takes the
 # trunk's nets on Metal5 (global_route.tcl)
-foreach inst [get_cells {clk_core_root* clk_core_west_* clk_core_east_* clk_core_match* clk_core_delay* clk_core_top*}] {
+foreach inst [get_cells {clk_core_root* clk_core_west_* clk_core_east_* clk_core_match* clk_core_delay* clk_core_top* hclk_gates_* hclk_delay*}] {
   set_dont_touch $inst
   if { ![string match clk_core_top* [get_name $inst]] } {
     set_dont_touch [get_nets [clock_output_net $inst]]
