@@ -26,7 +26,10 @@ vars = { SIGNOFF_MODE = "shift" }
 
 # PORT BUDGETS
 # The site's own budgets, from the top's: the top keeps 0.5 ns of the north budgets for its port
-# buffer and edge-row wire; bus, control and record pins take half the period on each side.
+# buffer and edge-row wire; bus data, answers and record pins take half the period on each side.
+# The bus command pins leave 5.5 ns inside, since a lock-configuration write is decoded from them
+# into the compare array's enable in the cycle it arrives; a register drives each, at the top or
+# at the inner site's feed-through. The ties are constant at the top.
 [[timing.port]]
 name = ["cap_*"]               # capture word in (north, abutted)
 modes = ["func", "shift"]
@@ -38,14 +41,29 @@ modes = ["func", "shift"]
 output_ns = [0.0, 3.7]
 
 [[timing.port]]
-name = ["dn_*", "upx_*", "site_id*", "site_outer"]   # down bus in (inner), outer answers in (outer), ties (south)
+name = ["dn_wdata*", "dn_stb*", "dn_mask*", "upx_*"]   # down bus data in (inner), outer answers in (outer)
 modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["up_*", "dnx_*", "rec_*"]                    # answers out (inner), down bus on (outer), record pins (south)
+name = ["dn_valid", "dn_write", "dn_bcast", "dn_site*", "dn_space*", "dn_addr*"]   # down bus command in (inner)
+modes = ["func", "shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["site_id*", "site_outer"]   # ties (south)
+modes = ["func", "shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["up_*", "dnx_wdata*", "dnx_stb*", "dnx_mask*", "rec_*"]   # answers out (inner), down bus data on (outer), record pins (south)
 modes = ["func", "shift"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["dnx_valid", "dnx_write", "dnx_bcast", "dnx_site*", "dnx_space*", "dnx_addr*"]   # down bus command on (outer)
+modes = ["func", "shift"]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["scan_in*"]            # scan chain inputs: 8 ns of the 40 ns shift period
