@@ -18,11 +18,15 @@ ITEMS = {
 }
 
 
-# Global-route overflow: gcell edges over capacity in the final congestion report of the global
-# route stage, or in the last report of edges still over after the repairs' incremental routes.
+# Global-route overflow: gcell edges over capacity after the last global route of the stage. The
+# final congestion report gives the first route's count; each incremental route after the repairs
+# that leaves overflow says so (GRT-0752), and then reports the edges still over (GRT-9010) or that
+# it stored no congestion markers (GRT-1279), which is none. A reroute with neither is not read.
 REPORT = re.compile(r"GRT-0096\] Final congestion report")
 TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
+REROUTE = re.compile(r"GRT-0752\] Incremental routing")
 STILL_OVER = re.compile(r"GRT-9010\] (\d+) gcell edges exceed")
+NONE_LEFT = re.compile(r"GRT-1279\] This global route stored no congestion markers")
 
 
 def overflow_edges(path):
@@ -30,16 +34,23 @@ def overflow_edges(path):
     starts = [number for number, line in enumerate(lines) if REPORT.search(line)]
     if not starts:
         raise ValueError("no final congestion report")
-    total = None
+    edges, rerouting = None, False
     for line in lines[starts[-1]:]:
-        match = TOTAL.match(line)
-        if match:
-            total = int(match.group(3))
-            break
-    if total is None:
+        total = TOTAL.match(line)
+        still_over = STILL_OVER.search(line)
+        if total and edges is None:
+            edges = int(total.group(3))
+        elif REROUTE.search(line):
+            rerouting = True
+        elif still_over:
+            edges, rerouting = int(still_over.group(1)), False
+        elif NONE_LEFT.search(line) and rerouting:
+            edges, rerouting = 0, False
+    if edges is None:
         raise ValueError("no Total line in the final congestion report")
-    later = [int(match.group(1)) for line in lines[starts[-1]:] for match in [STILL_OVER.search(line)] if match]
-    return max(total, later[-1]) if later else total
+    if rerouting:
+        raise ValueError("an incremental route left overflow and reported no outcome")
+    return edges
 
 
 def pending_keys(path):

@@ -61,9 +61,6 @@ export PLACE_DENSITY = 0.70
 # The placer's own route estimate aims at 90% of the capacity, not 100%: at 100% the global
 # route ended a track over in the compare array or at the corridor's mouth.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
-# No buffer on the pins: the SDC gives every pin a budget, a driver or a load, and a buf_1 on each
-# of the 457 pins strengthened none of them.
-export DONT_BUFFER_PORTS = 1
 # SRAM read registers fixed at the DOUT pins, and the band fenced, before the first global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/read_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/scan_stitch.tcl
