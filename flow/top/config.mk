@@ -64,6 +64,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 # centre_region.tcl buffers the ports ahead of the centre's region
 export DONT_BUFFER_PORTS = 1
+# The AHB read data registers fixed above their ports, once the grid stands
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/ahb_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 # Spare cells (spares.tcl): every centre cell within SPARE_RADIUS um of a group, SPARE_GROUPS
 # groups of eight spares and two ties, SPARE_HCLK_FLOPS of their flops on hclk
