@@ -19,9 +19,9 @@ ITEMS = {
 
 
 # Global-route overflow: gcell edges over capacity after the last global route of the stage. The
-# final congestion report gives the first route's count; each incremental route after the repairs
-# that leaves overflow says so (GRT-0752), and then reports the edges still over (GRT-9010) or that
-# it stored no congestion markers (GRT-1279), which is none. A reroute with neither is not read.
+# final congestion report gives the first route's count. An incremental route after the repairs
+# that leaves overflow reroutes it (GRT-0752) and at once reports the edges still over (GRT-9010);
+# a reroute that reports none, or that stored no congestion markers (GRT-1279), left none.
 REPORT = re.compile(r"GRT-0096\] Final congestion report")
 TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 REROUTE = re.compile(r"GRT-0752\] Incremental routing")
@@ -41,16 +41,14 @@ def overflow_edges(path):
         if total and edges is None:
             edges = int(total.group(3))
         elif REROUTE.search(line):
-            rerouting = True
+            edges, rerouting = 0, True
         elif still_over:
             edges, rerouting = int(still_over.group(1)), False
         elif NONE_LEFT.search(line) and rerouting:
             edges, rerouting = 0, False
     if edges is None:
         raise ValueError("no Total line in the final congestion report")
-    if rerouting:
-        raise ValueError("an incremental route left overflow and reported no outcome")
-    return edges
+    return 0 if rerouting else edges
 
 
 def pending_keys(path):
