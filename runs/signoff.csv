@@ -2,19 +2,19 @@ name,figure,value
 dss_site,bench_capture_latency_cycles,5
 dss_site,bench_site_samples_per_cycle,4
 dss_site,bench_start_skew_cycles,0
-dss_site,cell_area_um2,436815
+dss_site,cell_area_um2,405451
 dss_site,core_area_um2,1.13774e+06
 dss_site,die_area_um2,1.4922e+06
 dss_site,excepted_endpoints,1072
 dss_site,exceptions,6
-dss_site,hold_slack_ns,0.065116
+dss_site,hold_slack_ns,0.066294
 dss_site,max_delays_ns,8
 dss_site,period_ns,8
-dss_site,power_mw,23.7025
-dss_site,setup_slack_ns,0.388842
-dss_site,synth_cells,21691
+dss_site,power_mw,22.843
+dss_site,setup_slack_ns,0.3114
+dss_site,synth_cells,21687
 dss_site,timed_endpoints,12261
-dss_site,wire_length_um,1.91408e+06
+dss_site,wire_length_um,1.95428e+06
 dss_top,bench_capture_latency_cycles,5
 dss_top,bench_site_samples_per_cycle,4
 dss_top,bench_start_skew_cycles,0
