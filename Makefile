@@ -203,7 +203,8 @@ power-breakdown:
 
 # CELLS BY KIND AND UNIT
 # Both levels of the build in build/ against another checkout's build folder (OLD), from their
-# synthesized and final netlists and final DEFs, as tables for the cell record
+# synthesized and final netlists and final DEFs, as tables for the cell record; OLD_NAME and
+# NEW_NAME label the columns
 OLD ?=
 OLD_NAME ?= old
 NEW_NAME ?= new
@@ -212,12 +213,12 @@ CELL_TOP := results/ihp-sg13g2/dss_top/base
 .PHONY: cell-table
 cell-table:
 	test -n "$(OLD)"
-	python3 scripts/cell_table.py --title dss_site \
-	  --old $(OLD_NAME) $(OLD)/site/$(CELL_SITE)/1_2_yosys.v $(OLD)/site/$(CELL_SITE)/6_final.v $(OLD)/site/$(CELL_SITE)/6_final.def \
-	  --new $(NEW_NAME) build/site/$(CELL_SITE)/1_2_yosys.v build/site/$(CELL_SITE)/6_final.v build/site/$(CELL_SITE)/6_final.def
-	python3 scripts/cell_table.py --title dss_top \
-	  --old $(OLD_NAME) $(OLD)/top/$(CELL_TOP)/1_2_yosys.v $(OLD)/top/$(CELL_TOP)/6_final.v $(OLD)/top/$(CELL_TOP)/6_final.def \
-	  --new $(NEW_NAME) build/top/$(CELL_TOP)/1_2_yosys.v build/top/$(CELL_TOP)/6_final.v build/top/$(CELL_TOP)/6_final.def
+	python3 scripts/cell_table.py --title "dss_site, $(OLD_NAME) against $(NEW_NAME)" \
+	  --old "$(OLD_NAME)" $(OLD)/site/$(CELL_SITE)/1_2_yosys.v $(OLD)/site/$(CELL_SITE)/6_final.v $(OLD)/site/$(CELL_SITE)/6_final.def \
+	  --new "$(NEW_NAME)" build/site/$(CELL_SITE)/1_2_yosys.v build/site/$(CELL_SITE)/6_final.v build/site/$(CELL_SITE)/6_final.def
+	python3 scripts/cell_table.py --title "dss_top, $(OLD_NAME) against $(NEW_NAME)" \
+	  --old "$(OLD_NAME)" $(OLD)/top/$(CELL_TOP)/1_2_yosys.v $(OLD)/top/$(CELL_TOP)/6_final.v $(OLD)/top/$(CELL_TOP)/6_final.def \
+	  --new "$(NEW_NAME)" build/top/$(CELL_TOP)/1_2_yosys.v build/top/$(CELL_TOP)/6_final.v build/top/$(CELL_TOP)/6_final.def
 
 # Spread of each site clock gate's registers in the routed site, for the power record
 gate-groups:
