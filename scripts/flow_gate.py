@@ -3,8 +3,11 @@
 signoff/pending."""
 import json
 import pathlib
-import re
 import sys
+
+ROOT_FOR_TOOLS = pathlib.Path(__file__).resolve().parent.parent / "tools"
+sys.path.insert(0, str(ROOT_FOR_TOOLS))
+from route_log import overflow_edges  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = {"dss_site": "build/site", "dss_top": "build/top"}
@@ -16,39 +19,6 @@ ITEMS = {
     "setup": ("6_report.json", "finish__timing__setup__ws", lambda value: value >= 0),
     "hold": ("6_report.json", "finish__timing__hold__ws", lambda value: value >= 0),
 }
-
-
-# Global-route overflow: gcell edges over capacity after the last global route of the stage. The
-# final congestion report gives the first route's count. An incremental route after the repairs
-# that leaves overflow reroutes it (GRT-0752) and at once reports the edges still over (GRT-9010);
-# a reroute that reports none, or that stored no congestion markers (GRT-1279), left none.
-REPORT = re.compile(r"GRT-0096\] Final congestion report")
-TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
-REROUTE = re.compile(r"GRT-0752\] Incremental routing")
-STILL_OVER = re.compile(r"GRT-9010\] (\d+) gcell edges exceed")
-NONE_LEFT = re.compile(r"GRT-1279\] This global route stored no congestion markers")
-
-
-def overflow_edges(path):
-    lines = path.read_text().splitlines()
-    starts = [number for number, line in enumerate(lines) if REPORT.search(line)]
-    if not starts:
-        raise ValueError("no final congestion report")
-    edges, rerouting = None, False
-    for line in lines[starts[-1]:]:
-        total = TOTAL.match(line)
-        still_over = STILL_OVER.search(line)
-        if total and edges is None:
-            edges = int(total.group(3))
-        elif REROUTE.search(line):
-            edges, rerouting = 0, True
-        elif still_over:
-            edges, rerouting = int(still_over.group(1)), False
-        elif NONE_LEFT.search(line) and rerouting:
-            edges, rerouting = 0, False
-    if edges is None:
-        raise ValueError("no Total line in the final congestion report")
-    return 0 if rerouting else edges
 
 
 def pending_keys(path):
