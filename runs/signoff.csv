@@ -18,19 +18,19 @@ dss_site,wire_length_um,1.95428e+06
 dss_top,bench_capture_latency_cycles,5
 dss_top,bench_site_samples_per_cycle,4
 dss_top,bench_start_skew_cycles,0
-dss_top,cell_area_um2,189980
+dss_top,cell_area_um2,186286
 dss_top,core_area_um2,6.71301e+06
 dss_top,die_area_um2,6.77992e+06
 dss_top,excepted_endpoints,4062
 dss_top,exceptions,15
-dss_top,hold_slack_ns,0.061692
+dss_top,hold_slack_ns,0.039615
 dss_top,max_delays_ns,9.8
 dss_top,period_ns,8
-dss_top,power_mw,103.092
-dss_top,setup_slack_ns,0.500334
-dss_top,synth_cells,6749
+dss_top,power_mw,99.4936
+dss_top,setup_slack_ns,0.707171
+dss_top,synth_cells,6737
 dss_top,timed_endpoints,13168
-dss_top,wire_length_um,904653
+dss_top,wire_length_um,909331
 dss_top_eco1,bench_capture_latency_cycles,5
 dss_top_eco1,bench_site_samples_per_cycle,4
 dss_top_eco1,bench_start_skew_cycles,0
