@@ -73,9 +73,14 @@ Port                                     Dir     Edge          Use
 =======================================  ======  ============  =================================================
 
 The site's own budgets follow from the top's and leave the top 0.5 ns for its port buffer and
-the edge-row wire: capture inputs 3.5 ns, source outputs 3.7 ns. Bus and control pins
-(``dn_*``, ``up_*``, ``dnx_*``, ``upx_*``, ``rec_*``) get half the period, 4.0 ns, on each
-side of the boundary. Every site output is driven straight from a register.
+the edge-row wire: capture inputs 3.5 ns, source outputs 3.7 ns. Bus data, answer and record pins
+(``dn_wdata``, ``dn_stb``, ``dn_mask``, ``up_*``, ``upx_*``, their ``dnx_*`` partners and
+``rec_*``) get half the period, 4.0 ns, on each side of the boundary. The bus command pins
+(``dn_valid``, ``dn_write``, ``dn_bcast``, ``dn_site``, ``dn_space``, ``dn_addr``) arrive within
+2.5 ns and their ``dnx_*`` partners leave by 2.5 ns (5.5 ns of output budget), since a site
+decodes a lock-configuration write from them in the cycle it arrives; the bus master's registers
+and the inner site's feed-through registers drive them. ``site_id`` and ``site_outer`` are
+constant and get 1.0 ns. Every site output is driven straight from a register.
 
 Reset
 -----

@@ -32,11 +32,10 @@ top's planned size is corrected from 20,000 to its placed count; its function is
 the first plan's estimate had counted far more logic for the bridges and the sequencer than they
 take.
 
-Release 2.0 places 29,264 function cells a site and 10,366 at the top, 127,422 over all levels,
-against 116,383 at release 1.1 (no fill, tap, decap or spare). The site's own function is
-unchanged. The isolation stage (414 AND gates), the clock gates and their trees, and the repair
-buffers and rebuilt logic around the window's fan-out add about 2,700 cells a site, and the top's
-FIFO entry gates about 150. The placed size in the table above stays the plan's figure.
+Release 2.0 placed 29,264 function cells a site and 10,366 at the top, 127,422 over all levels,
+against 116,383 at release 1.1 (no fill, tap, decap or spare). Release 2.1 has the same function
+and places 27,232 a site and 10,119 at the top, 119,047 over all levels; section "Sizing" gives
+what they are made of. The placed size in the table above stays the plan's figure.
 
 P, the number of sync offsets searched a cycle, is a default parameter of ``dss_site`` and is
 never overridden where the site is instantiated. Its range is 16 to 128, a divisor of 128. It is
@@ -602,6 +601,17 @@ at 128). P is therefore set to 128. The routed layouts of release 1.0 (site-25, 
 cells in all. The spare cells (section "Spare cells") come on top of these counts. With them
 (site-27, top-27) the function has 26,541 site cells and 10,479 top cells, and the spares with
 their ties add 420 to each site and 230 to the top.
+
+Release 2.0's power recovery brought the site to 29,264 function cells and the top to 10,366.
+Release 2.1 takes out what no function or timing needed and places 27,232 cells a site and 10,119
+at the top, 4 x 27,232 + 10,119 = 119,047 over all levels (layouts site-38 and top-43). Against
+release 1.1's 26,541 cells a site, the 691 more are the power recovery's own: 537 synthesized
+logic cells (the isolation stage, which synthesis merges into the first level of the compare and
+the shifter, the two enables and the gates' logic), 357 fanout and slew buffers for the second
+fan-out tree of each window bit, 76 clock tree cells for 27 clock gates against 9, with 279 fewer
+repair, rebuilt and hold cells. The goals are 27,400 a site and 120,000 over all levels, from
+release 2.0's synthesized netlists at release 1.1's ratio of placed to synthesized cells with
+the second window trees and the enable trees; the floorplan checks hold them.
 
 Verification
 ------------
