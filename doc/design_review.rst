@@ -358,6 +358,61 @@ the RTL, and each has its test.
      - the breakdown's clock-gate table (``runs/power.rst``)
      - pass
 
+Review of the release 2.1 plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan to recover release 2.0's cells and routing margin was read against the requirements, the
+RTL of release 2.0, ``runs/power.rst``, the runs table, the sign-off record and the top's run
+records. Five faults and six wrong statements were found; each is fixed in the plan, and each has
+its run or test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - A1-1
+     - a search of the RTL for cells would break the function or the mutant bar: the answer registers of ``ctl_bus`` became plain vectors because, as arrays, the mutant prover took them as memories (site-28: 70% against 85%); ``u_config_cg`` opens on ``write | ~rst_n`` for several registers, so dropping ``pattern_q``'s own load condition makes a ``CAP_CFG`` write of 0x0001_0400 load the pattern and lose lock
+     - high
+     - the plain vectors stay; a load condition in a data path goes only where it equals its gate's enable; the RTL stays as released unless the cell table names it as the cause
+     - the cell table by unit and kind (``runs/cells.rst``); the port comparison with release 1.2; the mutant bars
+     - pass: the table names timing repair, not the RTL, so the RTL is release 2.0's; port comparison and mutant bars as in release 2.0
+   * - A1-2
+     - the cell targets lay below the plan's own sum: 26,541 + 500 = 27,041 a site, over 27,000, and synthesis grew by 96 cells a site, so "release 1.1 plus what the function needs" is a question for after placement
+     - medium
+     - targets from release 2.0's synthesized netlists at release 1.1's ratio of placed to synthesized cells, with the second window trees and the enable trees: 120,000 over all levels, 27,400 a site; a lower floor is stated where the table shows one
+     - the floorplan checks' function-cell counts at both levels, which fail over these goals
+     - pass: site 27,232, all levels 119,047 (site-38, top-43)
+   * - A1-3
+     - the two power goals left the top 0.12 mW: 105.2 - 4 x 24.2 = 8.40 mW against the top's own 8.28 mW, while top-30 to top-33 moved its input, hold, rebuffer and fanout buffers by 0.26 mW with no change of function
+     - medium
+     - the top's goal is four sites at 24.2 mW, its own 8.28 mW and 0.5 mW of spread from a new placement: 105.6 mW
+     - sign-off power goals at both levels
+     - pass: site 22.84 mW (goal 24.2), top 99.49 mW (goal 105.6)
+   * - A1-4
+     - nothing in the plan acted on the top's overflow: the band's global route ended 0, 2, 3, 2, 1, 3, 5, 0, 1 edges over from top-23 to top-33, a new site view alone took it from 0 to 3 (top-25), and the band is already at 30% fill
+     - medium
+     - a measure of the top's own aimed at the band's south half, judged at global route, else a pending row with its cause; the south half held to 20% gave 5 edges, and the tightest gcells lay over the east step table on TopMetal1, where the AHB read data crossed it; those registers are now fixed above their ports
+     - the flow gate's global-route overflow item at both levels
+     - pass: no edge over at either level (site-38, top-43); weaker at other placement seeds (``runs/cells.rst``)
+   * - A1-5
+     - the second window trees were counted as waste: bits 1 to 158 feed both the ``search_live`` and the ``align_live`` gates, and one tree ahead of a single gate toggles on 98.3% of words, about 2.4 mW a site (26.1 mW against 24.2)
+     - medium
+     - the second trees and the enable trees count as the function's own cells in the target
+     - the cell table; the site's power goal
+     - pass: fanout and slew buffers 887 a site (530 at release 1.1); site 22.84 mW
+   * - A1-W
+     - wrong as first stated: two new clock gates on the compare and the aligner (only ``u_match_cg`` is new, ``u_aligned_cg`` was widened); about 40 idle-register gates (27 site gates against 9, 17 on idle registers); about 500 cells a site for the function (the synthesized netlists differ by 96); site-m1 as the isolation alone (its build held measure 2's gates, open); 125 MHz in both modes (scan shift runs at 25 MHz); a target on the gated groups' spread (reported only)
+     - low
+     - each statement corrected in the plan
+     - the cell table and ``runs/power.rst``
+     - pass
+
 Results
 ~~~~~~~
 
