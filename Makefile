@@ -56,6 +56,31 @@ xcheck:
 scan-flush:
 	bash tests/run_scan_flush.sh build/scan both
 
+# LOCK BENCH
+# dss_top at its ports for what the testbench never drives: finds that meet gaps in cap_valid, and
+# lock-configuration writes at every frame position in VERIFY and LOCK. Sign-off runs it as an
+# extra bench of the top's mutant and coverage checks.
+LOCK_BENCH := build/lock_bench
+.PHONY: lock-bench lock-bench-fault
+
+lock-bench:
+	bash tests/run_lock_bench.sh $(LOCK_BENCH)
+
+# Each run must end on a failed check with its own wrong copy of rtl/: the compare closed while a
+# lock-configuration write is at the pins, and a record that takes a word in a gap of cap_valid.
+lock-bench-fault:
+	rm -rf $(LOCK_BENCH)/enable $(LOCK_BENCH)/gap
+	mkdir -p $(LOCK_BENCH)/enable $(LOCK_BENCH)/gap
+	cp -r rtl $(LOCK_BENCH)/enable/rtl
+	cp -r rtl $(LOCK_BENCH)/gap/rtl
+	patch -d $(LOCK_BENCH)/enable -p1 --forward --batch < tests/port_compare/wrong_enable.patch
+	patch -d $(LOCK_BENCH)/gap -p1 --forward --batch < tests/lock_bench/gap_take.patch
+	! bash tests/run_lock_bench.sh $(LOCK_BENCH)/enable $(LOCK_BENCH)/enable/rtl lock_writes
+	grep -E 'Assertion failed.* sweep' $(LOCK_BENCH)/enable/lock_writes.log
+	! bash tests/run_lock_bench.sh $(LOCK_BENCH)/gap $(LOCK_BENCH)/gap/rtl find_gaps
+	grep -E 'Assertion failed.*readback position' $(LOCK_BENCH)/gap/find_gaps.log
+	@echo "lock-bench-fault: both wrong copies were caught"
+
 # PORT COMPARISON WITH RELEASE 1.2
 # Release 1.2's site RTL, its modules renamed, and the site in rtl/ run on one stimulus; every
 # output, CAP_STATUS and the loop state must agree in every cycle, at both ends of P's range.
@@ -232,7 +257,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck port-compare-source port-compare-long port-compare-fault gds-check equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

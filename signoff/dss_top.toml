@@ -80,6 +80,16 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronisers so that the tester holds the reset"
 
+# EXTRA BENCH
+# dss_top at its ports, for finds that meet gaps in cap_valid and for lock-configuration writes at
+# every frame position in VERIFY and LOCK, which the testbench never drives. It counts for the
+# mutant and coverage checks, not at a release.
+[[extra_bench]]
+top = "dss_lock_tb"
+files = ["tb/dss_model.sv", "tb/dss_tb_if.sv", "tb/dss_bench.sv", "tests/lock_bench/dss_lock_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=find_gaps", "+test=lock_writes"]
+
 # DECKS
 # The kit's extra rules are left out as a release leaves them out over 10,000 cells.
 [decks]
