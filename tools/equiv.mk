@@ -94,3 +94,38 @@ equiv-site equiv-top:
 	  $(EQUIV_RUN) $$job.yaml || { echo "equiv: $(EQUIV_DESIGN) $$job FAIL"; exit 1; }; \
 	  echo "equiv: $(EQUIV_DESIGN) $$job PASS"; \
 	done
+
+# MUTANTS OF THE SITE
+# A copy of the site RTL with one mutant patched in (EQUIV_MUTANT names a patch of tests/mutants)
+# as the reference, against the site netlist, with site_id and site_outer held at one site's ties
+# as dss_top holds them. A pass shows that the mutant changes no output of that site.
+EQUIV_MUTANT ?=
+EQUIV_SITE_ID ?= 0
+EQUIV_SITE_OUTER ?= 1
+EQUIV_MUTANT_WORK = $(EQUIV_BUILD)/equiv/mutant_$(EQUIV_MUTANT)_$(EQUIV_SITE_ID)
+EQUIV_MUTANT_RTL = $(EQUIV_MUTANT_WORK)/rtl
+
+.PHONY: equiv-mutant
+equiv-mutant:
+	test -n "$(EQUIV_BUILD)"
+	test -n "$(EQUIV_MUTANT)"
+	rm -rf $(EQUIV_MUTANT_WORK)
+	mkdir -p $(EQUIV_MUTANT_WORK)/in
+	cp -r $(EQUIV_ROOT)/rtl $(EQUIV_MUTANT_RTL)
+	patch -d $(EQUIV_MUTANT_WORK) -p1 --forward --batch < $(EQUIV_ROOT)/tests/mutants/$(EQUIV_MUTANT).patch
+	if [ -n "$(EQUIV_NETLIST)" ]; then \
+	  cp $(EQUIV_NETLIST) $(EQUIV_MUTANT_WORK)/in/net.v; \
+	else \
+	  odb=$$(ls -t $(foreach stage,$(EQUIV_STAGES),$(EQUIV_BUILD)/site/results/ihp-sg13g2/dss_site/base/$(stage).odb) 2>/dev/null | head -n 1); \
+	  [ -n "$$odb" ] || { echo "equiv: no placed site database"; exit 1; }; \
+	  EQUIV_ODB=$$odb EQUIV_VERILOG=$(EQUIV_MUTANT_WORK)/in/net.v $(PNR_EXE) -no_init -exit $(TOOLS_DIR)/equiv_netlist.tcl; \
+	fi
+	cd $(EQUIV_MUTANT_WORK) && $(SYNTH_EXE) ref --top dss_site $(addprefix --lib ,$(EQUIV_SITE_LIBS)) \
+	  --threads $(EQUIV_THREADS) --findings in/ref.found -o in/ref.v \
+	  $$(ls $(EQUIV_MUTANT_RTL)/site/*.v $(EQUIV_MUTANT_RTL)/common/*.v $(EQUIV_MUTANT_RTL)/ihp/*.v)
+	cd $(EQUIV_MUTANT_WORK) && sed -e "s|@LIBERTY@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),[$(patsubst %,'%',$(EQUIV_SITE_LIBS))])|" \
+	  -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  -e 's|@ID0@|$(shell echo $$(( $(EQUIV_SITE_ID) % 2 )))|' -e 's|@ID1@|$(shell echo $$(( $(EQUIV_SITE_ID) / 2 )))|' \
+	  -e 's|@OUTER@|$(EQUIV_SITE_OUTER)|' $(TOOLS_DIR)/equiv_site_mutant.yaml > mutant.yaml
+	cd $(EQUIV_MUTANT_WORK) && $(EQUIV_RUN) mutant.yaml || { echo "equiv: mutant $(EQUIV_MUTANT) at site $(EQUIV_SITE_ID) not shown equivalent"; exit 1; }
+	@echo "equiv: mutant $(EQUIV_MUTANT) at site $(EQUIV_SITE_ID) changes no output"
