@@ -288,7 +288,8 @@ Strobes: ``dn_stb`` bit 0 capture start, 1 capture stop, 2 source start, 3 sourc
 4 trigger, each for the sites whose bit is set in ``dn_mask``. A strobe is one cycle. The top
 puts a strobe on both buses in the same cycle, and every site acts on it in the same cycle: an
 inner site delays its own use by one cycle, which matches the ``dnx_*`` register in front of
-the outer site.
+the outer site. Register and waveform writes are not delayed, so an outer site performs a
+broadcast write one cycle after the inner site on its bus.
 
 Site registers
 --------------

@@ -609,7 +609,10 @@ Verification
 The reference model (SystemVerilog classes in the testbench) and the self-checking top-level
 testbench are written from this specification and "Interface of roscoelite-dss". All four site
 copies are exercised where they stand. A small site testbench builds the site at P = 16 for the
-search order below 128.
+search order below 128. A lock bench drives ``dss_top`` at its ports for two cases that the
+testbench never drives: finds that meet gaps in ``cap_valid``, and writes of ``SYNC_PAT``,
+``SYNC_MASK`` and ``LOCK_CFG`` that meet the pins at every frame position in VERIFY and LOCK.
+Sign-off runs it with the top's mutant and coverage checks.
 
 The testbench prints three figures, bounded in the top's limits:
 
