@@ -46,7 +46,7 @@ out; they are given apart.
 | Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | sign-off |
 | Global-route overflow | none | site 12 edges over (1.5% of the die above 100%), top 1; open | flow |
 | Coverage | 90% of lines and branches | site 99.6% of lines and 96.2% of branches; top 99.5% and 96.4% | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% (93.3% and 100% with the lock bench added after the release) | sign-off |
 | Cycle-by-cycle comparison with release 1.2's site | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
 | Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 95.5 um; top 184 in 23 groups, 87.9 um | floorplan checks |
 | sky130 reference at 10.0 ns | met | +0.01 ns (synthesis's layout estimate); all eleven bench runs pass on its netlist | `make reference`, `make reference-bench` |
@@ -95,8 +95,9 @@ GDS check, equivalence, the scan flush, flat timing and the sky130 reference and
 `signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31),
 with nothing open. `make handoff` built the views; both levels' pin tables and the LEF geometry
 (antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_0.rst`. The
-commits after ec921ef add only its records, documents and a report target (`make gate-groups`);
-no input of the build or of the checks changed.
+commits after ec921ef add its records, documents and a report target (`make gate-groups`), and
+the lock bench, an extra bench of the top's mutant and coverage checks that a release does not
+run (`runs/mutants.rst`). No input of the build changed.
 
 ## Release 1.1 and 1.2
 
@@ -118,10 +119,9 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
 | Global-route overflow | open: the site's global route ends 12 edges over, 1.5% of the die above 100%, around the compare array, where the isolation stage and the repairs around it added 2,700 cells; the top's ends 1 over in the band. Detailed routing is clean at both. Place density 0.64 gave 2 and 0.60 gave 12 (site-29d64, site-29d60), so density is not the cause, and no fix was found |
 | Power run's activity | one outer site in the top's bench; an inner site also forwards the outer site's bus answers, which this run does not see, and the top counts all four at this figure |
-| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 22 and 97 (the pin decode of lock-configuration writes) survive the locked bench; 21 changes no output, and the port comparison catches the other two |
+| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
 | Top hold margin at the fast corner | +0.062 ns, met with the 50 ps uncertainty in the check |
-| Mutant survivor 7 of the top | open: a stuck `window_new` in the restart count shows only when a find meets a gap in `cap_valid`, which the locked bench does not drive |
 | Hand-off views | built by `make handoff` into `build/handoff/`; none is committed |
 
 ## Layout of the repository
@@ -131,7 +131,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `doc/` | specification, interface, design review, integration notes, wrapper map |
 | `rtl/` | RTL: `site/`, `top/`, `common/` (synchronisers), `ihp/` and `sky130/` (memory and clock-gate wrappers) |
 | `tb/` | reference model and testbenches |
-| `tests/` | the project's own checks: site bench at P = 16, reset check, scan flush, reference bench, comparison with release 1.2's site |
+| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, patches of surviving mutants |
 | `sdc/` | constraints of both levels, both modes, and of the sky130 reference |
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
@@ -169,7 +169,8 @@ levels, the project's own checks, the sky130 reference netlist and every bench r
 runs the long comparison with release 1.2 (`make port-compare-long`), checks that
 `tests/port_compare/release12_site.v` is what its generator writes from commit 14f9a55, and runs
 the comparison on a wrong clock-gate enable, which must fail (`make port-compare-fault`);
-`runs/port_compare.rst` records them. `make power-breakdown` prints the power tables of
+`runs/port_compare.rst` records them. It runs the lock bench on two wrong copies of `rtl/`, which
+must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. `make power-breakdown` prints the power tables of
 `runs/power.rst` from a sign-off run.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
