@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lock bench of dss_top; passes only when each run ends on BENCH PASS.
+# Lock bench of dss_top, which passes only when each run ends on BENCH PASS.
 # Usage: tests/run_lock_bench.sh WORK [RTL folder] [test ...]
 set -euo pipefail
 

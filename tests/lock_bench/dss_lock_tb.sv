@@ -210,11 +210,11 @@ class dss_lock_bench extends dss_bench;
     logic [31:0] values [SWEEP_REGISTERS];
     bit covered [SWEEP_REGISTERS][VERIFY_SWEEP_PERIOD];
     int left = SWEEP_REGISTERS * period;
-    int learned [int];                     // (mark - issue cycle) mod F by issue cycle mod 5
+    int learned [int];                     // (mark - edge cycle) mod F by edge cycle mod 5
     int state [4];
     int mark [4];
     int previous;
-    longint previous_issue;
+    longint previous_edge;
     int trials = 0;
     longint longest = 0;                   // cycles between two writes
     string name = (verify == 1) ? "LOCK" : "VERIFY";
@@ -237,7 +237,7 @@ class dss_lock_bench extends dss_bench;
     gen_gap_percent = 0;
     gen_budget[0] = -1;
     core_wait(4 * period);
-    previous_issue = cycle;
+    previous_edge = cycle;
     bcast_write(REG_LOCK_CFG, values[2]);
     core_wait(2 * period);
     mark_read(period, state, mark);
@@ -247,7 +247,7 @@ class dss_lock_bench extends dss_bench;
       int register_index = -1;
       int position;
       int key;
-      longint issue;
+      longint edge_cycle;
       bit counts;
 
       // the first hclk edge whose write meets a position not yet met by some register
@@ -265,9 +265,9 @@ class dss_lock_bench extends dss_bench;
         end
       end
       if (register_index < 0) register_index = trials % SWEEP_REGISTERS;
-      issue = cycle;
-      counts = verify == 1 || issue - previous_issue < (verify - 1) * period - 8;
-      if (issue - previous_issue > longest) longest = issue - previous_issue;
+      edge_cycle = cycle;
+      counts = verify == 1 || edge_cycle - previous_edge < (verify - 1) * period - 8;
+      if (edge_cycle - previous_edge > longest) longest = edge_cycle - previous_edge;
       bcast_write(indexes[register_index], values[register_index]);
       mark_read(period, state, mark);
       trials++;
@@ -285,23 +285,23 @@ class dss_lock_bench extends dss_bench;
                                                                   name, trials, indexes[register_index], wrap(mark[1] - previous, period), s, mark[s], mark[1]));
       end
       if (mark[1] < 0) begin
-        previous_issue = issue;
+        previous_edge = edge_cycle;
         continue;
       end
 
       // a write from an hclk edge of the same phase meets the pins as many cycles later
-      if (learned.exists(key) && learned[key] != wrap(mark[1] - int'(issue), period)) begin
+      if (learned.exists(key) && learned[key] != wrap(mark[1] - int'(edge_cycle), period)) begin
         fail($sformatf("%s sweep, write %0d of register %0d: lock on mark %0d, %0d cycles after its hclk edge modulo F, %0d for the writes before it from edges of the same phase",
-                       name, trials, indexes[register_index], mark[1], wrap(mark[1] - int'(issue), period), learned[key]));
+                       name, trials, indexes[register_index], mark[1], wrap(mark[1] - int'(edge_cycle), period), learned[key]));
       end
-      learned[key] = wrap(mark[1] - int'(issue), period);
+      learned[key] = wrap(mark[1] - int'(edge_cycle), period);
       position = wrap(mark[1] - previous, period);
       if (counts && !covered[register_index][position]) begin
         covered[register_index][position] = 1;
         left--;
       end
       previous = mark[1];
-      previous_issue = issue;
+      previous_edge = edge_cycle;
     end
 
     $display("%s sweep: %0d writes met %0d of %0d register and frame positions, at most %0d cycles apart", name, trials, SWEEP_REGISTERS * period - left, SWEEP_REGISTERS * period, longest);
