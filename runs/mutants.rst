@@ -353,9 +353,10 @@ Mutant checks before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before is the mutant check of both levels at commit 6eb2ae9, whose RTL is release 2.0's. After is
-``make mutants`` at commit f2b5130, which added the lock bench as the top's extra bench; the RTL
-is the same, and no later commit changes an input of the check. The draws matched mutant for
-mutant at both levels. Equivalent counts the mutants proved
+the top's check at commit ca4a798, the last change to the lock bench, and the site's check from
+``make mutants`` at commit f2b5130, which added the lock bench as the top's extra bench. The
+site's inputs did not change after it, and the RTL is release 2.0's throughout. The draws
+matched mutant for mutant at both levels. Equivalent counts the mutants proved
 equivalent in the whole draw and in the control draw, and at the site two more of each stay set
 aside by rule.
 
@@ -364,7 +365,7 @@ Level  Run     All caught     Control caught    Survivors                  Equiv
 =====  ======  =============  ================  =========================  ===========  =======
 top    before  27 of 30       19 of 20          7, 21, 22 (all); 97         2, 2         193 s
                                                 (control)
-top    after   28 of 30       20 of 20          7, 21                      2, 2         190 s
+top    after   28 of 30       20 of 20          7, 21                      2, 2         241 s
 site   before  30 of 30       20 of 20          none                       5, 3         126 s
 site   after   30 of 30       20 of 20          none                       5, 3         130 s
 =====  ======  =============  ================  =========================  ===========  =======
@@ -378,7 +379,8 @@ Cost and other checks
 ~~~~~~~~~~~~~~~~~~~~~
 
 * The lock bench's runs take 0.3 to 0.5 s each in the mutant check (83 and 148 us of simulated
-  time). The top's mutant check took 240 s and 190 s in two runs, against 193 s before.
+  time). The top's mutant check took 240 s, 190 s and 241 s in three runs with the lock bench,
+  all with the same result, against 193 s before.
 * ``make coverage``: pass at both levels and unchanged, site 99.6% of lines and 96.2% of
   branches, top 99.5% and 96.4% (58 s and 59 s). The lock bench reaches no line or branch that
   the testbench misses.
