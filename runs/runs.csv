@@ -50,3 +50,22 @@ site-29d60,dss_site,global route (place density 0.60),0.03,0,,12,,,,1.492,power.
 top-31,dss_top,GDS,-4.997,-1253.28,-1.551,,0,,,6.780,power.rst
 top-32,dss_top,GDS,0.608,0,0.036,,0,,,6.780,power.rst
 top-33,dss_top,GDS,0.303,0,0.068,1,0,,,6.780,power.rst
+site-30,dss_site,GDS (command pins 2.5 ns in; ties 1.0 ns),0.48,0,,1,0,27281,65.3,1.492,cells.rst
+site-31,dss_site,global route (site-30 at place density 0.65),,,,1,,,,1.492,cells.rst
+site-32,dss_site,GDS (site-30; route estimate aimed at 90%),0.384,0,0.084,0,0,27392,65.1,1.492,cells.rst
+site-33,dss_site,global route (site-32; ties shared within 20 um),,,,3,,,,1.492,cells.rst
+site-34,dss_site,GDS (site-32; two strap via columns on the tracks),0.405,0,0.085,1,0,27367,65.0,1.492,cells.rst
+site-35,dss_site,global route (site-34 without pin buffers),,,,1,,,,1.492,cells.rst
+site-36,dss_site,global route (site-34 with placement screens; seeds 2 and 3),,,,0 and 3,,,,1.492,cells.rst
+site-37,dss_site,GDS (site-34 without pin buffers and with screens; sign-off electrical fails),0.471,0,0.071,0,0,26873,64.2,1.492,cells.rst
+site-38,dss_site,GDS (site-34 with screens; release 2.1),0.401,0,0.077,0,0,27232,64.9,1.492,cells.rst
+top-34,dss_top,global route (site-37 views),,,,1,,,,6.780,cells.rst
+top-35,dss_top,global route (top-34; hclk gates balanced),,,,2,,,,6.780,cells.rst
+top-36,dss_top,global route (top-34; band south half at 20%),,,,5,,,,6.780,cells.rst
+top-37,dss_top,global route (top-35 at seed 2),,,,2,,,,6.780,cells.rst
+top-38,dss_top,global route (top-35 at seed 3),,,,3,,,,6.780,cells.rst
+top-39,dss_top,GDS (top-35 with site-38 views),0.792,0,0.090,2,0,10525,,6.780,cells.rst
+top-40,dss_top,global route (top-39; AHB read data registers at their ports),,,,0,,,,6.780,cells.rst
+top-41,dss_top,global route (top-40 at seed 2),,,,1,,,,6.780,cells.rst
+top-42,dss_top,global route (top-40 at seed 3),,,,3,,,,6.780,cells.rst
+top-43,dss_top,GDS (top-40 by make flow; release 2.1),0.545,0,0.066,0,0,10119,58.8,6.780,cells.rst

@@ -7,48 +7,59 @@ and closed at 125 MHz. Each site finds a frame sync in a 128-bit capture stream,
 between the 50 MHz fabric clock and the 125 MHz core clock. The site partition `dss_site` is
 placed four times under `dss_top`, which is the block handed off.
 
-![dss_top routed with its four sites, layout top-33](runs/pictures/top-33_final.png)
+![dss_top routed with its four sites, layout top-43](runs/pictures/top-43_final.png)
 
-Both levels are signed off at release 2.0: SIGNOFF PASS for `dss_site` on layout site-29 and for
-`dss_top` on layout top-33, power goals included, from one `make signoff` of a clean checkout of
-commit ec921ef. Release 2.0 is a new mask set of both levels with release 1.2's function and a
-third less power on the workload: 23.70 mW a site against 35.14 mW, and 103.09 mW at the top
-against 152.12 mW. What stays open is listed under "Closed and open".
+Both levels are signed off at release 2.1: SIGNOFF PASS for `dss_site` on layout site-38 and for
+`dss_top` on layout top-43, power goals included, on the build of this commit's sources; the
+clean-checkout release run of this commit is recorded in the commit after it. Release 2.1 is a
+new mask set of the site, with the top closed again around it, and has release 2.0's RTL and
+function. It places 119,047 function cells over all levels where
+release 2.0 placed 127,422, its global route ends with no edge over capacity at either level, and
+it takes less power on the workload: 22.84 mW a site and 99.49 mW at the top. What stays open is
+listed under "Closed and open".
+
+| Figure | Release 2.0 | Release 2.1 | Goal |
+|---|---|---|---|
+| Function cells, all levels as placed | 127,422 (4 x 29,264 + 10,366) | 119,047 (4 x 27,232 + 10,119) | at most 120,000; site at most 27,400 |
+| Global-route overflow | site 12 edges, top 1 (17 and 2 after the repairs) | none at either level, before or after the repairs | none |
+| Power on the workload, site | 23.70 mW | 22.84 mW | at most 24.2 mW |
+| Power on the workload, top with its four sites | 103.09 mW | 99.49 mW | at most 105.6 mW |
 
 ## Targets and results
 
-All figures come from that run (`runs/release_2_0.rst`); `runs/runs.csv` lists every run and
+All figures come from the build of this commit (layouts site-38 and top-43); `runs/runs.csv` lists every run and
 `runs/reports/` holds the excerpts of the sign-off reports. Cell counts leave the spare cells
 out; they are given apart.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power on the workload, site | at most 27.5 mW | 23.70 mW (release 1.1: 35.14 mW) | site sign-off |
-| Power on the workload, top with its four sites | at most 121.7 mW | 103.09 mW (release 1.1: 152.12 mW) | top sign-off |
-| Core clock, site | 8.0 ns | setup +0.389 ns (slow); hold +0.065 ns (fast) | site sign-off |
-| Core clock, top | 8.0 ns | setup +0.500 ns (slow, a reset recovery; data paths +0.750 ns); hold +0.062 ns (fast) | top sign-off |
-| Core clock, flat over both levels | 8.0 ns | setup +0.442 ns; hold +0.124 ns slow, +0.068 ns fast | `make flat-timing` |
-| Scan shift, flat | 40.0 ns | setup +0.632 ns | `make flat-timing` |
-| Fabric clock (hclk), top | 20.0 ns | setup +4.022 ns (slow); hold +0.084 ns (fast) | top sign-off, paths of `hclk` |
+| Power on the workload, site | at most 24.2 mW | 22.84 mW (release 2.0: 23.70 mW, release 1.1: 35.14 mW) | site sign-off |
+| Power on the workload, top with its four sites | at most 105.6 mW | 99.49 mW (release 2.0: 103.09 mW, release 1.1: 152.12 mW) | top sign-off |
+| Core clock, site | 8.0 ns | setup +0.311 ns (slow); hold +0.066 ns (fast) | site sign-off |
+| Core clock, top | 8.0 ns | setup +0.707 ns (slow, the raw reset's path to `u_site0`; data paths +0.871 ns); hold +0.040 ns (fast) | top sign-off |
+| Core clock, flat over both levels | 8.0 ns | setup +0.401 ns; hold +0.204 ns slow, +0.066 ns fast | `make flat-timing` |
+| Scan shift, flat | 40.0 ns | setup +1.566 ns | `make flat-timing` |
+| Fabric clock (hclk), top | 20.0 ns | setup +3.718 ns (slow); hold +0.090 ns (fast) | top sign-off, paths of `hclk` |
 | Capture port to bank write | at most 10 cycles | 5 cycles | bench |
 | Samples per cycle per site | at least 4.0 | 4.00 | bench, workload run |
 | Start skew between sites | 0 cycles | 0 | bench |
-| Cells, all levels as placed | about 116,000 | 127,422: 4 x 29,264 + 10,366 (release 1.1: 116,383); spares and their ties 4 x 420 + 230 | floorplan checks |
+| Cells, all levels as placed | at most 120,000 (about 116,000 in the requirements) | 119,047: 4 x 27,232 + 10,119 (release 2.0: 127,422; release 1.1: 116,383); spares and their ties 4 x 420 + 230 | floorplan checks |
+| Cells, site as placed | at most 27,400 | 27,232 | site floorplan check |
 | SRAMs | 22 | 22 | RTL and layouts |
 | Whole outline | goal 6.80 mm2, limit 7.0 mm2 | 6475.20 x 1047.06 um = 6.7799 mm2, 6.2:1, as release 1.1 | top sign-off |
 | Pins and pin order | those of release 1.1 | the same (`make handoff`) | pin tables |
-| Utilization at first placement | 62% starting figure | site 63.4%; top centre 58.1% | floorplan checks |
+| Utilization at first placement | 62% starting figure | site 61.4%; top centre 58.8% | floorplan checks |
 | Channels between partitions | at most 30 um | 7.68 um | floorplan checks |
-| Core skew, all four sites | at most 0.7 ns | 0.347 ns slow, 0.148 ns fast | `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 2.482 ns slow | `make flat-timing` |
-| Static IR drop, site | 2% | 1.07% (12.8 mV) at the assumed chip-grid landings | site sign-off |
-| Static IR drop, top | 1% | 0.21% (2.6 mV) at the assumed chip-grid landings | top sign-off |
+| Core skew, all four sites | at most 0.7 ns | 0.355 ns slow, 0.145 ns fast | `make flat-timing` |
+| Clock insertion delay | at most 5.1 ns | 2.546 ns slow | `make flat-timing` |
+| Static IR drop, site | 2% | 1.29% (15.5 mV) at the assumed chip-grid landings | site sign-off |
+| Static IR drop, top | 1% | 0.17% (2.1 mV) at the assumed chip-grid landings | top sign-off |
 | Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | sign-off |
-| Global-route overflow | none | site 12 edges over (1.5% of the die above 100%), top 1; open | flow |
+| Global-route overflow | none | none at either level, after the first route and after the repairs' incremental routes | flow gate |
 | Coverage | 90% of lines and branches | site 99.6% of lines and 96.2% of branches; top 99.5% and 96.4% | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% (93.3% and 100% with the lock bench added after the release) | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% by its own bench, 93.3% and 100% with the lock bench | sign-off |
 | Cycle-by-cycle comparison with release 1.2's site | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
-| Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 95.5 um; top 184 in 23 groups, 87.9 um | floorplan checks |
+| Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 95.1 um; top 184 in 23 groups, 87.2 um | floorplan checks |
 | sky130 reference at 10.0 ns | met | +0.01 ns (synthesis's layout estimate); all eleven bench runs pass on its netlist | `make reference`, `make reference-bench` |
 
 ## Worst setup endpoints
@@ -57,47 +68,48 @@ From the sign-off reports of the release, slow corner, functional mode, `clk_cor
 
 | Level | Endpoints | Slack | Path |
 |---|---|---|---|
-| `dss_site` | `u_rdb_read.g_bank[3].word_q[30]/D` | +0.389 ns | bank 3's DOUT into its read register |
-| `dss_top` | `u_rbf_fifo.entry_q[177]/RESET_B` | +0.500 ns | the core reset's release into a readback FIFO entry (recovery) |
-| `dss_top` | `u_seq_engine.table_rdata1_q[10]/D` | +0.750 ns | step table 1's DOUT into its read register in the band |
+| `dss_site` | `u_rdb_read.g_bank[1].word_q[30]/D` | +0.311 ns | bank 1's DOUT into its read register |
+| `dss_top` | `u_site0` (the site's reset input) | +0.707 ns | the raw reset `rst_n` to the sites' synchronisers, held by a maximum delay |
+| `dss_top` | `u_seq_engine.table_rdata1_q[61]/D` | +0.871 ns | step table 1's DOUT into its read register in the band |
 
-The site's binding path is still an SRAM read, which the specification names as binding. At the
-top, the readback FIFO's entries now hang below their clock gates, so the reset's release reaches
-them against a later clock, and its recovery check comes first.
+The site's binding path is still an SRAM read, which the specification names as binding.
+
+## Release 2.1
+
+Release 2.1 keeps release 2.0's RTL and recovers the cells and the routing margin that release
+2.0 had lost after synthesis (`runs/cells.rst`, review table A1 in `doc/design_review.rst`):
+
+* The bus command pins of the site get 2.5 ns of input budget instead of 4.0 ns, their feed-through
+  outputs 5.5 ns, and the tie pins 1.0 ns. A lock-configuration write is decoded from these pins
+  into the compare array's enable in the cycle it arrives, and with half the period gone at the
+  pins, timing repair had rebuilt 2,117 compare cells. Flat timing over both levels meets the
+  paths between sites with +1.92 ns.
+* The placer aims its own route estimate at 90% of the capacity, the via stacks from the rails to
+  the straps take two columns of cuts on the routing tracks instead of six, and global placement
+  fills two crowded places to 40% at most: the corner east of the waveform SRAM's pin edge and the
+  mouth of the corridor between the upper banks.
+* At the top, the command FIFO's hclk entry gates are fed from the hclk port and the free hclk tree
+  is delayed to the gated registers, which took 380 hold buffers out, and the AHB read data
+  registers stand above their ports, so that their nets no longer cross the step tables.
+
+Both levels' pins, pin order and LEF geometry stay those of release 1.1, and every other figure of
+release 2.0 is held. The top's mutants 22 and 97 are now caught by the lock bench, an extra bench
+of the top's mutant and coverage checks (`runs/mutants.rst`).
+
+The release is built and signed off by one `make signoff` from a clean checkout, followed by
+`signoff run --release` at both levels and `make handoff`. Release 2.0 is rebuilt from commit ec921ef with its own
+`make signoff`.
 
 ## Release 2.0
 
-Release 2.0 is a new mask set of both levels. It takes ECO 1 (release 1.2) into the RTL and the
-testbench and cuts the power that logic spent on results nobody used (spec section Power
-recovery, `runs/power.rst`):
-
-* The compare array and the aligner's shifter see the window through an isolation stage, and the
-  match and aligned registers sit behind clock gates. Their enables (`fss_live`) are open in
-  HUNT, for words B - 1 to B + 4 of every frame, through a record, in the cycle after a miss seen
-  at the held offset, and from a lock-configuration write decoded at the pins. This alone took
-  the site from 35.14 to 29.39 mW.
-* Registers that idle on the workload are clocked only on their own load enables: set-up units,
-  site registers that reset to 0, bus answer stages, address generators and the rest. The site
-  ends at 23.70 mW.
-* At the top, each FIFO entry is clocked only when written. The top's own share fell from 11.57
-  to 8.28 mW.
-
-No port, pin, register or latency changed. Release 1.2's site RTL, generated from commit 14f9a55,
-and release 2.0's are driven with the same stimulus and compared at every port, `CAP_STATUS` and
-the loop state in every cycle, at P = 16 and 128, with directed cases for every way the
-isolation could be wrong (`runs/port_compare.rst`); the comparison fails when the enable misses a
-case. Review table P2 in `doc/design_review.rst` gives each fault of the plan, its fix and test.
-
-From a clean checkout of commit ec921ef, `make signoff` took 42 minutes (2,521 s) and gave
-SIGNOFF PASS at both levels, with the bench, the site bench at P = 16, the four-state reset check,
-the comparison with release 1.2 (long runs, the regenerated source and the wrong-enable run), the
-GDS check, equivalence, the scan flush, flat timing and the sky130 reference and its bench.
-`signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31),
-with nothing open. `make handoff` built the views; both levels' pin tables and the LEF geometry
-(antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_0.rst`. The
-commits after ec921ef add its records, documents and a report target (`make gate-groups`), and
-the lock bench, an extra bench of the top's mutant and coverage checks that a release does not
-run (`runs/mutants.rst`). No input of the build changed.
+Release 2.0 (commit ec921ef, layouts site-29 and top-33) is a new mask set of both levels. It took
+ECO 1 (release 1.2) into the RTL and the testbench and cut the power that logic spent on results
+nobody used (spec section Power recovery, `runs/power.rst`): the compare array and the aligner's
+shifter see the window through an isolation stage, idle registers are clocked only on their own
+load enables, and the top's FIFO entries only when written. No port, pin, register or latency
+changed, and release 1.2's site is compared with `rtl/` cycle by cycle at every port
+(`runs/port_compare.rst`). Its `make signoff` from a clean checkout passed at both levels
+(`runs/release_2_0.rst`).
 
 ## Release 1.1 and 1.2
 
@@ -112,16 +124,18 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 
 | Item | State |
 |---|---|
-| RTL and testbench at full size, P = 128 | closed; release 2.0's RTL frozen at commit c8e4503 |
-| `dss_site` | signed off (SIGNOFF PASS, 30 checks passed, 4 not applicable), layout site-29 |
-| `dss_top` | signed off (SIGNOFF PASS, 31 checks passed), layout top-33 at 6.78 mm2 |
-| Power goals | met: site 23.70 mW of 27.5, top 103.09 mW of 121.7 |
+| RTL and testbench at full size, P = 128 | closed; the RTL is release 2.0's, frozen at commit c8e4503 |
+| `dss_site` | signed off (SIGNOFF PASS, 30 checks passed, 4 not applicable), layout site-38 |
+| `dss_top` | signed off (SIGNOFF PASS, 31 checks passed), layout top-43 at 6.78 mm2 |
+| Cell goals | met: site 27,232 of 27,400, all levels 119,047 of 120,000 |
+| Global-route overflow | closed at both levels; the margin is thin: the tightest gcells of site-38 reach 101 to 109% of what detailed routing can fill (the aligner's shifter near the east edge), and the same flows placed with other seeds ended 1 to 4 edges over (`runs/cells.rst`) |
+| Power goals | met: site 22.84 mW of 24.2, top 99.49 mW of 105.6 |
+| Kit's extra DRC rules | not run at this commit: the kit's extra rule set, density and antenna decks are left out of sign-off |
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
-| Global-route overflow | open: the site's global route ends 12 edges over, 1.5% of the die above 100%, around the compare array, where the isolation stage and the repairs around it added 2,700 cells; the top's ends 1 over in the band. Detailed routing is clean at both. Place density 0.64 gave 2 and 0.60 gave 12 (site-29d64, site-29d60), so density is not the cause, and no fix was found |
 | Power run's activity | one outer site in the top's bench; an inner site also forwards the outer site's bus answers, which this run does not see, and the top counts all four at this figure |
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
-| Top hold margin at the fast corner | +0.062 ns, met with the 50 ps uncertainty in the check |
+| Top hold margin at the fast corner | +0.040 ns, met with the 50 ps uncertainty in the check (release 2.0: +0.062 ns) |
 | Hand-off views | built by `make handoff` into `build/handoff/`; none is committed |
 
 ## Layout of the repository
