@@ -174,6 +174,22 @@ gds-check:
 	  $(SRAM_GDS)/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 	python3 scripts/gds_sites.py $(TOP_RESULTS)/6_final.gds $(SITE_RESULTS)/6_final.gds
 
+# KIT RULES THAT SIGN-OFF LEAVES OUT
+# The kit's extra rule set, its density rules, its antenna deck and the stricter antenna copy, on
+# each level's final GDS. Every marker must be listed in the accepted list with its reason. Both
+# levels run even when the site fails, so one call reports both.
+EXTRA_DRC := build/extra_drc
+EXTRA_DRC_ACCEPTED := signoff/extra_drc_accepted.csv
+EXTRA_DRC_JOBS ?= 4
+.PHONY: extra-drc
+extra-drc:
+	status=0; \
+	python3 scripts/extra_drc.py $(SITE_RESULTS)/6_final.gds dss_site $(EXTRA_DRC)/site \
+	  --accepted $(EXTRA_DRC_ACCEPTED) --jobs $(EXTRA_DRC_JOBS) || status=1; \
+	python3 scripts/extra_drc.py $(TOP_RESULTS)/6_final.gds dss_top $(EXTRA_DRC)/top \
+	  --accepted $(EXTRA_DRC_ACCEPTED) --jobs $(EXTRA_DRC_JOBS) || status=1; \
+	exit $$status
+
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
 # edge lies 15.12 um above the chip's, on the top's south edge row
 power-sources: power-sources-site power-sources-top
