@@ -55,25 +55,45 @@ def strict_antenna_deck(folder):
     return deck
 
 
-def run_deck(name, gds, top, folder, mode, minutes):
+def run_deck(name, gds, top, folder, mode, minutes, megabytes):
     file, switches, _, _ = DECKS[name]
     deck = strict_antenna_deck(folder) if file is None else KIT / file
     report, log = folder / f"{name}.lyrdb", folder / f"{name}.log"
     report.unlink(missing_ok=True)
     values = {"input": gds, "topcell": top, "report": report, "log": folder / f"{name}.deck.log",
               "threads": 1, "run_mode": mode} | switches
-    argv = ["klayout", "-b", "-r", str(deck)] + [word for key, value in values.items() for word in ("-rd", f"{key}={value}")]
+    # The extra rule set prints each rule's count, which Ruby holds back until the deck ends. A
+    # macro run ahead of the deck unbuffers it, so the log shows how far a long run has come.
+    unbuffer = folder / "unbuffered.rb"
+    unbuffer.write_text("$stdout.sync = true\n")
+    argv = ["klayout", "-b", "-rm", str(unbuffer), "-r", str(deck)]
+    argv += [word for key, value in values.items() for word in ("-rd", f"{key}={value}")]
     (folder / f"{name}.cmd").write_text(" ".join(argv) + "\n")
-    start = time.monotonic()
+    start, peak = time.monotonic(), 0
     with open(log, "w") as output:
         process = subprocess.Popen(argv, stdout=output, stderr=subprocess.STDOUT)
-        try:
-            process.wait(timeout=minutes * 60)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
-            raise CannotRun(f"{name} did not end within {minutes} minutes; see {log}")
-    return process.returncode, time.monotonic() - start
+        while process.poll() is None:
+            if time.monotonic() - start > minutes * 60:
+                process.kill()
+                process.wait()
+                raise CannotRun(f"{name} did not end within {minutes} minutes; see {log}")
+            peak = max(peak, resident_peak(process.pid))
+            if peak > megabytes:
+                process.kill()
+                process.wait()
+                raise CannotRun(f"{name} held over {megabytes} MB and was stopped; see {log}")
+            time.sleep(2)
+    return process.returncode, time.monotonic() - start, peak
+
+
+def resident_peak(pid):
+    """Peak resident memory of a running process in MB, 0 once it has gone."""
+    try:
+        status = Path(f"/proc/{pid}/status").read_text()
+    except OSError:
+        return 0
+    found = re.search(r"VmHWM:\s+(\d+) kB", status)
+    return int(found[1]) // 1024 if found else 0
 
 
 def read_report(name, top, folder):
@@ -145,6 +165,7 @@ def main():
     parser.add_argument("--mode", choices=("deep", "flat"), default="deep")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--minutes", type=int, default=300)
+    parser.add_argument("--megabytes", type=int, default=14000, help="memory at which a deck is stopped")
     args = parser.parse_args()
     names = args.decks.split(",")
     level = args.top
@@ -168,7 +189,8 @@ def main():
     def one(name):
         with lanes:
             try:
-                results[name] = run_deck(name, args.gds.resolve(), level, args.out, args.mode, args.minutes)
+                results[name] = run_deck(name, args.gds.resolve(), level, args.out, args.mode, args.minutes,
+                                         args.megabytes)
             except (CannotRun, OSError) as error:
                 results[name] = error
 
@@ -183,18 +205,18 @@ def main():
     for name in names:
         result = results[name]
         if isinstance(result, Exception):
-            failures.append(f"{name}: {result}")
+            failures.append(str(result))
             continue
-        code, seconds = result
+        code, seconds, peak = result
         try:
             if code != 0:
                 raise CannotRun(f"{name} exited with {code}; see {args.out / (name + '.log')}")
             rules, found = read_report(name, level, args.out)
         except CannotRun as error:
             failures.append(str(error))
-            summary.append((name, round(seconds), "", ""))
+            summary.append((name, round(seconds), peak, "", ""))
             continue
-        summary.append((name, round(seconds), len(rules), len(found)))
+        summary.append((name, round(seconds), peak, len(rules), len(found)))
         markers += [(name, *marker) for marker in found]
 
     # ACCEPTED MARKERS
@@ -213,13 +235,13 @@ def main():
         writer.writerows(rows)
     with open(args.out / "summary.csv", "w", newline="") as file:
         writer = csv.writer(file)
-        writer.writerow(["deck", "seconds", "rules", "markers"])
+        writer.writerow(["deck", "seconds", "peak_mb", "rules", "markers"])
         writer.writerows(summary)
 
     # VERDICT
-    for name, seconds, rules, count in summary:
+    for name, seconds, peak, rules, count in summary:
         state = f"{rules} rules, {count} markers" if rules != "" else "no readable result"
-        print(f"extra_drc: {level} {name}: {seconds} s, {state}")
+        print(f"extra_drc: {level} {name}: {seconds} s, {peak} MB, {state}")
     counts = {}
     for _, deck, rule, cell, *_, reason in rows:
         key = (deck, rule, cell, "accepted" if reason else "not accepted")
