@@ -10,6 +10,8 @@ import time
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
+import klayout.db as db
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc", "rule_decks")
 
 # DECKS
@@ -133,6 +135,32 @@ def read_report(name, top, folder):
     return rules, markers
 
 
+def under(layout, cell_name, box):
+    """What lies under a marker: the cells placed there, and 'wires' where the marker's own cell has
+    shapes there too. A leaf cell speaks for itself, and a window of density has no one cause."""
+    cell = layout.cell(cell_name)
+    if cell is None:
+        return "cell not in the GDS"
+    if cell.child_instances() == 0:
+        return ""
+    area = db.DBox(*box).enlarged(0.005, 0.005)
+    if area.width() * area.height() > 2500:
+        return "window"
+    names = set()
+    instances = db.RecursiveInstanceIterator(layout, cell, area)
+    instances.overlapping = True
+    while not instances.at_end():
+        name = instances.inst_cell().name
+        if not name.startswith("VIA_") and instances.inst_cell().child_instances() == 0:
+            names.add(name)
+        instances.next()
+    wires = any(not cell.shapes(layer).is_empty() and
+                next(iter(cell.shapes(layer).each_overlapping(area.to_itype(layout.dbu))), None) is not None
+                for layer in layout.layer_indexes())
+    found = sorted(names)[:4] + ["..."] * (len(names) > 4) + ["wires"] * wires
+    return " ".join(found)
+
+
 def read_accepted(path, top):
     """Rows of the accepted list for this level; each needs a rule, a cell, a box and a reason."""
     rows = []
@@ -166,6 +194,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--minutes", type=int, default=300)
     parser.add_argument("--megabytes", type=int, default=14000, help="memory at which a deck is stopped")
+    parser.add_argument("--report-only", action="store_true", help="read the reports of an earlier run again")
     args = parser.parse_args()
     names = args.decks.split(",")
     level = args.top
@@ -187,6 +216,9 @@ def main():
     lanes, results = threading.Semaphore(args.jobs), {}
 
     def one(name):
+        if args.report_only:
+            results[name] = (0, None, None)
+            return
         with lanes:
             try:
                 results[name] = run_deck(name, args.gds.resolve(), level, args.out, args.mode, args.minutes,
@@ -214,26 +246,34 @@ def main():
             rules, found = read_report(name, level, args.out)
         except CannotRun as error:
             failures.append(str(error))
-            summary.append((name, round(seconds), peak, "", ""))
+            summary.append((name, seconds and round(seconds), peak, "", ""))
             continue
-        summary.append((name, round(seconds), peak, len(rules), len(found)))
+        summary.append((name, seconds and round(seconds), peak, len(rules), len(found)))
         markers += [(name, *marker) for marker in found]
 
     # ACCEPTED MARKERS
+    layout = db.Layout()
+    try:
+        layout.read(str(args.gds))
+    except RuntimeError as error:
+        print(f"extra_drc: FAIL {level}: {args.gds} is not a readable layout: {str(error)[:200]}")
+        return 1
     used, rows = set(), []
     for deck, rule, cell, box in markers:
         reason = next((row for row in accepted if row[1:4] == (deck, rule, cell) and inside(box, row[4])), None)
         if reason:
             used.add(reason[0])
-        rows.append((level, deck, rule, cell, *(f"{value:.3f}" for value in box), reason[5] if reason else ""))
+        rows.append((level, deck, rule, cell, *(f"{value:.3f}" for value in box), under(layout, cell, box),
+                     reason[5] if reason else ""))
     failures += [f"{args.accepted}:{row[0]} matches no marker of {row[1]} {row[2]} in {row[3]}"
                  for row in accepted if row[0] not in used and row[1] in names]
 
     with open(args.out / "markers.csv", "w", newline="") as file:
         writer = csv.writer(file)
-        writer.writerow(["level", "deck", "rule", "cell", "left", "bottom", "right", "top", "accepted"])
+        writer.writerow(["level", "deck", "rule", "cell", "left", "bottom", "right", "top", "under", "accepted"])
         writer.writerows(rows)
-    with open(args.out / "summary.csv", "w", newline="") as file:
+    # A second reading keeps the times of the run
+    with open(args.out / ("summary_again.csv" if args.report_only else "summary.csv"), "w", newline="") as file:
         writer = csv.writer(file)
         writer.writerow(["deck", "seconds", "peak_mb", "rules", "markers"])
         writer.writerows(summary)
@@ -241,7 +281,8 @@ def main():
     # VERDICT
     for name, seconds, peak, rules, count in summary:
         state = f"{rules} rules, {count} markers" if rules != "" else "no readable result"
-        print(f"extra_drc: {level} {name}: {seconds} s, {peak} MB, {state}")
+        spent = f"{seconds} s, {peak} MB" if seconds is not None else "report read again"
+        print(f"extra_drc: {level} {name}: {spent}, {state}")
     counts = {}
     for _, deck, rule, cell, *_, reason in rows:
         key = (deck, rule, cell, "accepted" if reason else "not accepted")
