@@ -136,8 +136,9 @@ def read_report(name, top, folder):
 
 
 def under(layout, cell_name, box):
-    """What lies under a marker: the cells placed there, and 'wires' where the marker's own cell has
-    shapes there too. A leaf cell speaks for itself, and a window of density has no one cause."""
+    """What lies under a marker: the leaf cells placed there, and 'own' where the marker's cell has
+    shapes of its own there too (wires, grid, pins). A leaf cell speaks for itself, and a window of
+    density has no one cause."""
     cell = layout.cell(cell_name)
     if cell is None:
         return "cell not in the GDS"
@@ -146,6 +147,7 @@ def under(layout, cell_name, box):
     area = db.DBox(*box).enlarged(0.005, 0.005)
     if area.width() * area.height() > 2500:
         return "window"
+    area = area.to_itype(layout.dbu)
     names = set()
     instances = db.RecursiveInstanceIterator(layout, cell, area)
     instances.overlapping = True
@@ -154,10 +156,10 @@ def under(layout, cell_name, box):
         if not name.startswith("VIA_") and instances.inst_cell().child_instances() == 0:
             names.add(name)
         instances.next()
-    wires = any(not cell.shapes(layer).is_empty() and
-                next(iter(cell.shapes(layer).each_overlapping(area.to_itype(layout.dbu))), None) is not None
+    own = any(not cell.shapes(layer).is_empty() and
+                next(iter(cell.shapes(layer).each_overlapping(area)), None) is not None
                 for layer in layout.layer_indexes())
-    found = sorted(names)[:4] + ["..."] * (len(names) > 4) + ["wires"] * wires
+    found = sorted(names)[:4] + ["..."] * (len(names) > 4) + ["own"] * own
     return " ".join(found)
 
 
