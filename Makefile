@@ -177,7 +177,8 @@ gds-check:
 # KIT RULES THAT SIGN-OFF LEAVES OUT
 # The kit's extra rule set, its density rules, its antenna deck and the stricter antenna copy, on
 # each level's final GDS. Every marker must be listed in the accepted list with its reason. Both
-# levels run even when the site fails, so one call reports both.
+# levels run even when the site fails, so one call reports both. A call takes about three and a
+# half hours, two of them in the top's extra rule set, so neither ci nor signoff runs it.
 EXTRA_DRC := build/extra_drc
 EXTRA_DRC_ACCEPTED := signoff/extra_drc_accepted.csv
 EXTRA_DRC_JOBS ?= 4
