@@ -1,0 +1,291 @@
+Kit DRC rules beyond sign-off, release 2.0
+==========================================
+
+Sign-off's drc check runs the kit's main KLayout deck (``ihp-sg13g2.drc``, all tables, recommended
+rules on) on each level. The kit ships more rules than that, and none of them had been run on
+this project. We ran them once on release 2.0's GDS, layouts site-29 (top cell ``dss_site``) and
+top-33 (``dss_top``), read from the clean build of commit ec921ef. The release build was only
+read, and every output went to ``build/extra_drc_r20/``.
+
+What sign-off leaves out
+------------------------
+
+We read ``signoff help decks`` and ``signoff help closing`` and compared them with the kit's
+``run_drc.py`` and its rule decks.
+
+=======================  =========================================  ===============================
+Deck                     What it checks                             Sign-off
+=======================  =========================================  ===============================
+``ihp-sg13g2.drc``       main rule set, precheck subset included    run at both levels
+``sg13g2_maximal.drc``   the extra rule set (272 rules: wells,      left out, ``extra_rules =
+                         implants, fill shapes, latch-up, slits,    false`` at both levels, and a
+                         seal ring, pads)                           release over 10,000 cells
+                                                                    leaves it out anyway
+``density.drc``          global and 800 x 800 um window density     left out, ``[decks] density``
+                         of Activ, GatPoly, Metal1 to TopMetal2     is not set
+``antenna.drc``          the kit's antenna ratios (``run_drc.py     not run; sign-off's antenna
+                         --antenna``)                               check reads the LEF rules
+stricter antenna copy    a diode counts only where the metal up     not run
+                         to the layer in question reaches it
+=======================  =========================================  ===============================
+
+Note that at the top, sign-off checks the top's own shapes and the site and SRAM shapes near
+them, not the inside of the four sites or of the SRAMs. The runs below read the whole GDS of each
+level, SRAMs included.
+
+How it was run
+--------------
+
+``make extra-drc`` runs ``scripts/extra_drc.py`` on each level's final GDS. The script runs the
+four decks in KLayout's deep mode, one thread each, and fails when a deck does not reach its
+last rule, exits with an error, leaves no report or one it cannot parse, or finds a marker that
+``signoff/extra_drc_accepted.csv`` does not list with its rule, cell, box and reason. That list
+is empty. The stricter antenna deck is written into the output folder at run time from the kit's
+``antenna.drc`` with the four edits given in ``signoff help closing``, and the script fails if any
+edit does not match exactly once.
+
+We ran the target's two lines side by side, two decks at a time on each level, so four threads
+were busy:
+
+::
+
+    python3 scripts/extra_drc.py /var/cache/dss/build-r20/site/results/ihp-sg13g2/dss_site/base/6_final.gds \
+        dss_site build/extra_drc_r20/site --accepted signoff/extra_drc_accepted.csv --jobs 2 --minutes 400
+    python3 scripts/extra_drc.py /var/cache/dss/build-r20/top/results/ihp-sg13g2/dss_top/base/6_final.gds \
+        dss_top build/extra_drc_r20/top --accepted signoff/extra_drc_accepted.csv --jobs 2 --minutes 400
+
+Flat mode was ruled out for the top. On the site, the extra rule set in flat mode held 4.6 GB
+after 10 minutes, still in its layer derivations. The top's flat layout holds about five times
+the site's shapes, which would pass the 16 GB set for these runs.
+
+Times and memory
+----------------
+
+Each deck ran on one thread, and each level two decks at a time, so a level took as long as its
+extra rule set. Peak memory is the deck's resident peak, read every 2 s.
+
+======================  ======================  ======================
+Deck                    ``dss_site``            ``dss_top``
+======================  ======================  ======================
+extra rule set          4,562 s, 1.5 GB         8,075 s, 2.2 GB
+density                 434 s, 1.1 GB           1,945 s, 1.2 GB
+antenna                 892 s, 3.1 GB           1,395 s, 4.0 GB
+stricter antenna        864 s, 1.9 GB           1,381 s, 2.8 GB
+level, wall clock       76 min                  135 min
+======================  ======================  ======================
+
+All four decks running together held at most 7.2 GB (sampled every 20 s).
+
+The extra rule set printed no rule in its first 20 minutes at either level, while it derived its
+layers, and spent much of the rest in the latch-up rules (LU.*).
+
+Results
+-------
+
+Only the density deck found markers, 19 at the site and 71 at the top. The extra rule set ran all
+272 of its rules and both antenna decks all 31 of theirs at both levels, and found nothing. The
+script's lines, with its verdict:
+
+::
+
+    extra_drc: dss_site maximal: 4562 s, 1505 MB, 272 rules, 0 markers
+    extra_drc: dss_site density: 434 s, 1100 MB, 17 rules, 19 markers
+    extra_drc: dss_site antenna: 892 s, 3141 MB, 31 rules, 0 markers
+    extra_drc: dss_site antenna_strict: 864 s, 1887 MB, 31 rules, 0 markers
+    extra_drc: FAIL dss_site: 19 markers, 0 accepted
+    extra_drc: dss_top maximal: 8075 s, 2213 MB, 272 rules, 0 markers
+    extra_drc: dss_top density: 1945 s, 1160 MB, 18 rules, 71 markers
+    extra_drc: dss_top antenna: 1395 s, 3997 MB, 31 rules, 0 markers
+    extra_drc: dss_top antenna_strict: 1381 s, 2804 MB, 31 rules, 0 markers
+    extra_drc: FAIL dss_top: 71 markers, 0 accepted
+
+The extra rule set's own last line was the same at both levels:
+``Number of DRC errors for maximum rule set: 0``. Every output line and marker is in
+``runs/reports/extra_drc_release_2_0.txt``.
+
+Density
+-------
+
+Every marker is a density marker. Each global rule reads one layer over the level's whole
+outline, and each window rule reads 800 x 800 um windows stepped by 400 um. Figures are the
+layer's coverage in percent, as the deck reports it.
+
+=========  ==========================================  =====================  =====================
+Rule       Limit                                       ``dss_site``           ``dss_top``
+=========  ==========================================  =====================  =====================
+M1.j       global Metal1 at least 35%                  32.72                  32.81
+M2.j       global Metal2 at least 35%                  25.40                  24.53
+M3.j       global Metal3 at least 35%                  30.89                  29.72
+M4.j       global Metal4 at least 35%                  29.20                  28.80
+M5.j       global Metal5 at least 35%                  10.36                  10.90
+TM1.c      global TopMetal1 at least 25%               1.03                   2.45
+TM2.c      global TopMetal2 at least 25%               0.00                   0.00
+AFil.g     global Activ at least 35%                   passed                 34.73
+M2Fil.h    Metal2 in every window at least 25%         5 windows, 19.85 to    25 windows, 20.28 to
+                                                       24.66                  24.91
+M4Fil.h    Metal4 in every window at least 25%         1 window, 23.01        6 windows, 23.09 to
+                                                                              24.83
+M5Fil.h    Metal5 in every window at least 25%         6 windows, 10.04 to    32 windows, 9.46 to
+                                                       13.56                  14.26
+Markers                                                19                     71
+=========  ==========================================  =====================  =====================
+
+The site's windows, lower left and upper right corners in um:
+
+=========  ===================================  ========
+Rule       Window                               Coverage
+=========  ===================================  ========
+M2Fil.h    (0, 0) to (800, 800)                 24.49
+M2Fil.h    (400, 0) to (1200, 800)              24.66
+M2Fil.h    (0, 220.6) to (800, 1020.6)          24.01
+M2Fil.h    (400, 220.6) to (1200, 1020.6)       21.38
+M2Fil.h    (662.08, 220.6) to (1462.08, 1020.6) 19.85
+M4Fil.h    (662.08, 220.6) to (1462.08, 1020.6) 23.01
+M5Fil.h    all six windows of the site          10.04 to 13.56
+=========  ===================================  ========
+
+The top has two rows of windows, y from 0 to 800 um and from 247.06 to 1047.06 um, with 16
+windows each. Metal5 is short in all 32. Metal2 is short in all 16 upper windows (20.28 to
+23.59) and in 9 lower ones at x = 0, 400, 1600, 2000, 3600, 4000, 5200, 5600 and 5675.2 um
+(24.08 to 24.91). Metal4 is short in the upper windows at x = 400, 800, 2000, 3600, 4800 and
+5200 um. The full list is in ``build/extra_drc_r20/top/markers.csv`` of that run.
+
+None of these markers lies in a cell. They come from the missing metal fill. Neither flow sets
+``USE_FILL``, so the flow's fill step copies the routed database unchanged, and the GDS holds
+only the cells, the SRAMs, the wires and the grid. Metal5 carries the grid's straps and few
+signal routes, so it is the emptiest layer, and neither level draws on TopMetal2. Metal2 is
+lowest in the upper windows, which hold the logic and the upper banks.
+
+The global rules (M1.j to M5.j, TM1.c, TM2.c, AFil.g) are rules of the whole die. On a block they
+show what the block gives to the chip's total, and the chip's own fill decides them at tape-out.
+The window rules hold at every place of the die. The hand-off abstract of ``dss_top`` covers
+Metal1 to TopMetal1 whole, so the chip's fill cannot enter the block on those layers, and the
+window markers there are the block's to clear. TopMetal2 is open to the chip. The top's
+Activ stands 0.27 points under 35%. The flow fills no Activ, and the kit's filler script fills
+only inside a seal ring, so we leave Activ to the chip and propose nothing for it.
+
+The kit's antenna deck and the stricter copy found nothing at either level. The help names the
+nets that cross a site's edge as the weak spot of the kit's deck. The top places a diode below
+each site input on the south edge, and both levels repair antennas with a 30% margin after global
+routing, so those nets pass in both readings.
+
+Proposed fill
+-------------
+
+We tried the flow's fill step on copies of the routed release databases in ``build/fill*/``.
+Each trial ran ``density_fill`` on ``6_final.def`` with the LEF files of the build, then the
+project's GDS merge, then the density deck. The first trials ran the command in openroad, and
+the last ones in the flow's own place-and-route tool, which gave about a sixth fewer fill shapes at the
+site but the same markers. The flow scripts were not changed, and the patch below is not applied,
+since the flow is changing on the main line.
+
+The platform's fill rules (``fill.json``: 2 x 5 um shapes, 1.2 um apart and 1.0 um from other
+metal) leave 10 of the site's 19 markers. Squares of 5, 3 and 1.5 um at the same spacing leave
+6. Squares of 5, 3, 1.5 and 1 um placed 0.6 um from each other and from other metal leave only
+Metal2's global figure, which the SRAMs hold down. Those squares keep to the kit's filler rules
+(width 1 to 5 um, spacing 0.42 um).
+
+================================================  =======  =====  =====  =====  =====  =====  =====  =====  =======
+Site GDS                                          Markers  M1.j   M2.j   M3.j   M4.j   M5.j   TM1.c  TM2.c  Windows
+================================================  =======  =====  =====  =====  =====  =====  =====  =====  =======
+release, no fill                                  19       32.72  25.40  30.89  29.20  10.36  1.03   0.00   12
+platform's rules                                  10       34.11  26.80  32.64  33.79  25.51  pass   pass   5
+5, 3, 1.5 um at the platform's spacing            6        34.41  27.97  33.23  pass   29.67  pass   pass   2
+5, 3, 1.5, 1 um at 0.6 um                         1        pass   31.64  pass   pass   pass   pass   pass   0
+the same, TopMetal2 empty, flow's tool (patch)    2        pass   32.14  pass   pass   pass   pass   0.00   0
+================================================  =======  =====  =====  =====  =====  =====  =====  =====  =======
+
+TopMetal2 belongs to the chip's grid, which the specification keeps off both levels, so the patch
+leaves it unfilled at both. At the top, the sites' abstract covers Metal1 to TopMetal1 whole, and
+the fill kept out of the sites on those layers (0 fill shapes over a site in every top trial).
+
+================================================================  =======  =================================
+Top GDS                                                           Markers  Left
+================================================================  =======  =================================
+release, no fill                                                  71       as in the table above
+top filled, sites as released                                     59       AFil.g, M1.j to M5.j, TM1.c and
+                                                                           52 windows
+top and sites filled, TopMetal2 too                               2        AFil.g (34.73), M2.j (31.66)
+top and sites filled, TopMetal2 empty, flow's tool (patch)        3        AFil.g (34.73), M2.j (32.22),
+                                                                           TM2.c (0.00)
+================================================================  =======  =================================
+
+The patch (not applied):
+
+* A new ``scripts/fill_rules.py`` writes the closer rules at run time from the platform's
+  ``fill.json`` into the level's build folder. Metal1 to Metal5 get squares of 5, 3, 1.5 and 1 um
+  placed 0.6 um from fill and from other metal, and ``--drop TopMetal2`` leaves that layer out.
+  No copy of the platform's file enters the repository.
+* ``flow/site/site.mk`` (``site-finish``) and ``flow/top/top.mk`` (``top-final``) run it with
+  ``--drop TopMetal2`` ahead of ``do-finish``, into ``$(SITE_WORK)/fill.json`` and
+  ``$(TOP_WORK)/fill.json``.
+* ``flow/site/config.mk`` and ``flow/top/config.mk`` set ``USE_FILL = 1`` under FINISHING and
+  point ``FILL_CONFIG`` at ``$(WORK_HOME)/fill.json`` with ``override``, because the platform's
+  ``config.mk`` sets ``FILL_CONFIG`` outright after the design's file.
+* The root ``Makefile`` adds ``scripts/fill_rules.py`` to the inputs of the ``site-finish`` and
+  ``top-final`` stamps.
+
+With the patch, only global rules stay. TM2.c (0%) must stand at both levels, because TopMetal2
+is the chip's. M2.j and the top's AFil.g are figures of the whole die, which the chip's fill
+settles. Each would need a row in ``signoff/extra_drc_accepted.csv`` with that reason before
+``make extra-drc`` can pass.
+
+We also checked the fill against the kit's other rules. These copies were filled in openroad
+with TopMetal2 filled too, so they hold more fill than the patch would add.
+
+* The extra rule set on the filled site found nothing in 4,954 s. Its rules on fill shapes
+  (M1Fil to M5Fil, TM1Fil, TM2Fil) were among the 272.
+* The main deck's back-end tables on the filled site, in flat mode (777 s, 3.3 GB), found 1,024
+  markers, all ``metal1_pin_Offgrid`` and none on the fill. They sit at the corners of 256 Metal1
+  pin shapes inside the site's one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, whose GDS in the kit has
+  those shapes off the 5 nm grid (at x = 423.351 um, for example). Sign-off takes the kit's
+  SRAMs as black boxes and never reads them, so this is the kit's own matter.
+* On the filled top, the main deck's back-end tables (deep mode) and the extra rule set were
+  still running when this record was written.
+
+The target on a bad input
+-------------------------
+
+A GDS cut down to one inverter of the kit, with a 0.30 um NWell strip added beside it (NW.a asks
+0.62 um), was written for each level by a small KLayout script in ``build/bad_input/`` and given
+to the target through ``SITE_RESULTS`` and ``TOP_RESULTS``:
+
+::
+
+    make extra-drc SITE_RESULTS=$PWD/build/bad_input/site TOP_RESULTS=$PWD/build/bad_input/top \
+        EXTRA_DRC=build/bad_input/extra_drc EXTRA_DRC_JOBS=1
+
+It failed at both levels in 47 s. The extra rule set found the strip, and the density deck found
+the nearly empty outline:
+
+::
+
+    extra_drc: dss_site maximal NW.a in dss_site: 1 (not accepted)
+    extra_drc: FAIL dss_site: 10 markers, 0 accepted
+    extra_drc: dss_top maximal NW.a in dss_top: 1 (not accepted)
+    extra_drc: FAIL dss_top: 10 markers, 0 accepted
+    make: *** [Makefile:186: extra-drc] Error 1
+
+We also saw it fail on a missing GDS (``... 6_final.gds does not exist``), on a report cut short
+(``maximal left no readable report: unclosed token``), on a deck stopped at its memory bound, and
+on a row of the accepted list that matches no marker. With the extra rule set alone, a row that
+matches the strip let that level pass. The first version of the script gave KLayout a relative
+report path. KLayout then wrote no report and still exited with 0, and the script failed on the
+missing report. That is why the script reads every report and never trusts the exit code alone.
+
+What was not run
+----------------
+
+* ``run_drc.py`` itself was not called. The script runs the same decks with the switches that
+  ``run_drc.py`` passes, so that each deck's end and report can be checked. Its ``--precheck_drc``
+  switch selects a subset of the main rule set, which sign-off already runs.
+* The extra rule set ran in deep mode only. Flat mode was stopped after 10 minutes on the site
+  (above), and no flat figure exists for either level.
+* Nothing was accepted. ``signoff/extra_drc_accepted.csv`` stays empty, so ``make extra-drc``
+  fails on release 2.0 until the fill is in, and then needs the rows named above.
+* ``make extra-drc`` is part of neither ``make ci`` nor ``make signoff``. One call takes about
+  three and a half hours on this machine, most of it in the top's extra rule set.
+* On the filled copies we ran the density deck at both levels and, on the site, the extra rule
+  set and the main deck's back-end tables (results above). Sign-off was not run on them. The
+  fill's coupling to the wires, and so the timing, is unchecked, and so are LVS with the fill
+  (sign-off checks fill for shorts) and the top's extra rule set with fill.

@@ -123,6 +123,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Top hold margin at the fast corner | +0.062 ns, met with the 50 ps uncertainty in the check |
 | Mutant survivor 7 of the top | open: a stuck `window_new` in the restart count shows only when a find meets a gap in `cap_valid`, which the locked bench does not drive |
 | Hand-off views | built by `make handoff` into `build/handoff/`; none is committed |
+| Kit density rules | open. Release 2.0 has no metal fill, so the kit's density deck finds 19 markers at the site and 71 at the top, where metal and Activ coverage fall under the kit's minimum. The kit's extra rule set and antenna decks find none (`runs/extra_drc.rst`) |
 
 ## Layout of the repository
 
@@ -173,3 +174,9 @@ the comparison on a wrong clock-gate enable, which must fail (`make port-compare
 `runs/power.rst` from a sign-off run.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
+
+`make extra-drc` runs the kit's DRC rule decks that sign-off leaves out (the extra rule set, the
+density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
+any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. It takes about
+three and a half hours and is part of neither `make ci` nor `make signoff`. `runs/extra_drc.rst`
+records its run on release 2.0.
