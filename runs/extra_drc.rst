@@ -255,8 +255,8 @@ to the target through ``SITE_RESULTS`` and ``TOP_RESULTS``:
     make extra-drc SITE_RESULTS=$PWD/build/bad_input/site TOP_RESULTS=$PWD/build/bad_input/top \
         EXTRA_DRC=build/bad_input/extra_drc EXTRA_DRC_JOBS=1
 
-It failed at both levels in 47 s. The extra rule set found the strip, and the density deck found
-the nearly empty outline:
+It failed at both levels in 80 s, with the script of commit 915d4bd. The extra rule set found the
+strip, and the density deck found the nearly empty outline:
 
 ::
 
@@ -264,7 +264,14 @@ the nearly empty outline:
     extra_drc: FAIL dss_site: 10 markers, 0 accepted
     extra_drc: dss_top maximal NW.a in dss_top: 1 (not accepted)
     extra_drc: FAIL dss_top: 10 markers, 0 accepted
-    make: *** [Makefile:186: extra-drc] Error 1
+    make: *** [Makefile:187: extra-drc] Error 1
+
+The strip's row in the site's ``markers.csv`` gives its place in um and what lies under it, here
+only shapes of the top cell itself:
+
+::
+
+    dss_site,maximal,NW.a,dss_site,5.000,0.000,5.300,5.000,own,
 
 We also saw it fail on a missing GDS (``... 6_final.gds does not exist``), on a report cut short
 (``maximal left no readable report: unclosed token``), on a deck stopped at its memory bound, and
