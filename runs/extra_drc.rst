@@ -74,7 +74,8 @@ stricter antenna        864 s, 1.9 GB           1,381 s, 2.8 GB
 level, wall clock       76 min                  135 min
 ======================  ======================  ======================
 
-All four decks running together held at most 7.2 GB (sampled every 20 s).
+All four decks running together held at most 7.2 GB (sampled every 20 s). Other jobs shared the
+machine during these runs, so the times are wall-clock figures under load.
 
 The extra rule set printed no rule in its first 20 minutes at either level, while it derived its
 layers, and spent much of the rest in the latch-up rules (LU.*).
@@ -108,7 +109,8 @@ Density
 
 Every marker is a density marker. Each global rule reads one layer over the level's whole
 outline, and each window rule reads 800 x 800 um windows stepped by 400 um. Figures are the
-layer's coverage in percent, as the deck reports it.
+layer's coverage in percent, as the deck reports it. The deck's boundary sanity markers
+(DEN.BND.*) were switched on, and none fired.
 
 =========  ==========================================  =====================  =====================
 Rule       Limit                                       ``dss_site``           ``dss_top``
@@ -132,17 +134,17 @@ Markers                                                19                     71
 
 The site's windows, lower left and upper right corners in um:
 
-=========  ===================================  ========
-Rule       Window                               Coverage
-=========  ===================================  ========
-M2Fil.h    (0, 0) to (800, 800)                 24.49
-M2Fil.h    (400, 0) to (1200, 800)              24.66
-M2Fil.h    (0, 220.6) to (800, 1020.6)          24.01
-M2Fil.h    (400, 220.6) to (1200, 1020.6)       21.38
-M2Fil.h    (662.08, 220.6) to (1462.08, 1020.6) 19.85
-M4Fil.h    (662.08, 220.6) to (1462.08, 1020.6) 23.01
-M5Fil.h    all six windows of the site          10.04 to 13.56
-=========  ===================================  ========
+=========  ======================================  ==============
+Rule       Window                                  Coverage
+=========  ======================================  ==============
+M2Fil.h    (0, 0) to (800, 800)                    24.49
+M2Fil.h    (400, 0) to (1200, 800)                 24.66
+M2Fil.h    (0, 220.6) to (800, 1020.6)             24.01
+M2Fil.h    (400, 220.6) to (1200, 1020.6)          21.38
+M2Fil.h    (662.08, 220.6) to (1462.08, 1020.6)    19.85
+M4Fil.h    (662.08, 220.6) to (1462.08, 1020.6)    23.01
+M5Fil.h    all six windows of the site             10.04 to 13.56
+=========  ======================================  ==============
 
 The top has two rows of windows, y from 0 to 800 um and from 247.06 to 1047.06 um, with 16
 windows each. Metal5 is short in all 32. Metal2 is short in all 16 upper windows (20.28 to
@@ -175,9 +177,9 @@ Proposed fill
 We tried the flow's fill step on copies of the routed release databases in ``build/fill*/``.
 Each trial ran ``density_fill`` on ``6_final.def`` with the LEF files of the build, then the
 project's GDS merge, then the density deck. The first trials ran the command in openroad, and
-the last ones in the flow's own place-and-route tool, which gave about a sixth fewer fill shapes at the
-site but the same markers. The flow scripts were not changed, and the patch below is not applied,
-since the flow is changing on the main line.
+the last ones in the flow's own place-and-route tool. That tool placed about a sixth fewer fill
+shapes at the site and left Metal2's global figure a little higher. The flow scripts were not
+changed, and the patch below is not applied, since the flow is changing on the main line.
 
 The platform's fill rules (``fill.json``: 2 x 5 um shapes, 1.2 um apart and 1.0 um from other
 metal) leave 10 of the site's 19 markers. Squares of 5, 3 and 1.5 um at the same spacing leave
