@@ -242,8 +242,10 @@ with TopMetal2 filled too, so they hold more fill than the patch would add.
   pin shapes inside the site's one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, whose GDS in the kit has
   those shapes off the 5 nm grid (at x = 423.351 um, for example). Sign-off takes the kit's
   SRAMs as black boxes and never reads them, so this is the kit's own matter.
-* On the filled top, the main deck's back-end tables (deep mode) and the extra rule set were
-  still running when this record was written.
+* The main deck's back-end tables on the filled top, in deep mode (68 min, 4.0 GB), found 24
+  markers, all ``metal1_pin_Offgrid`` in the same SRAM's bit-line driver cell
+  (``RM_IHPSG13_1P_BLDRV``, four corners in each of its six placements), and none on the fill.
+* The extra rule set on the filled top was still running when this record was written.
 
 The target on a bad input
 -------------------------
