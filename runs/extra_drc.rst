@@ -243,7 +243,7 @@ with TopMetal2 filled too, so they hold more fill than the patch would add.
   those shapes off the 5 nm grid (at x = 423.351 um, for example). Sign-off takes the kit's
   SRAMs as black boxes and never reads them, so this is the kit's own matter.
 * The main deck's back-end tables on the filled top, in deep mode (68 min, 4.0 GB), found 24
-  markers, all ``metal1_pin_Offgrid`` in the same SRAM's bit-line driver cell
+  markers, all ``metal1_pin_Offgrid`` in the same SRAM's cell
   (``RM_IHPSG13_1P_BLDRV``, four corners in each of the six orientations that deep mode kept
   apart), and none on the fill.
 * The extra rule set on the filled top was still running when this record was written.
