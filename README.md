@@ -137,6 +137,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
 | Top hold margin at the fast corner | +0.040 ns, met with the 50 ps uncertainty in the check (release 2.0: +0.062 ns) |
 | Hand-off views | built by `make handoff` into `build/handoff/`; none is committed |
+| Kit density rules | open. Release 2.0 has no metal fill, so the kit's density deck finds 19 markers at the site and 71 at the top, where metal and Activ coverage fall under the kit's minimum. The kit's extra rule set and antenna decks find none (`runs/extra_drc.rst`) |
 
 ## Layout of the repository
 
@@ -188,3 +189,9 @@ must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. `m
 `runs/power.rst` from a sign-off run.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
+
+`make extra-drc` runs the kit's DRC rule decks that sign-off leaves out (the extra rule set, the
+density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
+any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. It takes about
+three and a half hours and is part of neither `make ci` nor `make signoff`. `runs/extra_drc.rst`
+records its run on release 2.0.
