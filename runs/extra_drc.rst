@@ -45,13 +45,14 @@ is empty. The stricter antenna deck is written into the output folder at run tim
 edit does not match exactly once.
 
 We ran the target's two lines side by side, two decks at a time on each level, so four threads
-were busy:
+were busy. ``RELEASE_2_0`` stands for the ``build/`` folder of the clean checkout of commit
+ec921ef:
 
 ::
 
-    python3 scripts/extra_drc.py /var/cache/dss/build-r20/site/results/ihp-sg13g2/dss_site/base/6_final.gds \
+    python3 scripts/extra_drc.py RELEASE_2_0/site/results/ihp-sg13g2/dss_site/base/6_final.gds \
         dss_site build/extra_drc_r20/site --accepted signoff/extra_drc_accepted.csv --jobs 2 --minutes 400
-    python3 scripts/extra_drc.py /var/cache/dss/build-r20/top/results/ihp-sg13g2/dss_top/base/6_final.gds \
+    python3 scripts/extra_drc.py RELEASE_2_0/top/results/ihp-sg13g2/dss_top/base/6_final.gds \
         dss_top build/extra_drc_r20/top --accepted signoff/extra_drc_accepted.csv --jobs 2 --minutes 400
 
 Flat mode was ruled out for the top. On the site, the extra rule set in flat mode held 4.6 GB
@@ -301,3 +302,42 @@ What was not run
   set and the main deck's back-end tables (results above). Sign-off was not run on them. The
   fill's coupling to the wires, and so the timing, is unchecked, and so are LVS with the fill
   (sign-off checks fill for shorts) and the top's extra rule set with fill.
+
+Release 2.1
+-----------
+
+We ran the same decks once on release 2.1's GDS, layouts site-38 and top-43, copied from the
+build of commit 34ccedf, with the script of commit 4406865 and its later fixes and the same
+settings (two decks at a time on each level, 400 minutes a deck at most). They ran beside that
+commit's release run, so the times are longer than the machine alone would give.
+
+::
+
+    extra_drc: dss_site maximal: 6387 s, 1508 MB, 272 rules, 0 markers
+    extra_drc: dss_site density: 456 s, 1105 MB, 18 rules, 20 markers
+    extra_drc: dss_site antenna: 1089 s, 3059 MB, 31 rules, 0 markers
+    extra_drc: dss_site antenna_strict: 1141 s, 1876 MB, 31 rules, 0 markers
+    extra_drc: dss_top density: 71 markers; antenna and antenna_strict: 0 markers (read from their reports)
+    extra_drc: dss_top maximal: still running when this record was written
+
+The extra rule set finds nothing at the site, and both antenna decks find nothing at either level. The top's extra rule set, which took 135 minutes on release 2.0 and found nothing, had not ended when this record was written. The density deck
+finds the same kind of markers as at release 2.0, for the same reason, since neither level has
+metal fill:
+
+=========  ==========================================  =====================  =====================
+Rule       Limit                                       ``dss_site``           ``dss_top``
+=========  ==========================================  =====================  =====================
+global     Metal1 to Metal5 35%, TopMetal1 and         M1.j to M5.j, TM1.c,   M1.j to M5.j, TM1.c,
+           TopMetal2 25%, Activ 35%                    TM2.c and AFil.g       TM2.c and AFil.g
+M2Fil.h    Metal2 in every window at least 25%         5 windows              24 windows
+M3Fil.h    Metal3 in every window at least 25%         --                     2 windows
+M4Fil.h    Metal4 in every window at least 25%         1 window               5 windows
+M5Fil.h    Metal5 in every window at least 25%         6 windows              32 windows
+Markers                                                20                     71
+=========  ==========================================  =====================  =====================
+
+The site's Activ now falls under 35% over the whole outline too (AFil.g), since it holds about
+2,000 cells fewer than release 2.0's site. The windows are in ``runs/reports/extra_drc_release_2_1.txt``.
+Nothing was accepted, so ``make extra-drc`` fails on release 2.1 as on 2.0, and the proposed fill
+above stays unapplied: it would change both levels' GDS, parasitics and timing, which is a new
+release of its own with a full sign-off.

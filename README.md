@@ -10,10 +10,9 @@ placed four times under `dss_top`, which is the block handed off.
 ![dss_top routed with its four sites, layout top-43](runs/pictures/top-43_final.png)
 
 Both levels are signed off at release 2.1: SIGNOFF PASS for `dss_site` on layout site-38 and for
-`dss_top` on layout top-43, power goals included, on the build of this commit's sources; the
-clean-checkout release run of this commit is recorded in the commit after it. Release 2.1 is a
-new mask set of the site, with the top closed again around it, and has release 2.0's RTL and
-function. It places 119,047 function cells over all levels where
+`dss_top` on layout top-43, power goals included, from one `make signoff` of a clean checkout of
+commit 34ccedf. Release 2.1 is a new mask set of the site, with the top closed again around it,
+and has release 2.0's RTL and function. It places 119,047 function cells over all levels where
 release 2.0 placed 127,422, its global route ends with no edge over capacity at either level, and
 it takes less power on the workload: 22.84 mW a site and 99.49 mW at the top. What stays open is
 listed under "Closed and open".
@@ -27,7 +26,7 @@ listed under "Closed and open".
 
 ## Targets and results
 
-All figures come from the build of this commit (layouts site-38 and top-43); `runs/runs.csv` lists every run and
+All figures come from that run (`runs/release_2_1.rst`); `runs/runs.csv` lists every run and
 `runs/reports/` holds the excerpts of the sign-off reports. Cell counts leave the spare cells
 out; they are given apart.
 
@@ -96,8 +95,16 @@ Both levels' pins, pin order and LEF geometry stay those of release 1.1, and eve
 release 2.0 is held. The top's mutants 22 and 97 are now caught by the lock bench, an extra bench
 of the top's mutant and coverage checks (`runs/mutants.rst`).
 
-The release is built and signed off by one `make signoff` from a clean checkout, followed by
-`signoff run --release` at both levels and `make handoff`. Release 2.0 is rebuilt from commit ec921ef with its own
+From a clean checkout of commit 34ccedf, `make signoff` took 60 minutes (3,622 s, beside the
+extra DRC decks) and gave SIGNOFF PASS at both levels with every project check: the site bench at
+P = 16, the four-state reset check, the comparison with release 1.2 (long runs, the regenerated
+source and the wrong-enable run), the lock bench on its two wrong copies, the GDS check,
+equivalence, the scan flush, flat timing and the sky130 reference and its bench.
+`signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31), with
+nothing open. `make handoff` built the views; both levels' pin tables and the LEF geometry
+(antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_1.rst`. The
+commits after 34ccedf add its records and the extra DRC target and record; no input of the build
+or of the sign-off changed. Release 2.0 is rebuilt from commit ec921ef with its own
 `make signoff`.
 
 ## Release 2.0
@@ -130,14 +137,13 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Cell goals | met: site 27,232 of 27,400, all levels 119,047 of 120,000 |
 | Global-route overflow | closed at both levels; the margin is thin: the tightest gcells of site-38 reach 101 to 109% of what detailed routing can fill (the aligner's shifter near the east edge), and the same flows placed with other seeds ended 1 to 4 edges over (`runs/cells.rst`) |
 | Power goals | met: site 22.84 mW of 24.2, top 99.49 mW of 105.6 |
-| Kit's extra DRC rules | not run at this commit: the kit's extra rule set, density and antenna decks are left out of sign-off |
+| Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): both antenna decks find nothing at either level, the extra rule set nothing at the site (the top's had not ended at this record). The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. A fill step is proposed in the record and not applied; open |
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
 | Power run's activity | one outer site in the top's bench; an inner site also forwards the outer site's bus answers, which this run does not see, and the top counts all four at this figure |
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
 | Top hold margin at the fast corner | +0.040 ns, met with the 50 ps uncertainty in the check (release 2.0: +0.062 ns) |
 | Hand-off views | built by `make handoff` into `build/handoff/`; none is committed |
-| Kit density rules | open. Release 2.0 has no metal fill, so the kit's density deck finds 19 markers at the site and 71 at the top, where metal and Activ coverage fall under the kit's minimum. The kit's extra rule set and antenna decks find none (`runs/extra_drc.rst`) |
 
 ## Layout of the repository
 
