@@ -33,6 +33,21 @@ def pending_keys(path):
     return keys
 
 
+# A passing item must not stand in signoff/pending, and a failing one must; returns 1 on a failure
+def judge(key, passed, text, listed):
+    if passed and key in listed:
+        print(f"FAIL {key}: {text} passes, so its row in signoff/pending must go")
+        return 1
+    if passed:
+        print(f"pass {key}: {text}")
+        return 0
+    if key in listed:
+        print(f"open {key}: {text}, listed in signoff/pending")
+        return 0
+    print(f"FAIL {key}: {text}, not listed in signoff/pending")
+    return 1
+
+
 def main():
     listed = pending_keys(ROOT / "signoff" / "pending")
     failures = 0
@@ -47,17 +62,7 @@ def main():
                 print(f"FAIL {key}: cannot read {figure} from {path.relative_to(ROOT)} ({error.__class__.__name__})")
                 failures += 1
                 continue
-            passed = good(value)
-            if passed and key in listed:
-                print(f"FAIL {key}: {figure} = {value} passes, so its row in signoff/pending must go")
-                failures += 1
-            elif passed:
-                print(f"pass {key}: {figure} = {value}")
-            elif key in listed:
-                print(f"open {key}: {figure} = {value}, listed in signoff/pending")
-            else:
-                print(f"FAIL {key}: {figure} = {value}, not listed in signoff/pending")
-                failures += 1
+            failures += judge(key, good(value), f"{figure} = {value}", listed)
         key = f"flow-{level}-overflow"
         path = logs / "5_1_grt.log"
         try:
@@ -66,16 +71,7 @@ def main():
             print(f"FAIL {key}: cannot read the global-route overflow from {path.relative_to(ROOT)} ({error})")
             failures += 1
             continue
-        if value == 0 and key in listed:
-            print(f"FAIL {key}: no overflow, so its row in signoff/pending must go")
-            failures += 1
-        elif value == 0:
-            print(f"pass {key}: global route over capacity on 0 gcell edges")
-        elif key in listed:
-            print(f"open {key}: global route over capacity on {value} gcell edges, listed in signoff/pending")
-        else:
-            print(f"FAIL {key}: global route over capacity on {value} gcell edges, not listed in signoff/pending")
-            failures += 1
+        failures += judge(key, value == 0, f"global route over capacity on {value} gcell edges", listed)
     print(f"flow gate: {failures} failing")
     return 1 if failures else 0
 

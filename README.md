@@ -103,8 +103,9 @@ equivalence, the scan flush, flat timing and the sky130 reference and its bench.
 `signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31), with
 nothing open. `make handoff` built the views; both levels' pin tables and the LEF geometry
 (antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_1.rst`. The
-commits after 34ccedf add its records and the extra DRC target and record; no input of the build
-or of the sign-off changed. Release 2.0 is rebuilt from commit ec921ef with its own
+commits after 34ccedf add its records, the extra DRC target and record, and one judging routine
+for every item of the flow gate, which prints and decides as before; no input of the build or of
+the sign-off changed. Release 2.0 is rebuilt from commit ec921ef with its own
 `make signoff`.
 
 ## Release 2.0
