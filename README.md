@@ -181,7 +181,8 @@ It compares the locked limits; runs the testbench, its mutants and coverage thro
 command at both levels; runs the site testbench at P = 16, the four-state reset check and the
 short cycle-by-cycle comparison of release 1.2's site with `rtl/` (`make port-compare`); builds
 both levels from RTL to GDS (`make flow`, each stage redone only when the content of its inputs
-changed); holds router violations and final slack to `signoff/pending`; checks every cell of both
+changed); holds router violations, global-route overflow and final slack to `signoff/pending`;
+checks every cell of both
 GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
 with its RTL, the scan flush of every chain, flat timing and the floorplan, scan and spare checks
 of both levels.
@@ -192,8 +193,9 @@ runs the long comparison with release 1.2 (`make port-compare-long`), checks tha
 `tests/port_compare/release12_site.v` is what its generator writes from commit 14f9a55, and runs
 the comparison on a wrong clock-gate enable, which must fail (`make port-compare-fault`);
 `runs/port_compare.rst` records them. It runs the lock bench on two wrong copies of `rtl/`, which
-must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. `make power-breakdown` prints the power tables of
-`runs/power.rst` from a sign-off run.
+must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. `make power-breakdown`
+prints the power tables of `runs/power.rst` from a sign-off run, and `make cell-table OLD=...` the
+cell tables of `runs/cells.rst` against another checkout's build folder.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
 
@@ -201,4 +203,4 @@ wrapper map.
 density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
 any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. It takes about
 three and a half hours and is part of neither `make ci` nor `make signoff`. `runs/extra_drc.rst`
-records its run on release 2.0.
+records its runs on releases 2.0 and 2.1.
