@@ -246,7 +246,7 @@ with TopMetal2 filled too, so they hold more fill than the patch would add.
   markers, all ``metal1_pin_Offgrid`` in the same SRAM's cell
   (``RM_IHPSG13_1P_BLDRV``, four corners in each of the six orientations that deep mode kept
   apart), and none on the fill.
-* The extra rule set on the filled top was still running when this record was written.
+* The extra rule set on the filled top found nothing in 9,600 s (2.3 GB).
 
 The target on a bad input
 -------------------------
@@ -297,7 +297,8 @@ What was not run
   fails on release 2.0 until the fill is in, and then needs the rows named above.
 * ``make extra-drc`` is part of neither ``make ci`` nor ``make signoff``. One call takes about
   three and a half hours on this machine, most of it in the top's extra rule set.
-* On the filled copies we ran the density deck at both levels and, on the site, the extra rule
-  set and the main deck's back-end tables (results above). Sign-off was not run on them. The
-  fill's coupling to the wires, and so the timing, is unchecked, and so are LVS with the fill
-  (sign-off checks fill for shorts) and the top's extra rule set with fill.
+* On the filled copies we ran the density deck, the extra rule set and the main deck's back-end
+  tables (results above), and no antenna deck, since floating fill joins no gate. Sign-off was
+  not run on them. The fill's coupling to the wires, and so the timing, is unchecked, and so is
+  LVS with the fill (sign-off checks fill for shorts). The extra rule set and the main deck ran
+  on the openroad fill only, not on the flow tool's.
