@@ -23,8 +23,8 @@ Deck                     What it checks                             Sign-off
                                                                     leaves it out anyway
 ``density.drc``          global and 800 x 800 um window density     left out, ``[decks] density``
                          of Activ, GatPoly, Metal1 to TopMetal2     is not set
-``antenna.drc``          the kit's antenna ratios (``run_drc.py     not run; sign-off's antenna
-                         --antenna``)                               check reads the LEF rules
+``antenna.drc``          the kit's antenna ratios (``run_drc.py     not run, since sign-off's
+                         --antenna``)                               antenna check reads the LEF
 stricter antenna copy    a diode counts only where the metal up     not run
                          to the layer in question reaches it
 =======================  =========================================  ===============================
@@ -37,10 +37,10 @@ How it was run
 --------------
 
 ``make extra-drc`` runs ``scripts/extra_drc.py`` on each level's final GDS. The script runs the
-four decks in KLayout's deep mode, one thread each, and fails when a deck does not reach its
-last rule, exits with an error, leaves no report or one it cannot parse, or finds a marker that
-``signoff/extra_drc_accepted.csv`` does not list with its rule, cell, box and reason. That list
-is empty. The stricter antenna deck is written into the output folder at run time from the kit's
+four decks in KLayout's deep mode, one thread each. It fails when a deck does not reach its last
+rule, exits with an error, runs past 300 minutes or 14,000 MB, leaves no report or one it cannot
+parse, or finds a marker that ``signoff/extra_drc_accepted.csv`` does not list with its rule,
+cell, box and reason. A row of that list that matches no marker fails too. The list is empty. The stricter antenna deck is written into the output folder at run time from the kit's
 ``antenna.drc`` with the four edits given in ``signoff help closing``, and the script fails if any
 edit does not match exactly once.
 
