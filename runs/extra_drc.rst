@@ -23,8 +23,8 @@ Deck                     What it checks                             Sign-off
                                                                     leaves it out anyway
 ``density.drc``          global and 800 x 800 um window density     left out, ``[decks] density``
                          of Activ, GatPoly, Metal1 to TopMetal2     is not set
-``antenna.drc``          the kit's antenna ratios (``run_drc.py     not run; sign-off's antenna
-                         --antenna``)                               check reads the LEF rules
+``antenna.drc``          the kit's antenna ratios (``run_drc.py     not run, since sign-off's
+                         --antenna``)                               antenna check reads the LEF
 stricter antenna copy    a diode counts only where the metal up     not run
                          to the layer in question reaches it
 =======================  =========================================  ===============================
@@ -37,10 +37,10 @@ How it was run
 --------------
 
 ``make extra-drc`` runs ``scripts/extra_drc.py`` on each level's final GDS. The script runs the
-four decks in KLayout's deep mode, one thread each, and fails when a deck does not reach its
-last rule, exits with an error, leaves no report or one it cannot parse, or finds a marker that
-``signoff/extra_drc_accepted.csv`` does not list with its rule, cell, box and reason. That list
-is empty. The stricter antenna deck is written into the output folder at run time from the kit's
+four decks in KLayout's deep mode, one thread each. It fails when a deck does not reach its last
+rule, exits with an error, runs past 300 minutes or 14,000 MB, leaves no report or one it cannot
+parse, or finds a marker that ``signoff/extra_drc_accepted.csv`` does not list with its rule,
+cell, box and reason. A row of that list that matches no marker fails too. The list is empty. The stricter antenna deck is written into the output folder at run time from the kit's
 ``antenna.drc`` with the four edits given in ``signoff help closing``, and the script fails if any
 edit does not match exactly once.
 
@@ -247,7 +247,7 @@ with TopMetal2 filled too, so they hold more fill than the patch would add.
   markers, all ``metal1_pin_Offgrid`` in the same SRAM's cell
   (``RM_IHPSG13_1P_BLDRV``, four corners in each of the six orientations that deep mode kept
   apart), and none on the fill.
-* The extra rule set on the filled top was still running when this record was written.
+* The extra rule set on the filled top found nothing in 9,600 s (2.3 GB).
 
 The target on a bad input
 -------------------------
@@ -298,10 +298,11 @@ What was not run
   fails on release 2.0 until the fill is in, and then needs the rows named above.
 * ``make extra-drc`` is part of neither ``make ci`` nor ``make signoff``. One call takes about
   three and a half hours on this machine, most of it in the top's extra rule set.
-* On the filled copies we ran the density deck at both levels and, on the site, the extra rule
-  set and the main deck's back-end tables (results above). Sign-off was not run on them. The
-  fill's coupling to the wires, and so the timing, is unchecked, and so are LVS with the fill
-  (sign-off checks fill for shorts) and the top's extra rule set with fill.
+* On the filled copies we ran the density deck, the extra rule set and the main deck's back-end
+  tables (results above), and no antenna deck, since floating fill joins no gate. Sign-off was
+  not run on them. The fill's coupling to the wires, and so the timing, is unchecked, and so is
+  LVS with the fill (sign-off checks fill for shorts). The extra rule set and the main deck ran
+  on the openroad fill only, not on the flow tool's.
 
 Release 2.1
 -----------
@@ -317,10 +318,14 @@ commit's release run, so the times are longer than the machine alone would give.
     extra_drc: dss_site density: 456 s, 1105 MB, 18 rules, 20 markers
     extra_drc: dss_site antenna: 1089 s, 3059 MB, 31 rules, 0 markers
     extra_drc: dss_site antenna_strict: 1141 s, 1876 MB, 31 rules, 0 markers
-    extra_drc: dss_top density: 71 markers; antenna and antenna_strict: 0 markers (read from their reports)
-    extra_drc: dss_top maximal: still running when this record was written
+    extra_drc: FAIL dss_site: 20 markers, 0 accepted
+    extra_drc: dss_top maximal: 10463 s, 2084 MB, 272 rules, 0 markers
+    extra_drc: dss_top density: 2215 s, 1147 MB, 19 rules, 71 markers
+    extra_drc: dss_top antenna: 1999 s, 3881 MB, 31 rules, 0 markers
+    extra_drc: dss_top antenna_strict: 1803 s, 2825 MB, 31 rules, 0 markers
+    extra_drc: FAIL dss_top: 71 markers, 0 accepted
 
-The extra rule set finds nothing at the site, and both antenna decks find nothing at either level. The top's extra rule set, which took 135 minutes on release 2.0 and found nothing, had not ended when this record was written. The density deck
+The extra rule set and both antenna decks again find nothing at either level. The density deck
 finds the same kind of markers as at release 2.0, for the same reason, since neither level has
 metal fill:
 
@@ -337,7 +342,8 @@ Markers                                                20                     71
 =========  ==========================================  =====================  =====================
 
 The site's Activ now falls under 35% over the whole outline too (AFil.g), since it holds about
-2,000 cells fewer than release 2.0's site. The windows are in ``runs/reports/extra_drc_release_2_1.txt``.
+2,000 cells fewer than release 2.0's site. The windows are in
+``runs/reports/extra_drc_release_2_1.txt``.
 Nothing was accepted, so ``make extra-drc`` fails on release 2.1 as on 2.0, and the proposed fill
 above stays unapplied: it would change both levels' GDS, parasitics and timing, which is a new
 release of its own with a full sign-off.

@@ -102,8 +102,7 @@ Not met or not run
   but the equivalence checker proved neither.
 * The kit's density rules: neither level has metal fill, so the density deck finds 20 markers at
   the site and 71 at the top, metal coverage under the kit's minimum over the whole outline and in
-  800 um windows (``runs/extra_drc.rst``). Both antenna decks find nothing at either level, and the
-  extra rule set nothing at the site; the top's extra rule set had not ended when this record was
-  written. A fill step is proposed there and not applied.
+  800 um windows (``runs/extra_drc.rst``). The extra rule set and both antenna decks find nothing
+  at either level. A fill step is proposed there and not applied.
 * The power figure comes from one outer site's activity, and the top counts all four sites at
   it.

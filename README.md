@@ -138,7 +138,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Cell goals | met: site 27,232 of 27,400, all levels 119,047 of 120,000 |
 | Global-route overflow | closed at both levels; the margin is thin: the tightest gcells of site-38 reach 101 to 109% of what detailed routing can fill (the aligner's shifter near the east edge), and the same flows placed with other seeds ended 1 to 4 edges over (`runs/cells.rst`) |
 | Power goals | met: site 22.84 mW of 24.2, top 99.49 mW of 105.6 |
-| Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): both antenna decks find nothing at either level, the extra rule set nothing at the site (the top's had not ended at this record). The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. A fill step is proposed in the record and not applied; open |
+| Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): the extra rule set and both antenna decks find nothing at either level. The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. A fill step is proposed in the record and not applied; open |
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
 | Power run's activity | one outer site in the top's bench; an inner site also forwards the outer site's bus answers, which this run does not see, and the top counts all four at this figure |
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
