@@ -32,3 +32,24 @@ def overflow_edges(path):
     if edges is None:
         raise ValueError("no Total line in the final congestion report")
     return 0 if rerouting else edges
+
+
+# Hottest gcell: the router's figure for the tightest area of the stage's first global route, in
+# percent of what detailed routing can fill there. Incremental routes print none.
+TIGHTEST = re.compile(r"GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: (\d+)% of what "
+                      r"detailed routing can fill; ([\d.]+)% of the die is above 100%\.$")
+
+
+def hottest_gcell(path):
+    """Percent use and box (um) of the tightest area, from the log's last GRT-9011 line."""
+    found = None
+    for line in path.read_text().splitlines():
+        if "GRT-9011" in line:
+            match = TIGHTEST.search(line)
+            if not match:
+                raise ValueError(f"unparsed GRT-9011 line: {line.strip()}")
+            found = match
+    if found is None:
+        raise ValueError("no GRT-9011 line")
+    box = tuple(float(found.group(index)) for index in range(1, 5))
+    return int(found.group(5)), box, float(found.group(6))
