@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Router violations, global-route overflow and final slack of each level's flow, held against
-signoff/pending."""
+"""Router violations, global-route overflow, the hottest gcell and final slack of each level's flow,
+held against signoff/pending."""
 import json
 import pathlib
 import sys
 
 ROOT_FOR_TOOLS = pathlib.Path(__file__).resolve().parent.parent / "tools"
 sys.path.insert(0, str(ROOT_FOR_TOOLS))
-from route_log import overflow_edges  # noqa: E402
+from route_log import hottest_gcell, overflow_edges  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = {"dss_site": "build/site", "dss_top": "build/top"}
@@ -19,6 +19,7 @@ ITEMS = {
     "setup": ("6_report.json", "finish__timing__setup__ws", lambda value: value >= 0),
     "hold": ("6_report.json", "finish__timing__hold__ws", lambda value: value >= 0),
 }
+HOTTEST_GCELL_MAX = 100
 
 
 def pending_keys(path):
@@ -72,6 +73,15 @@ def main():
             failures += 1
             continue
         failures += judge(key, value == 0, f"global route over capacity on {value} gcell edges", listed)
+        key = f"flow-{level}-hottest-gcell"
+        try:
+            use, box, share = hottest_gcell(path)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {key}: cannot read the hottest gcell from {path.relative_to(ROOT)} ({error})")
+            failures += 1
+            continue
+        text = f"hottest gcell at {use}% of detailed routing's capacity, {box} um, {share}% of the die over 100%"
+        failures += judge(key, use <= HOTTEST_GCELL_MAX, text, listed)
     print(f"flow gate: {failures} failing")
     return 1 if failures else 0
 
