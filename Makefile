@@ -284,6 +284,38 @@ ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gd
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
 
+# POWER OF THE FILL
+# Sign-off's extraction leaves the metal fill out, so each level's power on sign-off's workload is
+# timed again with the flow extractor's parasitics with and without the fill of the routed
+# database, and the difference is added to sign-off's figure. The top counts each site's share
+# four times. The goals are the power goals of the levels' sign-off configurations.
+FILL_POWER := build/fill_power
+FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_TIMER := $(shell command -v openroad)
+power_goal = $(shell python3 -c 'import sys, tomllib; print(*[g["max"] for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == "power_mw"])' $(1))
+.PHONY: fill-power
+fill-power:
+	test -n "$(PNR_EXE)" -a -n "$(FILL_TIMER)"
+	test -n "$(call power_goal,signoff/dss_site.toml)" -a -n "$(call power_goal,signoff/dss_top.toml)"
+	rm -rf $(FILL_POWER)
+	mkdir -p $(FILL_POWER)/site $(FILL_POWER)/top
+	FILL_DB=$(SITE_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/site \
+	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_POWER)/site/extract.log 2>&1
+	grep '^fill_extract: dss_site' $(FILL_POWER)/site/extract.log
+	FILL_RUN=build/signoff/dss_site FILL_SPEF_DIR=$(FILL_POWER)/site FILL_GOAL_MW=$(call power_goal,signoff/dss_site.toml) \
+	  $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl > $(FILL_POWER)/site/power.log 2>&1
+	grep '^fill_power:' $(FILL_POWER)/site/power.log
+	grep -q '^fill_power: pass' $(FILL_POWER)/site/power.log
+	FILL_DB=$(TOP_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/top \
+	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_POWER)/top/extract.log 2>&1
+	grep '^fill_extract: dss_top' $(FILL_POWER)/top/extract.log
+	delta=$$(sed -n 's/^fill_power: delta \([-0-9.]*\) mW.*/\1/p' $(FILL_POWER)/site/power.log); test -n "$$delta"; \
+	FILL_RUN=build/signoff/dss_top FILL_SPEF_DIR=$(FILL_POWER)/top FILL_GOAL_MW=$(call power_goal,signoff/dss_top.toml) \
+	  FILL_SITE_DELTA_MW=$$delta $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl \
+	  > $(FILL_POWER)/top/power.log 2>&1
+	grep '^fill_power:' $(FILL_POWER)/top/power.log
+	grep -q '^fill_power: pass' $(FILL_POWER)/top/power.log
+
 # SIGN-OFF
 # The whole sign-off of each level on the rebuilt layout; the site first, since the top's check
 # of levels reads the site's verdict.
@@ -293,7 +325,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top fill-power bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench
