@@ -24,14 +24,14 @@ compiled-build:
 	$(COMPILED_SIM) $(COMPILED_OPTIONS) > $(COMPILED_LOG) 2>&1
 
 # ACTIVITY RUN
-# Four-state, with a second top that dumps the VCD. The kit's flip-flop and latch tables start at
-# random values of the run's seed: the netlist's registers without reset would otherwise stay
-# unknown until loaded and carry no transitions. The caller names ACTIVITY_TOPS, ACTIVITY_FILES
-# and ACTIVITY_LOG.
+# Four-state, with a second top that dumps the VCD, and the cell models' specify blocks off. The
+# kit's flip-flop and latch tables start at random values of the run's seed: the netlist's
+# registers without reset would otherwise stay unknown until loaded and carry no transitions. The
+# caller names ACTIVITY_TOPS, ACTIVITY_FILES and ACTIVITY_LOG.
 ACTIVITY_THREADS ?= 3
 ACTIVITY_SEED ?= 1
 ACTIVITY_SIM = $(SIM_EXE) sim --threads $(ACTIVITY_THREADS) --build-threads $(ACTIVITY_THREADS) \
-  --seed $(ACTIVITY_SEED) -initreg random:$(ACTIVITY_SEED)
+  --seed $(ACTIVITY_SEED) -initreg random:$(ACTIVITY_SEED) -nospecify
 
 .PHONY: activity-run
 
