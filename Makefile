@@ -24,6 +24,7 @@ help:
 	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks"
 	@echo "make reference the sky130 reference netlist and the wrapper map"
 	@echo "make port-compare  release 1.2's site against rtl/ cycle by cycle, short runs (port-compare-long for sign-off)"
+	@echo "make site-power-by-site  power of each site copy on its own activity in the top's bench, against sign-off's"
 
 # LOCK
 lock:
@@ -315,6 +316,27 @@ fill-power:
 	  > $(FILL_POWER)/top/power.log 2>&1
 	grep '^fill_power:' $(FILL_POWER)/top/power.log
 	grep -q '^fill_power: pass' $(FILL_POWER)/top/power.log
+
+# POWER BY SITE COPY
+# Sign-off powers the site on the activity of u_site0, an outer copy, and the top counts four
+# copies at that figure. Each copy is simulated here as the routed netlist inside the top's bench
+# on sign-off's workload, and powered with sign-off's libraries, layout, parasitics and port loads.
+# The fault run offers u_site0's VCD as u_site1's, so that u_site1's scope annotates nothing, and
+# must fail.
+POWER_BY_SITE := build/power_by_site
+.PHONY: site-power-by-site site-power-by-site-fault
+site-power-by-site:
+	bash scripts/site_power.sh $(POWER_BY_SITE)
+
+site-power-by-site-fault:
+	rm -rf $(POWER_BY_SITE)/fault
+	mkdir -p $(POWER_BY_SITE)/fault
+	cp $(POWER_BY_SITE)/u_site0.sim.log $(POWER_BY_SITE)/fault/u_site1.sim.log
+	ln -s $(abspath $(POWER_BY_SITE))/u_site0.vcd $(POWER_BY_SITE)/fault/u_site1.vcd
+	! POWER_SIMULATE=0 bash scripts/site_power.sh $(POWER_BY_SITE)/fault u_site1 > $(POWER_BY_SITE)/fault/run.log 2>&1
+	grep -E '^site_power: FAIL .* annotates 0\.00% of the pins' $(POWER_BY_SITE)/fault/run.log
+	tail -n 1 $(POWER_BY_SITE)/fault/run.log | grep -x 'site_power_by_site: FAIL'
+	@echo "site-power-by-site-fault: the wrong scope failed the run"
 
 # SIGN-OFF
 # The whole sign-off of each level on the rebuilt layout; the site first, since the top's check
