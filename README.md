@@ -140,7 +140,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Power goals | met: site 22.84 mW of 24.2, top 99.49 mW of 105.6 |
 | Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): the extra rule set and both antenna decks find nothing at either level. The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. A fill step is proposed in the record and not applied; open |
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
-| Power run's activity | one outer site in the top's bench; an inner site also forwards the outer site's bus answers, which this run does not see, and the top counts all four at this figure |
+| Power run's activity | sign-off's run takes one outer site in the top's bench, and the top counts all four at its figure. With each copy on its own activity (`make site-power-by-site`) the inner copies take 22.96 mW, 0.16 mW more than the outer ones, and the top comes to 99.77 mW, so both goals hold. Only the workload run was measured this way |
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
 | Top hold margin at the fast corner | +0.040 ns, met with the 50 ps uncertainty in the check (release 2.0: +0.062 ns) |
@@ -158,7 +158,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, power-breakdown and hand-off scripts, wrapper map |
+| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, power-breakdown, power by site copy and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
 | `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -204,3 +204,11 @@ density rules, the antenna deck and a stricter copy of it) on both levels' final
 any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. It takes about
 three and a half hours and is part of neither `make ci` nor `make signoff`. `runs/extra_drc.rst`
 records its runs on releases 2.0 and 2.1.
+
+`make site-power-by-site` simulates each of the four site copies as the routed netlist inside the
+top's bench on sign-off's workload, and powers each with sign-off's libraries, layout, parasitics
+and port loads, so that the inner copies count at their own activity. It fails when a copy's
+simulation fails, when fewer than 95% of a copy's pins are annotated, when the outer copy misses
+sign-off's figure by more than 3%, or when a goal is missed. It takes about seven minutes and is
+part of neither `make ci` nor `make signoff`. The power record holds its figures in the section
+Power by site.
