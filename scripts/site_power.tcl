@@ -18,13 +18,24 @@ if { ![file readable $::env(POWER_VCD)] } {
 }
 
 # SIGN-OFF'S INPUTS
+# The run's script names the folder it was made in. Its files are read from POWER_RUN, which may
+# be a copy of that folder.
 set power_tcl [read [open $run/power/power.tcl]]
-if { ![regexp {set ::so::libs \[list ([^\]]+)\]} $power_tcl -> libraries]
+if { ![regexp {set ::so::here "([^"]+)"} $power_tcl -> here]
+     || ![regexp {set ::so::libs \[list ([^\]]+)\]} $power_tcl -> libraries]
      || ![regexp {set ::so::odb "([^"]+)"} $power_tcl -> layout]
      || ![regexp {set ::so::spef "([^"]+)"} $power_tcl -> spef] } {
   fail "cannot read the inputs of $run/power/power.tcl"
 }
-set libraries [lmap library $libraries { string trim $library \" }]
+set made_in [file dirname $here]
+proc in_run { path } {
+  return [string map [list $::made_in/ $::run/] $path]
+}
+set libraries [lmap library $libraries { in_run [string trim $library \"] }]
+set layout [in_run $layout]
+set spef [in_run $spef]
+puts "site_power: libraries $libraries"
+puts "site_power: layout $layout, parasitics $spef"
 foreach file [list {*}$libraries $layout $spef $run/power/ports.sdc] {
   if { ![file readable $file] } {
     fail "no file $file"
