@@ -62,6 +62,9 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 # The requirements' starting utilization
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
+# Empty for the placer's own seed; a seed run sets PLACE_SEED and nothing else
+PLACE_SEED ?=
+export GLOBAL_PLACEMENT_ARGS = $(if $(PLACE_SEED),-random_seed $(PLACE_SEED))
 # centre_region.tcl buffers the ports ahead of the centre's region
 export DONT_BUFFER_PORTS = 1
 # The AHB read data registers fixed above their ports, once the grid stands
