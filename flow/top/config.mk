@@ -94,10 +94,6 @@ export POST_GLOBAL_ROUTE_TCL = $(ROOT_DIR)/flow/site/antennas.tcl
 export SETUP_SLACK_MARGIN = 0.0
 # Hold into the kit's SRAMs needed this margin
 export HOLD_SLACK_MARGIN = 0.1
-# The global route's own repair pads hold to a wider margin (global_route.tcl). Hold into a
-# table's DIN pins lost up to 0.11 ns from that estimate to sign-off (top-76). Earlier steps keep
-# HOLD_SLACK_MARGIN, since their setup repair also reads it and moved the placement.
-export TOP_GRT_HOLD_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
