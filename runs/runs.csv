@@ -69,3 +69,42 @@ top-40,dss_top,global route (top-39; AHB read data registers at their ports),,,,
 top-41,dss_top,global route (top-40 at seed 2),,,,1,,,,6.780,cells.rst
 top-42,dss_top,global route (top-40 at seed 3),,,,3,,,,6.780,cells.rst
 top-43,dss_top,GDS (top-40 by make flow; release 2.1),0.545,0,0.066,0,0,10119,58.8,6.780,cells.rst
+top-44,dss_top,global route (top-43 at seed 2),,,,0,,,,6.780,routing_margin_top.rst
+top-45,dss_top,global route (top-43 at seed 3),,,,1,,,,6.780,routing_margin_top.rst
+top-46,dss_top,global route (top-43; TopMetal1 over the tables at one track a gcell),,,,1,,,,6.780,routing_margin_top.rst
+top-47,dss_top,global route (top-46 at seed 2),,,,3,,,,6.780,routing_margin_top.rst
+top-48,dss_top,global route (top-46 at seed 3),,,,4,,,,6.780,routing_margin_top.rst
+top-49,dss_top,global route (top-46 one gcell further in from each table edge),,,,1,,,,6.780,routing_margin_top.rst
+top-50,dss_top,global route (top-49 at seed 2),,,,1,,,,6.780,routing_margin_top.rst
+top-51,dss_top,global route (top-49 at seed 3),,,,8,,,,6.780,routing_margin_top.rst
+top-52,dss_top,global route (top-43; strip screens at the tables' south ends),,,,0,,,,6.780,routing_margin_top.rst
+top-53,dss_top,global route (top-52 at seed 2),,,,2,,,,6.780,routing_margin_top.rst
+top-54,dss_top,global route (top-52 at seed 3),,,,0,,,,6.780,routing_margin_top.rst
+top-55,dss_top,global route (top-52 with screens at both ends),,,,1,,,,6.780,routing_margin_top.rst
+top-56,dss_top,global route (top-55 at seed 2),,,,1,,,,6.780,routing_margin_top.rst
+top-57,dss_top,global route (top-55 at seed 3),,,,5,,,,6.780,routing_margin_top.rst
+top-58,dss_top,global route (top-43; answer registers above the hrdata ports),,,,3,,,,6.780,routing_margin_top.rst
+top-59,dss_top,global route (top-43; TopMetal1 at one track at the table ends),,,,0,,,,6.780,routing_margin_top.rst
+top-60,dss_top,global route (top-59 at seed 2),,,,0,,,,6.780,routing_margin_top.rst
+top-61,dss_top,global route (top-59 at seed 3),,,,1,,,,6.780,routing_margin_top.rst
+top-62,dss_top,global route (top-43; TopMetal1 tracks 3.28 um apart),,,,0,,,,6.780,routing_margin_top.rst
+top-63,dss_top,global route (top-62 at seed 2),,,,0,,,,6.780,routing_margin_top.rst
+top-64,dss_top,global route (top-62 at seed 3),,,,0,,,,6.780,routing_margin_top.rst
+top-65,dss_top,global route (top-43; TopMetal1 tracks 3.6 um apart),,,,0,,,,6.780,routing_margin_top.rst
+top-66,dss_top,global route (top-65 at seed 2),,,,1,,,,6.780,routing_margin_top.rst
+top-67,dss_top,global route (top-65 at seed 3),,,,0,,,,6.780,routing_margin_top.rst
+top-68,dss_top,global route (top-65; TopMetal1 cut beside the table straps),,,,0,,,,6.780,routing_margin_top.rst
+top-69,dss_top,global route (top-68 at seed 2),,,,3,,,,6.780,routing_margin_top.rst
+top-70,dss_top,global route (top-68 at seed 3),,,,0,,,,6.780,routing_margin_top.rst
+top-71,dss_top,global route (top-62 with the cut of top-68),,,,2,,,,6.780,routing_margin_top.rst
+top-72,dss_top,global route (top-71 at seed 2),,,,3,,,,6.780,routing_margin_top.rst
+top-73,dss_top,global route (top-71 at seed 3),,,,0,,,,6.780,routing_margin_top.rst
+top-74,dss_top,global route (top-76's flow at seed 4),,,,1,,,,6.780,routing_margin_top.rst
+top-75,dss_top,global route (top-76's flow at seed 5),,,,2,,,,6.780,routing_margin_top.rst
+top-76,dss_top,GDS (top-65 by make flow),0.676,0,0.024,0,0,10010,58.5,6.780,routing_margin_top.rst
+top-77,dss_top,GDS (top-76 with hold margin 0.15 in every step),0.682,0,0.084,1,0,,,6.780,routing_margin_top.rst
+top-78,dss_top,GDS (top-76 with hold margin 0.15 after global route),0.685,0,0.057,0,0,10424,58.5,6.780,routing_margin_top.rst
+top-79,dss_top,global route (top-78 at seed 2),,,,1,,,,6.780,routing_margin_top.rst
+top-80,dss_top,global route (top-78 at seed 3),,,,4,,,,6.780,routing_margin_top.rst
+top-81,dss_top,global route (top-78 at seed 4),,,,2,,,,6.780,routing_margin_top.rst
+top-82,dss_top,global route (top-78 at seed 5),,,,6,,,,6.780,routing_margin_top.rst
