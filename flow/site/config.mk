@@ -60,7 +60,9 @@ export SITE_LOGIC_HEIGHT = 530
 export PLACE_DENSITY = 0.70
 # The placer's own route estimate aims at 90% of the capacity, not 100%: at 100% the global
 # route ended a track over in the compare array or at the corridor's mouth.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# PLACE_SEED draws another placement (make site-all PLACE_SEED=4); empty keeps the default draw.
+PLACE_SEED ?=
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9 $(if $(PLACE_SEED),-random_seed $(PLACE_SEED))
 # SRAM read registers fixed at the DOUT pins, and the band fenced, before the first global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/read_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/scan_stitch.tcl
