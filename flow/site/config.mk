@@ -66,6 +66,9 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9 $(if $(PLACE_SE
 # SRAM read registers fixed at the DOUT pins, and the band fenced, before the first global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/read_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SITE_HOOKS)/scan_stitch.tcl
+# Sites kept free on each side of the aligner's shifter cells in global placement
+export PRE_GLOBAL_PLACE_TCL = $(SITE_HOOKS)/shifter.tcl
+export SHIFTER_PADDING = 2
 # Spare cells after the chains, before the tree: every logic cell within SPARE_RADIUS um of a
 # group, SPARE_GROUPS groups of eight spares and two ties
 export POST_GLOBAL_PLACE_TCL = $(SITE_HOOKS)/spares.tcl
