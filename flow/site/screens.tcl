@@ -4,9 +4,6 @@
 # come down from the north pins, and the mouth of the corridor between the upper banks, where the
 # banks' read registers and every wire to the lower banks meet. Global placement fills each to 40%
 # at most; the screens go once it ends (spares.tcl).
-# The first screen runs up the SRAM's whole east side to the core's north edge. The source data
-# leave the packer's registers under the SRAM and climb along that side to their pins, and cells
-# placed against it took the tracks of the first free gcell column.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set wave ""
@@ -27,8 +24,7 @@ if { $wave eq "" || [llength $upper] != 2 } {
 lassign [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $upper] west east
 proc um { value } { return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }] }
 set screens [list \
-  [list [um [$wave xMax]] [expr { [um [$wave yMin]] - 60 }] [expr { [um [$wave xMax]] + 50 }] \
-    [um [[$block getCoreArea] yMax]]] \
+  [list [um [$wave xMax]] [expr { [um [$wave yMin]] - 60 }] [expr { [um [$wave xMax]] + 50 }] [expr { [um [$wave yMin]] + 20 }]] \
   [list [expr { [um [$west xMax]] - 60 }] [um $top_row] [expr { [um [$east xMin]] + 60 }] [expr { [um $top_row] + 50 }]]]
 foreach box $screens {
   create_blockage -region $box -max_density 40
