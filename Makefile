@@ -266,6 +266,30 @@ cell-table:
 gate-groups:
 	GATE_DB=$(SITE_RESULTS)/6_final.odb $(PNR_EXE) -no_splash -exit $(ROOT)/scripts/gate_groups.tcl
 
+# HOT SPOTS OF THE SITE'S GLOBAL ROUTE
+# Cells in HOT_SPOT_BOX ("x1 y1 x2 y2" in um, as the router's tightest area) and the nets whose
+# guides cross it, by unit; HOT_SPOT_DB is a database after global routing
+HOT_SPOT_DB ?= $(SITE_RESULTS)/5_1_grt.odb
+.PHONY: site-hot-spot
+site-hot-spot:
+	test -n "$(HOT_SPOT_BOX)"
+	$(SITE_FLOW) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run RUN_SCRIPT=$(ROOT)/scripts/hot_spot.tcl \
+	  RUN_LOG_NAME_STEM=hot_spot HOT_SPOT_DB=$(HOT_SPOT_DB) HOT_SPOT_BOX="$(HOT_SPOT_BOX)"
+
+# Hottest window of four by four gcells in CONGESTION_BOX ("x1 y1 x2 y2" in um) of openroad's
+# congestion map of SITE_PICTURE_SOURCE; by default the east part of the logic, where release 2.1
+# placed the aligner's shifter
+CONGESTION_BOX ?= 1240 540 1462 820
+.PHONY: site-congestion-windows
+site-congestion-windows:
+	rm -f $(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion.csv
+	$(SITE_FLOW) $(SITE_PICTURE_SOURCE).odb.def
+	$(SITE_FLOW) run OPENROAD_EXE="$(shell command -v openroad) -gui" \
+	  RUN_SCRIPT=$(ROOT)/scripts/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_map \
+	  CONGESTION_DEF=$(SITE_RESULTS)/$(SITE_PICTURE_SOURCE).odb.def \
+	  CONGESTION_CSV=$(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion.csv QT_QPA_PLATFORM=offscreen
+	python3 scripts/congestion_windows.py $(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion.csv $(CONGESTION_BOX)
+
 # Router violations and final slack of both levels, against signoff/pending
 flow-gate:
 	python3 scripts/flow_gate.py
