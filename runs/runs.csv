@@ -69,3 +69,12 @@ top-40,dss_top,global route (top-39; AHB read data registers at their ports),,,,
 top-41,dss_top,global route (top-40 at seed 2),,,,1,,,,6.780,cells.rst
 top-42,dss_top,global route (top-40 at seed 3),,,,3,,,,6.780,cells.rst
 top-43,dss_top,GDS (top-40 by make flow; release 2.1),0.545,0,0.066,0,0,10119,58.8,6.780,cells.rst
+site-39,dss_site,global route (site-38; shifter cells padded by one site a side; seeds 1 / 2 / 3),,,,1 / 0 / 0,,,,1.492,routing_margin.rst
+site-40,dss_site,GDS (site-38; shifter cells padded by two sites a side; at global route seeds 2 and 3 left 0 and 1),0.380,0,0.067,0,0,27108,64.7,1.492,routing_margin.rst
+site-41,dss_site,global route (site-38; screen east of the waveform SRAM up to the north edge; seeds 1 / 2 / 3),,,,0 / 0 / 0,,,,1.492,routing_margin.rst
+site-42,dss_site,GDS (site-40 and site-41; function cells over the goal; at global route seeds 2 and 3 left 0 and 0),0.418,0,0.068,0,0,27418,65.1,1.492,routing_margin.rst
+site-43,dss_site,global route (site-42; corridor blockage through its mouth; seeds 1 / 2 / 3),,,,0 / 1 / 1,,,,1.492,routing_margin.rst
+site-44,dss_site,global route (site-42; lower banks' readback select fenced into the band; seeds 1 / 2 / 3),,,,71 / 61 / 44,,,,1.492,routing_margin.rst
+site-45,dss_site,global route (site-40; two rows of blockage east of the waveform SRAM; seeds 1 / 2 / 3),,,,0 / 1 / 0,,,,1.492,routing_margin.rst
+site-46,dss_site,GDS (site-40 at seed 4; function cells over the goal),0.405,0,0.085,0,0,27835,65.6,1.492,routing_margin.rst
+site-47,dss_site,GDS (site-40 at seed 5),0.457,0,0.058,1,0,27163,65.2,1.492,routing_margin.rst
