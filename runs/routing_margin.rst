@@ -84,8 +84,9 @@ Measures
 ~~~~~~~~
 
 Each run below was placed again from release 2.1's synthesized netlist and taken to global
-route on the release seed (1) and seeds 2 and 3. Only these three choose. All ran at the config's
-4 threads. Overflow is the first route's count and, after the slash, what the repairs left.
+route on the release seed (no seed given, which is the placer's default of 1) and seeds 2 and 3.
+Only these three choose. All ran at the config's 4 threads. Overflow is the first route's count
+and, after the slash, what the repairs left.
 Function cells are counted at global route, before the detailed route's repairs (site-38's 27,153
 became 27,232). The tree stage's setup and hold are the last row of the repair after the tree,
 slow corner, scaled wires. The east window is the hottest window of four by four gcells from
