@@ -145,10 +145,11 @@ exactly, and the release seed gave site-38's route line for line.
 * Shifter padding (site-39, site-40). A hook before global placement (``shifter.tcl``) finds the
   cells whose every load is in the shifter or is a D pin of ``aligned_q`` (2,011 on the
   synthesized netlist) and pads the 1,838 that are not buffers or ties. Timing-driven placement
-  removes buffers first, so they are left out. With two sites a side the middle 80% of the
-  shifter spreads from 155 to 207 um in y and its fullest bin holds 60 cells instead of 77. One
-  site left the east window at 97.6% on seed 3, and two sites kept it at 84% or below on all three.
-  Kept, at two sites.
+  removes buffers first, so they are left out. The padding is not kept in the database, so it
+  holds in that global placement alone, and detailed placement and the repairs after it place
+  without it. With two sites a side the middle 80% of the shifter spreads from 155 to 207 um in
+  y and its fullest bin holds 60 cells instead of 77. One site left the east window at 97.6% on
+  seed 3, and two sites kept it at 84% or below on all three. Kept, at two sites.
 * Screen up the SRAM's east side (site-41, site-42). With the shifter padded, the release seed's
   tightest area moved to (763.2, 835.2) (792.0, 864.0) um, beside the waveform SRAM's east side.
   Of the 31 nets there, 14 are source data from ``u_ser_packer.src_data_q`` under the SRAM that
