@@ -89,6 +89,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # The site's second antenna pass, 30% under the kit's ratios, serves the top's long edge-row nets
 # into the sites' pins too.
 export POST_GLOBAL_ROUTE_TCL = $(ROOT_DIR)/flow/site/antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_route.tcl
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.0
