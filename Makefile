@@ -130,7 +130,7 @@ site-all:
 	$(STAGE) $(STAMPS)/site-cts "$(STAMPS)/site-place" $(MAKE) site-cts
 	$(STAGE) $(STAMPS)/site-grt "$(STAMPS)/site-cts" $(MAKE) site-grt
 	$(STAGE) $(STAMPS)/site-route "$(STAMPS)/site-grt" $(MAKE) site-route NUM_CORES=8
-	$(STAGE) $(STAMPS)/site-finish "$(STAMPS)/site-route scripts/gds_merge.py" $(MAKE) site-finish
+	$(STAGE) $(STAMPS)/site-finish "$(STAMPS)/site-route scripts/gds_merge.py scripts/fill_rules.py flow/site/fill.tcl" $(MAKE) site-finish
 	$(STAGE) $(STAMPS)/site-abstract "$(STAMPS)/site-finish" $(MAKE) site-abstract SITE_ABSTRACT_SOURCE=6_final
 
 top-all: site-all
@@ -139,7 +139,7 @@ top-all: site-all
 	$(STAGE) $(STAMPS)/top-place "$(STAMPS)/top-floorplan" $(MAKE) top-place
 	$(STAGE) $(STAMPS)/top-cts "$(STAMPS)/top-place" $(MAKE) top-cts
 	$(STAGE) $(STAMPS)/top-route "$(STAMPS)/top-cts" $(MAKE) top-route NUM_CORES=8
-	$(STAGE) $(STAMPS)/top-final "$(STAMPS)/top-route scripts/gds_merge.py" $(MAKE) top-final
+	$(STAGE) $(STAMPS)/top-final "$(STAMPS)/top-route scripts/gds_merge.py scripts/fill_rules.py flow/site/fill.tcl" $(MAKE) top-final
 
 flow: top-all
 

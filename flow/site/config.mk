@@ -100,3 +100,8 @@ export POST_GLOBAL_ROUTE_TCL = $(SITE_HOOKS)/antennas.tcl
 # FINISHING
 # Fill cells only: the kit's decap cells break its rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Metal fill on Metal1 to TopMetal1, whole die, from rules that site-finish writes into the build
+# folder. The platform's config.mk sets FILL_CONFIG after this file, hence the override.
+export USE_FILL = 1
+override export FILL_CONFIG = $(WORK_HOME)/fill.json
+export PRE_DENSITY_FILL_TCL = $(SITE_HOOKS)/fill.tcl

@@ -35,7 +35,11 @@ site-route:
 # Fill, final reports with 6_final.def, and the GDS streamed with the macros' own. The flow's own
 # merge adds a cell's shapes again for each GDS file that defines it (the two SRAM files share
 # cells), so the project's merge takes each cell from the first file that defines it.
+# Metal fill on Metal1 to TopMetal1 (TopMetal2 is the chip's). Metal2's fill keeps the kit's least
+# spacing of 0.42 um, since at 0.6 um the SRAMs' own Metal2 held its whole-site density at 33.6%.
+FILL_RULES_ARGS = --drop TopMetal2 --layer-space Metal2=0.42
 site-finish:
+	python3 $(abspath scripts/fill_rules.py) $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(SITE_WORK)/fill.json $(FILL_RULES_ARGS)
 	$(SITE_FLOW) do-finish
 	$(SITE_FLOW) do-klayout_tech do-klayout
 	gds="$$($(SITE_FLOW) -s --no-print-directory print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \

@@ -101,3 +101,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # the leaves. CTS_ARGS replaces the flow's CTS_* settings.
 export CTS_ARGS = -sink_clustering_size 8 -no_timing -max_skew 0.15
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+
+# FINISHING
+# Metal fill on Metal1 to TopMetal1, whole die, as at the site; none over the sites, which carry
+# their own. The platform's config.mk sets FILL_CONFIG after this file, hence the override.
+export USE_FILL = 1
+override export FILL_CONFIG = $(WORK_HOME)/fill.json
+export PRE_DENSITY_FILL_TCL = $(ROOT_DIR)/flow/site/fill.tcl
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/fill_check.tcl

@@ -41,7 +41,10 @@ top-route:
 
 # The site's GDS carries its own standard cells and SRAM, which the kit's files define again, so
 # the project's merge takes each cell from the first file that defines it.
+# Fill as at the site
+FILL_RULES_ARGS ?= --drop TopMetal2 --layer-space Metal2=0.42
 top-final:
+	python3 $(TOP_ROOT)/scripts/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(TOP_WORK)/fill.json $(FILL_RULES_ARGS)
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-finish
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) do-klayout_tech do-klayout
 	gds="$$($(TOP_FLOW) -s --no-print-directory print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
