@@ -134,7 +134,7 @@ site-all:
 	$(STAGE) $(STAMPS)/site-abstract "$(STAMPS)/site-finish" $(MAKE) site-abstract SITE_ABSTRACT_SOURCE=6_final
 
 top-all: site-all
-	$(STAGE) $(STAMPS)/top-synth "$(TOP_RTL) sdc/dss_top.sdc tools/synth.tcl tools/tools.mk flow/top/config.mk flow/top/top.mk" $(MAKE) top-synth
+	$(STAGE) $(STAMPS)/top-synth "$(STAMPS)/site-abstract $(TOP_RTL) sdc/dss_top.sdc tools/synth.tcl tools/tools.mk flow/top/config.mk flow/top/top.mk" $(MAKE) top-synth
 	$(STAGE) $(STAMPS)/top-floorplan "$(STAMPS)/top-synth $(STAMPS)/site-abstract $(TOP_HOOKS)" $(MAKE) top-floorplan
 	$(STAGE) $(STAMPS)/top-place "$(STAMPS)/top-floorplan" $(MAKE) top-place
 	$(STAGE) $(STAMPS)/top-cts "$(STAMPS)/top-place" $(MAKE) top-cts
