@@ -11,6 +11,7 @@ include flow/top/top.mk
 include flow/reference/reference.mk
 include tools/equiv.mk
 include tools/flat.mk
+include eco/refill.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
