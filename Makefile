@@ -372,7 +372,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top fill-power bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top fill-power site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench
