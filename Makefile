@@ -292,7 +292,8 @@ site-congestion-windows:
 	  CONGESTION_CSV=$(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion.csv QT_QPA_PLATFORM=offscreen
 	python3 scripts/congestion_windows.py $(SITE_WORK)/$(SITE_PICTURE_SOURCE)_congestion.csv $(CONGESTION_BOX)
 
-# Router violations and final slack of both levels, against signoff/pending
+# Router violations, global-route overflow, the hottest gcell and final slack of both levels, against
+# tb/pending
 flow-gate:
 	python3 scripts/flow_gate.py
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Router violations, global-route overflow, the hottest gcell and final slack of each level's flow,
-held against signoff/pending."""
+held against tb/pending."""
 import json
 import pathlib
 import sys
@@ -34,23 +34,23 @@ def pending_keys(path):
     return keys
 
 
-# A passing item must not stand in signoff/pending, and a failing one must; returns 1 on a failure
+# A passing item must not stand in tb/pending, and a failing one must; returns 1 on a failure
 def judge(key, passed, text, listed):
     if passed and key in listed:
-        print(f"FAIL {key}: {text} passes, so its row in signoff/pending must go")
+        print(f"FAIL {key}: {text} passes, so its row in tb/pending must go")
         return 1
     if passed:
         print(f"pass {key}: {text}")
         return 0
     if key in listed:
-        print(f"open {key}: {text}, listed in signoff/pending")
+        print(f"open {key}: {text}, listed in tb/pending")
         return 0
-    print(f"FAIL {key}: {text}, not listed in signoff/pending")
+    print(f"FAIL {key}: {text}, not listed in tb/pending")
     return 1
 
 
 def main():
-    listed = pending_keys(ROOT / "signoff" / "pending")
+    listed = pending_keys(ROOT / "tb" / "pending")
     failures = 0
     for level, work in LEVELS.items():
         logs = ROOT / work / "logs" / "ihp-sg13g2" / level / "base"

@@ -181,7 +181,7 @@ It compares the locked limits; runs the testbench, its mutants and coverage thro
 command at both levels; runs the site testbench at P = 16, the four-state reset check and the
 short cycle-by-cycle comparison of release 1.2's site with `rtl/` (`make port-compare`); builds
 both levels from RTL to GDS (`make flow`, each stage redone only when the content of its inputs
-changed); holds router violations, global-route overflow and final slack to `signoff/pending`;
+changed); holds router violations, global-route overflow, the hottest gcell and final slack to `tb/pending`;
 checks every cell of both
 GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
 with its RTL, the scan flush of every chain, flat timing and the floorplan, scan and spare checks
