@@ -202,19 +202,25 @@ gds-check:
 
 # KIT RULES THAT SIGN-OFF LEAVES OUT
 # The kit's extra rule set, its density rules, its antenna deck and the stricter antenna copy, on
-# each level's final GDS. Every marker must be listed in the accepted list with its reason. Both
-# levels run even when the site fails, so one call reports both. A call takes about three and a
-# half hours, two of them in the top's extra rule set, so neither ci nor signoff runs it.
+# each level's final GDS. Every marker must be listed in the accepted list with its reason. The two
+# levels run side by side and each keeps its own verdict, so one call reports both. A call takes
+# about two and a half hours, most of it in the top's extra rule set, so neither ci nor signoff
+# runs it. EXTRA_DRC_DECKS picks decks by name (maximal, density, antenna, antenna_strict).
 EXTRA_DRC := build/extra_drc
 EXTRA_DRC_ACCEPTED := signoff/extra_drc_accepted.csv
-EXTRA_DRC_JOBS ?= 4
+EXTRA_DRC_JOBS ?= 2
+EXTRA_DRC_DECKS ?= maximal,density,antenna,antenna_strict
 .PHONY: extra-drc
 extra-drc:
+	mkdir -p $(EXTRA_DRC)
+	python3 scripts/extra_drc.py $(SITE_RESULTS)/6_final.gds dss_site $(EXTRA_DRC)/site --accepted $(EXTRA_DRC_ACCEPTED) \
+	  --decks $(EXTRA_DRC_DECKS) --jobs $(EXTRA_DRC_JOBS) > $(EXTRA_DRC)/site.log 2>&1 & site=$$!; \
+	python3 scripts/extra_drc.py $(TOP_RESULTS)/6_final.gds dss_top $(EXTRA_DRC)/top --accepted $(EXTRA_DRC_ACCEPTED) \
+	  --decks $(EXTRA_DRC_DECKS) --jobs $(EXTRA_DRC_JOBS) > $(EXTRA_DRC)/top.log 2>&1 & top=$$!; \
 	status=0; \
-	python3 scripts/extra_drc.py $(SITE_RESULTS)/6_final.gds dss_site $(EXTRA_DRC)/site \
-	  --accepted $(EXTRA_DRC_ACCEPTED) --jobs $(EXTRA_DRC_JOBS) || status=1; \
-	python3 scripts/extra_drc.py $(TOP_RESULTS)/6_final.gds dss_top $(EXTRA_DRC)/top \
-	  --accepted $(EXTRA_DRC_ACCEPTED) --jobs $(EXTRA_DRC_JOBS) || status=1; \
+	wait $$site || status=1; \
+	wait $$top || status=1; \
+	cat $(EXTRA_DRC)/site.log $(EXTRA_DRC)/top.log; \
 	exit $$status
 
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south

@@ -138,7 +138,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Cell goals | met: site 27,232 of 27,400, all levels 119,047 of 120,000 |
 | Global-route overflow | closed at both levels; the margin is thin: the tightest gcells of site-38 reach 101 to 109% of what detailed routing can fill (the aligner's shifter near the east edge), and the same flows placed with other seeds ended 1 to 4 edges over (`runs/cells.rst`) |
 | Power goals | met: site 22.84 mW of 24.2, top 99.49 mW of 105.6 |
-| Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): the extra rule set and both antenna decks find nothing at either level. The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. A fill step is proposed in the record and not applied; open |
+| Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): the extra rule set and both antenna decks find nothing at either level. The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. Release 2.2's finish stage fills Metal1 to TopMetal1 at both levels; the density deck then leaves only TopMetal2 (the chip's) and Activ (34.55% at the site, 34.20% at the top) over the whole die, listed with their reasons. Open until release 2.2 is signed off |
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
 | Power run's activity | one outer site in the top's bench; an inner site also forwards the outer site's bus answers, which this run does not see, and the top counts all four at this figure |
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
@@ -201,6 +201,9 @@ wrapper map.
 
 `make extra-drc` runs the kit's DRC rule decks that sign-off leaves out (the extra rule set, the
 density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
-any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. It takes about
-three and a half hours and is part of neither `make ci` nor `make signoff`. `runs/extra_drc.rst`
-records its runs on releases 2.0 and 2.1.
+any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. The two levels run
+side by side, and `EXTRA_DRC_DECKS` picks decks (`EXTRA_DRC_DECKS=density` takes about 31 minutes).
+All four decks take about two and a half hours, so the target is part of neither `make ci` nor
+`make signoff`. `runs/extra_drc.rst` records its runs on releases 2.0 and 2.1 and the fill of
+release 2.2. `make eco-refill` makes a metal-only change of the filled top, with the fill taken
+off and drawn again (`runs/eco_fill.rst`).
