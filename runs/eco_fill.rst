@@ -1,5 +1,5 @@
 Metal ECO on a filled top
-========================
+=========================
 
 From release 2.2 on, both levels carry metal fill on Metal1 to TopMetal1, drawn by the finish
 stage (see "Release 2.2 fill" in the record of the kit's extra DRC rules). The next change in metal
