@@ -317,6 +317,13 @@ ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gd
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
 
+# FILL PICTURES
+# Metal5, the layer that takes the most fill, with its fill, over each level's final GDS
+.PHONY: fill-pictures
+fill-pictures:
+	klayout -zz -r scripts/fill_picture.py -rd gds=$(SITE_RESULTS)/6_final.gds -rd png=build/dss_site_fill.png -rd layer=67
+	klayout -zz -r scripts/fill_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=build/dss_top_fill.png -rd layer=67
+
 # POWER OF THE FILL
 # Sign-off's extraction leaves the metal fill out, so each level's power on sign-off's workload is
 # timed again with the flow extractor's parasitics with and without the fill of the routed
