@@ -16,9 +16,11 @@ View       Contents
 =========  ==============================================================================
 GDS        ``dss_top.gds`` with the four ``dss_site`` copies merged, and ``dss_site.gds``
 LEF        ``dss_top.lef`` (TopMetal1 supply pins, signal pins on the edges), ``dss_site.lef``
-Liberty    ``dss_top_slow.lib``, ``dss_top_typ.lib``, ``dss_top_fast.lib``, each written alone
+Liberty    ``dss_top_slow.lib``, ``dss_top_typ.lib``, ``dss_top_fast.lib``, each written alone,
+           from parasitics that count the metal fill
 netlist    ``dss_top.v`` and ``dss_site.v`` after routing
-SPEF       ``dss_top.spef`` and ``dss_site.spef``, the flow's extraction at nominal RC
+SPEF       ``dss_top.spef`` and ``dss_site.spef``, the flow's extraction at nominal RC of the
+           filled layout, the fill's capacitance included
 SDC        ``dss_top.func.sdc``, ``dss_top.shift.sdc``, ``dss_site.func.sdc``, ``dss_site.shift.sdc``
 pins       ``dss_top.pins.csv`` and ``dss_site.pins.csv``: name, direction, edge, order, layer, place
 =========  ==============================================================================
@@ -28,7 +30,8 @@ SDC, which counts its delay into every arc.
 
 Release 1.2 (ECO 1) changed release 1.1's top in metal only, and its views are built from its own
 commit. Release 2.0 is a new mask set of both levels with the same ports, pins and pin order, so
-the chip's floorplan stays as it was for release 1.1.
+the chip's floorplan stays as it was for release 1.1. Releases 2.1 and 2.2 are new mask sets
+again, with the same pins, pin order and LEF geometry; release 2.2 adds the metal fill below.
 
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference
@@ -82,6 +85,39 @@ Placement in the chip
 * The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and
   they run side by side for over 50 um. It applies to the chip's straps and rings over this
   block, which the block does not check.
+
+Metal fill and density
+----------------------
+
+From release 2.2 each level carries its own metal fill on Metal1 to TopMetal1, on the kit's filler
+datatype 22, in a cell of its own (``dss_site_DEF_FILL``, ``dss_top_DEF_FILL``). The top draws
+no fill over the sites, so the four copies stay one layout. The abstract covers Metal1 to
+TopMetal1 over the whole outline, so the chip's fill cannot enter the block on those layers and does
+not need to. Nothing is drawn or filled on TopMetal2, and no Activ or GatPoly fill is drawn.
+
+The kit's density deck finds no window marker in either level. The block's whole-outline
+coverage, for the chip's own density sums (release 2.2, ``dss_top`` with its four sites):
+
+==========  ========  ============  ================================================
+Layer       Coverage  Kit's range   Note
+==========  ========  ============  ================================================
+Activ       34.18%    35 to 55%     under the minimum; no Activ fill is drawn
+GatPoly     17.47%    at least 15%
+Metal1      40.13%    35 to 60%
+Metal2      36.92%    35 to 60%     fill spaced at the kit's 0.42 um
+Metal3      37.56%    35 to 60%
+Metal4      42.17%    35 to 60%
+Metal5      54.32%    35 to 60%
+TopMetal1   44.01%    25 to 70%
+TopMetal2   0.00%     25 to 70%     the chip grid's layer, left to the chip
+==========  ========  ============  ================================================
+
+Activ (AFil.g) and TopMetal2 (TM2.c) are rules over the whole die, which the chip's fill settles
+at tape-out; they stand in the project's list of accepted markers with these figures. A site
+alone has Activ at 34.52%.
+
+A change in metal on the released top takes the metal fill off, routes the change and draws the
+fill again (``make eco-refill``).
 
 Clocks, resets and test
 -----------------------

@@ -98,6 +98,30 @@ drc and lvs had passed.
 The run took 11 minutes 36 seconds. As on the flow's filled top, sign-off's drc leaves out the
 extra rules and density, and takes the sites and the step tables as black boxes.
 
+On release 2.2
+--------------
+
+We ran the stage once more on a copy of release 2.2's top (top-83, from a build of commit 425be3c
+whose top DEF equals the release build's byte for byte), against the committed digest, with the
+same 14 nets routed again and no netlist change:
+
+::
+
+    make eco-refill NUM_CORES=2 ECO_EDITS=$PWD/eco/reroute_nets.tcl ECO_NETS="_00098_ _01021_ ..."
+
+    placement_digest: pass: 10625 cells against 10625; 0 removed, 0 added, 0 moved or changed
+    eco refill: 151977 metal fill shapes removed, 0 other fill shapes kept
+    eco refill: 151944 fill shapes drawn again (Metal1 16131 Metal2 40791 Metal3 24647 Metal4 22538 Metal5 46596 TopMetal1 1241)
+    eco refill: 0 spares used, 14 nets rerouted
+
+The stage took 30 s, and the router left no violation. Sign-off's drc and routing checks on its
+GDS, through a copy of ``signoff/dss_top.toml`` whose ``files`` name the ECO's results, passed:
+
+::
+
+    PASS  routing      6 of 6 items passed, 554 s
+    PASS  drc          3 of 3 items passed, 800 s
+
 Not run
 -------
 
@@ -105,4 +129,5 @@ Not run
   with spare cells rewired, so ``eco/spares.tcl`` was only loaded.
 * Timing, LVS, equivalence and the density deck were not run on the ECO's result. The no-edit run
   gave back the source's fill exactly, and the other run redrew 381 of 152,356 fill shapes.
-* The source is this branch's filled top, not a released one, since release 2.2 is not yet built.
+* The first two runs started from a filled top that was not released; the run on release 2.2's
+  top above is the one that counts.

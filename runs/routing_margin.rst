@@ -247,3 +247,8 @@ What failed or stays open
 * The top was not closed again around site-40's views here.
 * The east window comes from openroad's own global route without the region cuts of the gap
   routing, so it compares runs with each other, not with the router's figure.
+
+Release 2.2's site (site-48) is site-40's flow with the metal fill added in the finish stage. Its
+global route is site-40's, line for line: no edge over and the tightest area at 105%, at
+(763.2, 835.2) (792.0, 864.0) um east of the waveform SRAM. The bar of 100% stays open in
+``tb/pending``, and so does seed 5.

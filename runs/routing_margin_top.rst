@@ -231,13 +231,45 @@ What failed and what stays open
   clean. Neither seed was used to choose, and we did not tune on them.
 * top-76 misses hold at sign-off by 10 ps into table 1's ``A_DIN[10]``, so the top is not
   signed off on this flow. A margin wide enough to cure it at global route costs about 400
-  cells and the routing margin of other seeds (top-78 to top-82); a repair after detailed
-  routing was not tried.
+  cells and the routing margin of other seeds (top-78 to top-82). The release flow repairs it
+  after detailed routing instead (section Release flow).
 * top-75 inserted 307 hold buffers at seed 5, against 21 to 33 at seeds 1 and 4; the cause was
   not looked into.
 * Only sign-off's slack, electrical and routing checks were run on top-76. Power, IR drop, DRC,
-  LVS and the rest were not, and the placement digest (``runs/dss_top_placement.digest``) still
-  holds top-43's placement.
+  LVS and the rest were not. The placement digest is written from top-83 at release 2.2.
 * How the router computes ``GRT-9011`` is not documented; the track count above is our reading.
   Windows of 102 to 109% still appear on other seeds, mostly over the tables, and we could not
   tie them to one layer.
+
+Release flow
+------------
+
+Two things changed after top-76, and release 2.2's top (top-83) is built with both:
+
+* The 3.6 um tracks moved the grid's TopMetal1 straps, which pdngen lays on the layer's tracks, by
+  1.2 to 1.4 um, and with them the top's supply pins and its LEF geometry, which must stay as in
+  release 1.1. The floorplan now keeps the kit's 2.28 um pitch, so the straps stay where they
+  were, and ``global_route.tcl`` replaces the TopMetal1 tracks with the 3.6 um ones just before
+  global routing. The pin section of top-83's DEF is the same as top-43's, byte for byte, and
+  so are the IR feed points.
+* The 10 ps hold miss of top-76 is repaired after detailed routing, on the routed database's
+  own extraction, aimed at 0.05 ns (``flow/top/post_route.tcl``). On top-76's placement this
+  took hold from +0.014 to +0.097 ns in the flow's figures with 65 buffers, and the router stayed
+  clean. At sign-off top-83's hold is +0.027 ns at the fast corner.
+
+top-83 is placed around release 2.2's site views (site-48) with the kit's tracks, so its placement
+differs from top-76's. Its global route ends with no edge over, before and after the repairs, and
+its tightest area is 102%, over step table 0 at (3081.6, 792.0) (3110.4, 820.8) um. That misses
+the bar of 100%, which stays open in ``tb/pending``. Seeds 4 and 5 of this flow, placed again with
+nothing else changed and routed at ``make flow``'s thread counts, now end with no edge over:
+
+========  =====  ===========  ========  ===========================
+Run       Seed   Overflow     Tightest  Place
+                 (edges)      area
+========  =====  ===========  ========  ===========================
+top-83    1      0 / 0        102%      over step table 0
+top-84    4      0 / 0        96%       (2966.4, 504.0) um
+top-85    5      1 / 0        92%       (3268.8, 57.6) um
+========  =====  ===========  ========  ===========================
+
+The seeds were run once each and chose nothing.

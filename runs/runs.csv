@@ -117,3 +117,7 @@ site-44,dss_site,global route (site-42; lower banks' readback select fenced into
 site-45,dss_site,global route (site-40; two rows of blockage east of the waveform SRAM; seeds 1 / 2 / 3),,,,0 / 1 / 0,,,,1.492,routing_margin.rst
 site-46,dss_site,GDS (site-40 at seed 4; function cells over the goal),0.405,0,0.085,0,0,27835,65.6,1.492,routing_margin.rst
 site-47,dss_site,GDS (site-40 at seed 5),0.457,0,0.058,1,0,27163,65.2,1.492,routing_margin.rst
+site-48,dss_site,GDS (site-40 with metal fill by make flow; release 2.2),0.364,0,0.072,0,0,27108,64.7,1.492,release_2_2.rst
+top-83,dss_top,GDS (site-48 views; signal tracks 3.6 um apart on TopMetal1; hold repaired after routing; metal fill; release 2.2),0.782,0,0.069,0,0,10389,58.4,6.780,release_2_2.rst
+top-84,dss_top,global route (top-83 at seed 4),,,,0,,,,6.780,routing_margin_top.rst
+top-85,dss_top,global route (top-83 at seed 5),,,,0,,,,6.780,routing_margin_top.rst
