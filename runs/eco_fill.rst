@@ -35,7 +35,7 @@ The stage
 Runs
 ----
 
-Both runs started from a copy of the filled top of commit 7d33148's flow in
+Both runs started from a copy of the filled top of commit 4fa4046's flow in
 ``build/fill_trials/top_filled``. That top does not match the committed digest, which is
 release 2.1's top. The filled site's Liberty views differ from release 2.1's (the final
 extraction sees the fill), and the top's synthesis reads them, so the flow synthesizes and

@@ -347,3 +347,230 @@ The site's Activ now falls under 35% over the whole outline too (AFil.g), since 
 Nothing was accepted, so ``make extra-drc`` fails on release 2.1 as on 2.0, and the proposed fill
 above stays unapplied: it would change both levels' GDS, parasitics and timing, which is a new
 release of its own with a full sign-off.
+
+Release 2.2 fill
+----------------
+
+Release 2.2 draws metal fill at both levels. We applied the proposed fill above as part of each
+level's finish stage, after detailed routing and the last repair, tried the spacing once more and
+judged every trial with the density deck alone. The layouts below come from ``make flow`` of
+commit 4fa4046 (``NUM_CORES=4``) in the branch's own build folder, which held a copy of release
+2.1's build. The site's flow up to routing is unchanged (``5_route.odb`` is byte for byte release
+2.1's), so only its finish stage and views change.
+
+The fill stage
+~~~~~~~~~~~~~~
+
+* ``scripts/fill_rules.py`` writes ``fill.json`` into the level's build folder from the
+  platform's file at every run of the finish stage. Metal1 to Metal5 get squares of 5, 3, 1.5 and
+  1 um, 0.6 um from other fill and from metal, with Metal2 at the kit's least spacing of 0.42 um.
+  TopMetal1 keeps the platform's rule (10 x 5 um, 3.0 um from fill and 4.9 um from metal).
+  TopMetal2 is dropped. The script refuses sizes outside 1 to 5 um and any spacing under 0.42 um.
+* Both ``config.mk`` files set ``USE_FILL = 1`` and point ``FILL_CONFIG`` at that file, with
+  ``override``, because the platform's ``config.mk`` sets it after the design's.
+* The fill tool fills the core unless it is given an area, and the core leaves a bare ring (0.48 um
+  at the site's sides and 3.78 um at its bottom and top, 8.64 um at the top's ends). A hook ahead
+  of the flow's fill fills the whole die first, and the flow's pass over the core then adds where
+  room is left. On the site this drew more fill on each of Metal1 to Metal5 than either pass
+  alone, and as much on TopMetal1. 6,134 fill shapes at the site and 5,619 at the top reach
+  beyond the core.
+* At the top a hook after the fill counts the fill shapes over each site's outline and stops the
+  stage on any. It counted 0 over each of the four sites. Given a copy of the filled top with one
+  Metal3 fill shape added inside ``u_site0``, it stopped with exit code 1
+  (``fill check: 1 top fill shapes over the sites``).
+* The stamps of ``site-finish`` and ``top-final`` include the generator and the hook, so a change
+  of either redoes the stage.
+
+The filled site's timing views differ from release 2.1's, since the final extraction sees the
+fill. The top's synthesis reads those views, so it gave a different netlist, and the top was
+synthesized and placed again (10,386 placed cells against release 2.1's 10,355). The
+``top-synth`` stamp now has the site's views as an input, which it lacked. The whole flow of both
+levels took about 3 minutes.
+
+Where the fill lands
+~~~~~~~~~~~~~~~~~~~~
+
+The flow writes the fill into the database as ``dbFill`` shapes, into ``6_final.def`` as its
+``FILLS`` section and into ``6_final.gds`` as a cell of its own (``dss_site_DEF_FILL``,
+``dss_top_DEF_FILL``) placed once in the level's top cell, on the kit's filler datatype 22. The
+counts are the same in all three:
+
+===========  ============  ============  ===========
+Layer        GDS layer     ``dss_site``  ``dss_top``
+===========  ============  ============  ===========
+Metal1       8/22          31,491        16,115
+Metal2       10/22         49,026        41,299
+Metal3       30/22         26,094        24,237
+Metal4       50/22         30,638        23,298
+Metal5       67/22         51,608        46,337
+TopMetal1    126/22        13,728        1,075
+TopMetal2    134/22        0             0
+All                        202,585       152,361
+===========  ============  ============  ===========
+
+Trials
+~~~~~~
+
+Each trial ran the density deck alone (``scripts/extra_drc.py --decks density``, one thread) on
+the level's GDS. Figures are the deck's coverage in percent, and a dash marks a rule that passed.
+The first two site trials differ only in the spacing on every lower metal, and the chosen rules
+take 0.42 um on Metal2 alone. The first and the last are the flow's own finish stage. The second
+filled a copy of the routed site with the same hook and command outside the flow, and streamed
+it with the project's merge.
+
+===========================  =======  =====  =====  =====  =====  =====  =====  =====  ======  =======  =====
+Site GDS                     Markers  M1.j   M2.j   M3.j   M4.j   M5.j   TM1.c  TM2.c  AFil.g  Windows  Time
+===========================  =======  =====  =====  =====  =====  =====  =====  =====  ======  =======  =====
+release 2.1, no fill         20       fail   fail   fail   fail   fail   fail   0.00   fail    12       456 s
+all at 0.6 um                3        --     33.64  --     --     --     --     0.00   34.55   0        488 s
+all at 0.42 um               2        --     --     --     --     --     --     0.00   34.55   0        530 s
+0.6 um, Metal2 at 0.42 um    2        --     --     --     --     --     --     0.00   34.55   0        510 s
+===========================  =======  =====  =====  =====  =====  =====  =====  =====  ======  =======  =====
+
+The coverage of the metal layers in the three filled trials, against a minimum of 35% (25% on the
+top metals) and a maximum of 60% (70%):
+
+===========================  ======  ======  ======  ======  ======  =========  =========
+Site GDS                     Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  TopMetal2
+===========================  ======  ======  ======  ======  ======  =========  =========
+all at 0.6 um                40.16   33.64   37.52   42.46   55.79   47.03      0.00
+all at 0.42 um               40.94   36.61   38.72   45.13   58.97   47.03      0.00
+0.6 um, Metal2 at 0.42 um    40.16   36.61   37.52   42.46   55.79   47.03      0.00
+===========================  ======  ======  ======  ======  ======  =========  =========
+
+Metal2 needs the closer spacing, since the SRAMs' own Metal2 holds its figure down. On every
+layer, 0.42 um also brings Metal5 to 58.97%, close to the 60% maximum, so the other layers keep
+0.6 um. With all layers at 0.6 um, Metal2 ended at 33.64% where the trials on release 2.0's
+site gave 32.14%. Both the site and the filled area differ between the two, and we did not tell
+their shares apart.
+
+The top with its four filled sites, under the chosen rules, took 1,851 s and left two markers:
+
+======================  =======  ==================================================================
+Top GDS                 Markers  Left
+======================  =======  ==================================================================
+release 2.1, no fill    71       every global rule and 63 windows
+0.6 um, Metal2 at 0.42  2        AFil.g (34.20), TM2.c (0.00); Metal1 40.15, Metal2 37.19, Metal3
+                                 37.52, Metal4 42.51, Metal5 54.03, TopMetal1 43.86
+======================  =======  ==================================================================
+
+No window marker is left at either level, and every metal up to TopMetal1 meets its global
+minimum.
+
+Activ
+~~~~~
+
+Activ is a device layer, which the flow's fill step cannot draw (it skips every layer below
+Metal1). We computed how much Activ could be added at most, outside every cell, SRAM and site
+outline (fill cells count as cells), keeping 1.1 um from each outline (AFil.c) and at least 1 um
+wide (AFil.a1), at the densest packing the kit allows (5 um squares 0.42 um apart, 85%):
+
+==========  =========  ===========  ===================  ===============  ==================
+Level       Activ      Short of     Area outside the     After keep-out   Activ at most
+                       35%          outlines                              added
+==========  =========  ===========  ===================  ===============  ==================
+dss_site    34.55%     6,715 um2    124,721 um2 (8.36%)  108,293 um2      about 92,000 um2
+                                                                          (6.2 points)
+dss_top     34.20%     54,240 um2   157,097 um2 (2.32%)  93,771 um2       about 80,000 um2
+                                                                          (1.2 points)
+==========  =========  ===========  ===================  ===============  ==================
+
+By area, Activ could reach 35% at both levels. It would not be cheap. The shapes would have to be
+added to the GDS alone, outside the database, by a script of our own at both levels. They would
+have to keep 1.0 um from NWell and from TRANS (AFil.d, AFil.e) and meet AFil.i and AFil.j. The rules
+that judge their size and spacing are only in the extra rule set, which takes 75 minutes at the
+site and over two hours at the top. Sign-off's LVS extracts with Magic, and bare Activ in the
+substrate was not tried there. We drew none. AFil.g is a rule of the whole die, and the chip's
+fill settles it at tape-out.
+
+Rows that stand
+~~~~~~~~~~~~~~~
+
+Four rows in ``signoff/extra_drc_accepted.csv`` cover the markers left, each with its level's
+whole outline as the box:
+
+==========  ======  ==========  ================================================================
+Level       Rule    Coverage    Reason
+==========  ======  ==========  ================================================================
+dss_site    TM2.c   0.00%       TopMetal2 is the chip grid's, and neither level draws or fills
+                                on it
+dss_site    AFil.g  34.55%      Activ is a device layer, as above
+dss_top     TM2.c   0.00%       as at the site
+dss_top     AFil.g  34.20%      as at the site
+==========  ======  ==========  ================================================================
+
+The target
+~~~~~~~~~~
+
+``make extra-drc`` now runs the two levels side by side, each in a background process of its
+own with its log in the output folder, joins both, prints both verdicts and fails if either
+level fails. ``EXTRA_DRC_DECKS`` picks decks by name (default all four), and each level runs two
+decks at a time (``EXTRA_DRC_JOBS``). With the four rows, the density deck alone passes on both
+filled levels of this branch's flow in 31 minutes:
+
+::
+
+    make extra-drc EXTRA_DRC_DECKS=density EXTRA_DRC=build/extra_drc_fill
+
+    extra_drc: dss_site density: 542 s, 928 MB, 9 rules, 2 markers
+    extra_drc: dss_site density AFil.g in dss_site: 1 (accepted)
+    extra_drc: dss_site density TM2.c in dss_site: 1 (accepted)
+    extra_drc: PASS dss_site: 2 markers, 2 accepted
+    extra_drc: dss_top density: 1865 s, 1083 MB, 9 rules, 2 markers
+    extra_drc: dss_top density AFil.g in dss_top: 1 (accepted)
+    extra_drc: dss_top density TM2.c in dss_top: 1 (accepted)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+
+On release 2.1's unfilled GDS, read from its clean build, the same target failed at both levels
+in 35 minutes, and make exited with 2:
+
+::
+
+    make extra-drc EXTRA_DRC_DECKS=density EXTRA_DRC=build/extra_drc_r21 \
+        SITE_RESULTS=RELEASE_2_1/site/results/ihp-sg13g2/dss_site/base \
+        TOP_RESULTS=RELEASE_2_1/top/results/ihp-sg13g2/dss_top/base
+
+    extra_drc: dss_site density: 484 s, 1105 MB, 18 rules, 20 markers
+    extra_drc: FAIL dss_site: 20 markers, 2 accepted
+    extra_drc: dss_top density: 2077 s, 1147 MB, 19 rules, 71 markers
+    extra_drc: FAIL dss_top: 71 markers, 2 accepted
+
+The markers not accepted are the metal ones of the release 2.1 table above: M1.j to M5.j and
+TM1.c, and the windows (site 5 M2Fil.h, 1 M4Fil.h and 6 M5Fil.h; top 24 M2Fil.h, 2 M3Fil.h,
+5 M4Fil.h and 32 M5Fil.h). Note that the rows of TM2.c and AFil.g accepted the release's markers
+of those rules too. A row covers a rule over the whole outline whatever its figure, so a lower
+Activ coverage would pass unseen; the figure stands only in the row's reason.
+
+Sign-off on the filled levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran sign-off's drc, lvs and routing checks on both filled levels from this branch's flow, one
+level at a time:
+
+::
+
+    signoff run signoff/dss_site.toml --only drc,lvs,routing --out build/so_site_fill
+    signoff run signoff/dss_top.toml --only drc,lvs,routing --out build/so_top_fill
+
+========  ===================  ===================  ===================  ==========
+Level     drc                  lvs                  routing              Wall clock
+========  ===================  ===================  ===================  ==========
+site      PASS, 3 of 3, 533 s  PASS, 11 of 11,      PASS, 6 of 6, 308 s  8 min 55 s
+                               510 s
+top       PASS, 3 of 3, 977 s  PASS, 11 of 11,      PASS, 6 of 6, 725 s  16 min 20 s
+                               876 s
+========  ===================  ===================  ===================  ==========
+
+The routing check traces the fill with the wires and found no short, at the top none into a
+site's obstruction either. Sign-off's drc reads no density and leaves the extra rules out, as
+its notes say, and it takes the sites and SRAMs at the top as black boxes.
+
+Not run on the fill
+~~~~~~~~~~~~~~~~~~~
+
+* The extra rule set and the antenna decks were not run on this fill. The extra rule set, with
+  its rules on fill shapes (M1Fil to M5Fil, TM1Fil), found nothing on an openroad-filled copy of
+  release 2.0's site in the trials above, not on this fill with Metal2 at 0.42 um. Sign-off's drc
+  holds the main deck's fill rules (MFil.a2, MFil.c) on both levels.
+* Timing and power with the fill were not run. The fill's coupling enters the final parasitics
+  and the site's views, so release 2.2 needs a full sign-off of both levels.
