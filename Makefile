@@ -204,7 +204,7 @@ gds-check:
 # The kit's extra rule set, its density rules, its antenna deck and the stricter antenna copy, on
 # each level's final GDS. Every marker must be listed in the accepted list with its reason. The two
 # levels run side by side and each keeps its own verdict, so one call reports both. A call takes
-# about two and a half hours, most of it in the top's extra rule set, so neither ci nor signoff
+# about three hours, most of it in the top's extra rule set, so neither ci nor signoff
 # runs it. EXTRA_DRC_DECKS picks decks by name (maximal, density, antenna, antenna_strict).
 EXTRA_DRC := build/extra_drc
 EXTRA_DRC_ACCEPTED := signoff/extra_drc_accepted.csv

@@ -203,7 +203,7 @@ wrapper map.
 density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
 any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. The two levels run
 side by side, and `EXTRA_DRC_DECKS` picks decks (`EXTRA_DRC_DECKS=density` takes about 31 minutes).
-All four decks take about two and a half hours, so the target is part of neither `make ci` nor
+All four decks take about three hours, so the target is part of neither `make ci` nor
 `make signoff`. `runs/extra_drc.rst` records its runs on releases 2.0 and 2.1 and the fill of
 release 2.2. `make eco-refill` makes a metal-only change of the filled top, with the fill taken
 off and drawn again (`runs/eco_fill.rst`).
