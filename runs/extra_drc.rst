@@ -568,9 +568,11 @@ its notes say, and it takes the sites and SRAMs at the top as black boxes.
 Not run on the fill
 ~~~~~~~~~~~~~~~~~~~
 
-* The extra rule set and the antenna decks were not run on this fill. The extra rule set, with
-  its rules on fill shapes (M1Fil to M5Fil, TM1Fil), found nothing on an openroad-filled copy of
-  release 2.0's site in the trials above, not on this fill with Metal2 at 0.42 um. Sign-off's drc
-  holds the main deck's fill rules (MFil.a2, MFil.c) on both levels.
+* The antenna decks were not run on this fill, and the extra rule set not at the top. On the
+  filled site the extra rule set was started once
+  (``scripts/extra_drc.py ... --decks maximal``, one thread). After 71 minutes it had printed 232
+  of its 272 rules, among them every rule on fill shapes (M1Fil to M5Fil, TM1Fil, TM2Fil, AFil,
+  GFil), each with 0 errors, and was still in its latch-up rules. Its verdict is not part of this
+  record. Sign-off's drc holds the main deck's fill rules (MFil.a2, MFil.c) on both levels.
 * Timing and power with the fill were not run. The fill's coupling enters the final parasitics
   and the site's views, so release 2.2 needs a full sign-off of both levels.
