@@ -569,10 +569,14 @@ Not run on the fill
 ~~~~~~~~~~~~~~~~~~~
 
 * The antenna decks were not run on this fill, and the extra rule set not at the top. On the
-  filled site the extra rule set was started once
-  (``scripts/extra_drc.py ... --decks maximal``, one thread). After 71 minutes it had printed 232
-  of its 272 rules, among them every rule on fill shapes (M1Fil to M5Fil, TM1Fil, TM2Fil, AFil,
-  GFil), each with 0 errors, and was still in its latch-up rules. Its verdict is not part of this
-  record. Sign-off's drc holds the main deck's fill rules (MFil.a2, MFil.c) on both levels.
+  filled site the extra rule set ran once (``scripts/extra_drc.py ... --decks maximal``, one
+  thread) and found nothing, its rules on fill shapes (M1Fil to M5Fil, TM1Fil, TM2Fil) among its
+  272. Sign-off's drc holds the main deck's fill rules (MFil.a2, MFil.c) on both levels.
+
+  ::
+
+      extra_drc: dss_site maximal: 5524 s, 1525 MB, 272 rules, 0 markers
+      extra_drc: PASS dss_site: 0 markers, 0 accepted
+
 * Timing and power with the fill were not run. The fill's coupling enters the final parasitics
   and the site's views, so release 2.2 needs a full sign-off of both levels.
