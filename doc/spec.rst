@@ -483,6 +483,13 @@ there: ``VSS!`` across the table, ``VDD!`` within 38.8 um of its pin edge and ``
 join them. The grid builder adds pairs of its own in the strips and the band. TopMetal2 belongs
 to the chip grid and is not drawn here.
 
+Metal fill. From release 2.2 each level draws its own fill on Metal1 to TopMetal1 after detailed
+routing and the last repair, and none on TopMetal2. The kit's density rules then hold in every
+800 um window of either level. Activ and GatPoly are device layers and get no fill, so Activ's
+whole-die figure stays just under the kit's 35% (34.18% over ``dss_top``) and is left to the
+chip's fill with TopMetal2's. The top draws no fill over its sites. The timing of both levels is
+judged with the fill's capacitance on every net.
+
 Static IR drop is at most 3% of the supply per rail from the chip grid to any cell. A site cell
 sees the top's drop to the site's pins plus the site's own, so the budget is split: 2% in
 ``dss_site`` and 1% in ``dss_top``.
