@@ -413,6 +413,62 @@ its run or test.
      - the cell table and ``runs/power.rst``
      - pass
 
+Review of the release 2.2 plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan to fill both levels and to widen the routing margin was read against the requirements,
+the sign-off command's notes on decks, layout and closing, and the project as released at 2.1
+(``runs/release_2_1.rst``, ``runs/extra_drc.rst``, ``runs/cells.rst``, the flow configurations).
+Five faults and four wrong statements were found; each is fixed in the plan, and each has its run
+or test. The results are those of the release build of commit 425be3c (``runs/release_2_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - F1-1
+     - the fill stage cannot draw Activ or GatPoly: the flow's fill step reads the platform's fill rules, which cover Metal1 to TopMetal2 only, and the cells' and SRAMs' LEFs draw no GatPoly, so a GatPoly fill would lie over every cell, which the decks forbid and LVS would extract as devices; site-38's AFil.g fires too, so a bar that accepts only TopMetal2 and SRAM-held metal cannot be met
+     - high
+     - metal fill on Metal1 to TopMetal1 in each level's finish stage, rules written at run time from the platform's file; no Activ or GatPoly is drawn, and AFil.g stands as a whole-die row with its figure (site 34.55%, top 34.20%) and the area that an Activ fill could take outside every outline
+     - the density deck on the filled release GDS; sign-off's drc and lvs
+     - pass: sign-off's drc and lvs pass on both filled levels (site-48, top-83); the density deck leaves no window marker, and AFil.g (34.52%, 34.18%) and TM2.c stand as whole-die rows
+   * - F1-2
+     - the timing bound covered two paths, not the design: the worst setup paths are SRAM reads within 30 um, which fill hardly touches, while Metal5 needs the most fill and carries the top's clock trunk and buses, so insertion, skew and every hold path move; the flow's fill step writes into the database and DEF that sign-off extracts, so "parasitics hold no fill" was an untested assumption
+     - high
+     - the record states what sign-off's extraction does with fill (it leaves it out: the same SPEF with and without 86,250 fill shapes), a ``tool:`` row says so, and the flow's extraction after the fill stage, which counts the fill, feeds flat timing in both modes at both corners, the site's views and a power run on sign-off's workload
+     - ``make flat-timing`` and ``make fill-power`` in ``make signoff`` (``runs/fill_timing.rst``)
+     - met by the project's runs: flat setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns; power 23.03 and 100.39 mW; sign-off's own figures stay without fill (open, ``tool:``)
+   * - F1-3
+     - a metal ECO would run on the filled database: the next change in metal reroutes through fill on Metal1 to TopMetal1, with blocked tracks or shorts to fill, and the fill is never drawn again
+     - medium
+     - ``make eco-refill``: the start held to the placement digest, the metal fill removed, the touched nets routed again, the metal fill drawn again with the finish stage's rules and check, and the GDS streamed as the flow does
+     - the stage run once on a copy of the release with no netlist change, and sign-off's drc and routing on its result (``runs/eco_fill.rst``)
+     - pass: 14 nets routed again on a copy of top-83, fill drawn again, sign-off's drc and routing pass
+   * - F1-4
+     - the seed bar chose with the seeds it judged with: measures kept when seeds 2 and 3 route clean are chosen by them; top-40's seed runs were placed at 4 threads while ``make flow`` routes at 8, and results differ by thread count; the hottest gcell's use had no bar
+     - medium
+     - measures chosen on the release seed and seeds 2 and 3, judged on seeds 4 and 5 at ``make flow``'s thread counts; the flow gate holds the router's tightest-area figure to 100% on the release seed
+     - global route of seeds 4 and 5 at both levels; the flow gate's hottest-gcell item (``runs/routing_margin.rst``, ``runs/routing_margin_top.rst``)
+     - open: seeds 4 and 5 end with 0 and 0 edges over at the top and 0 and 1 at the site; the tightest areas are 105% and 102% (listed in ``tb/pending``)
+   * - F1-5
+     - the density check did not fit a working session: ``make extra-drc`` ran the levels one after the other, 6,387 s and 10,463 s for the slowest decks at 2.1, and every fill trial would cost a whole call
+     - low
+     - fill trials judged by the density deck alone (``EXTRA_DRC_DECKS=density``); the target runs the two levels side by side
+     - the release's extra DRC run with its times (``runs/extra_drc.rst``)
+     - pass: density trials 510 s at the site and about 1,850 s at the top; all four decks on the release GDS side by side in 168 minutes, nothing but the four whole-die rows
+   * - F1-W
+     - wrong as first stated: the fill trials ran on release 2.1's layouts (they ran on release 2.0's, site-29 and top-33); the top's 34.73% was Activ fill (it is plain Activ coverage, as no trial filled Activ); the extra rule set and the back-end tables found nothing on the proposed fill (they ran on a fill with TopMetal2 filled, and the back-end tables found ``metal1_pin_Offgrid`` markers inside the kit's 512x64 SRAM); the top's tightest gcells lie in the band (they lie over the step tables)
+     - low
+     - each statement corrected in the plan and in the records
+     - ``runs/extra_drc.rst``, ``runs/routing_margin_top.rst``
+     - pass
+
 Results
 ~~~~~~~
 

@@ -568,7 +568,8 @@ its notes say, and it takes the sites and SRAMs at the top as black boxes.
 Not run on the fill
 ~~~~~~~~~~~~~~~~~~~
 
-* The antenna decks were not run on this fill, and the extra rule set not at the top. On the
+* The antenna decks were not run on this trial fill, and the extra rule set not at the top; all
+  four decks ran on release 2.2's layouts (section Release 2.2 below). On the
   filled site the extra rule set ran once (``scripts/extra_drc.py ... --decks maximal``, one
   thread) and found nothing, its rules on fill shapes (M1Fil to M5Fil, TM1Fil, TM2Fil) among its
   272. Sign-off's drc holds the main deck's fill rules (MFil.a2, MFil.c) on both levels.
@@ -578,5 +579,56 @@ Not run on the fill
       extra_drc: dss_site maximal: 5524 s, 1525 MB, 272 rules, 0 markers
       extra_drc: PASS dss_site: 0 markers, 0 accepted
 
-* Timing and power with the fill were not run. The fill's coupling enters the final parasitics
-  and the site's views, so release 2.2 needs a full sign-off of both levels.
+* Timing and power with the fill were not run on the trials. Release 2.2's are in the record of
+  timing and power with the metal fill.
+
+Release 2.2
+-----------
+
+We ran all four decks once on release 2.2's GDS, layouts site-48 and top-83, the two levels side
+by side and all four decks of a level at once (``--jobs 4``), eight threads in all, beside that
+commit's ``make signoff``. The GDS came from a build of commit 425be3c made on the way and equals
+the release build's once the date fields of its library and cell records are set aside; the
+release build's own files were only read. The top's decks were started again at 11:45 on the
+final top, after a first top with moved supply straps had been dropped.
+
+::
+
+    extra_drc: dss_site maximal: 5228 s, 1528 MB, 272 rules, 0 markers
+    extra_drc: dss_site density: 516 s, 929 MB, 9 rules, 2 markers
+    extra_drc: dss_site antenna: 963 s, 3036 MB, 31 rules, 0 markers
+    extra_drc: dss_site antenna_strict: 828 s, 1845 MB, 31 rules, 0 markers
+    extra_drc: dss_site density AFil.g in dss_site: 1 (accepted)
+    extra_drc: dss_site density TM2.c in dss_site: 1 (accepted)
+    extra_drc: PASS dss_site: 2 markers, 2 accepted
+    extra_drc: dss_top maximal: 10075 s, 2119 MB, 272 rules, 0 markers
+    extra_drc: dss_top density: 1995 s, 1079 MB, 9 rules, 2 markers
+    extra_drc: dss_top antenna: 1699 s, 3879 MB, 31 rules, 0 markers
+    extra_drc: dss_top antenna_strict: 1637 s, 2834 MB, 31 rules, 0 markers
+    extra_drc: dss_top density AFil.g in dss_top: 1 (accepted)
+    extra_drc: dss_top density TM2.c in dss_top: 1 (accepted)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+
+The site's decks took 87 minutes of wall clock and the top's 168, most of it in the top's extra
+rule set, which ran on one thread as at release 2.1 (10,463 s there, 10,075 s here). Read again
+with the committed accepted list (``--report-only``), both levels gave the same verdicts.
+
+The extra rule set with its fill rules (M1Fil to M5Fil, TM1Fil) and both antenna decks find
+nothing on the filled levels. The density deck leaves the two whole-die rules that the accepted
+list names, and no window marker. Its whole-outline figures:
+
+==========  ============  ===========  ==========
+Layer       ``dss_site``  ``dss_top``  Minimum
+==========  ============  ===========  ==========
+Activ       34.52%        34.18%       35%
+GatPoly     17.26%        17.47%       15%
+Metal1      40.14%        40.13%       35%
+Metal2      36.33%        36.92%       35%
+Metal3      37.64%        37.56%       35%
+Metal4      42.14%        42.17%       35%
+Metal5      56.13%        54.32%       35% (at most 60%)
+TopMetal1   47.03%        44.01%       25%
+TopMetal2   0.00%         0.00%        25%
+==========  ============  ===========  ==========
+
+The accepted rows' reasons now give these release figures for Activ.

@@ -7,58 +7,71 @@ and closed at 125 MHz. Each site finds a frame sync in a 128-bit capture stream,
 between the 50 MHz fabric clock and the 125 MHz core clock. The site partition `dss_site` is
 placed four times under `dss_top`, which is the block handed off.
 
-![dss_top routed with its four sites, layout top-43](runs/pictures/top-43_final.png)
+![dss_top routed with its four sites and its metal fill, layout top-83](runs/pictures/top-83_final.png)
 
-Both levels are signed off at release 2.1: SIGNOFF PASS for `dss_site` on layout site-38 and for
-`dss_top` on layout top-43, power goals included, from one `make signoff` of a clean checkout of
-commit 34ccedf. Release 2.1 is a new mask set of the site, with the top closed again around it,
-and has release 2.0's RTL and function. It places 119,047 function cells over all levels where
-release 2.0 placed 127,422, its global route ends with no edge over capacity at either level, and
-it takes less power on the workload: 22.84 mW a site and 99.49 mW at the top. What stays open is
-listed under "Closed and open".
+Both levels are signed off at release 2.2: SIGNOFF PASS for `dss_site` on layout site-48 and for
+`dss_top` on layout top-83, power goals included, from one `make signoff` of a clean checkout of
+commit 425be3c. Release 2.2 is a new mask set of both levels with release 2.1's RTL, function,
+pins, pin order and LEF geometry. Both levels now carry metal fill on Metal1 to TopMetal1, and the
+kit's density deck finds no window marker at either level. The site's shifter is spread in
+placement and the top's signals get wider TopMetal1 tracks, so the router's tightest areas fall
+from 109% and 120% to 105% and 102% of what detailed routing can fill. That is still over the bar
+of 100%, which stays open with the other items under "Closed and open".
 
-| Figure | Release 2.0 | Release 2.1 | Goal |
+| Figure | Release 2.1 | Release 2.2 | Goal |
 |---|---|---|---|
-| Function cells, all levels as placed | 127,422 (4 x 29,264 + 10,366) | 119,047 (4 x 27,232 + 10,119) | at most 120,000; site at most 27,400 |
-| Global-route overflow | site 12 edges, top 1 (17 and 2 after the repairs) | none at either level, before or after the repairs | none |
-| Power on the workload, site | 23.70 mW | 22.84 mW | at most 24.2 mW |
-| Power on the workload, top with its four sites | 103.09 mW | 99.49 mW | at most 105.6 mW |
+| Metal fill | none | Metal1 to TopMetal1 at both levels (208,539 shapes a site, 151,977 at the top), none on TopMetal2 | Metal1 to TopMetal1, sign-off DRC and LVS clean |
+| Kit's density deck | site 20 markers, top 71 | no window marker; whole-die TopMetal2 0.00% (both) and Activ 34.52% (site) and 34.18% (top), listed with their reasons | no window marker |
+| Global-route overflow, release seed | none at either level | none at either level, before and after the repairs | none |
+| Hottest gcell, release seed | site 109%, top 120% | site 105%, top 102% | at most 100%; open |
+| Global-route overflow, seeds 4 and 5 (after the repairs) | seeds 2 and 3: site 0 and 2, top 1 and 4 | site 0 and 1, top 0 and 0 | none; site seed 5 open |
+| Timing with the fill, flat over both levels | not measured | setup +0.364 ns, hold +0.069 ns at fast; skew 0.291 ns, insertion 2.759 ns | met; skew at most 0.7 ns, insertion at most 5.1 ns |
+| Power on the workload, site | 22.84 mW | 22.84 mW at sign-off, 23.03 mW with the fill's capacitance | at most 24.2 mW |
+| Power on the workload, top with its four sites | 99.49 mW | 99.60 mW at sign-off, 100.39 mW with the fill | at most 105.6 mW |
+| Function cells, all levels | 119,047 | 118,821 (4 x 27,108 + 10,389) | at most 120,000; site at most 27,400 |
+
+Sign-off's extraction leaves the metal fill out of its parasitics, so its timing and power figures
+carry no fill. The flow's own extraction counts it, and flat timing and a power run over both
+levels stand in with it (`runs/fill_timing.rst`).
 
 ## Targets and results
 
-All figures come from that run (`runs/release_2_1.rst`); `runs/runs.csv` lists every run and
+All figures come from that run (`runs/release_2_2.rst`); `runs/runs.csv` lists every run and
 `runs/reports/` holds the excerpts of the sign-off reports. Cell counts leave the spare cells
 out; they are given apart.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power on the workload, site | at most 24.2 mW | 22.84 mW (release 2.0: 23.70 mW, release 1.1: 35.14 mW) | site sign-off |
-| Power on the workload, top with its four sites | at most 105.6 mW | 99.49 mW (release 2.0: 103.09 mW, release 1.1: 152.12 mW) | top sign-off |
-| Core clock, site | 8.0 ns | setup +0.311 ns (slow); hold +0.066 ns (fast) | site sign-off |
-| Core clock, top | 8.0 ns | setup +0.707 ns (slow, the raw reset's path to `u_site0`; data paths +0.871 ns); hold +0.040 ns (fast) | top sign-off |
-| Core clock, flat over both levels | 8.0 ns | setup +0.401 ns; hold +0.204 ns slow, +0.066 ns fast | `make flat-timing` |
-| Scan shift, flat | 40.0 ns | setup +1.566 ns | `make flat-timing` |
-| Fabric clock (hclk), top | 20.0 ns | setup +3.718 ns (slow); hold +0.090 ns (fast) | top sign-off, paths of `hclk` |
+| Power on the workload, site | at most 24.2 mW | 22.84 mW; 23.03 mW with the fill's capacitance; 22.99 mW on an inner site's activity, calibrated (release 2.1: 22.84 mW, release 1.1: 35.14 mW) | site sign-off; `make fill-power`; `make site-power-by-site` |
+| Power on the workload, top with its four sites | at most 105.6 mW | 99.60 mW; 100.39 mW with the fill (release 2.1: 99.49 mW, release 1.1: 152.12 mW) | top sign-off; `make fill-power` |
+| Core clock, site | 8.0 ns | setup +0.373 ns (slow); hold +0.061 ns (fast) | site sign-off |
+| Core clock, top | 8.0 ns | setup +0.804 ns (slow); hold +0.027 ns (fast) | top sign-off |
+| Core clock, flat over both levels, with the fill | 8.0 ns | setup +0.364 ns; hold +0.122 ns slow, +0.069 ns fast | `make flat-timing` |
+| Scan shift, flat, with the fill | 40.0 ns | setup +2.016 ns | `make flat-timing` |
+| Fabric clock (hclk), top | 20.0 ns | setup +3.768 ns (slow); hold +0.105 ns (fast) | top sign-off, paths of `hclk` |
 | Capture port to bank write | at most 10 cycles | 5 cycles | bench |
 | Samples per cycle per site | at least 4.0 | 4.00 | bench, workload run |
 | Start skew between sites | 0 cycles | 0 | bench |
-| Cells, all levels as placed | at most 120,000 (about 116,000 in the requirements) | 119,047: 4 x 27,232 + 10,119 (release 2.0: 127,422; release 1.1: 116,383); spares and their ties 4 x 420 + 230 | floorplan checks |
-| Cells, site as placed | at most 27,400 | 27,232 | site floorplan check |
+| Cells, all levels as placed | at most 120,000 (about 116,000 in the requirements) | 118,821: 4 x 27,108 + 10,389 (release 2.1: 119,047; release 1.1: 116,383); spares and their ties 4 x 420 + 230 | floorplan checks |
+| Cells, site as placed | at most 27,400 | 27,108 | site floorplan check |
 | SRAMs | 22 | 22 | RTL and layouts |
 | Whole outline | goal 6.80 mm2, limit 7.0 mm2 | 6475.20 x 1047.06 um = 6.7799 mm2, 6.2:1, as release 1.1 | top sign-off |
 | Pins and pin order | those of release 1.1 | the same (`make handoff`) | pin tables |
-| Utilization at first placement | 62% starting figure | site 61.4%; top centre 58.8% | floorplan checks |
+| Utilization | 62% starting figure | site 64.7% routed; top centre 58.4% at placement | floorplan checks |
 | Channels between partitions | at most 30 um | 7.68 um | floorplan checks |
-| Core skew, all four sites | at most 0.7 ns | 0.355 ns slow, 0.145 ns fast | `make flat-timing` |
-| Clock insertion delay | at most 5.1 ns | 2.546 ns slow | `make flat-timing` |
-| Static IR drop, site | 2% | 1.29% (15.5 mV) at the assumed chip-grid landings | site sign-off |
+| Core skew, all four sites, with the fill | at most 0.7 ns | 0.291 ns slow, 0.128 ns fast | `make flat-timing` |
+| Clock insertion delay, with the fill | at most 5.1 ns | 2.759 ns slow | `make flat-timing` |
+| Static IR drop, site | 2% | 1.27% (15.3 mV) at the assumed chip-grid landings | site sign-off |
 | Static IR drop, top | 1% | 0.17% (2.1 mV) at the assumed chip-grid landings | top sign-off |
-| Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | sign-off |
+| Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels, on the filled GDS | sign-off |
 | Global-route overflow | none | none at either level, after the first route and after the repairs' incremental routes | flow gate |
+| Hottest gcell, release seed | at most 100% of what detailed routing can fill | site 105%, top 102%; open | flow gate |
+| Global-route overflow, placement seeds 4 and 5 | none after the repairs | site 0 and 1 edges, top 0 and 0; the site's seed 5 open | `runs/routing_margin.rst`, `runs/routing_margin_top.rst` |
+| Metal fill and density | fill on Metal1 to TopMetal1; no window marker | no window marker; whole-die TopMetal2 and Activ listed | `make extra-drc` |
 | Coverage | 90% of lines and branches | site 99.6% of lines and 96.2% of branches; top 99.5% and 96.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% by its own bench, 93.3% and 100% with the lock bench | sign-off |
 | Cycle-by-cycle comparison with release 1.2's site | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
-| Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 95.1 um; top 184 in 23 groups, 87.2 um | floorplan checks |
+| Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 94.9 um; top 184 in 23 groups, 87.7 um | floorplan checks |
 | sky130 reference at 10.0 ns | met | +0.01 ns (synthesis's layout estimate); all eleven bench runs pass on its netlist | `make reference`, `make reference-bench` |
 
 ## Worst setup endpoints
@@ -67,11 +80,45 @@ From the sign-off reports of the release, slow corner, functional mode, `clk_cor
 
 | Level | Endpoints | Slack | Path |
 |---|---|---|---|
-| `dss_site` | `u_rdb_read.g_bank[1].word_q[30]/D` | +0.311 ns | bank 1's DOUT into its read register |
-| `dss_top` | `u_site0` (the site's reset input) | +0.707 ns | the raw reset `rst_n` to the sites' synchronisers, held by a maximum delay |
-| `dss_top` | `u_seq_engine.table_rdata1_q[61]/D` | +0.871 ns | step table 1's DOUT into its read register in the band |
+| `dss_site` | `u_rdb_read.g_bank[0].word_q[12]/D` | +0.373 ns | bank 0's DOUT into its read register |
+| `dss_top` | `u_seq_engine.table_rdata0_q[2]/D` | +0.804 ns | step table 0's DOUT into its read register in the band |
 
 The site's binding path is still an SRAM read, which the specification names as binding.
+
+## Release 2.2
+
+Release 2.2 keeps release 2.1's RTL, function, pins, pin order and LEF geometry, and adds what a
+chip team needs before it takes the block without terms (review table F1 in
+`doc/design_review.rst`):
+
+* Metal fill. Each level's finish stage writes fill on Metal1 to TopMetal1 after detailed routing
+  and the last repair, to rules written at run time from the platform's (squares of 5 to 1 um,
+  0.6 um apart, Metal2 at the kit's 0.42 um), and none on TopMetal2, the chip grid's layer. The
+  top puts no fill over its sites, so the four copies stay one layout, and its stage stops on any
+  fill shape over a site. No Activ or GatPoly fill is drawn, since those are device layers that
+  may not lie over a cell (`runs/extra_drc.rst`, section Release 2.2 fill).
+* Timing and power with the fill. Sign-off's extraction leaves the fill out, so the flow's own
+  extraction, which counts it, feeds flat timing over both levels, the site's timing views and a
+  power run on sign-off's workload (`make fill-power`, `runs/fill_timing.rst`).
+* Changes in metal. `make eco-refill` takes the metal fill off the released top, routes the change
+  and draws the fill again, held to the placement digest (`runs/eco_fill.rst`).
+* Routing margin. The aligner's shifter cells are padded in global placement, which moves the
+  site's tightest area off the shifter (`runs/routing_margin.rst`). At the top, signals get
+  TopMetal1 tracks 3.6 um apart just before global routing, while the grid's straps stay on the
+  kit's 2.28 um pitch and so do the supply pins, and hold is repaired once more after detailed
+  routing (`runs/routing_margin_top.rst`).
+* Each site copy's power on its own activity (`make site-power-by-site`): the inner sites take
+  0.16 mW more than the outer one that sign-off measures, and both goals hold.
+
+From a clean checkout of commit 425be3c, `make signoff` gave SIGNOFF PASS at both levels with every
+project check, including the fill's power, the power by site copy, flat timing with the fill, the
+port comparison with release 1.2, equivalence, the scan flush and the sky130 reference.
+`signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31), with
+nothing open, and `make handoff` built the views: both levels' pin tables and LEF geometry
+(antenna values aside) equal release 1.1's. The kit's four extra decks ran once on the same GDS,
+the two levels side by side. The run is recorded in `runs/release_2_2.rst`. The commits after
+425be3c add the records and a picture target, and change no input of the build or of the
+sign-off.
 
 ## Release 2.1
 
@@ -105,8 +152,8 @@ nothing open. `make handoff` built the views; both levels' pin tables and the LE
 (antenna values aside) equal release 1.1's. The run is recorded in `runs/release_2_1.rst`. The
 commits after 34ccedf add its records, the extra DRC target and record, and one judging routine
 for every item of the flow gate, which prints and decides as before; no input of the build or of
-the sign-off changed. Release 2.0 is rebuilt from commit ec921ef with its own
-`make signoff`.
+the sign-off changed. Release 2.1 is rebuilt from commit 34ccedf with its own `make signoff`, and
+release 2.0 from commit ec921ef with its own.
 
 ## Release 2.0
 
@@ -133,19 +180,22 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Item | State |
 |---|---|
 | RTL and testbench at full size, P = 128 | closed; the RTL is release 2.0's, frozen at commit c8e4503 |
-| `dss_site` | signed off (SIGNOFF PASS, 30 checks passed, 4 not applicable), layout site-38 |
-| `dss_top` | signed off (SIGNOFF PASS, 31 checks passed), layout top-43 at 6.78 mm2 |
-| Cell goals | met: site 27,232 of 27,400, all levels 119,047 of 120,000 |
-| Global-route overflow | closed at both levels; the margin is thin: the tightest gcells of site-38 reach 101 to 109% of what detailed routing can fill (the aligner's shifter near the east edge), and the same flows placed with other seeds ended 1 to 4 edges over (`runs/cells.rst`) |
-| Power goals | met: site 22.84 mW of 24.2, top 99.49 mW of 105.6 |
-| Kit's extra DRC rules | run once on the release layouts (`make extra-drc`, `runs/extra_drc.rst`): the extra rule set and both antenna decks find nothing at either level. The density deck finds 20 markers at the site and 71 at the top: neither level has metal fill, so metal coverage falls under the kit's minimum in the whole outline and in 800 um windows. Release 2.2's finish stage fills Metal1 to TopMetal1 at both levels; the density deck then leaves only TopMetal2 (the chip's) and Activ (34.55% at the site, 34.20% at the top) over the whole die, listed with their reasons. Open until release 2.2 is signed off |
+| `dss_site` | signed off (SIGNOFF PASS, 30 checks passed, 4 not applicable), layout site-48 with metal fill |
+| `dss_top` | signed off (SIGNOFF PASS, 31 checks passed), layout top-83 with metal fill, at 6.78 mm2 |
+| Cell goals | met on the release placement: site 27,108 of 27,400, all levels 118,821 of 120,000. Placed with seed 4 the site ends at 27,835 (site-46), so the goal depends on the placement |
+| Metal fill and density | closed: fill on Metal1 to TopMetal1 at both levels, sign-off's DRC and LVS clean on the filled GDS, and the kit's density deck with no window marker. The whole-die rules TM2.c (TopMetal2 0.00%, the chip's layer) and AFil.g (Activ 34.52% at the site, 34.18% at the top; no Activ fill is drawn) stand in `signoff/extra_drc_accepted.csv` with their figures and reasons |
+| Kit's extra DRC rules | closed: all four decks ran once on release 2.2's GDS, the levels side by side (`make extra-drc`, 168 minutes). The extra rule set and both antenna decks find nothing on the filled levels, and the density deck only the four whole-die rows, so the target passes |
+| Timing and power with the fill | met by the project's own runs: flat timing with the flow's filled extraction (setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns), power 23.03 mW a site and 100.39 mW at the top. Sign-off's own figures carry no fill, since its extraction leaves the fill out; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
+| Hottest gcell | open: the release seed's tightest global-route areas are 105% at the site (east of the waveform SRAM) and 102% at the top (over step table 0) of what detailed routing can fill, against a bar of 100%; release 2.1 had 109% and 120%. Neither level overflows. The measures tried are in `runs/routing_margin.rst` and `runs/routing_margin_top.rst` |
+| Other placements | the top's seeds 4 and 5 end with no edge over; the site's seed 5 ends one Metal2 edge over after the repairs, east of the waveform SRAM's south-east corner (site-47); open |
+| Power goals | met: site 22.84 mW of 24.2, top 99.60 mW of 105.6 at sign-off |
+| Power by site copy | each copy on its own activity (`make site-power-by-site`): the inner copies take 22.95 mW, 0.15 mW more than the outer one that sign-off measures; the top comes to 99.87 mW calibrated, the busiest copy to 22.99 mW. Only the workload run was measured this way |
+| Metal ECO after fill | `make eco-refill` ran once on a copy of the release top with 14 nets routed again and no netlist change; sign-off's drc and routing pass on its GDS (`runs/eco_fill.rst`) |
 | sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
-| Power run's activity | sign-off's run takes one outer site in the top's bench, and the top counts all four at its figure. With each copy on its own activity (`make site-power-by-site`) the inner copies take 22.96 mW, 0.16 mW more than the outer ones, and the top comes to 99.77 mW, so both goals hold. Only the workload run was measured this way |
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
-| Top hold margin at the fast corner | +0.040 ns, met with the 50 ps uncertainty in the check (release 2.0: +0.062 ns) |
-| Hand-off views | built by `make handoff` into `build/handoff/`; none is committed |
-
+| Top hold margin at the fast corner | +0.027 ns at sign-off, met with the 50 ps uncertainty in the check (release 2.1: +0.040 ns); the repair after routing aimed at 0.05 ns on the flow's own extraction |
+| Hand-off views | built by `make handoff` into `build/handoff/`; none is committed. Their parasitics and timing views count the metal fill |
 ## Layout of the repository
 
 | Folder | Contents |
@@ -158,7 +208,7 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, power-breakdown, power by site copy and hand-off scripts, wrapper map |
+| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
 | `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -181,11 +231,10 @@ It compares the locked limits; runs the testbench, its mutants and coverage thro
 command at both levels; runs the site testbench at P = 16, the four-state reset check and the
 short cycle-by-cycle comparison of release 1.2's site with `rtl/` (`make port-compare`); builds
 both levels from RTL to GDS (`make flow`, each stage redone only when the content of its inputs
-changed); holds router violations, global-route overflow, the hottest gcell and final slack to `tb/pending`;
-checks every cell of both
-GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
-with its RTL, the scan flush of every chain, flat timing and the floorplan, scan and spare checks
-of both levels.
+changed, metal fill included); holds router violations, global-route overflow, the hottest gcell
+and final slack to `tb/pending`; checks every cell of both GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
+with its RTL, the scan flush of every chain, flat timing on the flow's filled extraction and the
+floorplan, scan and spare checks of both levels.
 
 `make signoff` builds everything from the committed files and runs the whole sign-off of both
 levels, the project's own checks, the sky130 reference netlist and every bench run on it. It also
@@ -193,7 +242,9 @@ runs the long comparison with release 1.2 (`make port-compare-long`), checks tha
 `tests/port_compare/release12_site.v` is what its generator writes from commit 14f9a55, and runs
 the comparison on a wrong clock-gate enable, which must fail (`make port-compare-fault`);
 `runs/port_compare.rst` records them. It runs the lock bench on two wrong copies of `rtl/`, which
-must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. `make power-breakdown`
+must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. It adds the fill's
+power to sign-off's (`make fill-power`, `runs/fill_timing.rst`), since sign-off's extraction
+leaves the fill out, and powers each site copy on its own activity. `make power-breakdown`
 prints the power tables of `runs/power.rst` from a sign-off run, and `make cell-table OLD=...` the
 cell tables of `runs/cells.rst` against another checkout's build folder.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
@@ -212,6 +263,6 @@ off and drawn again (`runs/eco_fill.rst`).
 top's bench on sign-off's workload, and powers each with sign-off's libraries, layout, parasitics
 and port loads, so that the inner copies count at their own activity. It fails when a copy's
 simulation fails, when fewer than 95% of a copy's pins are annotated, when the outer copy misses
-sign-off's figure by more than 3%, or when a goal is missed. It takes about seven minutes and is
-part of `make signoff`. The power record holds its figures in the section
-Power by site.
+sign-off's figure by more than 3%, or when a goal is missed. It takes about seven minutes. The
+power record holds its figures in the section Power by site. `make fill-pictures` draws Metal5 and
+its fill over each level's GDS.
