@@ -12,6 +12,7 @@ include flow/reference/reference.mk
 include tools/equiv.mk
 include tools/flat.mk
 include eco/refill.mk
+include eco/eco2.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
