@@ -208,16 +208,18 @@ gds-check:
 # levels run side by side and each keeps its own verdict, so one call reports both. A call takes
 # about three hours, most of it in the top's extra rule set, so neither ci nor signoff
 # runs it. EXTRA_DRC_DECKS picks decks by name (maximal, density, antenna, antenna_strict).
-EXTRA_DRC := build/extra_drc
+EXTRA_DRC ?= build/extra_drc
+EXTRA_DRC_SITE_GDS ?= $(SITE_RESULTS)/6_final.gds
+EXTRA_DRC_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
 EXTRA_DRC_ACCEPTED := signoff/extra_drc_accepted.csv
 EXTRA_DRC_JOBS ?= 2
 EXTRA_DRC_DECKS ?= maximal,density,antenna,antenna_strict
 .PHONY: extra-drc
 extra-drc:
 	mkdir -p $(EXTRA_DRC)
-	python3 scripts/extra_drc.py $(SITE_RESULTS)/6_final.gds dss_site $(EXTRA_DRC)/site --accepted $(EXTRA_DRC_ACCEPTED) \
+	python3 scripts/extra_drc.py $(EXTRA_DRC_SITE_GDS) dss_site $(EXTRA_DRC)/site --accepted $(EXTRA_DRC_ACCEPTED) \
 	  --decks $(EXTRA_DRC_DECKS) --jobs $(EXTRA_DRC_JOBS) > $(EXTRA_DRC)/site.log 2>&1 & site=$$!; \
-	python3 scripts/extra_drc.py $(TOP_RESULTS)/6_final.gds dss_top $(EXTRA_DRC)/top --accepted $(EXTRA_DRC_ACCEPTED) \
+	python3 scripts/extra_drc.py $(EXTRA_DRC_TOP_GDS) dss_top $(EXTRA_DRC)/top --accepted $(EXTRA_DRC_ACCEPTED) \
 	  --decks $(EXTRA_DRC_DECKS) --jobs $(EXTRA_DRC_JOBS) > $(EXTRA_DRC)/top.log 2>&1 & top=$$!; \
 	status=0; \
 	wait $$site || status=1; \
@@ -330,28 +332,34 @@ fill-pictures:
 # timed again with the flow extractor's parasitics with and without the fill of the routed
 # database, and the difference is added to sign-off's figure. The top counts each site's share
 # four times. The goals are the power goals of the levels' sign-off configurations.
-FILL_POWER := build/fill_power
+FILL_POWER ?= build/fill_power
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_TIMER := $(shell command -v openroad)
+FILL_SITE_DB ?= $(SITE_RESULTS)/6_final.odb
+FILL_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FILL_SITE_CONFIG ?= signoff/dss_site.toml
+FILL_TOP_CONFIG ?= signoff/dss_top.toml
+FILL_SITE_RUN ?= build/signoff/dss_site
+FILL_TOP_RUN ?= build/signoff/dss_top
 power_goal = $(shell python3 -c 'import sys, tomllib; print(*[g["max"] for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == "power_mw"])' $(1))
 .PHONY: fill-power
 fill-power:
 	test -n "$(PNR_EXE)" -a -n "$(FILL_TIMER)"
-	test -n "$(call power_goal,signoff/dss_site.toml)" -a -n "$(call power_goal,signoff/dss_top.toml)"
+	test -n "$(call power_goal,$(FILL_SITE_CONFIG))" -a -n "$(call power_goal,$(FILL_TOP_CONFIG))"
 	rm -rf $(FILL_POWER)
 	mkdir -p $(FILL_POWER)/site $(FILL_POWER)/top
-	FILL_DB=$(SITE_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/site \
+	FILL_DB=$(FILL_SITE_DB) FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/site \
 	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_POWER)/site/extract.log 2>&1
 	grep '^fill_extract: dss_site' $(FILL_POWER)/site/extract.log
-	FILL_RUN=build/signoff/dss_site FILL_SPEF_DIR=$(FILL_POWER)/site FILL_GOAL_MW=$(call power_goal,signoff/dss_site.toml) \
+	FILL_RUN=$(FILL_SITE_RUN) FILL_SPEF_DIR=$(FILL_POWER)/site FILL_GOAL_MW=$(call power_goal,$(FILL_SITE_CONFIG)) \
 	  $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl > $(FILL_POWER)/site/power.log 2>&1
 	grep '^fill_power:' $(FILL_POWER)/site/power.log
 	grep -q '^fill_power: pass' $(FILL_POWER)/site/power.log
-	FILL_DB=$(TOP_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/top \
+	FILL_DB=$(FILL_TOP_DB) FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/top \
 	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_POWER)/top/extract.log 2>&1
 	grep '^fill_extract: dss_top' $(FILL_POWER)/top/extract.log
 	delta=$$(sed -n 's/^fill_power: delta \([-0-9.]*\) mW.*/\1/p' $(FILL_POWER)/site/power.log); test -n "$$delta"; \
-	FILL_RUN=build/signoff/dss_top FILL_SPEF_DIR=$(FILL_POWER)/top FILL_GOAL_MW=$(call power_goal,signoff/dss_top.toml) \
+	FILL_RUN=$(FILL_TOP_RUN) FILL_SPEF_DIR=$(FILL_POWER)/top FILL_GOAL_MW=$(call power_goal,$(FILL_TOP_CONFIG)) \
 	  FILL_SITE_DELTA_MW=$$delta $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl \
 	  > $(FILL_POWER)/top/power.log 2>&1
 	grep '^fill_power:' $(FILL_POWER)/top/power.log

@@ -6,11 +6,12 @@ The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns
 line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
 packed least significant bit first.
 
-The note covers releases 1.0 to 2.0. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
+The note covers releases 1.0 to 2.3. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
 select, made in metal. Release 2.0 is a new mask set of both levels with the function of release
-1.2 and less power on the same work; nothing at the ports or in the registers changes from 1.2.
-Where the releases differ, the text names the release, and section Releases lists the
-differences.
+1.2 and less power on the same work; nothing at the ports or in the registers changes from 1.2,
+nor in releases 2.1 and 2.2. Release 2.3 is release 2.2 with ECO 2, a trigger that stops the
+source, made in metal at both levels. Where the releases differ, the text names the release, and
+section Releases lists the differences.
 
 Ports of dss_top
 ----------------
@@ -129,7 +130,7 @@ Address map
 ============================  ======  ======  ========================================================
 Byte address                  Side    Access  Contents
 ============================  ======  ======  ========================================================
-0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001 in releases 1.0 and 1.1, 0x0D55_0002 from 1.2 on
+0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001 in releases 1.0 and 1.1, 0x0D55_0002 from 1.2 to 2.2, 0x0D55_0003 from 2.3 on
 0x0004                        hclk    R       ``RB_LEVEL``
 0x0008                        hclk    R       ``RB_DATA``: one readback word, taken from the FIFO
 0x0010                        core    R/W     ``SEQ_CTRL``
@@ -312,7 +313,7 @@ r    Name            Access  Reset        Fields
 5    ``HALF_CTRL``   W       --           bit 0 or 1: release half 0 or 1 (FULL or READING turns FREE)
 6    ``CAP_STATUS``  R       0            see below
 7    ``REFUSED``     R       0            bits 7:0 starts refused for want of a FREE half; bits 15:8 starts refused for N and M (both saturate at 255)
-8    ``SRC_CFG``     R/W     0x0000_0008  bits 4:0 W; bit 8 start on trigger
+8    ``SRC_CFG``     R/W     0x0000_0008  bits 4:0 W; bit 8 start on trigger; bit 9 ``trig_stop`` (2.3)
 9    ``SRC_START``   R/W     0            bits 11:0 first sample
 10   ``SRC_LEN``     R/W     1            bits 12:0 L, samples in the range (1 to 4096)
 11   ``SRC_REPEAT``  R/W     1            bits 15:0 passes of the range; 0 plays until a stop
@@ -325,6 +326,19 @@ r    Name            Access  Reset        Fields
 bits 11:10 state of half 0 and 13:12 of half 1 (0 FREE, 1 FILLING, 2 FULL, 3 READING);
 bit 14 a record is armed; bits 17:16 last ``rec_code``; bit 18 the last early end was a
 loss of lock (0: a stop).
+
+``SRC_CFG`` fields:
+
+=====  =================  =======  ====================================================================
+Bits   Name               Release  Use
+=====  =================  =======  ====================================================================
+4:0    W                  1.0      sample width in bits (8 to 24)
+8      start on trigger   1.0      a start arms the source, and the next trigger strobe starts the play
+9      ``trig_stop``      2.3      a trigger strobe while the source plays ends the play as a source stop
+=====  =================  =======  ====================================================================
+
+The other bits read 0 and ignore writes. In releases before 2.3 bit 9 is not built: a write of 1
+to it has no effect and it reads 0.
 
 Capture
 -------
@@ -438,6 +452,15 @@ while the source is armed or playing is ignored. ``SRC_CFG``, ``SRC_START``, ``S
 read is answered with ``up_err`` only while the source plays; while it is armed the read returns
 the word.
 
+From release 2.3, ``trig_stop`` (``SRC_CFG[9]``) lets a trigger strobe end a play. The bit is
+sampled at the start with the rest of ``SRC_CFG``. While the source plays (``SRC_STATUS[0]``) and
+the sampled bit is 1, a trigger strobe ends the play exactly as a source stop strobe in the same
+cycle would: the same last word on ``src_valid`` and ``src_data``, the same state after and the
+same effect on a later start. The trigger strobe that starts an armed source starts it and does
+not stop it; a later one stops it. A trigger strobe while the source is stopped, pending or armed,
+or with the sampled bit at 0, does what it did before release 2.3. Every site that plays and
+sees the same strobes ends its play in the same cycle.
+
 Where requests meet
 -------------------
 
@@ -462,6 +485,9 @@ command read and readout read in one cycle          the command read goes first;
 ``SEQ_CTRL`` run and halt in one write, idle        the run starts, the halt is ignored
 ``trig_fall`` written while ``trig_in`` is steady   no edge: a waiting ``WAIT_TRIG`` step goes on waiting and no strobe is sent; the next change of the pin in the new direction is taken
 ``TOP_CTRL`` written in the cycle of an edge        the edge is judged by the value before the write, the next edge by the new value
+trigger and source stop in one strobe, playing      one stop (``trig_stop`` sampled at 1, release 2.3)
+trigger strobe that starts an armed source          the play starts and is not stopped (``trig_stop`` at 1, release 2.3)
+``SRC_CFG[9]`` written while the source plays        the running play keeps the value sampled at its start (release 2.3)
 ==================================================  ================================================================
 
 Releases
@@ -474,9 +500,15 @@ Release  Change at the ports and in the registers
 1.1      none
 1.2      ECO 1: ``TOP_CTRL[1]`` (``trig_fall``) selects the falling edge of ``trig_in``; ``TOP_ID`` changes
 2.0      none: release 1.2's function in a new mask set, ``TOP_ID`` kept at 0x0D55_0002
+2.1      none: cells and routing margin recovered
+2.2      none: metal fill at both levels
+2.3      ECO 2: ``SRC_CFG[9]`` (``trig_stop``) lets a trigger strobe end a play; ``TOP_ID`` 0x0D55_0003
 =======  ========================================================================================
 
 Release 1.2 keeps the ports of release 1.1, their pins and order, the sites, every cycle latency
 and the reset values of the other registers. Release 2.0 keeps all of release 1.2 as seen from
 outside: ports, pins and their order, registers, reset values and every cycle latency. Software
-sees no change, so ``TOP_ID`` stays 0x0D55_0002.
+sees no change, so ``TOP_ID`` stays 0x0D55_0002. Releases 2.1 and 2.2 keep release 2.0's
+function. Release 2.3 keeps the ports of release 2.2, their pins and order, every cycle latency
+and the reset values of the other registers, and ``TOP_ID`` changes so that software can tell
+that ``trig_stop`` is built.

@@ -11,10 +11,11 @@ the bridges between the 50 MHz fabric clock and the 125 MHz core clock.
 This is the port of the sky130 part to IHP SG13G2 (kit ihp-sg13g2). Function, register map and
 cycle latencies are kept. The ports and registers are specified in "Interface of roscoelite-dss".
 This note gives the structure, the clocking, the floorplan and the plan for verification and
-sign-off. It describes releases 1.0 to 2.0. Release 1.2 adds one function to release 1.1, the
+sign-off. It describes releases 1.0 to 2.3. Release 1.2 adds one function to release 1.1, the
 trigger polarity select of ECO 1, made in metal; section ECO 1 gives how it is built. Release 2.0
 is a new mask set of both levels with release 1.2's function in the RTL and less power on the
-workload.
+workload. Releases 2.1 and 2.2 keep its function. Release 2.3 adds a trigger that stops the
+source to release 2.2, made in metal at both levels; section ECO 2 gives how it is built.
 
 Levels
 ------
@@ -312,6 +313,51 @@ spare cells; it rebuilds from its own commit. Release 2.0, a full mask set, take
 ``rtl/`` and ``tb/``. Its function is release 1.2's, and ``TOP_ID`` stays 0x0D55_0002. The
 procedures for spare cells and incremental routing stay under ``eco/`` for the next change in
 metal, which will be made on release 2.0.
+
+ECO 2: trigger stop (release 2.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 adds ``trig_stop``, bit 9 of ``SRC_CFG``, with which a trigger strobe ends a play.
+Test programs use it to play a waveform until an external event. Its function is given in
+"Interface of roscoelite-dss", sections Site registers, Source and Where requests meet, and
+``TOP_ID`` reads 0x0D55_0003 so that software can tell that the bit is built. Nothing else of
+release 2.2 changes.
+
+=====================================================  ==================  ==============================================
+Case                                                   Release 2.2         Release 2.3
+=====================================================  ==================  ==============================================
+``SRC_CFG[9]``                                         reads 0             reset 0, read and written, sampled at the start
+trigger strobe while playing, ``trig_stop`` sampled 1  no effect            ends the play as a source stop in that cycle
+trigger strobe that starts an armed source             starts it           starts it; a later trigger strobe stops it
+trigger and source stop in one cycle                   stop                one stop
+trigger with the bit at 0, or stopped, pending, armed  as specified        unchanged
+four sites, same strobes                               same cycles         every site that plays ends in the same cycle
+``TOP_ID``                                             0x0D55_0002         0x0D55_0003
+=====================================================  ==================  ==============================================
+
+The change is made on the released layouts of both levels, so every gate of it is a spare cell.
+In ``ctl_regs`` the register ``trig_stop_q`` (``clk_core``, reset 0) is written with the other
+fields of ``SRC_CFG`` and read at bit 9, and its copy ``trig_stop_taken_q`` is loaded when a start
+is accepted. In ``dss_site`` the source stop that ``ser_issue`` and the packer see becomes::
+
+    source_stop = strobe[3] | (strobe[4] & trig_stop_taken & source_playing)
+
+``source_playing`` is the net that already drives ``SRC_STATUS[0]``, so no new decode is needed,
+and the OR sits on the stop net at its driver, so every unit that sees a source stop sees the
+trigger's stop alike. The strobes reach every site aligned by the down bus, so the sites that play
+end in the same cycle. The trigger strobe that starts an armed source finds the source armed, not
+playing, so it starts the play and does not end it. Both new registers stay on the free clock,
+since the spare flops that hold them hang on the ungated tree. At the top, one constant bit of
+``TOP_ID`` changes on the ``hclk`` read path.
+
+Release 2.3 is built as release 1.2 was: the RTL, model and testbench changes are patches under
+``eco/eco2``, applied by ``make eco2-src`` to a copy, while ``rtl/``, ``tb/`` and the flow scripts
+stay as release 2.2 has them, so ``make`` still rebuilds release 2.2. The change is made on
+release 2.2's routed and filled layouts (site-48, top-83) on their spare cells. Each level's metal
+fill is taken off, the touched nets are routed again incrementally and the fill is drawn again
+with release 2.2's rules. The ECO's results are written to ``build/eco2`` only, and the top's ECO
+stage reads the ECO site's GDS, LEF and timing views. Each level has a sign-off configuration of
+its own with a freeze on the released routed DEF.
 
 Unit latencies
 --------------

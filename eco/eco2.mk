@@ -34,3 +34,61 @@ eco2-copy:
 	  fi; \
 	  patch -p1 -d $(ECO2_SRC) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
+
+# FUNCTION
+# Sign-off's function checks on the patched design, each into its own folder
+.PHONY: eco2-bench eco2-mutants eco2-coverage eco2-reference eco2-reference-bench
+eco2-bench: eco2-src
+	signoff run signoff/dss_top_eco2.toml --only design,bench --out build/signoff/eco2_top.bench
+	signoff run signoff/dss_site_eco2.toml --only design,bench --out build/signoff/eco2_site.bench
+
+eco2-mutants: eco2-src
+	signoff run signoff/dss_top_eco2.toml --only mutants --out build/signoff/eco2_top.mutants
+	signoff run signoff/dss_site_eco2.toml --only mutants --out build/signoff/eco2_site.mutants
+
+eco2-coverage: eco2-src
+	signoff run signoff/dss_top_eco2.toml --only coverage --out build/signoff/eco2_top.coverage
+	signoff run signoff/dss_site_eco2.toml --only coverage --out build/signoff/eco2_site.coverage
+
+# SKY130 REFERENCE
+# The released reference targets, run in the copy as they are: the patched RTL with the sky130
+# wrappers at 10 ns, the IHP netlist beside it, and the wrapper map, which must equal the
+# committed one since the ECO adds no wrapper. Then every run of the patched bench on the sky130
+# netlist.
+eco2-reference: eco2-src
+	rm -f $(ECO2_SRC)/doc/wrapper_map.csv
+	$(MAKE) -f $(ECO2_SRC)/flow/reference/reference.mk reference
+	diff -u doc/wrapper_map.csv $(ECO2_SRC)/doc/wrapper_map.csv
+	@echo "eco2: the wrapper map of the patched RTL equals doc/wrapper_map.csv"
+
+eco2-reference-bench: eco2-reference
+	bash $(ECO2_SRC)/tests/run_reference_bench.sh
+
+# RESULTS OF BOTH ECO LEVELS
+ECO2_SITE_RESULTS := $(ECO2_WORK)/site/results/ihp-sg13g2/dss_site/eco2
+ECO2_SITE_VIEWS := $(ECO2_WORK)/site/abstract
+ECO2_TOP_RESULTS := $(ECO2_WORK)/top/results/ihp-sg13g2/dss_top/eco2
+
+.PHONY: eco2-flat-timing eco2-fill-power eco2-density eco2-extra-drc signoff-eco2-site signoff-eco2-top
+
+# Flat timing over both ECO levels with their fill, every mode and corner
+eco2-flat-timing:
+	$(MAKE) flat-timing FLAT_SITE_RESULTS=$(ECO2_SITE_RESULTS) FLAT_TOP_RESULTS=$(ECO2_TOP_RESULTS) \
+	  FLAT_SITE_VIEWS=$(ECO2_SITE_VIEWS) FLAT_DIR=$(ECO2_WORK)/flat
+
+# Power of both ECO levels on sign-off's workload, with their fill
+eco2-fill-power:
+	$(MAKE) fill-power FILL_POWER=$(ECO2_WORK)/fill_power \
+	  FILL_SITE_DB=$(ECO2_SITE_RESULTS)/6_final.odb FILL_TOP_DB=$(ECO2_TOP_RESULTS)/6_final.odb \
+	  FILL_SITE_CONFIG=signoff/dss_site_eco2.toml FILL_TOP_CONFIG=signoff/dss_top_eco2.toml \
+	  FILL_SITE_RUN=build/signoff/dss_site_eco2 FILL_TOP_RUN=build/signoff/dss_top_eco2
+
+# The kit's density deck on both ECO GDS files; the whole set of extra decks once, as a release
+# runs it, by eco2-extra-drc (about three hours)
+eco2-density:
+	$(MAKE) extra-drc EXTRA_DRC=$(ECO2_WORK)/density EXTRA_DRC_DECKS=density \
+	  EXTRA_DRC_SITE_GDS=$(ECO2_SITE_RESULTS)/6_final.gds EXTRA_DRC_TOP_GDS=$(ECO2_TOP_RESULTS)/6_final.gds
+
+eco2-extra-drc:
+	$(MAKE) extra-drc EXTRA_DRC=$(ECO2_WORK)/extra_drc \
+	  EXTRA_DRC_SITE_GDS=$(ECO2_SITE_RESULTS)/6_final.gds EXTRA_DRC_TOP_GDS=$(ECO2_TOP_RESULTS)/6_final.gds

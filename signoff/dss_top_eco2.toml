@@ -42,6 +42,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "dss_site"
 lef = "build/eco2/site/abstract/dss_site.lef"
+report = "build/signoff/dss_site_eco2/report.json"
 gds = "build/eco2/site/results/ihp-sg13g2/dss_site/eco2/6_final.gds"
 lib = { slow = "build/eco2/site/abstract/dss_site_slow.lib", typical = "build/eco2/site/abstract/dss_site_typ.lib", fast = "build/eco2/site/abstract/dss_site_fast.lib" }
 
