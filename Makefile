@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tools/flat.mk
 include eco/refill.mk
 include eco/eco2.mk
+include eco/eco2_bench.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
