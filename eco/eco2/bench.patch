@@ -46,7 +46,7 @@ diff -ru a/tb/dss_bench.sv b/tb/dss_bench.sv
              fail($sformatf("site %0d: src_valid with no play due", s));
            end else begin
              logic [63:0] expected = player[s].next_word();
-@@ -2652,6 +2667,278 @@
+@@ -2652,6 +2667,291 @@
      events_check("after the workload");
    endtask
  
@@ -181,12 +181,50 @@ diff -ru a/tb/dss_bench.sv b/tb/dss_bench.sv
 +    $display("%s: the trigger strobe ends the play after %0d words (site 0)", what, trial.ended_words[0]);
 +  endtask
 +
++  // Sites 0 and 2 start with trig_stop and have it cleared before the trigger strobe, sites 1
++  // and 3 start without it and have it set. Armed, the start is the strobe that arms the source
++  // and a first trigger strobe starts the play.
++  task automatic stop_taken_check(bit on_trigger);
++    string at = on_trigger ? "armed" : "started";
++    logic [31:0] mode = 32'd16 | (on_trigger ? SRC_ON_TRIGGER : 32'h0);
++    longint words [4];
++    logic [31:0] data;
++    for (int s = 0; s < 4; s++) begin
++      site_write(s, REG_SRC_CFG, mode | (s % 2 == 0 ? SRC_TRIG_STOP : 32'h0));
++      source_expect(s, source_player(s));
++      model.sites[s].source_accepted();
++    end
++    strobe(4'hF, STB_SRC_START);
++    core_wait(20);
++    for (int s = 0; s < 4; s++) site_write(s, REG_SRC_CFG, mode | (s % 2 == 0 ? 32'h0 : SRC_TRIG_STOP));
++    if (on_trigger) begin
++      strobe(4'hF, STB_TRIG);
++      core_wait(20);
++    end
++    for (int s = 0; s < 4; s++) words[s] = src_words[s];
++    strobe(4'hF, STB_TRIG);
++    core_wait(20);
++    for (int s = 0; s < 4; s++) begin
++      if (model.sites[s].trigger_stops(1)) src_expect[s] = 0;
++    end
++    core_wait(20);
++    for (int s = 0; s < 4; s++) begin
++      bit stops = model.sites[s].trigger_stops(1);
++      site_read(s, REG_SRC_STATUS, data);
++      check_value($sformatf("site %0d SRC_STATUS after a trigger strobe, %s with trig_stop %0d and written %0d", s, at, stops, !stops), data & 32'h3, {31'h0, !stops}, checks_trig_stop);
++      checks_trig_stop++;
++      if (!stops && src_words[s] < words[s] + 40) fail($sformatf("site %0d: %0d words in the 40 cycles after a trigger strobe, %s with trig_stop 0", s, src_words[s] - words[s], at));
++    end
++    strobe(4'hA, STB_SRC_STOP);
++    core_wait(20);
++    for (int s = 0; s < 4; s++) src_expect[s] = 0;
++  endtask
++
 +  task automatic test_trig_stop();
 +    logic [31:0] data;
 +    logic [31:0] stop_kinds = (32'h1 << (4 + STB_SRC_STOP)) | (32'h1 << (4 + STB_TRIG));
 +    int waits [$] = '{-1, 0, 1, 2, 3, 4, 5, 6, 10, 15, 19, 20, 21, 22, 23, 24, 25, 26, 30};
 +    int armed_waits [$] = '{-1, 0, 3, 12, 19, 20, 21, 22};
-+    longint words [4];
 +    dss_stop_trace trace;
 +
 +    // TOP_ID and SRC_CFG bit 9: reset 0, written and read beside the other fields
@@ -289,35 +327,10 @@ diff -ru a/tb/dss_bench.sv b/tb/dss_bench.sv
 +      source_wait(4'hF, 200);
 +    end
 +
-+    // trig_stop is taken at the start: sites 0 and 2 start with it and have it cleared while they
-+    // play, sites 1 and 3 start without it and have it set
-+    for (int s = 0; s < 4; s++) site_write(s, REG_SRC_CFG, 32'd16 | (s % 2 == 0 ? SRC_TRIG_STOP : 32'h0));
++    // trig_stop is taken at the start, also by a start that arms the source
 +    bcast_write(REG_SRC_REPEAT, 0);
-+    for (int s = 0; s < 4; s++) begin
-+      source_expect(s, source_player(s));
-+      model.sites[s].source_accepted();
-+    end
-+    strobe(4'hF, STB_SRC_START);
-+    core_wait(20);
-+    for (int s = 0; s < 4; s++) site_write(s, REG_SRC_CFG, 32'd16 | (s % 2 == 0 ? 32'h0 : SRC_TRIG_STOP));
-+    core_wait(20);
-+    for (int s = 0; s < 4; s++) words[s] = src_words[s];
-+    strobe(4'hF, STB_TRIG);
-+    core_wait(20);
-+    for (int s = 0; s < 4; s++) begin
-+      if (model.sites[s].trigger_stops(1)) src_expect[s] = 0;
-+    end
-+    core_wait(20);
-+    for (int s = 0; s < 4; s++) begin
-+      bit stops = model.sites[s].trigger_stops(1);
-+      site_read(s, REG_SRC_STATUS, data);
-+      check_value($sformatf("site %0d SRC_STATUS after a trigger strobe, trig_stop %0d at the start and %0d now", s, stops, !stops), data & 32'h3, {31'h0, !stops}, checks_trig_stop);
-+      checks_trig_stop++;
-+      if (!stops && src_words[s] < words[s] + 40) fail($sformatf("site %0d: %0d words in the 40 cycles after a trigger strobe, trig_stop 0 at the start", s, src_words[s] - words[s]));
-+    end
-+    strobe(4'hA, STB_SRC_STOP);
-+    core_wait(20);
-+    for (int s = 0; s < 4; s++) src_expect[s] = 0;
++    stop_taken_check(0);
++    stop_taken_check(1);
 +    bcast_write(REG_SRC_CFG, site_reg_reset(REG_SRC_CFG));
 +    bcast_write(REG_SRC_REPEAT, site_reg_reset(REG_SRC_REPEAT));
 +  endtask
@@ -325,7 +338,7 @@ diff -ru a/tb/dss_bench.sv b/tb/dss_bench.sv
    function new(virtual dss_tb_if bus, string name, real period_ns);
      vif = bus;
      test_name = name;
-@@ -2672,6 +2959,7 @@
+@@ -2672,6 +2972,7 @@
      trig_wait_offset = -1;
      trig_bcast_offset = -1;
      tick_trig = 0;
@@ -333,7 +346,7 @@ diff -ru a/tb/dss_bench.sv b/tb/dss_bench.sv
      reset_request = 0;
      reset_cycle = -1;
      for (int s = 0; s < 4; s++) begin
-@@ -2728,13 +3016,14 @@
+@@ -2728,13 +3029,14 @@
        "workload": test_workload();
        "trig_edges": test_trig_edges();
        "trig_writes": test_trig_writes();
