@@ -37,10 +37,10 @@ eco2-copy:
 
 # FUNCTION
 # Sign-off's function checks on the patched design, each into its own folder
-.PHONY: eco2-bench eco2-mutants eco2-coverage eco2-reference eco2-reference-bench
-eco2-bench: eco2-src
-	signoff run signoff/dss_top_eco2.toml --only design,bench --out build/signoff/eco2_top.bench
-	signoff run signoff/dss_site_eco2.toml --only design,bench --out build/signoff/eco2_site.bench
+.PHONY: eco2-function eco2-mutants eco2-coverage eco2-reference eco2-reference-bench
+eco2-function: eco2-src
+	signoff run signoff/dss_top_eco2.toml --only design,bench --out build/signoff/eco2_top.function
+	signoff run signoff/dss_site_eco2.toml --only design,bench --out build/signoff/eco2_site.function
 
 eco2-mutants: eco2-src
 	signoff run signoff/dss_top_eco2.toml --only mutants --out build/signoff/eco2_top.mutants
