@@ -19,6 +19,10 @@ export SYNTH_GATESYN_TCL := $(TOOLS_DIR)/synth.tcl
 # Synthesis then reads them by --orfs and writes 1_2_yosys.v and 1_synth.sdc into RESULTS_DIR.
 FLOW_SYNTH_GOAL = YOSYS_EXE=$(SYNTH_EXE) RUN_YOSYS_ARGS=--orfs run-yosys
 
+# EXTRACTION
+# The router lists couplings between layers only when asked, and the fill model needs them.
+PNR_EXTRACT_PAIRS := -pairs
+
 # SIMULATION AND EQUIVALENCE
 SIM_RUN = $(SIM_EXE) sim
 EQUIV_RUN = $(EQUIV_EXE) --config
