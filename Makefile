@@ -225,6 +225,28 @@ extra-drc:
 	cat $(EXTRA_DRC)/site.log $(EXTRA_DRC)/top.log; \
 	exit $$status
 
+# The density deck on the site's GDS with one small TopMetal2 square added, against a copy of the
+# accepted list whose site Activ floor is 0.1 points over the release figure: both bounds must
+# refuse their rows. The same report read again without its area lines must fail as unreadable.
+EXTRA_DRC_FAULT := $(EXTRA_DRC)/fault
+.PHONY: extra-drc-fault
+extra-drc-fault:
+	rm -rf $(EXTRA_DRC_FAULT)
+	mkdir -p $(EXTRA_DRC_FAULT)/unread
+	python3 tests/extra_drc/plant_faults.py $(SITE_RESULTS)/6_final.gds $(EXTRA_DRC_ACCEPTED) $(EXTRA_DRC_FAULT)
+	! python3 scripts/extra_drc.py $(EXTRA_DRC_FAULT)/dss_site.gds dss_site $(EXTRA_DRC_FAULT)/bounds \
+	  --accepted $(EXTRA_DRC_FAULT)/accepted.csv --decks density > $(EXTRA_DRC_FAULT)/bounds.log 2>&1
+	cat $(EXTRA_DRC_FAULT)/bounds.log
+	grep -E '\(AFil\.g in dss_site\): 34\.[0-9]+% is under its floor' $(EXTRA_DRC_FAULT)/bounds.log
+	grep -E '\(TM2\.c in dss_site\): 0\.000[0-9]% is over its ceiling of 0%' $(EXTRA_DRC_FAULT)/bounds.log
+	cp $(EXTRA_DRC_FAULT)/bounds/density.log $(EXTRA_DRC_FAULT)/unread/
+	grep -v layer_area_um2 $(EXTRA_DRC_FAULT)/bounds/density.lyrdb > $(EXTRA_DRC_FAULT)/unread/density.lyrdb
+	! python3 scripts/extra_drc.py $(EXTRA_DRC_FAULT)/dss_site.gds dss_site $(EXTRA_DRC_FAULT)/unread \
+	  --accepted $(EXTRA_DRC_ACCEPTED) --decks density --report-only > $(EXTRA_DRC_FAULT)/unread.log 2>&1
+	cat $(EXTRA_DRC_FAULT)/unread.log
+	test $$(grep -c 'its marker gives none that can be read' $(EXTRA_DRC_FAULT)/unread.log) -eq 2
+	@echo "extra-drc-fault: the lower Activ, the TopMetal2 square and the unreadable figures were refused"
+
 # IR feed points where the assumed chip grid crosses each level's TopMetal1 pins; a site's south
 # edge lies 15.12 um above the chip's, on the top's south edge row
 power-sources: power-sources-site power-sources-top

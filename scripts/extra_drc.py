@@ -99,7 +99,8 @@ def resident_peak(pid):
 
 
 def read_report(name, top, folder):
-    """The markers of one deck's report: [(rule, cell, box)], box in um in the cell's own coordinates."""
+    """The markers of one deck's report: [(rule, cell, box, details)], box in um in the cell's own
+    coordinates, details the marker's 'name : value' text lines."""
     _, _, declared, finished = DECKS[name]
     report, log = folder / f"{name}.lyrdb", folder / f"{name}.log"
     if not re.search(finished, log.read_text(errors="replace")):
@@ -118,7 +119,7 @@ def read_report(name, top, folder):
     for item in root.iterfind("items/item"):
         rule = item.findtext("category", "").strip("'\"")
         cell = (item.findtext("cell") or top).split(":")[0]
-        points = []
+        points, details = [], {}
         for value in item.iterfind("values/value"):
             kind, _, shape = (value.text or "").partition(":")
             if kind in GEOMETRY:
@@ -126,12 +127,14 @@ def read_report(name, top, folder):
                 if not found:
                     raise CannotRun(f"{name}: marker of {rule} with an unreadable {kind}: {shape[:80]}")
                 points += [(float(x), float(y)) for x, y in found]
+            elif kind == "text" and (line := re.match(r"\s*'?(\w+)\s*:\s*(.*?)'?\s*$", shape)):
+                details[line[1]] = line[2]
             elif kind not in DETAIL:
                 raise CannotRun(f"{name}: marker of {rule} with a value of unknown kind: {(value.text or '')[:80]}")
         if not rule or not points:
             raise CannotRun(f"{name}: a marker without rule or place in {report}")
         xs, ys = zip(*points)
-        markers.append((rule, cell, (min(xs), min(ys), max(xs), max(ys))))
+        markers.append((rule, cell, (min(xs), min(ys), max(xs), max(ys)), details))
     return rules, markers
 
 
@@ -163,8 +166,34 @@ def under(layout, cell_name, box):
     return " ".join(found)
 
 
+def density_figure(details):
+    """Coverage in percent from a density marker's lines, or None where it has none. The layer's
+    area over the outline's or window's area keeps the digits that ratio_percent rounds away, so a
+    ceiling of 0 sees a single shape."""
+    area = details.get("chip_area_um2", details.get("window_area_um2"))
+    if area is None and "ratio_percent" not in details:
+        return None
+    try:
+        figure = 100 * float(details["layer_area_um2"]) / float(area)
+        printed = float(details["ratio_percent"])
+    except (KeyError, TypeError, ValueError, ZeroDivisionError):
+        return None
+    return figure if abs(figure - printed) < 0.001 else None
+
+
+def bound(row, key, path, number):
+    text = (row.get(key) or "").strip()
+    if not text:
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise CannotRun(f"{path}:{number}: {key} '{text}' is no number")
+
+
 def read_accepted(path, top):
-    """Rows of the accepted list for this level; each needs a rule, a cell, a box and a reason."""
+    """Rows of the accepted list for this level; each needs a rule, a cell, a box and a reason. A
+    row of a marker that carries a figure also holds it to a floor or a ceiling in percent."""
     rows = []
     with open(path, newline="") as file:
         for number, row in enumerate(csv.DictReader(file), start=2):
@@ -176,8 +205,31 @@ def read_accepted(path, top):
                 raise CannotRun(f"{path}:{number}: no box in um")
             if not all(row.get(key, "").strip() for key in ("deck", "rule", "cell", "reason")):
                 raise CannotRun(f"{path}:{number}: deck, rule, cell and reason are all needed")
-            rows.append((number, row["deck"], row["rule"], row["cell"], box, row["reason"]))
+            limits = (bound(row, "floor_pct", path, number), bound(row, "ceiling_pct", path, number))
+            rows.append((number, row["deck"], row["rule"], row["cell"], box, row["reason"], limits))
     return rows
+
+
+def held_to_bounds(row, figure, path):
+    """Why an accepted row does not cover its marker's figure, or '' where it does."""
+    number, floor, ceiling = row[0], *row[6]
+    name = f"{path}:{number} ({row[2]} in {row[3]})"
+    if figure is None:
+        if floor is None and ceiling is None:
+            return ""
+        return f"{name} bounds a figure, and its marker gives none that can be read"
+    if floor is None and ceiling is None:
+        return f"{name} accepts a figure of {figure:.4f}% with neither floor_pct nor ceiling_pct"
+    if floor is not None and figure < floor:
+        return f"{name}: {figure:.4f}% is under its floor of {floor:g}%"
+    if ceiling is not None and figure > ceiling:
+        return f"{name}: {figure:.4f}% is over its ceiling of {ceiling:g}%"
+    return ""
+
+
+def shown_bounds(limits):
+    shown = [f"{name} {value:g}%" for name, value in zip(("floor", "ceiling"), limits) if value is not None]
+    return f" ({', '.join(shown)})"
 
 
 def inside(box, area):
@@ -260,19 +312,27 @@ def main():
     except RuntimeError as error:
         print(f"extra_drc: FAIL {level}: {args.gds} is not a readable layout: {str(error)[:200]}")
         return 1
-    used, rows = set(), []
-    for deck, rule, cell, box in markers:
+    used, rows, figures = set(), [], []
+    for deck, rule, cell, box, details in markers:
         reason = next((row for row in accepted if row[1:4] == (deck, rule, cell) and inside(box, row[4])), None)
+        figure = density_figure(details)
         if reason:
             used.add(reason[0])
-        rows.append((level, deck, rule, cell, *(f"{value:.3f}" for value in box), under(layout, cell, box),
-                     reason[5] if reason else ""))
+            held = held_to_bounds(reason, figure, args.accepted)
+            if held:
+                failures.append(held)
+                reason = None
+            elif figure is not None:
+                figures.append(f"{deck} {rule} in {cell}: {figure:.4f}%{shown_bounds(reason[6])}")
+        rows.append((level, deck, rule, cell, *(f"{value:.3f}" for value in box),
+                     "" if figure is None else f"{figure:.4f}", under(layout, cell, box), reason[5] if reason else ""))
     failures += [f"{args.accepted}:{row[0]} matches no marker of {row[1]} {row[2]} in {row[3]}"
                  for row in accepted if row[0] not in used and row[1] in names]
 
     with open(args.out / "markers.csv", "w", newline="") as file:
         writer = csv.writer(file)
-        writer.writerow(["level", "deck", "rule", "cell", "left", "bottom", "right", "top", "under", "accepted"])
+        writer.writerow(["level", "deck", "rule", "cell", "left", "bottom", "right", "top", "figure_pct", "under",
+                         "accepted"])
         writer.writerows(rows)
     # A second reading keeps the times of the run
     with open(args.out / ("summary_again.csv" if args.report_only else "summary.csv"), "w", newline="") as file:
@@ -291,6 +351,8 @@ def main():
         counts[key] = counts.get(key, 0) + 1
     for (deck, rule, cell, state), count in sorted(counts.items()):
         print(f"extra_drc: {level} {deck} {rule} in {cell}: {count} ({state})")
+    for line in figures:
+        print(f"extra_drc: {level} {line}")
     open_markers = sum(1 for row in rows if not row[-1])
     if open_markers:
         failures.append(f"{open_markers} markers are not in {args.accepted}; see {args.out / 'markers.csv'}")
