@@ -355,6 +355,7 @@ fill-pictures:
 FILL_POWER := build/fill_power
 FILL_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_TIMER := $(shell command -v openroad)
+FILL_SIGNOFF ?= build/signoff
 power_goal = $(shell python3 -c 'import sys, tomllib; print(*[g["max"] for g in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if g["figure"] == "power_mw"])' $(1))
 .PHONY: fill-power
 fill-power:
@@ -365,7 +366,7 @@ fill-power:
 	FILL_DB=$(SITE_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_POWER)/site \
 	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_POWER)/site/extract.log 2>&1
 	grep '^fill_extract: dss_site' $(FILL_POWER)/site/extract.log
-	FILL_RUN=build/signoff/dss_site FILL_SPEF_DIR=$(FILL_POWER)/site FILL_GOAL_MW=$(call power_goal,signoff/dss_site.toml) \
+	FILL_RUN=$(FILL_SIGNOFF)/dss_site FILL_SPEF_DIR=$(FILL_POWER)/site FILL_GOAL_MW=$(call power_goal,signoff/dss_site.toml) \
 	  $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl > $(FILL_POWER)/site/power.log 2>&1
 	grep '^fill_power:' $(FILL_POWER)/site/power.log
 	grep -q '^fill_power: pass' $(FILL_POWER)/site/power.log
@@ -373,11 +374,79 @@ fill-power:
 	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_POWER)/top/extract.log 2>&1
 	grep '^fill_extract: dss_top' $(FILL_POWER)/top/extract.log
 	delta=$$(sed -n 's/^fill_power: delta \([-0-9.]*\) mW.*/\1/p' $(FILL_POWER)/site/power.log); test -n "$$delta"; \
-	FILL_RUN=build/signoff/dss_top FILL_SPEF_DIR=$(FILL_POWER)/top FILL_GOAL_MW=$(call power_goal,signoff/dss_top.toml) \
+	FILL_RUN=$(FILL_SIGNOFF)/dss_top FILL_SPEF_DIR=$(FILL_POWER)/top FILL_GOAL_MW=$(call power_goal,signoff/dss_top.toml) \
 	  FILL_SITE_DELTA_MW=$$delta $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl \
 	  > $(FILL_POWER)/top/power.log 2>&1
 	grep '^fill_power:' $(FILL_POWER)/top/power.log
 	grep -q '^fill_power: pass' $(FILL_POWER)/top/power.log
+
+# FILL IN THE FLOW'S EXTRACTION
+# One Metal3 wire with fill squares beside it, above it, below it, and beside and above, each
+# extracted as fill, without the squares, with them grounded and with them floating. The
+# router's extraction must count the fill as FILL_MODEL_EXPECT gives it, place by place.
+# Sign-off's extractor, which leaves the fill out, must fail the same test.
+FILL_MODEL := build/fill_model
+FILL_MODEL_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FILL_MODEL_EXPECT := beside=neither,above=ignored,below=ignored,beside_above=neither
+.PHONY: fill-model fill-model-fault
+fill-model:
+	test -n "$(PNR_EXE)"
+	python3 scripts/fill_model.py $(PNR_EXE) $(FILL_MODEL)/flow --tech $(FILL_MODEL_TECH) --rules $(FILL_RULES) \
+	  --options="$(PNR_EXTRACT_PAIRS)" --expect $(FILL_MODEL_EXPECT)
+
+fill-model-fault:
+	test -n "$(FILL_TIMER)"
+	mkdir -p $(FILL_MODEL)
+	! python3 scripts/fill_model.py $(FILL_TIMER) $(FILL_MODEL)/signoff --tech $(FILL_MODEL_TECH) --rules $(FILL_RULES) \
+	  --expect $(FILL_MODEL_EXPECT) > $(FILL_MODEL)/signoff.log 2>&1
+	cat $(FILL_MODEL)/signoff.log
+	grep -x 'fill_model: fill counted as ignored (.*)' $(FILL_MODEL)/signoff.log
+	@echo "fill-model-fault: sign-off's extractor, which ignores the fill, failed the test"
+
+# FILL AS GROUND
+# The most that the fill can add: both levels extracted with every fill shape moved onto VSS,
+# then flat timing in both modes and the fill's power on sign-off's workload with those
+# parasitics. Flat timing runs without the fill too. The site's Liberty views, which the top
+# view reads, keep the flow's extraction.
+FILL_BOUND := build/fill_bound
+.PHONY: fill-bound
+fill-bound:
+	test -n "$(PNR_EXE)" -a -n "$(FILL_TIMER)"
+	rm -rf $(FILL_BOUND)
+	mkdir -p $(FILL_BOUND)/site $(FILL_BOUND)/top
+	FILL_DB=$(SITE_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_BOUND)/site \
+	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_BOUND)/site/extract.log 2>&1
+	FILL_DB=$(SITE_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_BOUND)/site \
+	  $(PNR_EXE) -threads 4 -exit scripts/fill_ground.tcl > $(FILL_BOUND)/site/ground.log 2>&1
+	FILL_DB=$(TOP_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_BOUND)/top \
+	  $(PNR_EXE) -threads 4 -exit scripts/fill_extract.tcl > $(FILL_BOUND)/top/extract.log 2>&1
+	FILL_DB=$(TOP_RESULTS)/6_final.odb FILL_RULES=$(FILL_RULES) FILL_OUT=$(FILL_BOUND)/top \
+	  $(PNR_EXE) -threads 4 -exit scripts/fill_ground.tcl > $(FILL_BOUND)/top/ground.log 2>&1
+	grep -h '^fill_' $(FILL_BOUND)/site/*.log $(FILL_BOUND)/top/*.log
+	python3 scripts/fill_caps.py dss_site $(FILL_BOUND)/site/without_fill.spef $(FILL_BOUND)/site/with_fill.spef \
+	  $(FILL_BOUND)/site/grounded_fill.spef
+	python3 scripts/fill_caps.py dss_top $(FILL_BOUND)/top/without_fill.spef $(FILL_BOUND)/top/with_fill.spef \
+	  $(FILL_BOUND)/top/grounded_fill.spef
+	for way in grounded without; do \
+	  for level in site top; do \
+	    mkdir -p $(FILL_BOUND)/$$way/$$level; \
+	    cp $(FILL_BOUND)/$$level/$${way}_fill.spef $(FILL_BOUND)/$$way/$$level/6_final.spef; \
+	  done; \
+	  cp $(SITE_RESULTS)/6_final.v $(FILL_BOUND)/$$way/site/; \
+	  cp $(TOP_RESULTS)/6_final.v $(FILL_BOUND)/$$way/top/; \
+	  $(MAKE) flat-timing FLAT_DIR=$(abspath $(FILL_BOUND))/$$way/flat FLAT_SITE_RESULTS=$(abspath $(FILL_BOUND))/$$way/site \
+	    FLAT_TOP_RESULTS=$(abspath $(FILL_BOUND))/$$way/top > $(FILL_BOUND)/$$way/flat.log 2>&1 || exit 1; \
+	  grep -E '^(setup|hold)_all |^clk_core_all_' $(FILL_BOUND)/$$way/flat/reports/flat_*.txt; \
+	done
+	FILL_RUN=$(FILL_SIGNOFF)/dss_site FILL_SPEF_DIR=$(FILL_BOUND)/site FILL_WITH_SPEF=grounded_fill.spef \
+	  FILL_GOAL_MW=$(call power_goal,signoff/dss_site.toml) \
+	  $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl > $(FILL_BOUND)/site/power.log 2>&1
+	grep '^fill_power:' $(FILL_BOUND)/site/power.log
+	delta=$$(sed -n 's/^fill_power: delta \([-0-9.]*\) mW.*/\1/p' $(FILL_BOUND)/site/power.log); test -n "$$delta"; \
+	FILL_RUN=$(FILL_SIGNOFF)/dss_top FILL_SPEF_DIR=$(FILL_BOUND)/top FILL_WITH_SPEF=grounded_fill.spef \
+	  FILL_GOAL_MW=$(call power_goal,signoff/dss_top.toml) FILL_SITE_DELTA_MW=$$delta \
+	  $(FILL_TIMER) -no_splash -no_init -threads 1 -exit scripts/fill_power.tcl > $(FILL_BOUND)/top/power.log 2>&1
+	grep '^fill_power:' $(FILL_BOUND)/top/power.log
 
 # POWER BY SITE COPY
 # Sign-off powers the site on the activity of u_site0, an outer copy, and the top counts four

@@ -3,6 +3,7 @@
 # fill. The same layout, libraries, port loads and workload activity are timed here with three
 # parasitic files: sign-off's own, which must give its instance powers back within 0.1%, and the
 # flow extractor's with and without the fill. The difference of the last two is the fill's power.
+# FILL_WITH_SPEF names another file for the fill, such as the one with the fill grounded.
 # The four sites of the top count with their own runs' power, so they are left out of its sums and
 # each adds the site's difference (FILL_SITE_DELTA_MW).
 proc fail { message } {
@@ -17,6 +18,12 @@ foreach name {FILL_RUN FILL_SPEF_DIR FILL_GOAL_MW} {
 }
 set run $::env(FILL_RUN)
 set spef_dir $::env(FILL_SPEF_DIR)
+set with_spef with_fill.spef
+set with_label "with fill"
+if { [info exists ::env(FILL_WITH_SPEF)] && $::env(FILL_WITH_SPEF) ne "" } {
+  set with_spef $::env(FILL_WITH_SPEF)
+  set with_label "with $with_spef"
+}
 set site_delta 0.0
 if { [info exists ::env(FILL_SITE_DELTA_MW)] && $::env(FILL_SITE_DELTA_MW) ne "" } {
   set site_delta $::env(FILL_SITE_DELTA_MW)
@@ -89,7 +96,7 @@ if { abs($again - $expected) > 0.001 * $expected } {
   fail [format "sign-off's parasitics give %.4f mW, its run %.4f mW" [expr { $again * 1e3 }] [expr { $expected * 1e3 }]]
 }
 set without [power_with $spef_dir/without_fill.spef $run $activity]
-set with [power_with $spef_dir/with_fill.spef $run $activity]
+set with [power_with $spef_dir/$with_spef $run $activity]
 set copies [llength [get_cells -quiet -filter "ref_name == dss_site" *]]
 set own_delta [expr { ($with - $without) * 1e3 }]
 set delta [expr { $own_delta + $copies * $site_delta }]
@@ -97,8 +104,8 @@ set total [expr { $signoff_mw + $delta }]
 
 puts [format "fill_power: sign-off %.3f mW (its own instances %.3f mW, again %.3f mW)" $signoff_mw \
   [expr { $expected * 1e3 }] [expr { $again * 1e3 }]]
-puts [format "fill_power: flow extraction, own instances: %.3f mW without fill, %.3f mW with fill, %+.3f mW" \
-  [expr { $without * 1e3 }] [expr { $with * 1e3 }] $own_delta]
+puts [format "fill_power: flow extraction, own instances: %.3f mW without fill, %.3f mW %s, %+.3f mW" \
+  [expr { $without * 1e3 }] [expr { $with * 1e3 }] $with_label $own_delta]
 puts [format "fill_power: delta %.4f mW, with %d sites at %+.4f mW" $own_delta $copies $site_delta]
 puts [format "fill_power: with the fill %.3f mW against at most %s mW" $total $::env(FILL_GOAL_MW)]
 if { $total > $::env(FILL_GOAL_MW) } {
