@@ -204,7 +204,8 @@ gds-check:
 
 # KIT RULES THAT SIGN-OFF LEAVES OUT
 # The kit's extra rule set, its density rules, its antenna deck and the stricter antenna copy, on
-# each level's final GDS. Every marker must be listed in the accepted list with its reason. The two
+# each level's final GDS. Every marker must be listed in the accepted list with its reason, and a
+# marker that carries a figure, such as a whole-die density, with a floor or a ceiling too. The two
 # levels run side by side and each keeps its own verdict, so one call reports both. A call takes
 # about three hours, most of it in the top's extra rule set, so neither ci nor signoff
 # runs it. EXTRA_DRC_DECKS picks decks by name (maximal, density, antenna, antenna_strict).

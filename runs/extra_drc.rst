@@ -538,8 +538,8 @@ in 35 minutes, and make exited with 2:
 The markers not accepted are the metal ones of the release 2.1 table above: M1.j to M5.j and
 TM1.c, and the windows (site 5 M2Fil.h, 1 M4Fil.h and 6 M5Fil.h; top 24 M2Fil.h, 2 M3Fil.h,
 5 M4Fil.h and 32 M5Fil.h). Note that the rows of TM2.c and AFil.g accepted the release's markers
-of those rules too. A row covers a rule over the whole outline whatever its figure, so a lower
-Activ coverage would pass unseen; the figure stands only in the row's reason.
+of those rules too. At that time a row covered its rule over the whole outline whatever the
+figure, and the section "Floors on the whole-die rows" below holds each figure to a bound.
 
 Sign-off on the filled levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -632,3 +632,74 @@ TopMetal2   0.00%         0.00%        25%
 ==========  ============  ===========  ==========
 
 The accepted rows' reasons now give these release figures for Activ.
+
+Floors on the whole-die rows
+----------------------------
+
+Until now a row of the accepted list covered its rule over the whole outline at any figure, so a
+lower Activ coverage would have passed unseen. Each row whose marker carries a figure now holds it
+to a bound, in the list's new columns ``floor_pct`` and ``ceiling_pct``:
+
+* the script reads the figure from the marker's own lines in the density report, as the layer's
+  area over the outline's (or window's) area, and the result must agree with the deck's printed
+  ``ratio_percent`` within 0.001 points;
+* a row that bounds a figure fails where its marker gives none that can be read;
+* a row whose marker carries a figure fails where it gives neither bound;
+* a figure under its floor or over its ceiling leaves the marker open, so the level fails.
+
+The floors are release 2.2's Activ figures rounded down, as the accepted reasons state them. A floor
+on TopMetal2 would mean nothing, since coverage cannot fall under 0%. Both levels leave TopMetal2
+to the chip's grid, so any shape there is a change that the row must not cover, and its bound is a
+ceiling of 0%. Because the figure is taken from the layer's area rather than from the printed
+ratio, a single small shape fails it. Coverage of 25% or more would drop the marker, and the row
+would then match no marker, which fails already.
+
+==========  ======  ============  =================
+Level       Rule    Bound         Release 2.2
+==========  ======  ============  =================
+dss_site    AFil.g  floor 34.52%  34.5241%
+dss_site    TM2.c   ceiling 0%    0.0000%
+dss_top     AFil.g  floor 34.18%  34.1810%
+dss_top     TM2.c   ceiling 0%    0.0000%
+==========  ======  ============  =================
+
+Note that the top's Activ stands 0.001 points over its floor, about 70 um2 of Activ. A metal-only
+change keeps it, and any change of cells at the top or in a site must be judged against it.
+
+We ran the density deck on release 2.2's GDS of both levels (site-48 and top-83, copied from the
+release build) with the new list. Both passed in 32 min 50 s of wall clock, the top's deck being
+the longer:
+
+::
+
+    make extra-drc EXTRA_DRC_DECKS=density
+
+    extra_drc: dss_site density: 568 s, 940 MB, 9 rules, 2 markers
+    extra_drc: dss_site density AFil.g in dss_site: 34.5241% (floor 34.52%)
+    extra_drc: dss_site density TM2.c in dss_site: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_site: 2 markers, 2 accepted
+    extra_drc: dss_top density: 1967 s, 1087 MB, 9 rules, 2 markers
+    extra_drc: dss_top density AFil.g in dss_top: 34.1810% (floor 34.18%)
+    extra_drc: dss_top density TM2.c in dss_top: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+
+``make extra-drc-fault`` runs the density deck on the site's GDS with a 2 x 2 um TopMetal2 square
+added in its middle, against a copy of the list whose site Activ floor is raised by 0.1 points to
+34.62%. Both rows refused their markers. The deck printed the square's coverage as 0.000, and the
+layer's area of 4 um2 gave 0.0003%. The same report, read again with the committed list after its
+``layer_area_um2`` lines were taken out, failed on both rows as unreadable. The target passed in
+9 min 54 s:
+
+::
+
+    extra_drc: dss_site: build/extra_drc/fault/accepted.csv:3 (AFil.g in dss_site): 34.5241% is under its floor of 34.62%
+    extra_drc: dss_site: build/extra_drc/fault/accepted.csv:2 (TM2.c in dss_site): 0.0003% is over its ceiling of 0%
+    extra_drc: FAIL dss_site: 2 markers, 0 accepted
+    extra_drc: dss_site: signoff/extra_drc_accepted.csv:3 (AFil.g in dss_site) bounds a figure, and its marker gives none that can be read
+    extra_drc: dss_site: signoff/extra_drc_accepted.csv:2 (TM2.c in dss_site) bounds a figure, and its marker gives none that can be read
+    extra-drc-fault: the lower Activ, the TopMetal2 square and the unreadable figures were refused
+
+Reading the site's report again by hand (``--report-only``), a row without a bound and a floor
+that is no number (``about 34.5``) failed too. The fault target covers the site only, and the
+other three decks were not run again, since neither their inputs nor their part of the script
+changed.
