@@ -67,7 +67,7 @@ out; they are given apart.
 | Global-route overflow | none | none at either level, after the first route and after the repairs' incremental routes | flow gate |
 | Hottest gcell, release seed | at most 100% of what detailed routing can fill | site 105%, top 102%; open | flow gate |
 | Global-route overflow, placement seeds 4 and 5 | none after the repairs | site 0 and 1 edges, top 0 and 0; the site's seed 5 open | `runs/routing_margin.rst`, `runs/routing_margin_top.rst` |
-| Metal fill and density | fill on Metal1 to TopMetal1; no window marker | no window marker; whole-die TopMetal2 and Activ listed | `make extra-drc` |
+| Metal fill and density | fill on Metal1 to TopMetal1; no window marker | no window marker; whole-die TopMetal2 (at most 0%) and Activ (at least 34.52% site, 34.18% top) listed | `make extra-drc`, `extra-drc-fault` |
 | Coverage | 90% of lines and branches | site 99.6% of lines and 96.2% of branches; top 99.5% and 96.4% | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% by its own bench, 93.3% and 100% with the lock bench | sign-off |
 | Cycle-by-cycle comparison with release 1.2's site | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
@@ -99,7 +99,10 @@ chip team needs before it takes the block without terms (review table F1 in
   may not lie over a cell (`runs/extra_drc.rst`, section Release 2.2 fill).
 * Timing and power with the fill. Sign-off's extraction leaves the fill out, so the flow's own
   extraction, which counts it, feeds flat timing over both levels, the site's timing views and a
-  power run on sign-off's workload (`make fill-power`, `runs/fill_timing.rst`).
+  power run on sign-off's workload (`make fill-power`, `runs/fill_timing.rst`). That extraction
+  counts fill beside a wire at about a third of what grounded fill would add and leaves out fill
+  above and below it (`make fill-model`). With the fill grounded, the most that it can add, both
+  levels still pass flat timing and their power goals (`make fill-bound`).
 * Changes in metal. `make eco-refill` takes the metal fill off the released top, routes the change
   and draws the fill again, held to the placement digest (`runs/eco_fill.rst`).
 * Routing margin. The aligner's shifter cells are padded in global placement, which moves the
@@ -203,12 +206,12 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `doc/` | specification, interface, design review, integration notes, wrapper map |
 | `rtl/` | RTL: `site/`, `top/`, `common/` (synchronisers), `ihp/` and `sky130/` (memory and clock-gate wrappers) |
 | `tb/` | reference model and testbenches |
-| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, patches of surviving mutants |
+| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, patches of surviving mutants, the planted faults of the density bounds |
 | `sdc/` | constraints of both levels, both modes, and of the sky130 reference |
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
+| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill model, fill as ground, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
 | `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -252,7 +255,10 @@ wrapper map.
 
 `make extra-drc` runs the kit's DRC rule decks that sign-off leaves out (the extra rule set, the
 density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
-any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. The two levels run
+any marker that `signoff/extra_drc_accepted.csv` does not list with its reason. A row of a marker
+with a figure, such as a whole-die density, holds it to a floor or a ceiling, and
+`make extra-drc-fault` sees a lower Activ, a TopMetal2 square and unreadable figures fail on the
+site in 10 minutes. The two levels run
 side by side, and `EXTRA_DRC_DECKS` picks decks (`EXTRA_DRC_DECKS=density` takes about 31 minutes).
 All four decks take about three hours, so the target is part of neither `make ci` nor
 `make signoff`. `runs/extra_drc.rst` records its runs on releases 2.0 and 2.1 and the fill of
