@@ -32,6 +32,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change touches 28 nets, and the router moved no other net (eco/rerouted.py lists both).
+# Sign-off counts 29: those 28, whose wires differ between its start and final DEFs, and one more
+# that we take to be the metal fill, drawn again, since FILLS is the only other section of the two
+# DEFs that differs. A rebuild that disturbs more of the released wiring shows here.
+[[goal]]
+figure = "nets_rerouted"
+max = 29
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
