@@ -14,6 +14,7 @@ include tools/flat.mk
 include eco/refill.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
+include eco/eco2_site.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
