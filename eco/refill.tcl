@@ -45,9 +45,13 @@ foreach fill [$block getFills] {
 puts "eco refill: [llength [$block getFills]] fill shapes drawn again ($counts)"
 
 # RECORD
+set dbu [$block getDbUnitsPerMicron]
 set record [open $::env(REPORTS_DIR)/eco_changes.txt w]
 foreach name $::eco_taken {
-  puts $record "spare $name"
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $record [format "spare %s %s at %.2f %.2f um" $name [[$inst getMaster] getName] \
+                  [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 foreach name $::eco_touched {
   puts $record "net $name"
