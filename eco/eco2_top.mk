@@ -17,7 +17,7 @@ ECO2_TOP_INPUTS := eco/spares.tcl eco/route.tcl eco/refill.tcl eco/refill.mk eco
                    scripts/fill_rules.py scripts/gds_merge.py scripts/gds_cells.py scripts/placement_digest.py
 
 .PHONY: eco2-top eco2-synth-top eco2-top-equiv eco2-top-scan-flush eco2-arrivals eco2-top-check eco2-top-sites \
-        eco2-top-sites-fault eco2-top-picture signoff-eco2-top
+        eco2-top-sites-fault eco2-top-views eco2-top-picture signoff-eco2-top
 
 # LAYOUT
 # The refill stage on the released top, with the edits of TOP_ID and the ECO's site views given
@@ -103,6 +103,23 @@ eco2-top-sites-fault: eco2-top
 	  > $(ECO2_WORK)/sites_fault_release_top.log 2>&1
 	grep -E '^gds_sites: FAIL .*\(cell dss_site differs' $(ECO2_WORK)/sites_fault_release_top.log
 	@echo "eco2-top-sites-fault: site-48 was told from the ECO's site both ways"
+
+# LEF AND PIN TABLE
+# The ECO's top LEF and slow view, written as the hand-off writes them, and its pin table. Pins and
+# LEF geometry must equal release 2.2's hand-off views (make handoff); antenna figures that the
+# rerouting changed are listed.
+ECO2_VIEWS := $(ECO2_TOP_WORK)/views
+
+eco2-top-views: eco2-top
+	test -s $(HANDOFF)/dss_top.lef -a -s $(HANDOFF)/dss_top.pins.csv
+	$(ECO2_TOP_FLOW) $(ECO2_SITE_VIEWS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run NUM_CORES=2 \
+	  RUN_SCRIPT=$(ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=views_slow CORNER=slow HANDOFF_DIR=$(ECO2_VIEWS) \
+	  TOP_SDC=$(ROOT)/sdc/dss_top.sdc
+	python3 scripts/pin_table.py $(ECO2_TOP_RESULTS)/6_final.def $(ECO2_VIEWS)/dss_top.pins.csv
+	diff <(grep -v '^#' $(HANDOFF)/dss_top.pins.csv) <(grep -v '^#' $(ECO2_VIEWS)/dss_top.pins.csv)
+	diff <(grep -v '^#\|ANTENNA' $(HANDOFF)/dss_top.lef) <(grep -v '^#\|ANTENNA' $(ECO2_VIEWS)/dss_top.lef)
+	@echo "eco2: pin table and LEF geometry equal release 2.2's; antenna lines that differ:"
+	-diff $(HANDOFF)/dss_top.lef $(ECO2_VIEWS)/dss_top.lef
 
 # PICTURE
 # The spares used and the nets routed again over the ECO's top
