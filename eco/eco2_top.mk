@@ -5,7 +5,7 @@
 ECO2_SITE := $(ECO2_WORK)/site
 ECO2_SITE_RESULTS := $(ECO2_SITE)/results/ihp-sg13g2/dss_site/eco2
 ECO2_SITE_FILES := $(addprefix $(ECO2_SITE)/abstract/,dss_site.lef dss_site_slow.lib dss_site_fast.lib) \
-                   $(addprefix $(ECO2_SITE_RESULTS)/,6_final.gds 6_final.def 6_final.v)
+                   $(addprefix $(ECO2_SITE_RESULTS)/,6_final.gds 6_final.def 6_final.v 6_final.spef)
 ECO2_SITE_VIEWS = $(call site_views,$(ECO2_SITE),$(ECO2_SITE_RESULTS))
 ECO2_TOP_WORK := $(ECO2_WORK)/top
 ECO2_TOP_RESULTS := $(ECO2_TOP_WORK)/results/ihp-sg13g2/dss_top/eco2
@@ -16,7 +16,7 @@ ECO2_TOP_INPUTS := eco/spares.tcl eco/route.tcl eco/refill.tcl eco/refill.mk eco
                    runs/dss_top_placement.digest flow/top/config.mk flow/top/fill_check.tcl flow/site/fill.tcl \
                    scripts/fill_rules.py scripts/gds_merge.py scripts/gds_cells.py scripts/placement_digest.py
 
-.PHONY: eco2-top eco2-synth-top eco2-top-equiv eco2-top-scan-flush eco2-arrivals eco2-top-check eco2-top-sites \
+.PHONY: eco2-top eco2-synth-top eco2-top-equiv eco2-top-scan-flush eco2-top-flat-timing eco2-arrivals eco2-top-check eco2-top-sites \
         eco2-top-sites-fault eco2-top-views eco2-top-picture signoff-eco2-top
 
 # LAYOUT
@@ -56,6 +56,12 @@ eco2-top-equiv: eco2-top eco2-src
 eco2-top-scan-flush: eco2-top
 	SCAN_TOP_NETLIST=$(ECO2_TOP_RESULTS)/6_final.v SCAN_SITE_NETLIST=$(ECO2_SITE_RESULTS)/6_final.v \
 	  bash tests/run_scan_flush.sh $(ECO2_WORK)/scan_top top
+
+# FLAT TIMING
+# Both levels flat with the ECO's site and top, every mode and corner, on the flow's extraction
+eco2-top-flat-timing: eco2-top
+	$(MAKE) -f tools/flat.mk flat-timing FLAT_DIR=$(ECO2_WORK)/flat_top FLAT_TOP_RESULTS=$(ECO2_TOP_RESULTS) \
+	  FLAT_SITE_RESULTS=$(ECO2_SITE_RESULTS) FLAT_SITE_VIEWS=$(ECO2_SITE)/abstract
 
 # CLOCK ARRIVALS
 # At the sites' pins and the top's sinks, at slow and fast: release 2.2 with site-48's views, then
