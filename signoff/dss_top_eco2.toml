@@ -15,7 +15,11 @@ keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", 
 reason = "a change in metal on the released top: its cells and their places, clock tree, ports, pins and outline stay"
 
 # ECO FIGURES
-# A metal-only change adds, removes, resizes and moves no cell.
+# A metal-only change adds, removes, resizes and moves no cell. The change touches 7 nets (the two
+# spares' tie nets, the released nets of host read, the index-0 decode and hrdata_q[0]'s old D,
+# and two new nets), and the router moved no other net (eco/rerouted.py). The check counts the
+# metal fill as one more net, since it is drawn again around the change, so it reads 8. A rebuild
+# that disturbs more of the released wiring than that shows here.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -31,6 +35,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10
 
 # MACROS
 [[macro]]
