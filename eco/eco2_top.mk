@@ -16,8 +16,8 @@ ECO2_TOP_INPUTS := eco/spares.tcl eco/route.tcl eco/refill.tcl eco/refill.mk eco
                    runs/dss_top_placement.digest flow/top/config.mk flow/top/fill_check.tcl flow/site/fill.tcl \
                    scripts/fill_rules.py scripts/gds_merge.py scripts/gds_cells.py scripts/placement_digest.py
 
-.PHONY: eco2-top eco2-synth-top eco2-top-equiv eco2-top-scan-flush eco2-top-flat-timing eco2-arrivals eco2-top-check eco2-top-sites \
-        eco2-top-sites-fault eco2-top-views eco2-top-picture signoff-eco2-top
+.PHONY: eco2-top eco2-synth-top eco2-top-equiv eco2-top-scan-flush eco2-top-flat-timing eco2-arrivals \
+        eco2-top-check eco2-top-sites eco2-top-sites-fault eco2-top-views eco2-top-picture signoff-eco2-top
 
 # LAYOUT
 # The refill stage on the released top, with the edits of TOP_ID and the ECO's site views given

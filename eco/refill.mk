@@ -20,7 +20,8 @@ REFILL_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/top/co
 # REFILL_SITE_RESULTS); empty keeps the released site. Its views replace the released ones in
 # every flow call after the digest check, so the timing, the LEF of the GDS merge and the cell
 # count read the changed site. The released site's master stays in the database, so the changed
-# site's LEF must have the released geometry; only its antenna figures may differ.
+# site's LEF must have the released geometry. Its antenna figures may differ, but the stage's own
+# antenna check still reads the released ones from the database; sign-off reads the new LEF.
 REFILL_SITE ?=
 REFILL_SITE_RESULTS ?= $(REFILL_SITE)/results/ihp-sg13g2/dss_site/$(REFILL_VARIANT)
 site_views = SITE_ABSTRACT_DIR=$(1)/abstract SITE_LEF=$(1)/abstract/dss_site.lef \
