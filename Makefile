@@ -15,6 +15,7 @@ include eco/refill.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
 include eco/eco2_site.mk
+include eco/eco2_top.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
