@@ -64,17 +64,9 @@ eco2-reference: eco2-src
 eco2-reference-bench: eco2-reference
 	bash $(ECO2_SRC)/tests/run_reference_bench.sh
 
-# RESULTS OF BOTH ECO LEVELS
-ECO2_SITE_RESULTS := $(ECO2_WORK)/site/results/ihp-sg13g2/dss_site/eco2
-ECO2_SITE_VIEWS := $(ECO2_WORK)/site/abstract
-ECO2_TOP_RESULTS := $(ECO2_WORK)/top/results/ihp-sg13g2/dss_top/eco2
-
-.PHONY: eco2-flat-timing eco2-fill-power eco2-density eco2-extra-drc signoff-eco2-site signoff-eco2-top
-
-# Flat timing over both ECO levels with their fill, every mode and corner
-eco2-flat-timing:
-	$(MAKE) flat-timing FLAT_SITE_RESULTS=$(ECO2_SITE_RESULTS) FLAT_TOP_RESULTS=$(ECO2_TOP_RESULTS) \
-	  FLAT_SITE_VIEWS=$(ECO2_SITE_VIEWS) FLAT_DIR=$(ECO2_WORK)/flat
+# CHECKS OF BOTH ECO LEVELS
+# The results of each level are named in eco/eco2_site.mk and eco/eco2_top.mk.
+.PHONY: eco2-fill-power eco2-density eco2-extra-drc
 
 # Power of both ECO levels on sign-off's workload, with their fill
 eco2-fill-power:

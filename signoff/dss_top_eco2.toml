@@ -36,9 +36,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The change touches 7 nets, and the router moved no other net (eco/rerouted.py lists both).
+# Sign-off counts one more, the metal fill, drawn again. A rebuild that disturbs more of the
+# released wiring shows here.
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 8
 
 # MACROS
 [[macro]]
