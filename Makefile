@@ -26,7 +26,7 @@ help:
 	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
 	@echo "make bench     the testbench on the RTL through sign-off's design and bench checks"
 	@echo "make flow      both levels from RTL to GDS, each stage redone only when its inputs changed"
-	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks"
+	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks, then ECO 2's"
 	@echo "make reference the sky130 reference netlist and the wrapper map"
 	@echo "make port-compare  release 1.2's site against rtl/ cycle by cycle, short runs (port-compare-long for sign-off)"
 	@echo "make site-power-by-site  power of each site copy on its own activity in the top's bench, against sign-off's"
@@ -155,7 +155,8 @@ flow: top-all
 # typical view, which the top's own flow does not load. Each mode's constraints are written with
 # the port budgets resolved on the routed clock tree, then read back by a second timer from the
 # netlist and the slow Liberty. The top's north pins above u_site2 and u_site3 run in mirrored
-# bit order, since those sites are placed MY.
+# bit order, since those sites are placed MY. Release 2.3's views of ECO 2 follow in
+# build/handoff/eco2.
 HANDOFF := $(ROOT)/build/handoff
 HANDOFF_WORK := $(ROOT)/build/handoff_work
 HANDOFF_RUN := NUM_CORES=2 LOG_DIR=$(HANDOFF_WORK)/logs
@@ -191,6 +192,7 @@ handoff: flow gds-check
 	python3 scripts/pin_table.py $(SITE_RESULTS)/6_final.def $(HANDOFF)/dss_site.pins.csv
 	python3 scripts/pin_table.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/dss_top.pins.csv
 	ls -l $(HANDOFF)
+	$(MAKE) eco2-handoff
 
 # GDS OF BOTH LEVELS
 # Every cell of each level's GDS holds the shapes of its definition in the files it was built from,
@@ -341,7 +343,8 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing
+ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing \
+  eco2-function eco2-bench eco2-bench-fault eco2-site eco2-top eco2-site-equiv eco2-top-equiv eco2-top-sites
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -490,7 +493,7 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top fill-power site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench
+signoff: signoff-site signoff-top fill-power site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench signoff-eco2
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

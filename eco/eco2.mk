@@ -84,3 +84,69 @@ eco2-density:
 eco2-extra-drc:
 	$(MAKE) extra-drc EXTRA_DRC=$(ECO2_WORK)/extra_drc \
 	  EXTRA_DRC_SITE_GDS=$(ECO2_SITE_RESULTS)/6_final.gds EXTRA_DRC_TOP_GDS=$(ECO2_TOP_RESULTS)/6_final.gds
+
+# SIGN-OFF
+# The whole sign-off of both ECO levels after both released levels, whose routed DEFs are the
+# freeze's start; the site first, since the top's check of levels reads the ECO site's verdict.
+# Then every own check of the change.
+.PHONY: signoff-eco2-site signoff-eco2 eco2-handoff
+signoff-eco2-site: eco2-synth-site eco2-site
+	signoff run signoff/dss_site_eco2.toml
+
+signoff-eco2-top: signoff-eco2-site
+
+signoff-eco2: signoff-eco2-site signoff-eco2-top eco2-bench eco2-bench-fault eco2-site-equiv eco2-top-equiv \
+  eco2-site-check eco2-top-check eco2-site-scan-flush eco2-top-scan-flush eco2-site-stop-timing eco2-arrivals \
+  eco2-top-sites eco2-top-sites-fault eco2-top-flat-timing eco2-fill-power eco2-density eco2-reference \
+  eco2-reference-bench
+
+# HAND-OFF VIEWS OF RELEASE 2.3
+# Both ECO levels written as make handoff writes release 2.2's: GDS, netlists, parasitics, LEF,
+# Liberty one corner a session, each mode's constraints read back by a second timer, pin tables,
+# and the sky130 reference netlist of the patched RTL. Pin tables and LEF geometry must equal
+# release 2.2's, which equal release 1.1's; antenna figures that the rerouting changed are listed.
+ECO2_HANDOFF = $(HANDOFF)/eco2
+ECO2_HANDOFF_RUN = NUM_CORES=2 LOG_DIR=$(HANDOFF_WORK)/eco2_logs
+eco2-handoff: eco2-top eco2-reference
+	test -n "$(HANDOFF_TIMER)"
+	test -s $(HANDOFF)/dss_top.lef -a -s $(HANDOFF)/dss_site.lef
+	rm -rf $(ECO2_HANDOFF)
+	mkdir -p $(ECO2_HANDOFF) $(HANDOFF_WORK)/eco2_logs
+	for corner in slow typ fast; do \
+	  $(ECO2_TOP_FLOW) $(ECO2_SITE_VIEWS) run $(ECO2_HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/flow/top/abstract.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner CORNER=$$corner HANDOFF_DIR=$(ECO2_HANDOFF) TOP_SDC=$(ROOT)/sdc/dss_top.sdc \
+	    ADDITIONAL_TYP_LIBS="$(ECO2_SITE)/abstract/dss_site_typ.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" \
+	    || exit 1; \
+	done
+	cp $(ECO2_TOP_RESULTS)/6_final.gds $(ECO2_HANDOFF)/dss_top.gds
+	cp $(ECO2_SITE_RESULTS)/6_final.gds $(ECO2_HANDOFF)/dss_site.gds
+	cp $(ECO2_SITE)/abstract/dss_site.lef $(ECO2_SITE)/abstract/dss_site_slow.lib $(ECO2_SITE)/abstract/dss_site_typ.lib \
+	  $(ECO2_SITE)/abstract/dss_site_fast.lib $(ECO2_HANDOFF)/
+	cp $(ECO2_TOP_RESULTS)/6_final.v $(ECO2_HANDOFF)/dss_top.v
+	cp $(ECO2_SITE_RESULTS)/6_final.v $(ECO2_HANDOFF)/dss_site.v
+	cp $(ECO2_TOP_RESULTS)/6_final.spef $(ECO2_HANDOFF)/dss_top.spef
+	cp $(ECO2_SITE_RESULTS)/6_final.spef $(ECO2_HANDOFF)/dss_site.spef
+	cp $(ECO2_SRC)/build/reference/dss_top_sky130.v $(ECO2_HANDOFF)/dss_top_sky130.v
+	python3 scripts/gds_sites.py $(ECO2_HANDOFF)/dss_top.gds $(ECO2_HANDOFF)/dss_site.gds
+	for mode in func shift; do \
+	  $(ECO2_SITE_FLOW) run $(ECO2_HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_dss_site_$$mode \
+	    HANDOFF_SDC=$(ROOT)/sdc/dss_site.sdc HANDOFF_MODE=$$mode HANDOFF_OUT=$(ECO2_HANDOFF)/dss_site.$$mode.sdc || exit 1; \
+	  $(ECO2_TOP_FLOW) $(ECO2_SITE_VIEWS) run $(ECO2_HANDOFF_RUN) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=sdc_dss_top_$$mode HANDOFF_SDC=$(ROOT)/sdc/dss_top.sdc HANDOFF_MODE=$$mode \
+	    HANDOFF_OUT=$(ECO2_HANDOFF)/dss_top.$$mode.sdc || exit 1; \
+	  $(ECO2_SITE_FLOW) run $(ECO2_HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_TIMER) RUN_SCRIPT=$(ROOT)/scripts/handoff_check.tcl \
+	    RUN_LOG_NAME_STEM=check_dss_site_$$mode CHECK_SDC=$(ECO2_HANDOFF)/dss_site.$$mode.sdc \
+	    CHECK_NETLIST=$(ECO2_HANDOFF)/dss_site.v || exit 1; \
+	  $(ECO2_TOP_FLOW) $(ECO2_SITE_VIEWS) run $(ECO2_HANDOFF_RUN) OPENROAD_EXE=$(HANDOFF_TIMER) \
+	    RUN_SCRIPT=$(ROOT)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=check_dss_top_$$mode \
+	    CHECK_SDC=$(ECO2_HANDOFF)/dss_top.$$mode.sdc CHECK_NETLIST=$(ECO2_HANDOFF)/dss_top.v || exit 1; \
+	done
+	python3 scripts/pin_table.py $(ECO2_SITE_RESULTS)/6_final.def $(ECO2_HANDOFF)/dss_site.pins.csv
+	python3 scripts/pin_table.py $(ECO2_TOP_RESULTS)/6_final.def $(ECO2_HANDOFF)/dss_top.pins.csv
+	for level in site top; do \
+	  diff <(grep -v '^#' $(HANDOFF)/dss_$$level.pins.csv) <(grep -v '^#' $(ECO2_HANDOFF)/dss_$$level.pins.csv) || exit 1; \
+	  diff <(grep -v '^#\|ANTENNA' $(HANDOFF)/dss_$$level.lef) <(grep -v '^#\|ANTENNA' $(ECO2_HANDOFF)/dss_$$level.lef) || exit 1; \
+	done
+	@echo "eco2: both levels' pin tables and LEF geometry equal release 2.2's; antenna lines that differ:"
+	-for level in site top; do diff $(HANDOFF)/dss_$$level.lef $(ECO2_HANDOFF)/dss_$$level.lef; done
+	ls -l $(ECO2_HANDOFF)
