@@ -38,3 +38,14 @@ ACTIVITY_SIM = $(SIM_EXE) sim --threads $(ACTIVITY_THREADS) --build-threads $(AC
 activity-run:
 	test -n "$(SIM_EXE)"
 	$(ACTIVITY_SIM) $(addprefix --top ,$(ACTIVITY_TOPS)) $(ACTIVITY_FILES) > $(ACTIVITY_LOG) 2>&1
+
+# COMPARISON RUN
+# Four-state, from a file list, with the top's parameters as NAME=VALUE. Gate netlists run with
+# the cell models' specify blocks off (COMPARE_GATES=1). The caller names COMPARE_TOP,
+# COMPARE_LIST, COMPARE_DEFINES, COMPARE_PARAMETERS, COMPARE_PLUSARGS and COMPARE_LOG.
+.PHONY: compare-run
+
+compare-run:
+	test -n "$(SIM_EXE)"
+	$(FOUR_STATE_SIM) --top $(COMPARE_TOP) $(if $(COMPARE_GATES),-nospecify) $(addprefix +define+,$(COMPARE_DEFINES)) \
+	  -f $(COMPARE_LIST) $(addprefix -G ,$(COMPARE_PARAMETERS)) $(COMPARE_PLUSARGS) > $(COMPARE_LOG) 2>&1
