@@ -118,92 +118,6 @@ module eco2_compare_tb;
   r22n_dss_site u_old (`SITE_PORTS(old_out));
 `endif
 
-`ifdef OLD_NETLIST
-  // SCAN UNLOAD
-  // The stitched chains leave through a gate that scan_en opens, so scan_out reads 0 in both
-  // netlists while the functional part runs. At the end of run A both netlists shift their
-  // chains out, with test_mode at 1 so that no shifted bit reaches the reset. The ECO's stream
-  // must be site-48's with the bits of its added flops put in at their places, each of them 0,
-  // since run A never sets SRC_CFG bit 9. The places come from the chain trace.
-  bit         unloading;
-  logic [3:0] old_unload [$];
-  logic [3:0] new_unload [$];
-
-  always @(negedge clk_core) begin
-    if (unloading) begin
-      old_unload.push_back(old_out.scan_out);
-      new_unload.push_back(dut_out.scan_out);
-    end
-  end
-
-  task automatic scan_unload();
-    int length [4];
-    int added [4];
-    int places [4][$];
-    int longest = 0;
-    for (int chain = 0; chain < 4; chain++) begin
-      if (!$value$plusargs($sformatf("chain_%0d_length=%%d", chain), length[chain]) ||
-          !$value$plusargs($sformatf("chain_%0d_added=%%d", chain), added[chain])) begin
-        $display("BENCH ERROR: no trace of chain %0d for the scan unload", chain);
-        bench_errors++;
-        return;
-      end
-      for (int index = 0; index < added[chain]; index++) begin
-        int place;
-        if (!$value$plusargs($sformatf("chain_%0d_added_%0d=%%d", chain, index), place)) begin
-          $display("BENCH ERROR: chain %0d lacks the place of its added flop %0d", chain, index);
-          bench_errors++;
-          return;
-        end
-        places[chain].push_back(place);
-      end
-      if (length[chain] > longest) longest = length[chain];
-    end
-
-    comparing = 0;
-    scan_en = 1'b1;
-    test_mode = 1'b1;
-    unloading = 1;
-    ticks(longest + 16);
-    unloading = 0;
-
-    for (int chain = 0; chain < 4; chain++) begin
-      int skipped = 0;
-      int compared_bits = 0;
-      int unknown = 0;
-      int ones = 0;
-      int differ = 0;
-      for (int position = 0; position < new_unload.size(); position++) begin
-        logic expected_bit;
-        logic actual_bit = new_unload[position][chain];
-        bit is_added = 0;
-        foreach (places[chain][index]) if (places[chain][index] == position) is_added = 1;
-        if (is_added) begin
-          expected_bit = 1'b0;
-          skipped++;
-        end else begin
-          expected_bit = old_unload[position - skipped][chain];
-        end
-        compared_bits++;
-        if ($isunknown(actual_bit)) unknown++;
-        if (actual_bit === 1'b1) ones++;
-        if (expected_bit !== actual_bit) begin
-          if (differ < 8) $display("MISMATCH scan unload chain %0d, bit %0d%s: %b against %b", chain, position,
-            is_added ? " (added flop)" : "", expected_bit, actual_bit);
-          differ++;
-        end
-      end
-      $display("SCAN UNLOAD chain %0d: %0d flops, %0d added, %0d bits compared, %0d ones, %0d unknown, %0d differ",
-        chain, length[chain], added[chain], compared_bits, ones, unknown, differ);
-      mismatches += differ;
-      if (ones == 0 || ones == compared_bits) begin
-        $display("BENCH ERROR: chain %0d unloads a constant, so its comparison is empty", chain);
-        bench_errors++;
-      end
-    end
-  endtask
-`endif
-
 `ifdef ECO_RTL
   wire site_outputs eco_out;
   e2_dss_site #(.P(P)) u_eco (`SITE_PORTS(eco_out));
@@ -344,6 +258,92 @@ module eco2_compare_tb;
       if (mismatches != 0 || bench_errors != 0) finish_run();
     end
   end
+
+`ifdef OLD_NETLIST
+  // SCAN UNLOAD
+  // The stitched chains leave through a gate that scan_en opens, so scan_out reads 0 in both
+  // netlists while the functional part runs. At the end of run A both netlists shift their
+  // chains out, with test_mode at 1 so that no shifted bit reaches the reset. The ECO's stream
+  // must be site-48's with the bits of its added flops put in at their places, each of them 0,
+  // since run A never sets SRC_CFG bit 9. The places come from the chain trace.
+  bit         unloading;
+  logic [3:0] old_unload [$];
+  logic [3:0] new_unload [$];
+
+  always @(negedge clk_core) begin
+    if (unloading) begin
+      old_unload.push_back(old_out.scan_out);
+      new_unload.push_back(dut_out.scan_out);
+    end
+  end
+
+  task automatic scan_unload();
+    int length [4];
+    int added [4];
+    int places [4][$];
+    int longest = 0;
+    for (int chain = 0; chain < 4; chain++) begin
+      if (!$value$plusargs($sformatf("chain_%0d_length=%%d", chain), length[chain]) ||
+          !$value$plusargs($sformatf("chain_%0d_added=%%d", chain), added[chain])) begin
+        $display("BENCH ERROR: no trace of chain %0d for the scan unload", chain);
+        bench_errors++;
+        return;
+      end
+      for (int index = 0; index < added[chain]; index++) begin
+        int place;
+        if (!$value$plusargs($sformatf("chain_%0d_added_%0d=%%d", chain, index), place)) begin
+          $display("BENCH ERROR: chain %0d lacks the place of its added flop %0d", chain, index);
+          bench_errors++;
+          return;
+        end
+        places[chain].push_back(place);
+      end
+      if (length[chain] > longest) longest = length[chain];
+    end
+
+    comparing = 0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    unloading = 1;
+    ticks(longest + 16);
+    unloading = 0;
+
+    for (int chain = 0; chain < 4; chain++) begin
+      int skipped = 0;
+      int compared_bits = 0;
+      int unknown = 0;
+      int ones = 0;
+      int differ = 0;
+      for (int position = 0; position < new_unload.size(); position++) begin
+        logic expected_bit;
+        logic actual_bit = new_unload[position][chain];
+        bit is_added = 0;
+        foreach (places[chain][index]) if (places[chain][index] == position) is_added = 1;
+        if (is_added) begin
+          expected_bit = 1'b0;
+          skipped++;
+        end else begin
+          expected_bit = old_unload[position - skipped][chain];
+        end
+        compared_bits++;
+        if ($isunknown(actual_bit)) unknown++;
+        if (actual_bit === 1'b1) ones++;
+        if (expected_bit !== actual_bit) begin
+          if (differ < 8) $display("MISMATCH scan unload chain %0d, bit %0d%s: %b against %b", chain, position,
+            is_added ? " (added flop)" : "", expected_bit, actual_bit);
+          differ++;
+        end
+      end
+      $display("SCAN UNLOAD chain %0d: %0d flops, %0d added, %0d bits compared, %0d ones, %0d unknown, %0d differ",
+        chain, length[chain], added[chain], compared_bits, ones, unknown, differ);
+      mismatches += differ;
+      if (ones == 0 || ones == compared_bits) begin
+        $display("BENCH ERROR: chain %0d unloads a constant, so its comparison is empty", chain);
+        bench_errors++;
+      end
+    end
+  endtask
+`endif
 
   // STREAM STATE
   bit          stream_on;
