@@ -1396,6 +1396,9 @@ module eco2_compare_tb;
         $display("CASE %s: reached %0d times", group, case_times[group]);
     end
     $display("DIRECTED %0d cases aimed at, %0d reached", bins_expected.num(), bins_expected.num() - missing);
+    foreach (bins_reached[name])
+      if (!bins_expected.exists(name) && (name.substr(0, 6) == "trigger" || name.substr(0, 6) == "SRC_CFG"))
+        $display("CASE %s: reached %0d times, not aimed at", name, bins_reached[name]);
     $display("TRIGGER %0d strobes at the source control, %0d predicted stops, SRC_CFG bit 9 cleared in %0d writes",
       count_triggers, count_trigger_stops, count_masked);
     if (bench_errors != 0) begin
