@@ -16,6 +16,7 @@ include eco/eco2.mk
 include eco/eco2_bench.mk
 include eco/eco2_site.mk
 include eco/eco2_top.mk
+include eco/eco2_compare.mk
 
 STAGE := bash scripts/stage.sh
 STAMPS := build/stamps
@@ -344,7 +345,8 @@ early:
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
 ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing \
-  eco2-function eco2-bench eco2-bench-fault eco2-site eco2-top eco2-site-equiv eco2-top-equiv eco2-top-sites
+  eco2-function eco2-bench eco2-bench-fault eco2-compare eco2-compare-fault eco2-site eco2-top eco2-site-equiv \
+  eco2-top-equiv eco2-top-sites
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb

@@ -95,10 +95,26 @@ signoff-eco2-site: eco2-synth-site eco2-site
 
 signoff-eco2-top: signoff-eco2-site
 
-signoff-eco2: signoff-eco2-site signoff-eco2-top eco2-bench eco2-bench-fault eco2-site-equiv eco2-top-equiv \
-  eco2-site-check eco2-top-check eco2-site-scan-flush eco2-top-scan-flush eco2-site-stop-timing eco2-arrivals \
-  eco2-top-sites eco2-top-sites-fault eco2-top-flat-timing eco2-fill-power eco2-density eco2-reference \
-  eco2-reference-bench
+# The checks run in four lanes side by side, each lane one after the other: the density deck, the
+# long RTL comparison, the long netlist comparison, and the rest. Each lane writes folders of its
+# own.
+.PHONY: eco2-lane-density eco2-lane-rtl eco2-lane-netlist eco2-lane-checks
+signoff-eco2: signoff-eco2-site signoff-eco2-top
+	$(MAKE) -j 4 eco2-lane-density eco2-lane-rtl eco2-lane-netlist eco2-lane-checks
+
+eco2-lane-density:
+	$(MAKE) -j 1 eco2-density
+
+eco2-lane-rtl:
+	$(MAKE) -j 1 eco2-compare-long eco2-compare-fault
+
+eco2-lane-netlist:
+	$(MAKE) -j 1 eco2-compare-netlist eco2-compare-netlist-fault ECO2_NETLIST_LENGTH=long
+
+eco2-lane-checks:
+	$(MAKE) -j 1 eco2-bench eco2-bench-fault eco2-site-equiv eco2-top-equiv eco2-site-check eco2-top-check \
+	  eco2-site-scan-flush eco2-top-scan-flush eco2-site-stop-timing eco2-arrivals eco2-top-sites \
+	  eco2-top-sites-fault eco2-top-flat-timing eco2-fill-power eco2-reference eco2-reference-bench
 
 # HAND-OFF VIEWS OF RELEASE 2.3
 # Both ECO levels written as make handoff writes release 2.2's: GDS, netlists, parasitics, LEF,

@@ -31,7 +31,7 @@ eco2-compare-long: eco2-src
 # Run A: site-48's netlist and release 2.2's RTL against the ECO's netlist, then both netlists
 # shift their chains out. Run B: the ECO's netlist against the patched RTL and against release
 # 2.2 with the predicted stops. The routed site is built at P = 128.
-eco2-compare-netlist: eco2-src
+eco2-compare-netlist: eco2-src eco2-site
 	$(ECO2_COMPARE_RUN) $(ECO2_COMPARE) netlist A 128 $(ECO2_NETLIST_LENGTH) $(ECO2_SRC)/rtl
 	$(ECO2_COMPARE_RUN) $(ECO2_COMPARE) netlist B 128 $(ECO2_NETLIST_LENGTH) $(ECO2_SRC)/rtl
 
@@ -57,7 +57,7 @@ eco2-compare-fault: eco2-src
 	@echo "eco2-compare-fault: the late stop and the untaken bit were caught at P = 16 and 128, and so was run A without its mask"
 
 # Site-48's netlist in the ECO's place must fail run B
-eco2-compare-netlist-fault: eco2-src
+eco2-compare-netlist-fault: eco2-src eco2-site
 	rm -rf $(ECO2_COMPARE)/old_netlist
 	! ECO2_NEW_NETLIST=$(ECO2_OLD_NETLIST) bash tests/run_eco2_compare.sh $(ECO2_COMPARE)/old_netlist netlist B 128 short $(ECO2_SRC)/rtl
 	grep -E '^ECO2 COMPARE FAIL: [0-9]+ mismatches' $(ECO2_COMPARE)/old_netlist/eco2_compare_netlist_B_p128_short.log
