@@ -469,6 +469,60 @@ or test. The results are those of the release build of commit 425be3c (``runs/re
      - ``runs/extra_drc.rst``, ``runs/routing_margin_top.rst``
      - pass
 
+Review of the release 2.3 plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan for ECO 2, a trigger that stops the source, made in metal at both levels of release 2.2,
+was read against the requirements, the plan and the project as released at 2.2 (the interface,
+``ser_issue.v``, ``ctl_regs.v``, ``ctl_bus.v``, ``ser_packer.v``, ``runs/eco1.rst``,
+``runs/eco_fill.rst``, ``runs/spares.rst``, ``eco/refill.mk``, ``flow/top/config.mk`` and the
+Makefile's stage rules). The function held in every case traced: the starting trigger, a trigger
+with a stop, a trigger in DRAIN, inner against outer sites, a write of ``SRC_CFG`` at the accept,
+and reset. Four faults and five wrong statements were found; each is fixed in the plan, and each
+has its run or test. The results are those of the release build of release 2.3
+(``runs/release_2_3.rst``, ``runs/eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - E2-1
+     - the top's ECO stage took release 2.2's site unseen: the top's configuration defaults ``SITE_GDS``, ``SITE_LEF`` and ``SITE_LIB_*`` to the base site's results, so ``make eco-refill`` with the ``TOP_ID`` edit would merge site-48's GDS, the GDS cell check would compare with the base site and pass, and sign-off's DRC and LVS take the sites as black boxes; writing the ECO site's views where the base flow reads them would instead rerun the top's synthesis stamp, stop the stage at the digest and break the rebuild of release 2.2
+     - high
+     - the ECO's results in ``build/eco2`` only; the top's ECO stage points the site variables at the ECO site after its digest check and stops on missing views or changed LEF geometry; the GDS checks, flat timing, the ``[[macro]]`` entries and the hand-off read the ECO results; ``gds_sites.py`` compares every placement inside the site, vias and fill included
+     - ``make eco2-top-sites`` and its failing run ``make eco2-top-sites-fault``; ``make signoff`` rebuilding release 2.2 beside the ECO, with the base stamps checked by the ECO stages
+     - pass: the ECO top carries the ECO site; site-48's GDS fails against the ECO top and the ECO site's against release 2.2's top; release 2.2's DEFs rebuilt byte for byte
+   * - E2-2
+     - no sky130 reference of the patched RTL: the requirements hand off a sky130 netlist of the same RTL passing the same bench, and the patched bench on release 2.2's reference reads ``TOP_ID`` 0x0D55_0002 and bit 9 of ``SRC_CFG`` as 0
+     - high
+     - the released reference targets run in the patched copy: synthesis at 10.0 ns, the wrapper map compared with ``doc/wrapper_map.csv``, every run of the patched bench on the netlist; the hand-off of release 2.3 carries it
+     - ``make eco2-reference``, ``make eco2-reference-bench``
+     - pass: +0.09 ns at synthesis's layout estimate, wrapper map equal, all 12 runs pass
+   * - E2-3
+     - a bound on rerouted nets equal to the change's own count fails on routine cleanup: ECO 1 touched 45 nets and the router moved 48 neighbours; the site's hottest gcell is 105%
+     - medium
+     - the bound is the touched nets plus the neighbours that ``eco/rerouted.py`` lists as moved, stated in each ECO configuration and judged by timing
+     - sign-off's frozen check of both ECO configurations
+     - pass: site 28 touched and 0 moved, top 7 and 0; sign-off counts one more at each level, the fill drawn again (29 and 8, the bounds)
+   * - E2-4
+     - "no difference at every port" fails at ``scan_out`` and is never exercised with the bit unset: the RTL ties ``scan_out`` low while the routed netlist shows each chain's last flop through the scan enable, and a spare flop at a chain end would show ``trig_stop``; the comparison's stimulus writes random data to every register, bit 9 included
+     - medium
+     - RTL against RTL and netlist against netlist; the used spare flops join chains away from their ends; run A masks bit 9 on every write to index 8, broadcast included; run B adds a source stop to release 2.2 wherever the rule predicts a trigger stop and allows only bit 9 of ``SRC_CFG`` reads to differ; the netlist run A ends with both netlists shifting their chains out, since ``scan_out`` reads 0 while the scan enable is low
+     - ``make eco2-compare-long``, ``make eco2-compare-netlist`` and the failing runs ``make eco2-compare-fault`` and ``make eco2-compare-netlist-fault``
+     - pass: no difference in run A, only predicted ones in run B, RTL at P = 16 and 128 and routed netlists; a late stop, an untaken bit, run A without its mask and site-48's netlist in run B each fail
+   * - E2-W
+     - wrong as first stated: 315 spare gates serve logic (21 are antenna diodes, 21 delay cells and 21 buffers, and no kind is AND-OR or three-input, so the stop term takes at least two AND2 and an OR2); a new decode of "playing" (the released net ``playing`` drives ``SRC_STATUS[0]``); the fill redrawn around the changed nets (the stage redraws the whole level and differs only near them); the site's LEF unchanged (its geometry is; antenna figures may change); the top reading the site's new timing views (only the ECO's sign-off and flat timing do)
+     - low
+     - each statement corrected in the plan and in the specification's section ECO 2
+     - ``runs/eco2.rst``
+     - pass: the site used 9 spares (two flops, two MUX2, two AND2, one NAND2, two OR2), the fill differs from the release only near the change, and the site's LEF is unchanged at this change
+
 Results
 ~~~~~~~
 

@@ -15,6 +15,22 @@ dss_site,setup_slack_ns,0.3114
 dss_site,synth_cells,21687
 dss_site,timed_endpoints,12261
 dss_site,wire_length_um,1.95428e+06
+dss_site_eco2,bench_capture_latency_cycles,5
+dss_site_eco2,bench_site_samples_per_cycle,4
+dss_site_eco2,bench_start_skew_cycles,0
+dss_site_eco2,cell_area_um2,404087
+dss_site_eco2,core_area_um2,1.13774e+06
+dss_site_eco2,die_area_um2,1.4922e+06
+dss_site_eco2,excepted_endpoints,1076
+dss_site_eco2,exceptions,6
+dss_site_eco2,hold_slack_ns,0.060766
+dss_site_eco2,max_delays_ns,8
+dss_site_eco2,period_ns,8
+dss_site_eco2,power_mw,22.839
+dss_site_eco2,setup_slack_ns,0.373451
+dss_site_eco2,synth_cells,21816
+dss_site_eco2,timed_endpoints,12273
+dss_site_eco2,wire_length_um,1.94882e+06
 dss_top,bench_capture_latency_cycles,5
 dss_top,bench_site_samples_per_cycle,4
 dss_top,bench_start_skew_cycles,0
