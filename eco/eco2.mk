@@ -97,9 +97,10 @@ signoff-eco2-top: signoff-eco2-site
 
 # The checks run in four lanes side by side, each lane one after the other: the density deck, the
 # long RTL comparison, the long netlist comparison, and the rest. Each lane writes folders of its
-# own.
+# own. The stages that every lane reads are made first, so that no two lanes make one at once.
 .PHONY: eco2-lane-density eco2-lane-rtl eco2-lane-netlist eco2-lane-checks
 signoff-eco2: signoff-eco2-site signoff-eco2-top
+	$(MAKE) -j 1 eco2-src eco2-site eco2-top
 	$(MAKE) -j 4 eco2-lane-density eco2-lane-rtl eco2-lane-netlist eco2-lane-checks
 
 eco2-lane-density:

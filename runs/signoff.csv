@@ -63,3 +63,19 @@ dss_top_eco1,setup_slack_ns,0.546453
 dss_top_eco1,synth_cells,6707
 dss_top_eco1,timed_endpoints,13128
 dss_top_eco1,wire_length_um,863407
+dss_top_eco2,bench_capture_latency_cycles,5
+dss_top_eco2,bench_site_samples_per_cycle,4
+dss_top_eco2,bench_start_skew_cycles,0
+dss_top_eco2,cell_area_um2,188277
+dss_top_eco2,core_area_um2,6.71301e+06
+dss_top_eco2,die_area_um2,6.77992e+06
+dss_top_eco2,excepted_endpoints,4062
+dss_top_eco2,exceptions,15
+dss_top_eco2,hold_slack_ns,0.026865
+dss_top_eco2,max_delays_ns,9.8
+dss_top_eco2,period_ns,8
+dss_top_eco2,power_mw,99.6036
+dss_top_eco2,setup_slack_ns,0.804235
+dss_top_eco2,synth_cells,6769
+dss_top_eco2,timed_endpoints,13168
+dss_top_eco2,wire_length_um,918924
