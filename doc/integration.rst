@@ -33,6 +33,12 @@ commit. Release 2.0 is a new mask set of both levels with the same ports, pins a
 the chip's floorplan stays as it was for release 1.1. Releases 2.1 and 2.2 are new mask sets
 again, with the same pins, pin order and LEF geometry; release 2.2 adds the metal fill below.
 
+Release 2.3 (ECO 2) changes release 2.2's site and top in metal only. ``make handoff`` writes its
+views beside release 2.2's, under ``build/handoff/eco2/``, with the sky130 reference netlist of its
+RTL (``dss_top_sky130.v``). Its pins, pin order and LEF geometry are release 2.2's, so the chip's
+floorplan stays. The site's four copies are one layout again, the ECO site's, and the chip must
+take the site's GDS, LEF and Liberty of release 2.3 together with its top, never site-48's.
+
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference
 register's clock pin, and every exception keeps the comment that gives its reason. A second
@@ -149,7 +155,9 @@ Ports                               Clock         Registers                   Le
 ==================================  ============  ==========================  ===================
 
 The lengths are release 2.0's. In release 1.2 the register of ``TOP_CTRL`` bit 1 joined chain 16
-in metal; release 2.0 stitches it with the rest.
+in metal; release 2.0 stitches it with the rest. In release 2.3 the two registers of ``trig_stop``
+join each site's chains 1 and 2 in metal, away from their ends, so a site's chains are 636, 637,
+637 and 636 flops long.
 
 Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
 input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of
@@ -163,6 +171,7 @@ flops) in each site and 23 groups (184 spares, 10 scan flops, 2 of them on ``hcl
 centre. Every input of a free spare is tied through its group's tie cells and its output is open;
 a spare flop's clock is on the tree. A spare is told by that state, not by its name, so a tool or
 a later change should not assume that a cell named ``spare_*`` is free. Release 1.2 used 14 of
-release 1.1's top spares, listed in the run record of ECO 1. The spares hold no function, so they are not in any scan
-chain and do not toggle in the functional mode.
+release 1.1's top spares, listed in the run record of ECO 1, and release 2.3 uses 9 of each
+site's and 2 of the top's, listed in the run record of ECO 2. The free spares hold no function, so
+they are not in any scan chain and do not toggle in the functional mode.
 

@@ -695,6 +695,15 @@ is not seen at the ports, so the bench finds it from the released bit: ``trig_bc
 the same moment, marks the first edge that sees the new value, and ``trig_fall`` must switch at
 the same edge.
 
+Release 2.3's testbench, the released one with ECO 2's patch, has one more run, ``trig_stop``,
+against the patched model. Sequencer tables put the strobes in known cycles. A trigger strobe is
+compared with a source stop strobe in the same cycle at 19 places from before the first word to
+past the end of a play, on all four sites, which must end in the same cycle. The starting trigger
+of an armed source must not stop it, and a later one must. Triggers while stopped or pending, a
+stop and a trigger in one strobe, and writes of bit 9 during a play and while armed are covered
+too, and the bit's reset, write and read. Release 2.3 is also compared with release 2.2's site at
+every port in every cycle, RTL and routed netlists, with the bit never set and with it set.
+
 The sky130 reference port uses the same RTL with the wrappers of ``rtl/sky130``: each
 ``mem_2p_512x32`` on a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (its rw port writes, its r port
 reads), each ``mem_1p_512x64`` on two of them side by side, and ``dss_cg`` on

@@ -109,18 +109,122 @@ site-48's. ``make eco2-top-sites-fault`` runs it on the ECO top against site-48'
 2.2's top against the ECO site's GDS, and both fail, with the differences in ``dss_site`` and its
 fill cell around (270, 559) to (767, 791) um.
 
+.. figure:: pictures/site-49_eco2_change.png
+
+   The change at the site (site-49, release 2.3's build): the spares used (green) and the nets
+   routed again (yellow), over the placed cells of the logic part.
+
+.. figure:: pictures/top-86_eco2_change.png
+
+   The change at the top (top-86): the two spares used and the seven nets routed again, under
+   the step tables. ``pictures/top-86_eco2.png`` and ``pictures/site-49_eco2.png`` show where they
+   lie in the whole level.
+
 Figures before and after
 ------------------------
 
-.. include:: reports/release_2_3/eco2_figures.rst
+Sign-off's figures of release 2.2's layouts and of the ECO's, from the same ``make signoff``
+(slack at sign-off's extraction, which carries no fill):
+
+==================================  ============  ============  ============  ============
+Figure                              site-48       site-49       top-83        top-86
+==================================  ============  ============  ============  ============
+Setup, ``func``, slow               +0.373 ns     +0.373 ns     +0.804 ns     +0.804 ns
+Hold, ``func``, fast                +0.061 ns     +0.061 ns     +0.027 ns     +0.027 ns
+Setup, ``shift``, slow              +3.563 ns     +3.552 ns     +1.261 ns     +1.261 ns
+``hclk`` setup slow, hold fast      --            --            +3.768 ns,    +3.761 ns,
+                                                                +0.105 ns     +0.105 ns
+Power on the workload               22.837 mW     22.839 mW     99.597 mW     99.604 mW
+Static IR drop                      1.272%        1.272%        0.173%        0.173%
+Wire length                         1,946,572 um  1,948,820 um  918,212 um    918,924 um
+Function cells (free spares)        27,108 (336)  27,117 (327)  10,389 (184)  10,391 (182)
+Metal fill shapes                   208,539       208,270       151,977       151,885
+Cells added, removed, moved         --            0, 0, 0       --            0, 0, 0
+Nets rerouted (bound)               --            29 (29)       --            8 (8)
+Verdict                             PASS          PASS          PASS          PASS
+==================================  ============  ============  ============  ============
+
+Sign-off's ``nets_rerouted`` counts one net more than ``eco/rerouted.py`` lists at each level. The
+metal fill, drawn again, is the only other section of the two DEFs that differs, so we take the
+extra one to be the fill; each bound is the touched nets, the moved nets and that one.
+
+The trigger-to-stop path (``make eco2-site-stop-timing``, the flow's extraction with the fill, the
+243 endpoints behind the stop net):
+
+======================  ==============  ==============  ==============  ==============
+Path                    setup, slow     setup, fast     hold, slow      hold, fast
+======================  ==============  ==============  ==============  ==============
+stop net, site-48       +1.434 ns       +4.578 ns       +1.275 ns       +0.500 ns
+stop net, site-49       +0.686 ns       +4.287 ns       +1.391 ns       +0.539 ns
+trigger, site-49        +0.686 ns       +4.287 ns       +1.846 ns       +0.720 ns
+======================  ==============  ==============  ==============  ==============
+
+The worst setup endpoint is ``u_ser_packer.bubbles_q[14]`` in both layouts. The stop loses 0.75 ns
+at slow, since the nearest free AND2 and OR2 stood about 80 um from the stop's select; it keeps
+more margin than the site's worst path (+0.373 ns).
+
+Flat timing over both ECO levels with their fill (``make eco2-top-flat-timing``) gives what
+release 2.2 gave: setup +0.364 ns, hold +0.122 ns at slow and +0.069 ns at fast, ``clk_core``
+spread 0.291 ns and insertion 2.759 ns at slow, shift setup +2.015 ns (release 2.2: +2.016 ns).
+With the fill's capacitance the power on the workload is 23.027 mW a site and 100.398 mW at the top
+(``make eco2-fill-power``; release 2.2: 23.026 and 100.394 mW). The clock arrivals at the sites'
+pins and the top's sinks are the same at slow; at fast ``u_site1``'s registers move from 1.044 to
+1.045 ns, from the ECO site's fast view (``make eco2-arrivals``).
+
+Checks of the change
+--------------------
+
+Each ran in release 2.3's ``make signoff`` (``runs/release_2_3.rst``):
+
+* Equivalence of each ECO level's routed netlist with the patched RTL (``make eco2-site-equiv``,
+  ``make eco2-top-equiv``): EQUIVALENT at both. Run by hand against ``rtl/`` while the stages were
+  written, the same checks ended NOT-EQUIVALENT (at ``up_rdata[9]`` and ``hrdata[0]``), so they
+  see the change. Sign-off's equiv and rtl checks
+  compare the layout with the patched RTL's synthesis.
+* The comparison of the ECO site with release 2.2's at every port in every cycle
+  (``make eco2-compare-long``, ``make eco2-compare-netlist``). Run A clears bit 9 in every write to
+  index 8, broadcast included, and shows no difference. Run B lets it through; the bench keeps its
+  own copy of the bit and of the copy taken at each accepted start of release 2.2's site, and adds
+  a source stop to release 2.2's copy in each cycle where a trigger strobe reaches the source while
+  it plays with the taken bit at 1. The only other difference allowed is bit 9 of a ``SRC_CFG``
+  read. RTL against RTL ran at P = 16 and 128, about 12.2 to 12.5 million cycles each, with 23,105
+  and 40,229 predicted trigger stops in run B; the routed netlists (P = 128) ran the same long
+  stimulus. ``scan_out`` reads 0 while the scan enable is low, since each chain end passes an AND
+  gate with it, so netlist run A ends with both netlists shifting their chains out: no bit
+  differs, and the two new flops, 318 and 203 flops from their chains' ends, unload 0. Netlist run B
+  compares the ECO netlist with the patched RTL (``scan_out`` left out, since the RTL ties it low)
+  and with release 2.2 plus the predicted stops. A late stop, a stop on the live bit instead of the
+  taken copy, run A without its mask, and site-48's netlist in run B each fail
+  (``make eco2-compare-fault``, ``make eco2-compare-netlist-fault``).
+* The gate-level bench: sign-off's gatesim runs every bench run, ``trig_stop`` included, on both
+  ECO netlists.
+* Mutants and coverage of both ECO configurations pass their locked bars; the figures are in the
+  release record.
+* The scan flush of every chain of both ECO levels (``make eco2-site-scan-flush``,
+  ``make eco2-top-scan-flush``).
+* The density deck on both ECO GDS files (``make eco2-density``): no window marker, Activ 34.5241%
+  and 34.1810% against floors of 34.52% and 34.18%, TopMetal2 0%.
+* The sky130 reference of the patched RTL (``make eco2-reference``): 10.0 ns met by 0.09 ns at
+  synthesis's layout estimate, wrapper map equal to ``doc/wrapper_map.csv``, all 12 runs of the
+  patched bench pass on its netlist (``make eco2-reference-bench``). The hand-off of release 2.3
+  carries the netlist.
+* The kit's four extra decks on the ECO's GDS (``make eco2-extra-drc``): the extra rule set and both antenna decks find nothing, and the density deck only the whole-die rows within their bounds, in 167 minutes (``runs/extra_drc.rst``, section Release 2.3).
 
 Not checked
 -----------
 
 * The other nets were free to move while the change routed; none did at either level.
-* The new bit's two flops are on the free clock. Their clock gate would have cost a new enable
-  cone, and two flops on ``clk_core`` add no measurable power on the workload, which leaves
-  ``trig_stop`` at 0.
+* The new bit's two flops are on the free clock, since the spare flops hang on the ungated tree.
+  The site's power on the workload, which leaves ``trig_stop`` at 0, went from 22.837 to
+  22.839 mW.
+* The prediction of the comparison's run B reads "playing" and "accepted" from the same signals
+  that the patch uses, so a misreading of the specification shared by both would pass it; the
+  testbench's ``trig_stop`` run, written from the specification, covers that.
+* A stop one cycle late reaches the ports of a netlist only about 105 cycles after the state
+  differs, since the stop empties the source pipeline; the RTL runs also compare the source
+  control's state and catch it at once.
+* That every site which plays ends in the same cycle needs the top, so the testbench's
+  ``trig_stop`` run checks it, not the site comparison.
 * ``trig_stop_taken_q`` without its reset survives as a mutant of the site's mutant check. Every
   play passes an accepted start that loads the copy before it is read, so we hold it to be
   equivalent at the ports; this is an argument, not a proof.

@@ -703,3 +703,37 @@ Reading the site's report again by hand (``--report-only``), a row without a bou
 that is no number (``about 34.5``) failed too. The fault target covers the site only, and the
 other three decks were not run again, since neither their inputs nor their part of the script
 changed.
+
+Release 2.3
+-----------
+
+We ran all four decks once on release 2.3's GDS, layouts site-49 and top-86 (``make
+eco2-extra-drc``), the two levels side by side, two decks of a level at once, beside commit
+351b43d's ``make signoff``. The GDS came from a build of that commit made on the way; both equal
+the release build's once the date fields of their library and cell records are set aside, and the
+DEFs equal it byte for byte.
+
+::
+
+    extra_drc: dss_site maximal: 5252 s, 1531 MB, 272 rules, 0 markers
+    extra_drc: dss_site density: 602 s, 930 MB, 9 rules, 2 markers
+    extra_drc: dss_site antenna: 1177 s, 3038 MB, 31 rules, 0 markers
+    extra_drc: dss_site antenna_strict: 952 s, 1846 MB, 31 rules, 0 markers
+    extra_drc: dss_site density AFil.g in dss_site: 34.5241% (floor 34.52%)
+    extra_drc: dss_site density TM2.c in dss_site: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_site: 2 markers, 2 accepted
+    extra_drc: dss_top maximal: 9987 s, 2052 MB, 272 rules, 0 markers
+    extra_drc: dss_top density: 2173 s, 1087 MB, 9 rules, 2 markers
+    extra_drc: dss_top antenna: 1497 s, 3880 MB, 31 rules, 0 markers
+    extra_drc: dss_top antenna_strict: 1441 s, 2845 MB, 31 rules, 0 markers
+    extra_drc: dss_top density AFil.g in dss_top: 34.1810% (floor 34.18%)
+    extra_drc: dss_top density TM2.c in dss_top: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+
+The site's decks took 88 minutes and the top's 167. The extra rule set and both antenna decks find
+nothing on the changed and filled levels, and the density deck leaves only the two whole-die rows
+at each level, within their bounds. The fill drawn again moved no whole-outline figure by more
+than 0.03 points: the site's Metal2, Metal3 and Metal4 read 36.32%, 37.63% and 42.11% (release
+2.2: 36.33%, 37.64% and 42.14%), the top's 36.91%, 37.55% and 42.15% (36.92%, 37.56% and 42.17%),
+and every other layer reads as at release 2.2. The release build's ``make signoff`` ran the
+density deck again on its own GDS (``make eco2-density``) with the same figures.

@@ -121,3 +121,5 @@ site-48,dss_site,GDS (site-40 with metal fill by make flow; release 2.2),0.364,0
 top-83,dss_top,GDS (site-48 views; signal tracks 3.6 um apart on TopMetal1; hold repaired after routing; metal fill; release 2.2),0.782,0,0.069,0,0,10389,58.4,6.780,release_2_2.rst
 top-84,dss_top,global route (top-83 at seed 4),,,,0,,,,6.780,routing_margin_top.rst
 top-85,dss_top,global route (top-83 at seed 5),,,,0,,,,6.780,routing_margin_top.rst
+site-49,dss_site,GDS (ECO 2 in metal on site-48: 9 spares and 28 nets routed again; metal fill drawn again; release 2.3),0.364,0,0.072,0,0,27117,64.7,1.492,eco2.rst
+top-86,dss_top,GDS (ECO 2 in metal on top-83 with site-49: 2 spares and 7 nets routed again; metal fill drawn again; release 2.3),0.782,0,0.069,0,0,10391,58.4,6.780,eco2.rst

@@ -7,56 +7,59 @@ and closed at 125 MHz. Each site finds a frame sync in a 128-bit capture stream,
 between the 50 MHz fabric clock and the 125 MHz core clock. The site partition `dss_site` is
 placed four times under `dss_top`, which is the block handed off.
 
-![dss_top routed with its four sites and its metal fill, layout top-83](runs/pictures/top-83_final.png)
+![dss_top routed with its four sites and its metal fill, layout top-83; release 2.3's top-86 differs only in the wires of the change](runs/pictures/top-83_final.png)
 
-Both levels are signed off at release 2.2: SIGNOFF PASS for `dss_site` on layout site-48 and for
-`dss_top` on layout top-83, power goals included, from one `make signoff` of a clean checkout of
-commit 425be3c. Release 2.2 is a new mask set of both levels with release 2.1's RTL, function,
-pins, pin order and LEF geometry. Both levels now carry metal fill on Metal1 to TopMetal1, and the
-kit's density deck finds no window marker at either level. The site's shifter is spread in
-placement and the top's signals get wider TopMetal1 tracks, so the router's tightest areas fall
-from 109% and 120% to 105% and 102% of what detailed routing can fill. That is still over the bar
-of 100%, which stays open with the other items under "Closed and open".
+Both levels are signed off at release 2.3: SIGNOFF PASS for `dss_site_eco2` on layout site-49 and
+for `dss_top_eco2` on layout top-86, power goals included, beside SIGNOFF PASS for release 2.2's
+`dss_site` (site-48) and `dss_top` (top-83), all from one `make signoff` of a clean checkout of
+commit 351b43d. Release 2.3 is release 2.2 with ECO 2, a change in metal at both levels:
+`SRC_CFG` bit 9, `trig_stop`, lets a trigger strobe end a waveform play, and `TOP_ID` reads
+0x0D55_0003 so that software can tell that the bit is built. The change uses 9 spare cells at the
+site and 2 at the top; no cell was added, removed, resized or moved, and every figure of release
+2.2 holds on the ECO's layouts. Release 2.2 is rebuilt unchanged by the same `make signoff`, and
+from commit 425be3c with its own. What stays open is listed under "Closed and open".
 
-| Figure | Release 2.1 | Release 2.2 | Goal |
+| Figure | Release 2.2 | Release 2.3 | Goal |
 |---|---|---|---|
-| Metal fill | none | Metal1 to TopMetal1 at both levels (208,539 shapes a site, 151,977 at the top), none on TopMetal2 | Metal1 to TopMetal1, sign-off DRC and LVS clean |
-| Kit's density deck | site 20 markers, top 71 | no window marker; whole-die TopMetal2 0.00% (both) and Activ 34.52% (site) and 34.18% (top), listed with their reasons | no window marker |
-| Global-route overflow, release seed | none at either level | none at either level, before and after the repairs | none |
-| Hottest gcell, release seed | site 109%, top 120% | site 105%, top 102% | at most 100%; open |
-| Global-route overflow, seeds 4 and 5 (after the repairs) | seeds 2 and 3: site 0 and 2, top 1 and 4 | site 0 and 1, top 0 and 0 | none; site seed 5 open |
-| Timing with the fill, flat over both levels | not measured | setup +0.364 ns, hold +0.069 ns at fast; skew 0.291 ns, insertion 2.759 ns | met; skew at most 0.7 ns, insertion at most 5.1 ns |
-| Power on the workload, site | 22.84 mW | 22.84 mW at sign-off, 23.03 mW with the fill's capacitance | at most 24.2 mW |
-| Power on the workload, top with its four sites | 99.49 mW | 99.60 mW at sign-off, 100.39 mW with the fill | at most 105.6 mW |
-| Function cells, all levels | 119,047 | 118,821 (4 x 27,108 + 10,389) | at most 120,000; site at most 27,400 |
+| `SRC_CFG[9]`, `trig_stop` | reads 0 | reset 0, read and written, sampled at the start; a trigger strobe ends a play as a source stop in that cycle | as specified |
+| `TOP_ID` | 0x0D55_0002 | 0x0D55_0003 | as specified |
+| Spares used, nets routed again | -- | site 9 spares, 28 nets; top 2 spares, 7 nets; no other net moved | no cell added, removed, resized or moved |
+| Setup, slow, site and top | +0.373 ns, +0.804 ns | +0.373 ns, +0.804 ns | met |
+| Hold, fast, site and top | +0.061 ns, +0.027 ns | +0.061 ns, +0.027 ns | met |
+| Trigger to stop, site, slow and fast | stop net +1.434 ns, +4.578 ns | +0.686 ns, +4.287 ns; hold +1.391 ns, +0.539 ns | met |
+| Flat over both levels, with the fill | setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns | the same | skew at most 0.7 ns, insertion at most 5.1 ns |
+| Power on the workload, site and top | 22.84 mW, 99.60 mW; with the fill 23.03, 100.39 mW | 22.84 mW, 99.60 mW; with the fill 23.03, 100.40 mW | 24.2 mW, 105.6 mW |
+| Function cells, all levels | 118,821 | 118,859 (4 x 27,117 + 10,391, the used spares counted) | at most 120,000; site at most 27,400 |
+| Density deck, ECO GDS | no window marker | no window marker; Activ 34.52% and 34.18% at their floors | no window marker |
 
 Sign-off's extraction leaves the metal fill out of its parasitics, so its timing and power figures
-carry no fill. The flow's own extraction counts it, and flat timing and a power run over both
-levels stand in with it (`runs/fill_timing.rst`).
+carry no fill. The flow's own extraction counts part of it, and flat timing and a power run over
+both levels stand in with it; with every fill shape grounded, the most the fill can add, both
+levels still pass (`runs/fill_timing.rst`).
 
 ## Targets and results
 
-All figures come from that run (`runs/release_2_2.rst`); `runs/runs.csv` lists every run and
-`runs/reports/` holds the excerpts of the sign-off reports. Cell counts leave the spare cells
-out; they are given apart.
+All figures come from that run (`runs/release_2_3.rst`) and are those of release 2.3's layouts,
+site-49 and top-86; `runs/runs.csv` lists every run and `runs/reports/` holds the excerpts of the
+sign-off reports. Cell counts leave the free spare cells out; they are given apart.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power on the workload, site | at most 24.2 mW | 22.84 mW; 23.03 mW with the fill's capacitance; 22.99 mW on an inner site's activity, calibrated (release 2.1: 22.84 mW, release 1.1: 35.14 mW) | site sign-off; `make fill-power`; `make site-power-by-site` |
-| Power on the workload, top with its four sites | at most 105.6 mW | 99.60 mW; 100.39 mW with the fill (release 2.1: 99.49 mW, release 1.1: 152.12 mW) | top sign-off; `make fill-power` |
+| Power on the workload, site | at most 24.2 mW | 22.84 mW; 23.03 mW with the fill's capacitance; 23.15 mW with every fill shape grounded; release 2.2's site 22.99 mW on an inner site's activity, calibrated (release 1.1: 35.14 mW) | site sign-off; `make eco2-fill-power`; `make fill-bound`; `make site-power-by-site` |
+| Power on the workload, top with its four sites | at most 105.6 mW | 99.60 mW; 100.40 mW with the fill; 100.97 mW with the fill grounded (release 1.1: 152.12 mW) | top sign-off; `make eco2-fill-power`; `make fill-bound` |
 | Core clock, site | 8.0 ns | setup +0.373 ns (slow); hold +0.061 ns (fast) | site sign-off |
 | Core clock, top | 8.0 ns | setup +0.804 ns (slow); hold +0.027 ns (fast) | top sign-off |
-| Core clock, flat over both levels, with the fill | 8.0 ns | setup +0.364 ns; hold +0.122 ns slow, +0.069 ns fast | `make flat-timing` |
-| Scan shift, flat, with the fill | 40.0 ns | setup +2.016 ns | `make flat-timing` |
+| Core clock, flat over both levels, with the fill | 8.0 ns | setup +0.364 ns; hold +0.122 ns slow, +0.069 ns fast | `make eco2-top-flat-timing` |
+| Scan shift, flat, with the fill | 40.0 ns | setup +2.015 ns | `make eco2-top-flat-timing` |
 | Fabric clock (hclk), top | 20.0 ns | setup +3.768 ns (slow); hold +0.105 ns (fast) | top sign-off, paths of `hclk` |
 | Capture port to bank write | at most 10 cycles | 5 cycles | bench |
 | Samples per cycle per site | at least 4.0 | 4.00 | bench, workload run |
 | Start skew between sites | 0 cycles | 0 | bench |
-| Cells, all levels as placed | at most 120,000 (about 116,000 in the requirements) | 118,821: 4 x 27,108 + 10,389 (release 2.1: 119,047; release 1.1: 116,383); spares and their ties 4 x 420 + 230 | floorplan checks |
-| Cells, site as placed | at most 27,400 | 27,108 | site floorplan check |
+| Cells, all levels as placed | at most 120,000 (about 116,000 in the requirements) | 118,859: 4 x 27,117 + 10,391, the 9 and 2 spares that ECO 2 uses counted (release 2.2: 118,821; release 1.1: 116,383); free spares and their ties 4 x 411 + 228 | floorplan checks |
+| Cells, site as placed | at most 27,400 | 27,117 | site floorplan check |
 | SRAMs | 22 | 22 | RTL and layouts |
 | Whole outline | goal 6.80 mm2, limit 7.0 mm2 | 6475.20 x 1047.06 um = 6.7799 mm2, 6.2:1, as release 1.1 | top sign-off |
-| Pins and pin order | those of release 1.1 | the same (`make handoff`) | pin tables |
+| Pins and pin order | those of release 1.1 | the same at release 2.3 (`make handoff`) | pin tables |
 | Utilization | 62% starting figure | site 64.7% routed; top centre 58.4% at placement | floorplan checks |
 | Channels between partitions | at most 30 um | 7.68 um | floorplan checks |
 | Core skew, all four sites, with the fill | at most 0.7 ns | 0.291 ns slow, 0.128 ns fast | `make flat-timing` |
@@ -68,15 +71,17 @@ out; they are given apart.
 | Hottest gcell, release seed | at most 100% of what detailed routing can fill | site 105%, top 102%; open | flow gate |
 | Global-route overflow, placement seeds 4 and 5 | none after the repairs | site 0 and 1 edges, top 0 and 0; the site's seed 5 open | `runs/routing_margin.rst`, `runs/routing_margin_top.rst` |
 | Metal fill and density | fill on Metal1 to TopMetal1; no window marker | no window marker; whole-die TopMetal2 (at most 0%) and Activ (at least 34.52% site, 34.18% top) listed | `make extra-drc`, `extra-drc-fault` |
-| Coverage | 90% of lines and branches | site 99.6% of lines and 96.2% of branches; top 99.5% and 96.4% | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% by the design's own bench (100% with the site's extra bench) and 100%; top 90% and 95% by its own bench, 93.3% and 100% with the lock bench | sign-off |
+| Coverage | 90% of lines and branches | site 99.6% of lines and 96.6% of branches; top 99.5% and 96.6% (release 2.2: 96.2% and 96.4% of branches) | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% and 95% by the design's own bench (100% and 95% with the site's extra bench); top 90% and 95% by its own bench, 93.3% and 100% with the lock bench | sign-off |
 | Cycle-by-cycle comparison with release 1.2's site | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
-| Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 94.9 um; top 184 in 23 groups, 87.7 um | floorplan checks |
-| sky130 reference at 10.0 ns | met | +0.01 ns (synthesis's layout estimate); all eleven bench runs pass on its netlist | `make reference`, `make reference-bench` |
+| Cycle-by-cycle comparison of the ECO site with release 2.2's | no difference with `trig_stop` never set; only predicted ones with it set | none in run A and only the predicted ones in run B (23,105 and 40,229 trigger stops), RTL at P = 16 and 128 and routed netlists, long runs; a late stop, an untaken bit, an unmasked run A and site-48's netlist each fail | `make eco2-compare-long`, `eco2-compare-netlist`, `eco2-compare-fault`, `eco2-compare-netlist-fault` |
+| ECO 2 function | as specified | run `trig_stop` passes at both levels, on the RTL, both routed netlists (gate-level bench) and the sky130 reference; three wrong copies fail it | sign-off bench and gatesim; `make eco2-bench-fault` |
+| Spare cells | every logic cell within about 100 um of a group | free after ECO 2: site 327 in 42 groups, farthest cell 94.9 um; top 182 in 23 groups, 87.7 um | floorplan checks |
+| sky130 reference at 10.0 ns | met | patched RTL +0.09 ns (synthesis's layout estimate), all 12 bench runs pass on its netlist; release 2.2's RTL +0.01 ns, 11 runs | `make eco2-reference`, `eco2-reference-bench`, `make reference`, `reference-bench` |
 
 ## Worst setup endpoints
 
-From the sign-off reports of the release, slow corner, functional mode, `clk_core`:
+From the sign-off reports of release 2.3 (site-49, top-86), slow corner, functional mode, `clk_core`; release 2.2's are the same:
 
 | Level | Endpoints | Slack | Path |
 |---|---|---|---|
@@ -84,6 +89,43 @@ From the sign-off reports of the release, slow corner, functional mode, `clk_cor
 | `dss_top` | `u_seq_engine.table_rdata0_q[2]/D` | +0.804 ns | step table 0's DOUT into its read register in the band |
 
 The site's binding path is still an SRAM read, which the specification names as binding.
+
+## Release 2.3
+
+Release 2.3 adds `trig_stop` to release 2.2 as ECO 2, a change in metal at both levels
+(specification section ECO 2, `runs/eco2.rst`, review table E2 in `doc/design_review.rst`):
+
+* Patches. `rtl/`, `tb/` and the flow scripts stay as release 2.2 has them, so `make` still
+  rebuilds release 2.2. The RTL, model and testbench changes are patches in `eco/eco2/` that
+  `make eco2-src` applies to a copy in `build/eco2/src`. The testbench gains one run,
+  `trig_stop`, written from the specification, which three wrong copies of the RTL each fail
+  (`make eco2-bench-fault`).
+* The site. Two spare scan flops hold the bit and its copy taken at an accepted start, and seven
+  spare gates give the write, the read and the stop. The stop term sits on the stop net at its
+  driver, so every unit that sees a source stop sees the trigger's stop alike. The metal fill is
+  taken off, 28 nets are routed again, no other net moves, and the fill is drawn again; it differs
+  from release 2.2's only near the change.
+* The top. `TOP_ID` bit 0 on two spare gates, seven nets routed again, with the ECO site's GDS,
+  LEF and timing views in place of site-48's (`make eco2-top-sites` shows that the top carries
+  the ECO site, and fails on site-48).
+* Each ECO level has its own sign-off configuration (`signoff/dss_site_eco2.toml`,
+  `signoff/dss_top_eco2.toml`) with the locked limits and power goals, a freeze on release 2.2's
+  routed DEF, no cell added, removed, resized or moved, and a bound on rerouted nets.
+* Checks of the change: equivalence of both ECO netlists with the patched RTL, the comparison of
+  the ECO site with release 2.2's at every port in every cycle (RTL and routed netlists; with
+  `trig_stop` never set no difference, with it set only the predicted ones), the gate-level bench,
+  mutants and coverage, the scan flush of every chain, the trigger-to-stop timing, flat timing and
+  power with the fill, the density deck on both ECO GDS files and the sky130 reference of the
+  patched RTL with its bench.
+
+From a clean checkout of commit 351b43d, `make signoff` took 146 minutes and gave SIGNOFF PASS
+for `dss_site`, `dss_top`, `dss_site_eco2` and `dss_top_eco2` with every own check of both
+releases. `signoff run --release` then passed at all four, with nothing open, and `make handoff`
+built release 2.2's views and release 2.3's (`build/handoff/eco2/`): both levels' pin tables and
+LEF geometry (antenna values aside) equal release 1.1's. The kit's four extra decks ran once on
+the ECO's GDS and pass with only the four whole-die rows, each at its floor or ceiling. The run is
+recorded in `runs/release_2_3.rst`. Release 2.2's layouts come out of the same build byte for byte
+(DEFs, netlists) and equal in layout (GDS).
 
 ## Release 2.2
 
@@ -119,9 +161,9 @@ port comparison with release 1.2, equivalence, the scan flush and the sky130 ref
 `signoff run --release` then gave SIGNOFF PASS for `dss_site` (30 checks) and `dss_top` (31), with
 nothing open, and `make handoff` built the views: both levels' pin tables and LEF geometry
 (antenna values aside) equal release 1.1's. The kit's four extra decks ran once on the same GDS,
-the two levels side by side. The run is recorded in `runs/release_2_2.rst`. The commits after
-425be3c add the records and a picture target, and change no input of the build or of the
-sign-off.
+the two levels side by side. The run is recorded in `runs/release_2_2.rst`. Release 2.2 is
+rebuilt from commit 425be3c with its own `make signoff`, and unchanged as the first part of release
+2.3's.
 
 ## Release 2.1
 
@@ -182,23 +224,26 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 
 | Item | State |
 |---|---|
-| RTL and testbench at full size, P = 128 | closed; the RTL is release 2.0's, frozen at commit c8e4503 |
-| `dss_site` | signed off (SIGNOFF PASS, 30 checks passed, 4 not applicable), layout site-48 with metal fill |
-| `dss_top` | signed off (SIGNOFF PASS, 31 checks passed), layout top-83 with metal fill, at 6.78 mm2 |
-| Cell goals | met on the release placement: site 27,108 of 27,400, all levels 118,821 of 120,000. Placed with seed 4 the site ends at 27,835 (site-46), so the goal depends on the placement |
-| Metal fill and density | closed: fill on Metal1 to TopMetal1 at both levels, sign-off's DRC and LVS clean on the filled GDS, and the kit's density deck with no window marker. The whole-die rules TM2.c (TopMetal2 0.00%, the chip's layer) and AFil.g (Activ 34.52% at the site, 34.18% at the top; no Activ fill is drawn) stand in `signoff/extra_drc_accepted.csv` with their figures and reasons |
-| Kit's extra DRC rules | closed: all four decks ran once on release 2.2's GDS, the levels side by side (`make extra-drc`, 168 minutes). The extra rule set and both antenna decks find nothing on the filled levels, and the density deck only the four whole-die rows, so the target passes |
-| Timing and power with the fill | met by the project's own runs: flat timing with the flow's filled extraction (setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns), power 23.03 mW a site and 100.39 mW at the top. Sign-off's own figures carry no fill, since its extraction leaves the fill out; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
-| Hottest gcell | open: the release seed's tightest global-route areas are 105% at the site (east of the waveform SRAM) and 102% at the top (over step table 0) of what detailed routing can fill, against a bar of 100%; release 2.1 had 109% and 120%. Neither level overflows. The measures tried are in `runs/routing_margin.rst` and `runs/routing_margin_top.rst` |
+| RTL and testbench at full size, P = 128 | closed; the RTL in `rtl/` is release 2.0's, frozen at commit c8e4503, and release 2.3's is that RTL with `eco/eco2/rtl.patch` |
+| `dss_site_eco2` (release 2.3) | signed off (SIGNOFF PASS, 31 checks passed), layout site-49: site-48 changed in metal on 9 spares, with metal fill |
+| `dss_top_eco2` (release 2.3) | signed off (SIGNOFF PASS, 32 checks passed), layout top-86: top-83 changed in metal on 2 spares, with site-49 and metal fill, at 6.78 mm2 |
+| `dss_site`, `dss_top` (release 2.2) | signed off again in the same build (SIGNOFF PASS, 30 and 31 checks), layouts site-48 and top-83, rebuilt byte for byte |
+| ECO 2 function | closed: `trig_stop` run at both levels and its three wrong copies; the comparison with release 2.2's site at every port (no difference with the bit never set, only the predicted ones with it set, RTL and routed netlists); both ECO netlists equivalent to the patched RTL |
+| ECO 2 in metal | closed: no cell added, removed, resized or moved; 28 and 7 nets routed again, no other net moved, within the stated bounds (29 and 8 with the fill); pins, pin order and LEF geometry unchanged at both levels |
+| Cell goals | met on the release placement: site 27,117 of 27,400, all levels 118,859 of 120,000, the spares that ECO 2 uses counted. The top's floorplan check counts the site without its spares and prints 118,823. Placed with seed 4 the site ends at 27,835 (site-46), so the goal depends on the placement |
+| Metal fill and density | closed: fill on Metal1 to TopMetal1 at both levels, sign-off's DRC and LVS clean on the filled GDS of both releases, and the kit's density deck with no window marker on both ECO GDS files. The whole-die rules TM2.c (TopMetal2 0.00%, the chip's layer) and AFil.g (Activ 34.52% at the site, 34.18% at the top; no Activ fill is drawn) stand in `signoff/extra_drc_accepted.csv`, held to a ceiling of 0% and floors of 34.52% and 34.18%. The top's Activ lies 0.001 points over its floor, so any change in cells must be checked against it |
+| Kit's extra DRC rules | closed: all four decks ran once on release 2.3's GDS, the levels side by side (`make eco2-extra-drc`, 167 minutes). The extra rule set and both antenna decks find nothing, and the density deck only the four whole-die rows, each within its bound |
+| Timing and power with the fill | met by the project's own runs on release 2.3: flat timing with the flow's filled extraction (setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns), power 23.03 mW a site and 100.40 mW at the top. The flow's extraction counts fill beside a wire at about a third of a grounded fill and leaves out fill above and below; with every fill shape grounded, both levels still pass flat timing and the power goals (`make fill-model`, `make fill-bound`). Sign-off's own figures carry no fill, since its extraction leaves the fill out, tried again at this release; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
+| Hottest gcell | open: the release seed's tightest global-route areas are 105% at the site (east of the waveform SRAM) and 102% at the top (over step table 0) of what detailed routing can fill, against a bar of 100%; release 2.1 had 109% and 120%. Neither level overflows. The measures tried are in `runs/routing_margin.rst` and `runs/routing_margin_top.rst`. ECO 2 routed in metal and does not change them |
 | Other placements | the top's seeds 4 and 5 end with no edge over; the site's seed 5 ends one Metal2 edge over after the repairs, east of the waveform SRAM's south-east corner (site-47); open |
-| Power goals | met: site 22.84 mW of 24.2, top 99.60 mW of 105.6 at sign-off |
-| Power by site copy | each copy on its own activity (`make site-power-by-site`): the inner copies take 22.95 mW, 0.15 mW more than the outer one that sign-off measures; the top comes to 99.87 mW calibrated, the busiest copy to 22.99 mW. Only the workload run was measured this way |
-| Metal ECO after fill | `make eco-refill` ran once on a copy of the release top with 14 nets routed again and no netlist change; sign-off's drc and routing pass on its GDS (`runs/eco_fill.rst`) |
-| sky130 reference at 10.0 ns | met by +0.01 ns at synthesis's layout estimate, thinner than release 1.1's +0.18 ns |
-| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench |
-| Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
+| Power goals | met: site 22.84 mW of 24.2, top 99.60 mW of 105.6 at sign-off, at both releases; the workload leaves `trig_stop` at 0 |
+| Power by site copy | each copy on its own activity (`make site-power-by-site`, on release 2.2's layouts): the inner copies take 22.95 mW, 0.15 mW more than the outer one that sign-off measures; the top comes to 99.87 mW calibrated, the busiest copy to 22.99 mW. Only the workload run was measured this way, and not on the ECO's layouts |
+| Metal ECO after fill | closed: ECO 2 at both levels, with the fill taken off and drawn again (`runs/eco2.rst`) |
+| sky130 reference at 10.0 ns | met: the patched RTL by +0.09 ns at synthesis's layout estimate, with all 12 bench runs passing and the wrapper map unchanged (release 2.2's RTL: +0.01 ns) |
+| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench. In the ECO site's draw, the mutant that takes the reset off `trig_stop_taken_q` survives: every play passes an accepted start, which loads the copy before it is read, so we hold it equivalent at the ports; argued, not proved |
+| Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided. ECO 2's two flops are on the free clock too, as the spare flops hang on the ungated tree |
 | Top hold margin at the fast corner | +0.027 ns at sign-off, met with the 50 ps uncertainty in the check (release 2.1: +0.040 ns); the repair after routing aimed at 0.05 ns on the flow's own extraction |
-| Hand-off views | built by `make handoff` into `build/handoff/`; none is committed. Their parasitics and timing views count the metal fill |
+| Hand-off views | built by `make handoff` into `build/handoff/` (release 2.2) and `build/handoff/eco2/` (release 2.3, with the sky130 reference netlist of the patched RTL); none is committed. Their parasitics and timing views count the metal fill |
 ## Layout of the repository
 
 | Folder | Contents |
@@ -206,14 +251,14 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `doc/` | specification, interface, design review, integration notes, wrapper map |
 | `rtl/` | RTL: `site/`, `top/`, `common/` (synchronisers), `ihp/` and `sky130/` (memory and clock-gate wrappers) |
 | `tb/` | reference model and testbenches |
-| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, patches of surviving mutants, the planted faults of the density bounds |
+| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, ECO 2's bench runner and comparison with release 2.2's site, patches of surviving mutants, the planted faults of the density bounds |
 | `sdc/` | constraints of both levels, both modes, and of the sky130 reference |
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill model, fill as ground, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
-| `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets |
+| `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets; ECO 2's patches, edits and make rules (`eco/eco2*`) |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 
 ## Tools
@@ -237,7 +282,10 @@ both levels from RTL to GDS (`make flow`, each stage redone only when the conten
 changed, metal fill included); holds router violations, global-route overflow, the hottest gcell
 and final slack to `tb/pending`; checks every cell of both GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
 with its RTL, the scan flush of every chain, flat timing on the flow's filled extraction and the
-floorplan, scan and spare checks of both levels.
+floorplan, scan and spare checks of both levels. For ECO 2 it runs sign-off's design and bench
+checks and the four-state bench on the patched copy, the three wrong copies, the short comparison
+with release 2.2's site and its failing runs, both ECO layouts, their equivalence with the patched
+RTL and the check that the ECO top carries the ECO site.
 
 `make signoff` builds everything from the committed files and runs the whole sign-off of both
 levels, the project's own checks, the sky130 reference netlist and every bench run on it. It also
@@ -252,6 +300,17 @@ prints the power tables of `runs/power.rst` from a sign-off run, and `make cell-
 cell tables of `runs/cells.rst` against another checkout's build folder.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
 wrapper map.
+
+After both of release 2.2's levels, `make signoff` builds ECO 2 (`make signoff-eco2`): the patched
+copy and its synthesis, the ECO site from site-48 and the ECO top from top-83 in `build/eco2`, the
+whole sign-off of `dss_site_eco2` and then `dss_top_eco2`, and then, in four lanes side by side,
+the density deck on both ECO GDS files, the long RTL comparison with release 2.2's site, the long
+netlist comparison, and the rest: the four-state bench and its wrong copies, equivalence, the
+floorplan and spare checks, the scan flush, the trigger-to-stop timing, the clock arrivals, the
+site check of the top and its failing run, flat timing and power with the fill, and the sky130
+reference of the patched RTL with its bench. The fill model and the grounded-fill bound
+(`make fill-model`, `make fill-bound`) run on release 2.2's layouts. `make eco2-extra-drc` runs
+the kit's four extra decks on the ECO's GDS (about three hours).
 
 `make extra-drc` runs the kit's DRC rule decks that sign-off leaves out (the extra rule set, the
 density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
