@@ -123,9 +123,11 @@ for `dss_site`, `dss_top`, `dss_site_eco2` and `dss_top_eco2` with every own che
 releases. `signoff run --release` then passed at all four, with nothing open, and `make handoff`
 built release 2.2's views and release 2.3's (`build/handoff/eco2/`): both levels' pin tables and
 LEF geometry (antenna values aside) equal release 1.1's. The kit's four extra decks ran once on
-the ECO's GDS and pass with only the four whole-die rows, each at its floor or ceiling. The run is
-recorded in `runs/release_2_3.rst`. Release 2.2's layouts come out of the same build byte for byte
-(DEFs, netlists) and equal in layout (GDS).
+the ECO's GDS and pass with only the four whole-die rows, each within its floor or ceiling. The
+run is recorded in `runs/release_2_3.rst`. Release 2.2's layouts come out of the same build byte
+for byte (DEFs, netlists) and equal in layout (GDS). CI passed on a clean clone of 351b43d with an
+empty environment in 23 minutes. The commits after 351b43d add the records, report excerpts and
+pictures, and change no input of the build or of the sign-off.
 
 ## Release 2.2
 
