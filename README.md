@@ -126,8 +126,9 @@ LEF geometry (antenna values aside) equal release 1.1's. The kit's four extra de
 the ECO's GDS and pass with only the four whole-die rows, each within its floor or ceiling. The
 run is recorded in `runs/release_2_3.rst`. Release 2.2's layouts come out of the same build byte
 for byte (DEFs, netlists) and equal in layout (GDS). CI passed on a clean clone of 351b43d with an
-empty environment in 23 minutes. The commits after 351b43d add the records, report excerpts and
-pictures, and change no input of the build or of the sign-off.
+empty environment in 23 minutes. The commits after 351b43d add the records, report excerpts,
+pictures and text of the specification and the integration notes. They change no input of the
+build, and sign-off's design check, which reads the specification, passes on the new text.
 
 ## Release 2.2
 
