@@ -19,6 +19,10 @@ include eco/eco2_top.mk
 include eco/eco2_compare.mk
 
 STAGE := bash scripts/stage.sh
+
+# A recipe line that names $(MAKE) runs even under make -n. A line that does more than call make
+# calls it through SUBMAKE, so that a dry run only prints it.
+SUBMAKE = $(MAKE)
 STAMPS := build/stamps
 
 .PHONY: help ci lock bench mutants coverage bench-site xcheck scan-flush site-all top-all flow early flow-gate signoff signoff-site signoff-top handoff power-sources power-sources-site power-sources-top
@@ -350,6 +354,36 @@ ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gd
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
+	$(MAKE) dry-run-check
+	$(MAKE) dry-run-check-fault
+
+# DRY RUN
+# make -n runs every recipe line that names $(MAKE), so a dry run of the flow calls the stage
+# script. On a built tree, a dry run of sign-off, the hand-off and the ECO's site must leave every
+# file of build/ and of the checkout as it was. The fault case sets the site's synthesis stamp to
+# a wrong hash and runs the check with release 2.3's stage script, which then writes the stamp:
+# the check must fail. The current script, on the same stale stamp, must pass. Every stamp is put
+# back after each run.
+DRY_RUN := build/dry_run_check
+DRY_RUN_TARGETS := signoff handoff eco2-site
+RELEASE23_STAGE_SHA := 340f3d70c3f5a8d82bcc5cd58a1c1235ba42718252bc1491acc8f400881b2a77
+.PHONY: dry-run-check dry-run-check-fault
+dry-run-check:
+	python3 scripts/dry_run_check.py --out $(DRY_RUN)/tree $(DRY_RUN_TARGETS)
+
+dry-run-check-fault:
+	rm -rf $(DRY_RUN)/fault
+	mkdir -p $(DRY_RUN)/fault/release23
+	cp -r scripts $(DRY_RUN)/fault/release23/
+	patch -d $(DRY_RUN)/fault/release23 -p1 --fuzz=0 --batch --quiet < tests/dry_run/release23_stage.patch
+	echo "$(RELEASE23_STAGE_SHA)  $(DRY_RUN)/fault/release23/scripts/stage.sh" | sha256sum --check
+	mkdir -p $(DRY_RUN)/fault/old
+	! python3 scripts/dry_run_check.py --out $(DRY_RUN)/fault/old --stale $(STAMPS)/site-synth \
+	  --stage "bash $(DRY_RUN)/fault/release23/scripts/stage.sh" $(DRY_RUN_TARGETS) > $(DRY_RUN)/fault/old/check.txt
+	cat $(DRY_RUN)/fault/old/check.txt
+	grep -q '^dry-run-check: changed $(STAMPS)/site-synth$$' $(DRY_RUN)/fault/old/check.txt
+	python3 scripts/dry_run_check.py --out $(DRY_RUN)/fault/new --stale $(STAMPS)/site-synth $(DRY_RUN_TARGETS)
+	@echo "dry-run-check-fault: release 2.3's stage script wrote a stamp under make -n and was caught"
 
 # FILL PICTURES
 # Metal5, the layer that takes the most fill, with its fill, over each level's final GDS
@@ -451,7 +485,7 @@ fill-bound:
 	  done; \
 	  cp $(SITE_RESULTS)/6_final.v $(FILL_BOUND)/$$way/site/; \
 	  cp $(TOP_RESULTS)/6_final.v $(FILL_BOUND)/$$way/top/; \
-	  $(MAKE) flat-timing FLAT_DIR=$(abspath $(FILL_BOUND))/$$way/flat FLAT_SITE_RESULTS=$(abspath $(FILL_BOUND))/$$way/site \
+	  $(SUBMAKE) flat-timing FLAT_DIR=$(abspath $(FILL_BOUND))/$$way/flat FLAT_SITE_RESULTS=$(abspath $(FILL_BOUND))/$$way/site \
 	    FLAT_TOP_RESULTS=$(abspath $(FILL_BOUND))/$$way/top > $(FILL_BOUND)/$$way/flat.log 2>&1 || exit 1; \
 	  grep -E '^(setup|hold)_all |^clk_core_all_' $(FILL_BOUND)/$$way/flat/reports/flat_*.txt; \
 	done

@@ -8,6 +8,19 @@ stamp=$1
 inputs=$2
 shift 2
 
+# DRY RUN
+# Make runs a recipe line that names $(MAKE) even under -n, -t or -q, so this script is called
+# then too, with the mode in the first word of MAKEFLAGS. It only says what it would do: the
+# command is not run and neither the stamp nor anything else is written.
+flags=${MAKEFLAGS-}
+case $flags in
+  ''|' '*|-*) letters= ;;
+  *) letters=${flags%% *} ;;
+esac
+case $letters in *=*) letters= ;; esac
+dry=no
+case $letters in *[ntq]*) dry=yes ;; esac
+
 # HASH OF THE INPUTS
 # Each file contributes its name and content; a pattern that matches nothing is an error, since a
 # missing input must not look like an unchanged one.
@@ -15,6 +28,11 @@ files=()
 for pattern in $inputs; do
   matched=$(compgen -G "$pattern" || true)
   if [ -z "$matched" ]; then
+    if [ $dry = yes ]; then
+      echo "stage $stamp: input $pattern not made yet, would run: $*"
+      case $letters in *q*) exit 1 ;; esac
+      exit 0
+    fi
     echo "stage $stamp: no file matches input $pattern"
     exit 1
   fi
@@ -26,10 +44,20 @@ hash=$(for file in $(printf '%s\n' "${files[@]}" | sort -u); do
 
 # RUN OR SKIP
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
-  echo "stage $(basename "$stamp"): inputs unchanged, kept"
+  if [ $dry = yes ]; then
+    echo "stage $stamp: inputs unchanged, kept unless a stage before it runs"
+  else
+    echo "stage $(basename "$stamp"): inputs unchanged, kept"
+  fi
+  exit 0
+fi
+if [ $dry = yes ]; then
+  echo "stage $stamp: inputs changed, would run: $*"
+  case $letters in *q*) exit 1 ;; esac
   exit 0
 fi
 rm -f "$stamp"
 "$@"
 mkdir -p "$(dirname "$stamp")"
-echo "$hash" > "$stamp"
+echo "$hash" > "$stamp.new"
+mv "$stamp.new" "$stamp"
