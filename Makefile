@@ -17,6 +17,7 @@ include eco/eco2_bench.mk
 include eco/eco2_site.mk
 include eco/eco2_top.mk
 include eco/eco2_compare.mk
+include eco/eco2_proof.mk
 
 STAGE := bash scripts/stage.sh
 
@@ -350,7 +351,7 @@ early:
 
 ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing \
   eco2-function eco2-bench eco2-bench-fault eco2-compare eco2-compare-fault eco2-site eco2-top eco2-site-equiv \
-  eco2-top-equiv eco2-top-sites
+  eco2-top-equiv eco2-top-sites eco2-mutant-check eco2-mutant-fault
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -529,7 +530,8 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top fill-power fill-model fill-model-fault fill-bound site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench signoff-eco2
+signoff: signoff-site signoff-top fill-power fill-model fill-model-fault fill-bound site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench signoff-eco2 \
+  eco2-mutant-proof eco2-mutant-check eco2-mutant-fault
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench
