@@ -351,7 +351,7 @@ early:
 
 ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing \
   eco2-function eco2-bench eco2-bench-fault eco2-compare eco2-compare-fault eco2-site eco2-top eco2-site-equiv \
-  eco2-top-equiv eco2-top-sites eco2-mutant-check eco2-mutant-fault
+  eco2-top-equiv eco2-top-sites eco2-mutant-check eco2-mutant-fault eco2-cell-count-fault
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -385,6 +385,26 @@ dry-run-check-fault:
 	grep -q '^dry-run-check: changed $(STAMPS)/site-synth$$' $(DRY_RUN)/fault/old/check.txt
 	python3 scripts/dry_run_check.py --out $(DRY_RUN)/fault/new --stale $(STAMPS)/site-synth $(DRY_RUN_TARGETS)
 	@echo "dry-run-check-fault: release 2.3's stage script wrote a stamp under make -n and was caught"
+
+# CELL COUNT OF ALL LEVELS
+# The top's floorplan check counts a spare that drives a net with a load as a function cell, from
+# the site's final DEF, and needs the site's final netlist to give every spare the same state. A
+# copy of the ECO site's netlist with one used spare's output left open counts that spare as free:
+# the top's check on the ECO must then fail.
+CELL_COUNT_FAULT := $(ECO2_WORK)/cell_count_fault
+.PHONY: eco2-cell-count-fault
+eco2-cell-count-fault: eco2-top
+	rm -rf $(CELL_COUNT_FAULT)
+	mkdir -p $(CELL_COUNT_FAULT)
+	python3 tests/cell_count/cut_spare.py $(ECO2_SITE_RESULTS)/6_final.def $(ECO2_SITE_RESULTS)/6_final.v \
+	  $(CELL_COUNT_FAULT)/6_final.v
+	! $(ECO2_TOP_FLOW) $(ECO2_SITE_VIEWS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
+	  RUN_SCRIPT=$(ROOT)/scripts/floorplan_check_top.tcl RUN_LOG_NAME_STEM=floorplan_check_count_fault \
+	  CHECK_DB=$(ECO2_TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0 SITE_FINAL_NETLIST=$(CELL_COUNT_FAULT)/6_final.v \
+	  > $(CELL_COUNT_FAULT)/check.log 2>&1
+	grep -E 'spares: spare_\S+: used in the DEF, free in the netlist' $(CELL_COUNT_FAULT)/check.log
+	grep -E 'FAIL the site.s spares could not be counted or their states disagree' $(CELL_COUNT_FAULT)/check.log
+	@echo "eco2-cell-count-fault: the used spare counted as free failed the top's check"
 
 # FILL PICTURES
 # Metal5, the layer that takes the most fill, with its fill, over each level's final GDS
@@ -531,7 +551,7 @@ signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
 signoff: signoff-site signoff-top fill-power fill-model fill-model-fault fill-bound site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench signoff-eco2 \
-  eco2-mutant-proof eco2-mutant-check eco2-mutant-fault
+  eco2-mutant-proof eco2-mutant-check eco2-mutant-fault eco2-cell-count-fault
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

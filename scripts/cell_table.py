@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from power_breakdown import PASS, Design, read_netlist, unit_of  # noqa: E402
+from spares import read_def as read_def_nets, states  # noqa: E402
 
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|tap)")
 ANTENNA = re.compile(r"sg13g2_antenna")
@@ -19,7 +20,6 @@ REBUILT = re.compile(r"remap\d+$")
 REPAIR = re.compile(r"(rebuffer|split|clone)\d+$")
 FANOUT = re.compile(r"(fanout|load_slew|max_cap|wire|max_length)\d+$")
 SCAN = re.compile(r"scan_(in|out)_")
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
 # Order of the kinds in the tables; the last two are not function cells
 KINDS = [
@@ -32,6 +32,7 @@ KINDS = [
     "hold buffers",
     "port buffers",
     "scan port cells",
+    "spares in use",
     "ties",
     "antenna diodes",
 ]
@@ -43,30 +44,12 @@ def fail(message):
     sys.exit(f"cell_table: {message}")
 
 
-def read_def(path):
-    try:
-        lines = Path(path).read_text().splitlines()
-    except OSError as error:
-        fail(f"cannot read {path} ({error.strerror})")
-    components, inside, expected = {}, False, None
-    for number, line in enumerate(lines, 1):
-        if line.startswith("COMPONENTS"):
-            inside, expected = True, int(line.split()[1])
-            continue
-        if line.startswith("END COMPONENTS"):
-            break
-        if inside and line.lstrip().startswith("-"):
-            match = COMPONENT.match(line)
-            if not match:
-                fail(f"{path}:{number}: cannot parse '{line.strip()}'")
-            components[match.group(1).replace("\\", "")] = match.group(2)
-    if expected is None or len(components) != expected:
-        fail(f"{path}: {len(components)} components read, {expected} declared")
-    return components
-
-
 # CLASSIFICATION
-def classify_final(design, components):
+# A spare that drives a net with a load is in use and counts as a function cell; a tie counts with
+# the spares when every load of it is a free spare.
+def classify_final(design, placed):
+    components, pins, nets = read_def_nets(placed)
+    state = states(components, pins, nets)
     kinds, macros = {}, 0
     for name, cell in components.items():
         if PHYSICAL.match(cell):
@@ -74,8 +57,14 @@ def classify_final(design, components):
         if not cell.startswith("sg13g2_"):
             macros += 1
             continue
+        if state.get(name) == "free":
+            kinds[name] = "spares"
+            continue
+        if state.get(name) == "tie":
+            kinds[name] = "ties of spares"
+            continue
         if name.startswith("spare_"):
-            kinds[name] = "ties of spares" if TIE.match(cell) else "spares"
+            kinds[name] = "spares in use"
             continue
         if ANTENNA.match(cell):
             kinds[name] = "antenna diodes"
@@ -83,8 +72,7 @@ def classify_final(design, components):
         if name not in design.cells:
             fail(f"{name} ({cell}) is placed but not in the netlist")
         if TIE.match(cell):
-            loads = [load for net in design.outputs(name) for load, _ in design.loads.get(net, [])]
-            kind = "ties of spares" if loads and all(load and load.startswith("spare_") for load in loads) else "ties"
+            kind = "ties"
         elif GATE.match(cell):
             kind = "clock gates"
         elif name in design.clock_buffers or CLOCK_NAME.match(name):
@@ -136,7 +124,7 @@ def units_of(design, kinds, level_units):
         if "." in name:
             unit = unit_of(name)
         elif name.startswith("spare_"):
-            unit = "(spares)"
+            unit = "(spares in use)" if kinds[name] == "spares in use" else "(spares)"
         else:
             unit = design.reach(name, True)
             if unit in (None, PASS):
@@ -152,7 +140,7 @@ def load(netlist, placed=None):
     blocks = {cell for cell in cells.values() if not cell.startswith("sg13g2_")}
     design = Design(cells, pins, driver, loads, blocks)
     if placed:
-        kinds, macros = classify_final(design, read_def(placed))
+        kinds, macros = classify_final(design, placed)
     else:
         kinds, macros = classify_synth(design), sum(1 for cell in cells.values() if cell in blocks)
     level_units = {unit_of(name) for name in cells if "." in name}

@@ -301,33 +301,32 @@ fact "scan: $scan_flops scan flops; $synchroniser_count registers match the sync
 hold_spares [list [list [$centre xMin] [$centre yMin] [$centre xMax] [$centre yMax]]] { clk_core hclk }
 
 # CELLS OVER ALL LEVELS
-# The top's function cells and four times the site's, counted in the site's final DEF as above:
-# every component but fill, macros and the spares with their ties, which all carry the spare_ prefix.
+# The top's function cells and four times the site's. The site's are counted in its final DEF as
+# the site's own check counts them: every component but fill, taps, decaps and macros, less the
+# free spares and the ties of spares. A spare that drives a net with a load is a function cell.
+# The site's final netlist must give every spare the same state as the DEF.
 set site_cells ""
 if { ![info exists ::env(SITE_FINAL_DEF)] || ![file readable $::env(SITE_FINAL_DEF)] } {
   violation "no site DEF to count the site's cells (SITE_FINAL_DEF)"
 } else {
-  set file [open $::env(SITE_FINAL_DEF)]
-  set inside 0
-  set site_cells 0
-  while { [gets $file line] >= 0 } {
-    if { [string match "COMPONENTS *" $line] } {
-      set inside 1
-    } elseif { [string match "END COMPONENTS*" $line] } {
-      break
-    } elseif { $inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master] } {
-      if { [string match spare_* $name] || [regexp {^sg13g2_(fill|decap|tap)} $master] || ![string match sg13g2_* $master] } continue
-      incr site_cells
+  set site_netlist [file join [file dirname $::env(SITE_FINAL_DEF)] 6_final.v]
+  if { [info exists ::env(SITE_FINAL_NETLIST)] } { set site_netlist $::env(SITE_FINAL_NETLIST) }
+  set counter [file join [file dirname [info script]] spares.py]
+  if { [catch { exec python3 $counter dss_site $::env(SITE_FINAL_DEF) $site_netlist 2>@1 } output] } {
+    foreach line [split $output "\n"] { if { $line ne "" } { puts "$check_name: $line" } }
+    violation "the site's spares could not be counted or their states disagree ($::env(SITE_FINAL_DEF), $site_netlist)"
+  } else {
+    foreach line [split $output "\n"] { if { $line ne "" } { fact "site spares: [string range $line 8 end]" } }
+    if { ![regexp {spares: dss_site DEF: (\d+) function cells \((\d+) of them spares in use\), (\d+) free spares, (\d+) ties of spares} \
+           $output -> site_cells site_used site_free site_ties] } {
+      set site_cells ""
+      violation "no count of the site's cells in: $output"
     }
-  }
-  close $file
-  if { !$inside || $site_cells == 0 } {
-    violation "no components in $::env(SITE_FINAL_DEF)"
   }
 }
 if { $site_cells ne "" && [info exists ::function_cells] } {
   set all_cells [expr { $::function_cells + 4 * $site_cells }]
-  fact "cells over all levels: $all_cells ($::function_cells of the top, 4 x $site_cells of the site)"
+  fact "cells over all levels: $all_cells ($::function_cells of the top, 4 x $site_cells of the site, spares in use counted)"
   if { [info exists ::env(ALL_LEVELS_CELLS_MAX)] && $all_cells > $::env(ALL_LEVELS_CELLS_MAX) } {
     violation "$all_cells function cells over all levels, over the goal of $::env(ALL_LEVELS_CELLS_MAX)"
   }

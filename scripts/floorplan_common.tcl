@@ -358,7 +358,9 @@ proc hold_spares { boxes clocks } {
     if { $own } { incr ties } else { lappend kept $point }
   }
   set function $kept
-  fact [format "cells: %d of the function, %d free spares, %d ties of spares" [llength $function] [llength $spares] $ties]
+  set in_use [llength [lsearch -all -glob [lmap point $function { [lindex $point 2] getName }] spare_*]]
+  fact [format "cells: %d of the function (%d of them spares in use), %d free spares, %d ties of spares" \
+    [llength $function] $in_use [llength $spares] $ties]
   set ::function_cells [llength $function]
   if { [info exists ::env(FUNCTION_CELLS_MAX)] && $::function_cells > $::env(FUNCTION_CELLS_MAX) } {
     violation "$::function_cells function cells, over the goal of $::env(FUNCTION_CELLS_MAX)"

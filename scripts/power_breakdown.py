@@ -214,8 +214,17 @@ def gate_of(name):
     return name.removesuffix(".u_cell")
 
 
-def register_of(name):
-    return "spare flops" if name.startswith("spare_") else re.sub(r"(\[\d+\])*(\$_\w+)?$", "", name)
+def register_of(name, in_use=()):
+    if name.startswith("spare_") and name not in in_use:
+        return "spare flops"
+    return re.sub(r"(\[\d+\])*(\$_\w+)?$", "", name)
+
+
+# A spare that drives a net with a load is in use, and goes with the logic it serves
+def spares_in_use(design):
+    from spares import netlist_nets, states
+    state = states(design.cells, design.pins, netlist_nets(design.pins, design.driver, design.loads))
+    return {name for name, value in state.items() if value == "used"}
 
 
 def mw(value, places=3):
@@ -229,6 +238,7 @@ def attribute(design, power, blocks):
     if missing:
         fail(f"{len(missing)} netlist instances are not in the power table, {sorted(missing)[0]} first")
     units, items = {}, {}
+    in_use = spares_in_use(design)
     for name, (cell, *_) in power.items():
         if name not in design.cells:
             if not PHYSICAL.match(cell):
@@ -242,7 +252,7 @@ def attribute(design, power, blocks):
             tree = design.tree(name) if kind != "gate" else gate_of(name)
             units[name] = unit_of(tree) if "." in tree else f"{tree} tree"
             items[name] = f"{tree} tree to the hard blocks" if name in design.trunk else f"{tree} tree"
-        elif name.startswith("spare_"):
+        elif name.startswith("spare_") and name not in in_use:
             units[name] = items[name] = "spare cells"
         elif "." in name:
             units[name] = unit_of(name)
@@ -409,9 +419,10 @@ def main():
 
     # FLOPS
     registers = collections.defaultdict(list)
+    in_use = spares_in_use(design)
     for name in design.cells:
         if design.kind(name) == "sequential":
-            registers[register_of(name)].append(name)
+            registers[register_of(name, in_use)].append(name)
     flops = [bit for bits in registers.values() for bit in bits]
     rate = {}
     for bit in flops:
