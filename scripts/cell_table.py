@@ -7,11 +7,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from power_breakdown import PASS, Design, read_netlist, unit_of  # noqa: E402
-from spares import read_def as read_def_nets, states  # noqa: E402
+from spares import ANTENNA, PHYSICAL, TIE, read_def as read_def_nets, states  # noqa: E402
 
-PHYSICAL = re.compile(r"sg13g2_(fill|decap|tap)")
-ANTENNA = re.compile(r"sg13g2_antenna")
-TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 GATE = re.compile(r"sg13g2_s?lgcp")
 CLOCK_NAME = re.compile(r"(clkbuf|clkload|clk_core_|hclk_)")
 HOLD = re.compile(r"hold\d+$")
