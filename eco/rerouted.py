@@ -5,7 +5,8 @@ usage: rerouted.py START.def CHANGED.def TOUCHED.txt OUT.txt
 
 TOUCHED.txt is the change's own record, with a line 'net NAME' for each net that an edit touched.
 Every other net whose wires or vias moved is listed as moved by the router, with its use (signal,
-clock). Special nets (supply) are compared too.
+clock). Special nets (supply) are compared too. The summary also says whether the metal fill
+(the FILLS section) differs, which sign-off's nets_rerouted counts as one more.
 """
 import re
 import sys
@@ -26,6 +27,12 @@ def net_wiring(path):
             shapes = sorted(" ".join(route.split()) for route in routes)
             wiring[(section, name)] = (use.group(1) if use else "SIGNAL", shapes)
     return wiring
+
+
+def fill_shapes(path):
+    """The FILLS section's shapes, in order, or None without one."""
+    match = re.search(r"^FILLS\s+(\d+)\s*;(.*?)^END FILLS", open(path).read(), re.M | re.S)
+    return None if not match else " ".join(match.group(2).split())
 
 
 def main(argv):
@@ -53,8 +60,10 @@ def main(argv):
             out.write(line + "\n")
     clocks = sum(1 for line in moved if " clock " in line)
     supplies = sum(1 for line in moved if line.startswith("specialnets"))
+    before, after = fill_shapes(argv[1]), fill_shapes(argv[2])
+    fill = "no fill" if before is None and after is None else "fill unchanged" if before == after else "fill redrawn"
     print(f"rerouted: {len(touched)} nets touched by the change; {len(moved)} other nets moved "
-          f"({clocks} clock, {supplies} supply); list in {argv[4]}")
+          f"({clocks} clock, {supplies} supply); {fill}; list in {argv[4]}")
 
 
 if __name__ == "__main__":

@@ -32,10 +32,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change touches 28 nets, and the router moved no other net (eco/rerouted.py lists both).
-# Sign-off counts 29: those 28, whose wires differ between its start and final DEFs, and one more
-# that we take to be the metal fill, drawn again, since FILLS is the only other section of the two
-# DEFs that differs. A rebuild that disturbs more of the released wiring shows here.
+# The change touches 28 nets, the router moved no other net, and the metal fill is drawn again
+# (eco/rerouted.py says all three). Sign-off counts 29: the 28 nets, the only NETS entries that
+# differ between its start and final DEFs, and the fill, the only other section that differs.
+# It names none of them. A rebuild that disturbs more of the released wiring shows here.
 [[goal]]
 figure = "nets_rerouted"
 max = 29

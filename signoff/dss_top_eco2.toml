@@ -36,9 +36,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change touches 7 nets, and the router moved no other net (eco/rerouted.py lists both).
-# Sign-off counts one more, the metal fill, drawn again. A rebuild that disturbs more of the
-# released wiring shows here.
+# The change touches 7 nets, the router moved no other net, and the metal fill is drawn again
+# (eco/rerouted.py says all three). Sign-off counts 8: the 7 nets, the only NETS entries that
+# differ between its start and final DEFs, and the fill, the only other section that differs.
+# It names none of them. A rebuild that disturbs more of the released wiring shows here.
 [[goal]]
 figure = "nets_rerouted"
 max = 8
