@@ -83,10 +83,11 @@ def main():
 
     # STALE STAMP
     # A stage script that writes under -n may write any stamp after the stale one, so every stamp
-    # of build/ is kept and put back, and a stamp that was not there is removed.
-    saved = {}
+    # of build/ is kept and put back, and a stamp or an empty folder that was not there is removed.
+    saved, folders = {}, set()
     if args.stale:
         saved = {path: open(path).read() for path in stamps(build)}
+        folders = {root for root, _, _ in os.walk(build + '/')}
         os.makedirs(os.path.dirname(args.stale), exist_ok=True)
         with open(args.stale, 'w') as handle:
             handle.write('stale\n')
@@ -110,6 +111,9 @@ def main():
             for path in stamps(build):
                 if path not in saved:
                     os.remove(path)
+            for root in sorted({root for root, _, _ in os.walk(build + '/')} - folders, key=len, reverse=True):
+                if not os.listdir(root):
+                    os.rmdir(root)
             for path, text in saved.items():
                 with open(path, 'w') as handle:
                     handle.write(text)
