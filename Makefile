@@ -406,6 +406,35 @@ eco2-cell-count-fault: eco2-top
 	grep -E 'FAIL the site.s spares could not be counted or their states disagree' $(CELL_COUNT_FAULT)/check.log
 	@echo "eco2-cell-count-fault: the used spare counted as free failed the top's check"
 
+# TWO BUILDS COMPARED
+# The final DEFs, netlists and parasitics of both releases' layouts in build/ against another build
+# folder (BUILD_COMPARE_OLD) byte for byte, and their GDS with the dates set aside. The fault case
+# compares build/ with a copy of its layouts in which one coordinate of the site's GDS moved.
+BUILD_COMPARE_OLD ?=
+BUILD_COMPARE_FAULT := build/build_compare_fault
+.PHONY: build-compare build-compare-fault
+build-compare:
+	test -n "$(BUILD_COMPARE_OLD)"
+	python3 scripts/build_compare.py $(BUILD_COMPARE_OLD) build
+
+build-compare-fault:
+	rm -rf $(BUILD_COMPARE_FAULT)
+	for folder in site/$(CELL_SITE) top/$(CELL_TOP) eco2/site/results/ihp-sg13g2/dss_site/eco2 \
+	              eco2/top/results/ihp-sg13g2/dss_top/eco2; do \
+	  mkdir -p $(BUILD_COMPARE_FAULT)/$$folder || exit 1; \
+	  for name in 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
+	    ln -s $$(realpath build/$$folder/$$name) $(BUILD_COMPARE_FAULT)/$$folder/$$name || exit 1; \
+	  done; \
+	done
+	rm $(BUILD_COMPARE_FAULT)/site/$(CELL_SITE)/6_final.gds
+	python3 -c 'import struct, sys; data = bytearray(open(sys.argv[1], "rb").read()); \
+	  position = next(i for i in range(0, len(data), 2) if data[i + 2:i + 4] == b"\x10\x03"); \
+	  data[position + 7] ^= 1; open(sys.argv[2], "wb").write(data)' \
+	  build/site/$(CELL_SITE)/6_final.gds $(BUILD_COMPARE_FAULT)/site/$(CELL_SITE)/6_final.gds
+	! python3 scripts/build_compare.py build $(BUILD_COMPARE_FAULT) > $(BUILD_COMPARE_FAULT)/compare.log
+	grep -x 'build_compare: site 6_final.gds: DIFFERS' $(BUILD_COMPARE_FAULT)/compare.log
+	@echo "build-compare-fault: one moved coordinate in the site's GDS was found"
+
 # FILL PICTURES
 # Metal5, the layer that takes the most fill, with its fill, over each level's final GDS
 .PHONY: fill-pictures
