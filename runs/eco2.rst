@@ -144,9 +144,25 @@ Nets rerouted (bound)               --            29 (29)       --            8 
 Verdict                             PASS          PASS          PASS          PASS
 ==================================  ============  ============  ============  ============
 
-Sign-off's ``nets_rerouted`` counts one net more than ``eco/rerouted.py`` lists at each level. The
-metal fill, drawn again, is the only other section of the two DEFs that differs, so we take the
-extra one to be the fill; each bound is the touched nets, the moved nets and that one.
+Sign-off's ``nets_rerouted`` counts one more than the nets that ``eco/rerouted.py`` lists at each
+level: 29 against 28 at the site, 8 against 7 at the top. Sign-off's report and log give only the
+figure. For release 2.3.1 we read the start and final DEFs that its frozen check writes
+(``build/signoff/dss_site_eco2/frozen`` and ``dss_top_eco2/frozen``), section by section, and ran
+``eco/rerouted.py`` on them with an empty list of touched nets:
+
+* NETS differ in exactly the touched nets at each level: 28 at the site (19 with new connections,
+  9 new) and 7 at the top (5 and 2). No other net entry differs, in wires, vias or connections.
+* FILLS differs at both levels, since the fill is drawn again (208,539 against 208,270 shapes at
+  the site, 151,977 against 151,885 at the top).
+* Every other section is the same: components, pins, special nets, vias, blockages, rules and the
+  header.
+
+So the extra one is not a signal net, and ``eco/rerouted.py`` missed no net; it is the metal fill.
+ECO 1 points the same way: release 1.1's top had no fill, and sign-off counted 93 there, exactly
+its 45 touched and 48 moved nets. Sign-off does not say in words that it counts the fill as one;
+this rests on its own DEFs and on that earlier figure. ``eco/rerouted.py`` now says whether the
+fill was redrawn, so its summary names all that each bound is made of: the touched nets, the
+moved nets (none) and the fill.
 
 The trigger-to-stop path (``make eco2-site-stop-timing``, the flow's extraction with the fill, the
 243 endpoints behind the stop net):
@@ -226,5 +242,6 @@ Not checked
 * That every site which plays ends in the same cycle needs the top, so the testbench's
   ``trig_stop`` run checks it, not the site comparison.
 * ``trig_stop_taken_q`` without its reset survives as a mutant of the site's mutant check. Every
-  play passes an accepted start that loads the copy before it is read, so we hold it to be
-  equivalent at the ports; this is an argument, not a proof.
+  play passes an accepted start that loads the copy before it is read. Release 2.3.1 proves it
+  equal to the ECO's routed netlist from the specification's reset on, with the equivalence
+  checker's reset mode (``runs/mutants.rst``, section ECO site mutant 92, proved).

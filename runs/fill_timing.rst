@@ -34,7 +34,9 @@ configuration whose ``[files]`` read a copy of the release DEF, once as it is an
 
 Both passed in about 70 s. Sign-off's layout step wrote all 208,539 fill shapes into its database
 (``FILLS 208539`` in its ``final.def``), and the three SPEF files of the two runs (slow, typical
-and fast) differ only in their date line. The ``tool:`` row still holds. The small case in the
+and fast) differ only in their date line. The ``tool:`` row still holds. At release 2.3.1 we ran the
+same two checks again on the same DEF, with sign-off still at 1.6d: 208,539 fill shapes in its
+database, 67 s and 61 s, and the three pairs of SPEF files again equal but for their date line. The small case in the
 section "How the flow's extractor counts fill" shows the same in sign-off's extractor.
 
 The flow's own extractor, in the place-and-route tool, does count the fill. On the same two

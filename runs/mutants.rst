@@ -411,3 +411,75 @@ Not checked
   folder holds no layouts, and a release does not run an extra bench.
 * Apart from the two kept patches, the wrong copies, the replay bench and the probe were built by
   hand and not kept.
+
+ECO site mutant 92, proved (release 2.3.1)
+==========================================
+
+Release 2.3's ECO site draw left one survivor in control logic, mutant 92:
+``u_ctl_regs.trig_stop_taken_q`` never reset (``rtl/site/ctl_regs.v`` of the patched RTL). The
+taken copy of ``SRC_CFG.trig_stop`` is read only in the source stop term, and only while the
+source plays. A play starts only from an accepted start, directly or through ARMED, and the same
+clock edge that accepts the start loads the copy. So the copy's reset value should never reach a
+port.
+
+A bench case first
+------------------
+
+We went through the cases that a bench written from the specification could drive to tell the
+mutant from the design: a reset in the middle of a play with ``trig_stop`` taken, then a trigger
+before any start; a start refused by the setup check; a trigger in ARMED with a start pending. In
+every one the source does not play until a start is accepted, and that acceptance loads the copy,
+so none of them can part the two. This was reasoning on the RTL, not simulation. We wrote no new
+run into the testbench and went to the equivalence checker, which settles the question.
+
+Equivalence from reset
+----------------------
+
+``make eco2-mutant-proof`` patches the mutant into a copy of the patched RTL
+(``tests/mutants/trig_stop_taken_reset.patch``), writes it as the checker's reference with
+``gatesyn ref``, and runs ``tests/mutants/eco2_reset.yaml`` against the ECO's routed site netlist:
+
+* mode ``reset``: both designs from a reset, registers free rather than paired;
+* ``rst_n`` held low for 7 ticks of ``clk_core``, the fewest that the Interface of roscoelite-dss,
+  section Reset, allows (60 ns at 8 ns);
+* ``unset_registers: chosen_after_reset``: a register that no reset sets may hold any value after
+  the reset, the mutant's copy among them;
+* ``scan_en`` and ``test_mode`` held at 0, one clock, the SRAMs compared at their pins.
+
+The checker takes a word-level reference only as the first design, and refuses the mutant's
+reference as the second ("candidate-unparsable: parameters on an instance"). The patched RTL
+therefore stands in the job as the ECO's routed netlist, which ``make eco2-site-equiv`` proves
+equal to the patched RTL in every release run. Together the two proofs say that, from the
+specification's reset on, the mutant and the patched RTL give the same ports.
+
+Results (runs of 26 December on commit 294d9be's build, 4 threads, budget 1,800 s):
+
+==============================================  ==============  ========================================
+Job                                             Time            Verdict
+==============================================  ==============  ========================================
+mutant 92 against the ECO netlist               about 60 s      EQUIVALENT (exit 0); the Lean checker
+                                                                accepted the certificate
+mutant 5 (the stop term stuck at 0) against     about 100 s     NOT-EQUIVALENT (exit 1), first
+the ECO netlist, the same job                                   difference at the waveform macro's
+                                                                address
+mutant 92's certificate checked with no         1.4 s           EQUIVALENT (exit 0)
+search (``--check``)
+mutant 5's job checked against 92's             1 s             INCONCLUSIVE (exit 2): the certificate
+certificate                                                     is refused
+==============================================  ==============  ========================================
+
+Mutant 5 is the one that the ``trig_stop`` run catches, so the same job fails where the bench
+kills. ``make eco2-mutant-certificate`` writes the certificate to
+``tests/mutants/trig_stop_taken_reset.cert`` (9.4 MB, as the checker writes it). ``make ci`` runs
+``eco2-mutant-check``, which checks the committed certificate against the job's inputs as CI
+builds them, and ``eco2-mutant-fault``; ``make signoff`` runs the proof, the check and the fault.
+
+What this does and does not say:
+
+* Signoff's mutant check still reports 92 as survived: it runs the benches, and no bench can kill
+  an equivalent mutant. The ECO site's mutant figures are unchanged.
+* The proof holds inputs that the job holds: ``scan_en`` and ``test_mode`` at 0 and a reset of at
+  least seven clock ticks. In test mode, or after a shorter reset, it says nothing.
+* The pass line names what it lets off: registers free, not paired, and ``control_rule: off``,
+  so glitches on clocks and resets are not looked for.
+* Mutants 7 and 21 of the top keep their record above; they were not tried again.

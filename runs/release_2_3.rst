@@ -132,6 +132,6 @@ Not run or not checked
 * Power by site copy (``make site-power-by-site``) ran on release 2.2's layouts only.
 * The top's floorplan check counts the site without anything named ``spare_*``, so its total of
   cells over all levels (118,823) leaves out the 9 spares that each ECO site uses; with them the
-  total is 118,859.
+  total is 118,859. Release 2.3.1 makes the check print 118,859 (``runs/release_2_3_1.rst``).
 * The other nets were free to move while the change routed; none did at either level.
 
