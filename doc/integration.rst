@@ -38,6 +38,8 @@ views beside release 2.2's, under ``build/handoff/eco2/``, with the sky130 refer
 RTL (``dss_top_sky130.v``). Its pins, pin order and LEF geometry are release 2.2's, so the chip's
 floorplan stays. The site's four copies are one layout again, the ECO site's, and the chip must
 take the site's GDS, LEF and Liberty of release 2.3 together with its top, never site-48's.
+Release 2.3.1 hands off release 2.3's views unchanged: its build writes the same LEFs, pin tables
+and netlists, and the same GDS apart from dates.
 
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference

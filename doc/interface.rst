@@ -6,11 +6,12 @@ The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns
 line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
 packed least significant bit first.
 
-The note covers releases 1.0 to 2.3. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
+The note covers releases 1.0 to 2.3.1. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
 select, made in metal. Release 2.0 is a new mask set of both levels with the function of release
 1.2 and less power on the same work; nothing at the ports or in the registers changes from 1.2,
 nor in releases 2.1 and 2.2. Release 2.3 is release 2.2 with ECO 2, a trigger that stops the
-source, made in metal at both levels. Where the releases differ, the text names the release, and
+source, made in metal at both levels. Release 2.3.1 has release 2.3's layouts and changes only the
+flow and its records. Where the releases differ, the text names the release, and
 section Releases lists the differences.
 
 Ports of dss_top
@@ -503,6 +504,7 @@ Release  Change at the ports and in the registers
 2.1      none: cells and routing margin recovered
 2.2      none: metal fill at both levels
 2.3      ECO 2: ``SRC_CFG[9]`` (``trig_stop``) lets a trigger strobe end a play; ``TOP_ID`` 0x0D55_0003
+2.3.1    none: release 2.3's layouts
 =======  ========================================================================================
 
 Release 1.2 keeps the ports of release 1.1, their pins and order, the sites, every cycle latency

@@ -452,7 +452,8 @@ therefore stands in the job as the ECO's routed netlist, which ``make eco2-site-
 equal to the patched RTL in every release run. Together the two proofs say that, from the
 specification's reset on, the mutant and the patched RTL give the same ports.
 
-Results (runs of 26 December on commit 294d9be's build, 4 threads, budget 1,800 s):
+Results (4 threads, budget 1,800 s; the times are those of the first runs on the development
+build, and release 2.3.1's ``make signoff`` gave the same verdicts):
 
 ==============================================  ==============  ========================================
 Job                                             Time            Verdict

@@ -9,15 +9,21 @@ placed four times under `dss_top`, which is the block handed off.
 
 ![dss_top routed with its four sites and its metal fill, layout top-83; release 2.3's top-86 differs only in the wires of the change](runs/pictures/top-83_final.png)
 
-Both levels are signed off at release 2.3: SIGNOFF PASS for `dss_site_eco2` on layout site-49 and
-for `dss_top_eco2` on layout top-86, power goals included, beside SIGNOFF PASS for release 2.2's
-`dss_site` (site-48) and `dss_top` (top-83), all from one `make signoff` of a clean checkout of
-commit 351b43d. Release 2.3 is release 2.2 with ECO 2, a change in metal at both levels:
-`SRC_CFG` bit 9, `trig_stop`, lets a trigger strobe end a waveform play, and `TOP_ID` reads
-0x0D55_0003 so that software can tell that the bit is built. The change uses 9 spare cells at the
-site and 2 at the top; no cell was added, removed, resized or moved, and every figure of release
-2.2 holds on the ECO's layouts. Release 2.2 is rebuilt unchanged by the same `make signoff`, and
-from commit 425be3c with its own. What stays open is listed under "Closed and open".
+Both levels are signed off at release 2.3.1: SIGNOFF PASS for `dss_site_eco2` on layout site-49
+and for `dss_top_eco2` on layout top-86, power goals included, beside SIGNOFF PASS for release
+2.2's `dss_site` (site-48) and `dss_top` (top-83), all from one `make signoff` of a clean checkout
+of commit 41cebe1 (133 minutes). Release 2.3.1 has release 2.3's layouts: the rebuilt DEFs, netlists
+and parasitics equal those of release 2.3's build byte for byte, and the GDS equal them apart from
+dates. It changes the flow and the records where release 2.3's record listed weaknesses: a dry
+run (`make -n`) now writes nothing, the top's floorplan check counts the spares that ECO 2 uses
+and prints 118,859, the ECO site's surviving mutant 92 is proved equal from reset, and the one
+net that sign-off counts beyond ECO 2's nets at each level is named: the metal fill.
+
+Release 2.3 is release 2.2 with ECO 2, a change in metal at both levels: `SRC_CFG` bit 9,
+`trig_stop`, lets a trigger strobe end a waveform play, and `TOP_ID` reads 0x0D55_0003 so that
+software can tell that the bit is built. The change uses 9 spare cells at the site and 2 at the
+top; no cell was added, removed, resized or moved, and every figure of release 2.2 holds on the
+ECO's layouts. What stays open is listed under "Closed and open".
 
 | Figure | Release 2.2 | Release 2.3 | Goal |
 |---|---|---|---|
@@ -39,8 +45,9 @@ levels still pass (`runs/fill_timing.rst`).
 
 ## Targets and results
 
-All figures come from that run (`runs/release_2_3.rst`) and are those of release 2.3's layouts,
-site-49 and top-86; `runs/runs.csv` lists every run and `runs/reports/` holds the excerpts of the
+All figures are those of release 2.3's layouts, site-49 and top-86, as release 2.3's run measured
+them (`runs/release_2_3.rst`); release 2.3.1's run rebuilt the same layouts and gave the same
+sign-off figures (`runs/release_2_3_1.rst`); `runs/runs.csv` lists every run and `runs/reports/` holds the excerpts of the
 sign-off reports. Cell counts leave the free spare cells out; they are given apart.
 
 | Target | Limit | Measured | Source |
@@ -89,6 +96,44 @@ From the sign-off reports of release 2.3 (site-49, top-86), slow corner, functio
 | `dss_top` | `u_seq_engine.table_rdata0_q[2]/D` | +0.804 ns | step table 0's DOUT into its read register in the band |
 
 The site's binding path is still an SRAM read, which the specification names as binding.
+
+## Release 2.3.1
+
+Release 2.3.1 keeps release 2.3's layouts and fixes what a team taking the hand-off would meet on
+the first day (`runs/release_2_3_1.rst`):
+
+* A dry run changes nothing. `scripts/stage.sh` reads make's dry-run, touch and question modes,
+  says which stages would run and writes nothing; a stamp is written only after its command ran
+  and succeeded. `make dry-run-check` hashes every file of `build/` and the checkout, runs
+  `make -n signoff`, `make -n handoff` and `make -n eco2-site` and fails on any difference; its
+  fault case catches release 2.3's stage script writing a stamp. Both run in `make ci`.
+* One cell count. A spare that drives a net with a load counts as a function cell in the top's
+  count of the site (`scripts/spares.py`), in each level's spare line and in the cell and power
+  tables, and the free spares and their ties are printed apart. The top's check reads 118,821 on
+  release 2.2 and 118,859 on release 2.3, and a site netlist with one used spare's output cut
+  fails it (`make eco2-cell-count-fault`).
+* The ECO site's mutant 92 (`trig_stop_taken_q` never reset) is proved equal from the
+  specification's reset by the equivalence checker; the certificate is committed and CI checks
+  it with no search, and the same job fails on mutant 5, which the bench kills
+  (`runs/mutants.rst`).
+* The rerouted nets are named: sign-off's own start and final DEFs differ in the change's 28 and
+  7 nets and in the metal fill, nothing else, so the 29th and the 8th are the fill
+  (`runs/eco2.rst`). `eco/rerouted.py` now says whether the fill was redrawn. The bounds stay 29
+  and 8.
+
+From a clean checkout of commit 41cebe1, `make signoff` took 133 minutes and gave SIGNOFF PASS
+for `dss_site`, `dss_top`, `dss_site_eco2` and `dss_top_eco2` with every own check of both
+releases and the new ones. `signoff run --release` then passed at all four, each with its own
+`--out`, with nothing open and every figure equal to release 2.3's. `make build-compare` found the
+final DEFs, netlists and parasitics of all four layouts equal to release 2.3's build byte for
+byte, and their GDS equal apart from dates; `make handoff` wrote the same LEFs, pin tables and
+netlists as release 2.3's, and `make dry-run-check` passed on the tree afterwards. `.ci/run` passed
+on a clean clone of 41cebe1 with an empty environment in 24 minutes. The run is recorded in
+`runs/release_2_3_1.rst`. The commits after 41cebe1 add the records, the report excerpts, the
+build comparison's targets (`make build-compare`), an ignore rule for Python's caches and a line
+for release 2.3.1 in the interface and integration notes; no stage input and no target that
+`make signoff` or `make ci` runs changed, and sign-off's design check passes at all four
+configurations on the new text.
 
 ## Release 2.3
 
@@ -228,24 +273,25 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Item | State |
 |---|---|
 | RTL and testbench at full size, P = 128 | closed; the RTL in `rtl/` is release 2.0's, frozen at commit c8e4503, and release 2.3's is that RTL with `eco/eco2/rtl.patch` |
-| `dss_site_eco2` (release 2.3) | signed off (SIGNOFF PASS, 31 checks passed), layout site-49: site-48 changed in metal on 9 spares, with metal fill |
-| `dss_top_eco2` (release 2.3) | signed off (SIGNOFF PASS, 32 checks passed), layout top-86: top-83 changed in metal on 2 spares, with site-49 and metal fill, at 6.78 mm2 |
+| `dss_site_eco2` (release 2.3) | signed off at release 2.3.1 (SIGNOFF PASS, 31 checks passed), layout site-49: site-48 changed in metal on 9 spares, with metal fill |
+| `dss_top_eco2` (release 2.3) | signed off at release 2.3.1 (SIGNOFF PASS, 32 checks passed), layout top-86: top-83 changed in metal on 2 spares, with site-49 and metal fill, at 6.78 mm2 |
 | `dss_site`, `dss_top` (release 2.2) | signed off again in the same build (SIGNOFF PASS, 30 and 31 checks), layouts site-48 and top-83, rebuilt byte for byte |
 | ECO 2 function | closed: `trig_stop` run at both levels and its three wrong copies; the comparison with release 2.2's site at every port (no difference with the bit never set, only the predicted ones with it set, RTL and routed netlists); both ECO netlists equivalent to the patched RTL |
-| ECO 2 in metal | closed: no cell added, removed, resized or moved; 28 and 7 nets routed again, no other net moved, within the stated bounds (29 and 8 with the fill); pins, pin order and LEF geometry unchanged at both levels |
-| Cell goals | met on the release placement: site 27,117 of 27,400, all levels 118,859 of 120,000, the spares that ECO 2 uses counted. The top's floorplan check counts the site without its spares and prints 118,823. Placed with seed 4 the site ends at 27,835 (site-46), so the goal depends on the placement |
+| ECO 2 in metal | closed: no cell added, removed, resized or moved; 28 and 7 nets routed again, no other net moved; sign-off counts 29 and 8, the extra one at each level being the redrawn metal fill, named from sign-off's own start and final DEFs (it names none itself); pins, pin order and LEF geometry unchanged at both levels |
+| Cell goals | met on the release placement: site 27,117 of 27,400, all levels 118,859 of 120,000, the spares that ECO 2 uses counted, as both levels' floorplan checks now print (release 2.3.1). Placed with seed 4 the site ends at 27,835 (site-46), so the goal depends on the placement |
 | Metal fill and density | closed: fill on Metal1 to TopMetal1 at both levels, sign-off's DRC and LVS clean on the filled GDS of both releases, and the kit's density deck with no window marker on both ECO GDS files. The whole-die rules TM2.c (TopMetal2 0.00%, the chip's layer) and AFil.g (Activ 34.52% at the site, 34.18% at the top; no Activ fill is drawn) stand in `signoff/extra_drc_accepted.csv`, held to a ceiling of 0% and floors of 34.52% and 34.18%. The top's Activ lies 0.001 points over its floor, so any change in cells must be checked against it |
 | Kit's extra DRC rules | closed: all four decks ran once on release 2.3's GDS, the levels side by side (`make eco2-extra-drc`, 167 minutes). The extra rule set and both antenna decks find nothing, and the density deck only the four whole-die rows, each within its bound |
-| Timing and power with the fill | met by the project's own runs on release 2.3: flat timing with the flow's filled extraction (setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns), power 23.03 mW a site and 100.40 mW at the top. The flow's extraction counts fill beside a wire at about a third of a grounded fill and leaves out fill above and below; with every fill shape grounded, both levels still pass flat timing and the power goals (`make fill-model`, `make fill-bound`). Sign-off's own figures carry no fill, since its extraction leaves the fill out, tried again at this release; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
+| Timing and power with the fill | met by the project's own runs on release 2.3: flat timing with the flow's filled extraction (setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns), power 23.03 mW a site and 100.40 mW at the top. The flow's extraction counts fill beside a wire at about a third of a grounded fill and leaves out fill above and below; with every fill shape grounded, both levels still pass flat timing and the power goals (`make fill-model`, `make fill-bound`). Sign-off's own figures carry no fill, since its extraction leaves the fill out, tried again at releases 2.3 and 2.3.1 with sign-off 1.6d; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
 | Hottest gcell | open: the release seed's tightest global-route areas are 105% at the site (east of the waveform SRAM) and 102% at the top (over step table 0) of what detailed routing can fill, against a bar of 100%; release 2.1 had 109% and 120%. Neither level overflows. The measures tried are in `runs/routing_margin.rst` and `runs/routing_margin_top.rst`. ECO 2 routed in metal and does not change them |
 | Other placements | the top's seeds 4 and 5 end with no edge over; the site's seed 5 ends one Metal2 edge over after the repairs, east of the waveform SRAM's south-east corner (site-47); open |
 | Power goals | met: site 22.84 mW of 24.2, top 99.60 mW of 105.6 at sign-off, at both releases; the workload leaves `trig_stop` at 0 |
 | Power by site copy | each copy on its own activity (`make site-power-by-site`, on release 2.2's layouts): the inner copies take 22.95 mW, 0.15 mW more than the outer one that sign-off measures; the top comes to 99.87 mW calibrated, the busiest copy to 22.99 mW. Only the workload run was measured this way, and not on the ECO's layouts |
 | Metal ECO after fill | closed: ECO 2 at both levels, with the fill taken off and drawn again (`runs/eco2.rst`) |
 | sky130 reference at 10.0 ns | met: the patched RTL by +0.09 ns at synthesis's layout estimate, with all 12 bench runs passing and the wrapper map unchanged (release 2.2's RTL: +0.01 ns) |
-| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench. In the ECO site's draw, the mutant that takes the reset off `trig_stop_taken_q` survives: every play passes an accepted start, which loads the copy before it is read, so we hold it equivalent at the ports; argued, not proved |
+| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither, and they were not tried again. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench. The ECO site's mutant 92 (`trig_stop_taken_q` never reset) still survives the benches, and is proved equal from reset at release 2.3.1, with `scan_en` and `test_mode` at 0 and a reset of at least seven clock ticks (`make eco2-mutant-proof`, certificate checked in `make ci`) |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided. ECO 2's two flops are on the free clock too, as the spare flops hang on the ungated tree |
 | Top hold margin at the fast corner | +0.027 ns at sign-off, met with the 50 ps uncertainty in the check (release 2.1: +0.040 ns); the repair after routing aimed at 0.05 ns on the flow's own extraction |
+| Dry run | closed at release 2.3.1: `make -n` writes nothing; `make dry-run-check` passes on the release tree and in CI, and fails on release 2.3's stage script |
 | Hand-off views | built by `make handoff` into `build/handoff/` (release 2.2) and `build/handoff/eco2/` (release 2.3, with the sky130 reference netlist of the patched RTL); none is committed. Their parasitics and timing views count the metal fill |
 ## Layout of the repository
 
@@ -254,12 +300,12 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `doc/` | specification, interface, design review, integration notes, wrapper map |
 | `rtl/` | RTL: `site/`, `top/`, `common/` (synchronisers), `ihp/` and `sky130/` (memory and clock-gate wrappers) |
 | `tb/` | reference model and testbenches |
-| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, ECO 2's bench runner and comparison with release 2.2's site, patches of surviving mutants, the planted faults of the density bounds |
+| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, ECO 2's bench runner and comparison with release 2.2's site, patches of surviving mutants, the equivalence job and certificate of ECO site mutant 92, the planted faults of the density bounds, the cell count and the dry run |
 | `sdc/` | constraints of both levels, both modes, and of the sky130 reference |
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | floorplan checks, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill model, fill as ground, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
+| `scripts/` | floorplan checks, spare counter, dry-run check, build comparison, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill model, fill as ground, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
 | `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets; ECO 2's patches, edits and make rules (`eco/eco2*`) |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
@@ -288,7 +334,10 @@ with its RTL, the scan flush of every chain, flat timing on the flow's filled ex
 floorplan, scan and spare checks of both levels. For ECO 2 it runs sign-off's design and bench
 checks and the four-state bench on the patched copy, the three wrong copies, the short comparison
 with release 2.2's site and its failing runs, both ECO layouts, their equivalence with the patched
-RTL and the check that the ECO top carries the ECO site.
+RTL and the check that the ECO top carries the ECO site. Since release 2.3.1 it also checks mutant
+92's committed certificate and runs its fault case, fails the top's check on a site netlist with
+a used spare counted as free (`make eco2-cell-count-fault`), and ends with `make dry-run-check`
+and its fault case on what it built.
 
 `make signoff` builds everything from the committed files and runs the whole sign-off of both
 levels, the project's own checks, the sky130 reference netlist and every bench run on it. It also
@@ -302,7 +351,9 @@ leaves the fill out, and powers each site copy on its own activity. `make power-
 prints the power tables of `runs/power.rst` from a sign-off run, and `make cell-table OLD=...` the
 cell tables of `runs/cells.rst` against another checkout's build folder.
 `make handoff` writes the hand-off views, and `make reference` the reference netlist and the
-wrapper map.
+wrapper map. `make build-compare BUILD_COMPARE_OLD=...` compares both releases' final DEFs,
+netlists and parasitics with another build folder byte for byte and their GDS apart from dates
+(`make build-compare-fault` sees one moved coordinate fail).
 
 After both of release 2.2's levels, `make signoff` builds ECO 2 (`make signoff-eco2`): the patched
 copy and its synthesis, the ECO site from site-48 and the ECO top from top-83 in `build/eco2`, the
@@ -311,7 +362,9 @@ the density deck on both ECO GDS files, the long RTL comparison with release 2.2
 netlist comparison, and the rest: the four-state bench and its wrong copies, equivalence, the
 floorplan and spare checks, the scan flush, the trigger-to-stop timing, the clock arrivals, the
 site check of the top and its failing run, flat timing and power with the fill, and the sky130
-reference of the patched RTL with its bench. The fill model and the grounded-fill bound
+reference of the patched RTL with its bench. Last come mutant 92's proof from reset, the check of
+its committed certificate and the same job on mutant 5, which must fail (`eco/eco2_proof.mk`), and
+the cell count's fault case. The fill model and the grounded-fill bound
 (`make fill-model`, `make fill-bound`) run on release 2.2's layouts. `make eco2-extra-drc` runs
 the kit's four extra decks on the ECO's GDS (about three hours).
 
