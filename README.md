@@ -291,8 +291,9 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither, and they were not tried again. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench. The ECO site's mutant 92 (`trig_stop_taken_q` never reset) still survives the benches, and is proved equal from reset at release 2.3.1, with `scan_en` and `test_mode` at 0 and a reset of at least seven clock ticks (`make eco2-mutant-proof`, certificate checked in `make ci`) |
 | Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided. ECO 2's two flops are on the free clock too, as the spare flops hang on the ungated tree |
 | Top hold margin at the fast corner | +0.027 ns at sign-off, met with the 50 ps uncertainty in the check (release 2.1: +0.040 ns); the repair after routing aimed at 0.05 ns on the flow's own extraction |
-| Dry run | closed at release 2.3.1: `make -n` writes nothing; `make dry-run-check` passes on the release tree and in CI, and fails on release 2.3's stage script |
+| Dry run | closed at release 2.3.1: `make -n` writes nothing; `make dry-run-check` passes on the release tree and in CI, and fails on release 2.3's stage script. It holds `make -n` of `signoff`, `handoff` and `eco2-site`; other targets were not run under `-n`, and under a dry run a stage after one that would run is reported as kept |
 | Hand-off views | built by `make handoff` into `build/handoff/` (release 2.2) and `build/handoff/eco2/` (release 2.3, with the sky130 reference netlist of the patched RTL); none is committed. Their parasitics and timing views count the metal fill |
+
 ## Layout of the repository
 
 | Folder | Contents |
