@@ -155,7 +155,8 @@ CI
 ``.ci/run`` on a clean clone of 41cebe1 in an empty environment passed in 24 minutes (1,439 s),
 with the new targets in ``make ci``: ``eco2-mutant-check`` and ``eco2-mutant-fault``,
 ``eco2-cell-count-fault``, and ``dry-run-check`` and its fault case on CI's own tree, where the
-top's check read 118,821 on release 2.2's routed top.
+top's check read 118,821 on release 2.2's routed top. It passed again on e0a9bb8, the commit of
+these records, in 23 minutes (1,364 s).
 
 Not run or not checked
 ----------------------

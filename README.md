@@ -128,7 +128,8 @@ releases and the new ones. `signoff run --release` then passed at all four, each
 final DEFs, netlists and parasitics of all four layouts equal to release 2.3's build byte for
 byte, and their GDS equal apart from dates; `make handoff` wrote the same LEFs, pin tables and
 netlists as release 2.3's, and `make dry-run-check` passed on the tree afterwards. `.ci/run` passed
-on a clean clone of 41cebe1 with an empty environment in 24 minutes. The run is recorded in
+on a clean clone of 41cebe1 with an empty environment in 24 minutes, and on e0a9bb8, the commit of
+the records, in 23 minutes. The run is recorded in
 `runs/release_2_3_1.rst`. The commits after 41cebe1 add the records, the report excerpts, the
 build comparison's targets (`make build-compare`), an ignore rule for Python's caches and a line
 for release 2.3.1 in the interface and integration notes; no stage input and no target that
