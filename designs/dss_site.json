@@ -72,7 +72,8 @@
       "+test=reset",
       "+test=workload",
       "+test=trig_edges",
-      "+test=trig_writes"
+      "+test=trig_writes",
+            "+test=trig_stop"
     ]
   },
   "spec": "doc/spec.rst",

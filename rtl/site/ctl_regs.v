@@ -33,6 +33,7 @@ module ctl_regs #(
   output wire [3:0]  miss_count,       // X
   output wire [4:0]  sample_width,     // W
   output wire        trigger_mode,
+  output wire        trig_stop_taken,  // SRC_CFG bit 9 as taken at the start
   output wire [11:0] first_sample,     // S0
   output wire [12:0] samples,          // L
   output wire [15:0] repeats,          // R
@@ -165,6 +166,26 @@ module ctl_regs #(
     end
   end
 
+  // TRIGGER STOP
+  // Both bits are on the free clock, as the spare flops that hold them in the
+  // metal change are. The taken copy is loaded when a start is accepted.
+  reg trig_stop_q;
+  reg trig_stop_taken_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_stop_q <= 1'b0;
+      trig_stop_taken_q <= 1'b0;
+    end else begin
+      if (write && (index == SRC_CFG)) begin
+        trig_stop_q <= wdata[9];
+      end
+      if (source_accepted) begin
+        trig_stop_taken_q <= trig_stop_q;
+      end
+    end
+  end
+
   // COMMANDS
   assign capture_config_write = write & (index == CAP_CFG);
   assign lock_config_write = write & ((index == SYNC_PAT) | (index == SYNC_MASK) | (index == LOCK_CFG));
@@ -183,7 +204,7 @@ module ctl_regs #(
       LOCK_CFG: rdata = {8'd0, misses_q, runs_q, 4'd0, period_q};
       CAP_STATUS: rdata = {13'd0, last_loss, last_code, 1'b0, record_armed, half_state, 1'b0, lock_offset, lock_state};
       REFUSED: rdata = {16'd0, refused};
-      SRC_CFG: rdata = {23'd0, trigger_mode_q, 3'd0, width_q};
+      SRC_CFG: rdata = {22'd0, trig_stop_q, trigger_mode_q, 3'd0, width_q};
       SRC_START: rdata = {20'd0, first_sample_q};
       SRC_LEN: rdata = {19'd0, samples_q};
       SRC_REPEAT: rdata = {16'd0, repeats_q};
@@ -201,6 +222,7 @@ module ctl_regs #(
   assign miss_count = misses_q;
   assign sample_width = width_q;
   assign trigger_mode = trigger_mode_q;
+  assign trig_stop_taken = trig_stop_taken_q;
   assign first_sample = first_sample_q;
   assign samples = samples_q;
   assign repeats = repeats_q;

@@ -139,6 +139,7 @@ module dss_site #(
   wire [3:0]  miss_count;
   wire [4:0]  sample_width;
   wire        trigger_mode;
+  wire        trig_stop_taken;
   wire [11:0] first_sample;
   wire [12:0] samples;
   wire [15:0] repeats;
@@ -194,6 +195,7 @@ module dss_site #(
     .miss_count           (miss_count),
     .sample_width         (sample_width),
     .trigger_mode         (trigger_mode),
+    .trig_stop_taken      (trig_stop_taken),
     .first_sample         (first_sample),
     .samples              (samples),
     .repeats              (repeats),
@@ -495,12 +497,15 @@ module dss_site #(
   wire [6:0] single_bits;
   wire       done;
 
+  // A trigger strobe ends a play, with trig_stop taken, as a source stop does
+  wire source_stop = strobe[3] | (strobe[4] & trig_stop_taken & source_playing);
+
   ser_issue u_ser_issue (
     .clk                (clk_core),
     .rst_n              (reset_n),
     .scan_en            (scan_en),
     .source_start       (strobe[2]),
-    .source_stop        (strobe[3]),
+    .source_stop        (source_stop),
     .trigger            (strobe[4]),
     .trigger_mode       (trigger_mode),
     .repeats            (repeats),
