@@ -293,26 +293,32 @@ module seq_engine (
     end
   end
 
-  // Table inputs straight from registers, read data registered at the pins
+  // Table inputs straight from registers, read data registered at the pins.
+  // The address and write data have no reset: a reset that falls during a
+  // write then clears only the enables, and the word written, if any, is the
+  // one addressed.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (k = 0; k < 2; k = k + 1) begin
         table_en_q[k] <= 1'b0;
         table_we_q[k] <= 1'b0;
-        table_addr_q[k] <= 9'd0;
         table_read_q[k] <= 1'b0;
       end
-      table_wdata_q <= 64'd0;
     end else begin
       for (k = 0; k < 2; k = k + 1) begin
         table_en_q[k] <= table_en_d[k];
         table_we_q[k] <= table_we_d[k];
-        table_addr_q[k] <= table_addr_d[k];
         table_read_q[k] <= table_en_q[k] & ~table_we_q[k];
       end
-      if (step_write)
-        table_wdata_q <= step_wdata;
     end
+  end
+
+  always @(posedge clk) begin
+    for (k = 0; k < 2; k = k + 1) begin
+      table_addr_q[k] <= table_addr_d[k];
+    end
+    if (step_write)
+      table_wdata_q <= step_wdata;
   end
 
   // Each table's read register is clocked only in the cycle after its read, through
