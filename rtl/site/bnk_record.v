@@ -6,6 +6,8 @@ module bnk_record (
   input  wire        capture_stop,
   input  wire        setup_busy,
   input  wire        setup_valid,
+  output wire        setup_hold,       // a start waits for the set-up
+  output wire        setup_resume,     // the waiting start was armed, refused or ended
   input  wire [8:0]  record_words,     // N / 4
   input  wire        word_valid,       // a searched word reaches the loop
   input  wire        locked,
@@ -18,7 +20,7 @@ module bnk_record (
   input  wire        readback_open,
   input  wire        readback_close,
   output wire        load,             // arming: generators take the set-up
-  output wire        active,           // a start is pending, armed or filling
+  output wire        active,           // a record is armed or filling
   output wire        take,             // the word at the loop is written
   output wire        half,             // half of the record
   output wire [3:0]  half_state,       // half 1 in bits 3:2, half 0 in bits 1:0
@@ -33,7 +35,6 @@ module bnk_record (
 );
 
   localparam [1:0] IDLE = 2'd0;
-  localparam [1:0] PENDING = 2'd1;
   localparam [1:0] ARMED = 2'd2;
   localparam [1:0] FILLING = 2'd3;
 
@@ -49,6 +50,10 @@ module bnk_record (
   reg [1:0] half1_q;
   reg       older_q;        // the half filled first when both are FULL
   reg       complete_q;     // last word is in the write register
+  reg       due_q;          // armed while the set-up of its N and M runs
+  reg       fresh_q;        // armed in the cycle before
+  reg       refuse_half_q;  // a start refused in the cycle before
+  reg       refuse_config_q;
   reg [7:0] refused_half_q;
   reg [7:0] refused_config_q;
   reg       rec_done_q;
@@ -57,12 +62,18 @@ module bnk_record (
   reg       last_loss_q;
 
   // START DECISION
+  // A start is judged in its own cycle on the half states and CAP_CFG as they
+  // are then. A start that meets a running set-up is armed at once and waits
+  // for it, holding it so that later writes wait; the set-up then arms it or
+  // ends it as refused. A refusal is sent in the cycle after, as is the start
+  // of an armed record, so that a start keeps its cycle latencies.
   wire free0 = (half0_q == FREE);
   wire free1 = (half1_q == FREE);
-  wire decide = (record_q == PENDING) & ~setup_busy & ~capture_stop;
-  wire refuse_half = decide & ~free0 & ~free1;
-  wire refuse_config = decide & (free0 | free1) & ~setup_valid;
-  wire arm = decide & (free0 | free1) & setup_valid;
+  wire setup_ready = ~setup_busy;
+  wire starting = (record_q == IDLE) & capture_start & ~capture_stop;
+  wire refuse_half = starting & ~free0 & ~free1;
+  wire refuse_config = starting & (free0 | free1) & setup_ready & ~setup_valid;
+  wire arm = starting & (free0 | free1) & (setup_busy | setup_valid);
   wire arm_half = ~free0;
 
   // WORDS OF THE RECORD
@@ -70,13 +81,15 @@ module bnk_record (
   // judged by the loop state after the current word.
   wire start_late = locked & boundary & ~loss;
   wire start_early = locked_after & next_boundary;
-  wire start_now = (record_q == ARMED) & word_valid & (offset_zero ? start_early : start_late) & ~capture_stop;
+  wire start_now = (record_q == ARMED) & ~due_q & ~fresh_q & word_valid & (offset_zero ? start_early : start_late) & ~capture_stop;
   wire fill_now = (record_q == FILLING) & word_valid & ~loss & ~capture_stop;
   wire taking = start_now | fill_now;
   wire last_word = taking & (remaining_q == 9'd1);
   wire active_now = (record_q == ARMED) | (record_q == FILLING);
   wire end_early = active_now & (capture_stop | loss);
-  wire end_pending = (record_q == PENDING) & capture_stop;
+  wire late_load = due_q & setup_ready & setup_valid & ~end_early;
+  wire late_refuse = due_q & setup_ready & ~setup_valid & ~end_early;
+  wire drop = end_early | late_refuse;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,25 +97,30 @@ module bnk_record (
       complete_q <= 1'b0;
       half_q <= 1'b0;
       remaining_q <= 9'd0;
+      due_q <= 1'b0;
+      fresh_q <= 1'b0;
+      refuse_half_q <= 1'b0;
+      refuse_config_q <= 1'b0;
     end else begin
       complete_q <= last_word;
+      refuse_half_q <= refuse_half;
+      refuse_config_q <= refuse_config;
+      fresh_q <= arm;
+      if (arm) begin
+        due_q <= setup_busy;
+      end else if (setup_ready || drop) begin
+        due_q <= 1'b0;
+      end
       case (record_q)
         IDLE: begin
-          if (capture_start && !capture_stop) begin
-            record_q <= PENDING;
-          end
-        end
-        PENDING: begin
-          if (end_pending || refuse_half || refuse_config) begin
-            record_q <= IDLE;
-          end else if (arm) begin
+          if (arm) begin
             record_q <= ARMED;
             half_q <= arm_half;
             remaining_q <= record_words;
           end
         end
         default: begin
-          if (end_early || last_word) begin
+          if (drop || last_word) begin
             record_q <= IDLE;
           end else if (taking) begin
             record_q <= FILLING;
@@ -142,7 +160,7 @@ module bnk_record (
 
       if (arm && !arm_half) begin
         half0_q <= FILL;
-      end else if (end_early && !half_q) begin
+      end else if (drop && !half_q) begin
         half0_q <= FREE;
       end else if (open0) begin
         half0_q <= READING;
@@ -154,7 +172,7 @@ module bnk_record (
 
       if (arm && arm_half) begin
         half1_q <= FILL;
-      end else if (end_early && half_q) begin
+      end else if (drop && half_q) begin
         half1_q <= FREE;
       end else if (open1) begin
         half1_q <= READING;
@@ -176,32 +194,34 @@ module bnk_record (
       refused_half_q <= 8'd0;
       refused_config_q <= 8'd0;
     end else begin
-      rec_done_q <= complete_q | end_early | end_pending | refuse_half | refuse_config;
+      rec_done_q <= complete_q | end_early | refuse_half_q | refuse_config_q | late_refuse;
       if (complete_q) begin
         rec_code_q <= 2'd0;
         last_code_q <= 2'd0;
-      end else if (end_early || end_pending) begin
+      end else if (end_early) begin
         rec_code_q <= 2'd1;
         last_code_q <= 2'd1;
         last_loss_q <= ~capture_stop;
-      end else if (refuse_half) begin
+      end else if (refuse_half_q) begin
         rec_code_q <= 2'd2;
         last_code_q <= 2'd2;
-      end else if (refuse_config) begin
+      end else if (refuse_config_q || late_refuse) begin
         rec_code_q <= 2'd3;
         last_code_q <= 2'd3;
       end
 
-      if (refuse_half && refused_half_q != 8'hFF) begin
+      if (refuse_half_q && refused_half_q != 8'hFF) begin
         refused_half_q <= refused_half_q + 8'd1;
       end
-      if (refuse_config && refused_config_q != 8'hFF) begin
+      if ((refuse_config_q || late_refuse) && refused_config_q != 8'hFF) begin
         refused_config_q <= refused_config_q + 8'd1;
       end
     end
   end
 
-  assign load = arm;
+  assign load = (arm & setup_ready) | late_load;
+  assign setup_hold = due_q | (arm & setup_busy);
+  assign setup_resume = due_q & (setup_ready | drop);
   assign active = (record_q != IDLE);
   assign take = taking;
   assign half = half_q;

@@ -104,50 +104,89 @@ module ctl_bus (
   assign dnx_stb = dn_stb_q;
   assign dnx_mask = dn_mask_q;
 
-  // DECODE
-  wire mine = dn_valid_q & (dn_bcast_q | (dn_site_q == site_id));
-  wire write_here = mine & dn_write_q;
-  wire read_here = mine & ~dn_write_q & ~dn_bcast_q;
-  wire wave_write_here = write_here & (dn_space_q == WAVEFORM);
-  wire read_error = ((dn_space_q == WAVEFORM) & source_playing) | ((dn_space_q == READBACK) & ~reading);
+  // ACTING STAGE
+  // Every site acts on a command in the same cycle. An outer site acts from its
+  // dn register; an inner site from a second register behind it, level with the
+  // outer site behind the dnx register. Writes, reads and strobes all take this
+  // stage, so a write and a strobe meet alike at all four sites.
+  wire       mine_q = dn_valid_q & (dn_bcast_q | (dn_site_q == site_id));
+  reg        late_mine_q;
+  reg        late_write_q;
+  reg        late_bcast_q;
+  reg [1:0]  late_space_q;
+  reg [9:0]  late_addr_q;
+  reg [63:0] late_wdata_q;
+  reg [4:0]  late_stb_q;
 
-  assign register_write = write_here & (dn_space_q == REGISTERS);
-  assign register_index = dn_addr_q[5:0];
-  assign register_wdata = dn_wdata_q[31:0];
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_mine_q <= 1'b0;
+      late_stb_q <= 5'd0;
+    end else begin
+      late_mine_q <= mine_q & ~site_outer;
+      late_stb_q <= dn_stb_q & {5{dn_mask_q[site_id] & ~site_outer}};
+    end
+  end
+
+  // Loaded only for a command to an inner site
+  wire command_clk;
+
+  dss_cg u_command_cg (
+    .clk     (clk),
+    .en      (mine_q & ~site_outer),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always @(posedge command_clk) begin
+    late_write_q <= dn_write_q;
+    late_bcast_q <= dn_bcast_q;
+    late_space_q <= dn_space_q;
+    late_addr_q <= dn_addr_q;
+    late_wdata_q <= dn_wdata_q;
+  end
+
+  wire        act_mine = site_outer ? mine_q : late_mine_q;
+  wire        act_write = site_outer ? dn_write_q : late_write_q;
+  wire        act_bcast = site_outer ? dn_bcast_q : late_bcast_q;
+  wire [1:0]  act_space = site_outer ? dn_space_q : late_space_q;
+  wire [9:0]  act_addr = site_outer ? dn_addr_q : late_addr_q;
+  wire [63:0] act_wdata = site_outer ? dn_wdata_q : late_wdata_q;
+
+  // DECODE
+  wire write_here = act_mine & act_write;
+  wire read_here = act_mine & ~act_write & ~act_bcast;
+  wire wave_write_here = write_here & (act_space == WAVEFORM);
+  wire read_error = ((act_space == WAVEFORM) & source_playing) | ((act_space == READBACK) & ~reading);
+
+  assign register_write = write_here & (act_space == REGISTERS);
+  assign register_index = act_addr[5:0];
+  assign register_wdata = act_wdata[31:0];
   assign wave_write = wave_write_here & source_stopped;
   assign wave_ignored = wave_write_here & ~source_stopped;
-  assign wave_read = read_here & (dn_space_q == WAVEFORM) & ~source_playing;
-  assign wave_address = dn_addr_q[9:1];
-  assign wave_wdata = dn_wdata_q;
-  assign readback_read = read_here & (dn_space_q == READBACK) & reading;
-  assign readback_position = dn_addr_q;
+  assign wave_read = read_here & (act_space == WAVEFORM) & ~source_playing;
+  assign wave_address = act_addr[9:1];
+  assign wave_wdata = act_wdata;
+  assign readback_read = read_here & (act_space == READBACK) & reading;
+  assign readback_position = act_addr;
 
   // LOCK-CONFIGURATION WRITE AHEAD
-  // Decoded at the pins, a cycle before the register write, because the words
-  // judged right after it are compared in that cycle.
+  // Decoded a cycle before the register write, because the words judged right
+  // after it are compared in that cycle: at the pins of an outer site, from the
+  // dn register of an inner one.
   localparam [5:0] SYNC_PAT = 6'd2;
   localparam [5:0] SYNC_MASK = 6'd3;
   localparam [5:0] LOCK_CFG = 6'd4;
 
   wire pins_mine = dn_valid & dn_write & (dn_bcast | (dn_site == site_id)) & (dn_space == REGISTERS);
+  wire pins_ahead = pins_mine & ((dn_addr[5:0] == SYNC_PAT) | (dn_addr[5:0] == SYNC_MASK) | (dn_addr[5:0] == LOCK_CFG));
+  wire q_ahead = mine_q & dn_write_q & (dn_space_q == REGISTERS) &
+                 ((dn_addr_q[5:0] == SYNC_PAT) | (dn_addr_q[5:0] == SYNC_MASK) | (dn_addr_q[5:0] == LOCK_CFG));
 
-  assign lock_write_ahead = pins_mine & ((dn_addr[5:0] == SYNC_PAT) | (dn_addr[5:0] == SYNC_MASK) | (dn_addr[5:0] == LOCK_CFG));
+  assign lock_write_ahead = site_outer ? pins_ahead : q_ahead;
 
   // STROBES
-  // An inner site acts one cycle late, level with the outer site behind
-  // the feed-through register.
-  wire [4:0] strobe_here = dn_stb_q & {5{dn_mask_q[site_id]}};
-  reg  [4:0] strobe_late_q;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      strobe_late_q <= 5'd0;
-    end else begin
-      strobe_late_q <= strobe_here;
-    end
-  end
-
-  assign strobe = site_outer ? strobe_here : strobe_late_q;
+  assign strobe = site_outer ? (dn_stb_q & {5{dn_mask_q[site_id]}}) : late_stb_q;
 
   // ANSWER PIPELINE
   // Register reads are taken at the decode and carried along, so a write
@@ -170,8 +209,8 @@ module ctl_bus (
   // are never read, since every use of an answer is masked by its valid.
   wire [2:0] answer_load = {answer_valid_q[1:0], read_here};
   wire [2:0] answer_clk;
-  wire [2:0] late_load;
-  wire [2:0] late_clk;
+  wire [1:0] late_load;
+  wire [1:0] late_clk;
 
   genvar stage;
   generate
@@ -182,7 +221,8 @@ module ctl_bus (
         .test_en (scan_en),
         .gclk    (answer_clk[stage])
       );
-
+    end
+    for (stage = 0; stage < 2; stage = stage + 1) begin : g_late
       dss_cg u_late_cg (
         .clk     (clk),
         .en      (late_load[stage]),
@@ -194,8 +234,8 @@ module ctl_bus (
 
   always @(posedge answer_clk[0]) begin
     answer_error_q[0] <= read_error;
-    answer_high_q[0] <= dn_addr_q[0];
-    answer_space_q[1:0] <= dn_space_q;
+    answer_high_q[0] <= act_addr[0];
+    answer_space_q[1:0] <= act_space;
     answer_data_q[31:0] <= register_rdata;
   end
 
@@ -229,20 +269,21 @@ module ctl_bus (
   end
 
   // INNER SITE DELAY
-  // Three stages match the outer site's answer: dnx, upx and its own merge.
-  reg [2:0]  late_valid_q;
-  reg [2:0]  late_error_q;
-  reg [95:0] late_data_q;        // stage k in bits 32k + 31 to 32k
+  // The read is taken a cycle late, so two stages match the outer site's
+  // answer: upx and its own merge.
+  reg [1:0]  late_valid_q;
+  reg [1:0]  late_error_q;
+  reg [63:0] late_data_q;        // stage k in bits 32k + 31 to 32k
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      late_valid_q <= 3'd0;
+      late_valid_q <= 2'd0;
     end else begin
-      late_valid_q <= {late_valid_q[1:0], answer_valid_q[2] & ~site_outer};
+      late_valid_q <= {late_valid_q[0], answer_valid_q[2] & ~site_outer};
     end
   end
 
-  assign late_load = {late_valid_q[1:0], answer_valid_q[2] & ~site_outer};
+  assign late_load = {late_valid_q[0], answer_valid_q[2] & ~site_outer};
 
   always @(posedge late_clk[0]) begin
     late_error_q[0] <= answer_error_q[2];
@@ -254,14 +295,9 @@ module ctl_bus (
     late_data_q[63:32] <= late_data_q[31:0];
   end
 
-  always @(posedge late_clk[2]) begin
-    late_error_q[2] <= late_error_q[1];
-    late_data_q[95:64] <= late_data_q[63:32];
-  end
-
-  wire        answer_valid = site_outer ? answer_valid_q[2] : late_valid_q[2];
-  wire        answer_error = site_outer ? answer_error_q[2] : late_error_q[2];
-  wire [31:0] answer_data = site_outer ? own_data : late_data_q[95:64];
+  wire        answer_valid = site_outer ? answer_valid_q[2] : late_valid_q[1];
+  wire        answer_error = site_outer ? answer_error_q[2] : late_error_q[1];
+  wire [31:0] answer_data = site_outer ? own_data : late_data_q[63:32];
 
   // UP-BUS MERGE
   // The bus master keeps answers apart, so the merge is an OR of the two

@@ -350,6 +350,9 @@ module dss_site #(
   wire [39:0] first_address;
   wire [9:0]  step;
   wire [10:0] wrap;
+  wire        setup_swap;
+  wire        setup_hold;
+  wire        setup_resume;
   wire        load;
   wire        take;
   wire        half;
@@ -359,13 +362,16 @@ module dss_site #(
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .config_write  (capture_config_write),
+    .hold          (setup_hold),
+    .resume        (setup_resume),
     .length        (record_length),
     .multiplier    (multiplier),
     .busy          (setup_busy),
     .valid         (setup_valid),
     .first_address (first_address),
     .step          (step),
-    .wrap          (wrap)
+    .wrap          (wrap),
+    .swap          (setup_swap)
   );
 
   bnk_record u_bnk_record (
@@ -375,6 +381,8 @@ module dss_site #(
     .capture_stop   (strobe[1]),
     .setup_busy     (setup_busy),
     .setup_valid    (setup_valid),
+    .setup_hold     (setup_hold),
+    .setup_resume   (setup_resume),
     .record_words   (record_length[10:2]),
     .word_valid     (found_valid),
     .locked         (locked),
@@ -413,7 +421,7 @@ module dss_site #(
     .aligned_valid (aligned_valid),
     .active        (active),
     .load          (load),
-    .swap          (multiplier[1]),
+    .swap          (setup_swap),
     .first_address (first_address),
     .step          (step),
     .wrap          (wrap),
@@ -463,12 +471,16 @@ module dss_site #(
   wire        setup_single;
   wire [6:0]  setup_single_bits;
   wire        setup_merge;
+  wire        source_setup_hold;
+  wire        source_setup_resume;
 
   ser_setup u_ser_setup (
     .clk          (clk_core),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .config_write (source_config_write),
+    .hold         (source_setup_hold),
+    .resume       (source_setup_resume),
     .width        (sample_width),
     .first_sample (first_sample),
     .samples      (samples),
@@ -511,6 +523,8 @@ module dss_site #(
     .repeats            (repeats),
     .setup_busy         (source_setup_busy),
     .setup_fits         (source_fits),
+    .setup_hold         (source_setup_hold),
+    .setup_resume       (source_setup_resume),
     .setup_first_word   (setup_first_word),
     .setup_first_offset (setup_first_offset),
     .setup_last_word    (setup_last_word),

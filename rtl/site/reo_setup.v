@@ -4,15 +4,19 @@ module reo_setup (
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        config_write,   // CAP_CFG written
+  input  wire        hold,           // a start waits for this set-up
+  input  wire        resume,         // the waiting start was armed, refused or ended
   input  wire [10:0] length,         // N
   input  wire [10:0] multiplier,     // M
   output wire        busy,
   output wire        valid,          // N and M make a legal record
   output wire [39:0] first_address,  // bank b in bits 10b+9..10b
   output wire [9:0]  step,
-  output wire [10:0] wrap            // N - S
+  output wire [10:0] wrap,           // N - S
+  output wire        swap            // M mod 4 = 3
 );
 
+  localparam [2:0] LOAD = 3'd6;
   localparam [2:0] LANE1 = 3'd0;
   localparam [2:0] LANE2 = 3'd1;
   localparam [2:0] LANE3 = 3'd2;
@@ -21,6 +25,8 @@ module reo_setup (
   localparam [2:0] DONE = 3'd5;
 
   reg [2:0]  phase_q;
+  reg [10:0] length_q;     // N and M as set up
+  reg [10:0] multiplier_q;
   reg [10:0] sum_q;        // (k x M) mod N of the last lane done
   reg [9:0]  lane1_q;
   reg [9:0]  lane2_q;
@@ -30,12 +36,27 @@ module reo_setup (
   reg [10:0] gcd_high_q;
   reg        valid_q;
 
-  // Every register here holds in DONE, until the next write
+  // RESTART
+  // A write while a start waits for this set-up is set up once the start has
+  // been armed, refused or ended, so that the start keeps the N and M it
+  // sampled.
+  reg  again_q;
+  wire restart = (config_write & ~hold) | ((again_q | config_write) & resume);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      again_q <= 1'b0;
+    end else begin
+      again_q <= hold & ~resume & (again_q | config_write);
+    end
+  end
+
+  // Every register here holds in DONE, until the next restart
   wire setup_clk;
 
   dss_cg u_setup_cg (
     .clk     (clk),
-    .en      ((phase_q != DONE) | config_write | ~rst_n),
+    .en      ((phase_q != DONE) | restart | ~rst_n),
     .test_en (scan_en),
     .gclk    (setup_clk)
   );
@@ -43,12 +64,12 @@ module reo_setup (
   // MODULAR SUM
   // sum_q < N and M < N, so the sum fits 11 bits and one subtraction of N
   // brings it below N.
-  wire [10:0] added = sum_q + multiplier;
-  wire [10:0] reduced = (added >= length) ? added - length : added;
+  wire [10:0] added = sum_q + multiplier_q;
+  wire [10:0] reduced = (added >= length_q) ? added - length_q : added;
 
   // RANGE CHECK
-  wire legal_length = (length[1:0] == 2'b00) & (length >= 11'd4) & (length <= 11'd1024);
-  wire legal_multiplier = (multiplier >= 11'd1) & (multiplier < length) & multiplier[0];
+  wire legal_length = (length_q[1:0] == 2'b00) & (length_q >= 11'd4) & (length_q <= 11'd1024);
+  wire legal_multiplier = (multiplier_q >= 11'd1) & (multiplier_q < length_q) & multiplier_q[0];
 
   // BINARY GCD STEP
   // With M odd the low operand stays odd; even factors of N are shifted out.
@@ -56,15 +77,18 @@ module reo_setup (
 
   always @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q <= LANE1;
+      phase_q <= LOAD;
       sum_q <= 11'd0;
       valid_q <= 1'b0;
-    end else if (config_write) begin
-      phase_q <= LANE1;
+    end else if (restart) begin
+      phase_q <= LOAD;
       sum_q <= 11'd0;
       valid_q <= 1'b0;
     end else begin
       case (phase_q)
+        LOAD: begin
+          phase_q <= LANE1;
+        end
         LANE1: begin
           if (legal_length && legal_multiplier) begin
             sum_q <= reduced;
@@ -99,6 +123,10 @@ module reo_setup (
 
   always @(posedge setup_clk) begin
     case (phase_q)
+      LOAD: begin
+        length_q <= length;
+        multiplier_q <= multiplier;
+      end
       LANE1: begin
         lane1_q <= reduced[9:0];
       end
@@ -110,8 +138,8 @@ module reo_setup (
       end
       STEP: begin
         step_q <= reduced[9:0];
-        gcd_low_q <= multiplier;
-        gcd_high_q <= length;
+        gcd_low_q <= multiplier_q;
+        gcd_high_q <= length_q;
       end
       GCD: begin
         if (!gcd_high_q[0]) begin
@@ -130,16 +158,17 @@ module reo_setup (
 
   // BANK ORDER
   // Lane i goes to bank (i x M) mod 4: banks 1 and 3 swap lanes when M mod 4 = 3.
-  wire swap = multiplier[1];
+  wire lanes_swap = multiplier_q[1];
 
   assign first_address[9:0] = 10'd0;
-  assign first_address[19:10] = swap ? lane3_q : lane1_q;
+  assign first_address[19:10] = lanes_swap ? lane3_q : lane1_q;
   assign first_address[29:20] = lane2_q;
-  assign first_address[39:30] = swap ? lane1_q : lane3_q;
+  assign first_address[39:30] = lanes_swap ? lane1_q : lane3_q;
 
   assign busy = (phase_q != DONE);
   assign valid = valid_q;
   assign step = step_q;
-  assign wrap = length - {1'b0, step_q};
+  assign wrap = length_q - {1'b0, step_q};
+  assign swap = lanes_swap;
 
 endmodule

@@ -9,7 +9,9 @@ module ser_issue (
   input  wire        trigger_mode,    // SRC_CFG bit 8
   input  wire [15:0] repeats,         // R, 0 plays until a stop
   input  wire        setup_busy,
-  input  wire        setup_fits,
+  input  wire        setup_fits,      // on the registers as they are
+  output wire        setup_hold,      // a start waits for the set-up
+  output wire        setup_resume,    // the waiting start took its range or was stopped
   input  wire [8:0]  setup_first_word,
   input  wire [5:0]  setup_first_offset,
   input  wire [8:0]  setup_last_word,
@@ -38,7 +40,7 @@ module ser_issue (
 );
 
   localparam [2:0] IDLE = 3'd0;
-  localparam [2:0] PENDING = 3'd1;
+  localparam [2:0] WAIT = 3'd1;     // the play begins once its range is set up
   localparam [2:0] ARMED = 3'd2;
   localparam [2:0] ISSUE = 3'd3;
   localparam [2:0] DRAIN = 3'd4;
@@ -56,6 +58,7 @@ module ser_issue (
   reg [15:0] passes_q;
   reg        endless_q;
   reg        refused_q;
+  reg        range_due_q;  // the range of the accepted start is still being set up
 
   // RANGE OF THE PLAY
   reg [8:0] first_word_q;
@@ -66,10 +69,16 @@ module ser_issue (
   reg [6:0] single_bits_q;
   reg       merge_q;
 
-  // CONTROL
-  wire decide = (state_q == PENDING) & ~setup_busy & ~source_stop;
-  wire accept = decide & setup_fits;
-  wire play = (accept & ~trigger_mode) | ((state_q == ARMED) & trigger & ~source_stop);
+  // START DECISION
+  // A start is judged in its own cycle, on the registers as they are then. A
+  // start that meets a running set-up holds it, so that later writes wait.
+  wire setup_ready = ~setup_busy;
+  wire starting = (state_q == IDLE) & source_start & ~source_stop;
+  wire accept = starting & setup_fits;
+  wire refuse = starting & ~setup_fits;
+  wire range_load = (accept | range_due_q) & setup_ready;
+  wire range_ready = ~range_due_q | setup_ready;
+  wire play = ~source_stop & range_ready & ((state_q == WAIT) | ((state_q == ARMED) & trigger));
 
   // SLOT
   wire       body_last = (address_q == last_word_q);
@@ -83,27 +92,24 @@ module ser_issue (
     if (!rst_n) begin
       state_q <= IDLE;
       refused_q <= 1'b0;
+      range_due_q <= 1'b0;
       phase_q <= FIRST;
       passes_q <= 16'd0;
       endless_q <= 1'b0;
       address_q <= 9'd0;
     end else if (source_stop) begin
       state_q <= IDLE;
+      range_due_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
-          if (source_start) begin
-            state_q <= PENDING;
+          if (accept) begin
+            state_q <= trigger_mode ? ARMED : WAIT;
           end
         end
-        PENDING: begin
-          if (decide) begin
-            refused_q <= ~setup_fits;
-            if (!setup_fits) begin
-              state_q <= IDLE;
-            end else if (trigger_mode) begin
-              state_q <= ARMED;
-            end
+        ARMED: begin
+          if (trigger) begin
+            state_q <= WAIT;
           end
         end
         ISSUE: begin
@@ -120,6 +126,15 @@ module ser_issue (
         end
       endcase
 
+      if (accept || refuse) begin
+        refused_q <= refuse;
+      end
+      if (accept) begin
+        range_due_q <= ~setup_ready;
+      end else if (setup_ready) begin
+        range_due_q <= 1'b0;
+      end
+
       if (accept) begin
         passes_q <= repeats;
         endless_q <= (repeats == 16'd0);
@@ -128,7 +143,7 @@ module ser_issue (
       if (play) begin
         state_q <= ISSUE;
         phase_q <= FIRST;
-        address_q <= (state_q == ARMED) ? first_word_q : setup_first_word;
+        address_q <= range_due_q ? setup_first_word : first_word_q;
       end else if (issuing) begin
         if (pass_end && !endless_q) begin
           passes_q <= passes_q - 16'd1;
@@ -145,18 +160,19 @@ module ser_issue (
     end
   end
 
-  // The range is sampled at the start, so later writes do not change a play
+  // The range is taken from the set-up of the values sampled at the start, so
+  // later writes do not change a play
   wire range_clk;
 
   dss_cg u_range_cg (
     .clk     (clk),
-    .en      (accept),
+    .en      (range_load),
     .test_en (scan_en),
     .gclk    (range_clk)
   );
 
   always @(posedge range_clk) begin
-    if (accept) begin
+    if (range_load) begin
       first_word_q <= setup_first_word;
       first_offset_q <= setup_first_offset;
       last_word_q <= setup_last_word;
@@ -179,10 +195,12 @@ module ser_issue (
   assign last_bits = last_bits_q;
   assign single = single_q;
   assign single_bits = single_bits_q;
-  assign playing = (state_q == ISSUE) | (state_q == DRAIN);
+  assign playing = (state_q == WAIT) | (state_q == ISSUE) | (state_q == DRAIN);
   assign armed = (state_q == ARMED);
   assign stopped = (state_q == IDLE);
   assign accepted = accept;
   assign refused = refused_q;
+  assign setup_hold = range_due_q | (accept & ~setup_ready);
+  assign setup_resume = range_due_q & (setup_ready | source_stop);
 
 endmodule

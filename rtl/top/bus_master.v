@@ -22,6 +22,7 @@ module bus_master (
   output wire [17:0] reg_wdata,
   output wire        seq_ctrl_write,
   output wire        strobe_write,
+  input  wire        strobe_taken,     // else the STROBE write is held and tried again
   output wire        events_write,
   output wire        top_ctrl_write,
   output wire        job_refused,
@@ -188,7 +189,8 @@ module bus_master (
   assign answer_data = answer_ready ? (step_command ? step_rdata : up_rdata) : (top_read ? top_rdata : 32'd0);
 
   // COMMAND SEQUENCING
-  assign command_done = (execute & ~host_read_issue & ~step_read) | answer_ready;
+  // A STROBE write whose strobe has to wait holds every command behind it
+  assign command_done = (execute & ~host_read_issue & ~step_read & ~(strobe_write & ~strobe_taken)) | answer_ready;
   assign cmd_pop = ~cmd_valid_q & ~cmd_empty & live;
 
   wire        cmd_valid_d;

@@ -176,6 +176,7 @@ module dss_top (
   // BUS MASTER
   wire        seq_ctrl_write;
   wire        strobe_write;
+  wire        strobe_taken;
   wire [31:0] seq_ctrl_value;
   wire [31:0] seq_status_value;
   wire        step_write;
@@ -256,6 +257,7 @@ module dss_top (
     .reg_wdata        (reg_wdata),
     .seq_ctrl_write   (seq_ctrl_write),
     .strobe_write     (strobe_write),
+    .strobe_taken     (strobe_taken),
     .events_write     (events_write),
     .top_ctrl_write   (top_ctrl_write),
     .job_refused      (job_refused),
@@ -330,6 +332,7 @@ module dss_top (
     .step_kind    (step_kind),
     .step_mask    (step_mask),
     .strobe_write (strobe_write),
+    .strobe_taken (strobe_taken),
     .strobe_wdata (reg_wdata[8:0]),
     .west_stb     (site1_dn_stb),
     .west_mask    (site1_dn_mask),

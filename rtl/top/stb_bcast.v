@@ -1,4 +1,4 @@
-// Strobe broadcast: merges step, register and trigger strobes onto both down buses in one cycle.
+// Strobe broadcast: step, register and trigger strobes onto both down buses, each to its own sites.
 module stb_bcast (
   input  wire       clk,
   input  wire       rst_n,
@@ -14,6 +14,7 @@ module stb_bcast (
   input  wire [3:0] step_mask,
   input  wire       strobe_write,
   input  wire [8:0] strobe_wdata,     // STROBE bits 8:0
+  output wire       strobe_taken,     // the STROBE write is sent; else the bus master holds it
 
   // DOWN-BUS STROBES
   output wire [4:0] west_stb,
@@ -30,15 +31,55 @@ module stb_bcast (
 
   assign trig_rise = (trig_q ^ trig_fall) & ~(trig_last_q ^ trig_fall);
 
-  // MERGE
-  // Sources meeting in one cycle become one strobe to the union of their masks
+  // REQUESTS
+  // A strobe carries one set of kinds to one set of sites. Two requests share it
+  // only where that gives every site what each request names: the same kinds,
+  // the same sites, or a request with no kind or no site. Otherwise the trigger
+  // of an edge goes in its own cycle, a step's strobe waits for the next cycle
+  // and the STROBE write after it. Steps come at least 3 cycles apart and taken
+  // edges at most twice in 3 cycles, so a step waits at most 2 cycles.
   wire       trig_strobe;
-  wire [4:0] kind_d;
-  wire [3:0] mask_d;
+  reg        step_wait_q;
+  reg  [4:0] step_kind_q;
+  reg  [3:0] step_mask_q;
 
   assign trig_strobe = trig_bcast & trig_rise;
-  assign kind_d = step_kind | (strobe_write ? strobe_wdata[8:4] : 5'b00000) | {trig_strobe, 4'b0000};
-  assign mask_d = step_mask | (strobe_write ? strobe_wdata[3:0] : 4'b0000) | {4{trig_strobe}};
+
+  wire [4:0] t_kind = {trig_strobe, 4'b0000};
+  wire [3:0] t_mask = {4{trig_strobe}};
+  wire [4:0] s_kind = step_wait_q ? step_kind_q : step_kind;
+  wire [3:0] s_mask = step_wait_q ? step_mask_q : step_mask;
+  wire [4:0] w_kind = strobe_write ? strobe_wdata[8:4] : 5'b00000;
+  wire [3:0] w_mask = strobe_write ? strobe_wdata[3:0] : 4'b0000;
+  wire       s_live = (|s_kind) & (|s_mask);
+  wire       w_live = (|w_kind) & (|w_mask);
+
+  // TRIGGER, THEN STEP
+  wire       step_go = ~trig_strobe | ~s_live | (s_kind == t_kind) | (s_mask == t_mask);
+  wire       step_sent = step_go & s_live;
+  wire [4:0] first_kind = t_kind | (step_sent ? s_kind : 5'b00000);
+  wire [3:0] first_mask = t_mask | (step_sent ? s_mask : 4'b0000);
+  wire       first_live = (|first_kind) & (|first_mask);
+
+  // THEN THE STROBE WRITE
+  wire       write_go = step_go & (~first_live | ~w_live | (w_kind == first_kind) | (w_mask == first_mask));
+  wire       write_sent = write_go & w_live;
+  wire [4:0] kind_d = first_kind | (write_sent ? w_kind : 5'b00000);
+  wire [3:0] mask_d = first_mask | (write_sent ? w_mask : 4'b0000);
+
+  assign strobe_taken = write_go | ~w_live;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_wait_q <= 1'b0;
+      step_kind_q <= 5'd0;
+      step_mask_q <= 4'd0;
+    end else begin
+      step_wait_q <= s_live & ~step_go;
+      step_kind_q <= s_kind;
+      step_mask_q <= s_mask;
+    end
+  end
 
   // OUTPUT REGISTERS
   // One copy per bus, each placed at its side of the centre
