@@ -11,13 +11,6 @@ include flow/top/top.mk
 include flow/reference/reference.mk
 include tools/equiv.mk
 include tools/flat.mk
-include eco/refill.mk
-include eco/eco2.mk
-include eco/eco2_bench.mk
-include eco/eco2_site.mk
-include eco/eco2_top.mk
-include eco/eco2_compare.mk
-include eco/eco2_proof.mk
 
 STAGE := bash scripts/stage.sh
 
@@ -32,7 +25,7 @@ help:
 	@echo "make ci        what CI runs: lock, bench and mutants, own benches, both levels' flow, early checks, equivalence"
 	@echo "make bench     the testbench on the RTL through sign-off's design and bench checks"
 	@echo "make flow      both levels from RTL to GDS, each stage redone only when its inputs changed"
-	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks, then ECO 2's"
+	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks"
 	@echo "make reference the sky130 reference netlist and the wrapper map"
 	@echo "make port-compare  release 1.2's site against rtl/ cycle by cycle, short runs (port-compare-long for sign-off)"
 	@echo "make site-power-by-site  power of each site copy on its own activity in the top's bench, against sign-off's"
@@ -127,6 +120,36 @@ port-compare-fault:
 	done
 	@echo "port-compare-fault: the wrong enable was caught at P = 16 and 128"
 
+# MEMORY INPUTS AND RESET
+# No address, write-data or mask pin of a memory at either level may be driven, through logic
+# alone, by a register with an asynchronous reset: a reset that clears such a register under a
+# write can write another word. The enables are listed with their registers. The fault runs put
+# the reset back on the step tables' address registers in a copy of rtl/, and check a small
+# memory whose address passes a mux selected by a reset register.
+MEM_INPUTS ?= build/mem_inputs
+.PHONY: mem-inputs mem-inputs-fault
+mem-inputs:
+	python3 scripts/mem_inputs.py designs/dss_site.json $(MEM_INPUTS)/site --macros 5
+	python3 scripts/mem_inputs.py designs/dss_top.json $(MEM_INPUTS)/top --macros 22
+
+mem-inputs-fault:
+	rm -rf $(MEM_INPUTS)/fault
+	mkdir -p $(MEM_INPUTS)/fault
+	cp -r rtl $(MEM_INPUTS)/fault/rtl
+	patch -d $(MEM_INPUTS)/fault -p1 --forward --batch < tests/mem_inputs/table_address_reset.patch
+	! python3 scripts/mem_inputs.py designs/dss_top.json $(MEM_INPUTS)/fault/top --macros 22 \
+	  --source $(MEM_INPUTS)/fault > $(MEM_INPUTS)/fault/top.log
+	grep -E '^FAIL|^MEM' $(MEM_INPUTS)/fault/top.log
+	grep -qE '^FAIL +u_seq_engine\.u_table0\.u_macro +A_ADDR .*table_addr_q\[0\]\[8:0\] async reset' $(MEM_INPUTS)/fault/top.log
+	grep -qE '^FAIL +u_seq_engine\.u_table1\.u_macro +A_ADDR .*table_addr_q\[1\]\[8:0\] async reset' $(MEM_INPUTS)/fault/top.log
+	tail -n 1 $(MEM_INPUTS)/fault/top.log | grep -qx 'MEM INPUTS FAIL'
+	! python3 scripts/mem_inputs.py tests/mem_inputs/logic_cone.json $(MEM_INPUTS)/fault/cone --macros 1 \
+	  > $(MEM_INPUTS)/fault/cone.log
+	grep -E '^FAIL|^MEM' $(MEM_INPUTS)/fault/cone.log
+	grep -qE '^FAIL +u_memory\.u_macro +A_ADDR .*select_q async reset' $(MEM_INPUTS)/fault/cone.log
+	grep -qE '^PASS +u_memory\.u_macro +A_DIN ' $(MEM_INPUTS)/fault/cone.log
+	@echo "mem-inputs-fault: the reset step-table address and the reset mux select were caught"
+
 # FLOW
 # Each stage runs only when the content of its inputs changed; a stage's stamp is an input of the
 # next, so a change redoes every stage after it.
@@ -161,8 +184,7 @@ flow: top-all
 # typical view, which the top's own flow does not load. Each mode's constraints are written with
 # the port budgets resolved on the routed clock tree, then read back by a second timer from the
 # netlist and the slow Liberty. The top's north pins above u_site2 and u_site3 run in mirrored
-# bit order, since those sites are placed MY. Release 2.3's views of ECO 2 follow in
-# build/handoff/eco2.
+# bit order, since those sites are placed MY.
 HANDOFF := $(ROOT)/build/handoff
 HANDOFF_WORK := $(ROOT)/build/handoff_work
 HANDOFF_RUN := NUM_CORES=2 LOG_DIR=$(HANDOFF_WORK)/logs
@@ -198,7 +220,6 @@ handoff: flow gds-check
 	python3 scripts/pin_table.py $(SITE_RESULTS)/6_final.def $(HANDOFF)/dss_site.pins.csv
 	python3 scripts/pin_table.py $(TOP_RESULTS)/6_final.def $(HANDOFF)/dss_top.pins.csv
 	ls -l $(HANDOFF)
-	$(MAKE) eco2-handoff
 
 # GDS OF BOTH LEVELS
 # Every cell of each level's GDS holds the shapes of its definition in the files it was built from,
@@ -349,9 +370,8 @@ early:
 	$(TOP_FLOW) $(TOP_AFTER_SYNTH) 3_place.odb.def
 	signoff run signoff/dss_top.toml --early $(TOP_RESULTS)/3_place.odb.def
 
-ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gds-check early equiv scan-flush flat-timing \
-  eco2-function eco2-bench eco2-bench-fault eco2-compare eco2-compare-fault eco2-site eco2-top eco2-site-equiv \
-  eco2-top-equiv eco2-top-sites eco2-mutant-check eco2-mutant-fault eco2-cell-count-fault
+ci: lock bench mutants coverage bench-site xcheck port-compare port-compare-fault mem-inputs mem-inputs-fault flow flow-gate \
+  gds-check early equiv scan-flush flat-timing
 	$(MAKE) site-check CHECK_DB=$(SITE_RESULTS)/6_final.odb
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0
 	$(MAKE) top-check CHECK_DB=$(TOP_RESULTS)/3_place.odb
@@ -360,13 +380,13 @@ ci: lock bench mutants coverage bench-site xcheck port-compare flow flow-gate gd
 
 # DRY RUN
 # make -n runs every recipe line that names $(MAKE), so a dry run of the flow calls the stage
-# script. On a built tree, a dry run of sign-off, the hand-off and the ECO's site must leave every
+# script. On a built tree, a dry run of sign-off and the hand-off must leave every
 # file of build/ and of the checkout as it was. The fault case sets the site's synthesis stamp to
 # a wrong hash and runs the check with release 2.3's stage script, which then writes the stamp:
 # the check must fail. The current script, on the same stale stamp, must pass. Every stamp is put
 # back after each run.
 DRY_RUN := build/dry_run_check
-DRY_RUN_TARGETS := signoff handoff eco2-site
+DRY_RUN_TARGETS := signoff handoff
 RELEASE23_STAGE_SHA := 340f3d70c3f5a8d82bcc5cd58a1c1235ba42718252bc1491acc8f400881b2a77
 .PHONY: dry-run-check dry-run-check-fault
 dry-run-check:
@@ -386,28 +406,8 @@ dry-run-check-fault:
 	python3 scripts/dry_run_check.py --out $(DRY_RUN)/fault/new --stale $(STAMPS)/site-synth $(DRY_RUN_TARGETS)
 	@echo "dry-run-check-fault: release 2.3's stage script wrote a stamp under make -n and was caught"
 
-# CELL COUNT OF ALL LEVELS
-# The top's floorplan check counts a spare that drives a net with a load as a function cell, from
-# the site's final DEF, and needs the site's final netlist to give every spare the same state. A
-# copy of the ECO site's netlist with one used spare's output left open counts that spare as free:
-# the top's check on the ECO must then fail.
-CELL_COUNT_FAULT := $(ECO2_WORK)/cell_count_fault
-.PHONY: eco2-cell-count-fault
-eco2-cell-count-fault: eco2-top
-	rm -rf $(CELL_COUNT_FAULT)
-	mkdir -p $(CELL_COUNT_FAULT)
-	python3 tests/cell_count/cut_spare.py $(ECO2_SITE_RESULTS)/6_final.def $(ECO2_SITE_RESULTS)/6_final.v \
-	  $(CELL_COUNT_FAULT)/6_final.v
-	! $(ECO2_TOP_FLOW) $(ECO2_SITE_VIEWS) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' run \
-	  RUN_SCRIPT=$(ROOT)/scripts/floorplan_check_top.tcl RUN_LOG_NAME_STEM=floorplan_check_count_fault \
-	  CHECK_DB=$(ECO2_TOP_RESULTS)/6_final.odb CHECK_UTILIZATION=0 SITE_FINAL_NETLIST=$(CELL_COUNT_FAULT)/6_final.v \
-	  > $(CELL_COUNT_FAULT)/check.log 2>&1
-	grep -E 'spares: spare_\S+: used in the DEF, free in the netlist' $(CELL_COUNT_FAULT)/check.log
-	grep -E 'FAIL the site.s spares could not be counted or their states disagree' $(CELL_COUNT_FAULT)/check.log
-	@echo "eco2-cell-count-fault: the used spare counted as free failed the top's check"
-
 # TWO BUILDS COMPARED
-# The final DEFs, netlists and parasitics of both releases' layouts in build/ against another build
+# The final DEFs, netlists and parasitics of both levels' layouts in build/ against another build
 # folder (BUILD_COMPARE_OLD) byte for byte, and their GDS with the dates set aside. The fault case
 # compares build/ with a copy of its layouts in which one coordinate of the site's GDS moved.
 BUILD_COMPARE_OLD ?=
@@ -419,8 +419,7 @@ build-compare:
 
 build-compare-fault:
 	rm -rf $(BUILD_COMPARE_FAULT)
-	for folder in site/$(CELL_SITE) top/$(CELL_TOP) eco2/site/results/ihp-sg13g2/dss_site/eco2 \
-	              eco2/top/results/ihp-sg13g2/dss_top/eco2; do \
+	for folder in site/$(CELL_SITE) top/$(CELL_TOP); do \
 	  mkdir -p $(BUILD_COMPARE_FAULT)/$$folder || exit 1; \
 	  for name in 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
 	    ln -s $$(realpath build/$$folder/$$name) $(BUILD_COMPARE_FAULT)/$$folder/$$name || exit 1; \
@@ -579,8 +578,9 @@ signoff-site: site-all power-sources-site
 signoff-top: top-all power-sources-top signoff-site
 	signoff run signoff/dss_top.toml
 
-signoff: signoff-site signoff-top fill-power fill-model fill-model-fault fill-bound site-power-by-site bench-site xcheck port-compare-source port-compare-long port-compare-fault lock-bench-fault gds-check equiv scan-flush flat-timing reference reference-bench signoff-eco2 \
-  eco2-mutant-proof eco2-mutant-check eco2-mutant-fault eco2-cell-count-fault
+signoff: signoff-site signoff-top fill-power fill-model fill-model-fault fill-bound site-power-by-site bench-site xcheck \
+  port-compare-source port-compare-long port-compare-fault mem-inputs mem-inputs-fault lock-bench-fault gds-check equiv \
+  scan-flush flat-timing reference reference-bench
 
 # Every run of the testbench on the sky130 reference netlist, at the old part's 10 ns
 .PHONY: reference-bench

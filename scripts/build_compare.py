@@ -9,8 +9,6 @@ from pathlib import Path
 LAYOUTS = {
     "site": "site/results/ihp-sg13g2/dss_site/base",
     "top": "top/results/ihp-sg13g2/dss_top/base",
-    "eco2 site": "eco2/site/results/ihp-sg13g2/dss_site/eco2",
-    "eco2 top": "eco2/top/results/ihp-sg13g2/dss_top/eco2",
 }
 EXACT = ["6_final.def", "6_final.v", "6_final.spef"]
 DATES = (0x0102, 0x0502)  # BGNLIB, BGNSTR
