@@ -502,6 +502,7 @@ module dss_site #(
   wire       slot_merge;
   wire       slot_final;
   wire       begin_play;
+  wire       clear_bubbles;
   wire       flush;
   wire [5:0] first_offset;
   wire [6:0] last_bits;
@@ -540,6 +541,7 @@ module dss_site #(
     .slot_merge         (slot_merge),
     .slot_final         (slot_final),
     .begin_play         (begin_play),
+    .clear_bubbles      (clear_bubbles),
     .flush              (flush),
     .first_offset       (first_offset),
     .last_bits          (last_bits),
@@ -571,6 +573,7 @@ module dss_site #(
     .scan_en      (scan_en),
     .flush        (flush),
     .begin_play   (begin_play),
+    .clear_bubbles (clear_bubbles),
     .slot_valid   (slot_valid),
     .slot_kind    (slot_kind),
     .slot_merge   (slot_merge),

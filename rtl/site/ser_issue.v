@@ -26,7 +26,8 @@ module ser_issue (
   output wire [1:0]  slot_kind,
   output wire        slot_merge,
   output wire        slot_final,
-  output wire        begin_play,      // clears the packer and the bubble count
+  output wire        begin_play,      // clears the packer
+  output wire        clear_bubbles,   // the play begins: an accepted start, or the trigger of an armed one
   output wire        flush,           // a stop empties the pipeline
   output wire [5:0]  first_offset,
   output wire [6:0]  last_bits,
@@ -190,6 +191,7 @@ module ser_issue (
   assign slot_merge = (kind == LAST) & merge_q & ~final_pass;
   assign slot_final = final_slot;
   assign begin_play = play;
+  assign clear_bubbles = (accept & ~trigger_mode) | ((state_q == ARMED) & trigger & ~source_stop);
   assign flush = source_stop;
   assign first_offset = first_offset_q;
   assign last_bits = last_bits_q;

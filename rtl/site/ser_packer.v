@@ -5,6 +5,7 @@ module ser_packer (
   input  wire        scan_en,
   input  wire        flush,
   input  wire        begin_play,
+  input  wire        clear_bubbles,   // the play begins at a start or a trigger strobe
   input  wire        slot_valid,
   input  wire [1:0]  slot_kind,
   input  wire        slot_merge,
@@ -160,11 +161,14 @@ module ser_packer (
     end else begin
       src_valid_q <= send;
       if (begin_play) begin
-        bubbles_q <= 16'd0;
         started_q <= 1'b0;
       end else if (send) begin
         started_q <= ~last_send;
-      end else if (bubble && bubbles_q != 16'hFFFF) begin
+      end
+
+      if (clear_bubbles) begin
+        bubbles_q <= 16'd0;
+      end else if (bubble && !begin_play && bubbles_q != 16'hFFFF) begin
         bubbles_q <= bubbles_q + 16'd1;
       end
 
