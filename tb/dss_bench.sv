@@ -568,10 +568,9 @@ class dss_bench;
         core_wait(2);
         site_read(s, REG_SRC_STATUS, status);
         check_value($sformatf("site %0d SRC_STATUS playing and armed after the play", s), status & 32'h3, 32'h0, checks_source_play);
-        // The counter is taken as this play's bubbles or those since reset: the specification
-        // does not say whether a start clears it.
+        // the count is cleared when a play begins
         checks_source_play++;
-        if (status[31:16] != src_bubbles[s] && status[31:16] != model.sites[s].bubbles[15:0]) fail($sformatf("site %0d: SRC_STATUS counts %0d bubbles, %0d seen in this play (W %0d L %0d R %0d)", s, status[31:16], src_bubbles[s], player[s].w, player[s].length, player[s].repeat_count));
+        if (status[31:16] != src_bubbles[s]) fail($sformatf("site %0d: SRC_STATUS counts %0d bubbles, %0d seen in this play (W %0d L %0d R %0d)", s, status[31:16], src_bubbles[s], player[s].w, player[s].length, player[s].repeat_count));
       end
     end
   endtask
@@ -1194,6 +1193,73 @@ class dss_bench;
     strobe(4'hF, STB_SRC_START);
     source_wait(4'hF, 500);
     for (int s = 0; s < 4; s++) ahb_check(site_wave_addr(s, 20), $sformatf("site %0d own waveform word", s));
+
+    source_broadcast_rounds();
+    source_start_behind();
+  endtask
+
+  // idle transfer of one hclk cycle
+  function automatic ahb_transfer_t ahb_idle();
+    ahb_transfer_t item = ahb_item(ADDR_TOP_ID, 0, 32'h0);
+    item.trans = 2'b00;
+    return item;
+  endfunction
+
+  // ahb_q run, its writes from index first on given to the model
+  task automatic ahb_run_writes(int first, string what);
+    ahb_run();
+    foreach (ahb_q[k]) begin
+      if (ahb_q[k].error) fail($sformatf("%s: ERROR response", what));
+      if (k >= first && ahb_q[k].trans == 2'b10) model.write(ahb_q[k].addr, ahb_q[k].wdata, 4'h0);
+    end
+  endtask
+
+  // A broadcast SRC_CFG and SRC_START write and STROBE 0x4F behind them, with 0 to 5 idle hclk
+  // cycles before the strobe and at both hclk phases, so that the start lands at each cycle of
+  // the set-up and after it. Every site must play its first word in one cycle.
+  task automatic source_broadcast_rounds();
+    bcast_write(REG_SRC_LEN, 8);
+    bcast_write(REG_SRC_REPEAT, 2);
+    for (int round = 0; round < 12; round++) begin
+      string what = $sformatf("broadcast SRC_CFG and SRC_START, STROBE 0x4F %0d idle cycles behind", round % 6);
+      trig_phase_align();
+      ahb_q.delete();
+      if (round >= 6) ahb_q.push_back(ahb_idle());
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_CFG, 1, 32'd16));
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_START, 1, 32'd4 * round));
+      for (int i = 0; i < round % 6; i++) ahb_q.push_back(ahb_idle());
+      ahb_q.push_back(ahb_item(ADDR_STROBE, 1, (32'h1 << (4 + STB_SRC_START)) | 32'hF));
+      foreach (ahb_q[k]) begin
+        if (ahb_q[k].trans == 2'b10) model.write(ahb_q[k].addr, ahb_q[k].wdata, 4'h0);
+      end
+      for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+      ahb_run_writes(ahb_q.size(), what);
+      source_wait(4'hF, 200);
+      skew_check(4'hF, what);
+    end
+  endtask
+
+  // A host writes the next play's SRC_START right behind its STROBE start. The play keeps the
+  // SRC_START written before the strobe.
+  task automatic source_start_behind();
+    bcast_write(REG_SRC_CFG, 32'd16);
+    bcast_write(REG_SRC_LEN, 4);
+    bcast_write(REG_SRC_REPEAT, 1);
+    for (int round = 0; round < 4; round++) begin
+      string what = $sformatf("SRC_START written %0d idle cycles behind a STROBE start", round % 2);
+      trig_phase_align();
+      ahb_q.delete();
+      if (round >= 2) ahb_q.push_back(ahb_idle());
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_START, 1, 32'd100 + round));
+      ahb_q.push_back(ahb_item(ADDR_STROBE, 1, (32'h1 << (4 + STB_SRC_START)) | 32'hF));
+      for (int i = 0; i < round % 2; i++) ahb_q.push_back(ahb_idle());
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_START, 1, 32'd200 + round));
+      model.write(ADDR_BCAST_REG + 4 * REG_SRC_START, 32'd100 + round, 4'h0);
+      for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+      ahb_run_writes(ahb_q.size() - 1, what);
+      source_wait(4'hF, 200);
+      skew_check(4'hF, what);
+    end
   endtask
 
   // CAPTURE RECORDS (DR-02, DR-07)
@@ -1260,6 +1326,75 @@ class dss_bench;
       gen_run(0);
     end
     events_check("after records at offsets of one bit");
+    events_clear();
+    capture_broadcast_rounds();
+    capture_config_behind();
+  endtask
+
+  // One broadcast CAP_CFG write and STROBE 0x1F behind it, with F 6 and the same stream at
+  // every site. N 1024 and M 1023 take the longest set-up, 35 cycles. The write starts at each
+  // hclk edge of the 30 cycles after a frame boundary that meets the aligned phase, so that the
+  // set-up ends at each word of a frame, and the strobe follows 0 to 11 idle hclk cycles later
+  // (3 to 30 cycles). The four rec_done must come in one cycle.
+  task automatic capture_broadcast_rounds();
+    int offsets [4] = '{45, 45, 45, 45};
+    gen_same = 1;
+    lock_all(6, offsets, 2, 2);
+    gen_run(1);
+    for (int round = 0; round < 12; round++) begin
+      longint cycles [4];
+      string what = $sformatf("broadcast CAP_CFG at hclk edge %0d of the frame, STROBE 0x1F %0d idle cycles behind", round, round);
+      do trig_phase_align(); while (gen_phase[0] != 0);
+      repeat (round) @(posedge vif.hclk);
+      ahb_q.delete();
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_CAP_CFG, 1, cap_cfg(1024, 1023)));
+      for (int i = 0; i < round; i++) ahb_q.push_back(ahb_idle());
+      ahb_q.push_back(ahb_item(ADDR_STROBE, 1, (32'h1 << (4 + STB_CAP_START)) | 32'hF));
+      model.write(ADDR_BCAST_REG + 4 * REG_CAP_CFG, cap_cfg(1024, 1023), 4'h0);
+      for (int s = 0; s < 4; s++) begin
+        checks_record++;
+        if (model.sites[s].capture_start(cycle, 0) != START_ARMED) fail($sformatf("%s: site %0d start not armed in the model", what, s));
+      end
+      ahb_run_writes(ahb_q.size(), what);
+      wait_done(4'hF, 600, cycles);
+      checks_skew++;
+      if (skew_of(cycles, 4'hF) != 0) fail($sformatf("%s: rec_done in cycles %0d %0d %0d %0d", what, cycles[0], cycles[1], cycles[2], cycles[3]));
+      bcast_write(REG_HALF_CTRL, 32'h3);
+    end
+    gen_run(0);
+    core_wait(20);
+  endtask
+
+  // A host writes the next record's CAP_CFG right behind its STROBE start. The record keeps the
+  // N 16 and M 5 written before the strobe, whether the later write is longer (N 64, M 7) or
+  // would be refused (N 8, M 2).
+  task automatic capture_config_behind();
+    logic [31:0] later [2];
+    later[0] = cap_cfg(64, 7);
+    later[1] = cap_cfg(8, 2);
+    gen_run(1);
+    for (int round = 0; round < 2; round++) begin
+      longint cycles [4];
+      logic [31:0] status;
+      string what = $sformatf("CAP_CFG N %0d M %0d written behind a STROBE start", later[round][10:0], later[round][26:16]);
+      ahb_q.delete();
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_CAP_CFG, 1, cap_cfg(16, 5)));
+      ahb_q.push_back(ahb_item(ADDR_STROBE, 1, (32'h1 << (4 + STB_CAP_START)) | 32'hF));
+      ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_CAP_CFG, 1, later[round]));
+      model.write(ADDR_BCAST_REG + 4 * REG_CAP_CFG, cap_cfg(16, 5), 4'h0);
+      for (int s = 0; s < 4; s++) void'(model.sites[s].capture_start(cycle, 0));
+      ahb_run_writes(2, what);
+      wait_done(4'hF, 300, cycles);
+      for (int s = 0; s < 4; s++) begin
+        site_read(s, REG_CAP_STATUS, status);
+        check_value($sformatf("%s: site %0d CAP_STATUS last rec_code", what, s), status & 32'h0003_0000, 32'h0, checks_record);
+        capture_status_check(s, what);
+      end
+      for (int s = 0; s < 4; s++) readout(s, 16, 0);
+    end
+    gen_run(0);
+    gen_same = 0;
+    core_wait(20);
   endtask
 
   // LOCK, LOSS AND EARLY ENDS (DR-05 at the design's P, DR-06)
@@ -2265,7 +2400,7 @@ class dss_bench;
     $display("TOP_CTRL 0x%0h to 0x%0h, pin %0d to %0d: the edge %0d cycles after the write starts is the first to see the new value", old_ctrl, new_ctrl, start_level, end_level, first);
   endtask
 
-  // Rising and falling edges and short pulses at every TOP_CTRL value
+  // Rising and falling edges and short pulses at every TOP_CTRL value, then strobes that meet
   task automatic test_trig_edges();
     trig_setup();
     for (int ctrl = 0; ctrl < 4; ctrl++) begin
@@ -2282,6 +2417,7 @@ class dss_bench;
     ahb_write(ADDR_SEQ_CTRL, 32'h2);
     seq_wait_idle(20);
     $display("trig_in to the first source word: %0d cycles through WAIT_TRIG, %0d by broadcast", trig_wait_offset, trig_bcast_offset);
+    test_meet();
   endtask
 
   // Writes of trig_fall with the pin steady, edges swept across a write, and a reset
@@ -2842,10 +2978,11 @@ class dss_bench;
     logic [31:0] stop_kinds = (32'h1 << (4 + STB_SRC_STOP)) | (32'h1 << (4 + STB_TRIG));
     int waits [$] = '{-1, 0, 1, 2, 3, 4, 5, 6, 10, 15, 19, 20, 21, 22, 23, 24, 25, 26, 30};
     int armed_waits [$] = '{-1, 0, 3, 12, 19, 20, 21, 22};
+    logic [31:0] setup_configs [3] = '{32'h0000_0310, 32'h0000_0210, 32'h0000_0010};
     dss_stop_trace trace;
 
     // TOP_ID and SRC_CFG bit 9: reset 0, written and read beside the other fields
-    ahb_check(ADDR_TOP_ID, "TOP_ID of release 2.3");
+    ahb_check(ADDR_TOP_ID, "TOP_ID of release 2.4");
     for (int s = 0; s < 4; s++) begin
       ahb_check(site_reg_addr(s, REG_SRC_CFG), $sformatf("site %0d SRC_CFG at reset", s));
       site_write(s, REG_SRC_CFG, SRC_TRIG_STOP);
@@ -2910,38 +3047,69 @@ class dss_bench;
       check_value($sformatf("site %0d SRC_STATUS armed, then a source stop and a trigger in one strobe", s), data & 32'h3, 32'h0, checks_trig_stop);
     end
 
-    // Pending: the start strobe lands while the set-up of the SRC_CFG write runs and waits for it,
-    // and a write of SRC_LEN starts the set-up again, so the trigger strobe behind it lands before
-    // the start is taken. Armed, the source must still be waiting for a trigger afterwards, which
-    // shows where the strobe landed; the same sequence without SRC_CFG[8] must then play in full.
-    for (int on_trigger = 1; on_trigger >= 0; on_trigger--) begin
-      logic [31:0] config_value = 32'd16 | SRC_TRIG_STOP | (on_trigger ? SRC_ON_TRIGGER : 32'h0);
-      string what = $sformatf("trigger strobe while a start is pending, SRC_CFG 0x%03h", config_value);
+    // The start strobe lands while the set-up of the SRC_CFG write runs, and a write of SRC_LEN
+    // and the trigger strobe follow. The start is decided in its own cycle on the SRC_CFG just
+    // written. Armed, the trigger strobe starts the play, which goes on in full with trig_stop.
+    // Started at once, the play waits for the set-up and counts as playing, so the trigger strobe
+    // ends it before its first word with trig_stop, and does nothing without. A later trigger
+    // strobe finds the source stopped.
+    foreach (setup_configs[i]) begin
+      logic [31:0] config_value = setup_configs[i];
+      bit ended = config_value[SRC_CFG_TRIG_STOP] && !config_value[SRC_CFG_ON_TRIGGER];
+      string what = $sformatf("trigger strobe behind a start in the set-up of SRC_CFG 0x%03h", config_value);
       ahb_q.delete();
       ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_CFG, 1, config_value));
       ahb_q.push_back(ahb_item(ADDR_STROBE, 1, (32'h1 << (4 + STB_SRC_START)) | 32'hF));
       ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_LEN, 1, 32'd8));
       ahb_q.push_back(ahb_item(ADDR_STROBE, 1, (32'h1 << (4 + STB_TRIG)) | 32'hF));
-      if (!on_trigger) begin
-        model.write(ADDR_BCAST_REG + 4 * REG_SRC_CFG, config_value, 4'h0);
-        for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+      model.write(ADDR_BCAST_REG + 4 * REG_SRC_CFG, config_value, 4'h0);
+      for (int s = 0; s < 4; s++) begin
+        if (!ended) source_expect(s, source_player(s));
+        model.sites[s].source_accepted();
       end
-      ahb_run();
-      foreach (ahb_q[k]) begin
-        if (ahb_q[k].error) fail($sformatf("%s: ERROR response", what));
-        model.write(ahb_q[k].addr, ahb_q[k].wdata, 4'h0);
+      ahb_run_writes(0, what);
+      if (ended) core_wait(30);
+      else source_wait(4'hF, 200);
+      strobe(4'hF, STB_TRIG);
+      core_wait(30);
+      for (int s = 0; s < 4; s++) begin
+        site_read(s, REG_SRC_STATUS, data);
+        check_value($sformatf("site %0d SRC_STATUS after a %s and a later trigger strobe", s, what), data & 32'h3, 32'h0, checks_trig_stop);
       end
-      for (int s = 0; s < 4; s++) model.sites[s].source_accepted();
-      if (on_trigger) begin
-        core_wait(30);
-        for (int s = 0; s < 4; s++) begin
-          site_read(s, REG_SRC_STATUS, data);
-          check_value($sformatf("site %0d SRC_STATUS after a %s", s, what), data & 32'h3, 32'h2, checks_trig_stop);
-          source_expect(s, source_player(s));
-        end
-        strobe(4'hF, STB_TRIG);
+    end
+
+    // A host SRC_CFG write and a table whose SRC_START and TRIG steps follow at once, the write
+    // shortly before the SRC_START step's strobe, between the two strobes or after both. SRC_CFG[8]
+    // is set before and after the write, so the start arms the source and the TRIG step starts
+    // the play.
+    table_write('{step_word(OP_SRC_START, 4'hF, 0), step_word(OP_TRIG, 4'hF, 0), step_word(OP_END, 4'h0, 0)});
+    seq_swap_idle();
+    bcast_write(REG_SRC_CFG, 32'd16 | SRC_ON_TRIGGER);
+    bcast_write(REG_SRC_LEN, 4);
+    bcast_write(REG_SRC_REPEAT, 1);
+    for (int round = 0; round < 6; round++) begin
+      string what = (round < 3) ? $sformatf("SRC_CFG written %0d idle cycles behind SEQ_CTRL", round) : $sformatf("SEQ_CTRL written %0d idle cycles behind SRC_CFG", round - 3);
+      strobe(4'hF, STB_SRC_STOP);
+      core_wait(10);
+      trig_phase_align();
+      ahb_q.delete();
+      if (round >= 3) begin
+        ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_CFG, 1, 32'd16 | SRC_ON_TRIGGER));
+        for (int i = 0; i < round - 3; i++) ahb_q.push_back(ahb_idle());
       end
+      ahb_q.push_back(ahb_item(ADDR_SEQ_CTRL, 1, 32'h1));
+      if (round < 3) begin
+        for (int i = 0; i < round; i++) ahb_q.push_back(ahb_idle());
+        ahb_q.push_back(ahb_item(ADDR_BCAST_REG + 4 * REG_SRC_CFG, 1, 32'd16 | SRC_ON_TRIGGER));
+      end
+      for (int s = 0; s < 4; s++) begin
+        source_expect(s, source_player(s));
+        model.sites[s].source_accepted();
+      end
+      ahb_run_writes(0, what);
       source_wait(4'hF, 200);
+      skew_check(4'hF, what);
+      seq_wait_idle(20);
     end
 
     // trig_stop is taken at the start, also by a start that arms the source
@@ -2950,6 +3118,354 @@ class dss_bench;
     stop_taken_check(1);
     bcast_write(REG_SRC_CFG, site_reg_reset(REG_SRC_CFG));
     bcast_write(REG_SRC_REPEAT, site_reg_reset(REG_SRC_REPEAT));
+  endtask
+
+  // STROBES THAT MEET AT THE TOP
+  // A strobe is placed by its word cycle, the cycle of the first source word that a source start
+  // in it gives. A play begun by a trigger strobe shows its first word a cycle earlier, and the
+  // last word of a play that a stop ends comes meet_stop cycles from the stop's word cycle. The
+  // bench measures, each request alone, how far the word cycle lies from a taken edge of trig_in,
+  // from a first edge that ends WAIT_TRIG ahead of WAIT 30 and a step, and from an aligned hclk
+  // edge ahead of a STROBE write. Offsets around a meeting are then exact.
+  localparam int MEET_LEAD = 40;           // aligned hclk edge to the start of the STROBE write
+  localparam int MEET_SPREAD = 2;          // offsets tried on each side of a meeting
+
+  longint meet_edge;                       // pin change to the word cycle of its trigger strobe
+  longint meet_step;                       // first edge to the word cycle of the step after WAIT 30
+  longint meet_stop;                       // word cycle of a stop to the last word before it, negative
+  longint meet_write;                      // aligned hclk edge to the word cycle of the STROBE write
+  int checks_meet;
+
+  function automatic logic [4:0] step_kinds(logic [3:0] op);
+    case (op)
+      OP_CAP_START: return 5'b00001 << STB_CAP_START;
+      OP_CAP_STOP: return 5'b00001 << STB_CAP_STOP;
+      OP_SRC_START: return 5'b00001 << STB_SRC_START;
+      OP_SRC_STOP: return 5'b00001 << STB_SRC_STOP;
+      OP_TRIG: return 5'b00001 << STB_TRIG;
+      default: return 5'b00000;
+    endcase
+  endfunction
+
+  // the pin to level, its change seen in core cycle pin_cycle as trig_trial counts it
+  task automatic pin_at(longint pin_cycle, bit level);
+    @(negedge vif.clk_core);
+    while (cycle + 1 < pin_cycle) @(negedge vif.clk_core);
+    if (cycle + 1 != pin_cycle) fail($sformatf("pin change due in cycle %0d came in cycle %0d", pin_cycle, cycle + 1));
+    trig_level = level;
+  endtask
+
+  // aligned hclk edge and its core cycle
+  task automatic meet_align(output longint aligned);
+    trig_phase_align();
+    aligned = cycle;
+  endtask
+
+  task automatic meet_write_after(logic [15:0] addr, logic [31:0] data);
+    repeat (MEET_LEAD) @(posedge vif.clk_core);
+    ahb_write(addr, data);
+  endtask
+
+  // Every source stopped, then the armed and playing ones started, W 16 and L 4 from sample 0
+  // until a stop, trig_stop clear
+  task automatic meet_sources(logic [3:0] armed, logic [3:0] playing, output int state [4]);
+    ahb_write(ADDR_STROBE, (32'h1 << (4 + STB_SRC_STOP)) | 32'hF);
+    core_wait(10);
+    for (int s = 0; s < 4; s++) begin
+      src_expect[s] = 0;
+      site_write(s, REG_SRC_CFG, 32'd16 | (armed[s] ? SRC_ON_TRIGGER : 32'h0));
+    end
+    bcast_write(REG_SRC_START, 0);
+    bcast_write(REG_SRC_LEN, 4);
+    bcast_write(REG_SRC_REPEAT, 0);
+    for (int s = 0; s < 4; s++) begin
+      state[s] = armed[s] ? SOURCE_ARMED : (playing[s] ? SOURCE_PLAYING : SOURCE_STOPPED);
+      if (playing[s]) source_expect(s, source_player(s));
+      if (armed[s] || playing[s]) model.sites[s].source_accepted();
+    end
+    if (playing != 0) strobe(playing, STB_SRC_START);
+    if (armed != 0) strobe(armed, STB_SRC_START);
+    core_wait(20);
+  endtask
+
+  // WAIT_TRIG, WAIT 30, the tail and END
+  task automatic meet_table(logic [63:0] tail [$]);
+    logic [63:0] steps [$];
+    steps = '{step_word(OP_WAIT_TRIG, 4'h0, 0), step_word(OP_WAIT, 4'h0, 30)};
+    foreach (tail[i]) steps.push_back(tail[i]);
+    steps.push_back(step_word(OP_END, 4'h0, 0));
+    table_write(steps);
+    seq_swap_idle();
+  endtask
+
+  function automatic dss_request meet_request(int source, longint usual, logic [4:0] kinds, logic [3:0] mask);
+    dss_request request = new(source, usual, kinds, mask);
+    return request;
+  endfunction
+
+  // expected plays
+  task automatic meet_expect(dss_strobe strobes [$], int state [4]);
+    for (int s = 0; s < 4; s++) begin
+      longint begin_cycle;
+      longint stop_cycle;
+      bit by_trigger;
+      void'(model.sites[s].source_through(state[s], strobes, begin_cycle, by_trigger, stop_cycle));
+      if (begin_cycle >= 0) source_expect(s, source_player(s));
+      else if (state[s] != SOURCE_PLAYING) src_expect[s] = 0;
+    end
+  endtask
+
+  // first word, last word and SRC_STATUS of each site
+  task automatic meet_check(dss_strobe strobes [$], int state [4], string what);
+    for (int s = 0; s < 4; s++) begin
+      longint begin_cycle;
+      longint stop_cycle;
+      bit by_trigger;
+      logic [31:0] status;
+      int after = model.sites[s].source_through(state[s], strobes, begin_cycle, by_trigger, stop_cycle);
+      if (begin_cycle >= 0) begin
+        longint first = begin_cycle - (by_trigger ? 1 : 0);
+        checks_meet++;
+        if (src_first_cycle[s] < 0) fail($sformatf("%s: site %0d did not play, expected its first word in cycle %0d", what, s, first));
+        else if (src_first_cycle[s] != first) fail($sformatf("%s: site %0d plays from cycle %0d, expected %0d", what, s, src_first_cycle[s], first));
+      end
+      if (stop_cycle >= 0) begin
+        checks_meet++;
+        if (src_last_cycle[s] != stop_cycle + meet_stop) fail($sformatf("%s: site %0d ends its play in cycle %0d, expected %0d", what, s, src_last_cycle[s], stop_cycle + meet_stop));
+      end
+      site_read(s, REG_SRC_STATUS, status);
+      check_value($sformatf("%s: site %0d SRC_STATUS", what, s), status & 32'h3, after, checks_meet);
+    end
+  endtask
+
+  task automatic meet_end(string what);
+    ahb_write(ADDR_TOP_CTRL, 32'h0);
+    pin_at(cycle + 2, 0);
+    ahb_write(ADDR_STROBE, (32'h1 << (4 + STB_SRC_STOP)) | 32'hF);
+    core_wait(10);
+    for (int s = 0; s < 4; s++) src_expect[s] = 0;
+    if (what != "") $display("%s", what);
+  endtask
+
+  // each request alone
+  task automatic meet_calibrate();
+    int state [4];
+    longint pin;
+    longint aligned;
+    trig_write(32'h0);
+    if (trig_level) pin_at(cycle + 2, 0);
+    meet_sources(4'h0, 4'h0, state);
+    wave_load(4, 8);
+
+    // taken edge, with every source armed
+    meet_sources(4'hF, 4'h0, state);
+    for (int s = 0; s < 4; s++) source_expect(s, source_player(s));
+    trig_write(32'h1);
+    pin = cycle + 3;
+    pin_at(pin, 1);
+    core_wait(30);
+    meet_edge = src_first_cycle[0] - pin + 1;
+    for (int s = 0; s < 4; s++) begin
+      checks_meet++;
+      if (src_first_cycle[s] < 0 || src_first_cycle[s] != src_first_cycle[0]) fail($sformatf("taken edge alone: site %0d plays from cycle %0d, site 0 from %0d", s, src_first_cycle[s], src_first_cycle[0]));
+    end
+    meet_end("");
+
+    // STROBE write alone
+    meet_sources(4'h0, 4'h0, state);
+    source_expect(0, source_player(0));
+    meet_align(aligned);
+    meet_write_after(ADDR_STROBE, 32'h41);
+    core_wait(30);
+    meet_write = src_first_cycle[0] - aligned;
+    meet_end("");
+
+    // SRC_START step alone, then a SRC_STOP step that ends a play
+    meet_table('{step_word(OP_SRC_START, 4'h2, 0), step_word(OP_WAIT, 4'h0, 30)});
+    meet_sources(4'h0, 4'h0, state);
+    source_expect(1, source_player(1));
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(20);
+    pin = cycle + 3;
+    pin_at(pin, 1);
+    seq_wait_idle(40);
+    meet_step = src_first_cycle[1] - pin;
+    meet_end("");
+    meet_table('{step_word(OP_SRC_STOP, 4'h2, 0), step_word(OP_WAIT, 4'h0, 30)});
+    meet_sources(4'h0, 4'h2, state);
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(20);
+    pin = cycle + 3;
+    pin_at(pin, 1);
+    seq_wait_idle(40);
+    meet_stop = src_last_cycle[1] - (pin + meet_step);
+    meet_end($sformatf("word cycles: %0d after a taken edge, %0d after the first edge for the step, %0d after the aligned hclk edge for the STROBE write; a stop lets out words to %0d cycles after its own", meet_edge, meet_step, meet_write, meet_stop));
+  endtask
+
+  // Cases a and b. A first edge at TOP_CTRL 0 ends WAIT_TRIG, TOP_CTRL is set, and a second
+  // edge sends its trigger offset cycles after the step's strobe.
+  task automatic meet_edge_step(logic [3:0] op, logic [3:0] armed, logic [3:0] playing, int offset, string name);
+    int state [4];
+    longint pin;
+    longint edge_pin;
+    dss_request requests [$];
+    dss_strobe strobes [$];
+    string what = $sformatf("%s, trigger %0d cycles after the step", name, offset);
+    meet_sources(armed, playing, state);
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(20);
+    pin = cycle + 3;
+    edge_pin = pin + meet_step - meet_edge + offset;
+    requests.push_back(meet_request(REQUEST_STEP, pin + meet_step, step_kinds(op), 4'h2));
+    requests.push_back(meet_request(REQUEST_EDGE, edge_pin + meet_edge, 5'h1 << STB_TRIG, 4'hF));
+    strobes_send(requests, strobes);
+    meet_expect(strobes, state);
+    pin_at(pin, 1);
+    fork
+      ahb_write(ADDR_TOP_CTRL, 32'h1);
+      begin
+        pin_at(pin + 4, 0);
+        core_wait(16);
+        pin_at(edge_pin, 1);
+      end
+    join
+    seq_wait_idle(40);
+    core_wait(10);
+    meet_check(strobes, state, what);
+    meet_end($sformatf("%s: step strobe sent %0d cycles late", what, requests[0].sent - requests[0].cycle));
+  endtask
+
+  // case c, STROBE 0x41 against a taken edge
+  task automatic meet_edge_write(int offset);
+    int state [4];
+    longint aligned;
+    longint edge_pin;
+    dss_request requests [$];
+    dss_strobe strobes [$];
+    string what = $sformatf("STROBE 0x41 and a taken edge, trigger %0d cycles after the write", offset);
+    meet_sources(4'h0, 4'h0, state);
+    trig_write(32'h1);
+    meet_align(aligned);
+    edge_pin = aligned + meet_write - meet_edge + offset;
+    requests.push_back(meet_request(REQUEST_WRITE, aligned + meet_write, 5'h1 << STB_SRC_START, 4'h1));
+    requests.push_back(meet_request(REQUEST_EDGE, edge_pin + meet_edge, 5'h1 << STB_TRIG, 4'hF));
+    strobes_send(requests, strobes);
+    meet_expect(strobes, state);
+    fork
+      meet_write_after(ADDR_STROBE, 32'h41);
+      pin_at(edge_pin, 1);
+    join
+    core_wait(30);
+    meet_check(strobes, state, what);
+    meet_end($sformatf("%s: write strobe sent %0d cycles late", what, requests[0].sent - requests[0].cycle));
+  endtask
+
+  // case d, SRC_STOP step to a playing site 1 against STROBE 0x41
+  task automatic meet_step_write(int offset);
+    int state [4];
+    longint aligned;
+    longint pin;
+    dss_request requests [$];
+    dss_strobe strobes [$];
+    string what = $sformatf("SRC_STOP step and STROBE 0x41, write %0d cycles after the step", offset);
+    meet_sources(4'h0, 4'h2, state);
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(20);
+    meet_align(aligned);
+    pin = aligned + meet_write - meet_step - offset;
+    requests.push_back(meet_request(REQUEST_STEP, pin + meet_step, 5'h1 << STB_SRC_STOP, 4'h2));
+    requests.push_back(meet_request(REQUEST_WRITE, aligned + meet_write, 5'h1 << STB_SRC_START, 4'h1));
+    strobes_send(requests, strobes);
+    meet_expect(strobes, state);
+    fork
+      meet_write_after(ADDR_STROBE, 32'h41);
+      pin_at(pin, 1);
+    join
+    seq_wait_idle(40);
+    core_wait(10);
+    meet_check(strobes, state, what);
+    meet_end($sformatf("%s: write strobe sent %0d cycles late", what, requests[1].sent - requests[1].cycle));
+  endtask
+
+  // traced words of a site against a play from first_cycle
+  function automatic bit trace_play(dss_stop_trace trace, int s, dss_player expected, longint first_cycle);
+    if (trace.cycle[s].size() == 0 || trace.cycle[s][0] != first_cycle) return 0;
+    foreach (trace.cycle[s][i]) begin
+      if (trace.cycle[s][i] != first_cycle + i || trace.data[s][i] !== expected.word(i)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A broadcast SRC_START = 128 written ahead cycles before the SRC_START step to all sites. Every
+  // site plays from the same sample in the same cycle: 128 where the write acts before the
+  // strobe, else 0. A write shortly before the strobe makes the play wait for its set-up.
+  task automatic meet_bcast_start(int ahead);
+    int state [4];
+    longint aligned;
+    longint pin;
+    longint first_cycle;
+    int first;
+    dss_stop_trace trace = new();
+    string what = $sformatf("broadcast SRC_START written %0d cycles before the SRC_START step", ahead);
+    meet_sources(4'h0, 4'h0, state);
+    bcast_write(REG_SRC_LEN, 8);
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(20);
+    meet_align(aligned);
+    pin = aligned + meet_write - meet_step + ahead;
+    trace_now = trace;
+    fork
+      meet_write_after(ADDR_BCAST_REG + 4 * REG_SRC_START, 32'd128);
+      pin_at(pin, 1);
+    join
+    seq_wait_idle(60);
+    core_wait(20);
+    trace_now = null;
+    first = (ahead > 0) ? 128 : 0;
+    first_cycle = pin + meet_step + setup_wait(ahead > 0 ? ahead : -1, 0);
+    for (int s = 0; s < 4; s++) begin
+      dss_player expected = new(model.sites[s].wave, 16, first, 8, 0);
+      dss_player other = new(model.sites[s].wave, 16, 128 - first, 8, 0);
+      longint seen = trace.cycle[s].size() ? trace.cycle[s][0] : -1;
+      checks_meet++;
+      if (seen != first_cycle) fail($sformatf("%s: site %0d plays from cycle %0d, expected %0d", what, s, seen, first_cycle));
+      else if (trace_play(trace, s, other, first_cycle)) fail($sformatf("%s: site %0d plays from sample %0d, expected %0d", what, s, 128 - first, first));
+      else if (!trace_play(trace, s, expected, first_cycle)) fail($sformatf("%s: site %0d words are not the play from sample %0d", what, s, first));
+      else if (trace.cycle[s].size() != trace.cycle[0].size()) fail($sformatf("%s: site %0d played %0d words, site 0 %0d", what, s, trace.cycle[s].size(), trace.cycle[0].size()));
+    end
+    meet_end($sformatf("%s: every site plays from sample %0d, the first word %0d cycles after the strobe's word cycle", what, first, first_cycle - pin - meet_step));
+  endtask
+
+  task automatic test_meet();
+    int state [4];
+    meet_calibrate();
+
+    // the second edge must follow the TOP_CTRL write, and every pin the aligned hclk edge
+    checks_meet++;
+    if (meet_step - meet_edge - MEET_SPREAD < 24 || meet_write - meet_step - MEET_SPREAD < 4 || meet_write - meet_edge - MEET_SPREAD < 4) begin
+      fail($sformatf("word cycles leave no room for the sweeps: edge %0d, step %0d, write %0d", meet_edge, meet_step, meet_write));
+      return;
+    end
+
+    // case a, SRC_START step to site 1, every source stopped
+    meet_table('{step_word(OP_SRC_START, 4'h2, 0), step_word(OP_WAIT, 4'h0, 30)});
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) meet_edge_step(OP_SRC_START, 4'h0, 4'h0, offset, "SRC_START step to site 1 and a taken edge");
+
+    // case b, SRC_STOP step to site 1, the others armed
+    meet_table('{step_word(OP_SRC_STOP, 4'h2, 0), step_word(OP_WAIT, 4'h0, 30)});
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) meet_edge_step(OP_SRC_STOP, 4'hD, 4'h2, offset, "SRC_STOP step to site 1 and a taken edge");
+
+    // case c
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) meet_edge_write(offset);
+
+    // case d
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++) meet_step_write(offset);
+
+    // broadcast SRC_START ahead of the step
+    meet_sources(4'h0, 4'h0, state);
+    wave_load(4, 64);
+    meet_table('{step_word(OP_SRC_START, 4'hF, 0), step_word(OP_WAIT, 4'h0, 60), step_word(OP_SRC_STOP, 4'hF, 0)});
+    for (int ahead = -1; ahead <= 10; ahead++) meet_bcast_start(ahead);
   endtask
 
   function new(virtual dss_tb_if bus, string name, real period_ns);
@@ -3036,7 +3552,7 @@ class dss_bench;
     core_wait(20);
     $display("COMPARED register reads %0d, reset values %0d, ERROR responses %0d, EVENTS %0d", checks_reg, checks_reset_value, checks_error_resp, checks_events);
     $display("COMPARED record samples %0d, records read out %0d, refusals %0d, lock states %0d", checks_record_sample, checks_record, checks_refusal, checks_lock);
-    $display("COMPARED source words %0d, plays %0d, start alignments %0d, sequencer %0d, order %0d, resets %0d, trigger %0d, trigger stops %0d", checks_source_word, checks_source_play, checks_skew, checks_sequencer, checks_order, checks_reset, checks_trigger, checks_trig_stop);
+    $display("COMPARED source words %0d, plays %0d, start alignments %0d, sequencer %0d, order %0d, resets %0d, trigger %0d, trigger stops %0d, meetings %0d", checks_source_word, checks_source_play, checks_skew, checks_sequencer, checks_order, checks_reset, checks_trigger, checks_trig_stop, checks_meet);
     $display("longest core-side read: %0d hclk wait states", ahb_max_read_wait);
     begin
       int latency = -1;

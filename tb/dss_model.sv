@@ -18,7 +18,7 @@ package dss_model_pkg;
   localparam int ADDR_SITE_STRIDE = 'h2000;
   localparam int ADDR_BCAST_WAVE = 'hC000;
   localparam int ADDR_BCAST_REG = 'hD000;
-  localparam logic [31:0] TOP_ID_VALUE = 32'h0D55_0003;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h0D55_0004;
   localparam logic [15:0] SITE_ID_TAG = 16'h5173;
 
   // SITE REGISTER INDICES
@@ -177,6 +177,127 @@ package dss_model_pkg;
   // A taken edge is also a trigger strobe to every site while TOP_CTRL[0] is set
   function automatic bit trigger_broadcast(bit previous, bit current, logic [31:0] top_ctrl);
     return top_ctrl[0] && trigger_taken(previous, current, top_ctrl);
+  endfunction
+
+  // SOURCE START AND TRIGGER
+  localparam int SOURCE_STOPPED = 0;
+  localparam int SOURCE_PLAYING = 1;
+  localparam int SOURCE_ARMED = 2;   // SRC_STATUS[1:0] reads the state
+
+  function automatic bit source_refused(int w, int first, int length);
+    if (w < 8 || w > 24) return 1;
+    if (length < 1 || length > 4096) return 1;
+    return first + length > 32768 / w;
+  endfunction
+
+  // The state of a source after one strobe, decided on the registers as they are in its cycle.
+  // begins is set where a play begins, by_trigger where a trigger begins it.
+  function automatic int source_after(int state, logic [4:0] kinds, bit on_trigger, bit trig_stop, bit fits, output bit begins, output bit by_trigger);
+    begins = 0;
+    by_trigger = 0;
+    if (kinds[STB_SRC_STOP]) return SOURCE_STOPPED;
+    case (state)
+      SOURCE_STOPPED: begin
+        if (!kinds[STB_SRC_START] || !fits) return SOURCE_STOPPED;
+        if (on_trigger) return SOURCE_ARMED;
+        begins = 1;
+        return SOURCE_PLAYING;
+      end
+      SOURCE_ARMED: begin
+        if (!kinds[STB_TRIG]) return SOURCE_ARMED;
+        begins = 1;
+        by_trigger = 1;
+        return SOURCE_PLAYING;
+      end
+      default: begin
+        if (kinds[STB_TRIG] && trig_stop) return SOURCE_STOPPED;
+        return SOURCE_PLAYING;
+      end
+    endcase
+  endfunction
+
+  // The set-up of an SRC_CFG, SRC_START or SRC_LEN write that acts in cycle w runs in w + 1 to
+  // w + 8. A play that begins in cycle c issues its first slot in c + 2 after a start and in
+  // c + 1 after a trigger. While the set-up runs it waits, to w + 9 at the earliest. setup_wait
+  // gives the cycles that the first word moves for a write that acted ahead cycles before c, and
+  // 0 for a negative ahead (no such write).
+  localparam int SOURCE_SETUP_CYCLES = 8;
+
+  function automatic int setup_wait(int ahead, bit by_trigger);
+    int wait_cycles = SOURCE_SETUP_CYCLES + 1 - ahead - (by_trigger ? 1 : 2);
+    if (ahead < 0 || wait_cycles < 0) return 0;
+    return wait_cycles;
+  endfunction
+
+  // STROBES AT THE TOP
+  // A request names kinds and sites for its usual cycle on the down buses. In each cycle the
+  // edge's trigger goes first, then a step strobe, then a STROBE write. A request goes with what
+  // goes where they share the same kinds or the same sites. Otherwise it waits a cycle, and so
+  // does every request behind it. A request with no kind or no site is none.
+  localparam int REQUEST_EDGE = 0;
+  localparam int REQUEST_STEP = 1;
+  localparam int REQUEST_WRITE = 2;
+
+  class dss_request;
+    int source;
+    longint cycle;
+    logic [4:0] kinds;
+    logic [3:0] mask;
+    longint sent;
+    bit gone;
+
+    function new(int from, longint usual, logic [4:0] request_kinds, logic [3:0] request_mask);
+      source = from;
+      cycle = usual;
+      kinds = request_kinds;
+      mask = request_mask;
+      sent = usual;
+      gone = 0;
+    endfunction
+  endclass
+
+  class dss_strobe;
+    longint cycle;
+    logic [4:0] kinds;
+    logic [3:0] mask;
+  endclass
+
+  function automatic void strobes_send(dss_request requests [$], ref dss_strobe strobes [$]);
+    dss_request waiting [$];
+    longint now = 0;
+    strobes.delete();
+    foreach (requests[i]) begin
+      if (requests[i].kinds != 0 && requests[i].mask != 0) begin
+        if (waiting.size() == 0 || requests[i].cycle < now) now = requests[i].cycle;
+        waiting.push_back(requests[i]);
+      end
+    end
+    while (waiting.size() != 0) begin
+      dss_strobe strobe = new();
+      bit blocked = 0;
+      strobe.cycle = now;
+      strobe.kinds = 0;
+      strobe.mask = 0;
+      for (int source = REQUEST_EDGE; source <= REQUEST_WRITE; source++) begin
+        foreach (waiting[i]) begin
+          dss_request request = waiting[i];
+          if (request.source != source || request.cycle > now) continue;
+          if (!blocked && (strobe.kinds == 0 || request.kinds == strobe.kinds || request.mask == strobe.mask)) begin
+            strobe.kinds |= request.kinds;
+            strobe.mask |= request.mask;
+            request.sent = now;
+            request.gone = 1;
+          end else begin
+            blocked = 1;
+          end
+        end
+      end
+      if (strobe.kinds != 0) strobes.push_back(strobe);
+      for (int i = waiting.size() - 1; i >= 0; i--) begin
+        if (waiting[i].gone) waiting.delete(i);
+      end
+      now++;
+    end
   endfunction
 
   // CAPTURE STREAM
@@ -555,9 +676,34 @@ package dss_model_pkg;
     endfunction
 
     // A trigger strobe ends a play as a source stop in its cycle would, when the play took
-    // trig_stop; stopped, pending or armed it acts as before
+    // trig_stop; stopped or armed it acts as before
     function bit trigger_stops(bit playing);
       return playing && trig_stop_taken;
+    endfunction
+
+    // The strobes that reach this site, in order, from state. Returns the state after them and
+    // gives the cycle in which a play begins and that of a stop that ends a play, -1 for none.
+    // An accepted start takes trig_stop.
+    function int source_through(int state, dss_strobe strobes [$], output longint begin_cycle, output bit by_trigger, output longint stop_cycle);
+      begin_cycle = -1;
+      by_trigger = 0;
+      stop_cycle = -1;
+      foreach (strobes[i]) begin
+        bit begins;
+        bit triggered;
+        int after;
+        if (!strobes[i].mask[site]) continue;
+        after = source_after(state, strobes[i].kinds, regs[REG_SRC_CFG][SRC_CFG_ON_TRIGGER], trig_stop_taken,
+                             !source_refused(int'(regs[REG_SRC_CFG][4:0]), int'(regs[REG_SRC_START]), int'(regs[REG_SRC_LEN])), begins, triggered);
+        if (state == SOURCE_STOPPED && after != SOURCE_STOPPED) source_accepted();
+        if (begins) begin
+          begin_cycle = strobes[i].cycle;
+          by_trigger = triggered;
+        end
+        if (state == SOURCE_PLAYING && after == SOURCE_STOPPED) stop_cycle = strobes[i].cycle;
+        state = after;
+      end
+      return state;
     endfunction
 
     // waveform write from the bus, ignored while the source is armed or playing
@@ -572,12 +718,6 @@ package dss_model_pkg;
   endclass
 
   // SOURCE SERIALIZER
-  function automatic bit source_refused(int w, int first, int length);
-    if (w < 8 || w > 24) return 1;
-    if (length < 1 || length > 4096) return 1;
-    return first + length > 32768 / w;
-  endfunction
-
   // played words of a range, pass after pass, zero-filled after the last pass
   class dss_player;
     logic [63:0] mem [512];
