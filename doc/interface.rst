@@ -6,13 +6,15 @@ The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns
 line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
 packed least significant bit first.
 
-The note covers releases 1.0 to 2.3.1. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
+The note covers releases 1.0 to 2.4. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
 select, made in metal. Release 2.0 is a new mask set of both levels with the function of release
 1.2 and less power on the same work; nothing at the ports or in the registers changes from 1.2,
 nor in releases 2.1 and 2.2. Release 2.3 is release 2.2 with ECO 2, a trigger that stops the
 source, made in metal at both levels. Release 2.3.1 has release 2.3's layouts and changes only the
-flow and its records. Where the releases differ, the text names the release, and
-section Releases lists the differences.
+flow and its records. Release 2.4 is a new layout of both levels with release 2.3's function and
+four repairs. Where the releases differ in function, the text names the release, and section
+Releases lists the differences. The rules that the repairs of release 2.4 set are given as
+release 2.4 has them.
 
 Ports of dss_top
 ----------------
@@ -74,15 +76,15 @@ Port                                     Dir     Edge          Use
 ``site_id[1:0]`` ``site_outer``          in      south         tied at the top
 =======================================  ======  ============  =================================================
 
-The site's own budgets follow from the top's and leave the top 0.5 ns for its port buffer and
-the edge-row wire: capture inputs 3.5 ns, source outputs 3.7 ns. Bus data, answer and record pins
+The site's own budgets follow from the top's and leave the top 0.5 ns for its port buffer and the
+edge-row wire: capture inputs 3.5 ns, source outputs 3.7 ns. Bus data, answer and record pins
 (``dn_wdata``, ``dn_stb``, ``dn_mask``, ``up_*``, ``upx_*``, their ``dnx_*`` partners and
 ``rec_*``) get half the period, 4.0 ns, on each side of the boundary. The bus command pins
 (``dn_valid``, ``dn_write``, ``dn_bcast``, ``dn_site``, ``dn_space``, ``dn_addr``) arrive within
-2.5 ns and their ``dnx_*`` partners leave by 2.5 ns (5.5 ns of output budget), since a site
+2.5 ns and their ``dnx_*`` partners leave by 2.5 ns (5.5 ns of output budget), since an outer site
 decodes a lock-configuration write from them in the cycle it arrives; the bus master's registers
-and the inner site's feed-through registers drive them. ``site_id`` and ``site_outer`` are
-constant and get 1.0 ns. Every site output is driven straight from a register.
+and the inner site's feed-through registers drive them. ``site_id`` and ``site_outer`` are constant
+and get 1.0 ns. Every site output is driven straight from a register.
 
 Reset
 -----
@@ -107,7 +109,9 @@ With ``test_mode`` high the synchronisers are bypassed and ``rst_n`` acts direct
   in HUNT.
 * The memories keep their words through a reset. A bank write due at the end of the cycle in
   which ``rst_n`` falls is not done, so a half read out later holds, at positions that no later
-  record writes, the words written before the reset.
+  record writes, the words written before the reset. At the waveform memory and the step tables
+  the write due when ``rst_n`` falls may be lost. It is done whole or not at all, and no other
+  word changes.
 
 AHB-Lite slave
 --------------
@@ -131,7 +135,7 @@ Address map
 ============================  ======  ======  ========================================================
 Byte address                  Side    Access  Contents
 ============================  ======  ======  ========================================================
-0x0000                        hclk    R       ``TOP_ID``: 0x0D55_0001 in releases 1.0 and 1.1, 0x0D55_0002 from 1.2 to 2.2, 0x0D55_0003 from 2.3 on
+0x0000                        hclk    R       ``TOP_ID``: the release, with the values of section Releases
 0x0004                        hclk    R       ``RB_LEVEL``
 0x0008                        hclk    R       ``RB_DATA``: one readback word, taken from the FIFO
 0x0010                        core    R/W     ``SEQ_CTRL``
@@ -167,7 +171,7 @@ Bit    Name    Effect of a write of 1
 =====  ======  ==============================================================================
 0      run     starts the sequencer at step 0 of the active table (ignored while running)
 1      halt    stops it at the end of the current step; a WAIT, WAIT_TRIG or WAIT_DONE step ends at once
-2      swap    requests a swap of active and shadow table; taken at once while idle, else at the next step boundary, where execution goes on at step 0 of the new active table
+2      swap    requests a swap of active and shadow table; taken at once while idle, else at the next step boundary, where execution goes on at step 0 of the new active table; a request while one is pending adds nothing
 =====  ======  ==============================================================================
 
 Reads give 0 in bits 1:0 and the pending swap in bit 2.
@@ -225,9 +229,9 @@ Code    Step         Effect
 0x3     SRC_START    source start strobe to the masked sites
 0x4     SRC_STOP     source stop strobe to the masked sites
 0x5     WAIT         waits argument cycles (0 to 2^32 - 1)
-0x6     WAIT_TRIG    waits for the next taken edge of ``trig_in`` seen after the step begins
+0x6     WAIT_TRIG    waits for the next taken edge of ``trig_in`` whose cycle is the step's first cycle or later
 0x7     WAIT_DONE    waits until no masked site is awaited
-0x8     LOOP         argument bits 8:0 target step, bits 31:16 count C: jumps to the target C times, then goes on; one loop counter, reloaded when the loop ends
+0x8     LOOP         argument bits 8:0 target step, bits 31:16 count C: jumps to the target C times, then goes on; one loop counter, reloaded when the loop ends, when a run starts and when a swap is taken
 0x9     TRIG         trigger strobe to the masked sites
 0xA-F   --           taken as END
 ======  ===========  =====================================================================
@@ -235,9 +239,10 @@ Code    Step         Effect
 A site stops being awaited when it reports the end of a record with ``rec_done``, whatever
 ``rec_code`` says: a completed record, one ended early, or a refused start. Only a CAP_START
 step marks a site awaited; a capture start through ``STROBE`` does not. A step takes 3 cycles,
-and a WAIT step 3 + argument cycles. After a swap at a step boundary, step 0 of the new table
-starts 4 cycles after the previous step began. ``SEQ_STATUS`` keeps the last step run while the
-sequencer is stopped.
+and a WAIT step 3 + argument cycles. Step 511 is followed by step 0. After a swap at a step
+boundary, step 0 of the new table starts 4 cycles after the previous step began. ``SEQ_STATUS``
+keeps the last step run while the sequencer is stopped, except that a swap taken where it stops
+(at an END step or a halt) shows step 0.
 
 Trigger input
 ~~~~~~~~~~~~~
@@ -293,10 +298,14 @@ write-only registers return 0.
 
 Strobes: ``dn_stb`` bit 0 capture start, 1 capture stop, 2 source start, 3 source stop,
 4 trigger, each for the sites whose bit is set in ``dn_mask``. A strobe is one cycle. The top
-puts a strobe on both buses in the same cycle, and every site acts on it in the same cycle: an
-inner site delays its own use by one cycle, which matches the ``dnx_*`` register in front of
-the outer site. Register and waveform writes are not delayed, so an outer site performs a
-broadcast write one cycle after the inner site on its bus.
+puts a strobe on both buses in the same cycle.
+
+A command, be it a register or waveform write, a read or a strobe, acts at every site in the same
+cycle. An outer site acts in the cycle after the command is on its ``dn_*``, and an inner site two
+cycles after the command is on its own ``dn_*``, level with the outer site behind the ``dnx_*``
+register. This is the command's acting cycle, from which the sections below count. At all four
+sites it comes 2 cycles after the command is on the top's down bus. A register write takes effect
+at the end of its acting cycle, so a read that acts in a later cycle sees it.
 
 Site registers
 --------------
@@ -380,22 +389,33 @@ Records
 ~~~~~~~
 
 A record is N consecutive samples: sample 4u + i is lane i of the u-th aligned word of the
-record. A capture start arms a record when all of these hold; otherwise it is refused:
+record. A capture start that acts in cycle c while no record is armed or filling is decided in
+that cycle, on ``CAP_CFG`` and the half states as they are then. It arms a record when all of
+these hold, and is refused otherwise:
 
 * a half is FREE (else ``rec_code`` 2, ``REFUSED[7:0]`` counts it);
 * N is a multiple of 4 from 4 to 1024, 1 <= M < N and gcd(M, N) = 1 (else ``rec_code`` 3,
   ``REFUSED[15:8]`` counts it).
 
-A start that fails both conditions takes ``rec_code`` 2. A refused start ends at once with
-``rec_done``. A start while a record is armed or filling is
-ignored. ``CAP_CFG`` is sampled at the start; a later write does not change a running record.
-The armed record takes the FREE half with the lower index, which turns FILLING, and begins at
-the first frame boundary in LOCK: its first aligned word is the one that holds the sync
-pattern in lane 0. It takes every aligned word from there, across frame boundaries, until N
-samples are written. Then the half turns FULL and ``rec_done`` is sent with ``rec_code`` 0.
+A start that fails both conditions takes ``rec_code`` 2. A refused start ends with ``rec_done``
+in c + 2. The armed record takes the FREE half with the lower index, which turns FILLING in
+c + 1, when ``CAP_STATUS[14]`` turns 1. ``CAP_CFG`` is sampled at the start, and a later write
+never changes the record. The record begins at the first frame boundary in LOCK from c + 2 on,
+whether the sync is found there or missed. Its first aligned word is the boundary word at the
+locked offset, which holds the sync pattern in lane 0 when it is found. It takes every aligned
+word from there, across frame boundaries, until N samples are written. Then the half turns FULL
+and ``rec_done`` is sent with ``rec_code`` 0.
 
-A loss of lock or a capture stop while a record is armed or filling ends it with ``rec_done``
-and ``rec_code`` 1. Its half turns FREE.
+N and M are checked by the reorder set-up, which runs for at most 35 cycles after each
+``CAP_CFG`` write. A start that finds it still running is armed at once and waits for it. The
+record then begins no earlier than the cycle after the set-up is done, and if the set-up finds
+N and M bad, the record ends then as refused, with ``rec_done``, ``rec_code`` 3 and a count in
+``REFUSED[15:8]``.
+
+A start while a record is armed or filling is ignored, and so is a start while an earlier one
+waits for the set-up. A loss of lock or a capture stop while a record is armed (waiting for the
+set-up included) or filling ends it with ``rec_done`` and ``rec_code`` 1, and its half turns
+FREE. A capture stop with no record armed or filling does nothing.
 
 Coherent-sampling reorder
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,11 +450,27 @@ The waveform memory holds a stream of W-bit samples, W from 8 to 24: sample s is
 sW to sW + W - 1, memory bit b being bit b mod 64 of word floor(b / 64). It holds
 floor(32768 / W) samples.
 
-A source start plays the range of L samples from sample S0, R times (``SRC_REPEAT``). The
-played stream is the range's bits, pass after pass with no gap, packed into 64-bit words:
-output word n carries played bits 64n to 64n + 63. After the last pass a partial last word is
-filled with zeros. A range that does not fit (S0 + L over the samples held, or W outside 8 to
-24) is refused and sets ``SRC_STATUS[2]``.
+A source start that acts in cycle c while the source is stopped is decided in that cycle, on
+``SRC_CFG``, ``SRC_START``, ``SRC_LEN`` and ``SRC_REPEAT`` as they are then. It plays the range of
+L samples from sample S0, R times (``SRC_REPEAT``). The played stream is the range's bits, pass
+after pass with no gap, packed into 64-bit words: output word n carries played bits 64n to
+64n + 63. After the last pass a partial last word is filled with zeros.
+
+A start is refused when W is outside 8 to 24, L is 0, or S0 + L is over the samples held. A refused
+start sets ``SRC_STATUS[2]`` from c + 1 and does nothing else. An accepted start clears
+``SRC_STATUS`` bits 2 and 3 from c + 1 and samples the four registers, so later writes never change
+the play. With ``SRC_CFG[8]`` clear the source plays from c + 1 (``SRC_STATUS[0]``). With the bit
+set it is armed from c + 1 (``SRC_STATUS[1]``), and the next trigger strobe, which may act as early
+as c + 1, starts the play. A trigger strobe while the source is stopped does nothing, and a start
+while it is armed or playing is ignored.
+
+The play takes one slot a cycle, each a memory word or the first part of the range kept from the
+first pass. Its first slot is in c + 2, or in t + 1 where a trigger strobe that acts in t starts an
+armed source. ``src_valid`` rises 5 cycles after the slot that completes the first word or ends the
+play. For a range of 64 bits or more that is c + 7 (t + 6) when the range begins on a word boundary
+(S0 x W a multiple of 64) and c + 8 (t + 7) when it begins inside a word. Counted from the strobe
+on the top's down bus, a start thus takes 9 or 10 cycles and a trigger 8 or 9. Given the same
+configuration and one strobe, every site raises ``src_valid`` in the same cycle.
 
 ``src_valid`` is high in each cycle that carries a new word. From the first word to the last:
 
@@ -442,70 +478,104 @@ filled with zeros. A range that does not fit (S0 + L over the samples held, or W
 * otherwise at most one cycle per pass boundary carries none. Each such cycle counts in
   ``SRC_STATUS[31:16]`` (a bubble).
 
-``src_data`` holds its last value while ``src_valid`` is low. A source stop ends the playing at
-once; the source is then stopped. With ``SRC_CFG[8]`` set, a start arms the source and the next
-trigger strobe starts it. Waveform writes while the source is armed or playing are ignored and
-set ``SRC_STATUS[3]``. Given the same configuration and one strobe, every site raises
-``src_valid`` in the same cycle. An accepted start clears ``SRC_STATUS`` bits 2, 3 and 31:16;
-the bubble count saturates at 65535. L = 0 is refused like a range that does not fit. A start
-while the source is armed or playing is ignored. ``SRC_CFG``, ``SRC_START``, ``SRC_LEN`` and
-``SRC_REPEAT`` are sampled at the start; later writes do not change a running play. A waveform
-read is answered with ``up_err`` only while the source plays; while it is armed the read returns
-the word.
+The bubble count is cleared when the play begins: at its start, or at the trigger strobe that
+starts an armed source, whether or not the play waits for the set-up. It reads 0 from the next
+cycle, and an armed source still shows the last play's count. The count saturates at 65535. ``src_data`` holds
+its last value while ``src_valid`` is low.
+
+The serializer sets up a range for 8 cycles after each ``SRC_CFG``, ``SRC_START`` or ``SRC_LEN``
+write. A play that begins while the set-up of the values sampled at its start still runs waits
+for it, and only its first slot moves later, to 9 cycles after the last such write before the
+start acted. The source counts as playing while it waits.
+
+A source stop ends a play at once, one that waits for the set-up included, and disarms an armed
+source. The source is then stopped. Waveform writes while the source is armed or playing are
+ignored and set ``SRC_STATUS[3]``. A waveform read is answered with ``up_err`` only while the
+source plays; while it is armed the read returns the word.
 
 From release 2.3, ``trig_stop`` (``SRC_CFG[9]``) lets a trigger strobe end a play. The bit is
 sampled at the start with the rest of ``SRC_CFG``. While the source plays (``SRC_STATUS[0]``) and
 the sampled bit is 1, a trigger strobe ends the play exactly as a source stop strobe in the same
 cycle would: the same last word on ``src_valid`` and ``src_data``, the same state after and the
 same effect on a later start. The trigger strobe that starts an armed source starts it and does
-not stop it; a later one stops it. A trigger strobe while the source is stopped, pending or armed,
-or with the sampled bit at 0, does what it did before release 2.3. Every site that plays and
-sees the same strobes ends its play in the same cycle.
+not stop it; a later one stops it. With the sampled bit at 0, a trigger strobe while the source
+plays does nothing. Every site that plays and sees the same strobes ends its play in the same
+cycle.
 
 Where requests meet
 -------------------
 
-==================================================  ================================================================
-Case                                                Outcome
-==================================================  ================================================================
-capture start and capture stop in one strobe        the stop wins: nothing is armed, a record in progress ends early
-source start and source stop in one strobe          the stop wins
-start strobe while a record is armed or filling     ignored
-``HALF_CTRL`` on a FILLING or FREE half             ignored
-``HALF_CTRL`` on the READING half                   it turns FREE; later readback reads return ``up_err``
-record ends (FULL) and ``RB_OPEN`` in one cycle      ``RB_OPEN`` sees the half as FULL
-two FULL halves at ``RB_OPEN``                      the one filled first is opened
-second ``RB_CTRL`` while a job runs                 refused, ``EVENTS[16]``; the running job goes on
-step write and swap request in the bridge           taken in bridge order; a write before the swap lands in the old shadow
-step table access while a swap waits                goes to the shadow as it is until the swap is taken
-``EVENTS`` set and cleared in one cycle             the set wins
-command read and readout read in one cycle          the command read goes first; the readout read waits a cycle
-``trig_in`` edge and a ``TRIG`` step in one cycle   one trigger strobe to the union of the masks
-``STROBE`` write and a step strobe in one cycle     the union of kinds goes to the union of masks
-``SEQ_CTRL`` run and swap in one write, idle        the swap is taken first, then the run
-``SEQ_CTRL`` run and halt in one write, idle        the run starts, the halt is ignored
-``trig_fall`` written while ``trig_in`` is steady   no edge: a waiting ``WAIT_TRIG`` step goes on waiting and no strobe is sent; the next change of the pin in the new direction is taken
-``TOP_CTRL`` written in the cycle of an edge        the edge is judged by the value before the write, the next edge by the new value
-trigger and source stop in one strobe, playing      one stop (``trig_stop`` sampled at 1, release 2.3)
-trigger strobe that starts an armed source          the play starts and is not stopped (``trig_stop`` at 1, release 2.3)
-``SRC_CFG[9]`` written while the source plays        the running play keeps the value sampled at its start (release 2.3)
-==================================================  ================================================================
+A strobe on the down buses carries one set of kinds to one set of sites. A step, a ``STROBE`` write
+and, with ``trig_bcast``, a taken edge of ``trig_in`` (a trigger to all four sites) each ask for a
+strobe. Requests whose strobes fall in one cycle share one strobe only where every site then gets
+exactly what each request names, which is where they have the same kinds or the same sites.
+Otherwise they go in this order:
+
+* the edge's trigger, in its usual cycle
+* the step's strobe, in the first later cycle in which it can go (at most 2 cycles late)
+* the ``STROBE`` write's strobe, in the first cycle in which it can go alone or share, and never
+  ahead of a waiting step's strobe. The bus master holds every command behind the write until its
+  strobe is out, so commands keep their order.
+
+A request that names no kind or no site asks for nothing, and a strobe that meets no other goes
+in its usual cycle. At a site, a write and a strobe meet when they act in the same cycle.
+
+============================================================  ====================================================================================================
+Case                                                          Outcome
+============================================================  ====================================================================================================
+capture start and capture stop in one strobe                  the stop wins: the start has no effect, also no refusal, and a record armed or filling ends early
+source start and source stop in one strobe                    the stop wins: the start has no effect, also no refusal
+source start and trigger in one strobe, ``SRC_CFG[8]`` set    the source is armed, and a later trigger strobe starts it
+source start and trigger in one strobe, ``SRC_CFG[8]`` clear  the play starts and the trigger does nothing
+capture start while a record is armed (waiting) or filling    ignored
+register or waveform write and a strobe in one acting cycle   the strobe sees the registers as they were before the write; a waveform write or read is judged by the source state before the strobe
+``HALF_CTRL`` on a FILLING or FREE half                       ignored
+``HALF_CTRL`` on the READING half                             it turns FREE; later readback reads return ``up_err``
+record ends (FULL) and ``RB_OPEN`` in one cycle               ``RB_OPEN`` sees the half as FULL
+two FULL halves at ``RB_OPEN``                                the one filled first is opened
+second ``RB_CTRL`` while a job runs                           refused, ``EVENTS[16]``; the running job goes on
+step write and swap request in the bridge                     taken in bridge order; a write before the swap lands in the old shadow
+step table access while a swap waits                          goes to the shadow as it is until the swap is taken
+``EVENTS`` set and cleared in one cycle                       the set wins
+command read and readout read in one cycle                    the command read goes first; the readout read waits a cycle
+``trig_in`` edge and a ``TRIG`` step                          one trigger strobe to all four sites
+``trig_in`` edge and a ``CAP_START`` step                     one strobe if the step is to all four sites; else the trigger, then the step's strobe
+``trig_in`` edge and a ``CAP_STOP`` step                      one strobe if the step is to all four sites; else the trigger, then the step's strobe
+``trig_in`` edge and a ``SRC_START`` step                     one strobe if the step is to all four sites, a start and a trigger at each; else the trigger, then the step's strobe
+``trig_in`` edge and a ``SRC_STOP`` step                      one strobe if the step is to all four sites, where the stop wins; else the trigger, then the step's strobe
+``trig_in`` edge and a ``STROBE`` write                       one strobe if the write asks for a trigger alone or for all four sites; else the trigger, then the write's strobe
+``STROBE`` write and a step                                   one strobe if they have the same kinds or the same sites; else the step's strobe, then the write's
+``SEQ_CTRL`` run and swap in one write, idle                  the swap is taken first, then the run
+``SEQ_CTRL`` run and halt in one write, idle                  the run starts, the halt is ignored
+``SEQ_CTRL`` halt and swap in one write, running              the sequencer stops at the end of the step and takes the swap there; ``SEQ_STATUS[12:4]`` shows step 0
+``trig_fall`` written while ``trig_in`` is steady             no edge: a waiting ``WAIT_TRIG`` step goes on waiting and no strobe is sent; the next change of the pin in the new direction is taken
+``TOP_CTRL`` written in the cycle of an edge                  the edge is judged by the value before the write, the next edge by the new value
+trigger and source stop in one strobe, playing                one stop (``trig_stop`` sampled at 1, from release 2.3)
+trigger strobe that starts an armed source                    the play starts and is not stopped (``trig_stop`` at 1, from release 2.3)
+``SRC_CFG[9]`` written while the source plays                 the running play keeps the value sampled at its start (from release 2.3)
+============================================================  ====================================================================================================
 
 Releases
 --------
 
-=======  ========================================================================================
-Release  Change at the ports and in the registers
-=======  ========================================================================================
-1.0      first release
-1.1      none
-1.2      ECO 1: ``TOP_CTRL[1]`` (``trig_fall``) selects the falling edge of ``trig_in``; ``TOP_ID`` changes
-2.0      none: release 1.2's function in a new mask set, ``TOP_ID`` kept at 0x0D55_0002
-2.1      none: cells and routing margin recovered
-2.2      none: metal fill at both levels
-2.3      ECO 2: ``SRC_CFG[9]`` (``trig_stop``) lets a trigger strobe end a play; ``TOP_ID`` 0x0D55_0003
-2.3.1    none: release 2.3's layouts
-=======  ========================================================================================
+=======  ===========  ==============================================================================
+Release  ``TOP_ID``   Change at the ports and in the registers
+=======  ===========  ==============================================================================
+1.0      0x0D55_0001  first release
+1.1      0x0D55_0001  none
+1.2      0x0D55_0002  ECO 1: ``TOP_CTRL[1]`` (``trig_fall``) selects the falling edge of ``trig_in``
+2.0      0x0D55_0002  none: release 1.2's function in a new mask set
+2.1      0x0D55_0002  none: cells and routing margin recovered
+2.2      0x0D55_0002  none: metal fill at both levels
+2.3      0x0D55_0003  ECO 2: ``SRC_CFG[9]`` (``trig_stop``) lets a trigger strobe end a play
+2.3.1    0x0D55_0003  none: release 2.3's layouts
+2.4      0x0D55_0004  new layouts of both levels with release 2.3's function and four repairs:
+
+                      * a start is decided in its acting cycle, on the registers of that cycle
+                      * every strobe request reaches the sites it names and no other
+                      * writes and strobes act at all four sites in the same cycle
+                      * a reset during a step-table write changes no other step
+=======  ===========  ==============================================================================
 
 Release 1.2 keeps the ports of release 1.1, their pins and order, the sites, every cycle latency
 and the reset values of the other registers. Release 2.0 keeps all of release 1.2 as seen from
@@ -513,4 +583,7 @@ outside: ports, pins and their order, registers, reset values and every cycle la
 sees no change, so ``TOP_ID`` stays 0x0D55_0002. Releases 2.1 and 2.2 keep release 2.0's
 function. Release 2.3 keeps the ports of release 2.2, their pins and order, every cycle latency
 and the reset values of the other registers, and ``TOP_ID`` changes so that software can tell
-that ``trig_stop`` is built.
+that ``trig_stop`` is built. Release 2.4 keeps the ports of release 2.3, their pins and order,
+the registers and their reset values, the cycles from a strobe that waits for no set-up to
+``src_valid`` and ``rec_done``, and the cycles from a read to its answer, and ``TOP_ID`` changes
+so that software can tell that the repairs are built.

@@ -11,11 +11,13 @@ the bridges between the 50 MHz fabric clock and the 125 MHz core clock.
 This is the port of the sky130 part to IHP SG13G2 (kit ihp-sg13g2). Function, register map and
 cycle latencies are kept. The ports and registers are specified in "Interface of roscoelite-dss".
 This note gives the structure, the clocking, the floorplan and the plan for verification and
-sign-off. It describes releases 1.0 to 2.3. Release 1.2 adds one function to release 1.1, the
+sign-off. It describes releases 1.0 to 2.4. Release 1.2 adds one function to release 1.1, the
 trigger polarity select of ECO 1, made in metal; section ECO 1 gives how it is built. Release 2.0
 is a new mask set of both levels with release 1.2's function in the RTL and less power on the
 workload. Releases 2.1 and 2.2 keep its function. Release 2.3 adds a trigger that stops the
 source to release 2.2, made in metal at both levels; section ECO 2 gives how it is built.
+Release 2.4 is a new layout of both levels with release 2.3's function and four repairs, which
+"Interface of roscoelite-dss" lists in section Releases.
 
 Levels
 ------
@@ -85,8 +87,8 @@ Prefix    Function                                                              
           ``mem_2p_512x32``
 ``rdb_``  readback reads on port B, read data registered at the pins             5       700
 ``ser_``  ``mem_1p_512x64`` waveform memory and the packer                       3       2,500
-``ctl_``  site registers, down-bus decode, ``dn``/``dnx``/``upx``/``up``         1       2,000
-          stages, strobe alignment, reset synchroniser
+``ctl_``  site registers, down-bus decode, ``dn``/``dnx``/``upx``/``up``         1 or 2  2,000
+          stages, an inner site's acting stage, reset synchroniser
 ========  =====================================================================  ======  ============
 
 Capture pipeline
@@ -109,7 +111,9 @@ The reorder recurrence a_i(j + 1) = a_i(j) + S, less N when a_i(j) >= N - S, is 
 registers. Addresses, N and S are 11 bits: a + S reaches 2N - 5 = 2,043, and N = 1,024 needs 11
 bits. N - S is computed once a record is armed. The lane starts a_i(0) = iM mod N, S = 4M mod N
 and gcd(M, N) come from a small sequential unit after each ``CAP_CFG`` write (compare and
-subtract, and a binary GCD of at most 22 steps). A start waits until that unit is done.
+subtract, and a binary GCD of at most 22 steps). A start that finds the unit running is armed at
+once on the N and M of its cycle and waits for the unit, and its record begins or is refused
+once the unit is done. A ``CAP_CFG`` write during the wait is set up after it.
 
 HUNT search order
 ~~~~~~~~~~~~~~~~~
@@ -122,7 +126,8 @@ met in the one frame of every 128/P in which f = B/P - b_0/P - j mod 128/P. This
 frame period F. The first plan added one extra step at each boundary instead. The block at word j of frame f
 was then b_0 + (f(F + 1) + j) P, which meets only some blocks whenever F is odd, since F + 1 then
 shares the factor 2 with 128/P (P = 64 with F = 5 never meets half the offsets). VERIFY and LOCK hold the base
-on the found block.
+on the found block. A return to HUNT goes on from that block, with the frame count that the find
+restarted.
 
 Records and halves
 ~~~~~~~~~~~~~~~~~~
@@ -154,9 +159,15 @@ The waveform memory holds the samples as one bit stream, so a 64-bit read always
 bits at any W. A pass of a range with L x W = 64k bits that starts at bit offset o of a word
 spans k + 1 words when o is not 0. The serializer keeps the range's first word in a register and
 merges it with the last partial word of each pass, so each pass after the first needs k reads
-for k output words and no bubble appears. Any other range adds at most one bubble a pass, which is
-counted. Read data is registered at once at the macro pins. The packer keeps a bit accumulator of
-at most 127 bits and sends a word whenever 64 bits are held.
+for k output words and no bubble appears. Any other range has at most one bubble at each pass
+boundary, which is counted. Read data is registered at once at the macro pins. The packer keeps a
+bit accumulator of at most 127 bits and sends a word whenever 64 bits are held.
+
+A start is judged in its own cycle against a table of the samples held, floor(32768 / W) for
+each W. The word addresses, offsets and bit counts of the range come from a set-up unit that
+runs for 8 cycles after each ``SRC_CFG``, ``SRC_START`` or ``SRC_LEN`` write. A play that begins
+while the set-up of its sampled values still runs waits for it, and only its first slot moves
+later. A write during the wait is set up after it.
 
 Top
 ---
@@ -208,11 +219,11 @@ Term                                   ``search_live``  ``align_live``   Source
 =====================================  ===============  ===============  =========================================
 loop in HUNT                           yes              no               ``fll_`` state
 word B - 1 to B + 4 of a frame         yes              yes              search position of the compared word
-record pending, armed or filling       no               yes              ``bnk_`` record state
+record armed or filling                no               yes              ``bnk_`` record state
 miss at a boundary, next cycle         yes              no               held offset's compare, a cycle early
 lock-configuration write               yes              no               ``SYNC_PAT``, ``SYNC_MASK`` or
-                                                                         ``LOCK_CFG`` decoded at the ``dn_*``
-                                                                         pins, and in the next cycle
+                                                                         ``LOCK_CFG`` decoded a cycle before
+                                                                         it acts, and in the next cycle
 =====================================  ===============  ===============  =========================================
 
 A word is compared in cycle m and judged in m + 2. Every word whose compare is read is compared
@@ -222,9 +233,10 @@ while its enable is on:
   to HUNT within its two cycles in flight. A return by a miss comes from the judgement of a
   boundary word B, so the words in flight are B + 1 and B + 2, which are in the boundary window.
   A return by a write of ``SYNC_PAT``, ``SYNC_MASK`` or ``LOCK_CFG`` performed in cycle K puts the
-  loop in HUNT in K + 1, which judges the words compared in K - 1 and K. The write is at the
-  site's ``dn_*`` pins in K - 1, where its decode opens the compare at once, and the registered
-  decode holds it open in K. This also covers ``any_match``, which steers the base at P below 128.
+  loop in HUNT in K + 1, which judges the words compared in K - 1 and K. The write is decoded in
+  K - 1, at the ``dn_*`` pins of an outer site and from the ``dn`` register of an inner one, and
+  the decode opens the compare at once. The registered decode holds it open in K. This also
+  covers ``any_match``, which steers the base at P below 128.
 * In VERIFY and LOCK only the boundary word is judged (``check_hit`` at the held offset), and B is
   in the window.
 * A record takes the aligned word in the cycle of its judgement. It starts at a boundary, armed
@@ -249,13 +261,14 @@ gate's enable is the register's own load condition, so no value changes.
 Unit                Registers                                  Gate enable
 ==================  =========================================  =======================================
 ``ctl_`` registers  ``SYNC_PAT``, trigger mode, ``SRC_START``  any register write, or reset
-``reo_`` set-up     set-up phase, lanes, step, GCD             not done, a ``CAP_CFG`` write, or reset
-``ser_`` set-up     products and range                         not done, a source write, or reset
-``ser_`` issue      range of the play                          a start taken
-``reo_`` lanes      record set-up                              arming
+``reo_`` set-up     set-up phase, N and M, lanes, step, GCD    not done, a restart after a ``CAP_CFG`` write, or reset
+``ser_`` set-up     products and range                         not done, a restart after a source write, or reset
+``ser_`` issue      range of the play                          a start taken with the set-up done, or the end of its wait
+``reo_`` lanes      record set-up                              arming with the set-up done, or the end of its wait
 ``reo_`` lanes      four address generators                    arming or a bank write, or reset
 ``ctl_`` answers    three read-answer stages                   the answer's valid entering the stage
-``ctl_`` late       three inner-site delay stages              the delayed valid entering the stage
+``ctl_`` acting     an inner site's command                    a command to the site
+``ctl_`` late       two inner-site delay stages                the delayed valid entering the stage
 ``ctl_`` up bus     ``upx_*`` registers                        ``upx_valid``
 ``ctl_`` up bus     ``up_site``, ``up_err``, ``up_rdata``      an answer, the cycle after, or reset
 ``ser_`` wave       write data                                 a waveform write
@@ -330,7 +343,7 @@ Case                                                   Release 2.2         Relea
 trigger strobe while playing, ``trig_stop`` sampled 1  no effect            ends the play as a source stop in that cycle
 trigger strobe that starts an armed source             starts it           starts it; a later trigger strobe stops it
 trigger and source stop in one cycle                   stop                one stop
-trigger with the bit at 0, or stopped, pending, armed  as specified        unchanged
+trigger with the bit at 0, or while not playing        as specified        unchanged
 four sites, same strobes                               same cycles         every site that plays ends in the same cycle
 ``TOP_ID``                                             0x0D55_0002         0x0D55_0003
 =====================================================  ==================  ==============================================
@@ -350,32 +363,37 @@ playing, so it starts the play and does not end it. Both new registers stay on t
 since the spare flops that hold them hang on the ungated tree. At the top, one constant bit of
 ``TOP_ID`` changes on the ``hclk`` read path.
 
-Release 2.3 is built as release 1.2 was: the RTL, model and testbench changes are patches under
-``eco/eco2``, applied by ``make eco2-src`` to a copy, while ``rtl/``, ``tb/`` and the flow scripts
-stay as release 2.2 has them, so ``make`` still rebuilds release 2.2. The change is made on
-release 2.2's routed and filled layouts (site-48, top-83) on their spare cells. Each level's metal
-fill is taken off, the touched nets are routed again incrementally and the fill is drawn again
-with release 2.2's rules. The ECO's results are written to ``build/eco2`` only, and the top's ECO
-stage reads the ECO site's GDS, LEF and timing views. Each level has a sign-off configuration of
-its own with a freeze on the released routed DEF.
+Release 2.3 was built as release 1.2 was: the RTL, model and testbench changes were patches
+under ``eco/eco2``, applied by ``make eco2-src`` to a copy of release 2.2's ``rtl/`` and ``tb/``.
+The change was made on release 2.2's routed and filled layouts (site-48, top-83) on their spare
+cells. Each level's metal fill was taken off, the touched nets were routed again incrementally
+and the fill was drawn again with release 2.2's rules. The ECO's results are written to
+``build/eco2`` only, and the top's ECO stage reads the ECO site's GDS, LEF and timing views. Each
+level has a sign-off configuration of its own with a freeze on the released routed DEF. Release
+2.4 takes the change into ``rtl/`` and ``tb/`` and lays out both levels anew.
 
 Unit latencies
 --------------
 
 The cycle counts inside the units, where the tables above give only a unit's total, are these.
-They are part of the design as released and every later change keeps them.
+They are part of the design, and every later change keeps the latencies they add up to at the
+ports.
 
 ==================  ==========  ==============================================================
 Unit                Clock       Latency
 ==================  ==========  ==============================================================
 SRAM wrappers       clk_core    read data on DOUT one cycle after the read edge, not registered
                                 inside the wrapper; the consuming unit registers it at the pins
-``ctl_`` registers  clk_core    a write takes effect 1 cycle after the ``dn`` register
-``reo_`` set-up     clk_core    done at most 35 cycles after a ``CAP_CFG`` write
+``ctl_`` registers  clk_core    a command acts while in the ``dn`` register of an outer site and
+                                1 cycle later at an inner site; a write takes effect at the end
+                                of that cycle
+``reo_`` set-up     clk_core    done at most 35 cycles after a ``CAP_CFG`` write, counted from
+                                the end of the wait of a start that the write meets
 ``rdb_``, ``ser_``  clk_core    3 cycles from a read request to the registered read data
 memory access
 ``ser_`` set-up     clk_core    done 8 cycles after a ``SRC_CFG``, ``SRC_START`` or ``SRC_LEN``
-                                write
+                                write, counted from the end of the wait of a start that the
+                                write meets
 ``ser_`` packer     clk_core    3 cycles from a slot's issue to its read data, then 2 (cut and
                                 pack) to ``src_data``
 ``cmd_`` bridge     hclk to     an entry is visible 2 ``clk_core`` cycles after its push
@@ -383,8 +401,10 @@ memory access
 ``bus_``            clk_core    a command leaves 2 cycles after it reaches the bridge head
 ``rbf_`` bridge     clk_core    a word is visible 2 ``hclk`` cycles after its push; a register
                     to hclk     answer is seen 2 to 3 ``hclk`` cycles after its load
-``stb_``            clk_core    a strobe is on both buses 1 cycle after its request; a
-                                ``trig_in`` edge is seen 2 cycles after the pin
+``stb_``            clk_core    a strobe is on both buses 1 cycle after its request, later
+                                only where it waits for another request ("Interface of
+                                roscoelite-dss", section Where requests meet); a ``trig_in``
+                                edge is seen 2 cycles after the pin
 ``ahb_``            hclk        no wait states, except for core-side reads and a full bridge
 ==================  ==========  ==============================================================
 
@@ -699,10 +719,11 @@ Release 2.3's testbench, the released one with ECO 2's patch, has one more run, 
 against the patched model. Sequencer tables put the strobes in known cycles. A trigger strobe is
 compared with a source stop strobe in the same cycle at 19 places from before the first word to
 past the end of a play, on all four sites, which must end in the same cycle. The starting trigger
-of an armed source must not stop it, and a later one must. Triggers while stopped or pending, a
-stop and a trigger in one strobe, and writes of bit 9 during a play and while armed are covered
-too, and the bit's reset, write and read. Release 2.3 is also compared with release 2.2's site at
-every port in every cycle, RTL and routed netlists, with the bit never set and with it set.
+of an armed source must not stop it, and a later one must. Triggers while stopped or while a
+start waits for the serializer's set-up, a stop and a trigger in one strobe, and writes of bit 9
+during a play and while armed are covered too, and the bit's reset, write and read. Release 2.3
+is also compared with release 2.2's site at every port in every cycle, RTL and routed netlists,
+with the bit never set and with it set.
 
 The sky130 reference port uses the same RTL with the wrappers of ``rtl/sky130``: each
 ``mem_2p_512x32`` on a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (its rw port writes, its r port
