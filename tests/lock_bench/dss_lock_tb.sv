@@ -187,8 +187,8 @@ class dss_lock_bench extends dss_bench;
   // LOCK-CONFIGURATION WRITES ACROSS THE FRAME
   // Marked frames and a broadcast write of SYNC_PAT, SYNC_MASK or LOCK_CFG with its own value.
   // The write returns the loop to HUNT, whose first judgement is the word compared while the
-  // write is at the site's pins, so the new lock sits on that word's mark. An inner site takes
-  // the write a cycle before an outer one, whose mark must be the next one. The bench knows from
+  // write acts at the site, so the new lock sits on that word's mark. All four sites act on the
+  // write in the same cycle, so all four must find the same mark. The bench knows from
   // the last lock where the frame starts, so each write gives the frame position at which it met
   // the pins. A sweep passes when every register has met every position.
   function automatic int wrap(int value, int period);
@@ -272,17 +272,15 @@ class dss_lock_bench extends dss_bench;
       mark_read(period, state, mark);
       trials++;
 
-      // every site found on the word compared while the write met its pins
+      // every site found on the word compared while the write acted
       checks_write++;
       for (int s = 0; s < 4; s++) begin
         if (state[s] != expected || mark[s] < 0) fail($sformatf("%s sweep, write %0d of register %0d: site %0d in state %0d on mark %0d, expected state %0d on a mark of the frame",
                                                                  name, trials, indexes[register_index], s, state[s], mark[s], expected));
       end
-      if (mark[1] != mark[2]) fail($sformatf("%s sweep, write %0d of register %0d: inner sites found marks %0d and %0d", name, trials, indexes[register_index], mark[1], mark[2]));
-      if (mark[0] != mark[3]) fail($sformatf("%s sweep, write %0d of register %0d: outer sites found marks %0d and %0d", name, trials, indexes[register_index], mark[0], mark[3]));
-      for (int s = 0; s < 4; s += 3) begin
-        if (mark[s] != wrap(mark[1] + 1, period)) fail($sformatf("%s sweep, write %0d of register %0d at frame position %0d: outer site %0d found mark %0d, the inner sites %0d",
-                                                                  name, trials, indexes[register_index], wrap(mark[1] - previous, period), s, mark[s], mark[1]));
+      for (int s = 0; s < 4; s++) begin
+        if (mark[s] != mark[1]) fail($sformatf("%s sweep, write %0d of register %0d at frame position %0d: site %0d found mark %0d, site 1 mark %0d",
+                                               name, trials, indexes[register_index], wrap(mark[1] - previous, period), s, mark[s], mark[1]));
       end
       if (mark[1] < 0) begin
         previous_edge = edge_cycle;
