@@ -27,7 +27,7 @@ help:
 	@echo "make flow      both levels from RTL to GDS, each stage redone only when its inputs changed"
 	@echo "make signoff   the flow, then the whole sign-off of both levels and the project's own checks"
 	@echo "make reference the sky130 reference netlist and the wrapper map"
-	@echo "make port-compare  release 1.2's site against rtl/ cycle by cycle, short runs (port-compare-long for sign-off)"
+	@echo "make port-compare  release 1.2's site with release 2.4's repair against rtl/ cycle by cycle, short runs (port-compare-long for sign-off)"
 	@echo "make site-power-by-site  power of each site copy on its own activity in the top's bench, against sign-off's"
 
 # LOCK
@@ -87,8 +87,9 @@ lock-bench-fault:
 	@echo "lock-bench-fault: both wrong copies were caught"
 
 # PORT COMPARISON WITH RELEASE 1.2
-# Release 1.2's site RTL, its modules renamed, and the site in rtl/ run on one stimulus; every
-# output, CAP_STATUS and the loop state must agree in every cycle, at both ends of P's range.
+# Release 1.2's site RTL with release 2.4's repair, its modules renamed, and the site in rtl/ run
+# on one stimulus; every output, CAP_STATUS and the loop state must agree in every cycle, at both
+# ends of P's range.
 PORT_COMPARE := build/port_compare
 .PHONY: port-compare port-compare-long port-compare-source port-compare-fault
 
@@ -100,7 +101,8 @@ port-compare-long:
 	bash tests/run_port_compare.sh $(PORT_COMPARE) 16 long
 	bash tests/run_port_compare.sh $(PORT_COMPARE) 128 long
 
-# The committed release 1.2 file is what its generator writes from commit 14f9a55
+# The committed release 1.2 file is what its generator writes from commit 14f9a55 and
+# tests/port_compare/release12_repair.patch
 port-compare-source:
 	mkdir -p $(PORT_COMPARE)
 	python3 tests/port_compare/release12.py $(PORT_COMPARE)/release12_site.v

@@ -103,12 +103,35 @@ stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the ports and ties the outputs low"
 
 # EXTRA BENCH
-# The site alone at its own P, driven at its ports: the down-bus reads that the top never issues
-# (a broadcast read, readback reads of one bank on consecutive cycles) and lock at five frame
-# periods. It counts for the mutant and coverage checks, not at a release.
+# The site alone at its own P, driven at its ports as an outer and then an inner site: starts,
+# writes and strobes in exact cycles, the down-bus reads that the top never issues (a broadcast
+# read, readback reads of one bank on consecutive cycles) and lock at five frame periods. It
+# counts for the mutant and coverage checks, not at a release.
 [[extra_bench]]
 top = "dss_site_tb"
 files = ["tb/dss_model.sv", "tb/dss_site_tb.sv"]
+
+# The top's lock bench, through the level above as the testbench is: lock-configuration writes
+# across the frame at inner and outer sites alike, and finds that meet gaps in cap_valid.
+[[extra_bench]]
+top = "dss_lock_tb"
+files = [
+  "rtl/top/ahb_slave.v",
+  "rtl/top/bus_master.v",
+  "rtl/top/cmd_fifo.v",
+  "rtl/top/dss_top.v",
+  "rtl/top/rbf_fifo.v",
+  "rtl/top/rbf_resp.v",
+  "rtl/top/seq_engine.v",
+  "rtl/top/stb_bcast.v",
+  "rtl/top/top_ctrl.v",
+  "tb/dss_model.sv",
+  "tb/dss_tb_if.sv",
+  "tb/dss_bench.sv",
+  "tests/lock_bench/dss_lock_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=find_gaps", "+test=lock_writes"]
 
 # DECKS
 # The kit's extra rules are left out as a release leaves them out over 10,000 cells; they took

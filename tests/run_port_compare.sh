@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 1.2's site against the site RTL, cycle by cycle at one P; passes only on PORT COMPARE PASS.
+# Release 1.2's site, with release 2.4's repair, against the site RTL, cycle by cycle at one P; passes only on PORT COMPARE PASS.
 # Usage: tests/run_port_compare.sh WORK P short|long [RTL folder]
 set -euo pipefail
 
@@ -51,7 +51,7 @@ set -e
 
 # VERDICT
 # The run must end normally and its last verdict must be the pass
-grep -E '^(PORT COMPARE P =|SEGMENT|RANDOM|MISMATCH|NOT REACHED|DIRECTED|COUNTS)' "$log" | head -40 || true
+grep -E '^(PORT COMPARE P =|SEGMENT|RANDOM|MISMATCH|BENCH ERROR|NOT REACHED|DIRECTED|COUNTS)' "$log" | head -40 || true
 last=$(grep -E '^PORT COMPARE (PASS|FAIL)' "$log" | tail -n 1)
 echo "P = $p, $length run, seed $seed: exit $status after $seconds s"
 echo "${last:-no verdict}"

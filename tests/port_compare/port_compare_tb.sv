@@ -1,4 +1,4 @@
-// Release 1.2's site and the site in rtl/ on one stimulus, compared at every output in every cycle.
+// Release 1.2's site with release 2.4's repair and the site in rtl/ on one stimulus, compared at every output in every cycle.
 `timescale 1ns/1ps
 module port_compare_tb;
 
@@ -131,6 +131,7 @@ module port_compare_tb;
   longint cycle;
   bit     comparing;
   int     mismatches;
+  int     bench_errors;
   longint compared;
 
   always @(posedge clk_core) cycle <= cycle + 1;
@@ -166,7 +167,12 @@ module port_compare_tb;
       compare("CAP_STATUS", ref_cap_status, dut_cap_status);
       compare("u_fll_loop.state_q", u_ref.u_fll_loop.state_q, u_dut.u_fll_loop.state_q);
       compare("u_fll_loop.offset_q", u_ref.u_fll_loop.offset_q, u_dut.u_fll_loop.offset_q);
-      if (mismatches != 0) finish_run();
+      if (u_ref.reset_n === 1'b1 && u_ref.u_ctl_regs.write && u_ref.u_ctl_regs.index == 6'(SRC_CFG) &&
+          u_ref.u_ctl_regs.wdata[9] !== 1'b0) begin
+        bench_errors++;
+        $display("BENCH ERROR cycle %0d: an SRC_CFG write with bit 9 set reached the site", cycle);
+      end
+      if (mismatches != 0 || bench_errors != 0) finish_run();
     end
   end
 
@@ -248,8 +254,9 @@ module port_compare_tb;
           count_writes++;
           index = int'(u_ref.u_ctl_regs.index);
           if ((index == LOCK_CFG || index == SYNC_PAT || index == SYNC_MASK) && state != HUNT)
-            reach_bin($sformatf("%s write in %s, site_outer %0d, F = %0d, position %0d%s", register_name(index), state_name(state),
-              site_outer, period, u_ref.u_fll_loop.position_q, stream_gap_percent != 0 ? ", gaps" : ""));
+            reach_bin($sformatf("%s write in %s, site_outer %0d, F = %0d, position %0d%s%s", register_name(index), state_name(state),
+              site_outer, period, u_ref.u_fll_loop.position_q, stream_gap_percent != 0 ? ", gaps" : "",
+              stream_period != period ? $sformatf(", sync every %0d words", stream_period) : ""));
         end
         if (u_ref.u_bnk_record.capture_start && !u_ref.u_bnk_record.capture_stop && u_ref.u_bnk_record.record_q == 2'd0) begin
           if (state == LOCK && u_ref.u_bnk_record.free0 && u_ref.u_bnk_record.free1)
@@ -272,6 +279,10 @@ module port_compare_tb;
         if (!u_ref.u_bnk_record.armed) lock_pending = "";
         if (u_ref.u_bnk_record.end_early && !u_ref.u_bnk_record.capture_stop) reach_bin("loss of lock ends a record");
         if (u_ref.u_bnk_record.readback_open && (u_ref.u_bnk_record.full0 || u_ref.u_bnk_record.full1)) reach_bin("RB_OPEN of a FULL half");
+        if (u_ref.u_bnk_record.due_q && u_ref.u_reo_setup.config_write)
+          reach_bin($sformatf("CAP_CFG write while a capture start waits, site_outer %0d", site_outer));
+        if (u_ref.u_ser_issue.range_due_q && u_ref.u_ser_setup.config_write)
+          reach_bin($sformatf("source write while a source start waits, site_outer %0d", site_outer));
         if (u_ref.u_ctl_bus.readback_read) count_readback++;
         if (u_ref.u_ctl_bus.strobe != 5'd0) count_strobes++;
       end else begin
@@ -364,8 +375,15 @@ module port_compare_tb;
     dn_mask = 4'($urandom);
   endtask
 
+  // Release 1.2 has no SRC_CFG bit 9 (trig_stop), so every SRC_CFG write leaves here with it clear
+  longint count_cleared;
+
   task automatic tick();
     if (dn_valid && !dn_write) last_read_cycle = cycle;
+    if (dn_valid && dn_write && dn_space == 2'd0 && dn_addr[5:0] == 6'(SRC_CFG) && dn_wdata[9]) begin
+      dn_wdata[9] = 1'b0;
+      count_cleared++;
+    end
     drive_stream();
     drive_upx();
     scan_in = 4'($urandom);
@@ -614,15 +632,19 @@ module port_compare_tb;
   // flight, whose find fails its first check and spoils the aimed state. A sweep steps the delay
   // after a boundary over one frame; with gaps in cap_valid the positions reached are not known
   // ahead, so it sweeps again while a position is missing.
+  // A stream with a sync every few words inside the frame makes the word compared just before a
+  // write differ from the last one compared before it, so a compare left isolated for that word
+  // shows in the find that HUNT then makes. The next LOCK_CFG write waits for that find, since
+  // a write in its cycle would drop it.
   function automatic bit all_reached(string names [$]);
     foreach (names[i]) if (!bins_reached.exists(names[i])) return 0;
     return 1;
   endfunction
 
-  task automatic directed_config_writes(int period, int gap_percent);
+  task automatic directed_config_writes(int period, int gap_percent, int sync_every = period);
     int registers [3] = '{LOCK_CFG, SYNC_PAT, SYNC_MASK};
     int states [2] = '{VERIFY, LOCK};
-    stream_setup(period, $urandom_range(127), gap_percent);
+    stream_setup(sync_every, $urandom_range(127), gap_percent);
     foreach (registers[r]) begin
       foreach (states[s]) begin
         int verify = states[s] == VERIFY ? 8 : 2;
@@ -630,8 +652,9 @@ module port_compare_tb;
                              registers[r] == SYNC_PAT ? config_pattern : config_mask;
         string names [$];
         for (int position = 0; position < period; position++) begin
-          names.push_back($sformatf("%s write in %s, site_outer %0d, F = %0d, position %0d%s", register_name(registers[r]),
-            state_name(states[s]), site_outer, period, position, gap_percent != 0 ? ", gaps" : ""));
+          names.push_back($sformatf("%s write in %s, site_outer %0d, F = %0d, position %0d%s%s", register_name(registers[r]),
+            state_name(states[s]), site_outer, period, position, gap_percent != 0 ? ", gaps" : "",
+            sync_every != period ? $sformatf(", sync every %0d words", sync_every) : ""));
           expect_bin(names[position]);
         end
         for (int sweep = 0; sweep < 8 && !all_reached(names); sweep++) begin
@@ -642,6 +665,7 @@ module port_compare_tb;
             wait_boundary(4 * period + 4, reached);
             ticks(delay);
             write_register(registers[r], value);
+            ticks(3);
           end
         end
       end
@@ -702,6 +726,57 @@ module port_compare_tb;
       wait_state(LOCK, lock_limit(period, verify), reached);
       wait_record_done(4 * period + 40, done);
       if (done) readout(16);
+    end
+  endtask
+
+  // DIRECTED: WRITES WHILE A START WAITS FOR ITS SET-UP
+  // The write is set up once the start has taken its values, and the next start, with no write
+  // before it, must see that set-up.
+  task automatic directed_setup_waits();
+    bit locked;
+    bit done;
+    expect_bin($sformatf("CAP_CFG write while a capture start waits, site_outer %0d", site_outer));
+    expect_bin($sformatf("source write while a source start waits, site_outer %0d", site_outer));
+
+    // records
+    halves_free();
+    lock_up(12, $urandom_range(127), 2, 2, locked);
+    for (int delay = 0; delay < 10; delay++) begin
+      int first = 4 * $urandom_range(1, 16);
+      int second = 4 * $urandom_range(1, 16);
+      write_register(CAP_CFG, {5'd0, 11'(coprime(first)), 5'd0, 11'(first)});
+      ticks(delay);
+      strobe(CAPTURE_START);
+      ticks($urandom_range(1));
+      write_register(CAP_CFG, {5'd0, 11'(coprime(second)), 5'd0, 11'(second)});
+      wait_record_done(4 * 12 + first + 80, done);
+      halves_free();
+      ticks(40);
+      strobe(CAPTURE_START);
+      wait_record_done(4 * 12 + second + 80, done);
+      if (done) readout(second);
+      halves_free();
+    end
+    capture_setup(4 * $urandom_range(1, 16));
+
+    // plays
+    strobe(SOURCE_STOP);
+    write_register(SRC_CFG, 32'd16);
+    write_register(SRC_LEN, 32'd8);
+    write_register(SRC_REPEAT, 32'd1);
+    for (int address = 0; address < 128; address++) begin
+      command(1'b1, 1, 2 * address, {$urandom, $urandom});
+      tick();
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      write_register(SRC_START, $urandom_range(200));
+      ticks(delay);
+      strobe(SOURCE_START);
+      ticks($urandom_range(1));
+      write_register(SRC_START, $urandom_range(200, 400));
+      ticks(30);
+      strobe(SOURCE_START);
+      ticks(30);
     end
   endtask
 
@@ -882,6 +957,7 @@ module port_compare_tb;
     directed_config_writes(5, 0);
     directed_config_writes(12, 0);
     directed_config_writes(12, 25);
+    directed_config_writes(12, 0, 2);
     if (long_sweeps) directed_config_writes(37, 0);
     directed_arms(2, 0, 8, 0);
     directed_arms(2, 1, 8, 0);
@@ -899,6 +975,7 @@ module port_compare_tb;
       directed_armed_lock(12, 1, verify);
       directed_armed_lock(12, 0, verify);
     end
+    directed_setup_waits();
     directed_resets();
     capture_setup(4 * $urandom_range(1, 32));
     lock_up(37, $urandom_range(127), 2, 2, locked);
@@ -930,6 +1007,7 @@ module port_compare_tb;
       compared, count_words, count_locks, count_misses, count_hunts, count_writes, count_arms, count_records,
       count_early_ends, count_refusals, count_readback, count_answers, count_upx, count_source_words, count_strobes,
       count_resets);
+    $display("COUNTS SRC_CFG bit 9 cleared in %0d writes", count_cleared);
     foreach (bins_expected[name]) begin
       string group = case_name(name);
       if (!case_bins.exists(group)) begin
@@ -956,6 +1034,9 @@ module port_compare_tb;
     if (mismatches != 0) begin
       $display("PORT COMPARE FAIL: %0d mismatches in cycle %0d", mismatches, cycle);
       $error("release 1.2 and the RTL differ");
+    end else if (bench_errors != 0) begin
+      $display("PORT COMPARE FAIL: %0d bench errors in cycle %0d", bench_errors, cycle);
+      $error("the stimulus left the compared behaviour");
     end else if (missing != 0 || count_records == 0 || count_readback == 0 || count_source_words == 0 || count_upx == 0 || count_arms == 0) begin
       $display("PORT COMPARE FAIL: the stimulus did not reach every case");
       $error("stimulus short of its cases");
@@ -982,6 +1063,7 @@ module port_compare_tb;
     cycle = 0;
     comparing = 0;
     mismatches = 0;
+    bench_errors = 0;
     rst_n = 1'b0;
     site_id = 2'd0;
     site_outer = 1'b1;
