@@ -976,6 +976,52 @@ module dss_site_tb;
     case_end();
   endtask
 
+  // STARTS AFTER A WAIT
+  // A start that waited for a set-up, then a second start with no write
+  // between them. The set-up ended when the first start took its range or was
+  // decided, so the second is decided and played at the fixed latency.
+
+  // the play of the waiting start begins 7 cycles after the write, its stop one cycle later
+  task automatic start_after_wait(int wait_gap, int restart_gap);
+    int restart = 8 + restart_gap;
+    case_begin($sformatf("source start %0d cycles after a SRC_START write, stop, start %0d cycles later", wait_gap, restart_gap));
+    source_setup(16, 0, 4, 1);
+    settle();
+    plan_write(0, REG_SRC_START, 100);
+    plan_strobe(wait_gap, START);
+    plan_strobe(8, STOP);
+    plan_strobe(restart, START);
+    run_program(30);
+    expect_play(1, SAMPLES_100);
+    if (words.size() > 0) begin
+      checks_directed++;
+      if (from_bus(word_cycles[0], restart) != START_TO_WORD)
+        fail($sformatf("%s: first word %0d cycles after the second start on the bus, expected %0d", case_name, from_bus(word_cycles[0], restart), START_TO_WORD));
+    end
+    case_end();
+  endtask
+
+  // the waiting capture start is refused when the set-up ends, 12 cycles after the write
+  task automatic capture_after_wait(int wait_gap, int restart);
+    case_begin($sformatf("capture start %0d cycles after a CAP_CFG write, another in cycle %0d", wait_gap, restart));
+    reg_write(REG_CAP_CFG, N16_M5);
+    settle();
+    plan_write(0, REG_CAP_CFG, N1020_M765);
+    plan_strobe(wait_gap, CAPTURE);
+    plan_strobe(restart, CAPTURE);
+    run_program(20);
+    expect_done_count(2);
+    expect_done(0, CODE_BAD_NM);
+    expect_done(1, CODE_BAD_NM);
+    if (done_cycles.size() == 2) begin
+      checks_directed++;
+      if (from_bus(done_cycles[1], restart) != START_TO_REFUSAL)
+        fail($sformatf("%s: second rec_done %0d cycles after its start on the bus, expected %0d", case_name, from_bus(done_cycles[1], restart), START_TO_REFUSAL));
+    end
+    expect_register(REG_REFUSED, 32'h0200, 32'hFFFF_FFFF);
+    case_end();
+  endtask
+
   // a register read gap cycles after an accepted start
   task automatic start_then_read(int gap);
     case_begin($sformatf("source start, SRC_STATUS read %0d cycles later", gap));
@@ -1048,6 +1094,15 @@ module dss_site_tb;
     source_latency();
     for (int gap = 0; gap <= 10; gap++) write_then_start(gap);
     foreach (capture_gaps[i]) write_then_capture(capture_gaps[i]);
+
+    // A fault that counts the cycles of a wait shows after waits of one parity
+    // only, so the window after the set-up is swept after an odd and an even wait.
+    for (int wait_gap = 1; wait_gap <= 6; wait_gap++) begin
+      for (int gap = 1; gap <= 7; gap++) if (wait_gap <= 2 || gap == 1) start_after_wait(wait_gap, gap);
+    end
+    for (int wait_gap = 1; wait_gap <= 11; wait_gap++) begin
+      for (int restart = 13; restart <= 24; restart++) if (wait_gap <= 2 || restart == 13) capture_after_wait(wait_gap, restart);
+    end
     for (int gap = 0; gap <= 1; gap++) start_then_read(gap);
     for (int gap = 0; gap <= 1; gap++) start_then_wave_read(gap);
     for (int gap = 0; gap <= 1; gap++) start_then_wave(gap);
