@@ -684,7 +684,13 @@ the shifter, the two enables and the gates' logic), 357 fanout and slew buffers 
 fan-out tree of each window bit, 76 clock tree cells for 27 clock gates against 9, with 279 fewer
 repair, rebuilt and hold cells. The goals are 27,400 a site and 120,000 over all levels, from
 release 2.0's synthesized netlists at release 1.1's ratio of placed to synthesized cells with
-the second window trees and the enable trees; the floorplan checks hold them.
+the second window trees and the enable trees.
+
+Release 2.4's repairs add function to the site. We synthesized and placed release 2.3's RTL with
+release 2.4's flow: 21,816 synthesized and 26,919 placed function cells a site, a ratio of 1.234.
+Release 2.4's site synthesizes to 22,138 cells, 322 more, which at that ratio place about 397
+more. The goals grow by that much, by the same method as release 2.1's, to 27,790 a site and
+121,580 over all levels (4 x 395 more); the floorplan checks hold them.
 
 Verification
 ------------
