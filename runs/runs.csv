@@ -123,3 +123,18 @@ top-84,dss_top,global route (top-83 at seed 4),,,,0,,,,6.780,routing_margin_top.
 top-85,dss_top,global route (top-83 at seed 5),,,,0,,,,6.780,routing_margin_top.rst
 site-49,dss_site,GDS (ECO 2 in metal on site-48: 9 spares and 28 nets routed again; metal fill drawn again; release 2.3),0.364,0,0.072,0,0,27117,64.7,1.492,eco2.rst
 top-86,dss_top,GDS (ECO 2 in metal on top-83 with site-49: 2 spares and 7 nets routed again; metal fill drawn again; release 2.3),0.782,0,0.069,0,0,10391,58.4,6.780,eco2.rst
+site-50,dss_site,GDS (release 2.4's first RTL: starts decided at their strobe; an inner site acting with the outer one),0.381,0,0.080,0,0,27971,67.1,1.492,release_2_4.rst
+top-87,dss_top,GDS (release 2.4's first RTL with site-50's views),0.445,0,0.073,6,0,10342,,6.780,release_2_4.rst
+site-51,dss_site,GDS (site-50 with the search array synthesized as a unit of its own),0.41,0,,,0,28445,66.6,1.492,release_2_4.rst
+site-52,dss_site,GDS (site-50 with every fan-out tree left to placement in synthesis),0.34,0,,,0,28423,66.8,1.492,release_2_4.rst
+site-53,dss_site,GDS (release 2.3's RTL with release 2.4's flow; the base of the cell goals),0.44,0,,,,26919,64.6,1.492,release_2_4.rst
+site-54,dss_site,GDS (the bubble count cleared at the start; TOP_ID 0x0D55_0004),0.383,0,0.076,0,0,27645,66.1,1.492,release_2_4.rst
+top-88,dss_top,GDS (site-54's views),0.822,0,0.074,4,0,10137,,6.780,release_2_4.rst
+top-89,dss_top,GDS (top-88 with 50 rounds of global routing allowed),,,,4,,,,6.780,release_2_4.rst
+top-90,dss_top,GDS (top-88 with Metal2's global-route reserve at 0.6),0.63,0,,2,0,,,6.780,release_2_4.rst
+site-56,dss_site,global route (site-54 at seed 4),,,,0,,,,1.492,release_2_4.rst
+site-57,dss_site,global route (site-54 at seed 5),,,,1,,,,1.492,release_2_4.rst
+top-91,dss_top,global route (top-88 at seed 4),,,,1,,,,6.780,release_2_4.rst
+top-92,dss_top,global route (top-88 at seed 5),,,,1,,,,6.780,release_2_4.rst
+site-55,dss_site,GDS (site-54 with every input port buffered and the port buffers kept from the repairs; release 2.4),0.377,0,0.078,0,0,27685,66.2,1.492,release_2_4.rst
+top-93,dss_top,GDS (site-55's views; release 2.4),0.676,0,0.108,20,0,10363,58.9,6.780,release_2_4.rst
