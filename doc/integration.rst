@@ -39,7 +39,10 @@ RTL (``dss_top_sky130.v``). Its pins, pin order and LEF geometry are release 2.2
 floorplan stays. The site's four copies are one layout again, the ECO site's, and the chip must
 take the site's GDS, LEF and Liberty of release 2.3 together with its top, never site-48's.
 Release 2.3.1 hands off release 2.3's views unchanged: its build writes the same LEFs, pin tables
-and netlists, and the same GDS apart from dates.
+and netlists, and the same GDS apart from dates. Release 2.4 is a new layout of both levels with
+release 2.3's function and four repairs, with the same ports, pins and pin order, and its views
+come from ``make handoff`` at its own commit. Its sky130 reference netlist is written by
+``make reference`` from the same RTL.
 
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference
@@ -104,28 +107,28 @@ TopMetal1 over the whole outline, so the chip's fill cannot enter the block on t
 not need to. Nothing is drawn or filled on TopMetal2, and no Activ or GatPoly fill is drawn.
 
 The kit's density deck finds no window marker in either level. The block's whole-outline
-coverage, for the chip's own density sums (release 2.2, ``dss_top`` with its four sites):
+coverage, for the chip's own density sums (release 2.4, ``dss_top`` with its four sites):
 
 ==========  ========  ============  ================================================
 Layer       Coverage  Kit's range   Note
 ==========  ========  ============  ================================================
-Activ       34.18%    35 to 55%     under the minimum; no Activ fill is drawn
-GatPoly     17.47%    at least 15%
-Metal1      40.13%    35 to 60%
-Metal2      36.92%    35 to 60%     fill spaced at the kit's 0.42 um
-Metal3      37.56%    35 to 60%
-Metal4      42.17%    35 to 60%
-Metal5      54.32%    35 to 60%
-TopMetal1   44.01%    25 to 70%
+Activ       34.31%    35 to 55%     under the minimum; no Activ fill is drawn
+GatPoly     17.42%    at least 15%
+Metal1      40.15%    35 to 60%
+Metal2      36.87%    35 to 60%     fill spaced at the kit's 0.42 um
+Metal3      37.37%    35 to 60%
+Metal4      42.38%    35 to 60%
+Metal5      53.80%    35 to 60%
+TopMetal1   44.02%    25 to 70%
 TopMetal2   0.00%     25 to 70%     the chip grid's layer, left to the chip
 ==========  ========  ============  ================================================
 
 Activ (AFil.g) and TopMetal2 (TM2.c) are rules over the whole die, which the chip's fill settles
-at tape-out; they stand in the project's list of accepted markers with these figures. A site
-alone has Activ at 34.52%.
+at tape-out; they stand in the project's list of accepted markers with floors of 34.18% and
+34.52% (release 2.2's figures). A site alone has Activ at 34.67%.
 
-A change in metal on the released top takes the metal fill off, routes the change and draws the
-fill again (``make eco-refill``).
+A change in metal on a released top takes the metal fill off, routes the change and draws the
+fill again (``make eco-refill``, which runs at commit 41cebe1 on release 2.2's top).
 
 Clocks, resets and test
 -----------------------
@@ -151,15 +154,15 @@ Scan chains, each of one clock:
 ==================================  ============  ==========================  ===================
 Ports                               Clock         Registers                   Length
 ==================================  ============  ==========================  ===================
-``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   636, 636, 636, 636
-``scan_in/scan_out[16]``, ``[17]``  ``clk_core``  the top                     635, 635
+``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   652, 653, 653, 653
+``scan_in/scan_out[16]``, ``[17]``  ``clk_core``  the top                     640, 640
 ``scan_in/scan_out[18]``, ``[19]``  ``hclk``      the top                     208, 209
 ==================================  ============  ==========================  ===================
 
-The lengths are release 2.0's. In release 1.2 the register of ``TOP_CTRL`` bit 1 joined chain 16
-in metal; release 2.0 stitches it with the rest. In release 2.3 the two registers of ``trig_stop``
-join each site's chains 1 and 2 in metal, away from their ends, so a site's chains are 636, 637,
-637 and 636 flops long.
+The lengths are release 2.4's, read by ``make scan-flush``. In release 1.2 the register of
+``TOP_CTRL`` bit 1 joined chain 16 in metal, and in release 2.3 the two registers of ``trig_stop``
+joined each site's chains 1 and 2 in metal; from releases 2.0 and 2.4 on they are stitched with
+the rest.
 
 Each chain end passes an AND gate with ``scan_en`` at the top, so in the functional mode no scan
 input or output toggles. The ``make scan-flush`` check shifts a pattern through every chain of
@@ -173,7 +176,7 @@ flops) in each site and 23 groups (184 spares, 10 scan flops, 2 of them on ``hcl
 centre. Every input of a free spare is tied through its group's tie cells and its output is open;
 a spare flop's clock is on the tree. A spare is told by that state, not by its name, so a tool or
 a later change should not assume that a cell named ``spare_*`` is free. Release 1.2 used 14 of
-release 1.1's top spares, listed in the run record of ECO 1, and release 2.3 uses 9 of each
-site's and 2 of the top's, listed in the run record of ECO 2. The free spares hold no function, so
+release 1.1's top spares, listed in the run record of ECO 1, and release 2.3 used 9 of each
+site's and 2 of the top's, listed in the run record of ECO 2; release 2.4's layouts use none. The free spares hold no function, so
 they are not in any scan chain and do not toggle in the functional mode.
 

@@ -37,7 +37,9 @@ Both passed in about 70 s. Sign-off's layout step wrote all 208,539 fill shapes 
 and fast) differ only in their date line. The ``tool:`` row still holds. At release 2.3.1 we ran the
 same two checks again on the same DEF, with sign-off still at 1.6d: 208,539 fill shapes in its
 database, 67 s and 61 s, and the three pairs of SPEF files again equal but for their date line. The small case in the
-section "How the flow's extractor counts fill" shows the same in sign-off's extractor.
+section "How the flow's extractor counts fill" shows the same in sign-off's extractor. On release 2.4's
+new site we ran the same two checks once more, sign-off still at 1.6d: 204,527 fill shapes in its
+database, 94 s and 83 s, and the three pairs of SPEF files again equal but for their date line.
 
 The flow's own extractor, in the place-and-route tool, does count the fill. On the same two
 databases the total net capacitance of the site rose from 336.76 pF to 345.48 pF (+2.6%). Per net
@@ -245,3 +247,22 @@ What was not checked
   Its figures are compared with sign-off's in the table, not taken in its place.
 * The fill's effect on IR drop and on the antenna ratios is none by construction (fill joins no
   net), and was not run.
+
+Release 2.4
+-----------
+
+On release 2.4's layouts (site-55, top-93) the same runs give, with the flow's extraction:
+
+=======================================  ==========  ==========  =========
+Figure                                   Site        Top         Goal
+=======================================  ==========  ==========  =========
+Sign-off power, no fill                  23.592 mW   102.751 mW
+With the fill (``make fill-power``)      23.794 mW   103.600 mW  24.2, 105.6 mW
+With the fill grounded (``fill-bound``)  23.928 mW   104.196 mW  24.2, 105.6 mW
+Flat setup, slow, with the fill          +0.377 ns               met
+Flat setup, slow, fill grounded          +0.368 ns               met
+Flat hold, fast, fill grounded           +0.095 ns               met
+=======================================  ==========  ==========  =========
+
+The flow's extraction found 204,414 fill shapes in the site and 148,876 in the top. The fill raised
+the site's total net capacitance by 4.6% (7.8% grounded) and the top's by 4.1% (8.3%).

@@ -484,3 +484,36 @@ What this does and does not say:
 * The pass line names what it lets off: registers free, not paired, and ``control_rule: off``,
   so glitches on clocks and resets are not looked for.
 * Mutants 7 and 21 of the top keep their record above; they were not tried again.
+
+Release 2.4
+-----------
+
+The repaired RTL draws new mutants at both levels. Sign-off's mutant check on the development
+build, before the release run:
+
+=====  ====================================  =============  ===============  ==========================
+Level  Run                                   All caught     Control caught   Survivors
+=====  ====================================  =============  ===============  ==========================
+site   the site bench as it was              29 of 30       17 of 20         35, 91, 93, 108
+site   with the lock bench at the site too   30 of 30       17 of 20         91, 93, 108
+site   with the start-after-a-wait cases     30 of 30       18 of 20         91, 93
+top    the release's benches                 27 of 30       19 of 20         8, 21
+=====  ====================================  =============  ===============  ==========================
+
+A release judges the design's own bench alone: 96.7% and 85% at the site, 90% and 95% at the top.
+
+* 35 held the inner site's write-ahead decode of a lock-configuration write off. The top's lock
+  bench, which sweeps such writes over the frame at all four sites, catches it, so the site's
+  sign-off now runs that bench too (``signoff/dss_site.toml``).
+* 108 inverted the term that remembers a write held by a waiting start, so the serializer's
+  set-up started again after a wait with no write behind it, and a later start waited when it
+  should not. The site bench now starts again after a start that waited, with no write between,
+  over the window after the wait, and holds its first word to the fixed 9 cycles; the same case
+  on the reorder set-up holds a refusal's ``rec_done`` to 4 cycles. Both fail on a copy of
+  ``rtl/`` with the term inverted by hand.
+* 91 sets ``site_outer`` to 0 in the inner command stage's valid, which an outer site never reads,
+  since its commands take the ``dn`` register; no output changes, and the check did not prove it.
+* 93 is ECO 2's ``trig_stop_taken_q`` without reset, proved equal from reset at release 2.3.1 as
+  mutant 92 (section ECO site mutant 92, proved).
+* The top's 8 and 21 are release 2.3's 7 and 21 under new numbers (``window_new`` stuck at 1 in
+  the search's restart count, the match register's gate held open), with the record above.

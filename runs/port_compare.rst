@@ -236,6 +236,47 @@ still read HUNT or VERIFY, which is where these enables are closed. No case had 
 With the armed-lock case added, both fail in its first run (F = 2, offset 0, V = 1), at cycle
 70,095 of the short run at P = 16, 90 cycles after the case begins.
 
+Release 2.4's repair
+--------------------
+
+Release 2.4 changes the site's function on purpose (starts decided at their strobe, an inner site
+acting with the outer one, the bubble count cleared when a play begins), so the comparison with
+release 1.2 as it was fails at cycle 63 of the first segment. ``tests/port_compare/release12.py``
+now applies ``tests/port_compare/release12_repair.patch`` to the files it reads at commit 14f9a55
+before it renames them. The patch is the repair written on release 1.2's own versions of the seven
+files it touches: ``bnk_record.v`` takes release 2.4's diff as it is, ``reo_setup.v``,
+``ser_setup.v``, ``ser_issue.v`` and ``ser_packer.v`` are release 2.4's files without their clock
+gates, ``ctl_bus.v`` gains the inner command stage with release 1.2's own strobe register, and
+``dss_site.v`` the wiring. A diff of each patched file against ``rtl/site`` shows only the clock
+gates, so the comparison still shows that the power work changes no function. It shows nothing
+about the repair itself, whose rules the project's benches check. Every hunk must apply at its
+own line, or the generator stops.
+
+Two changes to the testbench came with it. Release 1.2 has no ``trig_stop``, and the random writes
+of ``SRC_CFG`` and the broadcast register writes set bit 9 some 23 to 37 times a short run, so the
+stimulus clears the bit and a check stops the run if a write still carries it; the comparison of
+release 2.3 with release 1.2 had already failed on it (``up_rdata`` 0x2 against 0x202). And the
+wrong clock-gate enable of ``make port-compare-fault`` was no longer caught at P = 16: it shows
+only when a word compared just before a lock-configuration write matches where the open compare
+did not, and the sweep's next write had dropped that find. A new sweep of lock-configuration
+writes on a stream with a sync every 2 words (F = 12), with 3 cycles after each write, catches it
+in the first segment again (cycle 57,673 at P = 16, 20,091 at P = 128). A directed case writes
+``CAP_CFG`` and ``SRC_START`` while a start waits for its set-up and starts again on the new
+values.
+
+=================  ============================================  =========
+Run                Result                                        Time
+=================  ============================================  =========
+P = 16, short      PASS, 762,680 cycles, 807 of 807 cases        28 s
+P = 128, short     PASS, 690,732 cycles, 808 of 808 cases        65 s
+P = 16, long       PASS, 12,351,918 cycles, 1,257 of 1,257       298 s
+P = 128, long      PASS, 12,153,792 cycles, 1,257 of 1,257       910 s
+=================  ============================================  =========
+
+On bad inputs the short runs fail at both P: release 2.3's RTL, release 2.4's first RTL without
+the bubble change, an inner-only and an outer-only broken lock-write enable, and the range, the
+serializer set-up, the reorder set-up and the inner command gates enabled on the wrong term.
+
 What is not checked
 -------------------
 
