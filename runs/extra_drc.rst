@@ -737,3 +737,27 @@ than 0.03 points: the site's Metal2, Metal3 and Metal4 read 36.32%, 37.63% and 4
 2.2: 36.33%, 37.64% and 42.14%), the top's 36.91%, 37.55% and 42.15% (36.92%, 37.56% and 42.17%),
 and every other layer reads as at release 2.2. The release build's ``make signoff`` ran the
 density deck again on its own GDS (``make eco2-density``) with the same figures.
+
+Release 2.4
+-----------
+
+Release 2.4's layouts are new (site-55, top-93), so we ran the decks again on the development
+build, whose GDS the release run reproduced apart from dates, the two levels side by side:
+
+::
+
+    extra_drc: dss_site density AFil.g in dss_site: 34.6684% (floor 34.52%)
+    extra_drc: dss_site density TM2.c in dss_site: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_site: 2 markers, 2 accepted
+    extra_drc: dss_top density AFil.g in dss_top: 34.3069% (floor 34.18%)
+    extra_drc: dss_top density TM2.c in dss_top: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+    extra_drc: dss_site maximal: 6024 s, 1469 MB, 272 rules, 0 markers
+    extra_drc: dss_site antenna: 966 s, 3081 MB, 31 rules, 0 markers
+    extra_drc: dss_site antenna_strict: 876 s, 1858 MB, 31 rules, 0 markers
+    extra_drc: PASS dss_site: 0 markers, 0 accepted
+
+The density deck took 606 s at the site and 2,023 s at the top, and found no window marker. The
+site also passes the extra rule set with no marker. At the top both antenna decks wrote reports
+with no marker; its extra rule set had passed 235 of its 272 rules with no error when this record was
+written, and its verdict is not recorded.

@@ -205,7 +205,11 @@ Not run, or open
 
 * The top's global-route overflow, the site's hottest gcell and the sky130 reference's 0.04 ns
   at synthesis's estimate stay open in ``tb/pending``.
-* The kit's extra rule set and both antenna decks on release 2.4's GDS: ⟪XDRC⟫ The density deck
+* The kit's extra rule set and both antenna decks on release 2.4's GDS (``make extra-drc`` with
+  ``EXTRA_DRC_DECKS=maximal,antenna,antenna_strict``, the development build): all three are clean at
+  the site (0 markers), and both antenna decks are clean at the top (0 markers in their reports).
+  The top's extra rule set had passed 235 of its 272 rules with no error when this record was written,
+  and its verdict is not recorded. The density deck
   ran (no window marker; Activ 34.67% at the site and 34.31% at the top, over their floors of
   34.52% and 34.18%).
 * The top's pin table was not compared with release 1.1's; the site's pins and LEF geometry equal

@@ -7,36 +7,35 @@ and closed at 125 MHz. Each site finds a frame sync in a 128-bit capture stream,
 between the 50 MHz fabric clock and the 125 MHz core clock. The site partition `dss_site` is
 placed four times under `dss_top`, which is the block handed off.
 
-![dss_top routed with its four sites and its metal fill, layout top-83; release 2.3's top-86 differs only in the wires of the change](runs/pictures/top-83_final.png)
+![dss_top routed with its four sites and its metal fill, layout top-93 of release 2.4](runs/pictures/top-93_final.png)
 
-Both levels are signed off at release 2.3.1: SIGNOFF PASS for `dss_site_eco2` on layout site-49
-and for `dss_top_eco2` on layout top-86, power goals included, beside SIGNOFF PASS for release
-2.2's `dss_site` (site-48) and `dss_top` (top-83), all from one `make signoff` of a clean checkout
-of commit 41cebe1 (133 minutes). Release 2.3.1 has release 2.3's layouts: the rebuilt DEFs, netlists
-and parasitics equal those of release 2.3's build byte for byte, and the GDS equal them apart from
-dates. It changes the flow and the records where release 2.3's record listed weaknesses: a dry
-run (`make -n`) now writes nothing, the top's floorplan check counts the spares that ECO 2 uses
-and prints 118,859, the ECO site's surviving mutant 92 is proved equal from reset, and the one
-net that sign-off counts beyond ECO 2's nets at each level is named: the metal fill.
+Release 2.4 is a new layout of both levels, site-55 and top-93, with release 2.3's function and
+four repairs of the interface's rules, and `TOP_ID` 0x0D55_0004. Both levels are signed off:
+SIGNOFF PASS for `dss_site` on site-55 and `dss_top` on top-93, power goals included, from one
+`make signoff` of a clean checkout of commit 774e752 (83 minutes), with every own check. What stays
+open is listed under "Closed and open".
 
-Release 2.3 is release 2.2 with ECO 2, a change in metal at both levels: `SRC_CFG` bit 9,
-`trig_stop`, lets a trigger strobe end a waveform play, and `TOP_ID` reads 0x0D55_0003 so that
-software can tell that the bit is built. The change uses 9 spare cells at the site and 2 at the
-top; no cell was added, removed, resized or moved, and every figure of release 2.2 holds on the
-ECO's layouts. What stays open is listed under "Closed and open".
+The repairs (`runs/release_2_4.rst`, "Interface of roscoelite-dss"):
 
-| Figure | Release 2.2 | Release 2.3 | Goal |
+* A start is decided in the cycle it acts, on the registers of that cycle. A write, strobe or
+  trigger behind it no longer changes, drops or misjudges it. A start that meets a running set-up
+  waits for it, and only its first word or the record's begin moves.
+* Requests that meet at the strobe unit reach the sites they name and no other: they share one
+  strobe only where that gives every site exactly what each names, and go in turn otherwise.
+* An inner site acts on writes, reads and strobes in the same cycle as the outer site, so one
+  broadcast configuration and one strobe give all four sites the same cycles.
+* The step tables' address and write-data registers have no reset, so a reset during a step write
+  can only lose that write.
+
+| Figure | Release 2.3 | Release 2.4 | Goal |
 |---|---|---|---|
-| `SRC_CFG[9]`, `trig_stop` | reads 0 | reset 0, read and written, sampled at the start; a trigger strobe ends a play as a source stop in that cycle | as specified |
-| `TOP_ID` | 0x0D55_0002 | 0x0D55_0003 | as specified |
-| Spares used, nets routed again | -- | site 9 spares, 28 nets; top 2 spares, 7 nets; no other net moved | no cell added, removed, resized or moved |
-| Setup, slow, site and top | +0.373 ns, +0.804 ns | +0.373 ns, +0.804 ns | met |
-| Hold, fast, site and top | +0.061 ns, +0.027 ns | +0.061 ns, +0.027 ns | met |
-| Trigger to stop, site, slow and fast | stop net +1.434 ns, +4.578 ns | +0.686 ns, +4.287 ns; hold +1.391 ns, +0.539 ns | met |
-| Flat over both levels, with the fill | setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns | the same | skew at most 0.7 ns, insertion at most 5.1 ns |
-| Power on the workload, site and top | 22.84 mW, 99.60 mW; with the fill 23.03, 100.39 mW | 22.84 mW, 99.60 mW; with the fill 23.03, 100.40 mW | 24.2 mW, 105.6 mW |
-| Function cells, all levels | 118,821 | 118,859 (4 x 27,117 + 10,391, the used spares counted) | at most 120,000; site at most 27,400 |
-| Density deck, ECO GDS | no window marker | no window marker; Activ 34.52% and 34.18% at their floors | no window marker |
+| Setup, slow, site and top | +0.373 ns, +0.804 ns | +0.336 ns, +0.685 ns | met |
+| Hold, fast, site and top | +0.061 ns, +0.027 ns | +0.062 ns, +0.090 ns | met |
+| Flat over both levels, with the fill | setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns | setup +0.377 ns, hold +0.093 ns, skew 0.410 ns, insertion 2.804 ns | skew at most 0.7 ns, insertion at most 5.1 ns |
+| Power on the workload, site and top | 22.84 mW, 99.60 mW; with the fill 23.03, 100.40 mW | 23.59 mW, 102.75 mW; with the fill 23.79, 103.60 mW | 24.2 mW, 105.6 mW |
+| Function cells, site and all levels | 27,117 and 118,859 | 27,685 and 121,103 (4 x 27,685 + 10,363) | 27,790 and 121,580, grown by the repairs' own cells (specification, Sizing) |
+| Global-route overflow, top | none | 20 gcell edges one track over the adjusted capacity, with free tracks; routed clean; open | none |
+| Density deck | no window marker | no window marker; Activ 34.67% and 34.31% over their floors | no window marker |
 
 Sign-off's extraction leaves the metal fill out of its parasitics, so its timing and power figures
 carry no fill. The flow's own extraction counts part of it, and flat timing and a power run over
@@ -45,57 +44,106 @@ levels still pass (`runs/fill_timing.rst`).
 
 ## Targets and results
 
-All figures are those of release 2.3's layouts, site-49 and top-86, as release 2.3's run measured
-them (`runs/release_2_3.rst`); release 2.3.1's run rebuilt the same layouts and gave the same
-sign-off figures (`runs/release_2_3_1.rst`); `runs/runs.csv` lists every run and `runs/reports/` holds the excerpts of the
-sign-off reports. Cell counts leave the free spare cells out; they are given apart.
+All figures are those of release 2.4's layouts, site-55 and top-93, as the release run of commit
+774e752 measured them (`runs/release_2_4.rst`), equal to those of the development build that
+recorded `runs/signoff.csv`;
+`runs/runs.csv` lists every run and `runs/reports/` holds the excerpts of the sign-off reports.
+Cell counts leave the free spare cells out; they are given apart.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power on the workload, site | at most 24.2 mW | 22.84 mW; 23.03 mW with the fill's capacitance; 23.15 mW with every fill shape grounded; release 2.2's site 22.99 mW on an inner site's activity, calibrated (release 1.1: 35.14 mW) | site sign-off; `make eco2-fill-power`; `make fill-bound`; `make site-power-by-site` |
-| Power on the workload, top with its four sites | at most 105.6 mW | 99.60 mW; 100.40 mW with the fill; 100.97 mW with the fill grounded (release 1.1: 152.12 mW) | top sign-off; `make eco2-fill-power`; `make fill-bound` |
-| Core clock, site | 8.0 ns | setup +0.373 ns (slow); hold +0.061 ns (fast) | site sign-off |
-| Core clock, top | 8.0 ns | setup +0.804 ns (slow); hold +0.027 ns (fast) | top sign-off |
-| Core clock, flat over both levels, with the fill | 8.0 ns | setup +0.364 ns; hold +0.122 ns slow, +0.069 ns fast | `make eco2-top-flat-timing` |
-| Scan shift, flat, with the fill | 40.0 ns | setup +2.015 ns | `make eco2-top-flat-timing` |
-| Fabric clock (hclk), top | 20.0 ns | setup +3.768 ns (slow); hold +0.105 ns (fast) | top sign-off, paths of `hclk` |
+| Power on the workload, site | at most 24.2 mW | 23.59 mW; 23.79 mW with the fill's capacitance; 23.93 mW with every fill shape grounded; the busiest copy, the inner `u_site2`, 23.78 mW on its own activity, calibrated (top 103.10 mW so) | site sign-off; `make fill-power`; `make fill-bound`; `make site-power-by-site` |
+| Power on the workload, top with its four sites | at most 105.6 mW | 102.75 mW; 103.60 mW with the fill; 104.20 mW with the fill grounded (release 1.1: 152.12 mW) | top sign-off; `make fill-power`; `make fill-bound` |
+| Core clock, site | 8.0 ns | setup +0.336 ns (slow); hold +0.062 ns (fast) | site sign-off |
+| Core clock, top | 8.0 ns | setup +0.685 ns (slow); hold +0.090 ns (fast) | top sign-off |
+| Core clock, flat over both levels, with the fill | 8.0 ns | setup +0.377 ns; hold +0.252 ns slow, +0.093 ns fast | `make flat-timing` |
+| Scan shift, flat, with the fill | 40.0 ns | setup +2.261 ns | `make flat-timing` |
+| Fabric clock (hclk), top | 20.0 ns | met at every corner (sign-off's slack check, which times every clock) | top sign-off, paths of `hclk` |
 | Capture port to bank write | at most 10 cycles | 5 cycles | bench |
 | Samples per cycle per site | at least 4.0 | 4.00 | bench, workload run |
 | Start skew between sites | 0 cycles | 0 | bench |
-| Cells, all levels as placed | at most 120,000 (about 116,000 in the requirements) | 118,859: 4 x 27,117 + 10,391, the 9 and 2 spares that ECO 2 uses counted (release 2.2: 118,821; release 1.1: 116,383); free spares and their ties 4 x 411 + 228 | floorplan checks |
-| Cells, site as placed | at most 27,400 | 27,117 | site floorplan check |
+| Cells, all levels as placed | at most 121,580 (about 116,000 in the requirements; 120,000 before release 2.4's repairs) | 121,103: 4 x 27,685 + 10,363 (release 2.3: 118,859; release 1.1: 116,383); free spares and their ties 4 x 420 + 230 | floorplan checks |
+| Cells, site as placed | at most 27,790 (27,400 before the repairs) | 27,685 | site floorplan check |
 | SRAMs | 22 | 22 | RTL and layouts |
 | Whole outline | goal 6.80 mm2, limit 7.0 mm2 | 6475.20 x 1047.06 um = 6.7799 mm2, 6.2:1, as release 1.1 | top sign-off |
-| Pins and pin order | those of release 1.1 | the same at release 2.3 (`make handoff`) | pin tables |
-| Utilization | 62% starting figure | site 64.7% routed; top centre 58.4% at placement | floorplan checks |
+| Pins and pin order | those of release 1.1 | the site's pin table and LEF geometry (antenna values aside) equal those of site-53, release 2.3's RTL placed with this flow; the top's pins come from floorplan scripts unchanged since release 2.2, and its pin table was not compared this time | pin tables |
+| Utilization | 62% starting figure | site 66.2% routed; top centre 58.9% at placement | floorplan checks |
 | Channels between partitions | at most 30 um | 7.68 um | floorplan checks |
-| Core skew, all four sites, with the fill | at most 0.7 ns | 0.291 ns slow, 0.128 ns fast | `make flat-timing` |
-| Clock insertion delay, with the fill | at most 5.1 ns | 2.759 ns slow | `make flat-timing` |
-| Static IR drop, site | 2% | 1.27% (15.3 mV) at the assumed chip-grid landings | site sign-off |
-| Static IR drop, top | 1% | 0.17% (2.1 mV) at the assumed chip-grid landings | top sign-off |
+| Core skew, all four sites, with the fill | at most 0.7 ns | 0.410 ns slow, 0.175 ns fast | `make flat-timing` |
+| Clock insertion delay, with the fill | at most 5.1 ns | 2.804 ns slow | `make flat-timing` |
+| Static IR drop, site | 2% | 1.46% (17.6 mV) at the assumed chip-grid landings | site sign-off |
+| Static IR drop, top | 1% | 0.20% (2.4 mV) at the assumed chip-grid landings | top sign-off |
 | Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels, on the filled GDS | sign-off |
-| Global-route overflow | none | none at either level, after the first route and after the repairs' incremental routes | flow gate |
-| Hottest gcell, release seed | at most 100% of what detailed routing can fill | site 105%, top 102%; open | flow gate |
-| Global-route overflow, placement seeds 4 and 5 | none after the repairs | site 0 and 1 edges, top 0 and 0; the site's seed 5 open | `runs/routing_margin.rst`, `runs/routing_margin_top.rst` |
-| Metal fill and density | fill on Metal1 to TopMetal1; no window marker | no window marker; whole-die TopMetal2 (at most 0%) and Activ (at least 34.52% site, 34.18% top) listed | `make extra-drc`, `extra-drc-fault` |
-| Coverage | 90% of lines and branches | site 99.6% of lines and 96.6% of branches; top 99.5% and 96.6% (release 2.2: 96.2% and 96.4% of branches) | sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% and 95% by the design's own bench (100% and 95% with the site's extra bench); top 90% and 95% by its own bench, 93.3% and 100% with the lock bench | sign-off |
-| Cycle-by-cycle comparison with release 1.2's site | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
-| Cycle-by-cycle comparison of the ECO site with release 2.2's | no difference with `trig_stop` never set; only predicted ones with it set | none in run A and only the predicted ones in run B (23,105 and 40,229 trigger stops), RTL at P = 16 and 128 and routed netlists, long runs; a late stop, an untaken bit, an unmasked run A and site-48's netlist each fail | `make eco2-compare-long`, `eco2-compare-netlist`, `eco2-compare-fault`, `eco2-compare-netlist-fault` |
-| ECO 2 function | as specified | run `trig_stop` passes at both levels, on the RTL, both routed netlists (gate-level bench) and the sky130 reference; three wrong copies fail it | sign-off bench and gatesim; `make eco2-bench-fault` |
-| Spare cells | every logic cell within about 100 um of a group | free after ECO 2: site 327 in 42 groups, farthest cell 94.9 um; top 182 in 23 groups, 87.7 um | floorplan checks |
-| sky130 reference at 10.0 ns | met | patched RTL +0.09 ns (synthesis's layout estimate), all 12 bench runs pass on its netlist; release 2.2's RTL +0.01 ns, 11 runs | `make eco2-reference`, `eco2-reference-bench`, `make reference`, `reference-bench` |
+| Global-route overflow | none | site none; top 20 gcell edges, each one track over the router's adjusted capacity with free tracks, after the first route 22; open | flow gate |
+| Hottest gcell, release seed | at most 100% of what detailed routing can fill | site 104%, open; top 99% | flow gate |
+| Global-route overflow, placement seeds 4 and 5 | none after the repairs | site 0 and 1 edges, top 1 and 1 (on site-54 and top-88, before the port buffers); open | `runs/release_2_4.rst` |
+| Metal fill and density | fill on Metal1 to TopMetal1; no window marker | no window marker; whole-die TopMetal2 (0.00%, at most 0%) and Activ (34.67% site, 34.31% top, at least 34.52% and 34.18%) listed | `make extra-drc`, `extra-drc-fault` |
+| Coverage | 90% of lines and branches | site 99.6% of lines and 97.0% of branches; top 99.5% and 96.9% | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | site 96.7% and 85% by the design's own bench (100% and 90% with the site's extra benches); top 90% and 95% by its own bench | sign-off |
+| Cycle-by-cycle comparison with release 1.2's site, with release 2.4's repair | no difference | none at P = 16 and 128, short and long runs; a wrong enable is caught | `make port-compare`, `port-compare-long`, `port-compare-fault` |
+| Memory inputs driven by a register with an asynchronous reset | none | none of 228 address, data and mask pin groups at both levels; the step tables' four on release 2.3's RTL | `make mem-inputs`, `mem-inputs-fault` |
+| Spare cells | every logic cell within about 100 um of a group | site 336 in 42 groups, farthest cell 94.5 um; top 184 in 23 groups, 88.3 um | floorplan checks |
+| sky130 reference at 10.0 ns | met | missed by 0.04 ns at synthesis's layout estimate, on the reorder set-up's modular sum; all 12 bench runs pass on its netlist; open | `make reference`, `reference-bench` |
 
 ## Worst setup endpoints
 
-From the sign-off reports of release 2.3 (site-49, top-86), slow corner, functional mode, `clk_core`; release 2.2's are the same:
+From the sign-off reports of release 2.4 (site-55, top-93), slow corner, functional mode, `clk_core`:
 
 | Level | Endpoints | Slack | Path |
 |---|---|---|---|
-| `dss_site` | `u_rdb_read.g_bank[0].word_q[12]/D` | +0.373 ns | bank 0's DOUT into its read register |
-| `dss_top` | `u_seq_engine.table_rdata0_q[2]/D` | +0.804 ns | step table 0's DOUT into its read register in the band |
+| `dss_site` | `u_rdb_read.g_bank[0].word_q[15]/D` | +0.336 ns | bank 0's DOUT into its read register |
+| `dss_top` | `u_seq_engine.table_rdata0_q[18]/D` | +0.685 ns | step table 0's DOUT into its read register in the band |
 
 The site's binding path is still an SRAM read, which the specification names as binding.
+
+## Release 2.4
+
+Release 2.4 takes ECO 2's change into `rtl/` and `tb/`, repairs four faults against the interface's
+rules and lays out both levels anew (`runs/release_2_4.rst`). The faults, their causes and the
+tests that show each one fixed:
+
+* Starts decided late. The record and source controls took a start into a pending state and
+  judged it a cycle later at the earliest, or only when the reorder or serializer set-up was done,
+  on the registers as they were then. A start is now judged in the cycle it acts: a source start
+  against a table of the samples held, a capture start on the half states and, if the set-up is
+  done, on its result; one that meets a running set-up holds it, so that writes behind the start
+  wait. Release 2.3's RTL fails the site bench's cases at both an outer and an inner site.
+* Strobes merged across masks. The strobe unit ORed the kinds and masks of a step, a `STROBE`
+  write and a `trig_in` edge. They now share one strobe only where that gives every site exactly
+  what each names; otherwise the edge's trigger goes in its usual cycle, a step's strobe in the
+  next free one, and a `STROBE` write after them, with the bus master holding the commands behind
+  it. The top bench sweeps each kind of meeting over its cycles.
+* Broadcast writes a cycle apart. An inner site now acts on writes and reads a cycle after its
+  `dn` register, with its strobes and level with the outer site; its answers keep their cycle at
+  the ports. The site bench holds inner and outer sites to the same cycles, and the lock bench all
+  four sites to the same find after a lock-configuration write.
+* Step-table inputs cleared by reset. The tables' address and write-data registers have no reset;
+  `make mem-inputs` fails on any memory address, data or mask pin driven through logic by a
+  register with an asynchronous reset, and finds the tables' four on release 2.3's RTL.
+
+`TOP_ID` reads 0x0D55_0004. The comparison with release 1.2's site now takes release 1.2 with the
+same repair, applied by its generator from a committed patch, so that it still shows that the power
+work changes no function. The cell goals grow by the repairs' own cells, by release 2.1's method
+(specification, Sizing). ECO 2's make rules, patches and sign-off configurations stay in `eco/`,
+`signoff/` and `designs/` and run at commit 41cebe1; the build and CI no longer run them.
+
+From a clean checkout of commit 774e752, `make signoff` took 83 minutes and gave SIGNOFF PASS for
+`dss_site` (30 checks) and `dss_top` (31), with every own check: the fill's power and its bound,
+the fill model and its fault, power by site copy, the site bench at P = 16, the four-state reset
+check, the long comparison with release 1.2's repaired site and its fault, the memory-input check
+and its faults, the lock bench's faults, the GDS checks, equivalence, the scan flush, flat timing
+in both modes at both corners, and the sky130 reference with its 12 bench runs. `signoff run
+--release` then passed at both levels, each with its own `--out`, with nothing open and the same
+figures. The release build's final DEFs, netlists and parasitics equal those of the development
+build byte for byte, and its GDS equal apart from dates (`make build-compare`), so the figures of
+the development build, which recorded `runs/signoff.csv`, are the release's. `.ci/run` passed on a
+clean clone of e3e6c7a, the commit of the records, in an empty environment in 23 minutes. The
+commits after 774e752 add the wrapper map that `make reference` writes, the records, the report
+excerpts, the pictures and the README, a row in `tb/pending` and one in `tools/README.rst`; no
+stage input and no target that `make signoff` or `make ci` runs changed.
+
+The sections below describe earlier releases as they were built; their make targets run at the
+commits they name.
 
 ## Release 2.3.1
 
@@ -273,27 +321,25 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 
 | Item | State |
 |---|---|
-| RTL and testbench at full size, P = 128 | closed; the RTL in `rtl/` is release 2.0's, frozen at commit c8e4503, and release 2.3's is that RTL with `eco/eco2/rtl.patch` |
-| `dss_site_eco2` (release 2.3) | signed off at release 2.3.1 (SIGNOFF PASS, 31 checks passed), layout site-49: site-48 changed in metal on 9 spares, with metal fill |
-| `dss_top_eco2` (release 2.3) | signed off at release 2.3.1 (SIGNOFF PASS, 32 checks passed), layout top-86: top-83 changed in metal on 2 spares, with site-49 and metal fill, at 6.78 mm2 |
-| `dss_site`, `dss_top` (release 2.2) | signed off again in the same build (SIGNOFF PASS, 30 and 31 checks), layouts site-48 and top-83, rebuilt byte for byte |
-| ECO 2 function | closed: `trig_stop` run at both levels and its three wrong copies; the comparison with release 2.2's site at every port (no difference with the bit never set, only the predicted ones with it set, RTL and routed netlists); both ECO netlists equivalent to the patched RTL |
-| ECO 2 in metal | closed: no cell added, removed, resized or moved; 28 and 7 nets routed again, no other net moved; sign-off counts 29 and 8, the extra one at each level being the redrawn metal fill, named from sign-off's own start and final DEFs (it names none itself); pins, pin order and LEF geometry unchanged at both levels |
-| Cell goals | met on the release placement: site 27,117 of 27,400, all levels 118,859 of 120,000, the spares that ECO 2 uses counted, as both levels' floorplan checks now print (release 2.3.1). Placed with seed 4 the site ends at 27,835 (site-46), so the goal depends on the placement |
-| Metal fill and density | closed: fill on Metal1 to TopMetal1 at both levels, sign-off's DRC and LVS clean on the filled GDS of both releases, and the kit's density deck with no window marker on both ECO GDS files. The whole-die rules TM2.c (TopMetal2 0.00%, the chip's layer) and AFil.g (Activ 34.52% at the site, 34.18% at the top; no Activ fill is drawn) stand in `signoff/extra_drc_accepted.csv`, held to a ceiling of 0% and floors of 34.52% and 34.18%. The top's Activ lies 0.001 points over its floor, so any change in cells must be checked against it |
-| Kit's extra DRC rules | closed: all four decks ran once on release 2.3's GDS, the levels side by side (`make eco2-extra-drc`, 167 minutes). The extra rule set and both antenna decks find nothing, and the density deck only the four whole-die rows, each within its bound |
-| Timing and power with the fill | met by the project's own runs on release 2.3: flat timing with the flow's filled extraction (setup +0.364 ns, hold +0.069 ns, skew 0.291 ns, insertion 2.759 ns), power 23.03 mW a site and 100.40 mW at the top. The flow's extraction counts fill beside a wire at about a third of a grounded fill and leaves out fill above and below; with every fill shape grounded, both levels still pass flat timing and the power goals (`make fill-model`, `make fill-bound`). Sign-off's own figures carry no fill, since its extraction leaves the fill out, tried again at releases 2.3 and 2.3.1 with sign-off 1.6d; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
-| Hottest gcell | open: the release seed's tightest global-route areas are 105% at the site (east of the waveform SRAM) and 102% at the top (over step table 0) of what detailed routing can fill, against a bar of 100%; release 2.1 had 109% and 120%. Neither level overflows. The measures tried are in `runs/routing_margin.rst` and `runs/routing_margin_top.rst`. ECO 2 routed in metal and does not change them |
-| Other placements | the top's seeds 4 and 5 end with no edge over; the site's seed 5 ends one Metal2 edge over after the repairs, east of the waveform SRAM's south-east corner (site-47); open |
-| Power goals | met: site 22.84 mW of 24.2, top 99.60 mW of 105.6 at sign-off, at both releases; the workload leaves `trig_stop` at 0 |
-| Power by site copy | each copy on its own activity (`make site-power-by-site`, on release 2.2's layouts): the inner copies take 22.95 mW, 0.15 mW more than the outer one that sign-off measures; the top comes to 99.87 mW calibrated, the busiest copy to 22.99 mW. Only the workload run was measured this way, and not on the ECO's layouts |
-| Metal ECO after fill | closed: ECO 2 at both levels, with the fill taken off and drawn again (`runs/eco2.rst`) |
-| sky130 reference at 10.0 ns | met: the patched RTL by +0.09 ns at synthesis's layout estimate, with all 12 bench runs passing and the wrapper map unchanged (release 2.2's RTL: +0.01 ns) |
-| Equivalent mutants | the top's mutants 21 (the match register's gate held open) and 7 (`window_new` stuck at 1 in the search's restart count) survive; by the argument of the mutant record neither changes an output, 7 while F is in its range, but the equivalence checker proved neither, and they were not tried again. 22 and 97 (the pin decode of lock-configuration writes) are caught by the lock bench. The ECO site's mutant 92 (`trig_stop_taken_q` never reset) still survives the benches, and is proved equal from reset at release 2.3.1, with `scan_en` and `test_mode` at 0 and a reset of at least seven clock ticks (`make eco2-mutant-proof`, certificate checked in `make ci`) |
-| Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided. ECO 2's two flops are on the free clock too, as the spare flops hang on the ungated tree |
-| Top hold margin at the fast corner | +0.027 ns at sign-off, met with the 50 ps uncertainty in the check (release 2.1: +0.040 ns); the repair after routing aimed at 0.05 ns on the flow's own extraction |
-| Dry run | closed at release 2.3.1: `make -n` writes nothing; `make dry-run-check` passes on the release tree and in CI, and fails on release 2.3's stage script. It holds `make -n` of `signoff`, `handoff` and `eco2-site`; other targets were not run under `-n`, and under a dry run a stage after one that would run is reported as kept |
-| Hand-off views | built by `make handoff` into `build/handoff/` (release 2.2) and `build/handoff/eco2/` (release 2.3, with the sky130 reference netlist of the patched RTL); none is committed. Their parasitics and timing views count the metal fill |
+| RTL and testbench at full size, P = 128 | closed; the RTL in `rtl/` is release 2.4's: release 2.0's RTL, frozen at commit c8e4503, with ECO 2 folded in and the four repairs |
+| `dss_site` (release 2.4) | signed off (SIGNOFF PASS, 30 checks passed), layout site-55, with metal fill |
+| `dss_top` (release 2.4) | signed off (SIGNOFF PASS, 31 checks passed), layout top-93 with site-55 and metal fill, at 6.78 mm2 |
+| Release 2.3's layouts | site-49 and top-86 stay signed off at release 2.3.1 (commit 41cebe1); `make signoff` no longer builds them, and their make rules run at that commit |
+| The four repairs | closed: each fault has tests in the project's own benches that fail on release 2.3's RTL and pass on release 2.4's (`runs/release_2_4.rst`); the interface gives each repaired behaviour as a rule |
+| Cell goals | met against the goals grown by the repairs' own cells: site 27,685 of 27,790, all levels 121,103 of 121,580 (specification, Sizing). Against the earlier 27,400 and 120,000 they are over, by 285 and 1,103. Synthesis drew the unchanged search array anew (453 cells more placed), which two attempts did not win back (site-51, site-52) |
+| Global-route overflow, top | open: 20 gcell edges, each one track over the router's adjusted capacity with free tracks, most in a cluster east of `u_site1` where the bus master's west write-data registers meet the site's pins; routed with no violation. Release 2.2's top had none. More global-route rounds and a lower Metal2 reserve did not clear an earlier top's 4 such edges (top-89, top-90) |
+| Hottest gcell | open at the site: 104% of what detailed routing can fill (release 2.3: 105%); the top's is 99% and passes |
+| Other placements | at global route, the site's seed 4 ends with no edge over and seed 5 with one, the top's seeds 4 and 5 with one each (site-56, site-57, top-91, top-92, on the layouts before the site's port buffers); open |
+| Metal fill and density | fill on Metal1 to TopMetal1 at both levels, sign-off's DRC and LVS clean on the filled GDS. The kit's density deck on release 2.4's GDS finds no window marker; the whole-die rules TM2.c (TopMetal2 0.00%, the chip's layer) and AFil.g (Activ 34.67% at the site, 34.31% at the top; no Activ fill is drawn) stand in `signoff/extra_drc_accepted.csv`, within their ceiling of 0% and floors of 34.52% and 34.18% |
+| Kit's extra DRC rules | on release 2.4's GDS the site passes the extra rule set and both antenna decks with no marker, and the top both antenna decks; the top's extra rule set (about three hours) had passed 235 of its 272 rules with no error when this record was written, and its verdict is open |
+| Timing and power with the fill | met by the project's own runs on release 2.4: flat timing with the flow's filled extraction (setup +0.377 ns, hold +0.093 ns, skew 0.410 ns, insertion 2.804 ns), power 23.79 mW a site and 103.60 mW at the top. With every fill shape grounded, the most the fill can add, both levels still pass flat timing (setup +0.368 ns, hold +0.095 ns) and the power goals (23.93 and 104.20 mW; `make fill-bound`). Sign-off's own figures carry no fill, since its extraction leaves the fill out, tried again on release 2.4's site with sign-off 1.6d; open as a `tool:` row (`fill-parasitics` in `tb/pending`, `runs/fill_timing.rst`) |
+| Power goals | met: site 23.59 mW of 24.2, top 102.75 mW of 105.6 at sign-off; release 2.3's were 22.84 and 99.60 mW. The site's rise comes mostly from the search array, which synthesis drew anew |
+| sky130 reference at 10.0 ns | open: synthesis's layout estimate misses 10.0 ns by 0.04 ns, on the reorder set-up's modular sum in a site (release 2.3: +0.09 ns; earlier builds moved between -0.22 and +0.09 ns); all 12 bench runs pass on its netlist and the wrapper map is unchanged |
+| Equivalent mutants | the top's mutants 8 (`window_new` stuck at 1 in the search's restart count) and 21 (the match register's gate held open) survive, as 7 and 21 did at release 2.3; by the argument of the mutant record neither changes an output. At the site, 91 (`site_outer` stuck in the inner command stage's valid, which an outer site never reads) and 93 (`trig_stop_taken_q` never reset, proved equal from reset at release 2.3.1 as mutant 92) survive |
+| Site registers that reset to 1 | left on the free clock (108 bits, about 0.6 mW): with the reset on their gate, the equivalence check's rule on clocks and clears stayed undecided |
+| `trig_stop` against release 2.2 | the cycle-by-cycle comparison of release 2.3's site with release 2.2's left the build with ECO 2; `trig_stop` is checked by the `trig_stop` run at both levels, and the comparison with release 1.2 clears the bit |
+| Dry run | closed at release 2.3.1: `make -n` writes nothing; `make dry-run-check` holds `make -n` of `signoff` and `handoff` |
+| Hand-off views | built by `make handoff` into `build/handoff/`; none is committed. On release 2.4's layouts (the development build) it wrote both levels' views, and the four standalone SDCs read back with every object held |
 
 ## Layout of the repository
 
@@ -302,14 +348,14 @@ stays 0x0D55_0002, and the ECO's make rules are no longer in the tree.
 | `doc/` | specification, interface, design review, integration notes, wrapper map |
 | `rtl/` | RTL: `site/`, `top/`, `common/` (synchronisers), `ihp/` and `sky130/` (memory and clock-gate wrappers) |
 | `tb/` | reference model and testbenches |
-| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site, ECO 2's bench runner and comparison with release 2.2's site, patches of surviving mutants, the equivalence job and certificate of ECO site mutant 92, the planted faults of the density bounds, the cell count and the dry run |
+| `tests/` | the project's own checks: site bench at P = 16, lock bench, reset check, scan flush, reference bench, comparison with release 1.2's site and release 2.4's repair of it, the memory-input check's fault cases, ECO 2's bench runner and comparison with release 2.2's site, patches of surviving mutants, the equivalence job and certificate of ECO site mutant 92, the planted faults of the density bounds, the cell count and the dry run |
 | `sdc/` | constraints of both levels, both modes, and of the sky130 reference |
 | `flow/` | flow settings and Tcl hooks of both levels and the reference |
 | `signoff/` | sign-off configurations, locked limits, IR feed points |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | floorplan checks, spare counter, dry-run check, build comparison, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill model, fill as ground, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
+| `scripts/` | floorplan checks, spare counter, memory-input check, dry-run check, build comparison, clock, flow-gate, stage, IR feed-point, worst-endpoint, flat-timing, fill rules, fill model, fill as ground, fill power and pictures, power-breakdown, power by site copy and hand-off scripts, wrapper map |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
-| `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets; ECO 2's patches, edits and make rules (`eco/eco2*`) |
+| `eco/` | procedures for a change in metal: finding and wiring spare cells, incremental routing, the list of moved nets; ECO 2's patches, edits and make rules (`eco/eco2*`), which run at commit 41cebe1 and are outside the build |
 | `tools/` | everything that names a particular tool; see `tools/README.rst` |
 
 ## Tools
@@ -328,47 +374,38 @@ make ci
 
 It compares the locked limits; runs the testbench, its mutants and coverage through the sign-off
 command at both levels; runs the site testbench at P = 16, the four-state reset check and the
-short cycle-by-cycle comparison of release 1.2's site with `rtl/` (`make port-compare`); builds
-both levels from RTL to GDS (`make flow`, each stage redone only when the content of its inputs
-changed, metal fill included); holds router violations, global-route overflow, the hottest gcell
-and final slack to `tb/pending`; checks every cell of both GDS files; runs the early sign-off checks on each placed level, equivalence of each final netlist
-with its RTL, the scan flush of every chain, flat timing on the flow's filled extraction and the
-floorplan, scan and spare checks of both levels. For ECO 2 it runs sign-off's design and bench
-checks and the four-state bench on the patched copy, the three wrong copies, the short comparison
-with release 2.2's site and its failing runs, both ECO layouts, their equivalence with the patched
-RTL and the check that the ECO top carries the ECO site. Since release 2.3.1 it also checks mutant
-92's committed certificate and runs its fault case, fails the top's check on a site netlist with
-a used spare counted as free (`make eco2-cell-count-fault`), and ends with `make dry-run-check`
-and its fault case on what it built.
+short cycle-by-cycle comparison of release 1.2's site, with release 2.4's repair, with `rtl/`
+(`make port-compare`) and its fault case; runs the memory-input check and its fault cases
+(`make mem-inputs`, `mem-inputs-fault`); builds both levels from RTL to GDS (`make flow`, each
+stage redone only when the content of its inputs changed, metal fill included); holds router
+violations, global-route overflow, the hottest gcell and final slack to `tb/pending`; checks
+every cell of both GDS files; runs the early sign-off checks on each placed level, equivalence of
+each final netlist with its RTL, the scan flush of every chain, flat timing on the flow's filled
+extraction and the floorplan, scan and spare checks of both levels, and ends with
+`make dry-run-check` and its fault case on what it built.
 
 `make signoff` builds everything from the committed files and runs the whole sign-off of both
 levels, the project's own checks, the sky130 reference netlist and every bench run on it. It also
 runs the long comparison with release 1.2 (`make port-compare-long`), checks that
-`tests/port_compare/release12_site.v` is what its generator writes from commit 14f9a55, and runs
-the comparison on a wrong clock-gate enable, which must fail (`make port-compare-fault`);
-`runs/port_compare.rst` records them. It runs the lock bench on two wrong copies of `rtl/`, which
-must fail too (`make lock-bench-fault`); `make lock-bench` runs it on `rtl/`. It adds the fill's
-power to sign-off's (`make fill-power`, `runs/fill_timing.rst`), since sign-off's extraction
-leaves the fill out, and powers each site copy on its own activity. `make power-breakdown`
-prints the power tables of `runs/power.rst` from a sign-off run, and `make cell-table OLD=...` the
-cell tables of `runs/cells.rst` against another checkout's build folder.
-`make handoff` writes the hand-off views, and `make reference` the reference netlist and the
-wrapper map. `make build-compare BUILD_COMPARE_OLD=...` compares both releases' final DEFs,
-netlists and parasitics with another build folder byte for byte and their GDS apart from dates
+`tests/port_compare/release12_site.v` is what its generator writes from commit 14f9a55 and the
+repair's patch, and runs the comparison on a wrong clock-gate enable, which must fail
+(`make port-compare-fault`); `runs/port_compare.rst` records the comparison's history. It runs the
+lock bench on two wrong copies of `rtl/`, which must fail too (`make lock-bench-fault`);
+`make lock-bench` runs it on `rtl/`. It adds the fill's power to sign-off's (`make fill-power`,
+`runs/fill_timing.rst`), since sign-off's extraction leaves the fill out, bounds it with the fill
+grounded (`make fill-bound`), checks the flow's extraction of fill (`make fill-model` and its
+fault case) and powers each site copy on its own activity. `make power-breakdown` prints the power
+tables of `runs/power.rst` from a sign-off run, and `make cell-table OLD=...` the cell tables of
+`runs/cells.rst` against another checkout's build folder. `make handoff` writes the hand-off
+views, and `make reference` the reference netlist and the wrapper map.
+`make build-compare BUILD_COMPARE_OLD=...` compares both levels' final DEFs, netlists and
+parasitics with another build folder byte for byte and their GDS apart from dates
 (`make build-compare-fault` sees one moved coordinate fail).
 
-After both of release 2.2's levels, `make signoff` builds ECO 2 (`make signoff-eco2`): the patched
-copy and its synthesis, the ECO site from site-48 and the ECO top from top-83 in `build/eco2`, the
-whole sign-off of `dss_site_eco2` and then `dss_top_eco2`, and then, in four lanes side by side,
-the density deck on both ECO GDS files, the long RTL comparison with release 2.2's site, the long
-netlist comparison, and the rest: the four-state bench and its wrong copies, equivalence, the
-floorplan and spare checks, the scan flush, the trigger-to-stop timing, the clock arrivals, the
-site check of the top and its failing run, flat timing and power with the fill, and the sky130
-reference of the patched RTL with its bench. Last come mutant 92's proof from reset, the check of
-its committed certificate and the same job on mutant 5, which must fail (`eco/eco2_proof.mk`), and
-the cell count's fault case. The fill model and the grounded-fill bound
-(`make fill-model`, `make fill-bound`) run on release 2.2's layouts. `make eco2-extra-drc` runs
-the kit's four extra decks on the ECO's GDS (about three hours).
+ECO 2's targets (the patched copy, the ECO layouts on release 2.2's, their sign-off and their own
+checks) and the ECO fill's refill run at commit 41cebe1, where `make signoff` builds release 2.2
+and release 2.3 side by side; from release 2.4 on, `rtl/` holds ECO 2's change and the make
+includes none of them.
 
 `make extra-drc` runs the kit's DRC rule decks that sign-off leaves out (the extra rule set, the
 density rules, the antenna deck and a stricter copy of it) on both levels' final GDS, and fails on
@@ -378,9 +415,9 @@ with a figure, such as a whole-die density, holds it to a floor or a ceiling, an
 site in 10 minutes. The two levels run
 side by side, and `EXTRA_DRC_DECKS` picks decks (`EXTRA_DRC_DECKS=density` takes about 31 minutes).
 All four decks take about three hours, so the target is part of neither `make ci` nor
-`make signoff`. `runs/extra_drc.rst` records its runs on releases 2.0 and 2.1 and the fill of
-release 2.2. `make eco-refill` makes a metal-only change of the filled top, with the fill taken
-off and drawn again (`runs/eco_fill.rst`).
+`make signoff`. `runs/extra_drc.rst` records its runs on releases 2.0 and 2.1, the fill of release 2.2 and
+release 2.4's density deck. The metal-only change of a filled top, with the fill taken off and
+drawn again (`make eco-refill`, `runs/eco_fill.rst`), runs at commit 41cebe1.
 
 `make site-power-by-site` simulates each of the four site copies as the routed netlist inside the
 top's bench on sign-off's workload, and powers each with sign-off's libraries, layout, parasitics
