@@ -3436,6 +3436,92 @@ class dss_bench;
     meet_end($sformatf("%s: every site plays from sample %0d, the first word %0d cycles after the strobe's word cycle", what, first, first_cycle - pin - meet_step));
   endtask
 
+  // START AND STOP FROM TWO REQUESTS
+  // The step after WAIT 30 and a STROBE write offset cycles later name the same site, one a
+  // start and the other a stop of one unit. Either order decides the start: site 0's capture
+  // start is refused for its N and M, and site 2's source start for its range.
+  task automatic meet_start_stop(logic [63:0] tail [$], logic [4:0] step_kinds, logic [3:0] mask, logic [31:0] write, bit misfit, int offset, string name);
+    int state [4];
+    longint aligned;
+    longint pin;
+    longint begin_cycle;
+    longint stop_cycle;
+    bit by_trigger;
+    int after;
+    int refusals;
+    logic [31:0] status;
+    dss_request requests [$];
+    dss_strobe strobes [$];
+    string what = $sformatf("%s, write %0d cycles after the step", name, offset);
+
+    // site 2 accepts a start, which clears SRC_STATUS[2], then may get a range that does not fit
+    meet_sources(4'h0, 4'h4, state);
+    meet_end("");
+    meet_sources(4'h0, 4'h0, state);
+    if (misfit) begin
+      site_write(2, REG_SRC_START, 2040);
+      site_write(2, REG_SRC_LEN, 16);
+    end
+    site_write(0, REG_CAP_CFG, cap_cfg(8, 2));
+    model.sites[2].src_refused = 0;
+    events_clear();
+    clear_done();
+    meet_table(tail);
+    ahb_write(ADDR_SEQ_CTRL, 32'h1);
+    core_wait(20);
+    meet_align(aligned);
+    pin = aligned + meet_write - meet_step - offset;
+    requests.push_back(meet_request(REQUEST_STEP, pin + meet_step, step_kinds, mask));
+    requests.push_back(meet_request(REQUEST_WRITE, aligned + meet_write, write[8:4], write[3:0]));
+    strobes_send(requests, strobes);
+
+    // expected: the capture model takes each strobe to site 0 in order, the stop first in one
+    foreach (strobes[i]) begin
+      if (!strobes[i].mask[0]) continue;
+      if (strobes[i].kinds[STB_CAP_STOP]) void'(model.sites[0].capture_end_early(0));
+      else if (strobes[i].kinds[STB_CAP_START]) void'(model.sites[0].capture_start(strobes[i].cycle, 0));
+    end
+    refusals = model.sites[0].pending.size();
+
+    // after a WAIT_DONE, the SRC_START step to site 2
+    if (tail.size() > 2) begin
+      dss_strobe later = new();
+      later.cycle = strobes[strobes.size() - 1].cycle + 40;
+      later.kinds = 5'h1 << STB_SRC_START;
+      later.mask = 4'h4;
+      strobes.push_back(later);
+      source_expect(2, source_player(2));
+    end
+    after = model.sites[2].source_through(state[2], strobes, begin_cycle, by_trigger, stop_cycle);
+
+    fork
+      meet_write_after(ADDR_STROBE, write);
+      pin_at(pin, 1);
+    join
+    for (int i = 0; i < 40 && model.sites[0].pending.size() != 0; i++) core_wait(5);
+    seq_wait_idle(20);
+    core_wait(10);
+
+    checks_meet++;
+    if (model.sites[0].pending.size() != 0) begin
+      fail($sformatf("%s: site 0 sent no rec_done for %0d of %0d starts", what, model.sites[0].pending.size(), refusals));
+      model.sites[0].pending.delete();
+    end
+    capture_status_check(0, what);
+    events_check(what);
+    if (tail.size() > 2) begin
+      checks_meet++;
+      if (src_first_cycle[2] < 0) fail($sformatf("%s: site 2 did not play after the WAIT_DONE", what));
+    end
+    site_read(2, REG_SRC_STATUS, status);
+    check_value($sformatf("%s: site 2 SRC_STATUS", what), status & 32'h7, {model.sites[2].src_refused, after[1:0]}, checks_meet);
+    seq_status(status);
+    if (status[0]) ahb_write(ADDR_SEQ_CTRL, 32'h2);
+    core_wait(10);
+    clear_done();
+    meet_end($sformatf("%s: %0d strobes, the write's sent %0d cycles late", what, strobes.size(), requests[1].sent - requests[1].cycle));
+  endtask
+
   task automatic test_meet();
     int state [4];
     meet_calibrate();
@@ -3466,6 +3552,21 @@ class dss_bench;
     wave_load(4, 64);
     meet_table('{step_word(OP_SRC_START, 4'hF, 0), step_word(OP_WAIT, 4'h0, 60), step_word(OP_SRC_STOP, 4'hF, 0)});
     for (int ahead = -1; ahead <= 10; ahead++) meet_bcast_start(ahead);
+
+    // a start and a stop of one unit to one site, from the step and the write
+    wave_load(4, 8);
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++)
+      meet_start_stop('{step_word(OP_CAP_START, 4'h1, 0), step_word(OP_WAIT_DONE, 4'h1, 0), step_word(OP_SRC_START, 4'h4, 0)},
+                      step_kinds(OP_CAP_START), 4'h1, 32'h21, 0, offset, "CAP_START step and STROBE 0x21 to site 0");
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++)
+      meet_start_stop('{step_word(OP_CAP_STOP, 4'h1, 0), step_word(OP_WAIT, 4'h0, 30)},
+                      step_kinds(OP_CAP_STOP), 4'h1, 32'h11, 0, offset, "CAP_STOP step and STROBE 0x11 to site 0");
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++)
+      meet_start_stop('{step_word(OP_SRC_START, 4'h4, 0), step_word(OP_WAIT, 4'h0, 30)},
+                      step_kinds(OP_SRC_START), 4'h4, 32'h84, 1, offset, "SRC_START step and STROBE 0x84 to site 2");
+    for (int offset = -MEET_SPREAD; offset <= MEET_SPREAD; offset++)
+      meet_start_stop('{step_word(OP_SRC_STOP, 4'h4, 0), step_word(OP_WAIT, 4'h0, 30)},
+                      step_kinds(OP_SRC_STOP), 4'h4, 32'h44, 1, offset, "SRC_STOP step and STROBE 0x44 to site 2");
   endtask
 
   function new(virtual dss_tb_if bus, string name, real period_ns);

@@ -18,7 +18,7 @@ package dss_model_pkg;
   localparam int ADDR_SITE_STRIDE = 'h2000;
   localparam int ADDR_BCAST_WAVE = 'hC000;
   localparam int ADDR_BCAST_REG = 'hD000;
-  localparam logic [31:0] TOP_ID_VALUE = 32'h0D55_0004;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h0D55_0005;
   localparam logic [15:0] SITE_ID_TAG = 16'h5173;
 
   // SITE REGISTER INDICES
@@ -232,8 +232,14 @@ package dss_model_pkg;
   // STROBES AT THE TOP
   // A request names kinds and sites for its usual cycle on the down buses. In each cycle the
   // edge's trigger goes first, then a step strobe, then a STROBE write. A request goes with what
-  // goes where they share the same kinds or the same sites. Otherwise it waits a cycle, and so
-  // does every request behind it. A request with no kind or no site is none.
+  // goes where they share the same kinds, or the same sites with no start of a unit against a
+  // stop of it. Otherwise it waits a cycle, and so does every request behind it. A request with
+  // no kind or no site is none.
+  function automatic bit start_against_stop(logic [4:0] a, logic [4:0] b);
+    return (a[STB_CAP_START] && b[STB_CAP_STOP]) || (a[STB_CAP_STOP] && b[STB_CAP_START])
+        || (a[STB_SRC_START] && b[STB_SRC_STOP]) || (a[STB_SRC_STOP] && b[STB_SRC_START]);
+  endfunction
+
   localparam int REQUEST_EDGE = 0;
   localparam int REQUEST_STEP = 1;
   localparam int REQUEST_WRITE = 2;
@@ -282,7 +288,8 @@ package dss_model_pkg;
         foreach (waiting[i]) begin
           dss_request request = waiting[i];
           if (request.source != source || request.cycle > now) continue;
-          if (!blocked && (strobe.kinds == 0 || request.kinds == strobe.kinds || request.mask == strobe.mask)) begin
+          if (!blocked && (strobe.kinds == 0 || request.kinds == strobe.kinds
+                           || (request.mask == strobe.mask && !start_against_stop(request.kinds, strobe.kinds)))) begin
             strobe.kinds |= request.kinds;
             strobe.mask |= request.mask;
             request.sent = now;
@@ -693,6 +700,8 @@ package dss_model_pkg;
         bit triggered;
         int after;
         if (!strobes[i].mask[site]) continue;
+        if (state == SOURCE_STOPPED && strobes[i].kinds[STB_SRC_START] && !strobes[i].kinds[STB_SRC_STOP])
+          src_refused = source_refused(int'(regs[REG_SRC_CFG][4:0]), int'(regs[REG_SRC_START]), int'(regs[REG_SRC_LEN]));
         after = source_after(state, strobes[i].kinds, regs[REG_SRC_CFG][SRC_CFG_ON_TRIGGER], trig_stop_taken,
                              !source_refused(int'(regs[REG_SRC_CFG][4:0]), int'(regs[REG_SRC_START]), int'(regs[REG_SRC_LEN])), begins, triggered);
         if (state == SOURCE_STOPPED && after != SOURCE_STOPPED) source_accepted();

@@ -451,6 +451,7 @@ module dss_site_tb;
   localparam logic [31:0] N8_M2 = {5'h0, 11'd2, 5'h0, 11'd8};
   localparam logic [31:0] N64_M7 = {5'h0, 11'd7, 5'h0, 11'd64};
   localparam logic [31:0] N1020_M765 = {5'h0, 11'd765, 5'h0, 11'd1020};  // refused only at the end of the GCD
+  localparam logic [31:0] N1024_M1023 = {5'h0, 11'd1023, 5'h0, 11'd1024};
   localparam logic [63:0] SAMPLES_100 = 64'h0019_0019_0019_0019;  // W 16, samples 100 to 103
   localparam logic [63:0] SAMPLES_200 = 64'h0032_0032_0032_0032;
   localparam logic [63:0] NEW_WORD = 64'hC0DE_0007_5EED_0007;
@@ -1001,7 +1002,7 @@ module dss_site_tb;
     case_end();
   endtask
 
-  // the waiting capture start is refused when the set-up ends, 12 cycles after the write
+  // the waiting capture start is refused when the set-up ends, 11 cycles after the write
   task automatic capture_after_wait(int wait_gap, int restart);
     case_begin($sformatf("capture start %0d cycles after a CAP_CFG write, another in cycle %0d", wait_gap, restart));
     reg_write(REG_CAP_CFG, N16_M5);
@@ -1019,6 +1020,56 @@ module dss_site_tb;
         fail($sformatf("%s: second rec_done %0d cycles after its start on the bus, expected %0d", case_name, from_bus(done_cycles[1], restart), START_TO_REFUSAL));
     end
     expect_register(REG_REFUSED, 32'h0200, 32'hFFFF_FFFF);
+    case_end();
+  endtask
+
+  // LONGEST REORDER SET-UP
+  // The set-up is done at most 35 cycles after its CAP_CFG write, and a start
+  // that waited begins its record at the first frame boundary after that. So a
+  // start one cycle after the write may begin no later than a start 34 cycles
+  // after it that finds the set-up done. Both runs begin at the same phase of
+  // the frame, and the phases are swept so that one puts a boundary in the
+  // cycle after the set-up. Returns the first word's cycle from the program.
+  task automatic setup_run(int phase, bit waits, output longint first);
+    longint t0;
+    first = -1;
+    case_begin($sformatf("N 1024, M 1023, capture start %0s, frame phase %0d", waits ? "1 cycle after the write" : "34 cycles after the program begins", phase));
+    reg_write(REG_SYNC_PAT, SYNC_PATTERN);
+    reg_write(REG_CAP_CFG, N1024_M1023);
+    lock_and_record(8, 37, 0);
+    gen_budget = -1;
+    settle();
+    @(negedge clk_core);
+    while (gen_phase != phase) @(negedge clk_core);
+    if (waits) begin
+      plan_write(0, REG_CAP_CFG, N1024_M1023);
+      plan_strobe(1, CAPTURE);
+    end else begin
+      plan_strobe(34, CAPTURE);
+    end
+    run_program(400);
+    gen_budget = 0;
+    expect_done_count(1);
+    expect_done(0, CODE_DONE);
+    if (done_cycles.size() > 0) begin
+      t0 = model.find_record_start(done_cycles[0], model.lock_offset, 1024);
+      checks_directed++;
+      if (t0 < 0) fail($sformatf("%s: no sync word in lane 0 before rec_done", case_name));
+      else first = model.stream.cycle(t0) - program_start;
+    end
+    case_end();
+  endtask
+
+  task automatic setup_longest(int phase);
+    longint waited;
+    longint found;
+    setup_run(phase, 0, found);
+    setup_run(phase, 1, waited);
+    case_begin($sformatf("N 1024, M 1023, waiting start against a start after the set-up, frame phase %0d", phase));
+    checks_directed++;
+    $display("SEEN at the %s site: frame phase %0d, first record word in program cycle %0d after a waiting start, %0d after a start at 34", outer ? "outer" : "inner", phase, waited, found);
+    if (waited < 0 || found < 0) fail($sformatf("%s: a record did not begin", case_name));
+    else if (waited > found) fail($sformatf("%s: the record of the waiting start begins in cycle %0d, after the one of a start at 34 (%0d): the set-up took over 35 cycles", case_name, waited, found));
     case_end();
   endtask
 
@@ -1103,6 +1154,7 @@ module dss_site_tb;
     for (int wait_gap = 1; wait_gap <= 11; wait_gap++) begin
       for (int restart = 13; restart <= 24; restart++) if (wait_gap <= 2 || restart == 13) capture_after_wait(wait_gap, restart);
     end
+    for (int phase = 0; phase < 8; phase++) setup_longest(phase);
     for (int gap = 0; gap <= 1; gap++) start_then_read(gap);
     for (int gap = 0; gap <= 1; gap++) start_then_wave_read(gap);
     for (int gap = 0; gap <= 1; gap++) start_then_wave(gap);

@@ -16,7 +16,6 @@ module reo_setup (
   output wire        swap            // M mod 4 = 3
 );
 
-  localparam [2:0] LOAD = 3'd6;
   localparam [2:0] LANE1 = 3'd0;
   localparam [2:0] LANE2 = 3'd1;
   localparam [2:0] LANE3 = 3'd2;
@@ -28,6 +27,7 @@ module reo_setup (
   reg [10:0] length_q;     // N and M as set up
   reg [10:0] multiplier_q;
   reg [10:0] sum_q;        // (k x M) mod N of the last lane done
+  reg [11:0] less_q;       // M - N, negative for a legal pair
   reg [9:0]  lane1_q;
   reg [9:0]  lane2_q;
   reg [9:0]  lane3_q;
@@ -51,25 +51,31 @@ module reo_setup (
     end
   end
 
-  // Every register here holds in DONE, until the next restart
+  // Every register here holds in DONE, until the next restart. The gate opens
+  // on any write or deferred write, restart or not, which keeps the start
+  // decision off its enable; in DONE without a restart nothing changes.
   wire setup_clk;
 
   dss_cg u_setup_cg (
     .clk     (clk),
-    .en      ((phase_q != DONE) | restart | ~rst_n),
+    .en      ((phase_q != DONE) | config_write | again_q | ~rst_n),
     .test_en (scan_en),
     .gclk    (setup_clk)
   );
 
   // MODULAR SUM
-  // sum_q < N and M < N, so the sum fits 11 bits and one subtraction of N
-  // brings it below N.
+  // sum_q < N and M < N, so one subtraction of N brings the sum below N. The
+  // sum with and without it are formed side by side, and the sign of the
+  // second chooses.
   wire [10:0] added = sum_q + multiplier_q;
-  wire [10:0] reduced = (added >= length_q) ? added - length_q : added;
+  wire [11:0] beyond = {1'b0, sum_q} + less_q;
+  wire [10:0] reduced = beyond[11] ? added : beyond[10:0];
 
   // RANGE CHECK
-  wire legal_length = (length_q[1:0] == 2'b00) & (length_q >= 11'd4) & (length_q <= 11'd1024);
-  wire legal_multiplier = (multiplier_q >= 11'd1) & (multiplier_q < length_q) & multiplier_q[0];
+  // In LANE1 the registers still hold what the copies take: a write in that
+  // cycle restarts the set-up.
+  wire legal_length = (length[1:0] == 2'b00) & (length >= 11'd4) & (length <= 11'd1024);
+  wire legal_multiplier = (multiplier >= 11'd1) & (multiplier < length) & multiplier[0];
 
   // BINARY GCD STEP
   // With M odd the low operand stays odd; even factors of N are shifted out.
@@ -77,21 +83,18 @@ module reo_setup (
 
   always @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_q <= LOAD;
+      phase_q <= LANE1;
       sum_q <= 11'd0;
       valid_q <= 1'b0;
     end else if (restart) begin
-      phase_q <= LOAD;
+      phase_q <= LANE1;
       sum_q <= 11'd0;
       valid_q <= 1'b0;
     end else begin
       case (phase_q)
-        LOAD: begin
-          phase_q <= LANE1;
-        end
         LANE1: begin
           if (legal_length && legal_multiplier) begin
-            sum_q <= reduced;
+            sum_q <= multiplier;
             phase_q <= LANE2;
           end else begin
             phase_q <= DONE;
@@ -123,12 +126,11 @@ module reo_setup (
 
   always @(posedge setup_clk) begin
     case (phase_q)
-      LOAD: begin
+      LANE1: begin
         length_q <= length;
         multiplier_q <= multiplier;
-      end
-      LANE1: begin
-        lane1_q <= reduced[9:0];
+        lane1_q <= multiplier[9:0];
+        less_q <= {1'b0, multiplier} - {1'b0, length};
       end
       LANE2: begin
         lane2_q <= reduced[9:0];

@@ -44,12 +44,14 @@ module ser_setup (
   reg [16:0] start_bit_q;    // S0 x W
   reg [18:0] end_bit_q;      // (S0 + L) x W
 
-  // Every register here holds once phase 7 is reached, until the next restart
+  // Every register here holds once phase 7 is reached, until the next restart.
+  // The gate opens on any write or deferred write, which keeps the start
+  // decision off its enable; in phase 7 without a restart nothing changes.
   wire setup_clk;
 
   dss_cg u_setup_cg (
     .clk     (clk),
-    .en      ((phase_q != 3'd7) | restart | ~rst_n),
+    .en      ((phase_q != 3'd7) | config_write | again_q | ~rst_n),
     .test_en (scan_en),
     .gclk    (setup_clk)
   );

@@ -40,7 +40,7 @@ module ahb_slave (
   localparam [2:0] READ_WAIT = 3'd5;
   localparam [2:0] READ_DONE = 3'd6;
 
-  localparam [31:0] TOP_ID = 32'h0D55_0004;
+  localparam [31:0] TOP_ID = 32'h0D55_0005;
 
   reg  [2:0]  state_q;
   reg  [15:2] address_q;

@@ -38,6 +38,17 @@ module stb_bcast (
   // of an edge goes in its own cycle, a step's strobe waits for the next cycle
   // and the STROBE write after it. Steps come at least 3 cycles apart and taken
   // edges at most twice in 3 cycles, so a step waits at most 2 cycles.
+  // A site takes a start and a stop of one unit in one strobe as the stop
+  // alone, so a write on the same sites as the step shares only where neither
+  // brings a start against the other's stop. A trigger is neither.
+  function clash;
+    input [4:0] a;
+    input [4:0] b;
+    begin
+      clash = (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[3]) | (a[3] & b[2]);
+    end
+  endfunction
+
   wire       trig_strobe;
   reg        step_wait_q;
   reg  [4:0] step_kind_q;
@@ -62,7 +73,8 @@ module stb_bcast (
   wire       first_live = (|first_kind) & (|first_mask);
 
   // THEN THE STROBE WRITE
-  wire       write_go = step_go & (~first_live | ~w_live | (w_kind == first_kind) | (w_mask == first_mask));
+  wire       write_go = step_go & (~first_live | ~w_live | (w_kind == first_kind) |
+                                 ((w_mask == first_mask) & ~clash(w_kind, first_kind)));
   wire       write_sent = write_go & w_live;
   wire [4:0] kind_d = first_kind | (write_sent ? w_kind : 5'b00000);
   wire [3:0] mask_d = first_mask | (write_sent ? w_mask : 4'b0000);
