@@ -716,6 +716,14 @@ module dss_site_tb;
       same_at_both("a: start to first word", from_bus(word_cycles[0], 1));
     end
     expect_register(REG_SRC_STATUS, 32'h0, 32'hFFFF_FFFF);
+
+    // the write behind the start is set up after the play began: a later start plays from 200
+    plan_strobe(0, START);
+    run_program(40);
+    expect_play(1, SAMPLES_200);
+    checks_directed++;
+    if (words.size() > 0 && from_bus(word_cycles[0], 0) != START_TO_WORD)
+      fail($sformatf("%s: the later start's first word %0d cycles after it on the bus, expected %0d", case_name, from_bus(word_cycles[0], 0), START_TO_WORD));
     case_end();
   endtask
 
@@ -866,10 +874,6 @@ module dss_site_tb;
   // b and b': CAP_CFG written in the cycle before the start and again three
   // cycles after it, on a locked stream
   task automatic case_b(string name, logic [31:0] rewrite);
-    logic [31:0] data;
-    logic error;
-    longint t0;
-    dss_record record;
     case_begin(name);
     reg_write(REG_SYNC_PAT, SYNC_PATTERN);
     reg_write(REG_CAP_CFG, N16_M3);
@@ -896,23 +900,48 @@ module dss_site_tb;
     checks_directed++;
     if (done_cycles[0] > act(0) + 36 + 8 + 4 + LATENCY_LIMIT + 2) fail($sformatf("%s: rec_done %0d cycles after the start acted", case_name, done_cycles[0] - act(1)));
 
-    t0 = model.find_record_start(done_cycles[0], model.lock_offset, 16);
+    record_read_check(done_cycles[0], 16, 5);
+
+    // The write behind the start is set up once the start was armed, so a
+    // later start takes the N and M written then.
+    gen_budget = -1;
+    plan_strobe(0, CAPTURE);
+    run_program(rewrite == N8_M2 ? 10 : 150);
+    gen_budget = 0;
+    expect_done_count(1);
+    if (rewrite == N8_M2) begin
+      expect_done(0, CODE_BAD_NM);
+      checks_directed++;
+      if (done_cycles.size() > 0 && from_bus(done_cycles[0], 0) != START_TO_REFUSAL)
+        fail($sformatf("%s: the later start's rec_done %0d cycles after it on the bus, expected %0d", case_name, from_bus(done_cycles[0], 0), START_TO_REFUSAL));
+    end else begin
+      expect_done(0, CODE_DONE);
+      if (done_cycles.size() > 0) record_read_check(done_cycles[0], int'(rewrite[10:0]), int'(rewrite[26:16]));
+    end
+    case_end();
+  endtask
+
+  // the record that ended at done_cycle, read back by position against the model
+  task automatic record_read_check(longint done_cycle, int n, int m);
+    logic [31:0] data;
+    logic error;
+    longint t0;
+    dss_record record;
+    t0 = model.find_record_start(done_cycle, model.lock_offset, n);
     checks_directed++;
     if (t0 < 0) begin
-      fail($sformatf("%s: no sync word in lane 0 before rec_done", case_name));
-      case_end();
+      fail($sformatf("%s: no sync word in lane 0 before rec_done (N %0d)", case_name, n));
       return;
     end
-    record = model.build_record(t0, model.lock_offset, 16, 5);
+    record = model.build_record(t0, model.lock_offset, n, m);
     reg_write(REG_RB_OPEN, 32'h1);
-    for (int a = 0; a < 16; a++) begin
+    for (int a = 0; a < n; a++) begin
       bus_read(2'd2, a, data, error);
       checks_sample++;
       if (error !== 1'b0 || data !== record.position[a])
-        fail($sformatf("%s: position %0d is 0x%08h, expected 0x%08h (N 16, M 5)", case_name, a, data, record.position[a]));
+        fail($sformatf("%s: position %0d is 0x%08h, expected 0x%08h (N %0d, M %0d)", case_name, a, data, record.position[a], n, m));
     end
     reg_write(REG_RB_CLOSE, 32'h1);
-    case_end();
   endtask
 
   task automatic source_latency();
