@@ -40,9 +40,10 @@ floorplan stays. The site's four copies are one layout again, the ECO site's, an
 take the site's GDS, LEF and Liberty of release 2.3 together with its top, never site-48's.
 Release 2.3.1 hands off release 2.3's views unchanged: its build writes the same LEFs, pin tables
 and netlists, and the same GDS apart from dates. Release 2.4 is a new layout of both levels with
-release 2.3's function and four repairs, with the same ports, pins and pin order, and its views
-come from ``make handoff`` at its own commit. Its sky130 reference netlist is written by
-``make reference`` from the same RTL.
+release 2.3's function and four repairs, and release 2.5 one with release 2.4's function and two
+more, each with the same ports, pins and pin order; their views come from ``make handoff`` at
+their own commits. The sky130 reference netlist is written by ``make reference`` from the same
+RTL.
 
 Each mode's SDC stands alone. It is written by the timer from the routed layout after the
 project's constraints are read, so the port budgets are plain numbers against a reference
@@ -154,12 +155,12 @@ Scan chains, each of one clock:
 ==================================  ============  ==========================  ===================
 Ports                               Clock         Registers                   Length
 ==================================  ============  ==========================  ===================
-``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   652, 653, 653, 653
+``scan_in/scan_out[4i+3:4i]``       ``clk_core``  ``u_site{i}``, i = 0 to 3   655, 656, 656, 656
 ``scan_in/scan_out[16]``, ``[17]``  ``clk_core``  the top                     640, 640
 ``scan_in/scan_out[18]``, ``[19]``  ``hclk``      the top                     208, 209
 ==================================  ============  ==========================  ===================
 
-The lengths are release 2.4's, read by ``make scan-flush``. In release 1.2 the register of
+The lengths are release 2.5's, read by ``make scan-flush``. In release 1.2 the register of
 ``TOP_CTRL`` bit 1 joined chain 16 in metal, and in release 2.3 the two registers of ``trig_stop``
 joined each site's chains 1 and 2 in metal; from releases 2.0 and 2.4 on they are stitched with
 the rest.
@@ -177,6 +178,6 @@ centre. Every input of a free spare is tied through its group's tie cells and it
 a spare flop's clock is on the tree. A spare is told by that state, not by its name, so a tool or
 a later change should not assume that a cell named ``spare_*`` is free. Release 1.2 used 14 of
 release 1.1's top spares, listed in the run record of ECO 1, and release 2.3 used 9 of each
-site's and 2 of the top's, listed in the run record of ECO 2; release 2.4's layouts use none. The free spares hold no function, so
+site's and 2 of the top's, listed in the run record of ECO 2; release 2.4's and 2.5's layouts use none. The free spares hold no function, so
 they are not in any scan chain and do not toggle in the functional mode.
 

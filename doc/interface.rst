@@ -6,15 +6,15 @@ The testbench is written from it. Times are in core cycles (``clk_core``, 8.0 ns
 line says otherwise. Bit 0 is the least significant bit and every multi-bit stream is
 packed least significant bit first.
 
-The note covers releases 1.0 to 2.4. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
+The note covers releases 1.0 to 2.5. Release 1.2 is release 1.1 with ECO 1, the trigger polarity
 select, made in metal. Release 2.0 is a new mask set of both levels with the function of release
 1.2 and less power on the same work; nothing at the ports or in the registers changes from 1.2,
 nor in releases 2.1 and 2.2. Release 2.3 is release 2.2 with ECO 2, a trigger that stops the
 source, made in metal at both levels. Release 2.3.1 has release 2.3's layouts and changes only the
 flow and its records. Release 2.4 is a new layout of both levels with release 2.3's function and
-four repairs. Where the releases differ in function, the text names the release, and section
-Releases lists the differences. The rules that the repairs of release 2.4 set are given as
-release 2.4 has them.
+four repairs, and release 2.5 one with release 2.4's function and two more. Where the releases
+differ in function, the text names the release, and section Releases lists the differences. The
+rules that the repairs of releases 2.4 and 2.5 set are given as release 2.5 has them.
 
 Ports of dss_top
 ----------------
@@ -408,7 +408,8 @@ and ``rec_done`` is sent with ``rec_code`` 0.
 
 N and M are checked by the reorder set-up, which runs for at most 35 cycles after each
 ``CAP_CFG`` write. A start that finds it still running is armed at once and waits for it. The
-record then begins no earlier than the cycle after the set-up is done, and if the set-up finds
+record then begins at the first frame boundary in LOCK from the cycle after the set-up is done
+on, as that of a start acting in the cycle before it is done would, and if the set-up finds
 N and M bad, the record ends then as refused, with ``rec_done``, ``rec_code`` 3 and a count in
 ``REFUSED[15:8]``.
 
@@ -508,8 +509,11 @@ Where requests meet
 A strobe on the down buses carries one set of kinds to one set of sites. A step, a ``STROBE`` write
 and, with ``trig_bcast``, a taken edge of ``trig_in`` (a trigger to all four sites) each ask for a
 strobe. Requests whose strobes fall in one cycle share one strobe only where every site then gets
-exactly what each request names, which is where they have the same kinds or the same sites.
-Otherwise they go in this order:
+exactly what each request names, which is where they have the same kinds or the same sites. A
+site takes a start and a stop of one unit in one strobe as the stop alone, so requests on the same
+sites do not share where one brings a capture start and the other a capture stop, or one a source
+start and the other a source stop. A trigger is neither, also where it ends a play. Otherwise
+they go in this order:
 
 * the edge's trigger, in its usual cycle
 * the step's strobe, in the first later cycle in which it can go (at most 2 cycles late)
@@ -544,7 +548,9 @@ command read and readout read in one cycle                    the command read g
 ``trig_in`` edge and a ``SRC_START`` step                     one strobe if the step is to all four sites, a start and a trigger at each; else the trigger, then the step's strobe
 ``trig_in`` edge and a ``SRC_STOP`` step                      one strobe if the step is to all four sites, where the stop wins; else the trigger, then the step's strobe
 ``trig_in`` edge and a ``STROBE`` write                       one strobe if the write asks for a trigger alone or for all four sites; else the trigger, then the write's strobe
-``STROBE`` write and a step                                   one strobe if they have the same kinds or the same sites; else the step's strobe, then the write's
+``STROBE`` write and a step                                   one strobe if they have the same kinds, or the same sites and no start of a unit against a stop of it; else the step's strobe, then the write's
+a step and a ``STROBE`` write, a capture start and a stop     two strobes, the step's, then the write's: the start is refused (``rec_done``, ``rec_code`` 2 or 3) or armed, and a record that the step armed ends early at the write's stop (``rec_code`` 1)
+a step and a ``STROBE`` write, a source start and a stop      two strobes, the step's, then the write's: a start whose range does not fit sets ``SRC_STATUS[2]``, and a play that the step began ends at the write's stop
 ``SEQ_CTRL`` run and swap in one write, idle                  the swap is taken first, then the run
 ``SEQ_CTRL`` run and halt in one write, idle                  the run starts, the halt is ignored
 ``SEQ_CTRL`` halt and swap in one write, running              the sequencer stops at the end of the step and takes the swap there; ``SEQ_STATUS[12:4]`` shows step 0
@@ -575,6 +581,12 @@ Release  ``TOP_ID``   Change at the ports and in the registers
                       * every strobe request reaches the sites it names and no other
                       * writes and strobes act at all four sites in the same cycle
                       * a reset during a step-table write changes no other step
+2.5      0x0D55_0005  new layouts of both levels with release 2.4's function and two repairs:
+
+                      * a start and a stop of one unit from a step and a ``STROBE`` write to the
+                        same sites go in two strobes, so the start is decided and reported
+                      * the reorder set-up is done in release 2.3's cycles again, at most 35
+                        after its ``CAP_CFG`` write
 =======  ===========  ==============================================================================
 
 Release 1.2 keeps the ports of release 1.1, their pins and order, the sites, every cycle latency
@@ -586,4 +598,6 @@ and the reset values of the other registers, and ``TOP_ID`` changes so that soft
 that ``trig_stop`` is built. Release 2.4 keeps the ports of release 2.3, their pins and order,
 the registers and their reset values, the cycles from a strobe that waits for no set-up to
 ``src_valid`` and ``rec_done``, and the cycles from a read to its answer, and ``TOP_ID`` changes
-so that software can tell that the repairs are built.
+so that software can tell that the repairs are built. Release 2.5 keeps the ports of release 2.4,
+their pins and order, the registers and their reset values and every cycle latency but the
+reorder set-up's, which is release 2.3's, and ``TOP_ID`` changes for the same reason.

@@ -11,13 +11,14 @@ the bridges between the 50 MHz fabric clock and the 125 MHz core clock.
 This is the port of the sky130 part to IHP SG13G2 (kit ihp-sg13g2). Function, register map and
 cycle latencies are kept. The ports and registers are specified in "Interface of roscoelite-dss".
 This note gives the structure, the clocking, the floorplan and the plan for verification and
-sign-off. It describes releases 1.0 to 2.4. Release 1.2 adds one function to release 1.1, the
+sign-off. It describes releases 1.0 to 2.5. Release 1.2 adds one function to release 1.1, the
 trigger polarity select of ECO 1, made in metal; section ECO 1 gives how it is built. Release 2.0
 is a new mask set of both levels with release 1.2's function in the RTL and less power on the
 workload. Releases 2.1 and 2.2 keep its function. Release 2.3 adds a trigger that stops the
 source to release 2.2, made in metal at both levels; section ECO 2 gives how it is built.
-Release 2.4 is a new layout of both levels with release 2.3's function and four repairs, which
-"Interface of roscoelite-dss" lists in section Releases.
+Release 2.4 is a new layout of both levels with release 2.3's function and four repairs, and
+release 2.5 one with release 2.4's function and two more, which "Interface of roscoelite-dss"
+lists in section Releases.
 
 Levels
 ------
@@ -689,8 +690,20 @@ the second window trees and the enable trees.
 Release 2.4's repairs add function to the site. We synthesized and placed release 2.3's RTL with
 release 2.4's flow: 21,816 synthesized and 26,919 placed function cells a site, a ratio of 1.234.
 Release 2.4's site synthesizes to 22,138 cells, 322 more, which at that ratio place about 397
-more. The goals grow by that much, by the same method as release 2.1's, to 27,790 a site and
-121,580 over all levels (4 x 395 more); the floorplan checks hold them.
+more. The goals grew by that much, by the same method as release 2.1's, to 27,790 a site and
+121,580 over all levels (4 x 395 more).
+
+Release 2.5's site synthesizes to 22,615 cells, 477 more than release 2.4's, and places 28,533
+function cells (site-58); its top places 10,824, so all levels hold 124,956. The repairs' own
+cells are few: the reorder set-up's second sum and its register place 135 more a site and the
+strobe unit 27 more at the top. The rest is synthesis and repair drawing unchanged units anew:
+synthesis gave 783 more buffers and 306 fewer logic cells, the serializer's packer 228 more, and
+timing repair placed 546 more buffers in the search array. Placements at seeds 4 and 5 hold
+27,683 and 27,845 function cells after the clock tree, against 27,859 at the release's seed, so the
+count does not come from the seed; release 2.4's two builds of the search array apart (site-51,
+site-52) placed 28,445 and 28,423. The level is off its estimate, so its planned size is
+corrected to the release's figures rounded up: 28,600 a site and 125,000 over all levels. The
+floorplan checks hold them.
 
 Verification
 ------------
@@ -730,6 +743,14 @@ start waits for the serializer's set-up, a stop and a trigger in one strobe, and
 during a play and while armed are covered too, and the bit's reset, write and read. Release 2.3
 is also compared with release 2.2's site at every port in every cycle, RTL and routed netlists,
 with the bit never set and with it set.
+
+From release 2.5 the ``trig_edges`` run also moves a step and a ``STROBE`` write that bring a
+start and a stop of one unit to one site across their meeting, for the capture and the source,
+one cycle at a time, and checks each start's outcome against the model: its refusal, ``rec_done``
+and ``REFUSED`` count, ``SRC_STATUS``, and the end of a ``WAIT_DONE`` behind it. The site bench
+starts a record one cycle after a ``CAP_CFG`` write of N 1024 and M 1023, the longest set-up, and
+another 34 cycles into a program of the same frame phase with that set-up long done. Over all
+eight phases of an 8-word frame, the record that waited may begin no later than the other.
 
 The sky130 reference port uses the same RTL with the wrappers of ``rtl/sky130``: each
 ``mem_2p_512x32`` on a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (its rw port writes, its r port

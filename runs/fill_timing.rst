@@ -39,7 +39,9 @@ same two checks again on the same DEF, with sign-off still at 1.6d: 208,539 fill
 database, 67 s and 61 s, and the three pairs of SPEF files again equal but for their date line. The small case in the
 section "How the flow's extractor counts fill" shows the same in sign-off's extractor. On release 2.4's
 new site we ran the same two checks once more, sign-off still at 1.6d: 204,527 fill shapes in its
-database, 94 s and 83 s, and the three pairs of SPEF files again equal but for their date line.
+database, 94 s and 83 s, and the three pairs of SPEF files again equal but for their date line. On
+release 2.5's site-58, sign-off still at 1.6d: 203,426 fill shapes in its database, 117 s and
+139 s, and the three pairs again equal but for their date line.
 
 The flow's own extractor, in the place-and-route tool, does count the fill. On the same two
 databases the total net capacitance of the site rose from 336.76 pF to 345.48 pF (+2.6%). Per net

@@ -517,3 +517,29 @@ A release judges the design's own bench alone: 96.7% and 85% at the site, 90% an
   mutant 92 (section ECO site mutant 92, proved).
 * The top's 8 and 21 are release 2.3's 7 and 21 under new numbers (``window_new`` stuck at 1 in
   the search's restart count, the match register's gate held open), with the record above.
+
+Release 2.5
+-----------
+
+Sign-off's mutant check on the development build of release 2.5's RTL, counted with every bench
+of the check:
+
+=====  ====================================================  ==========  ==============  ====================
+Level  Run                                                   All caught  Control caught  Survivors
+=====  ====================================================  ==========  ==============  ====================
+site   the site bench as release 2.4 left it                 29 of 30    18 of 20        8, 91, 93
+site   with the later starts after a wait (cases a, b, b')   30 of 30    18 of 20        91, 93
+top    the release's benches                                 28 of 30    20 of 20        7, 21
+=====  ====================================================  ==========  ==============  ====================
+
+A release judges the design's own bench alone: 93.3% and 85% at the site, 90% and 95% at the top.
+
+* 8 left the deferred write out of the reorder set-up's clock-gate enable, which release 2.5
+  opens on any write or deferred write. The set-up of a write held behind a waiting start then
+  never ran, since its restart came in the set-up's last phase with the gate shut, and a later
+  start was judged on the old N and M. No case started again after such a wait. The site bench's
+  cases a, b and b' now do, and check that the later start takes the written values; copies of
+  ``rtl/`` with the term taken out of the reorder or the serializer set-up's enable fail them.
+* 91 and 93 are release 2.4's survivors of the same numbers, with the record above.
+* The top's 7 and 21 are release 2.4's 8 and 21 under new numbers (``window_new`` stuck at 1 in
+  the search's restart count, the match register's gate held open).

@@ -139,3 +139,39 @@ Not run
 * No proof of equivalence between the old and the new sequencer was run; the bench and the
   mutants are the only check of the change.
 * The sky130 netlist is not laid out, and hold is not checked on it.
+
+Release 2.5
+-----------
+
+Release 2.4's repair of the reorder set-up lengthened its modular sum: the sum of the last lane
+and M, compared with the set-up's copy of N, then less N. ``make -f flow/reference/reference.mk
+reference-sky130`` on commit 2c2201d reported the clock of 10.00 ns missed by 0.04 ns at the
+estimate, from ``u_reo_setup.sum_q[0]`` to ``sum_q[1]`` inside a site; release 2.3's RTL met it with
+0.09 ns to spare. The method, the margins and the constraints are those above. Each row is one
+synthesis of the whole design with the strobe unit's repair in place:
+
+=====================================================  =========  ===============================================
+Build                                                  Slack      Worst path of the whole
+=====================================================  =========  ===============================================
+release 2.4 (commit 2c2201d)                           -0.04 ns   ``u_reo_setup.sum_q[0]`` to ``sum_q[1]``
+the sum and the sum less N side by side, copies in     -0.05 ns   ``u_reo_setup.gcd_high_q[0]`` to
+the first lane                                                    ``gcd_high_q[5]`` (binary GCD step)
+and both GCD differences side by side, both set-ups'   -0.07 ns   ``u_ctl_regs.period_q[4]`` to
+clock gates opened by any write                                   ``u_aln_select.aligned_q[21]``; the serializer's
+                                                                  ``end_bit_q`` at -0.066 ns
+as the last, the serializer's gate as in release 2.4   -0.009 ns  ``u_seq_engine.active_q`` to
+                                                                  ``u_stb_bcast.east_stb_q[1]``, timed whole
+the sum side by side, both gates opened by any         +0.19 ns   ``u_ser_setup.start_bit_q[0]`` to
+write, the GCD step as before (release 2.5)                       ``start_bit_q[14]``
+=====================================================  =========  ===============================================
+
+Release 2.5 keeps the last row. In it the reorder set-up's sum is at +0.205 ns and no
+register-to-register path inside a site is under +0.19 ns; the paths that cross a site's border
+are split by the estimate as section Worst paths at the frozen RTL gives. The other rows show how
+far the whole moves with a change in one unit: paths of units that no build touched (the
+aligner's select, the serializer's shift-and-add) came within 0.07 ns of the clock, and the GCD
+step, which no release since 2.3 changed, missed once. The GCD's two differences side by side did
+not help and were not kept.
+
+``make reference-bench`` runs every run of the testbench on release 2.5's sky130 netlist, the new
+cases of the ``trig_edges`` run among them.

@@ -138,3 +138,9 @@ top-91,dss_top,global route (top-88 at seed 4),,,,1,,,,6.780,release_2_4.rst
 top-92,dss_top,global route (top-88 at seed 5),,,,1,,,,6.780,release_2_4.rst
 site-55,dss_site,GDS (site-54 with every input port buffered and the port buffers kept from the repairs; release 2.4),0.377,0,0.078,0,0,27685,66.2,1.492,release_2_4.rst
 top-93,dss_top,GDS (site-55's views; release 2.4),0.676,0,0.108,20,0,10363,58.9,6.780,release_2_4.rst
+site-58,dss_site,GDS (release 2.5: the strobe, set-up and reference repairs; TOP_ID 0x0D55_0005),0.475,0,0.080,0,0,28533,67.1,1.492,release_2_5.rst
+site-59,dss_site,global route (site-58 at seed 4),,,,0,,,,1.492,release_2_5.rst
+site-60,dss_site,global route (site-58 at seed 5),,,,0,,,,1.492,release_2_5.rst
+top-94,dss_top,GDS (site-58's views; release 2.5),0.654,0,0.100,0,0,10824,58.9,6.780,release_2_5.rst
+top-95,dss_top,global route (top-94 at seed 4),,,,2,,,,6.780,release_2_5.rst
+top-96,dss_top,global route (top-94 at seed 5),,,,11,,,,6.780,release_2_5.rst

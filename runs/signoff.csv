@@ -2,19 +2,19 @@ name,figure,value
 dss_site,bench_capture_latency_cycles,5
 dss_site,bench_site_samples_per_cycle,4
 dss_site,bench_start_skew_cycles,0
-dss_site,cell_area_um2,413429
+dss_site,cell_area_um2,419466
 dss_site,core_area_um2,1.13774e+06
 dss_site,die_area_um2,1.4922e+06
 dss_site,excepted_endpoints,1090
 dss_site,exceptions,6
-dss_site,hold_slack_ns,0.062344
+dss_site,hold_slack_ns,0.071686
 dss_site,max_delays_ns,8
 dss_site,period_ns,8
-dss_site,power_mw,23.5915
-dss_site,setup_slack_ns,0.336283
-dss_site,synth_cells,22138
-dss_site,timed_endpoints,12547
-dss_site,wire_length_um,1.94442e+06
+dss_site,power_mw,22.9702
+dss_site,setup_slack_ns,0.448725
+dss_site,synth_cells,22615
+dss_site,timed_endpoints,12595
+dss_site,wire_length_um,1.98126e+06
 dss_site_eco2,bench_capture_latency_cycles,5
 dss_site_eco2,bench_site_samples_per_cycle,4
 dss_site_eco2,bench_start_skew_cycles,0
@@ -34,19 +34,19 @@ dss_site_eco2,wire_length_um,1.94882e+06
 dss_top,bench_capture_latency_cycles,5
 dss_top,bench_site_samples_per_cycle,4
 dss_top,bench_start_skew_cycles,0
-dss_top,cell_area_um2,189186
+dss_top,cell_area_um2,192871
 dss_top,core_area_um2,6.71301e+06
 dss_top,die_area_um2,6.77992e+06
 dss_top,excepted_endpoints,3918
 dss_top,exceptions,15
-dss_top,hold_slack_ns,0.08996
+dss_top,hold_slack_ns,0.092463
 dss_top,max_delays_ns,9.8
 dss_top,period_ns,8
-dss_top,power_mw,102.751
-dss_top,setup_slack_ns,0.685154
-dss_top,synth_cells,6818
+dss_top,power_mw,100.239
+dss_top,setup_slack_ns,0.649445
+dss_top,synth_cells,6846
 dss_top,timed_endpoints,13064
-dss_top,wire_length_um,937644
+dss_top,wire_length_um,923647
 dss_top_eco1,bench_capture_latency_cycles,5
 dss_top_eco1,bench_site_samples_per_cycle,4
 dss_top_eco1,bench_start_skew_cycles,0

@@ -75,7 +75,7 @@ export POST_GLOBAL_PLACE_TCL = $(SITE_HOOKS)/spares.tcl
 export SPARE_RADIUS = 100
 export SPARE_GROUPS = 42
 # Function cells of the layout at most, held by the floorplan check
-export FUNCTION_CELLS_MAX = 27790
+export FUNCTION_CELLS_MAX = 28600
 
 # CLOCK TREE AND REPAIR
 # No useful skew: the tree is built without

@@ -76,7 +76,7 @@ export SPARE_RADIUS = 100
 export SPARE_GROUPS = 23
 # Function cells over all levels, the top's and four sites', counted by the floorplan check from
 # the site's final DEF
-export ALL_LEVELS_CELLS_MAX = 121580
+export ALL_LEVELS_CELLS_MAX = 125000
 export SITE_FINAL_DEF ?= $(ROOT_DIR)/build/site/results/ihp-sg13g2/dss_site/base/6_final.def
 export SPARE_HCLK_FLOPS = 2
 

@@ -1,0 +1,118 @@
+Release 2.5
+===========
+
+Release 2.5 is a new layout of both levels, site-58 and top-94, with release 2.4's function and
+two repairs of rules of "Interface of roscoelite-dss" that release 2.4 still broke, and a third
+change that brings the sky130 reference back to the old part's 10.0 ns. ``TOP_ID`` reads
+0x0D55_0005. No change in metal on release 2.4's layouts was made: the reorder set-up gains a
+12-bit register and a second adder, which no group of spare cells holds, so both levels are laid
+out anew with release 2.4's flow. ECO 2's scripts and patches stay in ``eco/`` and run at commit
+41cebe1, as before.
+
+Faults and repairs
+------------------
+
+**A capture start was lost where a step and a STROBE write to the same site shared a strobe.**
+Release 2.4's strobe unit let a ``STROBE`` write share the step's strobe wherever the two named the
+same sites, whatever their kinds. A ``CAP_START`` step to site 0 and a host's ``STROBE`` of 0x21
+(capture stop to site 0) in the same cycle became one strobe with a start and a stop, which the
+site takes as the stop alone: no start, no refusal and no ``rec_done``, while the sequencer had
+marked the site awaited, so the ``WAIT_DONE`` behind it never ended. A ``CAP_STOP`` step against a
+host's capture start lost the start the same way, and so did a source start against a source stop
+(no ``SRC_STATUS[2]`` for a range that does not fit). Neither order of the two requests gives that
+outcome.
+
+* The strobe unit (``rtl/top/stb_bcast.v``) now lets a write share the step's strobe on the same
+  sites only where neither request brings a start of a unit against a stop of the same unit from
+  the other. Otherwise the step's strobe goes first and the write's in the next cycle, with the
+  bus master holding the commands behind it, as for any write that cannot share.
+* A trigger carries neither a start nor a stop. Where it ends a play (``trig_stop``), a start in
+  the same strobe finds the source playing and is ignored in either order, so the edge keeps its
+  sharing rule.
+* A single ``STROBE`` write that names both a start and a stop still gives the stop alone.
+
+**The reorder set-up took one cycle more than release 2.3's.** Release 2.4's repair gave the set-up
+its own copy of N and M, taken in a load phase before the first lane, so every set-up ended one
+cycle later: N 1024, M 1023 written in cycle w was done from w + 36, one over the specification's
+35. The copies are now taken in the first lane, from the registers, which in that cycle still hold
+the values that the set-up was started for; a write in that cycle starts the set-up again, and one
+behind a waiting start is held as before. Every set-up ends in release 2.3's cycles: N 1024, M 1023
+from w + 35, N 64, M 5 from w + 16, N 1020, M 765 from w + 11.
+
+**The sky130 reference missed 10.0 ns.** Release 2.4's reorder set-up put a comparison of the sum
+with N, then a subtraction, behind the sum; the reference's synthesis estimate missed 10.0 ns by
+0.04 ns on that path. The set-up now forms the sum and the sum less N side by side, from a
+register that holds M - N (loaded in the first lane), and the sign of the second chooses. Both
+set-ups also open their clock gate on any write or deferred write, restart or not, so that the
+start decision no longer reaches the gate's enable; in their last phase a clock without a restart
+changes nothing. The reference now meets 10.0 ns with 0.19 ns to spare (``runs/reference_timing.rst``,
+section Release 2.5).
+
+Tests
+-----
+
+Each repair has a test in the project's own benches that fails on release 2.4's RTL (commit
+2c2201d) and passes on release 2.5's:
+
+* The top bench's ``trig_edges`` run moves a step and a ``STROBE`` write that bring a start and a
+  stop of one unit to one site across their meeting, two cycles to each side: a ``CAP_START`` step
+  against 0x21 with a ``WAIT_DONE`` and a ``SRC_START`` to site 2 behind it, a ``CAP_STOP`` step
+  against 0x11, and a ``SRC_START`` or ``SRC_STOP`` step against 0x84 or 0x44 with a range that does
+  not fit. The model applies each strobe in order and decides the outcome; the bench checks the
+  refusal, ``rec_done``, the ``REFUSED`` count and ``EVENTS``, ``SRC_STATUS`` and that the
+  ``WAIT_DONE`` ends and site 2 plays. On release 2.4's RTL the meeting offset fails in every case:
+  no ``rec_done``, the sequencer still running, site 2 silent, no ``SRC_STATUS[2]``. The run passes
+  on both memory kits' netlists too (``make reference-bench``).
+* The site bench starts a record one cycle after a ``CAP_CFG`` write of N 1024 and M 1023, and
+  another 34 cycles into a program at the same phase of an 8-word frame with that set-up long
+  done, over all eight phases, at the outer and the inner site. The record that waited must begin
+  no later than the other. On release 2.4's RTL it begins one frame later at one phase at each
+  site; on release 2.5's both begin on the same word at every phase.
+* The reference's figure is the check of the third change (``make reference``).
+
+The mutant check on the new RTL left one new survivor at the site: the deferred write held out of
+the reorder set-up's clock-gate enable. With it the set-up of a write that waited behind a start
+never ran, and a later start was judged on the old N and M, which no case drove. The site bench's
+cases a, b and b' now start again after the wait and check that the later start takes the written
+values: a play from sample 200, a refusal of N 8, M 2 in 4 cycles, a record of N 64, M 7 read back
+by position. Copies of ``rtl/`` with the term taken out of either set-up's enable fail them.
+
+The comparison with release 1.2's site takes the new set-up into its repair patch
+(``tests/port_compare/release12_repair.patch``, the reorder set-up's hunk written again), so that
+it goes on comparing with release 1.2 repaired as ``rtl/`` is.
+
+Layouts
+-------
+
+Site-58 and top-94 come from one ``make flow`` of the repaired RTL, with no change to the flow.
+Both route with no violation and no global-route overflow; release 2.4's top ended global routing
+with 20 edges over, and top-94 with none.
+
+The site places 28,533 function cells, 848 more than site-55 and over the goal of 27,790 (``make
+cell-table`` against release 2.4's build):
+
+::
+
+    unit                synth r24  synth r25  placed r24  placed r25  change
+    u_fss_search             9467       9426       10641       10997    +356
+    u_ser_packer             3999       4227        4219        4442    +223
+    u_reo_setup               625        755         690         825    +135
+    u_cfe_window              391        391         815         895     +80
+    placed: function cells                        27685       28533    +848
+    top: u_stb_bcast          129        138         160         187     +27
+
+The repairs' own cells are the reorder set-up's 135 and the strobe unit's 27. The rest is the
+tools drawing unchanged units anew: synthesis gave 783 more buffers and 306 fewer logic cells,
+the serializer's packer 228 cells more, and the timing repair after the clock tree inserted 772
+buffers and removed 745 where release 2.4's had inserted 1,119 and removed 1,282 (its second
+buffering pass was taken back this time), so the search array holds 546 more repair buffers.
+Placements at seeds 4 and 5 hold 27,683 and 27,845 function cells after the clock tree, against
+27,859 at the release's seed, so the count does not come from the seed. The level is off its
+estimate, so the specification (Sizing) corrects its planned size to the release's figures
+rounded up: 28,600 a site and 125,000 over all levels (the top places 10,824, all levels
+124,956). The floorplan checks hold them.
+
+Seeds 4 and 5 at global route: the site ends with no edge over at both (tightest 104%), the top
+on site-58's views with 2 and 11 edges over (101%, 96%), the router reporting no edge short of
+tracks; they stay in ``tb/pending``. The release seed's hottest gcells are 105% at the site and
+102% at the top, the latter at the corner of step table 0, as at release 2.3; both stay open.
