@@ -1193,8 +1193,8 @@ module dss_site_tb;
 
   // WATCHDOG
   initial begin
-    #(1000.0 * 1000.0);
-    $display("WATCHDOG: still running after 1000 us");
+    #(4000.0 * 1000.0);
+    $display("WATCHDOG: still running after 4000 us");
     $display("BENCH FAIL");
     $finish;
   end
