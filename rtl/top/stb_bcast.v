@@ -70,11 +70,16 @@ module stb_bcast (
   wire       step_sent = step_go & s_live;
   wire [4:0] first_kind = t_kind | (step_sent ? s_kind : 5'b00000);
   wire [3:0] first_mask = t_mask | (step_sent ? s_mask : 4'b0000);
-  wire       first_live = (|first_kind) & (|first_mask);
 
   // THEN THE STROBE WRITE
-  wire       write_go = step_go & (~first_live | ~w_live | (w_kind == first_kind) |
-                                 ((w_mask == first_mask) & ~clash(w_kind, first_kind)));
+  // Its sharing is judged against the first strobe with and without the step,
+  // side by side, and the step chooses, which keeps the step's decision off
+  // the compares.
+  wire [4:0] kind_with = t_kind | s_kind;
+  wire [3:0] mask_with = t_mask | s_mask;
+  wire       share_with = ~w_live | (w_kind == kind_with) | ((w_mask == mask_with) & ~clash(w_kind, kind_with));
+  wire       share_alone = ~trig_strobe | ~w_live | (w_kind == t_kind) | (w_mask == t_mask);
+  wire       write_go = step_go & (s_live ? share_with : share_alone);
   wire       write_sent = write_go & w_live;
   wire [4:0] kind_d = first_kind | (write_sent ? w_kind : 5'b00000);
   wire [3:0] mask_d = first_mask | (write_sent ? w_mask : 4'b0000);
