@@ -108,25 +108,25 @@ TopMetal1 over the whole outline, so the chip's fill cannot enter the block on t
 not need to. Nothing is drawn or filled on TopMetal2, and no Activ or GatPoly fill is drawn.
 
 The kit's density deck finds no window marker in either level. The block's whole-outline
-coverage, for the chip's own density sums (release 2.4, ``dss_top`` with its four sites):
+coverage, for the chip's own density sums (release 2.5, ``dss_top`` with its four sites):
 
 ==========  ========  ============  ================================================
 Layer       Coverage  Kit's range   Note
 ==========  ========  ============  ================================================
-Activ       34.31%    35 to 55%     under the minimum; no Activ fill is drawn
-GatPoly     17.42%    at least 15%
-Metal1      40.15%    35 to 60%
-Metal2      36.87%    35 to 60%     fill spaced at the kit's 0.42 um
-Metal3      37.37%    35 to 60%
-Metal4      42.38%    35 to 60%
-Metal5      53.80%    35 to 60%
-TopMetal1   44.02%    25 to 70%
+Activ       34.36%    35 to 55%     under the minimum; no Activ fill is drawn
+GatPoly     17.36%    at least 15%
+Metal1      40.11%    35 to 60%
+Metal2      36.62%    35 to 60%     fill spaced at the kit's 0.42 um
+Metal3      37.56%    35 to 60%
+Metal4      41.69%    35 to 60%
+Metal5      54.40%    35 to 60%
+TopMetal1   43.97%    25 to 70%
 TopMetal2   0.00%     25 to 70%     the chip grid's layer, left to the chip
 ==========  ========  ============  ================================================
 
 Activ (AFil.g) and TopMetal2 (TM2.c) are rules over the whole die, which the chip's fill settles
 at tape-out; they stand in the project's list of accepted markers with floors of 34.18% and
-34.52% (release 2.2's figures). A site alone has Activ at 34.67%.
+34.52% (release 2.2's figures). A site alone has Activ at 34.73%.
 
 A change in metal on a released top takes the metal fill off, routes the change and draws the
 fill again (``make eco-refill``, which runs at commit 41cebe1 on release 2.2's top).

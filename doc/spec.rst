@@ -694,15 +694,16 @@ more. The goals grew by that much, by the same method as release 2.1's, to 27,79
 121,580 over all levels (4 x 395 more).
 
 Release 2.5's site synthesizes to 22,615 cells, 477 more than release 2.4's, and places 28,533
-function cells (site-58); its top places 10,824, so all levels hold 124,956. The repairs' own
-cells are few: the reorder set-up's second sum and its register place 135 more a site and the
-strobe unit 27 more at the top. The rest is synthesis and repair drawing unchanged units anew:
+function cells (site-58); its top places 10,639 (top-100), so all levels hold 124,771. The
+repairs' own cells are few: the reorder set-up's second sum and its register place 135 more a
+site and the strobe unit 9 more at the top. The rest is synthesis and repair drawing unchanged units anew:
 synthesis gave 783 more buffers and 306 fewer logic cells, the serializer's packer 228 more, and
 timing repair placed 546 more buffers in the search array. Placements at seeds 4 and 5 hold
 27,683 and 27,845 function cells after the clock tree, against 27,859 at the release's seed, so the
 count does not come from the seed; release 2.4's two builds of the search array apart (site-51,
 site-52) placed 28,445 and 28,423. The level is off its estimate, so its planned size is
-corrected to the release's figures rounded up: 28,600 a site and 125,000 over all levels. The
+corrected to the release's figures rounded up: 28,600 a site and 125,000 over all levels (an
+earlier top of the release, top-94, placed 10,824 and all levels 124,956). The
 floorplan checks hold them.
 
 Verification

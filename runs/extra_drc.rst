@@ -761,3 +761,31 @@ The density deck took 606 s at the site and 2,023 s at the top, and found no win
 site also passes the extra rule set with no marker. At the top both antenna decks wrote reports
 with no marker; its extra rule set had passed 235 of its 272 rules with no error when this record was
 written, and its verdict is not recorded.
+
+Release 2.5
+-----------
+
+Release 2.5's layouts are new (site-58, top-94), so we ran the decks again on the development
+build, whose GDS the release run reproduced apart from dates: the density deck on both levels side
+by side, then the extra rule set and both antenna decks at the site and both antenna decks at the
+top, side by side:
+
+::
+
+    extra_drc: dss_site density AFil.g in dss_site: 34.7261% (floor 34.52%)
+    extra_drc: dss_site density TM2.c in dss_site: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_site: 2 markers, 2 accepted
+    extra_drc: dss_top density: 2265 s, 1087 MB, 9 rules, 2 markers
+    extra_drc: dss_top density AFil.g in dss_top: 34.3591% (floor 34.18%)
+    extra_drc: dss_top density TM2.c in dss_top: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+    extra_drc: dss_site maximal: 5628 s, 1516 MB, 272 rules, 0 markers
+    extra_drc: dss_site antenna: 914 s, 3087 MB, 31 rules, 0 markers
+    extra_drc: dss_site antenna_strict: 854 s, 1874 MB, 31 rules, 0 markers
+    extra_drc: PASS dss_site: 0 markers, 0 accepted
+    extra_drc: dss_top antenna: 1465 s, 3964 MB, 31 rules, 0 markers
+    extra_drc: dss_top antenna_strict: 1515 s, 2824 MB, 31 rules, 0 markers
+    extra_drc: PASS dss_top: 0 markers, 0 accepted
+
+The density deck found no window marker at either level. The site passes the extra rule set with
+no marker, and both levels pass both antenna decks. The top's extra rule set was not run.

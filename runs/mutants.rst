@@ -533,6 +533,8 @@ top    the release's benches                                 28 of 30    20 of 2
 =====  ====================================================  ==========  ==============  ====================
 
 A release judges the design's own bench alone: 93.3% and 85% at the site, 90% and 95% at the top.
+The check now proves some drawn mutants equivalent and counts them apart from the draw: 5 and 2 at
+the site, 2 and 2 at the top in the recorded run; 3 more at the site were set aside by its rule.
 
 * 8 left the deferred write out of the reorder set-up's clock-gate enable, which release 2.5
   opens on any write or deferred write. The set-up of a write held behind a waiting start then

@@ -162,16 +162,31 @@ clock gates opened by any write                                   ``u_aln_select
 as the last, the serializer's gate as in release 2.4   -0.009 ns  ``u_seq_engine.active_q`` to
                                                                   ``u_stb_bcast.east_stb_q[1]``, timed whole
 the sum side by side, both gates opened by any         +0.19 ns   ``u_ser_setup.start_bit_q[0]`` to
-write, the GCD step as before (release 2.5)                       ``start_bit_q[14]``
+write, the GCD step as before                                     ``start_bit_q[14]``
+as the last, with ``TOP_ID`` 0x0D55_0005 (commit       -0.16 ns   ``u_seq_engine.active_q`` to
+5763064)                                                          ``u_stb_bcast.east_stb_q[2]``, timed whole
+and the write's sharing judged with and without the    +0.09 ns   ``u_site1/u_reo_lanes.wrap_q[2]`` to
+step side by side (release 2.5, commit 1970045)                   ``address_q[3][9]``, timed whole
 =====================================================  =========  ===============================================
 
-Release 2.5 keeps the last row. In it the reorder set-up's sum is at +0.205 ns and no
-register-to-register path inside a site is under +0.19 ns; the paths that cross a site's border
-are split by the estimate as section Worst paths at the frozen RTL gives. The other rows show how
-far the whole moves with a change in one unit: paths of units that no build touched (the
-aligner's select, the serializer's shift-and-add) came within 0.07 ns of the clock, and the GCD
-step, which no release since 2.3 changed, missed once. The GCD's two differences side by side did
-not help and were not kept.
+Release 2.5 keeps the last row. The first four rows were built before ``TOP_ID`` took its new
+value, and the +0.19 ns row was the one that release 2.5's records first quoted. Its release run
+(commit 5763064) built the reference with ``TOP_ID`` 0x0D55_0005, and that build missed by
+0.16 ns on the strobe unit, timed whole: the sequencer's active-table select feeds the step's
+kinds, and the repaired write decision compared the write with the first strobe only once the
+step's own decision had chosen that strobe. The write's sharing is now judged against the first
+strobe with and without the step, side by side, and the step chooses; the function is the same.
+In the kept build each site, on its own estimate, has no register-to-register path under
++0.19 ns (the reorder set-up's sum at +0.205 ns), and the whole design's worst path is a site's
+reorder address, timed whole with the four sites' cells in one rough placement, as at the frozen
+RTL. The paths that cross a site's border are split by the estimate as section Worst paths at the
+frozen RTL gives.
+
+The rows show how far the whole moves with a change in one unit: paths of units that no build
+touched (the aligner's select, the serializer's shift-and-add) came within 0.07 ns of the clock,
+the GCD step, which no release since 2.3 changed, missed once, and a constant in the AHB slave
+moved the strobe unit's path from over +0.19 ns to -0.16 ns. The GCD's two differences side by side did not help and
+were not kept.
 
 ``make reference-bench`` runs every run of the testbench on release 2.5's sky130 netlist, the new
 cases of the ``trig_edges`` run among them.

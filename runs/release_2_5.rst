@@ -1,7 +1,7 @@
 Release 2.5
 ===========
 
-Release 2.5 is a new layout of both levels, site-58 and top-94, with release 2.4's function and
+Release 2.5 is a new layout of both levels, site-58 and top-100, with release 2.4's function and
 two repairs of rules of "Interface of roscoelite-dss" that release 2.4 still broke, and a third
 change that brings the sky130 reference back to the old part's 10.0 ns. ``TOP_ID`` reads
 0x0D55_0005. No change in metal on release 2.4's layouts was made: the reorder set-up gains a
@@ -45,8 +45,12 @@ with N, then a subtraction, behind the sum; the reference's synthesis estimate m
 register that holds M - N (loaded in the first lane), and the sign of the second chooses. Both
 set-ups also open their clock gate on any write or deferred write, restart or not, so that the
 start decision no longer reaches the gate's enable; in their last phase a clock without a restart
-changes nothing. The reference now meets 10.0 ns with 0.19 ns to spare (``runs/reference_timing.rst``,
-section Release 2.5).
+changes nothing. The first release run (commit 5763064) then showed the reference missing by
+0.16 ns on the strobe unit, timed whole: the repaired write decision compared the write with the
+first strobe only after the step's own decision had chosen that strobe. The write's sharing is now
+judged against the first strobe with and without the step, side by side, and the step chooses,
+with the same function. The reference meets 10.0 ns with 0.09 ns to spare
+(``runs/reference_timing.rst``, section Release 2.5).
 
 Tests
 -----
@@ -84,9 +88,27 @@ it goes on comparing with release 1.2 repaired as ``rtl/`` is.
 Layouts
 -------
 
-Site-58 and top-94 come from one ``make flow`` of the repaired RTL, with no change to the flow.
-Both route with no violation and no global-route overflow; release 2.4's top ended global routing
-with 20 edges over, and top-94 with none.
+Site-58 and top-94 came from one ``make flow`` of the repaired RTL, with no change to the flow.
+Both routed with no violation and no global-route overflow; release 2.4's top ended global routing
+with 20 edges over. The strobe unit's last change (commit 1970045) changes only the top, so the
+flow kept every site stage and laid the top out again as top-97: setup +0.732 ns and hold
++0.105 ns at the flow's end, 10,639 function cells (185 fewer), and 13 gcell edges one track over
+the router's adjusted capacity at the end of global routing, all with free tracks, in the centre
+band just west of step table 0 at 600 to 700 um, where the bus master's west write-data and command
+registers meet the crossing nets. Detailed routing ends with no violation. The overflow stands in
+``tb/pending``, as release 2.4's 20 edges did; release 2.4's two attempts at it (50 rounds of global
+routing, Metal2's reserve at 0.6) had not cleared an earlier top's edges, and none was made here.
+
+Sign-off's antenna check then failed on top-97: the net from a tie cell in the south edge row to
+``u_site0``'s ``upx_rdata[8]`` and ``[9]``, inputs on the site's west edge, which is the die's, ran
+750 um up the 8.64 um strip between the die's edge and the site, where no row lies. A jog on Metal5
+joined its long Metal4 run to the tie only through Metal5, so while Metal4 was etched the run hung
+on the site's gate alone: a ratio of 387 against 200, to which the site's own wiring of the pin
+(193.97 in its abstract) adds. The flow's antenna check, which reads the site's pins from the
+abstract, did not report it. The top's step before global routing now bars Metal5 and TopMetal1 in
+the two strips beside the outer sites, which hold no port and no row, so every run there reaches
+its tie through the layers below it. The net now runs on Metal2 and sign-off's antenna check
+passes. The placement is top-97's, and the figures at the flow's end are the same (top-100).
 
 The site places 28,533 function cells, 848 more than site-55 and over the goal of 27,790 (``make
 cell-table`` against release 2.4's build):
@@ -99,9 +121,9 @@ cell-table`` against release 2.4's build):
     u_reo_setup               625        755         690         825    +135
     u_cfe_window              391        391         815         895     +80
     placed: function cells                        27685       28533    +848
-    top: u_stb_bcast          129        138         160         187     +27
+    top: u_stb_bcast          129        141         160         169      +9
 
-The repairs' own cells are the reorder set-up's 135 and the strobe unit's 27. The rest is the
+The repairs' own cells are the reorder set-up's 135 and the strobe unit's 9 (top-100). The rest is the
 tools drawing unchanged units anew: synthesis gave 783 more buffers and 306 fewer logic cells,
 the serializer's packer 228 cells more, and the timing repair after the clock tree inserted 772
 buffers and removed 745 where release 2.4's had inserted 1,119 and removed 1,282 (its second
@@ -109,10 +131,63 @@ buffering pass was taken back this time), so the search array holds 546 more rep
 Placements at seeds 4 and 5 hold 27,683 and 27,845 function cells after the clock tree, against
 27,859 at the release's seed, so the count does not come from the seed. The level is off its
 estimate, so the specification (Sizing) corrects its planned size to the release's figures
-rounded up: 28,600 a site and 125,000 over all levels (the top places 10,824, all levels
-124,956). The floorplan checks hold them.
+rounded up: 28,600 a site and 125,000 over all levels (top-94 placed 10,824 and all levels
+124,956; top-100 places 10,639 and all levels 124,771). The floorplan checks hold them.
 
-Seeds 4 and 5 at global route: the site ends with no edge over at both (tightest 104%), the top
-on site-58's views with 2 and 11 edges over (101%, 96%), the router reporting no edge short of
-tracks; they stay in ``tb/pending``. The release seed's hottest gcells are 105% at the site and
-102% at the top, the latter at the corner of step table 0, as at release 2.3; both stay open.
+Seeds 4 and 5 at global route: the site ends with no edge over at both (tightest 104%), top-94's
+netlist with 2 and 11 edges over (101%, 96%), and top-97's and top-100's with none (92%, 95%, the
+same with and without the edge strips barred), the router reporting no edge short of tracks; they stay in ``tb/pending``. The release seed's hottest gcells are 105% at the
+site and 103% at the top (top-100, beside step table 0's west edge; top-94 had 102% at the table's
+corner, as release 2.3 had); both stay open.
+
+=========================  ===========  ===========  =========
+Figure                     Release 2.4  Release 2.5  Goal
+=========================  ===========  ===========  =========
+Site function cells        27,685       28,533       28,600
+All levels                 121,103      124,771      125,000
+Site setup, slow           +0.336 ns    +0.449 ns    met
+Site hold, fast            +0.062 ns    +0.072 ns    met
+Top setup, slow            +0.685 ns    +0.649 ns    met
+Top hold, fast             +0.090 ns    +0.092 ns    met
+Site power                 23.59 mW     22.97 mW     24.2 mW
+Top power                  102.75 mW    100.24 mW    105.6 mW
+Site IR drop               1.46%        1.59%        2%
+Top IR drop                0.20%        0.17%        1%
+Flat setup, with the fill  +0.377 ns    +0.475 ns    met
+Flat skew, slow            0.410 ns     0.300 ns     0.7 ns
+Insertion delay, slow      2.804 ns     3.001 ns     5.1 ns
+Top global-route overflow  20 edges     13 edges     none
+Site hottest gcell         104%         105%         100%
+Top hottest gcell          99%          103%         100%
+sky130 reference           -0.04 ns     +0.09 ns     met
+=========================  ===========  ===========  =========
+
+The site's power fell by 0.62 mW and the top's by 2.51 mW on the same workload; we did not break
+the site's figure down by unit for this record.
+
+Release run
+-----------
+
+{{RELEASERUN}}
+
+Not run, or open
+----------------
+
+* The hottest gcells (site 105%, top 102%), the seeds' global routes and the sign-off extraction's
+  fill (``tool:``) stay open in ``tb/pending``.
+* The cell figures are over release 2.4's goals; the specification corrects the planned size
+  instead, as above. No attempt was made to win the 848 cells back.
+* The kit's extra decks on release 2.5's GDS (development build, outside ``make signoff``): the
+  density deck finds no window marker at either level (Activ 34.73% at the site and 34.36% at the
+  top, over their floors); both antenna decks are clean at the top (0 markers). The site passes the extra rule set and both antenna decks with no marker. The
+  top's extra rule set was not run.
+* The top's pin table was not compared with release 1.1's; both levels' pin tables equal release
+  2.4's, and so does the site's LEF apart from its antenna values.
+* The top bench still does not drive three requests meeting in one cycle, a ``STROBE`` write
+  meeting a step that already waits, or commands held behind a waiting ``STROBE`` write. Two
+  requests that both start one unit at one site share a strobe and count as one start: two capture
+  starts that are both refused give one refusal and one ``rec_done`` where two in turn would give
+  two. We found this by reasoning about the sharing rule, which lets requests of the same kinds
+  share; no case drives it.
+* ``duplicates --change --base 2c2201d`` pairs only the four sweeps of the new bench cases in
+  ``tb/dss_bench.sv`` (calls of one task with other arguments).

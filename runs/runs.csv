@@ -141,6 +141,12 @@ top-93,dss_top,GDS (site-55's views; release 2.4),0.676,0,0.108,20,0,10363,58.9,
 site-58,dss_site,GDS (release 2.5: the strobe, set-up and reference repairs; TOP_ID 0x0D55_0005),0.475,0,0.080,0,0,28533,67.1,1.492,release_2_5.rst
 site-59,dss_site,global route (site-58 at seed 4),,,,0,,,,1.492,release_2_5.rst
 site-60,dss_site,global route (site-58 at seed 5),,,,0,,,,1.492,release_2_5.rst
-top-94,dss_top,GDS (site-58's views; release 2.5),0.654,0,0.100,0,0,10824,58.9,6.780,release_2_5.rst
+top-94,dss_top,GDS (site-58's views; the strobe unit before its last change),0.654,0,0.100,0,0,10824,58.9,6.780,release_2_5.rst
 top-95,dss_top,global route (top-94 at seed 4),,,,2,,,,6.780,release_2_5.rst
 top-96,dss_top,global route (top-94 at seed 5),,,,11,,,,6.780,release_2_5.rst
+top-97,dss_top,GDS (site-58's views; the STROBE write's sharing judged with and without the step side by side; sign-off's antenna check failed on u_site0/upx_rdata[8]),0.732,0,0.105,13,0,10639,59.1,6.780,release_2_5.rst
+top-98,dss_top,global route (top-97 at seed 4),,,,0,,,,6.780,release_2_5.rst
+top-99,dss_top,global route (top-97 at seed 5),,,,0,,,,6.780,release_2_5.rst
+top-100,dss_top,GDS (top-97 with Metal5 and TopMetal1 barred in the die-edge strips beside the outer sites; release 2.5),0.732,0,0.105,13,0,10639,59.1,6.780,release_2_5.rst
+top-101,dss_top,global route (top-100 at seed 4),,,,0,,,,6.780,release_2_5.rst
+top-102,dss_top,global route (top-100 at seed 5),,,,0,,,,6.780,release_2_5.rst

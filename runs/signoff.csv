@@ -34,19 +34,19 @@ dss_site_eco2,wire_length_um,1.94882e+06
 dss_top,bench_capture_latency_cycles,5
 dss_top,bench_site_samples_per_cycle,4
 dss_top,bench_start_skew_cycles,0
-dss_top,cell_area_um2,192871
+dss_top,cell_area_um2,191485
 dss_top,core_area_um2,6.71301e+06
 dss_top,die_area_um2,6.77992e+06
 dss_top,excepted_endpoints,3918
 dss_top,exceptions,15
-dss_top,hold_slack_ns,0.092463
+dss_top,hold_slack_ns,0.08967
 dss_top,max_delays_ns,9.8
 dss_top,period_ns,8
-dss_top,power_mw,100.239
-dss_top,setup_slack_ns,0.649445
-dss_top,synth_cells,6846
+dss_top,power_mw,100.205
+dss_top,setup_slack_ns,0.769652
+dss_top,synth_cells,6870
 dss_top,timed_endpoints,13064
-dss_top,wire_length_um,923647
+dss_top,wire_length_um,947225
 dss_top_eco1,bench_capture_latency_cycles,5
 dss_top_eco1,bench_site_samples_per_cycle,4
 dss_top_eco1,bench_start_skew_cycles,0
