@@ -114,13 +114,13 @@ coverage, for the chip's own density sums (release 2.5, ``dss_top`` with its fou
 Layer       Coverage  Kit's range   Note
 ==========  ========  ============  ================================================
 Activ       34.36%    35 to 55%     under the minimum; no Activ fill is drawn
-GatPoly     17.36%    at least 15%
+GatPoly     17.37%    at least 15%
 Metal1      40.11%    35 to 60%
-Metal2      36.62%    35 to 60%     fill spaced at the kit's 0.42 um
-Metal3      37.56%    35 to 60%
-Metal4      41.69%    35 to 60%
-Metal5      54.40%    35 to 60%
-TopMetal1   43.97%    25 to 70%
+Metal2      36.64%    35 to 60%     fill spaced at the kit's 0.42 um
+Metal3      37.59%    35 to 60%
+Metal4      41.66%    35 to 60%
+Metal5      54.26%    35 to 60%
+TopMetal1   44.01%    25 to 70%
 TopMetal2   0.00%     25 to 70%     the chip grid's layer, left to the chip
 ==========  ========  ============  ================================================
 

@@ -765,10 +765,10 @@ written, and its verdict is not recorded.
 Release 2.5
 -----------
 
-Release 2.5's layouts are new (site-58, top-94), so we ran the decks again on the development
-build, whose GDS the release run reproduced apart from dates: the density deck on both levels side
-by side, then the extra rule set and both antenna decks at the site and both antenna decks at the
-top, side by side:
+Release 2.5's layouts are new, so we ran the decks again on the development build: the density
+deck on both levels side by side, then the extra rule set and both antenna decks at the site and
+both antenna decks at the top, side by side. The site is site-58, which the release keeps; the top
+was then top-94, which the release replaced with top-100:
 
 ::
 
@@ -788,4 +788,17 @@ top, side by side:
     extra_drc: PASS dss_top: 0 markers, 0 accepted
 
 The density deck found no window marker at either level. The site passes the extra rule set with
-no marker, and both levels pass both antenna decks. The top's extra rule set was not run.
+no marker, and both levels pass both antenna decks. On top-100, the release's top, we ran the density deck and both antenna decks
+again:
+
+::
+
+    extra_drc: dss_top density: 1813 s, 1093 MB, 9 rules, 2 markers
+    extra_drc: dss_top antenna: 1180 s, 3947 MB, 31 rules, 0 markers
+    extra_drc: dss_top antenna_strict: 1210 s, 2836 MB, 31 rules, 0 markers
+    extra_drc: dss_top density AFil.g in dss_top: 34.3602% (floor 34.18%)
+    extra_drc: dss_top density TM2.c in dss_top: 0.0000% (ceiling 0%)
+    extra_drc: PASS dss_top: 2 markers, 2 accepted
+
+The density deck finds no window marker and both antenna decks are clean. The top's extra rule
+set was not run.

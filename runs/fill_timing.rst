@@ -268,3 +268,20 @@ Flat hold, fast, fill grounded           +0.095 ns               met
 
 The flow's extraction found 204,414 fill shapes in the site and 148,876 in the top. The fill raised
 the site's total net capacitance by 4.6% (7.8% grounded) and the top's by 4.1% (8.3%).
+
+Release 2.5
+-----------
+
+On release 2.5's layouts (site-58, top-100) the release run of commit 9e3e8bc gives, with the flow's
+extraction:
+
+=======================================  ==========  ==========  =========
+Figure                                   Site        Top         Goal
+=======================================  ==========  ==========  =========
+Sign-off power, no fill                  22.970 mW   100.20 mW
+With the fill (``make fill-power``)      23.164 mW   101.019 mW  24.2, 105.6 mW
+With the fill grounded (``fill-bound``)  23.298 mW   101.611 mW  24.2, 105.6 mW
+Flat setup, slow, with the fill          +0.475 ns               met
+Flat setup, slow, fill grounded          +0.470 ns               met
+Flat hold, fast, fill grounded           +0.097 ns               met
+=======================================  ==========  ==========  =========

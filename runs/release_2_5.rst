@@ -147,40 +147,90 @@ Site function cells        27,685       28,533       28,600
 All levels                 121,103      124,771      125,000
 Site setup, slow           +0.336 ns    +0.449 ns    met
 Site hold, fast            +0.062 ns    +0.072 ns    met
-Top setup, slow            +0.685 ns    +0.649 ns    met
-Top hold, fast             +0.090 ns    +0.092 ns    met
+Top setup, slow            +0.685 ns    +0.770 ns    met
+Top hold, fast             +0.090 ns    +0.090 ns    met
 Site power                 23.59 mW     22.97 mW     24.2 mW
-Top power                  102.75 mW    100.24 mW    105.6 mW
+Top power                  102.75 mW    100.20 mW    105.6 mW
 Site IR drop               1.46%        1.59%        2%
-Top IR drop                0.20%        0.17%        1%
+Top IR drop                0.20%        0.18%        1%
 Flat setup, with the fill  +0.377 ns    +0.475 ns    met
-Flat skew, slow            0.410 ns     0.300 ns     0.7 ns
-Insertion delay, slow      2.804 ns     3.001 ns     5.1 ns
+Flat skew, slow            0.410 ns     0.334 ns     0.7 ns
+Insertion delay, slow      2.804 ns     3.031 ns     5.1 ns
 Top global-route overflow  20 edges     13 edges     none
 Site hottest gcell         104%         105%         100%
 Top hottest gcell          99%          103%         100%
 sky130 reference           -0.04 ns     +0.09 ns     met
 =========================  ===========  ===========  =========
 
-The site's power fell by 0.62 mW and the top's by 2.51 mW on the same workload; we did not break
+The site's power fell by 0.62 mW and the top's by 2.55 mW on the same workload; we did not break
 the site's figure down by unit for this record.
 
 Release run
 -----------
 
-{{RELEASERUN}}
+We cloned commit 9e3e8bc into an empty folder, linked ``build/`` to an empty folder outside it
+and ran ``make signoff``. It took 67 minutes and passed. The verdicts and the own checks, in the
+order the make ran them, are in ``runs/reports/release_2_5/own_checks.txt``:
+
+::
+
+    SIGNOFF PASS dss_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dss_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed, among them:
+
+::
+
+    fill_power: with the fill 23.164 mW against at most 24.2 mW
+    fill_power: with the fill 101.019 mW against at most 105.6 mW
+    busiest copy u_site2: 23.127 mW as measured, 23.163 mW calibrated, goal at most 24.2 mW
+    site bench at P = 16: BENCH PASS
+    PORT COMPARE PASS: 12353609 cycles compared, ...
+    PORT COMPARE PASS: 12154600 cycles compared, ...
+    port-compare-fault: the wrong enable was caught at P = 16 and 128
+    mem_inputs: 228 pin groups pass, 0 fail, 304 enables and controls listed
+    mem-inputs-fault: the reset step-table address and the reset mux select were caught
+    lock-bench-fault: both wrong copies were caught
+    equiv: dss_site function PASS
+    equiv: dss_top function PASS
+    flat_timing: pass, func at slow
+    12 runs passed
+    reference sky130: [FLOW-040] ... the clock of 10.00 ns is met with 0.09 ns to spare, by an
+    estimate of the layout (wires, clock tree, buffers at the ports)
+
+``signoff run --release`` then passed at both levels, each with its own ``--out`` folder under
+``build/signoff/release/``, with nothing open (``runs/reports/release_2_5/``). ``make build-compare`` found the release build's final DEFs, netlists and
+parasitics equal to the development build's byte for byte, and its GDS equal apart from dates, so
+the figures of the development build, which recorded ``runs/signoff.csv``, are the release's.
+``.ci/run`` passed on a clean clone of 9e3e8bc in an empty environment in 19 minutes.
+
+Two earlier release runs do not stand:
+
+* Commit f795c69 (site-58, top-94): ``make bench-site`` failed. The site bench at P = 16 runs
+  1.02 ms of simulated time with the new cases and met its 1000 us watchdog after every case had
+  passed. The bound is now 4000 us (commit 5763064).
+* Commit 5763064 (site-58, top-94): ``make signoff`` passed in 70 minutes with every own check,
+  but the reference's synthesis note in that run said the clock of 10.00 ns was missed by 0.16 ns
+  (``runs/reports/release_2_5/run_5763064/own_checks.txt``). ``make reference`` writes the note
+  and does not judge it, and the figure that the records then quoted came from a build before
+  ``TOP_ID`` changed. The strobe unit's change (commit 1970045) and the top's edge strips (commit
+  9e3e8bc) followed, as above.
 
 Not run, or open
 ----------------
 
-* The hottest gcells (site 105%, top 102%), the seeds' global routes and the sign-off extraction's
-  fill (``tool:``) stay open in ``tb/pending``.
+* The top's global-route overflow (13 edges), the hottest gcells (site 105%, top 103%), the seeds'
+  global routes and the sign-off extraction's fill (``tool:``) stay open in ``tb/pending``.
 * The cell figures are over release 2.4's goals; the specification corrects the planned size
-  instead, as above. No attempt was made to win the 848 cells back.
-* The kit's extra decks on release 2.5's GDS (development build, outside ``make signoff``): the
-  density deck finds no window marker at either level (Activ 34.73% at the site and 34.36% at the
-  top, over their floors); both antenna decks are clean at the top (0 markers). The site passes the extra rule set and both antenna decks with no marker. The
-  top's extra rule set was not run.
+  instead, as above. No attempt was made to win the cells back.
+* ``make reference`` prints the reference's estimate and does not fail on a miss, so a missed
+  10.0 ns shows only where a record reads the note; release 2.5's records read it from the release
+  build.
+* The kit's extra decks (development build, outside ``make signoff``): the site's GDS, which every
+  build since site-58 keeps, passes the density deck (Activ 34.73%), the extra rule set and both
+  antenna decks with no marker. At the top, on top-100's GDS, the density deck finds no window marker
+  (Activ 34.36%) and both antenna decks are clean, as on top-94's. The top's extra rule set was not
+  run.
 * The top's pin table was not compared with release 1.1's; both levels' pin tables equal release
   2.4's, and so does the site's LEF apart from its antenna values.
 * The top bench still does not drive three requests meeting in one cycle, a ``STROBE`` write
